@@ -1,0 +1,849 @@
+=====================
+Dronero-BSP interface
+=====================
+
+The block takes the composite stream from the modulator core on its west
+edge and drives the eight upconverters on its east edge, lanes 0 to 7 from
+north to south, each with its own clock and reset. The observation receiver
+and the host's register port come in on the north edge, and the mode and test
+pins on the south edge. Every synchronous port is sampled or launched on the
+rising edge of its clock. The arithmetic behind the data ports is in
+*Dronero-BSP specification*, section "Arithmetic".
+
+Top ports
+=========
+
+.. list-table:: ``bsp_top``
+   :header-rows: 1
+   :widths: 16 7 7 17 8 45
+
+   * - Name
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_a``
+     - 1
+     - in
+     - 
+     - west
+     - Wide-mode core clock, 1,200 MHz.
+   * - ``clk_b``
+     - 1
+     - in
+     - 
+     - west
+     - Narrow-mode core clock, 960 MHz.
+   * - ``rst_n``
+     - 1
+     - in
+     - asynchronous
+     - west
+     - Core reset, active low.
+   * - ``in_data``
+     - 96
+     - in
+     - core
+     - west
+     - One frame of four samples. Sample x[4m + j] is at bits [24j+23:24j] as
+       {I12, Q12}, and j = 0 is the earliest.
+   * - ``in_valid``
+     - 1
+     - in
+     - core
+     - west
+     - The frame on ``in_data`` is to be taken.
+   * - ``lane_data``
+     - 256
+     - out
+     - lane k output clock
+     - east
+     - Lane k's sample at bits [32k+31:32k] as {I16, Q16}.
+   * - ``lane_valid``
+     - 8
+     - out
+     - lane k output clock
+     - east
+     - Lane k's sample is valid. Gated by ``lane_rst_n[k]`` at the port.
+   * - ``lane_clk``
+     - 8
+     - in
+     - 
+     - east
+     - Lane k's upconverter clock, 1,200 MHz, used in wide mode only.
+   * - ``lane_rst_n``
+     - 8
+     - in
+     - asynchronous
+     - east
+     - Reset of lane k's output domain, active low.
+   * - ``obs_clk``
+     - 1
+     - in
+     - 
+     - north
+     - Observation clock, 600 MHz in wide and 480 MHz in narrow mode.
+   * - ``obs_rst_n``
+     - 1
+     - in
+     - asynchronous
+     - north
+     - Observation reset, active low.
+   * - ``obs_data``
+     - 56
+     - in
+     - obs_clk
+     - north
+     - Two observation samples, {I14, Q14} each. Bits [27:0] hold the
+       earlier one (sample 2j) and bits [55:28] the later one.
+   * - ``obs_valid``
+     - 1
+     - in
+     - obs_clk
+     - north
+     - ``obs_data`` holds two samples.
+   * - ``reg_req``
+     - 1
+     - in
+     - asynchronous
+     - north
+     - Register access request (4-phase).
+   * - ``reg_write``
+     - 1
+     - in
+     - held with req
+     - north
+     - 1 for a write, 0 for a read.
+   * - ``reg_addr``
+     - 10
+     - in
+     - held with req
+     - north
+     - Word address.
+   * - ``reg_wdata``
+     - 32
+     - in
+     - held with req
+     - north
+     - Write data.
+   * - ``reg_rdata``
+     - 32
+     - out
+     - held with ack
+     - north
+     - Read data, valid while ``reg_ack`` is high.
+   * - ``reg_ack``
+     - 1
+     - out
+     - asynchronous
+     - north
+     - Register access acknowledge (4-phase).
+   * - ``mode_narrow``
+     - 1
+     - in
+     - asynchronous
+     - south
+     - 1 selects narrow mode, 0 wide mode.
+   * - ``scan_clk``
+     - 1
+     - in
+     - 
+     - south
+     - Scan shift clock, 100 MHz, shift mode only.
+   * - ``scan_en``
+     - 1
+     - in
+     - scan_clk
+     - south
+     - Scan shift enable.
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - south
+     - 1 in shift mode. Forces every clock mux to ``scan_clk``.
+   * - ``scan_in``
+     - 40
+     - in
+     - scan_clk
+     - south
+     - Chain inputs. Bits [7:0] are the top's chains, bits [8+4k+3:8+4k]
+       lane k's.
+   * - ``scan_out``
+     - 40
+     - out
+     - scan_clk
+     - south
+     - Chain outputs, numbered as ``scan_in``. Low in the RTL, whose chains
+       are stitched in the layout flow.
+
+The lane output clock is ``lane_clk[k]`` in wide mode and the core clock in
+narrow mode. The core clock is ``clk_a`` in wide mode and ``clk_b`` in narrow
+mode, through the top's glitch-free mux.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Ports
+     - Modes
+     - Budget
+   * - ``in_data``, ``in_valid``
+     - wide, narrow
+     - Input delay 45% of the core period, against the mean clock arrival at
+       their registers.
+   * - ``obs_data``, ``obs_valid``
+     - wide, narrow
+     - Input delay 40% of the obs_clk period, at the pin.
+   * - ``lane_data``, ``lane_valid``
+     - wide
+     - Output delay 50% of the ``lane_clk`` period, at the pin. The
+       upconverter captures on its own clock.
+   * - ``lane_data``, ``lane_valid``
+     - narrow
+     - Output delay 50% of the core period, against the mean clock arrival.
+   * - ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``
+     - all
+     - 2 ns maximum delay, from the stable window of the handshake.
+
+Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF.
+
+Lane ports
+==========
+
+``bsp_lane`` is placed as ``u_lane0`` to ``u_lane7`` with no parameter
+override. Its west edge faces the top's logic.
+
+.. list-table:: ``bsp_lane``
+   :header-rows: 1
+   :widths: 16 7 7 14 8 48
+
+   * - Name
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - 1
+     - in
+     - 
+     - west
+     - Core clock from the top mux, taken to the lane mux before the lane's
+       core tree.
+   * - ``core_rst_n``
+     - 1
+     - in
+     - core
+     - west
+     - Core reset from the top's reset synchronizer. It asserts
+       asynchronously, so it also clears the lane mux's core branch.
+   * - ``sub_data``
+     - 32
+     - in
+     - core
+     - west
+     - Subband sample {I16, Q16}.
+   * - ``sub_valid``
+     - 1
+     - in
+     - core
+     - west
+     - ``sub_data`` is valid, at most once per core cycle.
+   * - ``tap_valid``
+     - 1
+     - in
+     - core
+     - west
+     - Write ``tap_data`` to shadow register ``tap_addr``.
+   * - ``tap_addr``
+     - 3
+     - in
+     - core
+     - west
+     - 0 to 5 for tap t ({I16, Q16}, Q2.14), 6 for the trim start value
+       (Q2.14), 7 ignored. Taps at ``TAPS`` and above are ignored.
+   * - ``tap_data``
+     - 32
+     - in
+     - core
+     - west
+     - Shadow register data.
+   * - ``tap_commit``
+     - 1
+     - in
+     - core
+     - west
+     - One-cycle pulse. Copies the shadow taps and trim start into the
+       active set and restarts the trim.
+   * - ``ctl_bypass``
+     - 1
+     - in
+     - core
+     - west
+     - Level. Pass-through set with a trim gain of exactly 1.0 and no
+       adaptation. Its falling edge restarts the trim.
+   * - ``ctl_mute``
+     - 1
+     - in
+     - core
+     - west
+     - Level. Samples written to the FIFO carry mute = 1.
+   * - ``ctl_narrow``
+     - 1
+     - in
+     - core
+     - west
+     - Level. The lane mux selects the core clock when high and
+       ``lane_clk`` when low.
+   * - ``ctl_flush``
+     - 1
+     - in
+     - core
+     - west
+     - One-cycle pulse. Clears the FIR delay line and restarts the trim.
+   * - ``sts_overflow``
+     - 1
+     - out
+     - core
+     - west
+     - One-cycle pulse per sample dropped on a full FIFO.
+   * - ``sts_underflow``
+     - 1
+     - out
+     - core
+     - west
+     - One-cycle pulse per underflow event, crossed from the read side.
+   * - ``sts_dropped``
+     - 1
+     - out
+     - core
+     - west
+     - One-cycle pulse per sample dropped while either FIFO side is in reset.
+   * - ``sts_lane_reset``
+     - 1
+     - out
+     - core
+     - west
+     - Level. The output side is in reset (``lane_rst_n`` synchronized).
+   * - ``lane_clk``
+     - 1
+     - in
+     - 
+     - east
+     - Upconverter clock.
+   * - ``lane_rst_n``
+     - 1
+     - in
+     - asynchronous
+     - east
+     - Output domain reset. Also clears the lane mux's lane branch.
+   * - ``out_data``
+     - 32
+     - out
+     - lane output clock
+     - east
+     - Output sample {I16, Q16}.
+   * - ``out_valid``
+     - 1
+     - out
+     - lane output clock
+     - east
+     - Registered valid, ANDed at the port with ``lane_rst_n`` and held low
+       while the output domain is in reset.
+   * - ``scan_en``
+     - 1
+     - in
+     - scan_clk
+     - south
+     - Scan shift enable.
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - south
+     - Forces the lane mux's core branch.
+   * - ``scan_in``
+     - 4
+     - in
+     - scan_clk
+     - south
+     - The lane's four chain inputs.
+   * - ``scan_out``
+     - 4
+     - out
+     - scan_clk
+     - south
+     - The lane's four chain outputs.
+
+Tap bus
+-------
+
+The tap library drives ``tap_addr`` and ``tap_data`` to all lanes together
+and ``tap_valid`` and ``tap_commit`` to each lane separately. A load of one
+lane writes its ``TAPS`` taps and the trim start (address 6), one word per
+cycle, and then pulses ``tap_commit``. At ``TAPS`` = 6 the trim start written
+is 1.0. A commit copies the shadow as it stands after the writes of earlier
+cycles. The loader never writes and commits to the same lane in one cycle.
+The shadow keeps its contents between loads, and a core reset sets both the
+shadow and the active set to the pass-through set with a trim start of 1.0.
+
+Register port
+=============
+
+The register port is an asynchronous 4-phase handshake, served on the core
+clock:
+
+1. The host sets ``reg_addr``, ``reg_write`` and, for a write,
+   ``reg_wdata``, and holds them stable from at least 2 ns before it raises
+   ``reg_req`` until it sees ``reg_ack`` high.
+2. The block synchronizes ``reg_req`` through two flops, performs the
+   access, and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
+   ``reg_ack`` is high.
+3. The host drops ``reg_req``.
+4. The block drops ``reg_ack``. The host may raise the next request only
+   after ``reg_ack`` is low.
+
+::
+
+   reg_addr  ==X=========== held ==========X=========
+   reg_req   ____/~~~~~~~~~~~~~~~~~~\________________
+   reg_ack   ___________/~~~~~~~~~~~~~~~~~~\_________
+   reg_rdata -----------<===== valid ======>---------
+
+An access is acknowledged within 16 core cycles after ``reg_req`` rises,
+except where it waits for the library or the captures as described below.
+No access waits more than 4,096 core cycles while the core is out of reset.
+A write takes effect before its ack rises, so any access made after the ack
+sees it.
+
+While the core reset is asserted, ``reg_ack`` stays low and ``reg_req`` is
+ignored. If the reset is asserted during an access, ``reg_ack`` falls at the
+next core clock edge. A write interrupted in this way may or may not have
+been performed, which matters only for ``LIB_DATA`` because the SRAMs keep
+their contents. The host must then drop ``reg_req``. A request that is still
+high, or is raised, when the reset ends is served as a new access from the
+third rising core clock edge after ``rst_n`` rises.
+
+Register map
+============
+
+Addresses are word addresses. Bits that a field does not name read 0 and
+ignore writes. An address that is not listed reads 0, ignores writes and is
+acknowledged normally. A write to a read-only register is ignored, except
+that any write to ``LANE_COUNT`` or ``LANE_DROP`` clears it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 12 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x42535031
+     - Block identifier.
+   * - 0x001
+     - ``CONTROL``
+     - WO
+     - 
+     - Commands, see below. Reads 0.
+   * - 0x002
+     - ``TRAIN_CFG``
+     - RW
+     - 0
+     - Training settings, see below.
+   * - 0x003
+     - ``BAND``
+     - RW
+     - 0
+     - [3:0] temperature band used by reloads.
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - see below
+     - State, flags and training results.
+   * - 0x005
+     - ``NLMS_CYCLES``
+     - RO
+     - 0
+     - [7:0] longest NLMS iteration of the last training, in core cycles.
+   * - 0x006
+     - ``LIB_INDEX``
+     - RW
+     - 0
+     - [7:0] set index {lane, mode, band}, [10:8] word 0 to 5.
+   * - 0x007
+     - ``LIB_DATA``
+     - RW
+     - 
+     - The library word at ``LIB_INDEX``. Words 6 and 7 read 0 and ignore
+       writes.
+   * - 0x008
+     - ``CAP_INDEX``
+     - RW
+     - 0
+     - [9:0] sample 0 to 1023, [16] 1 for the observation capture, 0 for
+       the reference capture.
+   * - 0x009
+     - ``CAP_DATA``
+     - RO
+     - 
+     - The captured sample at ``CAP_INDEX``. Reference samples read as
+       {I16, Q16}, observation samples as {I14, Q14} with each half sign
+       extended to 16 bits.
+   * - 0x00A
+     - ``MUTE``
+     - RW
+     - 0
+     - [7:0] bit k mutes lane k.
+   * - 0x010 to 0x015
+     - ``RESULT_TAP``
+     - RO
+     - 0
+     - Tap t of the last trained set, {I16, Q16} in Q2.14. Taps at T and
+       above are 0, and registers at ``TAPS`` and above read 0.
+   * - 0x020 + k
+     - ``LANE_COUNT``
+     - RO, write clears
+     - 0
+     - Lane k's counts, [31:16] overflows and [15:0] underflows, each
+       saturating at 0xFFFF.
+   * - 0x028 + k
+     - ``LANE_DROP``
+     - RO, write clears
+     - 0
+     - [15:0] samples of lane k dropped while a side of its FIFO was in
+       reset, saturating at 0xFFFF.
+
+CONTROL
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Bit
+     - Command
+     - Effect
+   * - 0
+     - ``START``
+     - Starts a training with the settings in ``TRAIN_CFG``. Refused, with
+       ``START_REFUSED`` set and nothing else done, while ``SWITCH_PENDING``
+       or ``TRAIN_BUSY`` is high.
+   * - 1
+     - ``RELOAD``
+     - Reloads all eight lanes from the library for the current mode and
+       ``BAND``.
+   * - 2
+     - ``CLEAR_FLAGS``
+     - Clears the sticky flags and the abort cause.
+   * - 3
+     - ``ABORT``
+     - Aborts a busy training (cause 3). No effect when none is busy.
+
+TRAIN_CFG
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [2:0]
+     - lane
+     - Lane L to train.
+   * - [6:4]
+     - tap count
+     - Active taps T. 0, or a value above ``TAPS``, means ``TAPS``.
+   * - [11:8]
+     - step exponent
+     - The NLMS step is 2^-step.
+   * - [23:16]
+     - offset
+     - Signed alignment offset in samples, the centre of the lag search.
+   * - [24]
+     - library write
+     - 1 writes the trained set into the library at the latched index.
+
+The register reads back as written. A training uses the values that it
+latched at its START.
+
+STATUS
+------
+
+The flags ``TRAIN_DONE``, ``TRAIN_ABORTED``, ``START_REFUSED`` and
+``CAP_READ_REFUSED`` are sticky. They are set by their event and cleared only
+by ``CONTROL.CLEAR_FLAGS`` or a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - ``READY``
+     - The lanes hold library sets for the current mode. Low after a core
+       reset until a ``RELOAD`` completes, and low from the start of a mode
+       switch to its end.
+   * - [1]
+     - ``TRAIN_BUSY``
+     - A training runs. It falls when the training aborts, or when its
+       commit and any library write are complete.
+   * - [2]
+     - ``TRAIN_DONE``
+     - A training ended normally. Set as ``TRAIN_BUSY`` falls.
+   * - [3]
+     - ``TRAIN_ABORTED``
+     - A training was aborted.
+   * - [4]
+     - ``MODE``
+     - The mode register, 1 for narrow.
+   * - [5]
+     - ``SWITCH_PENDING``
+     - A mode switch is in progress.
+   * - [6]
+     - ``RELOAD_BUSY``
+     - A reload of all lanes is in progress, by ``RELOAD`` or by a mode
+       switch.
+   * - [7]
+     - ``START_REFUSED``
+     - A ``START`` was refused.
+   * - [8]
+     - ``CAP_READ_REFUSED``
+     - A ``CAP_DATA`` read was refused.
+   * - [11:9]
+     - abort cause
+     - The cause of the last abort (table below), 0 when none since the
+       last clear.
+   * - [19:16]
+     - k
+     - Signed normalization shift of the last training.
+   * - [27:24]
+     - lag
+     - Signed lag, -4 to 4, found by the last training.
+
+After a core reset ``STATUS`` reads 0 except ``MODE``, which shows the
+``mode_narrow`` pin. A ``STATUS`` read made after the ack of a ``CONTROL``
+write sees the command's first effects: ``TRAIN_BUSY`` or ``START_REFUSED``
+for a START, and ``RELOAD_BUSY`` or the finished reload for a RELOAD.
+
+Training
+========
+
+The host trains lane L like this:
+
+1. Write ``TRAIN_CFG``, then ``CONTROL.START``. The settings, the mode and
+   ``BAND`` are latched at the START.
+2. Send at least 1,200 accepted frames after the START's ack, with no gap on
+   ``in_valid``, and keep the loopback from lane L's output to
+   ``obs_data`` running. A gap in this window can underflow lane L and abort
+   the training.
+3. Poll ``STATUS`` until ``TRAIN_BUSY`` is low, then read ``TRAIN_DONE``,
+   ``TRAIN_ABORTED``, the abort cause, lag, k, ``RESULT_TAP`` and
+   ``NLMS_CYCLES``.
+
+From the START until ``TRAIN_BUSY`` falls, lane L's output is not defined
+sample by sample. It switches to pass-through and back at sample boundaries
+that the host cannot see. Once ``TRAIN_BUSY`` has fallen after a normal end,
+lane L holds the trained set, its trim restarted from 1.0 at the commit, and
+its FIR delay line holds the last ``TAPS`` samples that it received. If
+``in_valid`` was low from before the commit, lane L matches the model again
+from the next frame on. After an abort lane L keeps its previous set, with
+its trim restarted at an unknown sample, and a ``RELOAD`` with ``in_valid``
+low brings it back to a known state. The other lanes are not affected by a
+training.
+
+The captures stay readable through ``CAP_INDEX`` and ``CAP_DATA`` until the
+next training arms them. After an abort they hold whatever the aborted
+capture had written.
+
+``NLMS_CYCLES`` is cleared by each accepted START and holds the longest
+iteration so far, so during the NLMS pass it may be read while it grows.
+Lag and k are written when the training computes them. Read after
+``TRAIN_DONE``, they belong to that training. A read during a training may
+show the previous or the current values.
+
+.. list-table:: Abort causes in ``STATUS[11:9]``
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Code
+     - Cause
+   * - 1
+     - Mode change. The pin changed, or a switch was pending, before the
+       NLMS pass had finished.
+   * - 2
+     - Observation reset while the training was busy.
+   * - 3
+     - ``CONTROL.ABORT``.
+   * - 4
+     - Lane L's output side was in reset between the arm and the end of both
+       captures.
+   * - 5
+     - Lane L's FIFO overflowed or underflowed between the arm and the end
+       of both captures.
+   * - 6
+     - Core reset. Not visible, because the register resets.
+
+When two causes meet in one cycle the lower code is reported. A mode change
+after the NLMS pass has finished does not abort. The commit and library
+write are completed (the library write goes to the index latched at the
+START), and the switch then reloads every lane for the new mode.
+
+Resets
+======
+
+Each reset pin asserts at once and is released through a two-flop
+synchronizer on its own clock. "The reset ends" below means that release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_n``
+     - ``in_valid`` and ``reg_req`` are ignored and ``reg_ack`` is low. Every
+       ``lane_valid`` falls within two lane output clock periods after
+       ``rst_n`` falls, in both modes, and stays low. A training aborts
+       (cause 6, not visible). The SRAMs keep their contents.
+     - The frame presented at the third rising core clock edge after
+       ``rst_n`` rises is accepted, and frames at earlier edges are ignored.
+       The registers hold their reset values, the mode register holds the
+       pin's mode, and the lanes hold the pass-through set. Each lane's
+       FIFO starts once it holds 8 words, and its output ramps up over 16
+       words.
+   * - ``obs_rst_n``
+     - ``obs_valid`` is ignored. A busy training aborts (cause 2).
+     - ``obs_valid`` is taken from the third rising obs_clk edge after
+       ``obs_rst_n`` rises.
+   * - ``lane_rst_n[k]``
+     - ``lane_valid[k]`` is low at once. Lane k's FIFO is emptied, and
+       samples written meanwhile are dropped and counted in
+       ``LANE_DROP[k]``. A training of lane k aborts (cause 4) if its
+       captures are running. Other lanes run on.
+     - Samples are written again at most 8 core cycles after
+       ``lane_rst_n[k]`` rises. The output restarts once the FIFO holds 8
+       words, at 1/16 of the first word's value and at full value from the
+       16th word.
+
+The samples that lane k loses to a lane reset are those in its FIFO when the
+reset asserts and those counted in ``LANE_DROP[k]``. The words after the
+restart are the lane's model stream from the first sample not dropped,
+ramped as stated.
+
+Mode change
+===========
+
+A mode change is made on ``mode_narrow`` with ``in_valid`` low, and
+``in_valid`` is ignored from the change until ``READY`` rises. The sequence
+(drain 64 core cycles, flush, switch the muxes, reload all lanes for the new
+mode and ``BAND``) is given in the specification, section "Mode changes".
+``SWITCH_PENDING`` is high and ``READY`` low throughout. After ``READY``
+rises, every lane restarts from zero state with its library set, and the
+next accepted frame is frame 0 of the bank. A pin change during a core reset
+starts no sequence, because the mux follows the pin directly while the core
+is in reset. If the pin changes again before a sequence ends, another
+sequence follows at once.
+
+Where requests meet
+===================
+
+The tap library serves one job at a time in order of arrival: a reload of
+all lanes, a trained set (lane load, then library write if asked) and a host
+``LIB_DATA`` access. The cases below give the outcome wherever two requests
+can meet on one address or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Host ``LIB_DATA`` access while the engine loads lane L or writes the
+       library
+     - The access waits (ack delayed) until the engine's job is complete,
+       then is performed. A host write to a word that the engine wrote
+       therefore leaves the host's value, and a read returns the engine's.
+   * - Host ``LIB_DATA`` access during a reload
+     - The access waits until the reload is complete. The lanes get the
+       contents from before a host write.
+   * - ``START`` during a mode switch
+     - Refused (``START_REFUSED``).
+   * - ``START`` while a training is busy
+     - Refused (``START_REFUSED``). The running training is not affected.
+   * - ``START`` during a reload
+     - Accepted. The training's commit queues behind the reload.
+   * - ``CAP_DATA`` read while a capture is armed or running
+     - Returns 0 and sets ``CAP_READ_REFUSED``. Between the START and the
+       arm, about 32 core cycles, a read may return the previous capture's
+       sample or be refused.
+   * - ``CAP_DATA`` read during the lag search or NLMS pass
+     - Served between the engine's accesses. The ack can be delayed by up
+       to one NLMS iteration.
+   * - ``RELOAD`` during a training
+     - Performed at once. Lane L, being in pass-through, takes the set into
+       its active set without using it. At the end of the training the
+       trained set is committed and replaces it. After an abort lane L keeps
+       the reloaded set.
+   * - ``RELOAD`` that arrives while the loader commits a trained set
+     - Performed after the commit and library write. Lane L then ends with
+       the library's set, which is the trained set only when the library
+       write bit was set.
+   * - ``RELOAD`` while a reload or a mode switch is in progress
+     - Held and performed after it ends. At most one ``RELOAD`` is held, and
+       further ones merge with it.
+   * - Write to ``TRAIN_CFG`` during a training
+     - The register takes the value. The running training keeps the
+       settings latched at its START, and the next START uses the new ones.
+   * - Write to ``BAND`` during a reload
+     - The register takes the value. The running reload uses the band
+       latched at its start, so the lanes hold the old band's sets until the
+       next ``RELOAD``.
+   * - Write to ``BAND`` during a training
+     - No effect on the training, which latched its index at the START.
+   * - Several commands in one ``CONTROL`` write
+     - Applied in the order ``CLEAR_FLAGS``, ``ABORT``, ``RELOAD``,
+       ``START``. A ``START`` is judged against ``TRAIN_BUSY`` as it was
+       before the write, so ``ABORT`` with ``START`` stops a running
+       training and refuses the ``START``, and ``START`` with ``ABORT`` and
+       no training running starts one that the ``ABORT`` does not touch.
+       Flags raised by the later commands survive the ``CLEAR_FLAGS``.
+   * - Mode change during a reload
+     - The running reload completes before the flush. The switch then
+       reloads every lane for the new mode, so the lanes end with the new
+       mode's sets.
+   * - Mode change during a training
+     - Aborts it (cause 1) before its NLMS pass has finished. After that
+       the commit and library write are completed, and the switch's reload
+       follows.
+   * - Read of ``LANE_COUNT``, ``LANE_DROP`` or ``NLMS_CYCLES`` while it
+       counts
+     - Returns the value of one core cycle during the access. Both halves
+       of ``LANE_COUNT`` come from the same cycle. An event in that cycle
+       may or may not be included.
+   * - Write to ``LANE_COUNT`` or ``LANE_DROP`` in the cycle of an event
+     - The event is counted after the clear, and the counter reads 1.
+   * - ``CLEAR_FLAGS`` in the cycle that sets a flag
+     - The flag is set.
+   * - Write to ``MUTE`` during traffic
+     - Each lane changes at a sample boundary. Which sample is the first
+       muted one is not defined. The output ramps down over 16 words.
+   * - ``RELOAD`` or ``tap_commit`` with frames in flight
+     - Each lane changes at a sample boundary, lane 0 first. Which sample is
+       the first with the new set is not defined. A host that needs an
+       exact boundary issues the ``RELOAD`` with ``in_valid`` low.
