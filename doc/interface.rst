@@ -422,8 +422,8 @@ A write takes effect before its ack rises, so any access made after the ack
 sees it.
 
 While the core reset is asserted, ``reg_ack`` stays low and ``reg_req`` is
-ignored. If the reset is asserted during an access, ``reg_ack`` falls at the
-next core clock edge. A write interrupted in this way may or may not have
+ignored. If the reset is asserted during an access, ``reg_ack`` falls at
+once. A write interrupted in this way may or may not have
 been performed, which matters only for ``LIB_DATA`` because the SRAMs keep
 their contents. The host must then drop ``reg_req``. A request that is still
 high, or is raised, when the reset ends is served as a new access from the
@@ -475,7 +475,8 @@ that any write to ``LANE_COUNT`` or ``LANE_DROP`` clears it.
      - ``NLMS_CYCLES``
      - RO
      - 0
-     - [7:0] longest NLMS iteration of the last training, in core cycles.
+     - [7:0] longest NLMS iteration of the last training that ended
+       normally, in core cycles.
    * - 0x006
      - ``LIB_INDEX``
      - RW
@@ -670,11 +671,9 @@ The captures stay readable through ``CAP_INDEX`` and ``CAP_DATA`` until the
 next training arms them. After an abort they hold whatever the aborted
 capture had written.
 
-``NLMS_CYCLES`` is cleared by each accepted START and holds the longest
-iteration so far, so during the NLMS pass it may be read while it grows.
-Lag and k are written when the training computes them. Read after
-``TRAIN_DONE``, they belong to that training. A read during a training may
-show the previous or the current values.
+``NLMS_CYCLES``, lag and k are written when a training ends normally and
+keep their values through an abort. Read after ``TRAIN_DONE``, they belong to
+that training.
 
 .. list-table:: Abort causes in ``STATUS[11:9]``
    :header-rows: 1
@@ -684,7 +683,7 @@ show the previous or the current values.
      - Cause
    * - 1
      - Mode change. The pin changed, or a switch was pending, before the
-       NLMS pass had finished.
+       engine had finished normalizing the taps.
    * - 2
      - Observation reset while the training was busy.
    * - 3
@@ -699,7 +698,7 @@ show the previous or the current values.
      - Core reset. Not visible, because the register resets.
 
 When two causes meet in one cycle the lower code is reported. A mode change
-after the NLMS pass has finished does not abort. The commit and library
+after the engine has normalized the taps does not abort. The commit and library
 write are completed (the library write goes to the index latched at the
 START), and the switch then reloads every lane for the new mode.
 
@@ -828,11 +827,10 @@ can meet on one address or resource.
        reloads every lane for the new mode, so the lanes end with the new
        mode's sets.
    * - Mode change during a training
-     - Aborts it (cause 1) before its NLMS pass has finished. After that
-       the commit and library write are completed, and the switch's reload
-       follows.
-   * - Read of ``LANE_COUNT``, ``LANE_DROP`` or ``NLMS_CYCLES`` while it
-       counts
+     - Aborts it (cause 1) until the engine has normalized the taps. After
+       that the commit and library write are completed, and the switch's
+       reload follows.
+   * - Read of ``LANE_COUNT`` or ``LANE_DROP`` while it counts
      - Returns the value of one core cycle during the access. Both halves
        of ``LANE_COUNT`` come from the same cycle. An event in that cycle
        may or may not be included.

@@ -511,7 +511,7 @@ of each) or the main tap saturates and the fit degrades.
 One iteration, from tap register to updated tap register, must take at most
 20 core cycles at T = 4. The engine shares one complex multiplier of at most
 three pipeline stages for y, the update and the lag search. It measures its
-longest iteration and reports it in ``NLMS_CYCLES``. At 20 cycles a pass of
+longest iteration and reports it in ``NLMS_CYCLES`` when the training ends. At 20 cycles a pass of
 about 1,020 iterations takes about 17 us in wide mode.
 
 Normalization
@@ -537,7 +537,8 @@ A training ends with ``TRAIN_ABORTED``, a cause code in ``STATUS``, no
 commit and no library write on any of these events:
 
 * a mode change (``SWITCH_PENDING`` rises or is high), an observation reset,
-  a host ``ABORT`` or a core reset, at any time while the training is busy
+  a host ``ABORT`` or a core reset, at any time until the engine has
+  normalized the taps
 * a reset of lane L's output side, or an overflow or underflow of lane L's
   FIFO, between the arm and the end of both captures
 
