@@ -1,0 +1,242 @@
+# Dronero-BSP band splitter: synthesis, layout and checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place-lane
+.DELETE_ON_ERROR:
+
+FLOW_HOME    ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
+THREADS      ?= 4
+SYNTH_EFFORT ?= medium
+EQUIV_BUDGET ?= 1200
+
+# build/ is a link to a cache on the team's machines and a plain folder elsewhere.
+BUILD := build
+$(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi)
+
+include tools/tools.mk
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SYNTH_LIBS   := $(foreach vt,LVT RVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+FAST_LIBS    := $(subst _SS_,_FF_,$(SYNTH_LIBS))
+MACRO_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# Scan flops come from the swap after the floorplan, and DFFHQx4 has no scan twin.
+SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# Sources
+PACKAGES     := $(wildcard rtl/lane/*_pkg.sv) $(wildcard rtl/top/*_pkg.sv)
+COMMON_RTL   := $(sort $(wildcard rtl/common/*.sv))
+LANE_RTL     := $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lane/*.sv)))
+TOP_RTL      := $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
+LANE_SOURCES := $(PACKAGES) $(COMMON_RTL) $(LANE_RTL)
+TOP_SOURCES  := $(PACKAGES) $(COMMON_RTL) $(TOP_RTL)
+LANE_SDC     := constraints/bsp_lane.sdc
+TOP_SDC      := constraints/bsp_top.sdc
+
+# Content stamps
+# A stage reruns when the hash of its inputs changes. The stamp keeps its date otherwise, so a fresh checkout
+# or a touched file redoes nothing.
+.PHONY: FORCE
+FORCE:
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Per level
+LANE := $(BUILD)/bsp_lane
+TOP  := $(BUILD)/bsp_top
+LANE_NETLIST := $(LANE)/synth/bsp_lane.v
+TOP_NETLIST  := $(TOP)/synth/bsp_top.v
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOL_VARS) \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' SKIP_REPORT_METRICS=1
+
+ORFS_LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bsp_lane/config.mk WORK_HOME=$(CURDIR)/$(LANE)/orfs \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(LANE_NETLIST) SDC_FILE=$(CURDIR)/$(LANE_SDC)
+LANE_RESULTS = $(LANE)/orfs/results/asap7/bsp_lane/base
+
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bsp_top/config.mk WORK_HOME=$(CURDIR)/$(TOP)/orfs \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) SDC_FILE=$(CURDIR)/$(TOP_SDC) \
+  LANE_ABSTRACT=$(CURDIR)/$(LANE)/abstract
+TOP_RESULTS = $(TOP)/orfs/results/asap7/bsp_top/base
+
+# ---------------------------------------------------------------------------------------------------------
+# Synthesis
+
+$(LANE)/synth.stamp: FORCE
+	$(call stamp,$@,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl,$(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+$(LANE_NETLIST): $(LANE)/synth.stamp
+	@mkdir -p $(@D)
+	@echo "synthesis of bsp_lane"
+	@$(call synthesize,bsp_lane,$(@D),$(LANE_SOURCES),$(LANE_SDC),,,)
+	@tail -4 $(@D)/synth.log | grep -E 'FLOW-04[0-4]' || true
+
+$(TOP)/synth.stamp: FORCE
+	$(call stamp,$@,$(TOP_SOURCES) $(LANE_SOURCES) $(TOP_SDC) tools/synth.tcl,$(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+# The lane is a black box here. Its layout and timing views come from its own placement.
+$(TOP_NETLIST): $(TOP)/synth.stamp
+	@mkdir -p $(@D)
+	@echo "synthesis of bsp_top"
+	@$(call synthesize,bsp_top,$(@D),$(TOP_SOURCES) $(LANE_RTL),$(TOP_SDC),bsp_lane,$(MACRO_LIBS),$(MACRO_LEFS))
+	@tail -4 $(@D)/synth.log | grep -E 'FLOW-04[0-4]' || true
+
+.PHONY: synth-lane synth-top
+synth-lane: $(LANE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# ---------------------------------------------------------------------------------------------------------
+# Floorplan and placement of the lane
+
+LANE_FLOORPLAN_FILES := flow/bsp_lane/config.mk flow/bsp_lane/outline.mk flow/bsp_lane/pins.tcl \
+  flow/bsp_lane/pdn.tcl flow/scan_swap.tcl $(LANE_SDC)
+LANE_PLACE_FILES := flow/scan_stitch.tcl flow/export.tcl flow/views.tcl
+
+$(LANE)/floorplan.stamp: $(LANE_NETLIST) FORCE
+	$(call stamp,$@,$(LANE_NETLIST) $(LANE_FLOORPLAN_FILES),$(LAYOUT_DONT_USE))
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE)/floorplan.stamp
+	@echo "floorplan of bsp_lane"
+	@rm -rf $(LANE)/orfs
+	@mkdir -p $(LANE_RESULTS)
+	@cp $(LANE_NETLIST) $(LANE_RESULTS)/1_2_yosys.v
+	@cp $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
+	@$(ORFS_LANE) do-1_synth do-floorplan > $(LANE)/floorplan.log 2>&1 || { tail -30 $(LANE)/floorplan.log; false; }
+
+$(LANE)/place.stamp: $(LANE)/floorplan.stamp FORCE
+	$(call stamp,$@,$(LANE)/floorplan.stamp $(LANE_PLACE_FILES),)
+
+$(LANE)/bsp_lane.place.def: $(LANE)/place.stamp $(LANE_RESULTS)/2_floorplan.odb
+	@echo "placement of bsp_lane"
+	@$(ORFS_LANE) do-place > $(LANE)/place.log 2>&1 || { tail -30 $(LANE)/place.log; false; }
+	@mkdir -p $(LANE)/abstract
+	@DESIGN=bsp_lane RESULTS=$(LANE_RESULTS) OUT=$(LANE) $(call pnr_script,flow/export.tcl,$(LANE)/export.log)
+	@for corner in slow fast; do \
+	  CORNER=$$corner RESULTS=$(LANE_RESULTS) OUT=$(LANE) SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    LIBS="$$( [ $$corner = slow ] && echo '$(SYNTH_LIBS)' || echo '$(FAST_LIBS)' )" \
+	    $(call pnr_script,flow/views.tcl,$(LANE)/views_$$corner.log); \
+	done
+
+.PHONY: place-lane
+place-lane: $(LANE)/bsp_lane.place.def
+
+# ---------------------------------------------------------------------------------------------------------
+# Floorplan and placement of the top
+
+TOP_FLOORPLAN_FILES := flow/bsp_top/config.mk flow/bsp_lane/outline.mk flow/bsp_top/floorplan.tcl \
+  flow/bsp_top/pins.tcl flow/bsp_top/macros.tcl flow/bsp_top/pdn.tcl flow/scan_swap.tcl $(TOP_SDC)
+
+$(TOP)/floorplan.stamp: $(TOP_NETLIST) $(LANE)/bsp_lane.place.def FORCE
+	$(call stamp,$@,$(TOP_NETLIST) $(LANE)/abstract/bsp_lane.lef $(TOP_FLOORPLAN_FILES),$(LAYOUT_DONT_USE))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/floorplan.stamp
+	@echo "floorplan of bsp_top"
+	@rm -rf $(TOP)/orfs
+	@mkdir -p $(TOP_RESULTS)
+	@cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	@cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	@$(ORFS_TOP) do-1_synth do-floorplan > $(TOP)/floorplan.log 2>&1 || { tail -30 $(TOP)/floorplan.log; false; }
+
+$(TOP)/place.stamp: $(TOP)/floorplan.stamp FORCE
+	$(call stamp,$@,$(TOP)/floorplan.stamp $(LANE_PLACE_FILES),)
+
+$(TOP)/bsp_top.place.def: $(TOP)/place.stamp $(TOP_RESULTS)/2_floorplan.odb
+	@echo "placement of bsp_top"
+	@$(ORFS_TOP) do-place > $(TOP)/place.log 2>&1 || { tail -30 $(TOP)/place.log; false; }
+	@DESIGN=bsp_top RESULTS=$(TOP_RESULTS) OUT=$(TOP) $(call pnr_script,flow/export.tcl,$(TOP)/export.log)
+
+.PHONY: place-top
+place-top: $(TOP)/bsp_top.place.def
+
+# ---------------------------------------------------------------------------------------------------------
+# Checks
+
+# Placed timing by mode, utilization and a picture
+$(LANE)/place_report.txt: $(LANE)/bsp_lane.place.def scripts/report_place.tcl scripts/picture.tcl
+	@for mode in wide narrow; do \
+	  SIGNOFF_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=bsp_lane RESULTS=$(LANE_RESULTS) LIBS='$(SYNTH_LIBS)' SDC=$(LANE_SDC) \
+	    $(call pnr_script,scripts/report_place.tcl,$(LANE)/report_$$mode.log); \
+	  grep '^placed' $(LANE)/report_$$mode.log; \
+	done | tee $@
+	@DEF=$(LANE)/bsp_lane.place.def PICTURE=$(LANE)/bsp_lane.place.png \
+	  LEFS='$(TECH_LEF) $(CELL_LEFS)' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(LANE)/picture.log 2>&1
+
+$(TOP)/place_report.txt: $(TOP)/bsp_top.place.def scripts/report_place.tcl scripts/picture.tcl
+	@for mode in wide narrow; do \
+	  SIGNOFF_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=bsp_top RESULTS=$(TOP_RESULTS) SDC=$(TOP_SDC) \
+	    LIBS='$(SYNTH_LIBS) $(MACRO_LIBS) $(LANE)/abstract/bsp_lane_slow.lib' \
+	    $(call pnr_script,scripts/report_place.tcl,$(TOP)/report_$$mode.log); \
+	  grep '^placed' $(TOP)/report_$$mode.log; \
+	done | tee $@
+	@DEF=$(TOP)/bsp_top.place.def PICTURE=$(TOP)/bsp_top.place.png \
+	  LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE)/abstract/bsp_lane.lef' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(TOP)/picture.log 2>&1
+
+.PHONY: report-lane report-top
+report-lane: $(LANE)/place_report.txt
+report-top: $(TOP)/place_report.txt
+
+# Floorplan and scan targets of the placed levels
+.PHONY: check-floorplan check-floorplan-lane check-floorplan-top
+check-floorplan: check-floorplan-lane $(if $(wildcard $(TOP)/bsp_top.place.def),check-floorplan-top)
+check-floorplan-lane: $(LANE)/bsp_lane.place.def
+	@DESIGN=bsp_lane RESULTS=$(LANE_RESULTS) CONFIG=flow/bsp_lane/config.mk \
+	  $(call pnr_script,scripts/check_floorplan.tcl,$(LANE)/check_floorplan.log)
+	@grep -E '^(FAIL|PASS|check)' $(LANE)/check_floorplan.log
+check-floorplan-top: $(TOP)/bsp_top.place.def
+	@DESIGN=bsp_top RESULTS=$(TOP_RESULTS) CONFIG=flow/bsp_top/config.mk \
+	  $(call pnr_script,scripts/check_floorplan.tcl,$(TOP)/check_floorplan.log)
+	@grep -E '^(FAIL|PASS|check)' $(TOP)/check_floorplan.log
+
+# Equivalence of the placed lane with its RTL
+$(LANE)/equivalence.stamp: $(LANE)/bsp_lane.place.def FORCE
+	$(call stamp,$@,$(LANE)/bsp_lane.place.v $(LANE_SOURCES) tools/equivalence.sh,$(EQUIV_BUDGET))
+
+$(LANE)/equivalence.pass: $(LANE)/equivalence.stamp
+	@echo "equivalence of the placed bsp_lane"
+	@$(call equivalence,bsp_lane,$(LANE)/equivalence,$(LANE)/bsp_lane.place.v,$(LANE_SOURCES),,,core_clk lane_clk,scan_out)
+	@touch $@
+
+.PHONY: equivalence-lane
+equivalence-lane: $(LANE)/equivalence.pass
+
+# Constraints and taps before routing
+.PHONY: early early-lane early-top
+early: early-lane early-top
+early-lane: $(LANE)/bsp_lane.place.def
+	signoff run signoff/bsp_lane.toml --early $(LANE)/bsp_lane.place.def
+early-top: $(if $(wildcard $(TOP)/bsp_top.place.def),$(TOP)/bsp_top.place.def,$(TOP_NETLIST))
+	signoff run signoff/bsp_top.toml --early $<
+
+# Landing checks
+.PHONY: test
+test:
+	signoff run signoff/bsp_top.toml --only lock,design,bench
+	$(MAKE) place-lane
+	$(MAKE) equivalence-lane
+	$(MAKE) early-lane
+	$(MAKE) early-top
+	$(MAKE) check-floorplan-lane
+
+.PHONY: clean-lane clean-top
+clean-lane:
+	rm -rf $(LANE)
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,34 @@
+# Lane partition (bsp_lane), placed eight times at the top
+
+export DESIGN_NAME     = bsp_lane
+export DESIGN_NICKNAME = bsp_lane
+export PLATFORM        = asap7
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# Synthesis
+export CORNER        = WC
+export ASAP7_USE_VT  = LVT RVT SLVT
+export CORNERS       = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan
+include $(FLOW_DIR)outline.mk
+export DIE_AREA     = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
+export CORE_AREA    = 1.08 1.08 $(shell echo "$(LANE_WIDTH) - 1.08" | bc) $(shell echo "$(LANE_HEIGHT) - 1.08" | bc)
+export IO_CONSTRAINTS     = $(FLOW_DIR)pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)../scan_swap.tcl
+export SCAN_CHAINS        = 4
+export SCAN_EXCLUDE       = *clock_mux* *reset_sync*
+export PDN_TCL            = $(FLOW_DIR)pdn.tcl
+
+# Placement
+export PLACE_DENSITY  = 0.68
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)../scan_stitch.tcl
+export IO_PLACER_H    = M4
+export IO_PLACER_V    = M5
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

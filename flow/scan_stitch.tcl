@@ -1,0 +1,194 @@
+# Scan chain stitching by location, after the first global placement
+# Each clock domain gets its own chains, so that no chain needs a lockup latch. A chain snakes up and down columns
+# of its own band and starts and ends at the south edge, where scan_in and scan_out lie.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(SCAN_CHAINS)
+set column_width 3.0
+set max_length 1000
+set units [$block getDbUnitsPerMicron]
+
+# The root of a flop's clock, through clock gates and buffers
+proc clock_root { net } {
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      return $net
+    }
+    set master [[$driver getInst] getMaster]
+    set master_name [$master getName]
+    if { [string match ICG* $master_name] } {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|HB)} $master_name] } {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      return $net
+    }
+  }
+  return $net
+}
+
+# The flop that drives a net, through buffers and inverters
+proc source_flop { net } {
+  for { set depth 0 } { $depth < 4 } { incr depth } {
+    if { $net eq "NULL" } {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if { [regexp {^(SDF|DFF)} $master_name] } {
+      return $inst
+    }
+    if { ![regexp {^(BUF|INV|HB)} $master_name] } {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Scan flops by clock domain
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match SDF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set root [[clock_root [[$inst findITerm CLK] getNet]] getName]
+  dict lappend domains $root $inst
+}
+set flop_total 0
+dict for { root flops } $domains {
+  incr flop_total [llength $flops]
+}
+if { $flop_total == 0 } {
+  error "scan stitch found no scan flops"
+}
+
+# Chains for each domain, by its share of the flops
+set shares {}
+dict for { root flops } $domains {
+  set count [expr { max(1, round(double($chain_count) * [llength $flops] / $flop_total)) }]
+  dict set shares $root $count
+}
+while { [tcl::mathop::+ {*}[dict values $shares]] > $chain_count } {
+  set largest ""
+  dict for { root count } $shares {
+    if { $count > 1 && ($largest eq "" || $count > [dict get $shares $largest]) } {
+      set largest $root
+    }
+  }
+  if { $largest eq "" } {
+    error "scan stitch needs more chains than the $chain_count scan ports"
+  }
+  dict incr shares $largest -1
+}
+while { [tcl::mathop::+ {*}[dict values $shares]] < $chain_count } {
+  set fullest ""
+  dict for { root count } $shares {
+    set load [expr { double([llength [dict get $domains $root]]) / $count }]
+    if { $fullest eq "" || $load > $best_load } {
+      set fullest $root
+      set best_load $load
+    }
+  }
+  dict incr shares $fullest
+}
+
+# Order by location
+set chains {}
+dict for { root flops } $domains {
+  set count [dict get $shares $root]
+  set by_x [lsort -real -index 1 [lmap inst $flops {
+    lassign [$inst getLocation] x y
+    list $inst [expr { double($x) / $units }] [expr { double($y) / $units }]
+  }]]
+  set band_size [expr { int(ceil(double([llength $by_x]) / $count)) }]
+  for { set band 0 } { $band < $count } { incr band } {
+    set members [lrange $by_x [expr { $band * $band_size }] [expr { ($band + 1) * $band_size - 1 }]]
+    if { [llength $members] == 0 } {
+      continue
+    }
+    set left [lindex $members 0 1]
+    set right [lindex $members end 1]
+    set columns [expr { max(2, 2 * int(ceil(($right - $left) / (2.0 * $column_width)))) }]
+    set width [expr { max(($right - $left) / $columns, 0.001) }]
+    set keyed {}
+    foreach member $members {
+      lassign $member inst x y
+      set column [expr { min($columns - 1, int(($x - $left) / $width)) }]
+      set height [expr { $column % 2 == 0 ? $y : -$y }]
+      lappend keyed [list $inst $column $height]
+    }
+    set ordered [lsort -real -index 2 $keyed]
+    set ordered [lsort -integer -index 1 $ordered]
+    set chain [lmap item $ordered { lindex $item 0 }]
+    if { [llength $chain] > $max_length } {
+      error "scan chain of $root has [llength $chain] flops, over $max_length"
+    }
+
+    # A chain must not end on the first stage of a synchronizer, since its output would leave unsynchronized.
+    set last [lindex $chain end]
+    set source [source_flop [[$last findITerm D] getNet]]
+    if { $source ne "" && [llength $chain] > 1 } {
+      set source_root [[clock_root [[$source findITerm CLK] getNet]] getName]
+      if { $source_root ne $root } {
+        set chain [linsert [lrange $chain 0 end-1] end-1 $last]
+      }
+    }
+    lappend chains $chain
+  }
+}
+
+# Chains are numbered from west to east so that scan_in[0] is the westmost.
+set chains [lsort -real -command {apply {{a b} {
+  expr { [lindex [[lindex $a 0] getLocation] 0] - [lindex [[lindex $b 0] getLocation] 0] }
+}}} $chains]
+
+# Stitch
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set index 0
+foreach chain $chains {
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach inst $chain {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if { $previous eq "NULL" } {
+      set previous [odb::dbNet_create $block "scan_chain_${index}_[$inst getId]"]
+      $output connect $previous
+    }
+  }
+
+  # scan_out comes from the RTL tied low. The tie goes, and a buffer drives the port from the chain's end.
+  set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  foreach iterm [$port_net getITerms] {
+    set tie [$iterm getInst]
+    $iterm disconnect
+    if { [string match TIE* [[$tie getMaster] getName]] } {
+      odb::dbInst_destroy $tie
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[[lindex $chain end] getLocation]
+  $buffer setPlacementStatus PLACED
+
+  puts "Scan chain $index: [llength $chain] flops"
+  incr index
+}

@@ -1,0 +1,9 @@
+# Small picture of a placed DEF, cells and macros without the power grid
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+save_image -width 640 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  $::env(PICTURE)

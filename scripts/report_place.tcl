@@ -1,0 +1,46 @@
+# Placed timing at SS for one mode, utilization and threshold mix
+
+set design $::env(DESIGN)
+set mode $::env(SIGNOFF_MODE)
+
+read_db $::env(RESULTS)/3_place.odb
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+
+# Cell area over the core, taps included, macros and hardened blocks counted apart
+set block [ord::get_db_block]
+set units [expr { double([$block getDbUnitsPerMicron]) }]
+set core [$block getCoreArea]
+set core_area [expr { [$core dx] / $units * [$core dy] / $units }]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [$master getWidth] / $units * [$master getHeight] / $units }]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + $area }]
+    continue
+  }
+  set cell_area [expr { $cell_area + $area }]
+  if { [$master getType] ne "CORE_WELLTAP" } {
+    incr cells
+    if { [string match *_SL [$master getName]] } {
+      incr slvt
+    }
+  }
+}
+set utilization [expr { 100.0 * $cell_area / ($core_area - $macro_area) }]
+
+set wns [sta::format_time [sta::worst_slack_cmd max] 3]
+set tns [sta::format_time [sta::total_negative_slack_cmd max] 3]
+puts [format "placed %s %s: WNS %.1f ps, TNS %.1f ps, utilization %.1f%%, cells %d, SLVT %.1f%%" \
+  $design $mode $wns $tns $utilization $cells [expr { 100.0 * $slvt / $cells }]]
