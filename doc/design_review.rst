@@ -40,7 +40,7 @@ as a script or run record of the flow.
      - The engine finds the lag over plus and minus four samples around the
        offset before NLMS. The offset is free within that window.
      - ``test=cases`` (r2_a and r2_b, observation two samples apart, same
-       taps as the model).
+       taps as the model) and ``test=train``.
    * - R3
      - With a 14-bit observation against a 16-bit reference the trained main
        tap carries the loop gain, and a -12 dBFS sample overflows the FIR
@@ -50,7 +50,7 @@ as a script or run record of the flow.
        and 1 in magnitude before any commit. The trim reaches 2.0, and FIR
        and trim outputs saturate.
      - ``test=cases`` (r3, full-scale carrier with the observation 6 dB
-       low, no clipping, model match).
+       low, no clipping, model match) and ``test=train``.
    * - R4
      - A mode switch 8 us into a 15 us NLMS pass reloads the lanes, and the
        engine then commits a wide-mode set into a narrow-mode lane and
@@ -143,7 +143,7 @@ as a script or run record of the flow.
      - minor
      - The window power has a floor (2^20) and the tap accumulators
        saturate.
-     - ``test=cases`` (r14, silent observation window).
+     - ``test=cases`` (r14, silent observation window) and ``test=train``.
    * - S1
      - The odd bins need the sign (-1)^(k m) with m counting frames taken.
        Flipping it every cycle inverts lanes 1, 3, 5 and 7 after any idle

@@ -762,9 +762,9 @@ sequence follows at once.
 Where requests meet
 ===================
 
-The tap library serves one job at a time in order of arrival: a reload of
-all lanes, a trained set (lane load, then library write if asked) and a host
-``LIB_DATA`` access. The cases below give the outcome wherever two requests
+The tap library serves one job at a time, in order of arrival. A job is a
+reload of all lanes, a trained set (lane load, then library write if asked)
+or a host ``LIB_DATA`` access. The cases below give the outcome wherever two requests
 can meet on one address or resource.
 
 .. list-table::

@@ -1,6 +1,6 @@
-===========================================================
-Dronero-BSP band splitter and precompensator: specification
-===========================================================
+==========================================================
+Dronero-BSP band splitter and precompensator specification
+==========================================================
 
 The design
 ==========
@@ -196,14 +196,14 @@ coefficients by that script, is:
 
 The stopband that matters starts at 3/16. After decimation by 4, a component
 at frequency f folds onto f - 1/4, so the first alias that reaches a channel's
-passband (within 1/16 of its centre) comes from 1/4 - 1/16 = 3/16 away. Below
-3/16 the filter only has to keep the neighbouring channels apart, which the
-2x oversampling leaves to the lane's own band edge. The coefficients are
+passband (within 1/16 of its centre) comes from 1/4 - 1/16 = 3/16 away.
+Components between 1/16 and 3/16 fold only into the subband's own edges,
+outside the carrier, which is what the 2x oversampling buys. The coefficients are
 16 bits, which puts the floor of any rounded design of this kind near
 -76 to -78 dB, so more taps would buy flatness, not stopband.
 
-The bank costs 96 constant multiplications per core cycle: eight branches,
-six coefficients each, on I and Q. Folding the symmetric pairs does not
+The bank costs 96 constant multiplications per core cycle, because each of
+the eight branches applies six coefficients to I and to Q. Folding the symmetric pairs does not
 help, because h[i] and h[47-i] sit in branches p and 7-p and act on different
 samples. Each multiplication is built as shift-and-add from the coefficient's
 canonical signed-digit form. The 48 coefficients have 46 nonzero values and
@@ -378,8 +378,8 @@ Memories
 
 All nine SRAMs are at the top, behind one wrapper per type
 (``bsp_sram_256x64`` and ``bsp_regfile_128x64``). The project supplies its own
-simulation models with the macros' real pins, because the kit ships none that
-fit.
+simulation models of both macros with their real pins, because the kit has
+no usable model of ``fakeregfile_128x64``.
 
 .. list-table::
    :header-rows: 1
@@ -411,8 +411,8 @@ Reference capture word w (0 to 511) is in bank w[8] at address w[7:0]. Bits
 sample {I16, Q16}.
 
 Observation capture word w is in bank w[8:7] at address w[6:0]. It holds the
-``obs_data`` word as received: bits [27:0] are sample 2w (the earlier) and
-bits [55:28] sample 2w+1, each {I14, Q14}. Bits [63:56] are 0.
+``obs_data`` word as received, with sample 2w (the earlier) in bits [27:0]
+and sample 2w+1 in bits [55:28], each {I14, Q14}. Bits [63:56] are 0.
 
 A library set is addressed by its index {lane[2:0], mode, band[3:0]}, with
 mode 1 for narrow. SRAM j (0 to 2) holds words 2j in bits [63:32] and 2j+1
@@ -477,6 +477,13 @@ The lag is the first l, in the order -4 to 4, with the strictly largest
 metric, and the alignment is a = offset + lag. The aligned observation is
 o[n] = obs[n + a], with 0 outside 0 to 1023. The host's offset therefore has
 to be right within four samples, and the rest is found here.
+
+Note that the metric is not invariant to rotation. It reads up to 41% high
+when C lies at 45 degrees, and over 256 samples the correlation peak of a
+carrier that fills only a small part of the subband is broad. The lag is
+therefore reliable only for carriers that fill a good part of the subband
+rate, such as the 40% of the test cases, and a narrow carrier can end one
+sample off.
 
 NLMS
 ----
@@ -761,7 +768,7 @@ in the pin's mode.
 
 After a core reset the lanes hold the pass-through set and ``READY`` stays
 low until a host ``RELOAD`` has completed. A band change also needs a
-``RELOAD``. A reload writes each lane 0 to 7 in turn: it reads the set,
+``RELOAD``. A reload takes lanes 0 to 7 in turn. For each it reads the set,
 writes its taps and trim start over the tap bus, and commits. The
 interactions of reloads, switches and trainings are listed in the interface
 document.
@@ -890,12 +897,27 @@ the project writes itself are in ``tests/cases/``, with their generator.
    * - ``test=narrow``
      - The same traffic in narrow mode, with the lanes on the core clock.
    * - ``test=cases``
-     - The project's case files: wide-mode input with gaps in ``in_valid``,
-       pass-through and library sets, and the training cases.
+     - The project's case files, with wide-mode input that has gaps in
+       ``in_valid``, pass-through and library sets, and the training cases.
+   * - ``test=train``
+     - Trainings of the RTL from the bench's loopback model with the
+       training cases' channels, against the model's lag, k and taps,
+       ``RESULT_TAP`` and the library contents.
+   * - ``test=trim_shift``
+     - Tap sets shifted by 0.5, 1 and 2 samples and sets whose main tap is
+       at index 3, on a wideband subband. Output level within 0.1 dB of the
+       input, phase steady.
+   * - ``test=full_scale``
+     - A full-scale carrier with a trim gain above 1, saturating and never
+       wrapping.
+   * - ``test=train_lane_reset``
+     - A lane reset, and a FIFO underflow, in the middle of that lane's
+       captures. Abort with causes 4 and 5, no commit, no library write.
    * - ``test=rst_core``
-     - Core reset alone in mid-traffic, in both modes: no ack, inputs
-       ignored, ``lane_valid`` low, pass-through after release, and a frame
-       and a register access in the first cycle after the reset ends.
+     - Core reset alone in mid-traffic, in both modes. No ack, inputs
+       ignored, ``lane_valid`` low, pass-through and ``READY`` low after
+       release, and a frame and a register access in the first cycle after
+       the reset ends.
    * - ``test=rst_obs``
      - Observation reset alone, during a training (abort, cause 2) and
        idle, and an ``obs_valid`` in the first cycle after release.
@@ -911,7 +933,8 @@ the project writes itself are in ``tests/cases/``, with their generator.
 The training cases are r2_a and r2_b (the same channel with the observation
 two samples apart), r3 (full-scale carrier with the observation 6 dB low),
 r14 (a silent observation window) and t3 (three taps with a negative lag).
-The names of the case runs follow the testbench's list.
+The testbench's own list of runs is the final one, and this table follows
+it.
 
 The project's own scripts cover what the sign-off command does not measure:
 
