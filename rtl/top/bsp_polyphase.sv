@@ -48,10 +48,10 @@ module bsp_polyphase
 
   // Frame history
   bsp_clock_gate u_history_gate (
-    .clk  (clk),
-    .en   (history_enable),
-    .se   (scan_en),
-    .gclk (history_clk)
+    .clk         (clk),
+    .enable      (history_enable),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
   );
 
   always_ff @(posedge history_clk) begin
