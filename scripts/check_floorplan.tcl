@@ -1,0 +1,215 @@
+# Floorplan and scan targets of a placed level and of its flow settings
+
+set design $::env(DESIGN)
+read_db $::env(RESULTS)/3_place.odb
+set block [ord::get_db_block]
+set units [expr { double([$block getDbUnitsPerMicron]) }]
+set failures 0
+
+proc result { ok text } {
+  global failures
+  if { $ok } {
+    puts "check: $text"
+  } else {
+    puts "FAIL: $text"
+    incr failures
+  }
+}
+
+proc setting { name } {
+  set config [open $::env(CONFIG)]
+  set text [read $config]
+  close $config
+  if { ![regexp -line "^export $name\\s*\\??=\\s*(.*)\$" $text -> value] } {
+    return ""
+  }
+  return [string trim $value]
+}
+
+# Targets
+set utilization_target 62.0
+set utilization_allowance 8.0
+set halo 2.0
+set channel 8.0
+set max_chain 1000
+if { $design eq "bsp_lane" } {
+  set sides {
+    west {core_clk core_rst_n sub_* tap_* ctl_* sts_*}
+    east {out_* lane_clk lane_rst_n}
+    south {scan_* test_mode}
+  }
+  set top_layer M6
+  set supply_pin_layer M6
+} else {
+  set sides {
+    west {in_data* in_valid clk_a clk_b rst_n}
+    east {lane_*}
+    north {obs_* reg_*}
+    south {mode_narrow scan_* test_mode}
+  }
+  set top_layer M7
+  set supply_pin_layer M9
+}
+
+# Routing layers
+result [expr { [setting MAX_ROUTING_LAYER] eq $top_layer }] \
+  "routing layers end at [setting MAX_ROUTING_LAYER], target $top_layer"
+
+# Pin sides
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [[$bterm getNet] getSigType] in {POWER GROUND} } {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if { $layer ne $supply_pin_layer } {
+          result 0 "supply pin $name on $layer, target $supply_pin_layer"
+        }
+      }
+    }
+    continue
+  }
+  set expected ""
+  dict for { side patterns } $sides {
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } {
+        set expected $side
+      }
+    }
+  }
+  set box [$bterm getBBox]
+  set side [expr { [$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
+                   [$box yMin] <= [$die yMin] ? "south" : [$box yMax] >= [$die yMax] ? "north" : "inside" }]
+  if { $side ne $expected } {
+    result 0 "pin $name on the $side side, target $expected"
+  }
+  foreach pin [$bterm getBPins] {
+    foreach pin_box [$pin getBoxes] {
+      set layer [[$pin_box getTechLayer] getName]
+      if { [[$pin_box getTechLayer] getRoutingLevel] > [[[$block getTech] findLayer $top_layer] getRoutingLevel] } {
+        result 0 "pin $name on $layer, above $top_layer"
+      }
+    }
+  }
+}
+result 1 "pins checked against their sides and layers"
+
+# Utilization and keep-outs
+set core [$block getCoreArea]
+set core_area [expr { [$core dx] / $units * [$core dy] / $units }]
+set macro_area 0.0
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [$master getWidth] / $units * [$master getHeight] / $units }]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + $area }]
+    lappend macros $inst
+  } else {
+    set cell_area [expr { $cell_area + $area }]
+  }
+}
+set utilization [expr { 100.0 * $cell_area / ($core_area - $macro_area) }]
+if { $design eq "bsp_lane" } {
+  result [expr { $utilization <= $utilization_target && $utilization >= $utilization_target - $utilization_allowance }] \
+    [format "utilization %.1f%% before tree and repair, target %.0f%% less up to %.0f points" \
+      $utilization $utilization_target $utilization_allowance]
+} else {
+  result 1 [format "utilization %.1f%% of the core outside macros and partitions" $utilization]
+}
+
+foreach macro $macros {
+  set name [$macro getName]
+  set orientation [$macro getOrient]
+  set master_name [[$macro getMaster] getName]
+  set margin [expr { [string match fake* $master_name] ? $halo : $channel / 2 }]
+  if { [string match fake* $master_name] } {
+    # SRAM pins lie on the left edge, so a mirror turns them east to the logic.
+    result [expr { $orientation eq "MY" }] "$name in $orientation, target MY"
+  } else {
+    result [expr { $orientation eq "R0" }] "$name in $orientation, target R0"
+  }
+  set box [$macro getBBox]
+  set reach [expr { int($margin * $units) }]
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set cell [$inst getBBox]
+    set x [expr { ([$cell xMin] + [$cell xMax]) / 2 }]
+    set y [expr { ([$cell yMin] + [$cell yMax]) / 2 }]
+    if { $x > [$box xMin] - $reach && $x < [$box xMax] + $reach && $y > [$box yMin] - $reach && $y < [$box yMax] + $reach } {
+      incr intruders
+    }
+  }
+  result [expr { $intruders == 0 }] "$name keeps $margin um clear of cells ($intruders inside)"
+}
+
+# Scan chains
+# Repair may have put buffers or inverter pairs on the chain, so each link is followed through them.
+proc next_link { net } {
+  set nets [list $net]
+  for { set depth 0 } { $depth < 8 && [llength $nets] } { incr depth } {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if { $pin eq "SI" } {
+          return [list flop [$iterm getInst]]
+        }
+        if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master_name] } {
+          lappend further [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      if { [llength [$net getBTerms]] } {
+        foreach bterm [$net getBTerms] {
+          if { [$bterm getIoType] eq "OUTPUT" } {
+            return [list port [$bterm getName]]
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+  return {}
+}
+
+set flops 0
+foreach inst [$block getInsts] {
+  if { [string match SDF* [[$inst getMaster] getName]] } {
+    incr flops
+  }
+}
+set chained 0
+set index 0
+while { [set scan_in [$block findBTerm "scan_in\[$index\]"]] ne "NULL" } {
+  set net [$scan_in getNet]
+  set length 0
+  set end "no scan_out"
+  while { [llength [set link [next_link $net]]] } {
+    lassign $link kind item
+    if { $kind eq "port" } {
+      set end $item
+      break
+    }
+    incr length
+    set net [[$item findITerm QN] getNet]
+  }
+  if { $length > 0 } {
+    result [expr { $length <= $max_chain && $end eq "scan_out\[$index\]" }] \
+      "chain $index has $length flops from scan_in\[$index\] to $end"
+    incr chained $length
+  }
+  incr index
+}
+result [expr { $chained == $flops && $flops > 0 }] "$chained of $flops scan flops on chains"
+
+if { $failures > 0 } {
+  puts "FAIL: $design misses $failures floorplan or scan targets"
+  exit 1
+}
+puts "PASS: $design meets its floorplan and scan targets"
