@@ -3,8 +3,9 @@
 // A change of the synchronized mode_narrow pin raises SWITCH_PENDING and stops accepting input.
 // After a 64-cycle drain we flush the datapath, take the new mode into the mode register, wait
 // for the core clock mux to report the new branch, and reload every lane from the library.
-// READY rises when a reload completes and falls when a switch starts, on a band write and
-// during a host reload. While the core reset is asserted the mux follows the raw pin.
+// READY rises when any reload completes and falls when a switch starts. A host reload asked
+// for during a switch is held and runs after it. While the core reset is asserted the mux
+// follows the raw pin.
 module bsp_mode_ctrl
   import bsp_pkg::*;
 (
@@ -13,9 +14,9 @@ module bsp_mode_ctrl
   input  logic       mode_narrow,
   input  logic [2:0] mux_active,
   input  logic       reload_request,
-  input  logic       band_write,
   input  logic       reload_done,
   output logic       reload_start,
+  output logic       reload_wanted,
   output logic       flush,
   output logic       mode,
   output logic       select_narrow,
@@ -37,8 +38,7 @@ module bsp_mode_ctrl
   logic       mode_change;
   logic       target;
   logic [5:0] drain_count;
-  logic       reload_wanted;
-  logic       band_changed;
+  logic       host_reload;
   logic       mux_ready;
 
   bsp_sync u_mode_sync (
@@ -80,7 +80,6 @@ module bsp_mode_ctrl
             state       <= DRAIN;
           end else if (reload_wanted) begin
             reload_start <= 1'b1;
-            ready        <= 1'b0;
             state        <= RELOAD;
           end
         end
@@ -105,31 +104,24 @@ module bsp_mode_ctrl
           // A pin that moved again during the sequence starts a new one from IDLE
           if (reload_done) begin
             switch_pending <= mode_change;
-            ready          <= !mode_change && !band_changed && !band_write;
+            ready          <= !mode_change;
             state          <= IDLE;
           end
         end
       endcase
-
-      if (band_write) begin
-        ready <= 1'b0;
-      end
     end
   end
 
-  // Host reload requests, and band writes since the last reload started
+  // Host reload requests, at most one held
+  assign host_reload = (state == IDLE) && !mode_change && reload_wanted;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reload_wanted <= 1'b0;
-      band_changed  <= 1'b0;
+    end else if (host_reload) begin
+      reload_wanted <= reload_request;
     end else begin
-      if (reload_start) begin
-        reload_wanted <= reload_request;
-        band_changed  <= band_write;
-      end else begin
-        reload_wanted <= reload_wanted || reload_request;
-        band_changed  <= band_changed || band_write;
-      end
+      reload_wanted <= reload_wanted || reload_request;
     end
   end
 

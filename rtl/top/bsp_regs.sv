@@ -3,7 +3,8 @@
 // Plain registers answer in the cycle after the access. LIB_DATA waits for the tap library,
 // which may be busy with a reload or a trained result, and CAP_DATA waits for the capture read.
 // Sticky status flags are set by their events and cleared by CONTROL.CLEAR_FLAGS, and an event
-// in the same cycle as the clear wins. In one CONTROL write, ABORT cancels a START.
+// in the same cycle as the clear wins. A START is judged against the busy state from before its
+// write, so START with ABORT either stops a training and is refused, or starts a new one.
 module bsp_regs
   import bsp_pkg::*;
 (
@@ -41,7 +42,6 @@ module bsp_regs
   input  logic                     cap_refused,
 
   output logic [3:0]               band,
-  output logic                     band_write,
   output logic                     reload_request,
   input  logic                     ready,
   input  logic                     mode,
@@ -233,7 +233,7 @@ module bsp_regs
   logic control_write;
 
   assign control_write = write_pulse && access_addr == ADDR_CONTROL;
-  assign start_asked = control_write && access_wdata[CTL_START] && !access_wdata[CTL_ABORT];
+  assign start_asked = control_write && access_wdata[CTL_START];
   assign start_refused = start_asked && (switch_pending || train_busy);
   assign clear_flags = control_write && access_wdata[CTL_CLEAR_FLAGS];
 
@@ -242,14 +242,12 @@ module bsp_regs
       train_start    <= 1'b0;
       train_abort    <= 1'b0;
       reload_request <= 1'b0;
-      band_write     <= 1'b0;
       count_clear    <= '0;
       drop_clear     <= '0;
     end else begin
       train_start    <= start_asked && !start_refused;
-      train_abort    <= control_write && access_wdata[CTL_ABORT];
+      train_abort    <= control_write && access_wdata[CTL_ABORT] && train_busy;
       reload_request <= control_write && access_wdata[CTL_RELOAD];
-      band_write     <= write_pulse && access_addr == ADDR_BAND;
       for (int k = 0; k < LANES; k++) begin
         count_clear[k] <= write_pulse && access_addr == ADDR_LANE_COUNT + 10'(k);
         drop_clear[k]  <= write_pulse && access_addr == ADDR_LANE_DROP + 10'(k);

@@ -90,8 +90,15 @@ module bsp_tap_library
 
   // Trained result, held until the loader takes it
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_words <= '0;
+    end else if (result_valid) begin
+      result_words <= result_taps;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (result_valid) begin
-      result_words      <= result_taps;
       pending_lane      <= result_lane;
       pending_index     <= result_index;
       pending_lib_write <= result_lib_write;
