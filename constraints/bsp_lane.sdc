@@ -1,0 +1,117 @@
+# Lane partition, modes wide, narrow and shift, and the view mode for its timing abstract (ps, fF)
+
+if {![info exists bsp_mode]} {
+    set bsp_mode wide
+    if {[info exists ::env(SIGNOFF_MODE)]} {
+        set bsp_mode $::env(SIGNOFF_MODE)
+    }
+}
+if {$bsp_mode ni {wide narrow shift views}} {
+    error "bsp_lane.sdc: mode $bsp_mode is none of wide, narrow, shift, views"
+}
+
+# Clock-mux pins in the flat netlist
+set gate_lane u_lane_clock_mux.u_branch_lane.u_and/Y
+set gate_core u_lane_clock_mux.u_branch_core.u_and/Y
+
+# Clocks
+# In shift the core_clk pin carries scan_clk from the top mux.
+set core_clock [dict get {wide core_clk narrow core_clk shift scan_clk views core_clk} $bsp_mode]
+set period($core_clock) [dict get {wide 833.3 narrow 1041.6 shift 10000.0 views 833.3} $bsp_mode]
+set period(lane_clk) 833.3
+create_clock -name $core_clock -period $period($core_clock) [get_ports core_clk]
+create_clock -name lane_clk -period $period(lane_clk) [get_ports lane_clk]
+
+foreach clock [array names period] {
+    set_clock_uncertainty -setup [expr {0.03 * $period($clock)}] [get_clocks $clock]
+    set_clock_uncertainty -hold 10 [get_clocks $clock]
+}
+
+# Mode pins and clock mux
+if {$bsp_mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]   ;# test mode forces the core branch of the lane mux
+    set_case_analysis 1 [get_ports scan_en]     ;# the chains shift in this mode
+    set_case_analysis 1 [get_ports lane_rst_n]  ;# the output side stays out of reset while the chains shift
+    set_case_analysis 0 [get_pins $gate_lane]   ;# lane_clk branch held off by test_mode
+} else {
+    set_case_analysis 0 [get_ports test_mode]   ;# functional clocks through the lane mux
+    set_case_analysis 0 [get_ports scan_en]     ;# scan inputs of the flops deselected
+}
+if {$bsp_mode eq "wide"} {
+    set_case_analysis 0 [get_pins $gate_core]   ;# wide mode runs the output side on lane_clk, so the core branch is off
+}
+if {$bsp_mode eq "narrow"} {
+    set_case_analysis 0 [get_pins $gate_lane]   ;# narrow mode runs the output side on the core clock, so the lane branch is off
+}
+
+# Drive and load
+# The view mode leaves the clock pins undriven, because the abstract would count that driver into every arc.
+set_load 5 [all_outputs]
+if {$bsp_mode eq "views"} {
+    set driven [get_ports {core_rst_n sub_* tap_* ctl_* lane_rst_n scan_en scan_in[*] test_mode}]
+} else {
+    set driven [all_inputs]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $driven
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+source /opt/signoff/sdc.tcl
+set core_period $period($core_clock)
+set core_mean [at_mean_arrival $core_clock]
+
+# Core side, west
+set core_inputs [get_ports {sub_data[*] sub_valid tap_valid tap_addr[*] tap_data[*] tap_commit ctl_*}]
+set core_outputs [get_ports {sts_*}]
+set core_share [expr {$bsp_mode eq "shift" ? 0.40 : 0.60}]
+set_input_delay {*}$core_mean -max [expr {$core_share * $core_period}] $core_inputs
+set_input_delay {*}$core_mean -min 0 $core_inputs
+
+# core_rst_n fans out to every core flop of the lane, so the lane keeps 60% of the period for its tree
+set_input_delay {*}$core_mean -max [expr {0.40 * $core_period}] [get_ports core_rst_n]
+set_input_delay {*}$core_mean -min 0 [get_ports core_rst_n]
+set_output_delay {*}$core_mean -max [expr {$core_share * $core_period}] $core_outputs
+set_output_delay {*}$core_mean -min 0 $core_outputs
+
+# Upconverter output, east
+set out_ports [get_ports {out_data[*] out_valid}]
+if {$bsp_mode in {wide views}} {
+    set_output_delay -clock lane_clk -max [expr {0.50 * $period(lane_clk)}] $out_ports
+    set_output_delay -clock lane_clk -min 0 $out_ports
+} else {
+    set out_share [expr {$bsp_mode eq "narrow" ? 0.50 : 0.40}]
+    set_output_delay {*}$core_mean -max [expr {$out_share * $core_period}] $out_ports
+    set_output_delay {*}$core_mean -min 0 $out_ports
+}
+
+# Scan, south
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_mean -max [expr {0.40 * $core_period}] $scan_inputs
+set_input_delay {*}$core_mean -min 0 $scan_inputs
+set_output_delay {*}$core_mean -max [expr {0.40 * $core_period}] $scan_outputs
+set_output_delay {*}$core_mean -min 0 $scan_outputs
+
+# Resets
+# core_rst_n also clears the core branch of the lane mux, whose flops hold 0 on D when the clear lets
+# go (the synchronizer's first stage aside). Its release there can't upset them, and a recovery check
+# against the branch's falling edge would cost half a cycle, so that path is bounded as asynchronous.
+set core_mux_flops [get_cells u_lane_clock_mux.u_branch_core.*]
+set_max_delay $period(lane_clk) -ignore_clock_latency -from [get_ports core_rst_n] -to $core_mux_flops
+set_false_path -hold -from [get_ports core_rst_n] -to $core_mux_flops
+
+# lane_rst_n ends in synchronizers, in the asynchronous clear of the lane mux branch and in the AND
+# at out_valid. One lane clock cycle bounds the spread of its arrivals, and hold has no meaning for it.
+set_max_delay $period(lane_clk) -ignore_clock_latency -from [get_ports lane_rst_n]
+set_false_path -hold -from [get_ports lane_rst_n]
+
+# Clock crossing
+# The core clock and lane_clk are asynchronous. Every path between them ends in a synchronizer, a
+# Gray-coded FIFO pointer or a FIFO word held until its pointer has crossed, so it is bounded by the
+# shorter period and has no hold check.
+foreach {from to} [list $core_clock lane_clk lane_clk $core_clock] {
+    set_max_delay [expr {min($period($from), $period($to))}] -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}

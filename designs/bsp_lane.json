@@ -1,0 +1,96 @@
+{
+  "top": "bsp_lane",
+  "files": [
+    "rtl/lane/bsp_lane_pkg.sv",
+    "rtl/common/bsp_clock_gate.sv",
+    "rtl/common/bsp_clock_mux2.sv",
+    "rtl/common/bsp_clock_mux_branch.sv",
+    "rtl/common/bsp_reset_sync.sv",
+    "rtl/common/bsp_sync.sv",
+    "rtl/common/bsp_sync_clear.sv",
+    "rtl/lane/bsp_lane.sv",
+    "rtl/lane/bsp_lane_cmult.sv",
+    "rtl/lane/bsp_lane_fifo.sv",
+    "rtl/lane/bsp_lane_fir.sv",
+    "rtl/lane/bsp_lane_input.sv",
+    "rtl/lane/bsp_lane_output.sv",
+    "rtl/lane/bsp_lane_taps.sv",
+    "rtl/lane/bsp_lane_trim.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "lane_clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "lane_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bsp_tb",
+    "files": [
+      "rtl/top/bsp_pkg.sv",
+      "rtl/common/bsp_clock_mux3.sv",
+      "rtl/common/bsp_clock_mux_test_branch.sv",
+      "rtl/common/bsp_regfile_128x64.sv",
+      "rtl/common/bsp_sram_256x64.sv",
+      "rtl/common/bsp_test_clock_mux.sv",
+      "rtl/top/bsp_capture_obs.sv",
+      "rtl/top/bsp_capture_ref.sv",
+      "rtl/top/bsp_cmul.sv",
+      "rtl/top/bsp_dft8.sv",
+      "rtl/top/bsp_input.sv",
+      "rtl/top/bsp_lag_search.sv",
+      "rtl/top/bsp_nlms.sv",
+      "rtl/top/bsp_polyphase.sv",
+      "rtl/top/bsp_tap_normalize.sv",
+      "rtl/top/bsp_trainer.sv",
+      "rtl/top/bsp_window_power.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/bsp_model.py",
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_lane_samples_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Parallel Digital Architectures for High-Speed Adaptive DSSS Receivers"
+    ]
+  },
+  "macros": [],
+  "flow": {
+    "config": "flow/bsp_lane/config.mk",
+    "sdc": [
+      "constraints/bsp_lane.sdc"
+    ]
+  }
+}

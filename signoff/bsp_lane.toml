@@ -1,0 +1,89 @@
+include = "signoff/bsp_lane.limits.toml"
+design = "designs/bsp_lane.json"
+
+[files]
+synth = "build/bsp_lane/synth/bsp_lane.v"
+def = "build/bsp_lane/final/bsp_lane.def"
+gds = "build/bsp_lane/final/bsp_lane.gds"
+
+# Modes
+[[mode]]
+name = "wide"
+sdc = ["constraints/bsp_lane.sdc"]
+
+[[mode]]
+name = "narrow"
+sdc = ["constraints/bsp_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bsp_lane.sdc"]
+
+# Port budgets
+# The subband, tap and control buses are registered on both sides of the lane edge, and the top
+# side carries the long wire, so the lane keeps 40% of the core period for its own part.
+[[timing.port]]
+name = ["sub_*", "tap_*", "ctl_*"]
+modes = ["wide", "narrow"]
+input_pct = [0, 60]
+
+# The core reset fans out to every core flop, so the lane keeps the larger share for its tree.
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["wide", "narrow"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["sts_*"]
+modes = ["wide", "narrow"]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = ["out_data*", "out_valid"]
+modes = ["wide"]
+output_pct = [0, 50]
+against = "pin"
+
+[[timing.port]]
+name = ["out_data*", "out_valid"]
+modes = ["narrow"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["sub_*", "tap_*", "ctl_*", "core_rst_n", "sts_*", "out_data*", "out_valid"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Scan
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+modes = ["wide", "narrow"]
+reason = "upconverter reset pin, released through its own synchronizers on both sides of the FIFO"
+
+# The top's bench runs the lane where it stands, with the top's memories
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
