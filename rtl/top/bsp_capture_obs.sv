@@ -4,8 +4,9 @@
 // The arm level from the core is synchronized into obs_clk. Once it is seen, the first valid
 // word and the 511 after it are written, then a done level is held until the arm drops. After
 // an observation reset the writer waits for the arm to be low before it can be armed again,
-// so a capture never restarts halfway. The core reads with a fixed three-cycle latency and
-// registers every macro output before it is used.
+// so a capture never restarts halfway. The core reads with a fixed four-cycle latency. The
+// read request is registered before the macros and every macro output is registered before
+// it is used.
 
 module bsp_capture_obs #(
   parameter int TAG_W = 3
@@ -47,6 +48,10 @@ module bsp_capture_obs #(
   logic             write;
   logic [1:0]       status_core;
   logic             obs_rst_core_n;
+  logic             request;
+  logic             request_zero;
+  logic [9:0]       request_index;
+  logic [TAG_W-1:0] request_tag;
   logic             read;
   logic             valid_1;
   logic             valid_2;
@@ -144,7 +149,7 @@ module bsp_capture_obs #(
   assign obs_armed = status_core[1];
   assign obs_done = status_core[0];
 
-  bsp_sync u_reset_sync_core (
+  bsp_sync u_obs_reset_status_sync (
     .clk      (clk),
     .data_in  (obs_rst_sync_n),
     .data_out (obs_rst_core_n)
@@ -152,8 +157,23 @@ module bsp_capture_obs #(
 
   assign obs_reset = !obs_rst_core_n;
 
+  // Read request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= rd_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_zero  <= rd_zero;
+    request_index <= rd_index;
+    request_tag   <= rd_tag;
+  end
+
   // Banks
-  assign read = rd_en && !rd_zero;
+  assign read = request && !request_zero;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     // Bits 63:56 are written as zero and never read
@@ -169,8 +189,8 @@ module bsp_capture_obs #(
       .waddr (count[6:0]),
       .wdata ({8'd0, data_reg}),
       .rclk  (clk),
-      .re    (read && rd_index[9:8] == 2'(b)),
-      .raddr (rd_index[7:1]),
+      .re    (read && request_index[9:8] == 2'(b)),
+      .raddr (request_index[7:1]),
       .rdata (rdata)
     );
 
@@ -193,20 +213,20 @@ module bsp_capture_obs #(
       valid_2  <= 1'b0;
       rd_valid <= 1'b0;
     end else begin
-      valid_1  <= rd_en;
+      valid_1  <= request;
       valid_2  <= valid_1;
       rd_valid <= valid_2;
     end
   end
 
   always_ff @(posedge clk) begin
-    zero_1     <= rd_zero;
+    zero_1     <= request_zero;
     zero_2     <= zero_1;
-    bank_1     <= rd_index[9:8];
+    bank_1     <= request_index[9:8];
     bank_2     <= bank_1;
-    half_1     <= rd_index[0];
+    half_1     <= request_index[0];
     half_2     <= half_1;
-    tag_1      <= rd_tag;
+    tag_1      <= request_tag;
     tag_2      <= tag_1;
     rd_tag_out <= tag_2;
   end

@@ -1,9 +1,10 @@
 // Reference capture: two 256x64 SRAMs holding 1,024 subband samples of the lane under training
 //
-// While armed, every valid sample is counted and written in pairs, the even one held for a
-// cycle, until 1,024 are stored. Reads return one sample three cycles after rd_en, with the
-// tag that came along with the request. Each macro output is caught in its own register on a
-// gated clock before any logic touches it.
+// While armed, every valid sample is counted and held, and each pair is written in the cycle
+// after its odd sample, until 1,024 are stored. Reads return one sample four cycles after rd_en, with the
+// tag that came along with the request. The request is registered before it reaches the
+// macros and each macro output is caught in its own register on a gated clock, so both sides
+// of the macros see flops alone.
 
 module bsp_capture_ref #(
   parameter int TAG_W = 3
@@ -23,9 +24,14 @@ module bsp_capture_ref #(
   output logic [31:0]      rd_data
 );
 
+  logic             request;
+  logic [9:0]       request_index;
+  logic [TAG_W-1:0] request_tag;
   logic [10:0]      count;
   logic [31:0]      even_sample;
+  logic [31:0]      odd_sample;
   logic             write;
+  logic [8:0]       write_word;
   logic [1:0]       bank_ce;
   logic [7:0]       bank_addr;
   logic             valid_1;
@@ -47,31 +53,56 @@ module bsp_capture_ref #(
     end
   end
 
-  assign done = count[10];
+  assign done = count[10] && !write;
 
   always_ff @(posedge clk) begin
     if (sample_valid && !count[0]) begin
       even_sample <= sample;
     end
+    if (sample_valid && count[0]) begin
+      odd_sample <= sample;
+      write_word <= count[9:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write <= 1'b0;
+    end else begin
+      write <= arm && sample_valid && count[0] && !count[10];
+    end
+  end
+
+  // Read request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= rd_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_index <= rd_index;
+    request_tag   <= rd_tag;
   end
 
   // Macro access, writes first
-  assign write = arm && sample_valid && count[0] && !count[10];
-  assign bank_addr = write ? count[8:1] : rd_index[8:1];
+  assign bank_addr = write ? write_word[7:0] : request_index[8:1];
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [63:0] rdata;
     logic [63:0] word;
     logic        gated_clk;
 
-    assign bank_ce[b] = write ? (count[9] == 1'(b)) : (rd_en && rd_index[9] == 1'(b));
+    assign bank_ce[b] = write ? (write_word[8] == 1'(b)) : (request && request_index[9] == 1'(b));
 
     bsp_sram_256x64 u_sram (
       .clk   (clk),
       .ce    (bank_ce[b]),
       .we    (write),
       .addr  (bank_addr),
-      .wdata ({even_sample, sample}),
+      .wdata ({even_sample, odd_sample}),
       .rdata (rdata)
     );
 
@@ -94,18 +125,18 @@ module bsp_capture_ref #(
       valid_2  <= 1'b0;
       rd_valid <= 1'b0;
     end else begin
-      valid_1  <= rd_en && !write;
+      valid_1  <= request && !write;
       valid_2  <= valid_1;
       rd_valid <= valid_2;
     end
   end
 
   always_ff @(posedge clk) begin
-    bank_1     <= rd_index[9];
+    bank_1     <= request_index[9];
     bank_2     <= bank_1;
-    half_1     <= rd_index[0];
+    half_1     <= request_index[0];
     half_2     <= half_1;
-    tag_1      <= rd_tag;
+    tag_1      <= request_tag;
     tag_2      <= tag_1;
     rd_tag_out <= tag_2;
   end

@@ -28,10 +28,18 @@ module bsp_cmul #(
   logic signed [17:0] a_im_1;
   logic signed [13:0] b_re_1;
   logic signed [13:0] b_im_1;
-  logic signed [31:0] rr_2;
-  logic signed [31:0] ii_2;
-  logic signed [31:0] ri_2;
-  logic signed [31:0] ir_2;
+  logic signed [24:0] rr_low_2;
+  logic signed [24:0] ii_low_2;
+  logic signed [24:0] ri_low_2;
+  logic signed [24:0] ir_low_2;
+  logic signed [24:0] rr_high_2;
+  logic signed [24:0] ii_high_2;
+  logic signed [24:0] ri_high_2;
+  logic signed [24:0] ir_high_2;
+  logic signed [32:0] rr_2;
+  logic signed [32:0] ii_2;
+  logic signed [32:0] ri_2;
+  logic signed [32:0] ir_2;
 
   // Control pipeline
   always_ff @(posedge clk) begin
@@ -62,23 +70,33 @@ module bsp_cmul #(
     b_im_1 <= b_im;
   end
 
-  // Real products
+  // Partial products on the low and high halves of b. The low half is taken as unsigned,
+  // and the four partial sums are finished in the last stage.
   always_ff @(posedge clk) begin
-    rr_2 <= a_re_1 * b_re_1;
-    ii_2 <= a_im_1 * b_im_1;
-    ri_2 <= a_re_1 * b_im_1;
-    ir_2 <= a_im_1 * b_re_1;
+    rr_low_2  <= a_re_1 * signed'({1'b0, b_re_1[6:0]});
+    ii_low_2  <= a_im_1 * signed'({1'b0, b_im_1[6:0]});
+    ri_low_2  <= a_re_1 * signed'({1'b0, b_im_1[6:0]});
+    ir_low_2  <= a_im_1 * signed'({1'b0, b_re_1[6:0]});
+    rr_high_2 <= a_re_1 * signed'(b_re_1[13:7]);
+    ii_high_2 <= a_im_1 * signed'(b_im_1[13:7]);
+    ri_high_2 <= a_re_1 * signed'(b_im_1[13:7]);
+    ir_high_2 <= a_im_1 * signed'(b_re_1[13:7]);
   end
+
+  assign rr_2 = (33'(rr_high_2) <<< 7) + 33'(rr_low_2);
+  assign ii_2 = (33'(ii_high_2) <<< 7) + 33'(ii_low_2);
+  assign ri_2 = (33'(ri_high_2) <<< 7) + 33'(ri_low_2);
+  assign ir_2 = (33'(ir_high_2) <<< 7) + 33'(ir_low_2);
 
   // Combine, with b conjugated on request. Conjugation is done here and not on the
   // operand, because negating a 14-bit -8192 would overflow.
   always_ff @(posedge clk) begin
     if (conj_2) begin
-      p_re <= 33'(rr_2) + 33'(ii_2);
-      p_im <= 33'(ir_2) - 33'(ri_2);
+      p_re <= rr_2 + ii_2;
+      p_im <= ir_2 - ri_2;
     end else begin
-      p_re <= 33'(rr_2) - 33'(ii_2);
-      p_im <= 33'(ri_2) + 33'(ir_2);
+      p_re <= rr_2 - ii_2;
+      p_im <= ri_2 + ir_2;
     end
   end
 

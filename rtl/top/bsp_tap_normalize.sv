@@ -220,7 +220,9 @@ module bsp_tap_normalize #(
   end
 
   always_ff @(posedge clk) begin
-    if (round_valid) begin
+    if (!rst_n) begin
+      result <= '0;
+    end else if (round_valid) begin
       result[32*round_index +: 32] <= {round_sat16(shifted_re), round_sat16(shifted_im)};
     end
   end

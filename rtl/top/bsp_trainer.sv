@@ -286,7 +286,15 @@ module bsp_trainer
 
   // Training settings, latched at start
   always_ff @(posedge clk) begin
-    if (state == IDLE && start) begin
+    if (!rst_n) begin
+      lane         <= '0;
+      step         <= '0;
+      offset       <= '0;
+      mode_latched <= 1'b0;
+      band_latched <= '0;
+      lib_write    <= 1'b0;
+      taps         <= 3'(TAPS);
+    end else if (state == IDLE && start) begin
       lane         <= cfg_lane;
       step         <= cfg_step;
       offset       <= cfg_offset;
@@ -407,7 +415,7 @@ module bsp_trainer
   end
 
   always_ff @(posedge clk) begin
-    if (host_refuse) begin
+    if (!rst_n || host_refuse) begin
       cap_data <= '0;
     end else if (ref_rd_valid && ref_rd_tag_out[2]) begin
       cap_data <= ref_rd_data;
