@@ -2,6 +2,8 @@
 # Each clock domain gets its own chains, so that no chain needs a lockup latch. A chain snakes up and down columns
 # of its own band and starts and ends at the south edge, where scan_in and scan_out lie.
 
+# The flow sources this file inside a procedure, so the values that the procedures below read are global.
+global units column_width
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
@@ -109,15 +111,15 @@ while { [tcl::mathop::+ {*}[dict values $shares]] < $chain_count } {
   dict incr shares $fullest
 }
 
-# Order by location
-set chains {}
-dict for { root flops } $domains {
-  set count [dict get $shares $root]
+# Bands of flops in snake order, by location
+proc snake { flops count } {
+  global units column_width
   set by_x [lsort -real -index 1 [lmap inst $flops {
     lassign [$inst getLocation] x y
     list $inst [expr { double($x) / $units }] [expr { double($y) / $units }]
   }]]
   set band_size [expr { int(ceil(double([llength $by_x]) / $count)) }]
+  set bands {}
   for { set band 0 } { $band < $count } { incr band } {
     set members [lrange $by_x [expr { $band * $band_size }] [expr { ($band + 1) * $band_size - 1 }]]
     if { [llength $members] == 0 } {
@@ -134,25 +136,51 @@ dict for { root flops } $domains {
       set height [expr { $column % 2 == 0 ? $y : -$y }]
       lappend keyed [list $inst $column $height]
     }
-    set ordered [lsort -real -index 2 $keyed]
-    set ordered [lsort -integer -index 1 $ordered]
-    set chain [lmap item $ordered { lindex $item 0 }]
-    if { [llength $chain] > $max_length } {
-      error "scan chain of $root has [llength $chain] flops, over $max_length"
-    }
-
-    # A chain must not end on the first stage of a synchronizer, since its output would leave unsynchronized.
-    set last [lindex $chain end]
-    set source [source_flop [[$last findITerm D] getNet]]
-    if { $source ne "" && [llength $chain] > 1 } {
-      set source_root [[clock_root [[$source findITerm CLK] getNet]] getName]
-      if { $source_root ne $root } {
-        set chain [linsert [lrange $chain 0 end-1] end-1 $last]
-      }
-    }
-    lappend chains $chain
+    set ordered [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
+    lappend bands [lmap item $ordered { lindex $item 0 }]
   }
+  return $bands
 }
+
+set chains {}
+dict for { root flops } $domains {
+  lappend chains {*}[snake $flops [dict get $shares $root]]
+}
+
+# Where a domain's own chains would grow too long, the chains take flops of several domains. Flops behind the
+# clock muxes then come first in each chain, since their clock arrives later in shift and the hop from them into
+# flops on the plain clock has no hold risk.
+set longest [tcl::mathfunc::max {*}[lmap chain $chains { llength $chain }]]
+if { $longest > $max_length } {
+  set late {}
+  dict for { root flops } $domains {
+    set driven_by_port [llength [[$block findNet $root] getBTerms]]
+    foreach inst $flops {
+      dict set late $inst [expr { !$driven_by_port }]
+    }
+  }
+  set chains [lmap chain [snake [concat {*}[dict values $domains]] $chain_count] {
+    concat [lmap inst $chain { expr { [dict get $late $inst] ? $inst : [continue] } }] \
+           [lmap inst $chain { expr { [dict get $late $inst] ? [continue] : $inst } }]
+  }]
+}
+
+# A chain must not end on the first stage of a synchronizer, since its output would leave unsynchronized.
+set chains [lmap chain $chains {
+  set last [lindex $chain end]
+  if { [llength $chain] > $max_length } {
+    error "scan chain of [llength $chain] flops, over $max_length"
+  }
+  set source [source_flop [[$last findITerm D] getNet]]
+  if { $source ne "" && [llength $chain] > 1 } {
+    set last_root [[clock_root [[$last findITerm CLK] getNet]] getName]
+    set source_root [[clock_root [[$source findITerm CLK] getNet]] getName]
+    if { $source_root ne $last_root } {
+      set chain [linsert [lrange $chain 0 end-1] end-1 $last]
+    }
+  }
+  set chain
+}]
 
 # Chains are numbered from west to east so that scan_in[0] is the westmost.
 set chains [lsort -real -command {apply {{a b} {

@@ -1,4 +1,5 @@
 # Lane outline, shared with the top's floorplan
-# The synthesized lane plus scan, tree and repair allowance fills 62% of the core.
-export LANE_WIDTH  = 100.44
-export LANE_HEIGHT = 50.22
+# Core 111.78 x 55.89 um (207 rows of 2070 sites) holds the synthesized 3,215 um2, 245 um2 of scan twins and
+# 12% for tree and repair at 62%. The die adds 1.08 um on each side.
+export LANE_WIDTH  = 113.94
+export LANE_HEIGHT = 58.05
