@@ -28,7 +28,7 @@ reference_args=(--top "$top" -o "$work/in/ref.v" --findings "$work/in/ref.found"
 for box in $blackboxes; do
   reference_args+=(--blackbox "$box")
 done
-for lib in $macro_libs; do
+for lib in $libs $macro_libs; do
   reference_args+=(--lib "$lib")
 done
 gatesyn ref "${reference_args[@]}" $sources > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
