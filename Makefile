@@ -29,6 +29,7 @@ SYNTH_LIBS   := $(foreach vt,LVT RVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 FAST_LIBS    := $(subst _SS_,_FF_,$(SYNTH_LIBS))
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SYNTH_LIBS))
 MACRO_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
 MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
@@ -72,7 +73,7 @@ LANE_RESULTS = $(LANE)/orfs/results/asap7/bsp_lane/base
 
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bsp_top/config.mk WORK_HOME=$(CURDIR)/$(TOP)/orfs \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) SDC_FILE=$(CURDIR)/$(TOP_SDC) \
-  LANE_ABSTRACT=$(CURDIR)/$(LANE)/abstract
+  LANE_VIEWS=$(CURDIR)/$(LANE)/views
 TOP_RESULTS = $(TOP)/orfs/results/asap7/bsp_top/base
 
 # ---------------------------------------------------------------------------------------------------------
@@ -122,19 +123,19 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE)/floorplan.stamp
 $(LANE)/place.stamp: $(LANE)/floorplan.stamp FORCE
 	$(call stamp,$@,$(LANE)/floorplan.stamp $(LANE_PLACE_FILES),)
 
-$(LANE)/bsp_lane.place.def: $(LANE)/place.stamp $(LANE_RESULTS)/2_floorplan.odb
+$(LANE)/place/bsp_lane.def: $(LANE)/place.stamp $(LANE_RESULTS)/2_floorplan.odb
 	@echo "placement of bsp_lane"
 	@$(ORFS_LANE) do-place > $(LANE)/place.log 2>&1 || { tail -30 $(LANE)/place.log; false; }
-	@mkdir -p $(LANE)/abstract
+	@mkdir -p $(LANE)/place $(LANE)/views
 	@DESIGN=bsp_lane RESULTS=$(LANE_RESULTS) OUT=$(LANE) $(call pnr_script,flow/export.tcl,$(LANE)/export.log)
-	@for corner in slow fast; do \
+	@for corner in slow typical fast; do \
 	  CORNER=$$corner RESULTS=$(LANE_RESULTS) OUT=$(LANE) SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    LIBS="$$( [ $$corner = slow ] && echo '$(SYNTH_LIBS)' || echo '$(FAST_LIBS)' )" \
+	    LIBS="$$(case $$corner in slow) echo '$(SYNTH_LIBS)';; typical) echo '$(TYPICAL_LIBS)';; fast) echo '$(FAST_LIBS)';; esac)" \
 	    $(call pnr_script,flow/views.tcl,$(LANE)/views_$$corner.log); \
 	done
 
 .PHONY: place-lane
-place-lane: $(LANE)/bsp_lane.place.def
+place-lane: $(LANE)/place/bsp_lane.def
 
 # ---------------------------------------------------------------------------------------------------------
 # Floorplan and placement of the top
@@ -142,8 +143,8 @@ place-lane: $(LANE)/bsp_lane.place.def
 TOP_FLOORPLAN_FILES := flow/bsp_top/config.mk flow/bsp_lane/outline.mk flow/bsp_top/floorplan.tcl \
   flow/bsp_top/pins.tcl flow/bsp_top/macros.tcl flow/bsp_top/pdn.tcl flow/scan_swap.tcl $(TOP_SDC)
 
-$(TOP)/floorplan.stamp: $(TOP_NETLIST) $(LANE)/bsp_lane.place.def FORCE
-	$(call stamp,$@,$(TOP_NETLIST) $(LANE)/abstract/bsp_lane.lef $(TOP_FLOORPLAN_FILES),$(LAYOUT_DONT_USE))
+$(TOP)/floorplan.stamp: $(TOP_NETLIST) $(LANE)/place/bsp_lane.def FORCE
+	$(call stamp,$@,$(TOP_NETLIST) $(LANE)/views/bsp_lane.lef $(TOP_FLOORPLAN_FILES),$(LAYOUT_DONT_USE))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	@echo "floorplan of bsp_top"
@@ -156,37 +157,38 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/floorplan.stamp
 $(TOP)/place.stamp: $(TOP)/floorplan.stamp FORCE
 	$(call stamp,$@,$(TOP)/floorplan.stamp $(LANE_PLACE_FILES),)
 
-$(TOP)/bsp_top.place.def: $(TOP)/place.stamp $(TOP_RESULTS)/2_floorplan.odb
+$(TOP)/place/bsp_top.def: $(TOP)/place.stamp $(TOP_RESULTS)/2_floorplan.odb
 	@echo "placement of bsp_top"
 	@$(ORFS_TOP) do-place > $(TOP)/place.log 2>&1 || { tail -30 $(TOP)/place.log; false; }
+	@mkdir -p $(TOP)/place
 	@DESIGN=bsp_top RESULTS=$(TOP_RESULTS) OUT=$(TOP) $(call pnr_script,flow/export.tcl,$(TOP)/export.log)
 
 .PHONY: place-top
-place-top: $(TOP)/bsp_top.place.def
+place-top: $(TOP)/place/bsp_top.def
 
 # ---------------------------------------------------------------------------------------------------------
 # Checks
 
 # Placed timing by mode, utilization and a picture
-$(LANE)/place_report.txt: $(LANE)/bsp_lane.place.def scripts/report_place.tcl scripts/picture.tcl
+$(LANE)/place_report.txt: $(LANE)/place/bsp_lane.def scripts/report_place.tcl scripts/picture.tcl
 	@for mode in wide narrow; do \
 	  SIGNOFF_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=bsp_lane RESULTS=$(LANE_RESULTS) LIBS='$(SYNTH_LIBS)' SDC=$(LANE_SDC) \
 	    $(call pnr_script,scripts/report_place.tcl,$(LANE)/report_$$mode.log); \
 	  grep '^placed' $(LANE)/report_$$mode.log; \
 	done | tee $@
-	@DEF=$(LANE)/bsp_lane.place.def PICTURE=$(LANE)/bsp_lane.place.png \
+	@DEF=$(LANE)/place/bsp_lane.def PICTURE=$(LANE)/place/bsp_lane.png \
 	  LEFS='$(TECH_LEF) $(CELL_LEFS)' QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(LANE)/picture.log 2>&1
 
-$(TOP)/place_report.txt: $(TOP)/bsp_top.place.def scripts/report_place.tcl scripts/picture.tcl
+$(TOP)/place_report.txt: $(TOP)/place/bsp_top.def scripts/report_place.tcl scripts/picture.tcl
 	@for mode in wide narrow; do \
 	  SIGNOFF_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=bsp_top RESULTS=$(TOP_RESULTS) SDC=$(TOP_SDC) \
-	    LIBS='$(SYNTH_LIBS) $(MACRO_LIBS) $(LANE)/abstract/bsp_lane_slow.lib' \
+	    LIBS='$(SYNTH_LIBS) $(MACRO_LIBS) $(LANE)/views/bsp_lane_slow.lib' \
 	    $(call pnr_script,scripts/report_place.tcl,$(TOP)/report_$$mode.log); \
 	  grep '^placed' $(TOP)/report_$$mode.log; \
 	done | tee $@
-	@DEF=$(TOP)/bsp_top.place.def PICTURE=$(TOP)/bsp_top.place.png \
-	  LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE)/abstract/bsp_lane.lef' QT_QPA_PLATFORM=offscreen \
+	@DEF=$(TOP)/place/bsp_top.def PICTURE=$(TOP)/place/bsp_top.png \
+	  LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE)/views/bsp_lane.lef' QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(TOP)/picture.log 2>&1
 
 .PHONY: report-lane report-top
@@ -195,23 +197,23 @@ report-top: $(TOP)/place_report.txt
 
 # Floorplan and scan targets of the placed levels
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-top
-check-floorplan: check-floorplan-lane $(if $(wildcard $(TOP)/bsp_top.place.def),check-floorplan-top)
-check-floorplan-lane: $(LANE)/bsp_lane.place.def
+check-floorplan: check-floorplan-lane $(if $(wildcard $(TOP)/place/bsp_top.def),check-floorplan-top)
+check-floorplan-lane: $(LANE)/place/bsp_lane.def
 	@DESIGN=bsp_lane RESULTS=$(LANE_RESULTS) CONFIG=flow/bsp_lane/config.mk \
 	  $(call pnr_script,scripts/check_floorplan.tcl,$(LANE)/check_floorplan.log)
 	@grep -E '^(FAIL|PASS|check)' $(LANE)/check_floorplan.log
-check-floorplan-top: $(TOP)/bsp_top.place.def
+check-floorplan-top: $(TOP)/place/bsp_top.def
 	@DESIGN=bsp_top RESULTS=$(TOP_RESULTS) CONFIG=flow/bsp_top/config.mk \
 	  $(call pnr_script,scripts/check_floorplan.tcl,$(TOP)/check_floorplan.log)
 	@grep -E '^(FAIL|PASS|check)' $(TOP)/check_floorplan.log
 
 # Equivalence of the placed lane with its RTL
-$(LANE)/equivalence.stamp: $(LANE)/bsp_lane.place.def FORCE
-	$(call stamp,$@,$(LANE)/bsp_lane.place.v $(LANE_SOURCES) tools/equivalence.sh,$(EQUIV_BUDGET))
+$(LANE)/equivalence.stamp: $(LANE)/place/bsp_lane.def FORCE
+	$(call stamp,$@,$(LANE)/place/bsp_lane.v $(LANE_SOURCES) tools/equivalence.sh,$(EQUIV_BUDGET))
 
 $(LANE)/equivalence.pass: $(LANE)/equivalence.stamp
 	@echo "equivalence of the placed bsp_lane"
-	@$(call equivalence,bsp_lane,$(LANE)/equivalence,$(LANE)/bsp_lane.place.v,$(LANE_SOURCES),,,core_clk lane_clk,scan_out)
+	@$(call equivalence,bsp_lane,$(LANE)/equivalence,$(LANE)/place/bsp_lane.v,$(LANE_SOURCES),,,core_clk lane_clk,scan_out)
 	@touch $@
 
 .PHONY: equivalence-lane
@@ -220,9 +222,9 @@ equivalence-lane: $(LANE)/equivalence.pass
 # Constraints and taps before routing
 .PHONY: early early-lane early-top
 early: early-lane early-top
-early-lane: $(LANE)/bsp_lane.place.def
-	signoff run signoff/bsp_lane.toml --early $(LANE)/bsp_lane.place.def
-early-top: $(if $(wildcard $(TOP)/bsp_top.place.def),$(TOP)/bsp_top.place.def,$(TOP_NETLIST))
+early-lane: $(LANE)/place/bsp_lane.def
+	signoff run signoff/bsp_lane.toml --early $(LANE)/place/bsp_lane.def
+early-top: $(if $(wildcard $(TOP)/place/bsp_top.def),$(TOP)/place/bsp_top.def,$(TOP_NETLIST))
 	signoff run signoff/bsp_top.toml --early $<
 
 # Landing checks

@@ -5,10 +5,9 @@ set out $::env(OUT)
 
 read_db $::env(RESULTS)/3_place.odb
 
-write_def $out/$design.place.def
-write_verilog -remove_cells {TAPCELL*} $out/$design.place.v
+write_def $out/place/$design.def
+write_verilog -remove_cells {TAPCELL*} $out/place/$design.v
 
 if { $design eq "bsp_lane" } {
-  file mkdir $out/abstract
-  write_abstract_lef -bloat_occupied_layers $out/abstract/bsp_lane.lef
+  write_abstract_lef -bloat_occupied_layers $out/views/bsp_lane.lef
 }

@@ -12,4 +12,4 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-write_timing_model -library_name bsp_lane_$::env(CORNER) $::env(OUT)/abstract/bsp_lane_$::env(CORNER).lib
+write_timing_model -library_name bsp_lane_$::env(CORNER) $::env(OUT)/views/bsp_lane_$::env(CORNER).lib
