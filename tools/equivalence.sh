@@ -50,7 +50,7 @@ open(target, "w").write(text)
 PYTHON
 
 # Synthesis stages guide the search
-stages=$(dirname "$netlist")/synth/stages
+stages=$(dirname "$(dirname "$netlist")")/synth/stages
 if [ -d "$stages" ]; then
   cp -r "$stages" "$work/in/stages"
   hints="hints: ['in/stages']"
