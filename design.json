@@ -26,11 +26,17 @@
     "rtl/top/bsp_capture_ref.sv",
     "rtl/top/bsp_cmul.sv",
     "rtl/top/bsp_dft8.sv",
+    "rtl/top/bsp_event_counters.sv",
     "rtl/top/bsp_input.sv",
     "rtl/top/bsp_lag_search.sv",
+    "rtl/top/bsp_mode_ctrl.sv",
     "rtl/top/bsp_nlms.sv",
     "rtl/top/bsp_polyphase.sv",
+    "rtl/top/bsp_reg_port.sv",
+    "rtl/top/bsp_regs.sv",
+    "rtl/top/bsp_tap_library.sv",
     "rtl/top/bsp_tap_normalize.sv",
+    "rtl/top/bsp_top.sv",
     "rtl/top/bsp_trainer.sv",
     "rtl/top/bsp_window_power.sv"
   ],
@@ -48,7 +54,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
@@ -116,14 +122,25 @@
   ],
   "bench": {
     "top": "bsp_tb",
-    "files": [],
+    "files": [
+      "tb/bsp_tb_pkg.sv",
+      "tb/bsp_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=narrow",
+      "+test=cases",
+      "+test=rst_core",
+      "+test=rst_obs",
+      "+test=rst_lane",
+      "+test=mode_switch",
+      "+test=train_lag",
+      "+test=train_levels"
     ]
   },
   "spec": "doc/spec.rst",

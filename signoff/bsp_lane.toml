@@ -76,8 +76,54 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 [[crossing]]
 scheme = "reset"
 from = ["lane_rst_n"]
-modes = ["wide", "narrow"]
-reason = "upconverter reset pin, released through its own synchronizers on both sides of the FIFO"
+reason = "upconverter reset pin, released through the output-side reset synchronizer and the lane-mux branch clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_out_reset_sync.*", "u_lane_clock_mux.u_branch_core.*"]
+modes = ["wide"]
+reason = "a core reset also resets the output side through its own synchronizer, and clears the core branch of the lane mux"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_lane_clock_mux.u_branch_core.*"]
+modes = ["narrow", "shift"]
+reason = "the core reset clears the core branch of the lane mux, whose release the constraints take as asynchronous"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_out_reset_sync.rst_out_n"]
+reason = "an output-side reset reaches the core side through the core-side reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.underflow_toggle"]
+reason = "an underflow event as a toggle, synchronized into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_word*"]
+reason = "FIFO words, read only after the write pointer has crossed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_clock_mux.u_branch_lane.enable", "u_lane_clock_mux.u_branch_core.enable"]
+gated_by = ["ctl_narrow"]
+reason = "glitch-free lane mux handshake, in which each branch synchronizes the other's enable behind the mode select"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ctl_narrow"]
+to = ["u_lane_clock_mux.u_branch_lane.u_request_sync.meta"]
+gated_by = ["u_lane_clock_mux.u_branch_core.enable"]
+reason = "the lane mux select, synchronized on lane_clk together with the core branch's enable"
 
 # The top's bench runs the lane where it stands, with the top's memories
 [[macro]]
