@@ -1,7 +1,7 @@
 // Eight-point DFT of the branch outputs, one bin per lane
 //
 // Two radix-2 stages form the 4-point sums A_k of the even branches and B_k of the odd ones.
-// Odd bins multiply d = a -+ b by c = 23170 in two constant halves and keep rnd15(c*d) with a
+// Odd bins multiply d = a -+ b by c = 23170 in a carry-save tree and keep rnd15(c*d) with a
 // flag for the exact half, because rnd15(-c*d) is one above -rnd15(c*d) there. The last stage
 // applies each bin's signs and the odd-frame flip, rounds by 4 bits and saturates to 16 bits.
 module bsp_dft8
@@ -104,16 +104,54 @@ module bsp_dft8
     diff[3] <= DIFF_W'(diff02_re[1]) + DIFF_W'(diff13_im[1]) + DIFF_W'(diff02_im[1]) - DIFF_W'(diff13_re[1]);
   end
 
-  // Stage 3: c*d in two halves, 23170 = 22528 + 642
+  // Stage 3: c*d + 2^14 as a carry-save pair, 23170 = 2^14 + 2^12 + 2^11 + 2^9 + 2^7 + 2^1
+  // d enters as the unsigned d + 2^20, and the offsets join the rounding half in one constant.
   // c*d lands exactly on a rounding half when d mod 16384 = 8192, so the tie is taken from d.
-  logic signed [PRODUCT_W-1:0] upper_part [4];
-  logic signed [PRODUCT_W-1:0] lower_part [4];
+  localparam int SHIFTS [6] = '{14, 12, 11, 9, 7, 1};
+  localparam logic [PRODUCT_W-1:0] PRODUCT_CONSTANT = PRODUCT_W'(64'd16384
+    - (64'd1 << (DIFF_W - 1 + 14)) - (64'd1 << (DIFF_W - 1 + 12)) - (64'd1 << (DIFF_W - 1 + 11))
+    - (64'd1 << (DIFF_W - 1 + 9)) - (64'd1 << (DIFF_W - 1 + 7)) - (64'd1 << (DIFF_W - 1 + 1)));
+
+  function automatic logic [PRODUCT_W-1:0] majority(logic [PRODUCT_W-1:0] a, logic [PRODUCT_W-1:0] b,
+                                                    logic [PRODUCT_W-1:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  logic [PRODUCT_W-1:0] product_sum [4];
+  logic [PRODUCT_W-1:0] product_carry [4];
   logic [3:0] tie_3;
 
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 4; n++) begin
-      upper_part[n] <= PRODUCT_W'(diff[n]) * PRODUCT_W'(22528);
-      lower_part[n] <= PRODUCT_W'(diff[n]) * PRODUCT_W'(642) + PRODUCT_W'(16384);
+  for (genvar n = 0; n < 4; n++) begin : g_product
+    logic [PRODUCT_W-1:0] term [6];
+    logic [PRODUCT_W-1:0] sum_1;
+    logic [PRODUCT_W-1:0] carry_1;
+    logic [PRODUCT_W-1:0] sum_2;
+    logic [PRODUCT_W-1:0] carry_2;
+    logic [PRODUCT_W-1:0] sum_3;
+    logic [PRODUCT_W-1:0] carry_3;
+    logic [PRODUCT_W-1:0] sum_4;
+    logic [PRODUCT_W-1:0] carry_4;
+    logic [PRODUCT_W-1:0] sum_5;
+    logic [PRODUCT_W-1:0] carry_5;
+
+    for (genvar t = 0; t < 6; t++) begin : g_term
+      assign term[t] = PRODUCT_W'({!diff[n][DIFF_W-1], diff[n][DIFF_W-2:0]}) << SHIFTS[t];
+    end
+
+    assign sum_1 = term[0] ^ term[1] ^ term[2];
+    assign carry_1 = majority(term[0], term[1], term[2]);
+    assign sum_2 = term[3] ^ term[4] ^ term[5];
+    assign carry_2 = majority(term[3], term[4], term[5]);
+    assign sum_3 = sum_1 ^ carry_1 ^ sum_2;
+    assign carry_3 = majority(sum_1, carry_1, sum_2);
+    assign sum_4 = sum_3 ^ carry_3 ^ carry_2;
+    assign carry_4 = majority(sum_3, carry_3, carry_2);
+    assign sum_5 = sum_4 ^ carry_4 ^ PRODUCT_CONSTANT;
+    assign carry_5 = majority(sum_4, carry_4, PRODUCT_CONSTANT);
+
+    always_ff @(posedge clk) begin
+      product_sum[n] <= sum_5;
+      product_carry[n] <= carry_5;
       tie_3[n] <= (diff[n][13:0] == 14'h2000);
     end
   end
@@ -121,15 +159,15 @@ module bsp_dft8
   // Stage 4: rounded product q = (c*d + 2^14) >>> 15
   logic signed [ROUNDED_W-1:0] rounded [4];
   logic [3:0] tie_4;
-  logic signed [PRODUCT_W-1:0] product_sum [4];
+  logic [PRODUCT_W-1:0] product_total [4];
 
-  for (genvar n = 0; n < 4; n++) begin : g_product
-    assign product_sum[n] = upper_part[n] + lower_part[n];
+  for (genvar n = 0; n < 4; n++) begin : g_round
+    assign product_total[n] = product_sum[n] + product_carry[n];
   end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      rounded[n] <= product_sum[n][PRODUCT_W-1:15];
+      rounded[n] <= product_total[n][PRODUCT_W-1:15];
     end
     tie_4 <= tie_3;
   end

@@ -2,7 +2,8 @@
 //
 // Each accepted frame of four samples shifts into an 11-frame history, and branch p forms
 // S_p = sum over l of h[p+8l] * x[4m+3-p-8l] from the current frame and the history.
-// Products are registered, summed in two halves, then added and rounded by 8 bits.
+// A carry-save tree per branch sums the shifted samples into three registered vectors, which are
+// then added and rounded by 8 bits.
 // Reset and the mode flush clear the history and the odd-frame sign together, so the sign
 // follows the count of accepted frames.
 module bsp_polyphase
@@ -31,10 +32,63 @@ module bsp_polyphase
     16'sd91, 16'sd42, 16'sd6, -16'sd12, -16'sd16, -16'sd12, -16'sd6, -16'sd2
   };
 
-  function automatic int magnitude_bits(input int value);
-    int magnitude;
-    magnitude = (value < 0) ? -value : value;
-    return $clog2(magnitude + 1);
+  // Canonical signed digit k of a coefficient, -1, 0 or 1
+  function automatic int csd_digit(int value, int position);
+    int rest;
+    int digit;
+    rest = value;
+    digit = 0;
+    for (int k = 0; k <= position; k++) begin
+      digit = ((rest & 1) != 0) ? 2 - (rest & 3) : 0;
+      rest = (rest - digit) >>> 1;
+    end
+    return digit;
+  endfunction
+
+  function automatic int digit_count(int value);
+    int count;
+    count = 0;
+    for (int k = 0; k < 16; k++) begin
+      count += (csd_digit(value, k) != 0) ? 1 : 0;
+    end
+    return count;
+  endfunction
+
+  function automatic int digits_below(int value, int position);
+    int count;
+    count = 0;
+    for (int k = 0; k < position; k++) begin
+      count += (csd_digit(value, k) != 0) ? 1 : 0;
+    end
+    return count;
+  endfunction
+
+  // Constant term of branch p: the rounding half plus the offsets of the unsigned samples
+  function automatic int branch_constant(int p);
+    int total;
+    int digit;
+    total = 128;
+    for (int l = 0; l < 6; l++) begin
+      for (int k = 0; k < 16; k++) begin
+        digit = csd_digit(int'(COEF[p + 8 * l]), k);
+        if (digit > 0) begin
+          total -= 1 << (IN_W - 1 + k);
+        end else if (digit < 0) begin
+          total += (1 << k) - (1 << (IN_W - 1 + k));
+        end
+      end
+    end
+    return total;
+  endfunction
+
+  // Terms of branch p before tap l
+  function automatic int terms_before(int p, int l);
+    int count;
+    count = 0;
+    for (int t = 0; t < l; t++) begin
+      count += digit_count(int'(COEF[p + 8 * t]));
+    end
+    return count;
   endfunction
 
   logic        clear;
@@ -76,90 +130,121 @@ module bsp_polyphase
   end
 
   // Valid and sign pipeline
-  logic [2:0] valid_pipe;
-  logic [2:0] odd_pipe;
+  logic [1:0] valid_pipe;
+  logic [1:0] odd_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[1:0], frame_valid};
+      valid_pipe <= {valid_pipe[0], frame_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    odd_pipe <= {odd_pipe[1:0], parity};
+    odd_pipe <= {odd_pipe[0], parity};
   end
 
-  assign branch_valid = valid_pipe[2];
-  assign branch_odd = odd_pipe[2];
+  assign branch_valid = valid_pipe[1];
+  assign branch_odd = odd_pipe[1];
 
   // Branches
+  // Every coefficient is split into signed digits, and all shifted samples of a branch go into
+  // one carry-save tree.
+  // Samples enter as unsigned values x + 2^11 and a negative digit as the inverted field, so
+  // no term carries sign bits. Their offsets and the rounding half form one constant term.
   for (genvar p = 0; p < 8; p++) begin : g_branch
-    logic signed [SUM_W-1:0] term_i [6];
-    logic signed [SUM_W-1:0] term_q [6];
+    localparam int TERMS = terms_before(p, 6);
+    localparam int CONSTANT = branch_constant(p);
 
-    for (genvar l = 0; l < 6; l++) begin : g_tap
-      localparam int TAP = p + 8 * l;
-      localparam int FRAME = TAP / 4;
-      localparam int SLOT = 3 - (TAP % 4);
-      localparam int PRODUCT_W = IN_W + magnitude_bits(int'(COEF[TAP]));
+    for (genvar c = 0; c < 2; c++) begin : g_part
+      logic [SUM_W-1:0] terms [TERMS + 1];
 
-      if (COEF[TAP] == 0) begin : g_zero
-        assign term_i[l] = '0;
-        assign term_q[l] = '0;
-      end else begin : g_product
-        logic signed [IN_W-1:0] sample_i;
-        logic signed [IN_W-1:0] sample_q;
-        logic signed [PRODUCT_W-1:0] product_i;
-        logic signed [PRODUCT_W-1:0] product_q;
+      for (genvar l = 0; l < 6; l++) begin : g_tap
+        localparam int TAP = p + 8 * l;
+        localparam int FRAME = TAP / 4;
+        localparam int SLOT = 3 - (TAP % 4);
+        localparam int FIRST = terms_before(p, l);
 
-        if (FRAME == 0) begin : g_current
-          assign sample_i = frame_data[24*SLOT+23 -: IN_W];
-          assign sample_q = frame_data[24*SLOT+11 -: IN_W];
-        end else begin : g_past
-          assign sample_i = history[FRAME-1][24*SLOT+23 -: IN_W];
-          assign sample_q = history[FRAME-1][24*SLOT+11 -: IN_W];
+        if (COEF[TAP] != 0) begin : g_used
+          logic [IN_W-1:0] sample;
+
+          if (FRAME == 0) begin : g_current
+            assign sample = frame_data[24*SLOT+12*(1-c)+11 -: IN_W];
+          end else begin : g_past
+            assign sample = history[FRAME-1][24*SLOT+12*(1-c)+11 -: IN_W];
+          end
+
+          for (genvar k = 0; k < 16; k++) begin : g_digit
+            localparam int DIGIT = csd_digit(int'(COEF[TAP]), k);
+
+            if (DIGIT != 0) begin : g_term
+              localparam int INDEX = FIRST + digits_below(int'(COEF[TAP]), k);
+
+              if (DIGIT > 0) begin : g_plus
+                assign terms[INDEX] = SUM_W'({!sample[IN_W-1], sample[IN_W-2:0]}) << k;
+              end else begin : g_minus
+                assign terms[INDEX] = SUM_W'({sample[IN_W-1], ~sample[IN_W-2:0]}) << k;
+              end
+            end
+          end
         end
+      end
 
-        always_ff @(posedge clk) begin
-          product_i <= PRODUCT_W'(sample_i * COEF[TAP]);
-          product_q <= PRODUCT_W'(sample_q * COEF[TAP]);
+      assign terms[TERMS] = SUM_W'(CONSTANT);
+
+      // Carry-save tree down to three vectors
+      // The last 3:2 step and the carry-propagate add run in the second stage, where the
+      // seven full-adder levels of the whole tree would not fit one cycle at SS.
+      logic [SUM_W-1:0] vector [3];
+
+      always_comb begin
+        logic [SUM_W-1:0] level [TERMS + 1];
+        logic [SUM_W-1:0] reduced [TERMS + 1];
+        int count;
+        int next;
+
+        level = terms;
+        count = TERMS + 1;
+        for (int round = 0; round < 8; round++) begin
+          reduced = level;
+          next = 0;
+          for (int t = 0; t < TERMS + 1; t++) begin
+            if (count > 3 && t % 3 == 0 && t + 2 < count) begin
+              reduced[next] = level[t] ^ level[t+1] ^ level[t+2];
+              reduced[next+1] = ((level[t] & level[t+1]) | (level[t] & level[t+2]) | (level[t+1] & level[t+2])) << 1;
+              next += 2;
+            end else if (count > 3 && t >= count - (count % 3) && t < count) begin
+              reduced[next] = level[t];
+              next += 1;
+            end
+          end
+          if (count > 3) begin
+            level = reduced;
+            count = next;
+          end
         end
+        vector[0] = level[0];
+        vector[1] = level[1];
+        vector[2] = level[2];
+      end
 
-        assign term_i[l] = SUM_W'(product_i);
-        assign term_q[l] = SUM_W'(product_q);
+      logic [SUM_W-1:0] saved [3];
+      logic [SUM_W-1:0] total;
+      logic [BRANCH_W-1:0] result;
+
+      always_ff @(posedge clk) begin
+        saved <= vector;
+      end
+
+      assign total = saved[0] + saved[1] + saved[2];
+
+      always_ff @(posedge clk) begin
+        result <= BRANCH_W'(signed'(total) >>> 8);
       end
     end
 
-    // Half sums, the first one with the rounding constant
-    logic signed [SUM_W-1:0] early_i;
-    logic signed [SUM_W-1:0] early_q;
-    logic signed [SUM_W-1:0] late_i;
-    logic signed [SUM_W-1:0] late_q;
-
-    always_ff @(posedge clk) begin
-      early_i <= term_i[0] + term_i[1] + term_i[2] + SUM_W'(128);
-      early_q <= term_q[0] + term_q[1] + term_q[2] + SUM_W'(128);
-      late_i <= term_i[3] + term_i[4] + term_i[5];
-      late_q <= term_q[3] + term_q[4] + term_q[5];
-    end
-
-    // Branch output
-    logic signed [SUM_W-1:0] total_i;
-    logic signed [SUM_W-1:0] total_q;
-    logic signed [BRANCH_W-1:0] out_i;
-    logic signed [BRANCH_W-1:0] out_q;
-
-    assign total_i = early_i + late_i;
-    assign total_q = early_q + late_q;
-
-    always_ff @(posedge clk) begin
-      out_i <= BRANCH_W'(total_i >>> 8);
-      out_q <= BRANCH_W'(total_q >>> 8);
-    end
-
-    assign branch_data[2*BRANCH_W*p +: 2*BRANCH_W] = {out_i, out_q};
+    assign branch_data[2*BRANCH_W*p +: 2*BRANCH_W] = {g_part[0].result, g_part[1].result};
   end
 
 endmodule
