@@ -130,6 +130,9 @@ module bsp_lane
   logic        filtered_restart;
   logic        filtered_bypass;
   logic        filtered_mute;
+  logic        next_valid;
+  logic        next_restart;
+  logic        next_bypass;
 
   bsp_lane_fir u_fir (
     .clk            (core_clk),
@@ -147,7 +150,10 @@ module bsp_lane
     .result_valid   (filtered_valid),
     .result_restart (filtered_restart),
     .result_bypass  (filtered_bypass),
-    .result_mute    (filtered_mute)
+    .result_mute    (filtered_mute),
+    .next_valid     (next_valid),
+    .next_restart   (next_restart),
+    .next_bypass    (next_bypass)
   );
 
   // Gain trim
@@ -165,6 +171,9 @@ module bsp_lane
     .bypass       (filtered_bypass),
     .mute         (filtered_mute),
     .trim_start   (trim_start),
+    .next_valid   (next_valid),
+    .next_restart (next_restart),
+    .next_bypass  (next_bypass),
     .result       (trimmed),
     .result_valid (trimmed_valid),
     .result_mute  (trimmed_mute)

@@ -38,6 +38,22 @@ module bsp_lane_fifo (
   logic [4:0] read_pointer;
   logic [4:0] read_gray;
 
+  // Input register, which keeps the fan-out of the storage off the trim
+  logic        incoming_valid;
+  logic [32:0] incoming_data;
+
+  always_ff @(posedge write_clk) begin
+    if (!core_rst_n) begin
+      incoming_valid <= 1'b0;
+    end else begin
+      incoming_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    incoming_data <= write_data;
+  end
+
   // Write pointer
   logic       write_rst_n;
   logic [4:0] write_pointer;
@@ -48,7 +64,7 @@ module bsp_lane_fifo (
 
   assign write_rst_n = core_rst_n & write_ready;
   assign full        = write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]};
-  assign write       = write_valid & write_ready & ~full;
+  assign write       = incoming_valid & write_ready & ~full;
 
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin
@@ -86,7 +102,7 @@ module bsp_lane_fifo (
     );
 
     always_ff @(posedge word_clk) begin
-      word <= write_data;
+      word <= incoming_data;
     end
 
     assign memory[i] = word;
@@ -166,8 +182,8 @@ module bsp_lane_fifo (
     end else begin
       underflow_seen <= underflow_synced;
       underflow      <= underflow_enable[1] & (underflow_synced ^ underflow_seen);
-      overflow       <= write_valid & write_ready & full;
-      dropped        <= write_valid & ~write_ready;
+      overflow       <= incoming_valid & write_ready & full;
+      dropped        <= incoming_valid & ~write_ready;
     end
   end
 

@@ -1,4 +1,4 @@
-// Complex FIR over the last TAPS samples, with the saturated and rounded output five clocks after the input
+// Complex FIR over the last TAPS samples, with the saturated and rounded output six clocks after the input
 // register. The delay line moves on valid samples only and is cleared by a flush. The trim reference, the
 // input delayed by the comparison delay, is taken from the same line and travels beside the products.
 module bsp_lane_fir
@@ -21,10 +21,14 @@ module bsp_lane_fir
   output logic                       result_valid,
   output logic                       result_restart,
   output logic                       result_bypass,
-  output logic                       result_mute
+  output logic                       result_mute,
+
+  output logic                       next_valid,
+  output logic                       next_restart,
+  output logic                       next_bypass
 );
 
-  localparam int STAGES = 5;
+  localparam int STAGES = 6;
 
   // Delay line
   logic [TAPS-1:0][31:0] line;
@@ -129,5 +133,10 @@ module bsp_lane_fir
   assign result_restart = restart_pipe[STAGES-1];
   assign result_bypass  = bypass_pipe[STAGES-1];
   assign result_mute    = mute_pipe[STAGES-1];
+
+  // Flags one clock ahead of the result
+  assign next_valid   = valid_pipe[STAGES-2];
+  assign next_restart = restart_pipe[STAGES-2];
+  assign next_bypass  = bypass_pipe[STAGES-2];
 
 endmodule

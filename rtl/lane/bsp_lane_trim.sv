@@ -15,29 +15,34 @@ module bsp_lane_trim
   input  logic        bypass,
   input  logic        mute,
   input  logic [31:0] trim_start,
+  input  logic        next_valid,
+  input  logic        next_restart,
+  input  logic        next_bypass,
 
   output logic [31:0] result,
   output logic        result_valid,
   output logic        result_mute
 );
 
-  // Block position of the sample at the multiplier input
+  // Block position of the sample that enters the multiplier input next
   logic       counted;
+  logic       next_counted;
   logic [3:0] position;
   logic       past_first_block;
   logic       apply;
 
-  assign counted = sample_valid & ~bypass;
-  assign apply   = counted & ~restart & past_first_block & (position == 4'd12);
+  assign counted      = sample_valid & ~bypass;
+  assign next_counted = next_valid & ~next_bypass;
+  assign apply        = next_counted & ~next_restart & past_first_block & (position == 4'd12);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position         <= '0;
       past_first_block <= 1'b0;
-    end else if (restart) begin
-      position         <= counted ? 4'd1 : 4'd0;
+    end else if (next_restart) begin
+      position         <= next_counted ? 4'd1 : 4'd0;
       past_first_block <= 1'b0;
-    end else if (counted) begin
+    end else if (next_counted) begin
       position <= position + 4'd1;
       if (position == 4'd15) begin
         past_first_block <= 1'b1;
@@ -49,30 +54,27 @@ module bsp_lane_trim
   logic signed [23:0] gain_re;
   logic signed [23:0] gain_im;
   logic        [31:0] gain_used;
+  logic        [31:0] gain_next;
   logic        [31:0] gain_sample;
-  logic        [31:0] gain_state_word;
 
-  assign gain_state_word = {gain_re[23:8], gain_im[23:8]};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gain_used <= {UNITY, 16'sd0};
-    end else if (restart) begin
-      gain_used <= trim_start;
+  always_comb begin
+    if (next_restart) begin
+      gain_next = trim_start;
     end else if (apply) begin
-      gain_used <= gain_state_word;
+      gain_next = {gain_re[23:8], gain_im[23:8]};
+    end else begin
+      gain_next = gain_used;
     end
   end
 
-  always_comb begin
-    if (bypass) begin
-      gain_sample = {UNITY, 16'sd0};
-    end else if (restart) begin
-      gain_sample = trim_start;
-    end else if (apply) begin
-      gain_sample = gain_state_word;
+  // The multiplier takes a registered gain, unity in bypass
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gain_used   <= {UNITY, 16'sd0};
+      gain_sample <= {UNITY, 16'sd0};
     end else begin
-      gain_sample = gain_used;
+      gain_used   <= gain_next;
+      gain_sample <= next_bypass ? {UNITY, 16'sd0} : gain_next;
     end
   end
 
@@ -107,12 +109,15 @@ module bsp_lane_trim
     end
   endfunction
 
-  // Flags and reference beside the multiplier, stages 1 to 4
-  logic [3:1]        valid_pipe;
-  logic [4:1]        counted_pipe;
-  logic [4:1]        restart_pipe;
-  logic [3:1]        mute_pipe;
-  logic [3:1][31:0]  reference_pipe;
+  // Flags and reference beside the multiplier and the per-sample terms
+  localparam int RESULT = 4;
+  localparam int TERMS  = RESULT + 1;
+
+  logic [RESULT:1]       valid_pipe;
+  logic [TERMS:1]        counted_pipe;
+  logic [TERMS:1]        restart_pipe;
+  logic [RESULT:1]       mute_pipe;
+  logic [RESULT:1][31:0] reference_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,19 +126,19 @@ module bsp_lane_trim
       restart_pipe <= '0;
       mute_pipe    <= '0;
     end else begin
-      valid_pipe   <= {valid_pipe[2:1], sample_valid};
-      counted_pipe <= {counted_pipe[3:1], counted};
-      restart_pipe <= {restart_pipe[3:1], restart};
-      mute_pipe    <= {mute_pipe[2:1], mute};
+      valid_pipe   <= {valid_pipe[RESULT-1:1], sample_valid};
+      counted_pipe <= {counted_pipe[TERMS-1:1], counted};
+      restart_pipe <= {restart_pipe[TERMS-1:1], restart};
+      mute_pipe    <= {mute_pipe[RESULT-1:1], mute};
     end
   end
 
   always_ff @(posedge clk) begin
-    reference_pipe <= {reference_pipe[2:1], reference};
+    reference_pipe <= {reference_pipe[RESULT-1:1], reference};
   end
 
-  assign result_valid = valid_pipe[3];
-  assign result_mute  = mute_pipe[3];
+  assign result_valid = valid_pipe[RESULT];
+  assign result_mute  = mute_pipe[RESULT];
 
   // Per-sample terms
   logic signed [15:0] result_re;
@@ -143,8 +148,8 @@ module bsp_lane_trim
 
   assign result_re    = result[31:16];
   assign result_im    = result[15:0];
-  assign reference_re = reference_pipe[3][31:16];
-  assign reference_im = reference_pipe[3][15:0];
+  assign reference_re = reference_pipe[RESULT][31:16];
+  assign reference_im = reference_pipe[RESULT][15:0];
 
   logic        [16:0] level_result;
   logic        [16:0] level_reference;
@@ -154,16 +159,21 @@ module bsp_lane_trim
   logic signed [15:0] product_ri;
 
   always_ff @(posedge clk) begin
-    level_result    <= absolute(result_re) + absolute(result_im);
-    level_reference <= absolute(reference_re) + absolute(reference_im);
+    level_result    <= level(result_re, result_im);
+    level_reference <= level(reference_re, reference_im);
     product_rr      <= $signed(reference_re[15:8]) * $signed(result_re[15:8]);
     product_ii      <= $signed(reference_im[15:8]) * $signed(result_im[15:8]);
     product_ir      <= $signed(reference_im[15:8]) * $signed(result_re[15:8]);
     product_ri      <= $signed(reference_re[15:8]) * $signed(result_im[15:8]);
   end
 
-  function automatic logic [16:0] absolute(logic signed [15:0] value);
-    return value[15] ? 17'(-17'(value)) : 17'(value);
+  // |re| + |im| as one sum, with each negation folded into a carry
+  function automatic logic [16:0] level(logic signed [15:0] value_re, logic signed [15:0] value_im);
+    logic [15:0] flipped_re;
+    logic [15:0] flipped_im;
+    flipped_re = value_re ^ {16{value_re[15]}};
+    flipped_im = value_im ^ {16{value_im[15]}};
+    return 17'(flipped_re) + 17'(flipped_im) + 17'(value_re[15]) + 17'(value_im[15]);
   endfunction
 
   // Block sums
@@ -172,12 +182,13 @@ module bsp_lane_trim
   logic signed [20:0] correlation_re;
   logic signed [20:0] correlation_im;
   logic        [3:0]  block_fill;
-  logic        [6:0]  block_count;
+  logic        [5:0]  block_count;
+  logic               block_slow;
   logic               block_end;
   logic               block_fast;
   logic               block_start;
 
-  assign block_start = restart_pipe[4] || block_fill == 4'd0;
+  assign block_start = restart_pipe[TERMS] || block_fill == 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,7 +196,7 @@ module bsp_lane_trim
       sum_result     <= '0;
       correlation_re <= '0;
       correlation_im <= '0;
-    end else if (counted_pipe[4]) begin
+    end else if (counted_pipe[TERMS]) begin
       sum_reference  <= (block_start ? 21'd0 : sum_reference) + 21'(level_reference);
       sum_result     <= (block_start ? 21'd0 : sum_result) + 21'(level_result);
       correlation_re <= (block_start ? 21'sd0 : correlation_re) + 21'(product_rr) + 21'(product_ii);
@@ -194,38 +205,60 @@ module bsp_lane_trim
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || restart_pipe[4]) begin
-      block_fill  <= counted_pipe[4] ? 4'd1 : 4'd0;
+    if (!rst_n || restart_pipe[TERMS]) begin
+      block_fill  <= counted_pipe[TERMS] ? 4'd1 : 4'd0;
       block_count <= '0;
+      block_slow  <= 1'b0;
       block_end   <= 1'b0;
       block_fast  <= 1'b1;
     end else begin
-      block_end <= counted_pipe[4] && block_fill == 4'd15;
-      if (counted_pipe[4]) begin
+      block_end <= counted_pipe[TERMS] && block_fill == 4'd15;
+      if (counted_pipe[TERMS]) begin
         block_fill <= block_fill + 4'd1;
-        if (block_fill == 4'd15) begin
-          block_fast <= block_count < 7'd64;
-          if (block_count < 7'd64) begin
-            block_count <= block_count + 7'd1;
-          end
+      end
+
+      // Fast steps for blocks 0 to 63 after a restart
+      if (counted_pipe[TERMS] && block_fill == 4'd15) begin
+        block_fast  <= ~block_slow;
+        block_count <= block_count + 6'd1;
+        if (block_count == 6'd63) begin
+          block_slow <= 1'b1;
         end
       end
     end
   end
 
-  // Block decision, dropped when a restart is behind the block in the pipeline
+  // Block figures, dropped when a restart is behind the block in the pipeline
+  logic               figures_valid;
+  logic        [20:0] figure_reference;
+  logic        [20:0] figure_result;
   logic        [21:0] reference_margin;
   logic        [21:0] result_margin;
   logic        [20:0] correlation_re_abs;
   logic        [20:0] correlation_im_abs;
-  logic               restart_behind;
+  logic               correlation_negative;
+  logic               figures_fast;
 
-  assign reference_margin   = 22'(sum_reference) + 22'(sum_reference >> 7);
-  assign result_margin      = 22'(sum_result) + 22'(sum_result >> 7);
-  assign correlation_re_abs = correlation_re[20] ? 21'(-correlation_re) : 21'(correlation_re);
-  assign correlation_im_abs = correlation_im[20] ? 21'(-correlation_im) : 21'(correlation_im);
-  assign restart_behind     = |restart_pipe;
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      figures_valid <= 1'b0;
+    end else begin
+      figures_valid <= block_end && !(|restart_pipe);
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    figure_reference     <= sum_reference;
+    figure_result        <= sum_result;
+    reference_margin     <= 22'(sum_reference) + 22'(sum_reference >> 7);
+    result_margin        <= 22'(sum_result) + 22'(sum_result >> 7);
+    correlation_re_abs   <= correlation_re[20] ? 21'(-correlation_re) : 21'(correlation_re);
+    correlation_im_abs   <= correlation_im[20] ? 21'(-correlation_im) : 21'(correlation_im);
+    correlation_negative <= correlation_im[20];
+    figures_fast         <= block_fast;
+  end
+
+  // Block decision
   logic decision_valid;
   logic decision_up;
   logic decision_down;
@@ -237,17 +270,17 @@ module bsp_lane_trim
     if (!rst_n || restart) begin
       decision_valid <= 1'b0;
     end else begin
-      decision_valid <= block_end && !restart_behind;
+      decision_valid <= figures_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    decision_up       <= 22'(sum_reference) > result_margin;
-    decision_down     <= 22'(sum_result) > reference_margin;
+    decision_up       <= 22'(figure_reference) > result_margin;
+    decision_down     <= 22'(figure_result) > reference_margin;
     decision_phase    <= (22'(correlation_re_abs) + 22'(correlation_im_abs) >= 22'd64)
                          && (correlation_im_abs > (correlation_re_abs >> 5));
-    decision_negative <= correlation_im[20];
-    decision_fast     <= block_fast;
+    decision_negative <= correlation_negative;
+    decision_fast     <= figures_fast;
   end
 
   // Level step
