@@ -37,8 +37,10 @@ module bsp_lane_output (
   end
 
   function automatic logic [15:0] scale(logic signed [15:0] value, logic [4:0] factor);
+    logic signed [5:0]  weight;
     logic signed [20:0] product;
-    product = value * $signed({1'b0, factor}) + 21'sd8;
+    weight  = {1'b0, factor};
+    product = value * weight + 21'sd8;
     return 16'(product >>> 4);
   endfunction
 
