@@ -98,7 +98,7 @@ set_output_delay {*}$core_mean -min 0 $scan_outputs
 # core_rst_n also clears the core branch of the lane mux, whose flops hold 0 on D when the clear lets
 # go (the synchronizer's first stage aside). Its release there can't upset them, and a recovery check
 # against the branch's falling edge would cost half a cycle, so that path is bounded as asynchronous.
-set core_mux_flops [get_cells u_lane_clock_mux.u_branch_core.*]
+set core_mux_flops [get_cells {u_lane_clock_mux.u_branch_core.enable* u_lane_clock_mux.u_branch_core.u_request_sync.*}]
 set_max_delay $period(lane_clk) -ignore_clock_latency -from [get_ports core_rst_n] -to $core_mux_flops
 set_false_path -hold -from [get_ports core_rst_n] -to $core_mux_flops
 

@@ -144,11 +144,11 @@ set_false_path -hold -from $async_inputs
 # Clock crossings
 # The pin clocks are asynchronous to each other. Every path between two of them ends in a
 # synchronizer, a Gray-coded pointer or a word held under a synchronized flag, so it is bounded by
-# the shorter of the two periods and has no hold check.
+# the shorter of the two periods (2 ns at most) and has no hold check.
 foreach from [array names period] {
     foreach to [array names period] {
         if {$from eq $to} continue
-        set bound [expr {min($period($from), $period($to))}]
+        set bound [expr {min($period($from), $period($to), 2000.0)}]
         set_max_delay $bound -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
