@@ -168,8 +168,9 @@ if { $longest > $max_length } {
 # A chain must not end on the first stage of a synchronizer, since its output would leave unsynchronized.
 set chains [lmap chain $chains {
   set last [lindex $chain end]
+  # The floorplan check fails such a chain. Stitching goes on so that the level can still be placed and judged.
   if { [llength $chain] > $max_length } {
-    error "scan chain of [llength $chain] flops, over $max_length"
+    puts "Warning: scan chain of [llength $chain] flops, over $max_length: the level needs more scan ports"
   }
   set source [source_flop [[$last findITerm D] getNet]]
   if { $source ne "" && [llength $chain] > 1 } {

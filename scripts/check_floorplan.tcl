@@ -96,8 +96,12 @@ foreach bterm [$block getBTerms] {
 result 1 "pins checked against their sides and layers"
 
 # Utilization and keep-outs
-set core [$block getCoreArea]
-set core_area [expr { [$core dx] / $units * [$core dy] / $units }]
+# Rows are cut around macros and halos, so their area is what cells can use.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr { $row_area + [$box dx] / $units * [$box dy] / $units }]
+}
 set macro_area 0.0
 set cell_area 0.0
 set macros {}
@@ -111,13 +115,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr { $cell_area + $area }]
   }
 }
-set utilization [expr { 100.0 * $cell_area / ($core_area - $macro_area) }]
+set utilization [expr { 100.0 * $cell_area / $row_area }]
 if { $design eq "bsp_lane" } {
   result [expr { $utilization <= $utilization_target && $utilization >= $utilization_target - $utilization_allowance }] \
     [format "utilization %.1f%% before tree and repair, target %.0f%% less up to %.0f points" \
       $utilization $utilization_target $utilization_allowance]
 } else {
-  result 1 [format "utilization %.1f%% of the core outside macros and partitions" $utilization]
+  result 1 [format "utilization %.1f%% of the strip's rows" $utilization]
 }
 
 foreach macro $macros {
@@ -125,12 +129,10 @@ foreach macro $macros {
   set orientation [$macro getOrient]
   set master_name [[$macro getMaster] getName]
   set margin [expr { [string match fake* $master_name] ? $halo : $channel / 2 }]
-  if { [string match fake* $master_name] } {
-    # SRAM pins lie on the left edge, so a mirror turns them east to the logic.
-    result [expr { $orientation eq "MY" }] "$name in $orientation, target MY"
-  } else {
-    result [expr { $orientation eq "R0" }] "$name in $orientation, target R0"
-  }
+  # SRAM pins lie on the left edge. The west column is mirrored so that its pins face east to the logic, and
+  # the observation capture on the strip's east side faces west as drawn.
+  set target [dict get {fakeram_256x64 MY fakeregfile_128x64 R0 bsp_lane R0} $master_name]
+  result [expr { $orientation eq $target }] "$name in $orientation, target $target"
   set box [$macro getBBox]
   set reach [expr { int($margin * $units) }]
   set intruders 0

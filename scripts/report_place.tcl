@@ -14,11 +14,15 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout}
 
-# Cell area over the core, taps included, macros and hardened blocks counted apart
+# Cell area over the rows, taps included
 set block [ord::get_db_block]
 set units [expr { double([$block getDbUnitsPerMicron]) }]
-set core [$block getCoreArea]
-set core_area [expr { [$core dx] / $units * [$core dy] / $units }]
+# Rows are cut around macros and halos, so their area is what cells can use.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr { $row_area + [$box dx] / $units * [$box dy] / $units }]
+}
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
@@ -38,7 +42,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set utilization [expr { 100.0 * $cell_area / ($core_area - $macro_area) }]
+set utilization [expr { 100.0 * $cell_area / $row_area }]
 
 set wns [sta::format_time [sta::worst_slack_cmd max] 3]
 set tns [sta::format_time [sta::total_negative_slack_cmd max] 3]
