@@ -201,11 +201,11 @@ check-floorplan: check-floorplan-lane $(if $(wildcard $(TOP)/place/bsp_top.def),
 check-floorplan-lane: $(LANE)/place/bsp_lane.def
 	@DESIGN=bsp_lane RESULTS=$(LANE_RESULTS) CONFIG=flow/bsp_lane/config.mk \
 	  $(call pnr_script,scripts/check_floorplan.tcl,$(LANE)/check_floorplan.log)
-	@grep -E '^(FAIL|PASS|check)' $(LANE)/check_floorplan.log
+	@grep -E "^(FAIL|PASS|PENDING|check)" $(LANE)/check_floorplan.log
 check-floorplan-top: $(TOP)/place/bsp_top.def
 	@DESIGN=bsp_top RESULTS=$(TOP_RESULTS) CONFIG=flow/bsp_top/config.mk \
 	  $(call pnr_script,scripts/check_floorplan.tcl,$(TOP)/check_floorplan.log)
-	@grep -E '^(FAIL|PASS|check)' $(TOP)/check_floorplan.log
+	@grep -E "^(FAIL|PASS|PENDING|check)" $(TOP)/check_floorplan.log
 
 # Equivalence of the placed lane with its RTL
 $(LANE)/equivalence.stamp: $(LANE)/place/bsp_lane.def FORCE

@@ -5,11 +5,25 @@ read_db $::env(RESULTS)/3_place.odb
 set block [ord::get_db_block]
 set units [expr { double([$block getDbUnitsPerMicron]) }]
 set failures 0
+set pending_misses 0
 
-proc result { ok text } {
-  global failures
+# A miss listed in signoff/pending (key floorplan-DESIGN-ITEM, no colon) is reported and does not fail the run.
+set pending {}
+if { [file exists signoff/pending] } {
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    lappend pending [lindex [split [string trim $line]] 0]
+  }
+  close $file
+}
+
+proc result { item ok text } {
+  global failures pending_misses pending design
   if { $ok } {
     puts "check: $text"
+  } elseif { "floorplan-$design-$item" in $pending } {
+    puts "PENDING: $text"
+    incr pending_misses
   } else {
     puts "FAIL: $text"
     incr failures
@@ -52,7 +66,7 @@ if { $design eq "bsp_lane" } {
 }
 
 # Routing layers
-result [expr { [setting MAX_ROUTING_LAYER] eq $top_layer }] \
+result layers [expr { [setting MAX_ROUTING_LAYER] eq $top_layer }] \
   "routing layers end at [setting MAX_ROUTING_LAYER], target $top_layer"
 
 # Pin sides
@@ -64,7 +78,7 @@ foreach bterm [$block getBTerms] {
       foreach box [$pin getBoxes] {
         set layer [[$box getTechLayer] getName]
         if { $layer ne $supply_pin_layer } {
-          result 0 "supply pin $name on $layer, target $supply_pin_layer"
+          result pins 0 "supply pin $name on $layer, target $supply_pin_layer"
         }
       }
     }
@@ -82,18 +96,18 @@ foreach bterm [$block getBTerms] {
   set side [expr { [$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
                    [$box yMin] <= [$die yMin] ? "south" : [$box yMax] >= [$die yMax] ? "north" : "inside" }]
   if { $side ne $expected } {
-    result 0 "pin $name on the $side side, target $expected"
+    result pins 0 "pin $name on the $side side, target $expected"
   }
   foreach pin [$bterm getBPins] {
     foreach pin_box [$pin getBoxes] {
       set layer [[$pin_box getTechLayer] getName]
       if { [[$pin_box getTechLayer] getRoutingLevel] > [[[$block getTech] findLayer $top_layer] getRoutingLevel] } {
-        result 0 "pin $name on $layer, above $top_layer"
+        result pins 0 "pin $name on $layer, above $top_layer"
       }
     }
   }
 }
-result 1 "pins checked against their sides and layers"
+result pins 1 "pins checked against their sides and layers"
 
 # Utilization and keep-outs
 # Rows are cut around macros and halos, so their area is what cells can use.
@@ -117,11 +131,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr { 100.0 * $cell_area / $row_area }]
 if { $design eq "bsp_lane" } {
-  result [expr { $utilization <= $utilization_target && $utilization >= $utilization_target - $utilization_allowance }] \
+  result utilization [expr { $utilization <= $utilization_target && $utilization >= $utilization_target - $utilization_allowance }] \
     [format "utilization %.1f%% before tree and repair, target %.0f%% less up to %.0f points" \
       $utilization $utilization_target $utilization_allowance]
 } else {
-  result 1 [format "utilization %.1f%% of the strip's rows" $utilization]
+  result utilization 1 [format "utilization %.1f%% of the strip's rows" $utilization]
 }
 
 foreach macro $macros {
@@ -132,7 +146,7 @@ foreach macro $macros {
   # SRAM pins lie on the left edge. The west column is mirrored so that its pins face east to the logic, and
   # the observation capture on the strip's east side faces west as drawn.
   set target [dict get {fakeram_256x64 MY fakeregfile_128x64 R0 bsp_lane R0} $master_name]
-  result [expr { $orientation eq $target }] "$name in $orientation, target $target"
+  result macros [expr { $orientation eq $target }] "$name in $orientation, target $target"
   set box [$macro getBBox]
   set reach [expr { int($margin * $units) }]
   set intruders 0
@@ -147,7 +161,7 @@ foreach macro $macros {
       incr intruders
     }
   }
-  result [expr { $intruders == 0 }] "$name keeps $margin um clear of cells ($intruders inside)"
+  result macros [expr { $intruders == 0 }] "$name keeps $margin um clear of cells ($intruders inside)"
 }
 
 # Scan chains
@@ -202,16 +216,20 @@ while { [set scan_in [$block findBTerm "scan_in\[$index\]"]] ne "NULL" } {
     set net [[$item findITerm QN] getNet]
   }
   if { $length > 0 } {
-    result [expr { $length <= $max_chain && $end eq "scan_out\[$index\]" }] \
+    result chains [expr { $length <= $max_chain && $end eq "scan_out\[$index\]" }] \
       "chain $index has $length flops from scan_in\[$index\] to $end"
     incr chained $length
   }
   incr index
 }
-result [expr { $chained == $flops && $flops > 0 }] "$chained of $flops scan flops on chains"
+result chains [expr { $chained == $flops && $flops > 0 }] "$chained of $flops scan flops on chains"
 
 if { $failures > 0 } {
   puts "FAIL: $design misses $failures floorplan or scan targets"
   exit 1
 }
-puts "PASS: $design meets its floorplan and scan targets"
+if { $pending_misses > 0 } {
+  puts "PASS: $design meets its floorplan and scan targets but for $pending_misses pending misses"
+} else {
+  puts "PASS: $design meets its floorplan and scan targets"
+}
