@@ -8,7 +8,7 @@ SHELL := /bin/bash
 FLOW_HOME    ?= /opt/orfs/flow
 SIGNOFF_HOME ?= /opt/signoff
 THREADS      ?= 4
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 EQUIV_BUDGET ?= 1200
 
 # build/ is a link to a cache on the team's machines and a plain folder elsewhere.
