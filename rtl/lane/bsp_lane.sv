@@ -32,8 +32,8 @@ module bsp_lane
 
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [3:0]  scan_in,
-  output logic [3:0]  scan_out
+  input  logic [5:0]  scan_in,
+  output logic [5:0]  scan_out
 );
 
   // Output clock and resets

@@ -2,7 +2,7 @@
 package bsp_lane_pkg;
 
   // Taps per lane, 3 to 6
-  localparam int TAPS = 4;
+  localparam int TAPS = 5;
 
   localparam int TAP_INDEX_WIDTH = $clog2(TAPS);
 

@@ -31,8 +31,8 @@ module bsp_top
   input  logic         mode_narrow,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out
+  input  logic [57:0]  scan_in,
+  output logic [57:0]  scan_out
 );
 
   logic core_clk;
@@ -394,8 +394,8 @@ module bsp_top
     .out_valid      (lane_valid[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[8+4*0 +: 4]),
-    .scan_out       (scan_out[8+4*0 +: 4])
+    .scan_in        (scan_in[10+6*0 +: 6]),
+    .scan_out       (scan_out[10+6*0 +: 6])
   );
 
   bsp_lane u_lane1 (
@@ -421,8 +421,8 @@ module bsp_top
     .out_valid      (lane_valid[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[8+4*1 +: 4]),
-    .scan_out       (scan_out[8+4*1 +: 4])
+    .scan_in        (scan_in[10+6*1 +: 6]),
+    .scan_out       (scan_out[10+6*1 +: 6])
   );
 
   bsp_lane u_lane2 (
@@ -448,8 +448,8 @@ module bsp_top
     .out_valid      (lane_valid[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[8+4*2 +: 4]),
-    .scan_out       (scan_out[8+4*2 +: 4])
+    .scan_in        (scan_in[10+6*2 +: 6]),
+    .scan_out       (scan_out[10+6*2 +: 6])
   );
 
   bsp_lane u_lane3 (
@@ -475,8 +475,8 @@ module bsp_top
     .out_valid      (lane_valid[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[8+4*3 +: 4]),
-    .scan_out       (scan_out[8+4*3 +: 4])
+    .scan_in        (scan_in[10+6*3 +: 6]),
+    .scan_out       (scan_out[10+6*3 +: 6])
   );
 
   bsp_lane u_lane4 (
@@ -502,8 +502,8 @@ module bsp_top
     .out_valid      (lane_valid[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[8+4*4 +: 4]),
-    .scan_out       (scan_out[8+4*4 +: 4])
+    .scan_in        (scan_in[10+6*4 +: 6]),
+    .scan_out       (scan_out[10+6*4 +: 6])
   );
 
   bsp_lane u_lane5 (
@@ -529,8 +529,8 @@ module bsp_top
     .out_valid      (lane_valid[5]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[8+4*5 +: 4]),
-    .scan_out       (scan_out[8+4*5 +: 4])
+    .scan_in        (scan_in[10+6*5 +: 6]),
+    .scan_out       (scan_out[10+6*5 +: 6])
   );
 
   bsp_lane u_lane6 (
@@ -556,8 +556,8 @@ module bsp_top
     .out_valid      (lane_valid[6]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[8+4*6 +: 4]),
-    .scan_out       (scan_out[8+4*6 +: 4])
+    .scan_in        (scan_in[10+6*6 +: 6]),
+    .scan_out       (scan_out[10+6*6 +: 6])
   );
 
   bsp_lane u_lane7 (
@@ -583,11 +583,11 @@ module bsp_top
     .out_valid      (lane_valid[7]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[8+4*7 +: 4]),
-    .scan_out       (scan_out[8+4*7 +: 4])
+    .scan_in        (scan_in[10+6*7 +: 6]),
+    .scan_out       (scan_out[10+6*7 +: 6])
   );
 
   // The top's own chains are stitched after placement
-  assign scan_out[7:0] = '0;
+  assign scan_out[9:0] = '0;
 
 endmodule
