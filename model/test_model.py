@@ -395,7 +395,7 @@ def library_and_status_formats(broken):
     assert model.library_words([(1, 1)] * 6, taps_count=6)[5] == 0x00010001
     assert model.status_fields(-3, -2) == 0x0D0E0000
     assert model.decode_train_cfg(model.encode_train_cfg(6, 0, 5, -20, 1)) == \
-        {"lane": 6, "taps": 4, "step": 5, "offset": -20, "lib_write": 1}
+        {"lane": 6, "taps": model.TAPS, "step": 5, "offset": -20, "lib_write": 1}
     assert model.observation_ram_words([(1, -1), (-2, 3)]) == [(0xFFF8003 << 28) | 0x7FFF]
 
 
