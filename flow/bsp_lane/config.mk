@@ -19,7 +19,7 @@ export DIE_AREA     = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 export CORE_AREA    = 1.08 1.08 $(shell echo "$(LANE_WIDTH) - 1.08" | bc) $(shell echo "$(LANE_HEIGHT) - 1.08" | bc)
 export IO_CONSTRAINTS     = $(FLOW_DIR)pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)../scan_swap.tcl
-export SCAN_CHAINS        = 4
+export SCAN_CHAINS        = 6
 export SCAN_EXCLUDE       = *clock_mux* *reset_sync*
 export PDN_TCL            = $(FLOW_DIR)pdn.tcl
 

@@ -36,7 +36,7 @@ export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export IO_CONSTRAINTS      = $(FLOW_DIR)pins.tcl
-export SCAN_CHAINS         = 8
+export SCAN_CHAINS         = 10
 export SCAN_EXCLUDE        = *clock_mux* *reset_sync*
 export PDN_TCL             = $(FLOW_DIR)pdn.tcl
 
