@@ -55,16 +55,30 @@ stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
 
 # Crossings
+# Signals into a lane end in the lane's own synchronizers, which its own configuration lists.
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n", "mode_narrow", "u_mode_ctrl.mode", "u_core_reset_sync.rst_out_n"]
+to = ["u_lane*"]
+reason = "they end in the lane's own synchronizers, which the lane's configuration lists and checks"
+
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "obs_rst_n", "lane_rst_n"]
-modes = ["wide", "narrow"]
+from = ["rst_n", "obs_rst_n"]
 reason = "reset pins, each released through a reset synchronizer in its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["mode_narrow"]
-reason = "mode select pin from the modulator, synchronized into the core domain"
+gated_by = ["u_core_clock_mux.u_branch_*.enable", "u_mode_ctrl.mode", "u_core_reset_sync.rst_out_n"]
+reason = "mode select pin, synchronized into the core domain, and during a core reset into the branches of the core clock mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_clock_mux.u_branch_*.enable", "u_mode_ctrl.mode", "u_core_reset_sync.rst_out_n"]
+to = ["u_core_clock_mux.*"]
+gated_by = ["mode_narrow", "u_core_clock_mux.u_branch_*.enable", "u_mode_ctrl.mode", "u_core_reset_sync.rst_out_n"]
+reason = "glitch-free core mux handshake, in which each branch synchronizes the others' enables behind the mode select"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -75,3 +89,13 @@ reason = "four-phase register request, synchronized into the core domain"
 scheme = "qualified"
 from = ["reg_write", "reg_addr", "reg_wdata"]
 reason = "held by the host from 2 ns before reg_req until reg_ack, and read only after reg_req has crossed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trainer.arm", "u_trainer.u_capture_obs.u_obs_reset_sync.rst_out_n"]
+reason = "capture arm into the observation domain, and the observation reset back to the core, each through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trainer.u_capture_obs.state"]
+reason = "the observation capture's running and done flags, synchronized into the core domain"
