@@ -68,12 +68,12 @@ set core_outputs [get_ports {sts_*}]
 set core_share [expr {$bsp_mode eq "shift" ? 0.40 : 0.60}]
 set_input_delay {*}$core_mean -max [expr {$core_share * $core_period}] $core_inputs
 set_input_delay {*}$core_mean -min 0 $core_inputs
+set_output_delay {*}$core_mean -max [expr {$core_share * $core_period}] $core_outputs
+set_output_delay {*}$core_mean -min 0 $core_outputs
 
 # core_rst_n fans out to every core flop of the lane, so the lane keeps 60% of the period for its tree
 set_input_delay {*}$core_mean -max [expr {0.40 * $core_period}] [get_ports core_rst_n]
 set_input_delay {*}$core_mean -min 0 [get_ports core_rst_n]
-set_output_delay {*}$core_mean -max [expr {$core_share * $core_period}] $core_outputs
-set_output_delay {*}$core_mean -min 0 $core_outputs
 
 # Upconverter output, east
 set out_ports [get_ports {out_data[*] out_valid}]
@@ -101,6 +101,12 @@ set_output_delay {*}$core_mean -min 0 $scan_outputs
 set core_mux_flops [get_cells {u_lane_clock_mux.u_branch_core.enable* u_lane_clock_mux.u_branch_core.u_request_sync.*}]
 set_max_delay $period(lane_clk) -ignore_clock_latency -from [get_ports core_rst_n] -to $core_mux_flops
 set_false_path -hold -from [get_ports core_rst_n] -to $core_mux_flops
+
+# The abstract drops exceptions that end on inner pins, so the views get the release checks of those
+# flops switched off instead, and the top does not time them against the falling edge either.
+if {$bsp_mode eq "views"} {
+    set_disable_timing -from CLK -to RESETN $core_mux_flops
+}
 
 # lane_rst_n ends in synchronizers, in the asynchronous clear of the lane mux branch and in the AND
 # at out_valid. One lane clock cycle bounds the spread of its arrivals, and hold has no meaning for it.
