@@ -111,6 +111,11 @@ while { [tcl::mathop::+ {*}[dict values $shares]] < $chain_count } {
   dict incr shares $fullest
 }
 
+puts "Scan ports: $chain_count"
+dict for { root count } $shares {
+  puts "Scan domain $root: [llength [dict get $domains $root]] flops in $count chains"
+}
+
 # Bands of flops in snake order, by location
 proc snake { flops count } {
   global units column_width

@@ -39,12 +39,13 @@ set_io_pin_constraint -region top:1-21 -pin_names [get_ports reg_*]
 
 # South: the top's chains and mode pins under the strip, each lane's chains under the lanes
 set top_scan {mode_narrow scan_clk scan_en test_mode}
-for { set bit 0 } { $bit < 8 } { incr bit } {
-  lappend top_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
-}
 set lane_scan {}
-for { set bit 8 } { $bit < 40 } { incr bit } {
-  lappend lane_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+for { set bit 0 } { $bit < [llength [get_ports scan_in*]] } { incr bit } {
+  if { $bit < $::env(SCAN_CHAINS) } {
+    lappend top_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+  } else {
+    lappend lane_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
 }
 set_io_pin_constraint -region bottom:1-[expr { $strip_end - 1 }] -pin_names $top_scan
 set_io_pin_constraint -region bottom:[expr { $strip_end + $channel }]-[expr { $die_east - 1 }] -pin_names $lane_scan
