@@ -1,0 +1,1841 @@
+// Top-level testbench of bsp_top
+`timescale 1ns/1ps
+
+module bsp_tb;
+  import bsp_tb_pkg::*;
+
+  // run settings
+  string test_name;
+  int seed;
+  real period_a;
+  real period_b;
+  real period_scan;
+  real period_obs;
+  real watchdog_ns;
+  bit setup_done;
+  bench_random random;
+
+  // ports
+  logic clk_a;
+  logic clk_b;
+  logic scan_clk;
+  logic obs_clk;
+  logic [7:0] lane_clk;
+  logic rst_n;
+  logic obs_rst_n;
+  logic [7:0] lane_rst_n;
+  logic [95:0] in_data;
+  logic in_valid;
+  logic [255:0] lane_data;
+  logic [7:0] lane_valid;
+  logic [55:0] obs_data;
+  logic obs_valid;
+  logic reg_req;
+  logic reg_write;
+  logic [9:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic reg_ack;
+  logic mode_narrow;
+  logic scan_en;
+  logic test_mode;
+  logic [57:0] scan_in;
+  logic [57:0] scan_out;
+
+  bsp_top dut (
+    .clk_a      (clk_a),
+    .clk_b      (clk_b),
+    .scan_clk   (scan_clk),
+    .lane_clk   (lane_clk),
+    .obs_clk    (obs_clk),
+    .rst_n      (rst_n),
+    .obs_rst_n  (obs_rst_n),
+    .lane_rst_n (lane_rst_n),
+    .in_data    (in_data),
+    .in_valid   (in_valid),
+    .lane_data  (lane_data),
+    .lane_valid (lane_valid),
+    .obs_data   (obs_data),
+    .obs_valid  (obs_valid),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .reg_ack    (reg_ack),
+    .mode_narrow(mode_narrow),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // clocks
+  real phase_a;
+  real phase_b;
+  real phase_scan;
+  real phase_obs;
+  real lane_phase [8];
+  logic lane_clock [8];
+
+  // Edges are placed on an absolute time grid, so that rounding to the time
+  // precision never makes lane_clk drift against clk_a.
+  initial begin : clock_a_source
+    real edge_at;
+    clk_a = 0;
+    wait (setup_done);
+    edge_at = phase_a;
+    forever begin
+      #(edge_at - $realtime);
+      clk_a = ~clk_a;
+      edge_at += period_a / 2.0;
+    end
+  end
+
+  initial begin : clock_b_source
+    real edge_at;
+    clk_b = 0;
+    wait (setup_done);
+    edge_at = phase_b;
+    forever begin
+      #(edge_at - $realtime);
+      clk_b = ~clk_b;
+      edge_at += period_b / 2.0;
+    end
+  end
+
+  initial begin : scan_clock_source
+    real edge_at;
+    scan_clk = 0;
+    wait (setup_done);
+    edge_at = phase_scan;
+    forever begin
+      #(edge_at - $realtime);
+      scan_clk = ~scan_clk;
+      edge_at += period_scan / 2.0;
+    end
+  end
+
+  initial begin : obs_clock_source
+    real edge_at;
+    obs_clk = 0;
+    wait (setup_done);
+    edge_at = phase_obs;
+    forever begin
+      #(edge_at - $realtime);
+      obs_clk = ~obs_clk;
+      edge_at += period_obs / 2.0;
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_lane_clock
+    assign lane_clk[k] = lane_clock[k];
+
+    initial begin
+      real edge_at;
+      lane_clock[k] = 0;
+      wait (setup_done);
+      edge_at = lane_phase[k];
+      forever begin
+        #(edge_at - $realtime);
+        lane_clock[k] = ~lane_clock[k];
+        edge_at += period_a / 2.0;
+      end
+    end
+  end
+
+  // bench state
+  bsp_frontend frontend;
+  lane_checker stream [8];
+  bit bench_narrow;
+  bit lanes_narrow;
+  bit monitors_armed;
+  bit core_in_reset;
+  bit core_quiet;
+  bit lane_quiet [8];
+  int frames_taken;
+  int frame_count;
+  int ignored_edges;
+
+  task automatic core_cycles(int count);
+    repeat (count) begin
+      if (bench_narrow)
+        @(posedge clk_b);
+      else
+        @(posedge clk_a);
+    end
+  endtask
+
+  task automatic lane_cycles(int lane, int count);
+    repeat (count) begin
+      if (lanes_narrow)
+        @(posedge clk_b);
+      else
+        @(posedge lane_clock[lane]);
+    end
+  endtask
+
+  task automatic finish_run();
+    if (error_count > error_limit)
+      $display("(%0d more errors not shown)", error_count - error_limit);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test=%s", error_count, test_name);
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    wait (setup_done);
+    #(watchdog_ns);
+    bench_error($sformatf("watchdog: test=%s still running after %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  // Input frames
+
+  typedef enum int {SOURCE_NOISE, SOURCE_CASE} frame_source;
+
+  frame_source source;
+  bit traffic_on;
+  int noise_level;
+  int tone_level;
+  real tone_frequency;
+  longint tone_sample;
+  int gap_percent;
+  int gap_max;
+  int gap_left;
+  int idle_cycles;
+  bit [95:0] case_frames [$];
+
+  function automatic int clamp12(real value);
+    int result;
+    result = $rtoi(value >= 0.0 ? value + 0.5 : value - 0.5);
+    return int'(sat(result, 12));
+  endfunction
+
+  function automatic bit [95:0] next_frame();
+    bit [95:0] frame;
+    if (source == SOURCE_CASE) begin
+      if (case_frames.size() == 0) begin
+        traffic_on = 0;
+        return 96'h0;
+      end
+      return case_frames.pop_front();
+    end
+    for (int j = 0; j < 4; j++) begin
+      real re;
+      real im;
+      int sample_re;
+      int sample_im;
+      re = (random.unit() + random.unit() - 1.0) * noise_level;
+      im = (random.unit() + random.unit() - 1.0) * noise_level;
+      if (tone_level > 0) begin
+        real angle;
+        angle = 2.0 * 3.14159265358979 * tone_frequency * real'(tone_sample);
+        re += tone_level * $cos(angle);
+        im += tone_level * $sin(angle);
+      end
+      tone_sample++;
+      sample_re = clamp12(re);
+      sample_im = clamp12(im);
+      frame[24 * j +: 24] = {sample_re[11:0], sample_im[11:0]};
+    end
+    return frame;
+  endfunction
+
+  function automatic void drive_input();
+    if (!traffic_on) begin
+      in_valid = 0;
+      in_data = {random.next(), random.next(), random.next()};
+      return;
+    end
+    if (gap_left > 0) begin
+      gap_left--;
+      idle_cycles++;
+      in_valid = 0;
+      return;
+    end
+    if (gap_percent > 0 && random.range(0, 99) < gap_percent) begin
+      gap_left = random.range(0, gap_max - 1);
+      idle_cycles++;
+      in_valid = 0;
+      return;
+    end
+    in_data = next_frame();
+    in_valid = traffic_on;
+  endfunction
+
+  function automatic void take_frame(bit [95:0] frame);
+    bit [255:0] even_subbands;
+    bit [255:0] odd_subbands;
+    frontend.push(frame);
+    even_subbands = frontend.subbands(frame_count % 2 == 1);
+    odd_subbands = frontend.subbands(frame_count % 2 == 0);
+    frame_count++;
+    frames_taken++;
+    for (int k = 0; k < 8; k++)
+      stream[k].add_sample(even_subbands[32 * k +: 32], odd_subbands[32 * k +: 32]);
+  endfunction
+
+  always @(negedge clk_a)
+    if (setup_done && !bench_narrow)
+      drive_input();
+
+  always @(negedge clk_b)
+    if (setup_done && bench_narrow)
+      drive_input();
+
+  // The frame at the third rising core edge after rst_n rises is the first one taken.
+  function automatic void core_edge();
+    if (rst_n !== 1'b1)
+      return;
+    if (ignored_edges > 0) begin
+      ignored_edges--;
+      return;
+    end
+    if (in_valid === 1'b1)
+      take_frame(in_data);
+  endfunction
+
+  always @(posedge clk_a)
+    if (setup_done && !bench_narrow)
+      core_edge();
+
+  always @(posedge clk_b)
+    if (setup_done && bench_narrow)
+      core_edge();
+
+  // Lane outputs and observation loopback
+
+  int valid_count [8];
+  int rate_cycles [8];
+  int rate_valid [8];
+  bit rate_window;
+  bit [31:0] file_expect [8][$];
+  bit file_check;
+  int saturated_outputs [8];
+
+  int loop_lane;
+  bit loop_on;
+  int channel_delay;
+  bit [31:0] channel_gain [2];
+  bit [31:0] channel_line [$];
+  bit [27:0] obs_queue [$];
+  bit [55:0] obs_sent [$];
+  int loop_count;
+  int silent_from;
+  int silent_to;
+
+  function automatic void loopback(bit [31:0] value);
+    longint acc_re;
+    longint acc_im;
+    longint out_re;
+    longint out_im;
+    bit [13:0] bits_re;
+    bit [13:0] bits_im;
+    channel_line.push_front(value);
+    while (channel_line.size() > channel_delay + 2)
+      void'(channel_line.pop_back());
+    acc_re = 0;
+    acc_im = 0;
+    for (int i = 0; i < 2; i++) begin
+      if (channel_delay + i < channel_line.size()) begin
+        longint c_re, c_im, x_re, x_im;
+        c_re = word_re(channel_gain[i]);
+        c_im = word_im(channel_gain[i]);
+        x_re = word_re(channel_line[channel_delay + i]);
+        x_im = word_im(channel_line[channel_delay + i]);
+        acc_re += c_re * x_re - c_im * x_im;
+        acc_im += c_re * x_im + c_im * x_re;
+      end
+    end
+    if (loop_count >= silent_from && loop_count < silent_to) begin
+      out_re = rnd(acc_re, 30);
+      out_im = rnd(acc_im, 30);
+    end else begin
+      out_re = sat(rnd(acc_re, 16), 14);
+      out_im = sat(rnd(acc_im, 16), 14);
+    end
+    loop_count++;
+    bits_re = out_re[13:0];
+    bits_im = out_im[13:0];
+    obs_queue.push_back({bits_re, bits_im});
+    if (obs_queue.size() > 64)
+      void'(obs_queue.pop_front());
+  endfunction
+
+  function automatic void sample_lane(int k);
+    logic valid;
+    logic [31:0] value;
+    valid = lane_valid[k];
+    if (!monitors_armed)
+      return;
+    if (rate_window && rate_cycles[k] < 1000) begin
+      rate_cycles[k]++;
+      if (valid === 1'b1)
+        rate_valid[k]++;
+    end
+    if (valid !== 1'b0 && valid !== 1'b1) begin
+      bench_error($sformatf("lane_valid[%0d] is unknown", k));
+      return;
+    end
+    if (valid !== 1'b1)
+      return;
+    value = lane_data[32 * k +: 32];
+    if (core_quiet)
+      bench_error($sformatf("lane_valid[%0d] high during core reset", k));
+    if (lane_quiet[k])
+      bench_error($sformatf("lane_valid[%0d] high during its lane reset", k));
+    if ($isunknown(value)) begin
+      bench_error($sformatf("lane_data of lane %0d is unknown while valid", k));
+      return;
+    end
+    valid_count[k]++;
+    if (value[31:16] == 16'h7FFF || value[31:16] == 16'h8000 || value[15:0] == 16'h7FFF || value[15:0] == 16'h8000)
+      saturated_outputs[k]++;
+    stream[k].observe(value);
+    if (file_check) begin
+      if (file_expect[k].size() == 0)
+        bench_error($sformatf("lane %0d: more outputs than the case file holds", k));
+      else begin
+        bit [31:0] expected;
+        expected = file_expect[k].pop_front();
+        if (expected != value)
+          bench_error($sformatf("lane %0d: output %0d is %s, case file gives %s", k, valid_count[k] - 1,
+                                hex_word(value), hex_word(expected)));
+      end
+    end
+    if (loop_on && loop_lane == k)
+      loopback(value);
+  endfunction
+
+  for (genvar k = 0; k < 8; k++) begin : g_lane_monitor
+    always @(negedge lane_clock[k])
+      if (!lanes_narrow)
+        sample_lane(k);
+  end
+
+  always @(negedge clk_b)
+    if (lanes_narrow)
+      for (int k = 0; k < 8; k++)
+        sample_lane(k);
+
+  always @(negedge obs_clk) begin
+    if (setup_done) begin
+      if (obs_queue.size() >= 2) begin
+        bit [27:0] first;
+        bit [27:0] second;
+        first = obs_queue.pop_front();
+        second = obs_queue.pop_front();
+        obs_data = {second, first};
+        obs_valid = 1;
+        obs_sent.push_back({second, first});
+      end else begin
+        obs_valid = 0;
+        obs_data = {random.next(), random.next()};
+      end
+    end
+  end
+
+  function automatic void set_channel(int lane, int delay, real gain, real angle_deg, real echo);
+    real angle;
+    angle = angle_deg * 3.14159265358979 / 180.0;
+    loop_lane = lane;
+    channel_delay = delay;
+    channel_gain[0] = q14(gain * $cos(angle), gain * $sin(angle));
+    channel_gain[1] = q14(gain * echo * $cos(angle + 1.0), gain * echo * $sin(angle + 1.0));
+    channel_line.delete();
+    obs_queue.delete();
+    silent_from = -1;
+    silent_to = -1;
+    loop_on = 1;
+  endfunction
+
+  function automatic bit [31:0] q14(real re, real im);
+    int value_re;
+    int value_im;
+    value_re = $rtoi(re * 16384.0 + (re >= 0.0 ? 0.5 : -0.5));
+    value_im = $rtoi(im * 16384.0 + (im >= 0.0 ? 0.5 : -0.5));
+    return pack(sat(value_re, 16), sat(value_im, 16));
+  endfunction
+
+  // Register port host
+
+  // One process owns the handshake and the tests post their accesses to it. This keeps
+  // the handshake out of every call site, which Verilator would otherwise inline.
+  bit host_write;
+  bit [9:0] host_addr;
+  bit [31:0] host_data;
+  bit [31:0] host_value;
+  bit host_first_cycle;
+  bit host_busy;
+  real host_since;
+  int host_requests;
+  int host_served;
+
+  function automatic real core_period();
+    return bench_narrow ? period_b : period_a;
+  endfunction
+
+  initial begin : register_host
+    real raised;
+    wait (setup_done);
+    forever begin
+      wait (host_requests != host_served);
+      reg_write = host_write;
+      reg_addr = host_addr;
+      reg_wdata = host_write ? host_data : random.next();
+      if (host_first_cycle) begin
+        wait (rst_n === 1'b1);
+        if (bench_narrow)
+          @(posedge clk_b);
+        else
+          @(posedge clk_a);
+        #(0.05);
+        host_first_cycle = 0;
+      end else begin
+        #(2.0);
+      end
+      host_busy = 1;
+      host_since = $realtime;
+      raised = $realtime;
+      reg_req = 1;
+      wait (reg_ack === 1'b1);
+      if (host_addr != REG_LIB_DATA && host_addr != REG_CAP_DATA && $realtime - raised > 16.0 * core_period() + 0.01)
+        bench_error($sformatf("register port: ack of 0x%03h after %0.1f core cycles, limit 16", host_addr,
+                              ($realtime - raised) / core_period()));
+      #(0.01);
+      host_value = reg_rdata;
+      if (!host_write && $isunknown(reg_rdata))
+        bench_error($sformatf("register port: reg_rdata unknown for 0x%03h", host_addr));
+      reg_req = 0;
+      wait (reg_ack === 1'b0);
+      host_busy = 0;
+      reg_write = random.next() % 2;
+      reg_addr = random.next();
+      reg_wdata = random.next();
+      host_served++;
+    end
+  end
+
+  // No access may wait more than 4,096 core cycles while the core is out of reset.
+  initial begin : register_watch
+    wait (setup_done);
+    forever begin
+      #(1000.0);
+      if (host_busy && !core_in_reset && $realtime - host_since > 4096.0 * core_period()) begin
+        bench_error($sformatf("register port: access to 0x%03h waits for ack since %0.0f ns", host_addr, host_since));
+        finish_run();
+      end
+    end
+  end
+
+  task automatic reg_access(bit write, bit [9:0] address, bit [31:0] data, output bit [31:0] value);
+    host_write = write;
+    host_addr = address;
+    host_data = data;
+    host_requests++;
+    wait (host_served == host_requests);
+    value = host_value;
+  endtask
+
+  task automatic reg_wr(bit [9:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    reg_access(1, address, data, unused);
+  endtask
+
+  task automatic reg_rd(bit [9:0] address, output bit [31:0] value);
+    reg_access(0, address, 32'h0, value);
+  endtask
+
+  task automatic expect_reg(bit [9:0] address, bit [31:0] mask, bit [31:0] expected, string what);
+    bit [31:0] value;
+    reg_rd(address, value);
+    if ((value & mask) != (expected & mask))
+      bench_error($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)",
+                            what, address, value, expected, mask));
+  endtask
+
+  always @(posedge reg_ack) begin
+    if (monitors_armed && reg_req !== 1'b1)
+      bench_error("reg_ack rose without reg_req");
+    if (monitors_armed && core_in_reset)
+      bench_error("reg_ack rose during core reset");
+  end
+
+  task automatic read_status(output bit [31:0] status);
+    reg_rd(REG_STATUS, status);
+  endtask
+
+  task automatic wait_status(int position, bit level, real limit_ns, string what);
+    bit [31:0] status;
+    real give_up;
+    give_up = $realtime + limit_ns;
+    forever begin
+      read_status(status);
+      if (status[position] == level)
+        return;
+      if ($realtime > give_up) begin
+        bench_error($sformatf("%s: STATUS bit %0d still %0d after %0.0f ns (STATUS 0x%08h)",
+                              what, position, !level, limit_ns, status));
+        return;
+      end
+      #(100.0);
+    end
+  endtask
+
+  task automatic clear_flags();
+    reg_wr(REG_CONTROL, CONTROL_CLEAR);
+  endtask
+
+  // Tap library
+
+  bit [31:0] tap_library [256][6];
+  bit library_written [256];
+  bit [3:0] band_now;
+
+  function automatic int set_index(int lane, bit narrow, int band);
+    return lane * 32 + (narrow ? 16 : 0) + band;
+  endfunction
+
+  // Eight sets that cover the review cases: delay shifts of 0.5, 1 and 2 samples,
+  // an advance, a rotated main tap and a set with gain.
+  function automatic void make_set(int lane, bit narrow, int band, output bit [31:0] words [6]);
+    real tap_re [6];
+    real tap_im [6];
+    real fold_re [6];
+    real fold_im [6];
+    real start_value;
+    real scale;
+    real turn;
+    for (int t = 0; t < 6; t++) begin
+      tap_re[t] = 0.0;
+      tap_im[t] = 0.0;
+      fold_re[t] = 0.0;
+      fold_im[t] = 0.0;
+    end
+    case (lane)
+      0: begin tap_re[0] = 0.06; tap_re[1] = 0.92; tap_im[2] = 0.05; start_value = 1.05; end
+      1: begin tap_re[0] = -0.08; tap_re[1] = 0.58; tap_re[2] = 0.58; tap_re[3] = -0.08; start_value = 0.95; end
+      2: begin tap_re[1] = 0.12; tap_re[2] = 0.85; tap_im[3] = 0.1; start_value = 1.0; end
+      3: begin tap_re[0] = 0.05; tap_re[2] = -0.1; tap_re[3] = 0.9; start_value = 1.1; end
+      4: begin tap_re[1] = 0.35; tap_im[1] = 0.606; tap_re[2] = 0.1; start_value = 0.9; end
+      5: begin tap_re[0] = 0.95; tap_re[1] = 0.1; start_value = 1.0; end
+      6: begin tap_re[3] = -0.139; tap_im[3] = -0.788; tap_re[2] = 0.173; tap_im[2] = 0.1; start_value = 1.2; end
+      default: begin tap_re[1] = 1.7; tap_re[2] = 0.45; start_value = 1.5; end
+    endcase
+
+    // band and mode turn and scale the set, so that every reload is visible
+    scale = 1.0 + 0.04 * band - (narrow ? 0.05 : 0.0);
+    turn = (8.0 * band + (narrow ? 20.0 : 0.0)) * 3.14159265358979 / 180.0;
+    for (int t = 0; t < 6; t++) begin
+      int position;
+      position = t < TAPS ? t : TAPS - 1;
+      fold_re[position] += scale * (tap_re[t] * $cos(turn) - tap_im[t] * $sin(turn));
+      fold_im[position] += scale * (tap_re[t] * $sin(turn) + tap_im[t] * $cos(turn));
+    end
+    for (int t = 0; t < 6; t++)
+      words[t] = t < TAPS ? q14(fold_re[t], fold_im[t]) : 32'h0;
+    if (TAPS < 6)
+      words[TAPS] = q14(start_value, 0.0);
+  endfunction
+
+  task automatic write_set(int index, bit [31:0] words [6]);
+    for (int word = 0; word < 6; word++) begin
+      reg_wr(REG_LIB_INDEX, {21'h0, word[2:0], index[7:0]});
+      reg_wr(REG_LIB_DATA, words[word]);
+      tap_library[index][word] = words[word];
+    end
+    library_written[index] = 1;
+  endtask
+
+  task automatic load_library(bit narrow, int band);
+    for (int lane = 0; lane < 8; lane++) begin
+      bit [31:0] words [6];
+      make_set(lane, narrow, band, words);
+      write_set(set_index(lane, narrow, band), words);
+    end
+  endtask
+
+  task automatic check_set(int index, string what);
+    for (int word = 0; word < 6; word++) begin
+      if (word < TAPS || (word == TAPS && TAPS < 6) || library_written[index]) begin
+        bit [31:0] value;
+        reg_wr(REG_LIB_INDEX, {21'h0, word[2:0], index[7:0]});
+        reg_rd(REG_LIB_DATA, value);
+        if (value != tap_library[index][word])
+          bench_error($sformatf("%s: library set %0d word %0d reads %s, expected %s", what, index, word,
+                                hex_word(value), hex_word(tap_library[index][word])));
+      end
+    end
+  endtask
+
+  function automatic void commit_event(lane_event item, int index);
+    for (int t = 0; t < 6; t++)
+      item.taps[t] = tap_library[index][t];
+    item.start = TAPS < 6 ? tap_library[index][TAPS] : UNITY;
+  endfunction
+
+  // Reload of all lanes from the library. With traffic stopped the sets apply exactly at
+  // the next sample; in mid-traffic the checkers find the sample where each lane changes.
+  task automatic reload(bit narrow, int band, bit in_traffic);
+    lane_event items [8];
+    for (int k = 0; k < 8; k++) begin
+      int index;
+      index = set_index(k, narrow, band);
+      if (!library_written[index])
+        bench_error($sformatf("bench: reload of set %0d, which was never written", index));
+      if (in_traffic)
+        items[k] = stream[k].add_event(EV_COMMIT, stream[k].lowest_index());
+      else
+        items[k] = stream[k].add_boundary_event(EV_COMMIT);
+      commit_event(items[k], index);
+    end
+    reg_wr(REG_CONTROL, CONTROL_RELOAD);
+    wait_status(ST_RELOAD_BUSY, 0, 5000.0, "reload");
+    wait_status(ST_READY, 1, 5000.0, "reload");
+    if (in_traffic)
+      for (int k = 0; k < 8; k++)
+        items[k].high = stream[k].produced();
+  endtask
+
+  // Traffic control
+
+  int underflow_min [8];
+  int underflow_max [8];
+  int drops_expected [8];
+  bit lane_started [8];
+
+  task automatic start_traffic();
+    traffic_on = 1;
+    for (int k = 0; k < 8; k++)
+      lane_started[k] = 1;
+  endtask
+
+  // A lane underflows after about 8 idle input cycles in total since its FIFO started.
+  task automatic allow_gap_underflows();
+    for (int k = 0; k < 8; k++) begin
+      underflow_min[k] += idle_cycles / 12 > 0 ? idle_cycles / 12 - 1 : 0;
+      underflow_max[k] += idle_cycles / 7 + 1;
+    end
+    idle_cycles = 0;
+  endtask
+
+  // stop the input, let every lane empty and check that each sample came out
+  task automatic drain();
+    traffic_on = 0;
+    core_cycles(120);
+    for (int k = 0; k < 8; k++) begin
+      stream[k].drained();
+      if (lane_started[k]) begin
+        underflow_min[k]++;
+        underflow_max[k]++;
+        lane_started[k] = 0;
+      end
+    end
+  endtask
+
+  task automatic run_frames(int count);
+    int target;
+    target = frames_taken + count;
+    while (frames_taken < target)
+      core_cycles(1);
+  endtask
+
+  task automatic check_counters(string what);
+    for (int k = 0; k < 8; k++) begin
+      bit [31:0] count;
+      bit [31:0] drops;
+      reg_rd(REG_LANE_COUNT + k, count);
+      reg_rd(REG_LANE_DROP + k, drops);
+      if (count[31:16] != 0)
+        bench_error($sformatf("%s: lane %0d counts %0d overflows, expected none", what, k, count[31:16]));
+      if (count[15:0] < underflow_min[k] || count[15:0] > underflow_max[k])
+        bench_error($sformatf("%s: lane %0d counts %0d underflows, expected %0d to %0d", what, k, count[15:0],
+                              underflow_min[k], underflow_max[k]));
+      if (drops_expected[k] >= 0 && drops[15:0] != drops_expected[k])
+        bench_error($sformatf("%s: lane %0d counts %0d dropped samples, expected %0d", what, k, drops[15:0],
+                              drops_expected[k]));
+      if (drops[31:16] != 0)
+        bench_error($sformatf("%s: LANE_DROP %0d upper half reads 0x%04h", what, k, drops[31:16]));
+      reg_wr(REG_LANE_COUNT + k, 32'h0);
+      reg_wr(REG_LANE_DROP + k, 32'h0);
+      expect_reg(REG_LANE_COUNT + k, 32'hFFFF_FFFF, 32'h0, "counter clear by write");
+      expect_reg(REG_LANE_DROP + k, 32'hFFFF_FFFF, 32'h0, "counter clear by write");
+      underflow_min[k] = 0;
+      underflow_max[k] = 0;
+      drops_expected[k] = 0;
+    end
+  endtask
+
+  // Power-up: every reset low together, then released together.
+  task automatic power_up(bit narrow);
+    mode_narrow = narrow;
+    bench_narrow = narrow;
+    lanes_narrow = narrow;
+    period_obs = narrow ? 2.0 * period_b : 2.0 * period_a;
+    rst_n = 0;
+    obs_rst_n = 0;
+    lane_rst_n = 8'h00;
+    core_in_reset = 1;
+    #(40.0 + random.unit() * 5.0);
+    rst_n = 1;
+    obs_rst_n = 1;
+    lane_rst_n = 8'hFF;
+    core_in_reset = 0;
+    ignored_edges = 2;
+    frontend.clear();
+    frame_count = 0;
+    for (int k = 0; k < 8; k++) begin
+      stream[k].start_epoch(0);
+      underflow_min[k] = 0;
+      underflow_max[k] = 0;
+      drops_expected[k] = 0;
+    end
+    monitors_armed = 1;
+    band_now = 0;
+    core_cycles(20);
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after reset");
+    expect_reg(REG_STATUS, 32'h0000_0FFF, narrow ? 32'h10 : 32'h0, "STATUS after reset");
+  endtask
+
+  task automatic set_band(int band);
+    reg_wr(REG_BAND, band);
+    expect_reg(REG_BAND, 32'hF, band, "BAND read back");
+    band_now = band;
+  endtask
+
+  task automatic set_mute(bit [7:0] lanes);
+    bit [31:0] previous;
+    lane_event items [8];
+    reg_rd(REG_MUTE, previous);
+    for (int k = 0; k < 8; k++)
+      if (previous[k] != lanes[k])
+        items[k] = stream[k].add_event(lanes[k] ? EV_MUTE_ON : EV_MUTE_OFF, stream[k].lowest_index());
+    reg_wr(REG_MUTE, {24'h0, lanes});
+    for (int k = 0; k < 8; k++)
+      if (previous[k] != lanes[k])
+        items[k].high = stream[k].produced();
+    expect_reg(REG_MUTE, 32'hFF, {24'h0, lanes}, "MUTE read back");
+  endtask
+
+  // Training
+
+  int train_lane;
+  bit [31:0] train_config;
+  int train_set;
+  int train_sent_mark;
+  int train_sub_mark;
+  lane_event train_events [3];
+  bsp_training training;
+  int nlms_cycles;
+
+  task automatic start_training(int lane, int taps, int step, int offset, bit library_write);
+    bit [31:0] value;
+    train_lane = lane;
+    train_config = {7'h0, library_write, offset[7:0], 4'h0, step[3:0], 1'b0, taps[2:0], 1'b0, lane[2:0]};
+    train_set = set_index(lane, bench_narrow, band_now);
+    reg_wr(REG_TRAIN_CFG, train_config);
+    expect_reg(REG_TRAIN_CFG, 32'h01FF_0F77, train_config, "TRAIN_CFG read back");
+    stream[lane].hold = 1;
+    train_events[0] = stream[lane].add_event(EV_BYPASS_ON, stream[lane].lowest_index());
+    train_events[1] = stream[lane].add_event(EV_BYPASS_OFF, stream[lane].lowest_index());
+    train_events[2] = stream[lane].add_event(EV_COMMIT, stream[lane].lowest_index());
+    train_events[2].known = 0;
+    train_sent_mark = obs_sent.size();
+    train_sub_mark = stream[lane].produced();
+    reg_wr(REG_CONTROL, CONTROL_START);
+    read_status(value);
+    if (!value[ST_TRAIN_BUSY])
+      bench_error($sformatf("training: TRAIN_BUSY low right after START (STATUS 0x%08h)", value));
+  endtask
+
+  // the captures are done once CAP_DATA is no longer refused
+  task automatic wait_captures();
+    bit [31:0] value;
+    bit [31:0] status;
+    real give_up;
+    give_up = $realtime + 20000.0;
+    forever begin
+      reg_wr(REG_CAP_INDEX, 32'h0);
+      reg_rd(REG_CAP_DATA, value);
+      read_status(status);
+      if (!status[ST_CAP_REFUSED])
+        return;
+      if (value != 0)
+        bench_error($sformatf("training: refused CAP_DATA read gives 0x%08h, not 0", value));
+      clear_flags();
+      if ($realtime > give_up) begin
+        bench_error("training: captures still running after 20 us");
+        return;
+      end
+      #(200.0);
+    end
+  endtask
+
+  task automatic read_capture(bit observation, int sample, output bit [31:0] value);
+    reg_wr(REG_CAP_INDEX, {15'h0, observation, 6'h0, sample[9:0]});
+    reg_rd(REG_CAP_DATA, value);
+  endtask
+
+  // Reads the captures back (every sample, or a spread of them), finds them in the
+  // bench's own record of lane L's input and of the words sent on obs_data, and fills the model.
+  task automatic read_captures(bit every_sample, output bit found);
+    int picks [$];
+    bit [31:0] ref_read [int];
+    bit [31:0] obs_read [int];
+    int ref_start;
+    int obs_start;
+    bit variant;
+    found = 0;
+    if (every_sample) begin
+      for (int i = 0; i < 1024; i++)
+        picks.push_back(i);
+    end else begin
+      for (int i = 0; i < 4; i++)
+        picks.push_back(i);
+      for (int i = 4; i < 1020; i += 41)
+        picks.push_back(i);
+      for (int i = 1020; i < 1024; i++)
+        picks.push_back(i);
+    end
+    foreach (picks[i]) begin
+      bit [31:0] value;
+      read_capture(0, picks[i], value);
+      ref_read[picks[i]] = value;
+      read_capture(1, picks[i], value);
+      obs_read[picks[i]] = value;
+    end
+
+    variant = stream[train_lane].agreed_variant();
+    ref_start = -1;
+    for (int start = train_sub_mark; start + 1024 <= stream[train_lane].produced(); start++) begin
+      bit match;
+      match = 1;
+      foreach (picks[i])
+        if (stream[train_lane].sample(start + picks[i], variant) != ref_read[picks[i]]) begin
+          match = 0;
+          break;
+        end
+      if (match) begin
+        ref_start = start;
+        break;
+      end
+    end
+    if (ref_start < 0) begin
+      bench_error($sformatf("training: reference capture is not 1024 consecutive inputs of lane %0d (sample 0 reads %s)",
+                            train_lane, hex_word(ref_read[0])));
+      return;
+    end
+
+    obs_start = -1;
+    for (int start = train_sent_mark; start + 512 <= obs_sent.size(); start++) begin
+      bit match;
+      match = 1;
+      foreach (picks[i]) begin
+        bit [55:0] word;
+        bit [27:0] sample;
+        word = obs_sent[start + picks[i] / 2];
+        sample = picks[i] % 2 == 0 ? word[27:0] : word[55:28];
+        if (pack(obs_re(sample), obs_im(sample)) != obs_read[picks[i]]) begin
+          match = 0;
+          break;
+        end
+      end
+      if (match) begin
+        obs_start = start;
+        break;
+      end
+    end
+    if (obs_start < 0) begin
+      bench_error($sformatf("training: observation capture is not 512 consecutive obs_data words (sample 0 reads %s)",
+                            hex_word(obs_read[0])));
+      return;
+    end
+
+    training = new();
+    training.set_config(train_config);
+    for (int n = 0; n < 1024; n++) begin
+      bit [31:0] word;
+      bit [55:0] obs_word;
+      bit [27:0] sample;
+      word = stream[train_lane].sample(ref_start + n, variant);
+      training.ref_re[n] = word_re(word);
+      training.ref_im[n] = word_im(word);
+      obs_word = obs_sent[obs_start + n / 2];
+      sample = n % 2 == 0 ? obs_word[27:0] : obs_word[55:28];
+      training.obs_re[n] = obs_re(sample);
+      training.obs_im[n] = obs_im(sample);
+    end
+    $display("training: lane %0d reference starts at input %0d, observation at word %0d (%0d words after START)",
+             train_lane, ref_start, obs_start, obs_start - train_sent_mark);
+    found = 1;
+  endtask
+
+  // cause 0 means a normal end with a commit
+  task automatic finish_training(int cause, bit every_sample);
+    bit [31:0] status;
+    bit found;
+    real give_up;
+    give_up = $realtime + 60000.0;
+    forever begin
+      read_status(status);
+      if (!status[ST_TRAIN_BUSY])
+        break;
+      if ($realtime > give_up) begin
+        bench_error($sformatf("training: still busy after 60 us (STATUS 0x%08h)", status));
+        finish_run();
+      end
+      #(400.0);
+    end
+
+    for (int i = 0; i < 2; i++)
+      train_events[i].high = stream[train_lane].produced();
+
+    if (cause != 0) begin
+      if (!status[ST_TRAIN_ABORTED] || status[ST_TRAIN_DONE] || status[11:9] != cause)
+        bench_error($sformatf("training: expected an abort with cause %0d, STATUS 0x%08h (done %0d, aborted %0d, cause %0d)",
+                              cause, status, status[ST_TRAIN_DONE], status[ST_TRAIN_ABORTED], status[11:9]));
+      for (int i = 0; i < stream[train_lane].events.size(); i++)
+        if (stream[train_lane].events[i] == train_events[2]) begin
+          stream[train_lane].events.delete(i);
+          break;
+        end
+      stream[train_lane].release_hold();
+      if (library_written[train_set])
+        check_set(train_set, "library after an aborted training");
+      clear_flags();
+      return;
+    end
+
+    if (!status[ST_TRAIN_DONE] || status[ST_TRAIN_ABORTED])
+      bench_error($sformatf("training: expected TRAIN_DONE, STATUS 0x%08h (cause %0d)", status, status[11:9]));
+    reg_rd(REG_NLMS_CYCLES, status);
+    nlms_cycles = status[7:0];
+    read_status(status);
+
+    read_captures(every_sample, found);
+    if (!found) begin
+      stream[train_lane].broken = 1;
+      return;
+    end
+    training.run();
+    $display("training: model lag %0d, k %0d, taps %s %s %s %s; DUT lag %0d, k %0d, NLMS_CYCLES %0d",
+             training.lag, training.norm, hex_word(training.result[0]), hex_word(training.result[1]),
+             hex_word(training.result[2]), hex_word(training.result[3]),
+             $signed(status[27:24]), $signed(status[19:16]), nlms_cycles);
+    if ($signed(status[27:24]) != training.lag)
+      bench_error($sformatf("training: STATUS lag %0d, model %0d", $signed(status[27:24]), training.lag));
+    if ($signed(status[19:16]) != training.norm)
+      bench_error($sformatf("training: STATUS k %0d, model %0d", $signed(status[19:16]), training.norm));
+    for (int t = 0; t < 6; t++) begin
+      bit [31:0] value;
+      reg_rd(REG_RESULT_TAP + t, value);
+      if (value != training.result[t])
+        bench_error($sformatf("training: RESULT_TAP %0d reads %s, model %s", t, hex_word(value), hex_word(training.result[t])));
+    end
+
+    for (int t = 0; t < 6; t++)
+      train_events[2].taps[t] = training.result[t];
+    train_events[2].start = UNITY;
+    train_events[2].known = 1;
+    train_events[2].high = stream[train_lane].produced();
+    stream[train_lane].release_hold();
+
+    if (train_config[24]) begin
+      for (int t = 0; t < 6; t++)
+        tap_library[train_set][t] = t < TAPS ? training.result[t] : 32'h0;
+      if (TAPS < 6)
+        tap_library[train_set][TAPS] = UNITY;
+      library_written[train_set] = 1;
+    end
+    if (library_written[train_set])
+      check_set(train_set, "library after training");
+    clear_flags();
+  endtask
+
+  // Trim level and phase against the lane input delayed by the main tap, over a window of
+  // samples that all used one set (R1 and the second review's case 5).
+  task automatic check_level(int lane, int first, int count);
+    real power_out;
+    real power_in;
+    real corr_re;
+    real corr_im;
+    real level_db;
+    real phase_deg;
+    int delay;
+    bit [31:0] taps [6];
+    bit variant;
+    for (int t = 0; t < 6; t++)
+      taps[t] = stream[lane].active_tap(t);
+    delay = main_tap(taps);
+    variant = stream[lane].agreed_variant();
+    if (first + count > stream[lane].out_log.size()) begin
+      bench_error($sformatf("level check: lane %0d has only %0d outputs", lane, stream[lane].out_log.size()));
+      return;
+    end
+    power_out = 0.0;
+    power_in = 0.0;
+    corr_re = 0.0;
+    corr_im = 0.0;
+    for (int n = first; n < first + count; n++) begin
+      real o_re, o_im, r_re, r_im;
+      o_re = word_re(stream[lane].out_log[n]);
+      o_im = word_im(stream[lane].out_log[n]);
+      r_re = word_re(stream[lane].sample(n - delay, variant));
+      r_im = word_im(stream[lane].sample(n - delay, variant));
+      power_out += o_re * o_re + o_im * o_im;
+      power_in += r_re * r_re + r_im * r_im;
+      corr_re += o_re * r_re + o_im * r_im;
+      corr_im += o_im * r_re - o_re * r_im;
+    end
+    level_db = 10.0 * $log10(power_out / power_in);
+    phase_deg = $atan2(corr_im, corr_re) * 180.0 / 3.14159265358979;
+    $display("level: lane %0d, main tap %0d, output %0.3f dB against its input, phase %0.2f deg",
+             lane, delay, level_db, phase_deg);
+    if (level_db > 0.1 || level_db < -0.1)
+      bench_error($sformatf("level: lane %0d output is %0.3f dB from its input, limit 0.1 dB", lane, level_db));
+    if (phase_deg > 3.0 || phase_deg < -3.0)
+      bench_error($sformatf("level: lane %0d output phase is %0.2f deg from its input, limit 3 deg", lane, phase_deg));
+  endtask
+
+  // Core reset in mid-traffic. A request is held during the reset, another one rises in
+  // the first core cycle after rst_n does, and frames keep coming throughout.
+
+  bit [31:0] first_value;
+
+  task automatic core_reset_in_traffic(int length);
+    core_cycles(1);
+    #(random.unit() * (bench_narrow ? period_b : period_a));
+    rst_n = 0;
+    core_in_reset = 1;
+    lane_cycles(0, 2);
+    #(0.01);
+    core_quiet = 1;
+    core_cycles(length);
+
+    reg_write = 0;
+    reg_addr = REG_ID;
+    reg_req = 1;
+    core_cycles(8);
+    if (reg_ack !== 1'b0)
+      bench_error("core reset: reg_ack not low while req is held during the reset");
+    reg_req = 0;
+    core_cycles(2);
+
+    if (bench_narrow)
+      @(negedge clk_b);
+    else
+      @(negedge clk_a);
+    host_first_cycle = 1;
+    fork
+      reg_rd(REG_STATUS, first_value);
+    join_none
+    #(3.0);
+    rst_n = 1;
+    core_in_reset = 0;
+    core_quiet = 0;
+    frontend.clear();
+    frame_count = 0;
+    ignored_edges = 2;
+    for (int k = 0; k < 8; k++) begin
+      stream[k].start_epoch(0);
+      underflow_min[k] = 0;
+      underflow_max[k] = 0;
+      drops_expected[k] = -1;
+    end
+    band_now = 0;
+    wait fork;
+    if (first_value[11:0] != (bench_narrow ? 32'h10 : 32'h0))
+      bench_error($sformatf("core reset: first access reads STATUS 0x%08h, expected READY low and MODE %0d",
+                            first_value, bench_narrow));
+  endtask
+
+  task automatic after_core_reset_checks();
+    expect_reg(REG_BAND, 32'hFFFF_FFFF, 32'h0, "BAND after core reset");
+    expect_reg(REG_MUTE, 32'hFFFF_FFFF, 32'h0, "MUTE after core reset");
+    expect_reg(REG_TRAIN_CFG, 32'hFFFF_FFFF, 32'h0, "TRAIN_CFG after core reset");
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after core reset");
+    for (int k = 0; k < 8; k++) begin
+      bit [31:0] value;
+      reg_rd(REG_LANE_DROP + k, value);
+      if (value != 0)
+        bench_error($sformatf("core reset: lane %0d drop count %0d right after the reset", k, value));
+      drops_expected[k] = -1;
+    end
+  endtask
+
+  // Mode change with in_valid low for one cycle previous the pin moves (case 4).
+  task automatic switch_mode(bit narrow, bit refuse_start);
+    bit [31:0] status;
+    traffic_on = 0;
+    core_cycles(2);
+    if (bench_narrow)
+      @(negedge clk_b);
+    else
+      @(negedge clk_a);
+    mode_narrow = narrow;
+    period_obs = narrow ? 2.0 * period_b : 2.0 * period_a;
+    for (int k = 0; k < 8; k++) begin
+      lane_event item;
+      void'(stream[k].add_boundary_event(EV_FLUSH));
+      item = stream[k].add_boundary_event(EV_COMMIT);
+      commit_event(item, set_index(k, narrow, band_now));
+    end
+    frontend.clear();
+    frame_count = 0;
+
+    read_status(status);
+    if (!status[ST_SWITCH_PENDING] || status[ST_READY])
+      bench_error($sformatf("mode switch: STATUS 0x%08h soon after the pin changed, expected SWITCH_PENDING and not READY", status));
+    if (refuse_start) begin
+      reg_wr(REG_CONTROL, CONTROL_START);
+      read_status(status);
+      if (!status[ST_START_REFUSED] || status[ST_TRAIN_BUSY])
+        bench_error($sformatf("mode switch: START during SWITCH_PENDING not refused (STATUS 0x%08h)", status));
+    end
+
+    wait_status(ST_READY, 1, 10000.0, "mode switch");
+    read_status(status);
+    if (status[ST_SWITCH_PENDING] || status[ST_MODE] != narrow)
+      bench_error($sformatf("mode switch: STATUS 0x%08h after READY", status));
+    for (int k = 0; k < 8; k++) begin
+      stream[k].drained();
+      if (lane_started[k]) begin
+        underflow_min[k]++;
+        underflow_max[k]++;
+        lane_started[k] = 0;
+      end
+    end
+    bench_narrow = narrow;
+    lanes_narrow = narrow;
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int lowest;
+    set_band(3);
+    load_library(0, 3);
+    load_library(0, 5);
+    reload(0, 3, 0);
+    set_channel(2, 3, 0.8, 35.0, 0.25);
+    start_traffic();
+
+    run_frames(300);
+    rate_window = 1;
+    lane_cycles(0, 1200);
+    lowest = 1000;
+    for (int k = 0; k < 8; k++) begin
+      if (rate_cycles[k] < 1000)
+        bench_error($sformatf("rate: lane %0d counted only %0d lane clocks", k, rate_cycles[k]));
+      if (rate_valid[k] < lowest)
+        lowest = rate_valid[k];
+    end
+    rate_window = 0;
+    $display("FIGURE lane_samples_per_kcycle %0d", lowest);
+
+    run_frames(2200);
+    for (int k = 0; k < 8; k++)
+      check_level(k, 1500, 1000);
+
+    set_mute(8'h01);
+    run_frames(100);
+    set_mute(8'h00);
+    run_frames(100);
+    set_band(5);
+    reload(0, 5, 1);
+    run_frames(300);
+
+    start_training(2, 4, 4, 25, 1);
+    run_frames(1300);
+    finish_training(0, 0);
+    run_frames(400);
+    if (nlms_cycles > 0)
+      $display("FIGURE nlms_cycles %0d", nlms_cycles);
+    drain();
+    check_counters("workload end");
+  endtask
+
+  task automatic run_narrow();
+    set_band(2);
+    load_library(1, 2);
+    reload(1, 2, 0);
+    gap_percent = 4;
+    gap_max = 3;
+    idle_cycles = 0;
+    start_traffic();
+    run_frames(1200);
+    set_mute(8'h08);
+    run_frames(60);
+    set_mute(8'h00);
+    run_frames(200);
+    drain();
+
+    // Full-scale carrier on lane 7, whose set has gain (R13). The reload restarts the trim
+    // at 1.5, so both the FIR and the trim saturate until the trim has come down.
+    reload(1, 2, 0);
+    tone_level = 1900;
+    tone_frequency = 7.0 / 8.0 + 0.004;
+    noise_level = 120;
+    gap_percent = 0;
+    start_traffic();
+    run_frames(900);
+    drain();
+    if (saturated_outputs[7] == 0)
+      bench_error("narrow: the full-scale carrier never drove lane 7 into saturation");
+    $display("narrow: lane 7 gave %0d saturated outputs", saturated_outputs[7]);
+    allow_gap_underflows();
+    check_counters("narrow end");
+  endtask
+
+  task automatic run_rst_core();
+    set_band(3);
+    load_library(0, 3);
+    load_library(1, 3);
+    reload(0, 3, 0);
+    start_traffic();
+    run_frames(600);
+    core_reset_in_traffic(30);
+    after_core_reset_checks();
+    run_frames(400);
+    drain();
+    check_counters("after core reset, wide");
+    set_band(3);
+    reload(0, 3, 0);
+    start_traffic();
+    run_frames(400);
+
+    switch_mode(1, 0);
+    start_traffic();
+    run_frames(400);
+    core_reset_in_traffic(30);
+    after_core_reset_checks();
+    run_frames(400);
+    drain();
+    check_counters("after core reset, narrow");
+    set_band(3);
+    reload(1, 3, 0);
+    start_traffic();
+    run_frames(400);
+    drain();
+  endtask
+
+  task automatic run_rst_obs();
+    set_band(3);
+    load_library(0, 3);
+    reload(0, 3, 0);
+    set_channel(4, 2, 0.85, -50.0, 0.2);
+    start_traffic();
+    run_frames(300);
+
+    // idle observation reset changes nothing
+    @(negedge obs_clk);
+    obs_rst_n = 0;
+    repeat (20) @(posedge obs_clk);
+    @(negedge obs_clk);
+    obs_rst_n = 1;
+    run_frames(100);
+    expect_reg(REG_STATUS, 32'h0000_0FFE, 32'h0, "STATUS after an idle observation reset");
+
+    // observation reset during the captures aborts with cause 2; obs_valid keeps coming from the first obs_clk after release
+    start_training(4, 4, 3, 20, 1);
+    run_frames(500);
+    @(negedge obs_clk);
+    obs_rst_n = 0;
+    repeat (10) @(posedge obs_clk);
+    @(negedge obs_clk);
+    obs_rst_n = 1;
+    finish_training(2, 0);
+    run_frames(200);
+
+    // a reload with in_valid low brings lane 4 back to a known state
+    drain();
+    reload(0, 3, 0);
+    start_traffic();
+    run_frames(300);
+    drain();
+    check_counters("rst_obs end");
+  endtask
+
+  task automatic run_rst_lane();
+    int before_index;
+    int before_outputs;
+    int after_index;
+    int skipped;
+    bit [31:0] drops;
+    set_band(3);
+    load_library(0, 3);
+    reload(0, 3, 0);
+    start_traffic();
+    run_frames(400);
+
+    // Lane 6 alone (R5). The reset asserts just after the bench has sampled the output
+    // register, so every word that the lane loses was still in its FIFO or was dropped.
+    @(negedge lane_clock[6]);
+    #(0.05);
+    before_index = stream[6].agreed_index();
+    before_outputs = stream[6].out_log.size();
+    lane_rst_n[6] = 0;
+    lane_quiet[6] = 1;
+    stream[6].lane_reset_mark();
+    #(0.001);
+    if (lane_valid[6] !== 1'b0)
+      bench_error("lane reset: lane_valid[6] did not fall at once");
+    lane_cycles(6, 100);
+    @(negedge lane_clock[6]);
+    lane_rst_n[6] = 1;
+    lane_quiet[6] = 0;
+    run_frames(300);
+    after_index = stream[6].agreed_index();
+    skipped = (after_index - before_index) - (stream[6].out_log.size() - before_outputs);
+    reg_rd(REG_LANE_DROP + 6, drops);
+    $display("lane reset: lane 6 lost %0d samples, LANE_DROP reads %0d", skipped, drops);
+    if (drops < 96 || drops > 110)
+      bench_error($sformatf("lane reset: lane 6 counts %0d drops for a reset of 100 lane clocks in full traffic", drops));
+    if (before_index < 0 || after_index < 0)
+      bench_error("lane reset: lane 6 stream position is not resolved");
+    else if (skipped < drops || skipped > drops + 20)
+      bench_error($sformatf("lane reset: lane 6 lost %0d samples but counts %0d drops", skipped, drops));
+    drops_expected[6] = drops;
+    underflow_max[6] += 1;
+
+    // lane reset of the lane in training (case 2): abort with cause 4, no commit
+    set_channel(3, 2, 0.9, 10.0, 0.1);
+    run_frames(100);
+    start_training(3, 4, 4, 20, 1);
+    run_frames(500);
+    lane_rst_n[3] = 0;
+    lane_quiet[3] = 1;
+    stream[3].lane_reset_mark();
+    lane_cycles(3, 60);
+    @(negedge lane_clock[3]);
+    lane_rst_n[3] = 1;
+    lane_quiet[3] = 0;
+    finish_training(4, 0);
+    drops_expected[3] = -1;
+    underflow_max[3] += 1;
+    run_frames(300);
+    drain();
+    reload(0, 3, 0);
+
+    // underflow of the lane in training: abort with cause 5
+    set_channel(2, 2, 0.9, 10.0, 0.1);
+    start_traffic();
+    run_frames(200);
+    start_training(2, 4, 4, 20, 0);
+    run_frames(400);
+    drain();
+    finish_training(5, 0);
+    reload(0, 3, 0);
+    start_traffic();
+    run_frames(300);
+    drain();
+    check_counters("rst_lane end");
+  endtask
+
+  task automatic run_mode_switch();
+    set_band(3);
+    load_library(0, 3);
+    load_library(1, 3);
+    reload(0, 3, 0);
+    start_traffic();
+    run_frames(800);
+
+    // wide to narrow with frames up to the switch; START while pending is refused
+    switch_mode(1, 1);
+    clear_flags();
+    set_channel(5, 2, 0.8, 60.0, 0.2);
+    start_traffic();
+    run_frames(800);
+
+    // narrow to wide in mid-training (R4): abort with cause 1, no commit, library kept
+    start_training(5, 4, 4, 20, 1);
+    wait_captures();
+    run_frames(50);
+    switch_mode(0, 0);
+    finish_training(1, 0);
+    check_set(set_index(5, 1, 3), "library after a switch in mid-training");
+    start_traffic();
+    run_frames(800);
+
+    // band change needs a reload (case 3), done in mid-traffic
+    set_band(7);
+    load_library(0, 7);
+    reload(0, 7, 1);
+    run_frames(500);
+    drain();
+    check_counters("mode_switch end");
+  endtask
+
+  // R2 with R3 and R14: a full-scale carrier on lane 1 comes back 6 dB low, the lane is
+  // trained twice with the observation two samples apart, and the first capture holds a
+  // silent stretch of about 200 samples.
+  task automatic run_train_lag();
+    set_band(3);
+    load_library(0, 3);
+    reload(0, 3, 0);
+    noise_level = 300;
+    tone_level = 1900;
+    tone_frequency = 1.0 / 8.0 + 0.011;
+    set_channel(1, 3, 0.5, 20.0, 0.3);
+    start_traffic();
+    run_frames(300);
+
+    // host abort during the fit (cause 3)
+    start_training(1, 4, 4, 25, 1);
+    wait_captures();
+    reg_wr(REG_CONTROL, CONTROL_ABORT);
+    finish_training(3, 0);
+    drain();
+    reload(0, 3, 0);
+    start_traffic();
+    run_frames(200);
+
+    loop_count = 0;
+    silent_from = 500;
+    silent_to = 700;
+    start_training(1, 4, 4, 25, 0);
+    run_frames(1300);
+    finish_training(0, 0);
+    run_frames(200);
+
+    set_channel(1, 5, 0.5, 20.0, 0.3);
+    run_frames(100);
+    start_training(1, 4, 4, 25, 1);
+    run_frames(1300);
+    finish_training(0, 0);
+    saturated_outputs[1] = 0;
+    run_frames(600);
+    if (saturated_outputs[1] != 0)
+      bench_error($sformatf("R3: lane 1 clipped %0d outputs after the trained set was loaded", saturated_outputs[1]));
+    drain();
+    check_counters("train_lag end");
+  endtask
+
+  // Case files from the model: the bench's model against them first, then the DUT.
+  localparam int WIDE_FRAMES = 1280;
+  localparam int FULL_SCALE_FRAMES = 400;
+
+  bit [95:0] file_input [0:WIDE_FRAMES - 1];
+  bit [255:0] file_sub [0:WIDE_FRAMES - 1];
+  bit [255:0] file_out_pass [0:WIDE_FRAMES - 1];
+  bit [255:0] file_out_lib [0:WIDE_FRAMES - 1];
+  bit [31:0] file_lib [0:47];
+  bit [95:0] file_fs_input [0:FULL_SCALE_FRAMES - 1];
+  bit [255:0] file_fs_out [0:FULL_SCALE_FRAMES - 1];
+  bit [31:0] file_fs_lib [0:47];
+  bit [31:0] file_train_ref [0:1023];
+  bit [27:0] file_train_obs [0:1023];
+  bit [31:0] file_train_result [0:9];
+  bit [47:0] file_train_w [0:5];
+
+  function automatic void check_model_stream(string name, int frames, bit with_sub, bit with_sets,
+                                             bit [31:0] sets [0:47]);
+    bsp_frontend bank;
+    lane_state lanes [8];
+    int mismatches;
+    bank = new();
+    mismatches = 0;
+    for (int k = 0; k < 8; k++) begin
+      lanes[k] = new();
+      if (with_sets) begin
+        bit [31:0] words [6];
+        for (int t = 0; t < 6; t++)
+          words[t] = sets[6 * k + t];
+        lanes[k].commit(words, TAPS < 6 ? words[TAPS] : UNITY);
+      end
+    end
+    for (int m = 0; m < frames; m++) begin
+      bit [255:0] subbands;
+      bank.push(name == "fs" ? file_fs_input[m] : file_input[m]);
+      subbands = bank.subbands(m % 2 == 1);
+      if (with_sub && subbands != file_sub[m]) begin
+        if (mismatches < 3)
+          bench_error($sformatf("cases: bench model subbands differ from wide_sub.hex at frame %0d", m));
+        mismatches++;
+      end
+      for (int k = 0; k < 8; k++) begin
+        bit [31:0] value;
+        bit [31:0] expected;
+        value = lanes[k].out(lanes[k].core(subbands[32 * k +: 32]));
+        case (name)
+          "pass": expected = file_out_pass[m][32 * k +: 32];
+          "lib": expected = file_out_lib[m][32 * k +: 32];
+          default: expected = file_fs_out[m][32 * k +: 32];
+        endcase
+        if (value != expected) begin
+          if (mismatches < 3)
+            bench_error($sformatf("cases: bench model lane %0d output %0d is %s, %s stream gives %s", k, m,
+                                  hex_word(value), name, hex_word(expected)));
+          mismatches++;
+        end
+      end
+    end
+  endfunction
+
+  task automatic check_model_training(string name);
+    bsp_training model;
+    $readmemh({"tests/cases/train_", name, "_ref.hex"}, file_train_ref);
+    $readmemh({"tests/cases/train_", name, "_obs.hex"}, file_train_obs);
+    $readmemh({"tests/cases/train_", name, "_result.hex"}, file_train_result);
+    $readmemh({"tests/cases/train_", name, "_w.hex"}, file_train_w);
+    model = new();
+    model.set_config(file_train_result[0]);
+    for (int n = 0; n < 1024; n++) begin
+      model.ref_re[n] = word_re(file_train_ref[n]);
+      model.ref_im[n] = word_im(file_train_ref[n]);
+      model.obs_re[n] = obs_re(file_train_obs[n]);
+      model.obs_im[n] = obs_im(file_train_obs[n]);
+    end
+    model.run();
+    if (model.lag != int'(file_train_result[1]) || model.norm != int'(file_train_result[2]))
+      bench_error($sformatf("cases: training %s gives lag %0d k %0d, the case file %0d and %0d", name,
+                            model.lag, model.norm, int'(file_train_result[1]), int'(file_train_result[2])));
+    for (int t = 0; t < 6; t++) begin
+      bit [47:0] w;
+      w = {model.w_re[t][23:0], model.w_im[t][23:0]};
+      if (t < model.tap_count && w != file_train_w[t])
+        bench_error($sformatf("cases: training %s accumulator %0d is %012h, the case file %012h", name, t,
+                              w, file_train_w[t]));
+      if (model.result[t] != file_train_result[3 + t])
+        bench_error($sformatf("cases: training %s tap %0d is %s, the case file %s", name, t,
+                              hex_word(model.result[t]), hex_word(file_train_result[3 + t])));
+    end
+    $display("cases: training %s, T %0d, lag %0d, k %0d", name, model.tap_count, model.lag, model.norm);
+  endtask
+
+  task automatic run_case_stream(bit [31:0] sets [0:47], int frames, bit full_scale);
+    for (int k = 0; k < 8; k++) begin
+      bit [31:0] words [6];
+      for (int t = 0; t < 6; t++)
+        words[t] = sets[6 * k + t];
+      write_set(set_index(k, 0, 3), words);
+    end
+    set_band(3);
+    reload(0, 3, 0);
+    for (int m = 0; m < frames; m++)
+      case_frames.push_back(full_scale ? file_fs_input[m] : file_input[m]);
+    for (int k = 0; k < 8; k++)
+      for (int m = 0; m < frames; m++)
+        file_expect[k].push_back(full_scale ? file_fs_out[m][32 * k +: 32] : file_out_lib[m][32 * k +: 32]);
+    source = SOURCE_CASE;
+    file_check = 1;
+    start_traffic();
+    while (traffic_on)
+      core_cycles(10);
+    drain();
+    for (int k = 0; k < 8; k++)
+      if (file_expect[k].size() != 0)
+        bench_error($sformatf("cases: lane %0d gave %0d outputs of the %0d in the case file", k,
+                              frames - file_expect[k].size(), frames));
+    file_check = 0;
+  endtask
+
+  task automatic run_cases();
+    $readmemh("tests/cases/wide_input.hex", file_input);
+    $readmemh("tests/cases/wide_sub.hex", file_sub);
+    $readmemh("tests/cases/wide_out_pass.hex", file_out_pass);
+    $readmemh("tests/cases/wide_out_lib.hex", file_out_lib);
+    $readmemh("tests/cases/wide_lib.hex", file_lib);
+    $readmemh("tests/cases/fs_input.hex", file_fs_input);
+    $readmemh("tests/cases/fs_out.hex", file_fs_out);
+    $readmemh("tests/cases/fs_lib.hex", file_fs_lib);
+    check_model_stream("pass", WIDE_FRAMES, 1, 0, file_lib);
+    check_model_stream("lib", WIDE_FRAMES, 0, 1, file_lib);
+    check_model_stream("fs", FULL_SCALE_FRAMES, 0, 1, file_fs_lib);
+    check_model_training("r2_a");
+    check_model_training("r2_b");
+    check_model_training("r3");
+    check_model_training("r14");
+    check_model_training("t3");
+    check_model_training("gain_low");
+    check_model_training("gain_high");
+
+    // the library stream with gaps of our own on in_valid
+    idle_cycles = 0;
+    gap_percent = 3;
+    gap_max = 3;
+    run_case_stream(file_lib, WIDE_FRAMES, 0);
+    allow_gap_underflows();
+    check_counters("cases, library stream");
+
+    // the full-scale stream (R13) needs lanes fresh from reset
+    rst_n = 0;
+    core_in_reset = 1;
+    core_cycles(10);
+    rst_n = 1;
+    core_in_reset = 0;
+    ignored_edges = 2;
+    frontend.clear();
+    frame_count = 0;
+    for (int k = 0; k < 8; k++)
+      stream[k].start_epoch(0);
+    band_now = 0;
+    core_cycles(10);
+    gap_percent = 0;
+    run_case_stream(file_fs_lib, FULL_SCALE_FRAMES, 1);
+    if (saturated_outputs[2] == 0)
+      bench_error("cases: the full-scale stream never saturated lane 2");
+    check_counters("cases, full-scale stream");
+  endtask
+
+  // Setup and run selection
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_a))
+      period_a = 0.8333;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    period_b = 1.0416;
+    period_scan = 10.0;
+    period_obs = 2.0 * period_a;
+    random = new(seed);
+    phase_a = random.unit() * period_a;
+    phase_b = random.unit() * period_b;
+    phase_scan = random.unit() * period_scan;
+    // Lane and observation clocks take their phase from a quarter-period grid, so that
+    // edges coincide and the simulator has fewer time steps to evaluate per core cycle.
+    phase_obs = period_a * (0.125 + 0.25 * random.range(0, 7));
+    for (int k = 0; k < 8; k++)
+      lane_phase[k] = period_a * (0.125 + 0.25 * random.range(0, 3));
+
+    frontend = new();
+    for (int k = 0; k < 8; k++) begin
+      stream[k] = new(k);
+      lane_quiet[k] = 0;
+      valid_count[k] = 0;
+      rate_cycles[k] = 0;
+      rate_valid[k] = 0;
+      drops_expected[k] = 0;
+      saturated_outputs[k] = 0;
+    end
+    source = SOURCE_NOISE;
+    noise_level = 1700;
+    tone_level = 0;
+    tone_frequency = 0.0;
+    gap_percent = 0;
+    gap_max = 1;
+    loop_lane = 0;
+    loop_on = 0;
+    channel_delay = 0;
+
+    rst_n = 0;
+    obs_rst_n = 0;
+    lane_rst_n = 8'h00;
+    mode_narrow = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 58'h0;
+    in_valid = 0;
+    in_data = 96'h0;
+    obs_valid = 0;
+    obs_data = 56'h0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 10'h0;
+    reg_wdata = 32'h0;
+
+    case (test_name)
+      "workload":     watchdog_ns = 120000.0;
+      "rst_obs":      watchdog_ns = 80000.0;
+      "train_lag":    watchdog_ns = 120000.0;
+      "rst_lane":     watchdog_ns = 80000.0;
+      "mode_switch":  watchdog_ns = 80000.0;
+      default:        watchdog_ns = 40000.0;
+    endcase
+    $display("bench: test=%s seed %0d, clk_a %0.4f ns, TAPS %0d", test_name, seed, period_a, TAPS);
+    setup_done = 1;
+
+    power_up(test_name == "narrow");
+    run_started = 1;
+  end
+
+  bit run_started;
+  bit run_finished;
+
+  initial begin : workload_run
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      run_finished = 1;
+    end
+  end
+
+  initial begin : narrow_run
+    wait (run_started);
+    if (test_name == "narrow") begin
+      run_narrow();
+      run_finished = 1;
+    end
+  end
+
+  initial begin : cases_run
+    wait (run_started);
+    if (test_name == "cases") begin
+      run_cases();
+      run_finished = 1;
+    end
+  end
+
+  initial begin : rst_core_run
+    wait (run_started);
+    if (test_name == "rst_core") begin
+      run_rst_core();
+      run_finished = 1;
+    end
+  end
+
+  initial begin : rst_obs_run
+    wait (run_started);
+    if (test_name == "rst_obs") begin
+      run_rst_obs();
+      run_finished = 1;
+    end
+  end
+
+  initial begin : rst_lane_run
+    wait (run_started);
+    if (test_name == "rst_lane") begin
+      run_rst_lane();
+      run_finished = 1;
+    end
+  end
+
+  initial begin : mode_switch_run
+    wait (run_started);
+    if (test_name == "mode_switch") begin
+      run_mode_switch();
+      run_finished = 1;
+    end
+  end
+
+  initial begin : train_lag_run
+    wait (run_started);
+    if (test_name == "train_lag") begin
+      run_train_lag();
+      run_finished = 1;
+    end
+  end
+
+  initial begin : run_end
+    wait (run_started);
+    case (test_name)
+      "workload", "narrow", "cases", "rst_core", "rst_obs", "rst_lane", "mode_switch", "train_lag": ;
+      default: begin
+        bench_error($sformatf("bench: no test named %s", test_name));
+        run_finished = 1;
+      end
+    endcase
+    wait (run_finished);
+    for (int k = 0; k < 8; k++)
+      if (stream[k].open_states() > 1)
+        $display("bench: lane %0d ends with %0d states open", k, stream[k].open_states());
+    $display("bench: %0d frames, %0d lane 0 outputs, %0.1f us simulated", frames_taken, valid_count[0], $realtime / 1000.0);
+    finish_run();
+  end
+
+endmodule
