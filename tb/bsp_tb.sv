@@ -12,7 +12,7 @@ module bsp_tb;
   real period_scan;
   real period_obs;
   real watchdog_ns;
-  bit setup_done;
+  bit setup_done = 0;
   bench_random random;
 
   // ports
@@ -39,8 +39,6 @@ module bsp_tb;
   logic mode_narrow;
   logic scan_en;
   logic test_mode;
-  logic [57:0] scan_in;
-  logic [57:0] scan_out;
 
   bsp_top dut (
     .clk_a      (clk_a),
@@ -66,8 +64,8 @@ module bsp_tb;
     .mode_narrow(mode_narrow),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
+    .scan_in    ('0),
+    .scan_out   ()
   );
 
   // clocks
@@ -147,15 +145,15 @@ module bsp_tb;
   // bench state
   bsp_frontend frontend;
   lane_checker stream [8];
-  bit bench_narrow;
-  bit lanes_narrow;
-  bit monitors_armed;
-  bit core_in_reset;
-  bit core_quiet;
+  bit bench_narrow = 0;
+  bit lanes_narrow = 0;
+  bit monitors_armed = 0;
+  bit core_in_reset = 0;
+  bit core_quiet = 0;
   bit lane_quiet [8];
-  int frames_taken;
-  int frame_count;
-  int ignored_edges;
+  int frames_taken = 0;
+  int frame_count = 0;
+  int ignored_edges = 0;
 
   task automatic core_cycles(int count);
     repeat (count) begin
@@ -197,15 +195,15 @@ module bsp_tb;
   typedef enum int {SOURCE_NOISE, SOURCE_CASE} frame_source;
 
   frame_source source;
-  bit traffic_on;
+  bit traffic_on = 0;
   int noise_level;
   int tone_level;
   real tone_frequency;
-  longint tone_sample;
+  longint tone_sample = 0;
   int gap_percent;
   int gap_max;
-  int gap_left;
-  int idle_cycles;
+  int gap_left = 0;
+  int idle_cycles = 0;
   bit [95:0] case_frames [$];
 
   function automatic int clamp12(real value);
@@ -311,19 +309,19 @@ module bsp_tb;
   int valid_count [8];
   int rate_cycles [8];
   int rate_valid [8];
-  bit rate_window;
+  bit rate_window = 0;
   bit [31:0] file_expect [8][$];
-  bit file_check;
+  bit file_check = 0;
   int saturated_outputs [8];
 
   int loop_lane;
-  bit loop_on;
+  bit loop_on = 0;
   int channel_delay;
   bit [31:0] channel_gain [2];
   bit [31:0] channel_line [$];
   bit [27:0] obs_queue [$];
   bit [55:0] obs_sent [$];
-  int loop_count;
+  int loop_count = 0;
   int silent_from;
   int silent_to;
 
@@ -468,11 +466,11 @@ module bsp_tb;
   bit [9:0] host_addr;
   bit [31:0] host_data;
   bit [31:0] host_value;
-  bit host_first_cycle;
-  bit host_busy;
+  bit host_first_cycle = 0;
+  bit host_busy = 0;
   real host_since;
-  int host_requests;
-  int host_served;
+  int host_requests = 0;
+  int host_served = 0;
 
   function automatic real core_period();
     return bench_narrow ? period_b : period_a;
@@ -508,7 +506,7 @@ module bsp_tb;
       #(0.01);
       host_value = reg_rdata;
       if (!host_write && $isunknown(reg_rdata))
-        bench_error($sformatf("register port: reg_rdata unknown for 0x%03h", host_addr));
+        bench_error($sformatf("register port: reg_rdata reads %h for 0x%03h", reg_rdata, host_addr));
       reg_req = 0;
       wait (reg_ack === 1'b0);
       host_busy = 0;
@@ -851,18 +849,26 @@ module bsp_tb;
       bench_error($sformatf("training: TRAIN_BUSY low right after START (STATUS 0x%08h)", value));
   endtask
 
-  // the captures are done once CAP_DATA is no longer refused
+  // The captures are done once CAP_DATA is no longer refused. Polling starts well after
+  // the arm, because a read between the START and the arm may return the previous capture.
   task automatic wait_captures();
     bit [31:0] value;
     bit [31:0] status;
+    bit refused;
     real give_up;
     give_up = $realtime + 20000.0;
+    refused = 0;
+    core_cycles(60);
     forever begin
       reg_wr(REG_CAP_INDEX, 32'h0);
       reg_rd(REG_CAP_DATA, value);
       read_status(status);
-      if (!status[ST_CAP_REFUSED])
+      if (!status[ST_CAP_REFUSED]) begin
+        if (!refused)
+          bench_error($sformatf("training: CAP_DATA read while the captures run was not refused (STATUS 0x%08h)", status));
         return;
+      end
+      refused = 1;
       if (value != 0)
         bench_error($sformatf("training: refused CAP_DATA read gives 0x%08h, not 0", value));
       clear_flags();
@@ -881,6 +887,8 @@ module bsp_tb;
 
   // Reads the captures back (every sample, or a spread of them), finds them in the
   // bench's own record of lane L's input and of the words sent on obs_data, and fills the model.
+  int silent_samples;
+
   task automatic read_captures(bit every_sample, output bit found);
     int picks [$];
     bit [31:0] ref_read [int];
@@ -968,8 +976,12 @@ module bsp_tb;
       training.obs_re[n] = obs_re(sample);
       training.obs_im[n] = obs_im(sample);
     end
-    $display("training: lane %0d reference starts at input %0d, observation at word %0d (%0d words after START)",
-             train_lane, ref_start, obs_start, obs_start - train_sent_mark);
+    silent_samples = 0;
+    for (int n = 0; n < 1024; n++)
+      if (magnitude(training.obs_re[n]) <= 1 && magnitude(training.obs_im[n]) <= 1)
+        silent_samples++;
+    $display("training: lane %0d reference starts at input %0d, observation at word %0d (%0d words after START), %0d quiet samples",
+             train_lane, ref_start, obs_start, obs_start - train_sent_mark, silent_samples);
     found = 1;
   endtask
 
@@ -1106,12 +1118,22 @@ module bsp_tb;
   bit [31:0] first_value;
 
   task automatic core_reset_in_traffic(int length);
-    core_cycles(1);
-    #(random.unit() * (bench_narrow ? period_b : period_a));
+    // the reset lands while ack is high, which must drop ack at once
+    reg_write = 0;
+    reg_addr = REG_ID;
+    #(2.0);
+    reg_req = 1;
+    wait (reg_ack === 1'b1);
+    #(random.unit() * core_period());
     rst_n = 0;
     core_in_reset = 1;
-    lane_cycles(0, 2);
-    #(0.01);
+    #(0.001);
+    if (reg_ack !== 1'b0)
+      bench_error("core reset: reg_ack did not fall at once when the reset asserted during an access");
+    reg_req = 0;
+
+    // every lane_valid is low within two lane output clock periods
+    #(2.0 * (lanes_narrow ? period_b : period_a) + 0.01);
     core_quiet = 1;
     core_cycles(length);
 
@@ -1166,7 +1188,46 @@ module bsp_tb;
     end
   endtask
 
-  // Mode change with in_valid low for one cycle previous the pin moves (case 4).
+  // Reset values, unnamed bits, read-only registers and unlisted addresses
+  task automatic check_register_map();
+    bit [9:0] unlisted [7];
+    unlisted = '{10'h00B, 10'h00F, 10'h016, 10'h01F, 10'h030, 10'h100, 10'h3FF};
+    expect_reg(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL reads 0");
+    expect_reg(REG_NLMS_CYCLES, 32'hFFFF_FFFF, 32'h0, "NLMS_CYCLES after reset");
+    expect_reg(REG_LIB_INDEX, 32'hFFFF_FFFF, 32'h0, "LIB_INDEX after reset");
+    expect_reg(REG_CAP_INDEX, 32'hFFFF_FFFF, 32'h0, "CAP_INDEX after reset");
+    for (int t = 0; t < 6; t++)
+      expect_reg(REG_RESULT_TAP + t, 32'hFFFF_FFFF, 32'h0, "RESULT_TAP after reset");
+    foreach (unlisted[i]) begin
+      reg_wr(unlisted[i], random.next());
+      expect_reg(unlisted[i], 32'hFFFF_FFFF, 32'h0, "unlisted address");
+    end
+    reg_wr(REG_ID, 32'h0);
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    reg_wr(REG_NLMS_CYCLES, 32'hFF);
+    expect_reg(REG_NLMS_CYCLES, 32'hFFFF_FFFF, 32'h0, "NLMS_CYCLES after a write");
+    reg_wr(REG_RESULT_TAP, 32'h1234_5678);
+    expect_reg(REG_RESULT_TAP, 32'hFFFF_FFFF, 32'h0, "RESULT_TAP after a write");
+    reg_wr(REG_TRAIN_CFG, 32'hFFFF_FFFF);
+    expect_reg(REG_TRAIN_CFG, 32'hFFFF_FFFF, 32'h01FF_0F77, "TRAIN_CFG unnamed bits");
+    reg_wr(REG_TRAIN_CFG, 32'h0);
+    reg_wr(REG_BAND, 32'hFFFF_FFF5);
+    expect_reg(REG_BAND, 32'hFFFF_FFFF, 32'h5, "BAND unnamed bits");
+    reg_wr(REG_BAND, band_now);
+    reg_wr(REG_CAP_INDEX, 32'hFFFF_FFFF);
+    expect_reg(REG_CAP_INDEX, 32'hFFFF_FFFF, 32'h0001_03FF, "CAP_INDEX unnamed bits");
+    reg_wr(REG_CAP_INDEX, 32'h0);
+    reg_wr(REG_LIB_INDEX, 32'hFFFF_FFFF);
+    expect_reg(REG_LIB_INDEX, 32'hFFFF_FFFF, 32'h0000_07FF, "LIB_INDEX unnamed bits");
+    for (int word = 6; word < 8; word++) begin
+      reg_wr(REG_LIB_INDEX, {21'h0, word[2:0], 8'h07});
+      reg_wr(REG_LIB_DATA, 32'hDEAD_BEEF);
+      expect_reg(REG_LIB_DATA, 32'hFFFF_FFFF, 32'h0, "LIB_DATA word 6 or 7");
+    end
+    reg_wr(REG_LIB_INDEX, 32'h0);
+  endtask
+
+  // Mode change with in_valid low for one cycle before the pin moves (case 4).
   task automatic switch_mode(bit narrow, bit refuse_start);
     bit [31:0] status;
     traffic_on = 0;
@@ -1249,7 +1310,8 @@ module bsp_tb;
     run_frames(300);
 
     start_training(2, 4, 4, 25, 1);
-    run_frames(1300);
+    wait_captures();
+    run_frames(200);
     finish_training(0, 0);
     run_frames(400);
     if (nlms_cycles > 0)
@@ -1299,6 +1361,7 @@ module bsp_tb;
     run_frames(600);
     core_reset_in_traffic(30);
     after_core_reset_checks();
+    check_register_map();
     run_frames(400);
     drain();
     check_counters("after core reset, wide");
@@ -1473,6 +1536,7 @@ module bsp_tb;
   // trained twice with the observation two samples apart, and the first capture holds a
   // silent stretch of about 200 samples.
   task automatic run_train_lag();
+    bit [31:0] status;
     set_band(3);
     load_library(0, 3);
     reload(0, 3, 0);
@@ -1483,10 +1547,13 @@ module bsp_tb;
     start_traffic();
     run_frames(300);
 
-    // host abort during the fit (cause 3)
+    // ABORT with START during the fit: the training stops (cause 3) and the START is refused
     start_training(1, 4, 4, 25, 1);
     wait_captures();
-    reg_wr(REG_CONTROL, CONTROL_ABORT);
+    reg_wr(REG_CONTROL, CONTROL_ABORT | CONTROL_START);
+    read_status(status);
+    if (status[ST_TRAIN_BUSY] || !status[ST_START_REFUSED] || !status[ST_TRAIN_ABORTED])
+      bench_error($sformatf("ABORT with START: STATUS 0x%08h, expected the training stopped and the START refused", status));
     finish_training(3, 0);
     drain();
     reload(0, 3, 0);
@@ -1499,6 +1566,8 @@ module bsp_tb;
     start_training(1, 4, 4, 25, 0);
     run_frames(1300);
     finish_training(0, 0);
+    if (silent_samples < 150)
+      bench_error($sformatf("R14: only %0d observation samples of at most 1 LSB in the capture", silent_samples));
     run_frames(200);
 
     set_channel(1, 5, 0.5, 20.0, 0.3);
@@ -1683,6 +1752,9 @@ module bsp_tb;
 
   // Setup and run selection
 
+  bit run_started = 0;
+  bit run_finished = 0;
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1712,7 +1784,12 @@ module bsp_tb;
       rate_valid[k] = 0;
       drops_expected[k] = 0;
       saturated_outputs[k] = 0;
+      lane_started[k] = 0;
     end
+    for (int i = 0; i < 256; i++)
+      library_written[i] = 0;
+    nlms_cycles = 0;
+    silent_samples = 0;
     source = SOURCE_NOISE;
     noise_level = 1700;
     tone_level = 0;
@@ -1729,7 +1806,6 @@ module bsp_tb;
     mode_narrow = 0;
     scan_en = 0;
     test_mode = 0;
-    scan_in = 58'h0;
     in_valid = 0;
     in_data = 96'h0;
     obs_valid = 0;
@@ -1753,9 +1829,6 @@ module bsp_tb;
     power_up(test_name == "narrow");
     run_started = 1;
   end
-
-  bit run_started;
-  bit run_finished;
 
   initial begin : workload_run
     wait (run_started);

@@ -568,14 +568,13 @@ package bsp_tb_pkg;
     bit hold;
     bit broken;
     int observed;
-    int reported;
     int guess_limit;
     bit [31:0] out_log [$];
-    bit [31:0] last_expected;
 
     function new(int lane);
       this.lane = lane;
       guess_limit = 2048;
+      broken = 0;
       start_epoch(0);
     endfunction
 
@@ -774,7 +773,6 @@ package bsp_tb_pkg;
       end
       guesses = found;
       out_log.push_back(value);
-      last_expected = value;
     endfunction
 
     // every sample produced must have come out (traffic stopped and drained)
