@@ -46,6 +46,7 @@ module bsp_capture_obs #(
   logic             valid_reg;
   logic [8:0]       count;
   logic             write;
+  logic [1:0]       status_obs;
   logic [1:0]       status_core;
   logic             obs_rst_core_n;
   logic             request;
@@ -138,11 +139,21 @@ module bsp_capture_obs #(
   assign write = state == CAPTURE && arm_obs && valid_reg;
 
   // Status back to the core
+  // The flags are registered here first, because decoding them from the state in front of the
+  // synchronizer could pass a glitch into the core domain.
+  always_ff @(posedge obs_clk) begin
+    if (!obs_rst_sync_n) begin
+      status_obs <= '0;
+    end else begin
+      status_obs <= {state == CAPTURE || state == DONE, state == DONE};
+    end
+  end
+
   bsp_sync #(
     .WIDTH (2)
   ) u_status_sync (
     .clk      (clk),
-    .data_in  ({state == CAPTURE || state == DONE, state == DONE}),
+    .data_in  (status_obs),
     .data_out (status_core)
   );
 
