@@ -587,6 +587,7 @@ package bsp_tb_pkg;
       backlog.delete();
       out_log.delete();
       hold = 0;
+      broken = 0;
       observed = 0;
       for (int zeros = 0; zeros <= prefix; zeros++) begin
         for (int variant = 0; variant < (prefix > 0 ? 2 : 1); variant++) begin
