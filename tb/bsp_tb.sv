@@ -696,7 +696,10 @@ module bsp_tb;
       index = set_index(k, narrow, band);
       if (!library_written[index])
         bench_error($sformatf("bench: reload of set %0d, which was never written", index));
-      if (in_traffic)
+      // a reload during the captures reaches the lane in training before its pass-through ends
+      if (stream[k].hold && k == train_lane)
+        items[k] = stream[k].add_event_before(EV_COMMIT, stream[k].lowest_index(), train_events[1]);
+      else if (in_traffic)
         items[k] = stream[k].add_event(EV_COMMIT, stream[k].lowest_index());
       else
         items[k] = stream[k].add_boundary_event(EV_COMMIT);
@@ -1308,6 +1311,23 @@ module bsp_tb;
     lanes_narrow = narrow;
   endtask
 
+  task automatic library_during_reload(int index, bit [31:0] word);
+    bit [31:0] status;
+    for (int k = 0; k < 8; k++) begin
+      lane_event item;
+      item = stream[k].add_boundary_event(EV_COMMIT);
+      commit_event(item, set_index(k, bench_narrow, band_now));
+    end
+    reg_wr(REG_LIB_INDEX, {24'h0, index[7:0]});
+    reg_wr(REG_CONTROL, CONTROL_RELOAD);
+    reg_wr(REG_LIB_DATA, word);
+    read_status(status);
+    if (status[ST_RELOAD_BUSY] || !status[ST_READY])
+      bench_error($sformatf("library: LIB_DATA write acknowledged during a reload (STATUS 0x%08h)", status));
+    tap_library[index][0] = word;
+    check_set(index, "library after a write that met a reload");
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -1344,10 +1364,17 @@ module bsp_tb;
     reload(0, 5, 1);
     run_frames(300);
 
+    // A reload and new settings during the captures: lane 2 keeps the reloaded set unused
+    // until the trained one replaces it, and the training keeps what it latched.
     start_training(2, 4, 4, 25, 1);
+    run_frames(300);
+    set_band(3);
+    reload(0, 3, 1);
+    reg_wr(REG_TRAIN_CFG, 32'h0003_0625);
     wait_captures();
     run_frames(200);
     finish_training(0, 0);
+    expect_reg(REG_TRAIN_CFG, 32'hFFFF_FFFF, 32'h0003_0625, "TRAIN_CFG written during a training");
     run_frames(400);
     if (nlms_cycles > 0)
       $display("FIGURE nlms_cycles %0d", nlms_cycles);
@@ -1563,6 +1590,16 @@ module bsp_tb;
     load_library(0, 7);
     reload(0, 7, 1);
     run_frames(500);
+    drain();
+
+    // A LIB_DATA write that meets a reload waits for it, and the lanes get the old word.
+    library_during_reload(set_index(3, 0, 7), q14(0.3, -0.2));
+    start_traffic();
+    run_frames(300);
+    drain();
+    reload(0, 7, 0);
+    start_traffic();
+    run_frames(300);
     drain();
     check_counters("mode_switch end");
   endtask

@@ -632,6 +632,19 @@ package bsp_tb_pkg;
       return item;
     endfunction
 
+    // for an event that must come before one already listed
+    function lane_event add_event_before(event_kind kind, int low, lane_event anchor);
+      lane_event item;
+      item = new(kind, low);
+      foreach (events[i])
+        if (events[i] == anchor) begin
+          events.insert(i, item);
+          return item;
+        end
+      events.push_back(item);
+      return item;
+    endfunction
+
     // event whose sample is known exactly: applies before sample 'at'
     function lane_event add_boundary_event(event_kind kind);
       lane_event item;
