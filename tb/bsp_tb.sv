@@ -126,17 +126,22 @@ module bsp_tb;
     end
   end
 
+  // lane_pause stops a lane clock low, as an upconverter whose clock drops out
+  bit lane_pause [8];
+
   for (genvar k = 0; k < 8; k++) begin : g_lane_clock
     assign lane_clk[k] = lane_clock[k];
 
     initial begin
       real edge_at;
       lane_clock[k] = 0;
+      lane_pause[k] = 0;
       wait (setup_done);
       edge_at = lane_phase[k];
       forever begin
         #(edge_at - $realtime);
-        lane_clock[k] = ~lane_clock[k];
+        if (!lane_pause[k] || lane_clock[k])
+          lane_clock[k] = ~lane_clock[k];
         edge_at += period_a / 2.0;
       end
     end
@@ -1485,6 +1490,7 @@ module bsp_tb;
   endtask
 
   task automatic run_rst_lane();
+    bit [31:0] count;
     int before_index;
     int before_outputs;
     int after_index;
@@ -1525,6 +1531,27 @@ module bsp_tb;
       bench_error($sformatf("lane reset: lane 6 lost %0d samples but counts %0d drops", skipped, drops));
     drops_expected[6] = drops;
     underflow_max[6] += 1;
+
+    // Lane 5's clock stops for 40 cycles in full traffic. Its FIFO fills, and every sample
+    // lost after that must be counted as an overflow and nothing else.
+    before_index = stream[5].agreed_index();
+    before_outputs = stream[5].out_log.size();
+    lane_pause[5] = 1;
+    core_cycles(40);
+    stream[5].allow_drops(40);
+    lane_pause[5] = 0;
+    run_frames(200);
+    after_index = stream[5].agreed_index();
+    skipped = (after_index - before_index) - (stream[5].out_log.size() - before_outputs);
+    reg_rd(REG_LANE_COUNT + 5, count);
+    $display("lane clock stop: lane 5 lost %0d samples, LANE_COUNT reads %0d overflows", skipped, count[31:16]);
+    if (before_index < 0 || after_index < 0)
+      bench_error("lane clock stop: lane 5 stream position is not resolved");
+    else if (skipped == 0 || count[31:16] != skipped)
+      bench_error($sformatf("lane clock stop: lane 5 lost %0d samples but counts %0d overflows", skipped, count[31:16]));
+    reg_wr(REG_LANE_COUNT + 5, 32'h0);
+    underflow_min[5] = 0;
+    underflow_max[5] = 0;
 
     // lane reset of the lane in training (case 2): abort with cause 4, no commit
     set_channel(3, 2, 0.9, 10.0, 0.1);

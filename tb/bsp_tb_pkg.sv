@@ -588,6 +588,7 @@ package bsp_tb_pkg;
       out_log.delete();
       hold = 0;
       broken = 0;
+      drop_outputs = 0;
       observed = 0;
       for (int zeros = 0; zeros <= prefix; zeros++) begin
         for (int variant = 0; variant < (prefix > 0 ? 2 : 1); variant++) begin
@@ -676,6 +677,13 @@ package bsp_tb_pkg;
       end
     endfunction
 
+    // samples may be lost anywhere before the next few outputs, with no reset of the ramp
+    int drop_outputs;
+
+    function void allow_drops(int outputs);
+      drop_outputs = outputs;
+    endfunction
+
     function void release_hold();
       hold = 0;
       while (backlog.size() > 0) begin
@@ -707,10 +715,12 @@ package bsp_tb_pkg;
       have_expected = 0;
       first_expected = 0;
       foreach (guesses[i]) begin
-        if (guesses[i].drop_budget < 0)
+        if (guesses[i].drop_budget < 0 || drop_outputs > 0)
           guesses[i].drop_budget = produced() - guesses[i].index;
         work.push_back(guesses[i]);
       end
+      if (drop_outputs > 0)
+        drop_outputs--;
 
       while (work.size() > 0) begin
         lane_guess guess;
