@@ -282,15 +282,13 @@ module bsp_tb;
   endfunction
 
   function automatic void take_frame(bit [95:0] frame);
-    bit [255:0] even_subbands;
-    bit [255:0] odd_subbands;
+    bit [255:0] subbands;
     frontend.push(frame);
-    even_subbands = frontend.subbands(frame_count % 2 == 1);
-    odd_subbands = frontend.subbands(frame_count % 2 == 0);
+    subbands = frontend.subbands(frame_count % 2 == 1);
     frame_count++;
     frames_taken++;
     for (int k = 0; k < 8; k++)
-      stream[k].add_sample(even_subbands[32 * k +: 32], odd_subbands[32 * k +: 32]);
+      stream[k].add_sample(subbands[32 * k +: 32]);
   endfunction
 
   always @(negedge clk_a)
@@ -811,7 +809,7 @@ module bsp_tb;
     frontend.clear();
     frame_count = 0;
     for (int k = 0; k < 8; k++) begin
-      stream[k].start_epoch(0);
+      stream[k].start_epoch();
       underflow_min[k] = 0;
       underflow_max[k] = 0;
       drops_expected[k] = 0;
@@ -914,25 +912,19 @@ module bsp_tb;
   // bench's own record of lane L's input and of the words sent on obs_data, and fills the model.
   int silent_samples;
 
-  task automatic read_captures(bit every_sample, output bit found);
+  task automatic read_captures(output bit found);
     int picks [$];
     bit [31:0] ref_read [int];
     bit [31:0] obs_read [int];
     int ref_start;
     int obs_start;
-    bit variant;
     found = 0;
-    if (every_sample) begin
-      for (int i = 0; i < 1024; i++)
-        picks.push_back(i);
-    end else begin
-      for (int i = 0; i < 4; i++)
-        picks.push_back(i);
-      for (int i = 4; i < 1020; i += 41)
-        picks.push_back(i);
-      for (int i = 1020; i < 1024; i++)
-        picks.push_back(i);
-    end
+    for (int i = 0; i < 4; i++)
+      picks.push_back(i);
+    for (int i = 4; i < 1020; i += 41)
+      picks.push_back(i);
+    for (int i = 1020; i < 1024; i++)
+      picks.push_back(i);
     foreach (picks[i]) begin
       bit [31:0] value;
       read_capture(0, picks[i], value);
@@ -941,13 +933,12 @@ module bsp_tb;
       obs_read[picks[i]] = value;
     end
 
-    variant = stream[train_lane].agreed_variant();
     ref_start = -1;
     for (int start = train_sub_mark; start + 1024 <= stream[train_lane].produced(); start++) begin
       bit match;
       match = 1;
       foreach (picks[i])
-        if (stream[train_lane].sample(start + picks[i], variant) != ref_read[picks[i]]) begin
+        if (stream[train_lane].sample(start + picks[i]) != ref_read[picks[i]]) begin
           match = 0;
           break;
         end
@@ -993,7 +984,7 @@ module bsp_tb;
       bit [31:0] word;
       bit [55:0] obs_word;
       bit [27:0] sample;
-      word = stream[train_lane].sample(ref_start + n, variant);
+      word = stream[train_lane].sample(ref_start + n);
       training.ref_re[n] = word_re(word);
       training.ref_im[n] = word_im(word);
       obs_word = obs_sent[obs_start + n / 2];
@@ -1011,7 +1002,7 @@ module bsp_tb;
   endtask
 
   // cause 0 means a normal end with a commit
-  task automatic finish_training(int cause, bit every_sample);
+  task automatic finish_training(int cause);
     bit [31:0] status;
     bit found;
     real give_up;
@@ -1052,7 +1043,7 @@ module bsp_tb;
     nlms_cycles = status[7:0];
     read_status(status);
 
-    read_captures(every_sample, found);
+    read_captures(found);
     if (!found) begin
       stream[train_lane].broken = 1;
       return;
@@ -1103,11 +1094,9 @@ module bsp_tb;
     real phase_deg;
     int delay;
     bit [31:0] taps [6];
-    bit variant;
     for (int t = 0; t < 6; t++)
       taps[t] = stream[lane].active_tap(t);
     delay = main_tap(taps);
-    variant = stream[lane].agreed_variant();
     if (first + count > stream[lane].out_log.size()) begin
       bench_error($sformatf("level check: lane %0d has only %0d outputs", lane, stream[lane].out_log.size()));
       return;
@@ -1120,8 +1109,8 @@ module bsp_tb;
       real o_re, o_im, r_re, r_im;
       o_re = word_re(stream[lane].out_log[n]);
       o_im = word_im(stream[lane].out_log[n]);
-      r_re = word_re(stream[lane].sample(n - delay, variant));
-      r_im = word_im(stream[lane].sample(n - delay, variant));
+      r_re = word_re(stream[lane].sample(n - delay));
+      r_im = word_im(stream[lane].sample(n - delay));
       power_out += o_re * o_re + o_im * o_im;
       power_in += r_re * r_re + r_im * r_im;
       corr_re += o_re * r_re + o_im * r_im;
@@ -1189,7 +1178,7 @@ module bsp_tb;
     frame_count = 0;
     ignored_edges = 2;
     for (int k = 0; k < 8; k++) begin
-      stream[k].start_epoch(0);
+      stream[k].start_epoch();
       underflow_min[k] = 0;
       underflow_max[k] = 0;
       drops_expected[k] = -1;
@@ -1378,7 +1367,7 @@ module bsp_tb;
     reg_wr(REG_TRAIN_CFG, 32'h0003_0625);
     wait_captures();
     run_frames(200);
-    finish_training(0, 0);
+    finish_training(0);
     expect_reg(REG_TRAIN_CFG, 32'hFFFF_FFFF, 32'h0003_0625, "TRAIN_CFG written during a training");
     run_frames(400);
     if (nlms_cycles > 0)
@@ -1477,7 +1466,7 @@ module bsp_tb;
     repeat (10) @(posedge obs_clk);
     @(negedge obs_clk);
     obs_rst_n = 1;
-    finish_training(2, 0);
+    finish_training(2);
     run_frames(200);
 
     // a reload with in_valid low brings lane 4 back to a known state
@@ -1565,7 +1554,7 @@ module bsp_tb;
     @(negedge lane_clock[3]);
     lane_rst_n[3] = 1;
     lane_quiet[3] = 0;
-    finish_training(4, 0);
+    finish_training(4);
     drops_expected[3] = -1;
     underflow_max[3] += 1;
     run_frames(300);
@@ -1579,7 +1568,7 @@ module bsp_tb;
     start_training(2, 4, 4, 20, 0);
     run_frames(400);
     drain();
-    finish_training(5, 0);
+    finish_training(5);
     reload(0, 3, 0);
     start_traffic();
     run_frames(300);
@@ -1607,7 +1596,7 @@ module bsp_tb;
     wait_captures();
     run_frames(50);
     switch_mode(0, 0);
-    finish_training(1, 0);
+    finish_training(1);
     check_set(set_index(5, 1, 3), "library after a switch in mid-training");
     start_traffic();
     run_frames(800);
@@ -1653,7 +1642,7 @@ module bsp_tb;
     read_status(status);
     if (status[ST_TRAIN_BUSY] || !status[ST_START_REFUSED] || !status[ST_TRAIN_ABORTED])
       bench_error($sformatf("ABORT with START: STATUS 0x%08h, expected the training stopped and the START refused", status));
-    finish_training(3, 0);
+    finish_training(3);
     drain();
     reload(0, 3, 0);
     start_traffic();
@@ -1664,7 +1653,7 @@ module bsp_tb;
     silent_to = 700;
     start_training(1, 4, 4, 25, 0);
     run_frames(1300);
-    finish_training(0, 0);
+    finish_training(0);
     if (silent_samples < 150)
       bench_error($sformatf("R14: only %0d observation samples of at most 1 LSB in the capture", silent_samples));
     run_frames(200);
@@ -1673,7 +1662,7 @@ module bsp_tb;
     run_frames(100);
     start_training(1, 4, 4, 25, 1);
     run_frames(1300);
-    finish_training(0, 0);
+    finish_training(0);
     saturated_outputs[1] = 0;
     run_frames(600);
     if (saturated_outputs[1] != 0)
@@ -1841,7 +1830,7 @@ module bsp_tb;
     frontend.clear();
     frame_count = 0;
     for (int k = 0; k < 8; k++)
-      stream[k].start_epoch(0);
+      stream[k].start_epoch();
     band_now = 0;
     core_cycles(10);
     gap_percent = 0;

@@ -140,7 +140,6 @@ package bsp_tb_pkg;
   class bsp_frontend;
     longint hist_re [48];
     longint hist_im [48];
-    int frames;
 
     function new();
       clear();
@@ -151,7 +150,6 @@ package bsp_tb_pkg;
         hist_re[i] = 0;
         hist_im[i] = 0;
       end
-      frames = 0;
     endfunction
 
     // hist[i] holds x[4m + 3 - i]
@@ -501,22 +499,18 @@ package bsp_tb_pkg;
     int low;
     int high;
     bit known;
-    bit cancelled;
 
     function new(event_kind kind, int low);
       this.kind = kind;
       this.low = low;
       high = -1;
       known = 1;
-      cancelled = 0;
       start = UNITY;
       for (int t = 0; t < 6; t++)
         taps[t] = 0;
     endfunction
 
     function void apply(lane_state state);
-      if (cancelled)
-        return;
       case (kind)
         EV_COMMIT:     state.commit(taps, start);
         EV_BYPASS_ON:  state.set_bypass(1);
@@ -533,7 +527,6 @@ package bsp_tb_pkg;
     lane_state state;
     int index;
     int next_event;
-    bit variant;
     int drop_budget;
 
     function lane_guess copy();
@@ -542,7 +535,6 @@ package bsp_tb_pkg;
       other.state = state.copy();
       other.index = index;
       other.next_event = next_event;
-      other.variant = variant;
       other.drop_budget = drop_budget;
       return other;
     endfunction
@@ -552,7 +544,6 @@ package bsp_tb_pkg;
       h = state.hash();
       h = (h ^ longint'(index)) * 64'd1099511628211;
       h = (h ^ longint'(next_event)) * 64'd1099511628211;
-      h = (h ^ longint'(variant)) * 64'd1099511628211;
       return h;
     endfunction
   endclass
@@ -561,27 +552,25 @@ package bsp_tb_pkg;
   // Several guesses live at once only while an event's sample or a run of dropped samples is unresolved.
   class lane_checker;
     int lane;
-    bit [31:0] subs [2][$];
+    bit [31:0] subs [$];
     lane_event events [$];
     lane_guess guesses [$];
     bit [32:0] backlog [$];
     bit hold;
     bit broken;
-    int observed;
     int guess_limit;
     bit [31:0] out_log [$];
 
     function new(int lane);
       this.lane = lane;
       guess_limit = 2048;
-      broken = 0;
-      start_epoch(0);
+      start_epoch();
     endfunction
 
-    // after a core reset; prefix = leading zero frames whose acceptance is open
-    function void start_epoch(int prefix);
-      subs[0].delete();
-      subs[1].delete();
+    // after a core reset
+    function void start_epoch();
+      lane_guess guess;
+      subs.delete();
       events.delete();
       guesses.delete();
       backlog.delete();
@@ -589,32 +578,24 @@ package bsp_tb_pkg;
       hold = 0;
       broken = 0;
       drop_outputs = 0;
-      observed = 0;
-      for (int zeros = 0; zeros <= prefix; zeros++) begin
-        for (int variant = 0; variant < (prefix > 0 ? 2 : 1); variant++) begin
-          lane_guess guess;
-          guess = new();
-          guess.state = new();
-          guess.index = prefix - zeros;
-          guess.next_event = 0;
-          guess.variant = variant;
-          guess.drop_budget = 0;
-          guesses.push_back(guess);
-        end
-      end
+      guess = new();
+      guess.state = new();
+      guess.index = 0;
+      guess.next_event = 0;
+      guess.drop_budget = 0;
+      guesses.push_back(guess);
     endfunction
 
     function int produced();
-      return subs[0].size();
+      return subs.size();
     endfunction
 
-    function void add_sample(bit [31:0] even_word, bit [31:0] odd_word);
-      subs[0].push_back(even_word);
-      subs[1].push_back(odd_word);
+    function void add_sample(bit [31:0] word);
+      subs.push_back(word);
     endfunction
 
-    function bit [31:0] sample(int index, bit variant);
-      return subs[variant][index];
+    function bit [31:0] sample(int index);
+      return subs[index];
     endfunction
 
     function int lowest_index();
@@ -655,7 +636,6 @@ package bsp_tb_pkg;
     endfunction
 
     function void observe(bit [31:0] value);
-      observed++;
       if (hold || backlog.size() > 0)
         backlog.push_back({1'b0, value});
       else
@@ -731,8 +711,6 @@ package bsp_tb_pkg;
 
         while (guess.next_event < events.size() && due(events[guess.next_event], guess.index)) begin
           events[guess.next_event].apply(guess.state);
-          if (events[guess.next_event].kind == EV_FLUSH)
-            guess.variant = 0;
           guess.next_event++;
         end
 
@@ -740,8 +718,6 @@ package bsp_tb_pkg;
           lane_guess other;
           other = guess.copy();
           events[other.next_event].apply(other.state);
-          if (events[other.next_event].kind == EV_FLUSH)
-            other.variant = 0;
           other.next_event++;
           work.push_back(other);
         end
@@ -750,7 +726,7 @@ package bsp_tb_pkg;
           continue;
 
         taken = guess.copy();
-        word = taken.state.core(sample(taken.index, taken.variant));
+        word = taken.state.core(sample(taken.index));
         expected = taken.state.out(word);
         taken.index++;
         taken.drop_budget = 0;
@@ -768,14 +744,14 @@ package bsp_tb_pkg;
         end
 
         if (guess.drop_budget > 0) begin
-          void'(guess.state.core(sample(guess.index, guess.variant)));
+          void'(guess.state.core(sample(guess.index)));
           guess.index++;
           guess.drop_budget--;
           work.push_back(guess);
         end
 
         if (work.size() + found.size() > 4 * guess_limit) begin
-          bench_error($sformatf("lane %0d: too many open states at output %0d", lane, observed));
+          bench_error($sformatf("lane %0d: too many open states at output %0d", lane, out_log.size()));
           broken = 1;
           return;
         end
@@ -830,10 +806,6 @@ package bsp_tb_pkg;
         if (guesses[i].index != index)
           return -1;
       return index;
-    endfunction
-
-    function bit agreed_variant();
-      return guesses.size() > 0 ? guesses[0].variant : 1'b0;
     endfunction
 
     function bit [31:0] active_tap(int t);
