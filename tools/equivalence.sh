@@ -1,7 +1,5 @@
 #!/bin/bash
 # Equivalence of a placed netlist with its RTL, by gatesyn's reference and eqcheck
-# Arguments: top, work folder, netlist, sources, black boxes, macro libraries, clocks, scan output port,
-# cell libraries, threads, wall budget in seconds.
 set -eo pipefail
 
 top=$1
@@ -56,6 +54,19 @@ if [ -d "$stages" ]; then
   hints="hints: ['in/stages']"
 fi
 
+# An x in the reference (a read past the end of an array, say) has to match every value under golden_x: free,
+# which only an invariant of the reachable states shows, so the search ends with no answer. We take it as a
+# don't-care, as sign-off does, and print the findings so that the RTL can be mended.
+golden_x=free
+if grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found" > "$work/open_values.txt"; then
+  golden_x=dont_care
+  echo "the RTL of $top leaves values open, taken as don't-care:"
+  grep -E '^warning .*(gives x|undriven|full_case|parallel_case)' "$work/in/ref.found" | sed 's/^warning /  /' || true
+fi
+
+# Registers stay free, because the reference keeps product bits that synthesis dropped as unread, and
+# dont_care refuses paired registers. No reset is named, so every power-up of the netlist must act as one of
+# the RTL.
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -64,7 +75,7 @@ fi
   echo "verilog_design2_top: '$top'"
   echo "liberty_files: [$(echo $libs $macro_libs | sed 's/ /, /g')]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: [$(echo $clocks | sed 's/ /, /g')]"
   echo "control_rule: off"
@@ -73,14 +84,16 @@ fi
   echo "threads: $threads"
   echo "report_json: report.json"
   echo "log_file: eqcheck.log"
-  [ -n "$hints" ] && echo "$hints"
+  if [ -n "$hints" ]; then echo "$hints"; fi
 } > "$work/job.yaml"
 
+# Only exit 0 is a proof. Exit 2 (no answer) fails like a difference.
 cd "$work"
+started=$(date +%s)
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
-tail -5 run.log
+grep -E 'Verdict:|diagnosis: points that differ' run.log | sed 's/^\[[^]]*\] \[[^]]*\] \[eqcheck\] //' | cut -c1-400
+echo "equivalence of $top took $(( $(date +%s) - started )) s, exit $status"
 if [ $status -ne 0 ]; then
-  echo "equivalence of $top failed with exit $status"
   exit 1
 fi
