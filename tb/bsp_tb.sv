@@ -796,6 +796,11 @@ module bsp_tb;
     bench_narrow = narrow;
     lanes_narrow = narrow;
     period_obs = narrow ? 2.0 * period_b : 2.0 * period_a;
+
+    // The resets start high and fall after a nanosecond. A simulator clears an
+    // asynchronously reset flop only on the falling edge, and a reset that is low from
+    // time 0 would leave flops whose clock it also stops in their random start state.
+    #(1.0);
     rst_n = 0;
     obs_rst_n = 0;
     lane_rst_n = 8'h00;
@@ -1890,9 +1895,9 @@ module bsp_tb;
     loop_on = 0;
     channel_delay = 0;
 
-    rst_n = 0;
-    obs_rst_n = 0;
-    lane_rst_n = 8'h00;
+    rst_n = 1;
+    obs_rst_n = 1;
+    lane_rst_n = 8'hFF;
     mode_narrow = 0;
     scan_en = 0;
     test_mode = 0;
