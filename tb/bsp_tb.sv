@@ -790,7 +790,7 @@ module bsp_tb;
     end
   endtask
 
-  // Power-up: every reset low together, then released together.
+  // power-up, every reset together
   task automatic power_up(bit narrow);
     mode_narrow = narrow;
     bench_narrow = narrow;
@@ -913,8 +913,8 @@ module bsp_tb;
     reg_rd(REG_CAP_DATA, value);
   endtask
 
-  // Reads the captures back (every sample, or a spread of them), finds them in the
-  // bench's own record of lane L's input and of the words sent on obs_data, and fills the model.
+  // Reads a spread of samples of both captures, finds them in the bench's own records of
+  // lane L's input and of the words sent on obs_data, and fills the model from those records.
   int silent_samples;
 
   task automatic read_captures(output bit found);
@@ -1463,7 +1463,8 @@ module bsp_tb;
     run_frames(100);
     expect_reg(REG_STATUS, 32'h0000_0FFE, 32'h0, "STATUS after an idle observation reset");
 
-    // observation reset during the captures aborts with cause 2; obs_valid keeps coming from the first obs_clk after release
+    // Observation reset during the captures aborts with cause 2. The loopback keeps
+    // sending, so obs_valid is high from the first obs_clk after the release.
     start_training(4, 4, 3, 20, 1);
     run_frames(500);
     @(negedge obs_clk);
