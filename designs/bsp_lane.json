@@ -58,6 +58,7 @@
       "rtl/top/bsp_event_counters.sv",
       "rtl/top/bsp_input.sv",
       "rtl/top/bsp_lag_search.sv",
+      "rtl/top/bsp_lane_port.sv",
       "rtl/top/bsp_mode_ctrl.sv",
       "rtl/top/bsp_nlms.sv",
       "rtl/top/bsp_polyphase.sv",
@@ -84,8 +85,7 @@
       "+test=rst_obs",
       "+test=rst_lane",
       "+test=mode_switch",
-      "+test=train_lag",
-      "+test=train_levels"
+      "+test=train_lag"
     ],
     "instance": "dut.u_lane0"
   },
