@@ -1137,6 +1137,7 @@ module bsp_tb;
   // the first core cycle after rst_n does, and frames keep coming throughout.
 
   bit [31:0] first_value;
+  bit first_read_done;
 
   task automatic core_reset_in_traffic(int length);
     // the reset lands while ack is high, which must drop ack at once
@@ -1172,8 +1173,13 @@ module bsp_tb;
     else
       @(negedge clk_a);
     host_first_cycle = 1;
+    first_read_done = 0;
+    // A flag rather than wait fork, which the simulator's split C++ cannot compile here
     fork
-      reg_rd(REG_STATUS, first_value);
+      begin
+        reg_rd(REG_STATUS, first_value);
+        first_read_done = 1;
+      end
     join_none
     #(3.0);
     rst_n = 1;
@@ -1189,7 +1195,7 @@ module bsp_tb;
       drops_expected[k] = -1;
     end
     band_now = 0;
-    wait fork;
+    wait (first_read_done);
     if (first_value[11:0] != (bench_narrow ? 32'h10 : 32'h0))
       bench_error($sformatf("core reset: first access reads STATUS 0x%08h, expected READY low and MODE %0d",
                             first_value, bench_narrow));
