@@ -66,7 +66,19 @@ module bsp_lane
     .rst_out_n (lane_ready)
   );
 
-  assign sts_lane_reset = ~lane_ready;
+  // Status to the top, from a register
+  always_ff @(posedge core_clk) begin
+    sts_lane_reset <= ~lane_ready;
+  end
+
+  // Synchronous reset of the core side
+  // The pin only clears the lane mux and the output side directly. The core side takes its reset from a
+  // register at the pin, so the reset tree gets a whole cycle and the top sees one flop behind the pin.
+  logic core_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
 
   // Input register
   logic [31:0] sample;
@@ -82,7 +94,7 @@ module bsp_lane
 
   bsp_lane_input u_input (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset_n),
     .sub_data      (sub_data),
     .sub_valid     (sub_valid),
     .tap_valid     (tap_valid),
@@ -111,7 +123,7 @@ module bsp_lane
 
   bsp_lane_taps u_taps (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .write_valid   (write_valid),
     .write_address (write_address),
@@ -136,7 +148,7 @@ module bsp_lane
 
   bsp_lane_fir u_fir (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_reset_n),
     .sample         (sample),
     .sample_valid   (sample_valid),
     .restart        (restart),
@@ -163,7 +175,7 @@ module bsp_lane
 
   bsp_lane_trim u_trim (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_reset_n),
     .sample       (filtered),
     .reference    (reference),
     .sample_valid (filtered_valid),
@@ -185,7 +197,7 @@ module bsp_lane
 
   bsp_lane_fifo u_fifo (
     .write_clk   (core_clk),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (core_reset_n),
     .write_ready (lane_ready),
     .scan_en     (scan_en),
     .write_valid (trimmed_valid),
@@ -200,14 +212,25 @@ module bsp_lane
   );
 
   // Output stage
+  // out_valid is gated by a copy of the output-side reset that drives nothing else, so the gate at the
+  // pin does not wait for the reset tree. The copy is cleared with out_rst_n and lets go two clocks later.
+  logic port_enable;
+
+  bsp_reset_sync u_port_reset_sync (
+    .clk       (out_clk),
+    .rst_in_n  (out_rst_n),
+    .rst_out_n (port_enable)
+  );
+
   bsp_lane_output u_output (
-    .clk        (out_clk),
-    .rst_n      (out_rst_n),
-    .lane_rst_n (lane_rst_n),
-    .read_valid (read_valid),
-    .read_data  (read_data),
-    .out_data   (out_data),
-    .out_valid  (out_valid)
+    .clk         (out_clk),
+    .rst_n       (out_rst_n),
+    .port_enable (port_enable),
+    .lane_rst_n  (lane_rst_n),
+    .read_valid  (read_valid),
+    .read_data   (read_data),
+    .out_data    (out_data),
+    .out_valid   (out_valid)
   );
 
   // Scan chains are stitched after placement

@@ -27,29 +27,26 @@ module bsp_lane_input (
 
   logic bypass_last;
 
+  // Boundary registers
+  // None of them has a reset, so each input pin goes straight to a flop. The logic behind them is held
+  // by the lane's registered reset, and the top holds the valid and control pins low in a core reset.
   always_ff @(posedge clk) begin
     sample        <= sub_data;
+    sample_valid  <= sub_valid;
+    write_valid   <= tap_valid;
     write_address <= tap_addr;
     write_data    <= tap_data;
+    commit        <= tap_commit;
+    bypass        <= ctl_bypass;
+    mute          <= ctl_mute;
+    flush         <= ctl_flush;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sample_valid <= 1'b0;
-      write_valid  <= 1'b0;
-      commit       <= 1'b0;
-      bypass       <= 1'b0;
-      bypass_last  <= 1'b0;
-      mute         <= 1'b0;
-      flush        <= 1'b0;
+      bypass_last <= 1'b0;
     end else begin
-      sample_valid <= sub_valid;
-      write_valid  <= tap_valid;
-      commit       <= tap_commit;
-      bypass       <= ctl_bypass;
-      bypass_last  <= bypass;
-      mute         <= ctl_mute;
-      flush        <= ctl_flush;
+      bypass_last <= bypass;
     end
   end
 

@@ -2,6 +2,7 @@
 module bsp_lane_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_enable,
   input  logic        lane_rst_n,
   input  logic        read_valid,
   input  logic [32:0] read_data,
@@ -55,6 +56,6 @@ module bsp_lane_output (
   end
 
   // Gated by the resets themselves, because the output clock may stop while they are asserted
-  assign out_valid = valid & lane_rst_n & rst_n;
+  assign out_valid = valid & lane_rst_n & port_enable;
 
 endmodule
