@@ -25,10 +25,15 @@ export PDN_TCL            = $(FLOW_DIR)pdn.tcl
 
 # Placement
 export PLACE_DENSITY  = 0.68
+# Only outputs get a port buffer, so that each input pin goes straight to its boundary register and the
+# top sees a flop behind every input. The output drivers are sized for the top's wires after placement.
+export BUFFER_PORTS_ARGS = -outputs
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)../scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)ports.tcl
 export IO_PLACER_H    = M4
 export IO_PLACER_V    = M5
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+include $(FLOW_DIR)backend.mk
