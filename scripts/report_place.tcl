@@ -8,7 +8,13 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# A level with wire estimates of its own in its flow settings is reported with them
+set parasitics flow/$design/parasitics.tcl
+if { [file exists $parasitics] } {
+  source $parasitics
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 report_checks -path_delay max -group_path_count 5 -format end

@@ -40,6 +40,9 @@ export SCAN_CHAINS         = 10
 export SCAN_EXCLUDE        = *clock_mux* *reset_sync*
 export PDN_TCL             = $(FLOW_DIR)pdn.tcl
 
+# Wire estimates from the floorplan on
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)parasitics.tcl
+
 # Placement
 export PLACE_DENSITY  = 0.68
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)../scan_stitch.tcl

@@ -80,3 +80,55 @@ foreach inst [by_name $observation] {
   place $inst [expr { $strip_end - [$master getWidth] / double($units) }] $y R0
   set y [expr { $y - $spacing }]
 }
+
+# Lane driver registers
+# Each lane's tap bus, controls, sub_valid and reset come from its own registers (u_lane_port<k>), which
+# stand at the east edge of the strip level with the lane's west pins at the south end of its row. The two
+# lanes of a row share one region. Where a memory stands at that edge, the region moves west of its halo.
+set pin_band 26.0
+set depth 10.0
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set memories [concat $tap_library $reference $observation]
+
+foreach inst $lanes {
+  regexp {(\d+)$} [$inst getName] -> lane
+  set lane_south([expr { $lane / 2 }]) [expr { double([[$inst getBBox] yMin]) / $units }]
+}
+
+foreach row [lsort -integer [array names lane_south]] {
+  set south $lane_south($row)
+  set north [expr { $south + $pin_band }]
+  set east $strip_end
+  set moved 1
+  while { $moved } {
+    set moved 0
+    foreach memory $memories {
+      set box [$memory getBBox]
+      set west_edge [expr { double([$box xMin]) / $units - $halo }]
+      set east_edge [expr { double([$box xMax]) / $units + $halo }]
+      set low [expr { double([$box yMin]) / $units - $halo }]
+      set high [expr { double([$box yMax]) / $units + $halo }]
+      if { $high > $south && $low < $north && $east_edge > $east - $depth && $west_edge < $east } {
+        set east $west_edge
+        set moved 1
+      }
+    }
+  }
+  set east [snap $east 0.054]
+  set west [snap [expr { $east - $depth }] 0.054]
+
+  set region [odb::dbRegion_create $block lane_port_row$row]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr { round($west * $units) }] [expr { round($south * $units) }] \
+    [expr { round($east * $units) }] [expr { round($north * $units) }]
+
+  set members 0
+  foreach inst [$block getInsts] {
+    if { [regexp {^u_lane_port(\d+)\.} [$inst getName] -> lane] && $lane / 2 == $row } {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts [format "Lane driver region row %d: x %.2f to %.2f, y %.2f to %.2f, %d cells" \
+    $row $west $east $south $north $members]
+}

@@ -13,13 +13,14 @@ set middle [expr { $die_north / 2 + 23.0 }]
 set_io_pin_constraint -region left:[expr { $middle - 20 }]-[expr { $middle + 20 }] \
   -pin_names [concat [get_ports in_data*] [get_ports in_valid] [get_ports clk_a] [get_ports clk_b] [get_ports rst_n]]
 
-# East: lanes 0 to 7 from north to south. An east-column lane's group lies beside it, a west-column lane's
-# group beside the channel below its row, through which its wires come.
+# East: lanes 0 to 7 from north to south. A lane's output pins sit at the south end of its east edge. An
+# east-column lane's group lies beside them, a west-column lane's group beside the channel below its row,
+# through which its wires come.
 for { set lane 0 } { $lane < 8 } { incr lane } {
   set row [expr { $lane / 2 }]
   set top [expr { $die_north - $::env(NORTH_MARGIN) - $row * ($lane_height + $channel) }]
   if { $lane % 2 == 0 } {
-    set region "[expr { $top - $lane_height + 1 }]-[expr { $top - 1 }]"
+    set region "[expr { $top - $lane_height + 1 }]-[expr { $top - $lane_height + 16 }]"
   } else {
     set region "[expr { $top - $lane_height - $channel }]-[expr { $top - $lane_height }]"
   }
