@@ -36,3 +36,4 @@ export IO_PLACER_V    = M5
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+include $(FLOW_DIR)backend.mk
