@@ -223,19 +223,25 @@ equivalence-lane: $(LANE)/equivalence.pass
 .PHONY: early early-lane early-top
 early: early-lane early-top
 early-lane: $(LANE)/place/bsp_lane.def
-	signoff run signoff/bsp_lane.toml --early $(LANE)/place/bsp_lane.def
+	signoff run signoff/bsp_lane.toml --early $(LANE)/place/bsp_lane.def -j $(THREADS)
 early-top: $(if $(wildcard $(TOP)/place/bsp_top.def),$(TOP)/place/bsp_top.def,$(TOP_NETLIST))
-	signoff run signoff/bsp_top.toml --early $<
+	signoff run signoff/bsp_top.toml --early $< -j $(THREADS)
 
-# Landing checks
-.PHONY: test
+# Function checks of the top: lock, design and testbench
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: function
+function:
+	signoff run signoff/bsp_top.toml --only $(FUNCTION_CHECKS) -j $(THREADS)
+
+# Landing checks, one after the other. .ci/run takes the same list and times each step.
+TEST_STEPS := function place-lane equivalence-lane early-lane early-top check-floorplan-lane
+
+.PHONY: test test-steps
 test:
-	signoff run signoff/bsp_top.toml --only lock,design,bench
-	$(MAKE) place-lane
-	$(MAKE) equivalence-lane
-	$(MAKE) early-lane
-	$(MAKE) early-top
-	$(MAKE) check-floorplan-lane
+	@for step in $(TEST_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
+test-steps:
+	@echo $(TEST_STEPS)
 
 .PHONY: clean-lane clean-top
 clean-lane:
