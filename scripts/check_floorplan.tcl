@@ -148,6 +148,19 @@ foreach macro $macros {
   set target [dict get {fakeram_256x64 MY fakeregfile_128x64 R0 bsp_lane R0} $master_name]
   result macros [expr { $orientation eq $target }] "$name in $orientation, target $target"
   set box [$macro getBBox]
+  set core [$block getCoreArea]
+  set inside [expr { [$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] &&
+                     [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax] }]
+  set overlaps 0
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if { $other ne $macro && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+         [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
+      incr overlaps
+    }
+  }
+  result macros [expr { $inside && $overlaps == 0 && [$macro isFixed] }] \
+    "$name [expr { $inside ? "inside" : "outside" }] the core, [$macro getPlacementStatus], overlapping $overlaps macros"
   set reach [expr { int($margin * $units) }]
   set intruders 0
   foreach inst [$block getInsts] {
@@ -162,6 +175,25 @@ foreach macro $macros {
     }
   }
   result macros [expr { $intruders == 0 }] "$name keeps $margin um clear of cells ($intruders inside)"
+}
+
+# Supplies
+# Every supply pin of a cell or block must sit on a supply net, and each supply net needs its grid and a pin.
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+      incr open_supplies
+    }
+  }
+}
+result supplies [expr { $open_supplies == 0 }] "$open_supplies supply pins of cells and blocks left unconnected"
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    set wires [llength [$net getSWires]]
+    set pins [llength [$net getBTerms]]
+    result supplies [expr { $wires > 0 && $pins > 0 }] "supply net [$net getName] has $wires special wirings and $pins pins"
+  }
 }
 
 # Scan chains
