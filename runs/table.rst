@@ -1,0 +1,64 @@
+Runs
+====
+
+Every figure is at the SS corner (0.63 V, 100 C) unless the row says otherwise. Placed figures use the
+layout estimate of the wires, with ideal clocks. Commits name the RTL and scripts that the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS wide / narrow (ps)
+     - TNS wide (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - 001
+     - e810c54
+     - bsp_lane
+     - placement
+     - -35.2 / +41.4
+     - -1,730
+     - not timed
+     - not routed
+     - not routed
+     - 29,314
+     - 57.2%
+   * - 001
+     - e810c54
+     - bsp_top
+     - placement
+     - -375.9 / -173.9
+     - -6,332
+     - not timed
+     - not routed
+     - not routed
+     - 42,132
+     - 50.1% of strip rows
+   * - 002
+     - b83c7b2
+     - bsp_lane
+     - placement
+     - +6.0 / +58.2
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 29,166
+     - 57.2%
+   * - 002
+     - b83c7b2
+     - bsp_top
+     - placement
+     - +14.4 / +32.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 43,238
+     - 47.7% of strip rows
