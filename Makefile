@@ -227,8 +227,8 @@ early-lane: $(LANE)/place/bsp_lane.def
 early-top: $(if $(wildcard $(TOP)/place/bsp_top.def),$(TOP)/place/bsp_top.def,$(TOP_NETLIST))
 	signoff run signoff/bsp_top.toml --early $< -j $(THREADS)
 
-# Function checks of the top: lock, design and testbench
-FUNCTION_CHECKS ?= lock,design,bench
+# Function checks of the top: lock, design, testbench and mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: function
 function:
