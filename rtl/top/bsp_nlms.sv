@@ -59,12 +59,12 @@ module bsp_nlms #(
   logic signed [13:0]        next_re;
   logic signed [13:0]        next_im;
   logic [31:0]               next_ref;
-  logic signed [13:0]        o_re [TAPS];
-  logic signed [13:0]        o_im [TAPS];
+  logic [TAPS-1:0][13:0]     o_re;
+  logic [TAPS-1:0][13:0]     o_im;
   logic signed [15:0]        ref_re;
   logic signed [15:0]        ref_im;
-  logic signed [23:0]        w_re [TAPS];
-  logic signed [23:0]        w_im [TAPS];
+  logic [TAPS-1:0][23:0]     w_re;
+  logic [TAPS-1:0][23:0]     w_im;
   logic [4:0]                phase;
   logic                      power_ready;
   logic [29:0]               power;

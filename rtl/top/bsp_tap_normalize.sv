@@ -223,7 +223,11 @@ module bsp_tap_normalize #(
     if (!rst_n) begin
       result <= '0;
     end else if (round_valid) begin
-      result[32*round_index +: 32] <= {round_sat16(shifted_re), round_sat16(shifted_im)};
+      for (int t = 0; t < 6; t++) begin
+        if (round_index == 3'(t)) begin
+          result[32*t +: 32] <= {round_sat16(shifted_re), round_sat16(shifted_im)};
+        end
+      end
     end
   end
 

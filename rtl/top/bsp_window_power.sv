@@ -19,7 +19,7 @@ module bsp_window_power #(
   logic [26:0] square_re;
   logic [26:0] square_im;
   logic [27:0] next_square;
-  logic [27:0] window [TAPS];
+  logic [TAPS-1:0][27:0] window;
   logic [27:0] leaving;
 
   // Squarer
