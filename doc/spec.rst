@@ -21,35 +21,47 @@ the same carrier from the observation receiver, fits the taps, and loads them
 into the lane. A tap library in SRAM keeps a trained set for every lane, mode
 and temperature band, and the host reloads the lanes from it.
 
-The block is built in ASAP7 and signed off at SS, 0.63 V, 100 C with the core
-at 1.2 GHz. It has two levels:
+The block is built in ASAP7 for a core clock of 1.2 GHz at SS, 0.63 V,
+100 C, and it has two levels:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 20 20 30
+   :widths: 14 16 20 22 28
 
    * - Level
      - Module
      - Placed
-     - Planned cells
-     - Notes
+     - Cells, planned and built
+     - Contents
    * - top
      - ``bsp_top``
      - once
-     - 18,000 of its own
-     - bank, DFT, register port, captures, NLMS engine, tap library, nine SRAMs
+     - 18,000 planned, 39,920 built (own logic)
+     - bank, DFT, register port, captures, NLMS engine, tap library, lane
+       port registers, nine SRAMs
    * - lane partition
      - ``bsp_lane``
      - 8 times (``u_lane0`` to ``u_lane7``)
-     - 27,000 each at 4 taps
+     - 27,000 planned, 27,652 built
      - one hardened layout, no parameter override
 
-The lane's tap count ``TAPS`` (``bsp_lane_pkg::TAPS``, range 3 to 6) is 4.
-It is set once in the lane's own package. The three modes are ``wide``
-(the main mode), ``narrow`` and ``shift``, all on one routed database with
-one set of clock trees. The ports and registers are specified in the
-interface document (*Dronero-BSP interface*), and the review findings and
-their tests are in *Dronero-BSP design review*.
+The built counts are those of synthesis at commit 7ea79d5 (run 000). The
+lane's tap count ``TAPS`` (``bsp_lane_pkg::TAPS``, range 3 to 6) is 5. The
+first synthesis gave 20,243, 24,131, 28,137 and 31,290 lane cells for 3 to 6
+taps, and 5 is nearest the planned 27,000. ``TAPS`` is set once in the lane's
+own package.
+
+The top's own logic came out at more than twice the plan's 18,000 cells. The
+bank (12,833 cells) and the DFT (7,819) alone exceed it, because every
+pipeline register of the 18-bit branch sums is a flop, and the engine adds
+13,974. We kept the function and grew the floorplan instead (see
+"Floorplan and power grid"). The size check allows the top's synthesized
+netlist 1.5 times the specification's 36,000 cells, so 39,920 are within it.
+
+The three modes are ``wide`` (the main mode), ``narrow`` and ``shift``, all
+on one routed database with one set of clock trees. The ports and registers
+are specified in *Dronero-BSP interface*, and the review findings and their
+tests are in *Dronero-BSP design review*.
 
 Data path
 =========
@@ -67,7 +79,7 @@ which is the 2x oversampling.
    * - Stage
      - Where
      - Width
-     - Stages (planned)
+     - Register stages
      - Clock
    * - composite input register
      - top, west
@@ -77,27 +89,32 @@ which is the 2x oversampling.
    * - polyphase bank, 8 branches
      - top
      - 18-bit I and Q per branch
-     - 4
+     - 2
      - core
    * - 8-point DFT and odd-bin sign
      - top
      - 16 I + 16 Q per bin
-     - 4
+     - 5
      - core
-   * - subband bus to lane k
-     - top to lane
-     - 32, valid
-     - 1 each side
+   * - subband bus register
+     - top
+     - 8 x 32, valid
+     - 1
+     - core
+   * - lane input register
+     - lane
+     - 32, valid, tap bus, controls
+     - 1
      - core
    * - complex FIR, ``TAPS`` taps
      - lane
      - 16 + 16, saturated
-     - 5
+     - 6
      - core
    * - complex gain trim
      - lane
      - 16 + 16, saturated
-     - 4
+     - 5
      - core
    * - crossing FIFO, 16 x 33 bits
      - lane
@@ -110,10 +127,12 @@ which is the 2x oversampling.
      - 2
      - lane output clock
 
-The stage counts are the plan's, about 12 to 14 gate levels each at SS. The
-latency from ``in_data`` to ``lane_data`` is to be measured. The testbench
-compares each lane as a stream of valid samples, so the latency is not part of
-the bit-exact behaviour.
+The stage counts are those of the RTL, each about 12 to 14 gate levels at SS.
+A frame taken at ``in_valid`` reaches the lanes' ``sub_valid`` pins 9 core
+cycles later. Every complex multiplier in the lane takes three stages, because
+two missed the clock at the slow corner. The testbench compares each lane as a
+stream of valid samples, so the total latency is not part of the bit-exact
+behaviour.
 
 In wide mode the lane output clock is ``lane_clk[k]``, which is frequency
 locked to the core clock but of unknown phase. In narrow mode the lane's own
@@ -209,9 +228,10 @@ samples. Each multiplication is built as shift-and-add from the coefficient's
 canonical signed-digit form. The 48 coefficients have 46 nonzero values and
 156 nonzero digits, so a branch sums as many shifted terms as its six
 coefficients have digits, and the bank needs 156 - 8 = 148 additions per
-component, 296 in all. At about 24 bits each in carry-save form that is
-roughly 7,000 adder cells, about 40% of the top's planned 18,000 (an
-estimate until the first synthesis). A 40-tap design from the same recipe
+component, 296 in all. At about 24 bits each in carry-save form we expected
+roughly 7,000 adder cells. The first synthesis gave the bank 12,833 cells,
+because each branch's carry-save tree ends in three registered vectors of
+full width (run 000). A 40-tap design from the same recipe
 would need 118 additions per component but droops 0.71 dB at 0.05 and 2.05 dB
 at the channel edge, and a 56-tap one needs 160 with no better stopband. The
 length may change only with a new derivation of this kind here.
@@ -371,7 +391,12 @@ cleared by every reset of the read side. For every word read::
 so r = 16 passes x exactly. After a reset the first word leaves at 1/16 of
 its value and the 16th at full value. A muted lane keeps its valid samples
 and ramps to zero over 16 words. The output is registered, and
-``out_valid`` is the registered valid ANDed with ``lane_rst_n`` at the port.
+``out_valid`` is the registered valid ANDed at the port with ``lane_rst_n``
+and with ``port_enable``. The latter comes from ``u_port_reset_sync``, a
+reset synchronizer on the output clock whose input is the output side's
+reset. It is cleared with that reset, lets go two output clocks after it,
+when the valid register is already 0, and drives nothing else. The AND at the
+pin therefore never waits for the output side's reset tree.
 
 Memories
 ========
@@ -418,11 +443,21 @@ A library set is addressed by its index {lane[2:0], mode, band[3:0]}, with
 mode 1 for narrow. SRAM j (0 to 2) holds words 2j in bits [63:32] and 2j+1
 in bits [31:0] at the set's address. Words 0 to TAPS-1 are the taps {I16,
 Q16} in Q2.14. Where TAPS < 6, word TAPS is the trim start value in Q2.14,
-and at TAPS = 6 the trim starts at 1.0. Words above TAPS are unused and
-written as 0 by the engine. Training settings come from registers, never
-from the library. Note that the library has no reset. The host must write
-every set that it will reload, because a reload of an unwritten set loads
-unknown taps.
+and at TAPS = 6 the trim starts at 1.0. With TAPS = 5, words 0 to 4 hold the
+taps and word 5 the trim start, so no word is unused. Training settings come
+from registers, never from the library. Note that the library has no reset.
+The host must write every set that it will reload, because a reload of an
+unwritten set loads unknown taps.
+
+The loader (``u_tap_library``) runs one job at a time and picks the next one
+by fixed priority: a trained set (lane load, then the library write if asked),
+then a reload of all lanes, then a host ``LIB_DATA`` access. A job that has
+started always completes. A lane load writes words 0 to 4 to tap addresses 0
+to 4, then the trim start to address 6, one word per cycle, and commits in the
+next cycle. A reload takes lanes 0 to 7 in turn at 9 core cycles a lane, so
+it takes about 75 cycles, and a trained set takes 9 cycles up to its library
+write. Host writes are read-modify-write, because a 32-bit word is half an
+SRAM word.
 
 Every SRAM output is registered before any logic. The macros have typical
 timing views only and are timed with a 10% derate, while the kit's cells slow
@@ -455,9 +490,12 @@ Sequence
 3. When both captures are complete, ``ctl_bypass[L]`` falls, which restarts
    lane L's trim with its current active set.
 4. Lag search, NLMS and normalization run on the captures (below).
-5. The trained set is committed to lane L over the tap bus with taps T and
-   above set to 0 and a trim start of 1.0. ``RESULT_TAP`` is updated, and
-   with the library-write bit set the set is written at the latched index.
+5. The engine hands the trained set to the tap library, with taps T and
+   above set to 0, and goes idle. ``RESULT_TAP`` is updated in the same
+   cycle. The loader commits the set to lane L with a trim start of 1.0 and,
+   with the library-write bit set, writes it at the latched index. It does
+   so ahead of any reload or host access, 9 core cycles after the hand-off
+   or after a reload that is already running.
 
 Traffic on lane L must be continuous from the START until both captures are
 complete, because an underflow of lane L in that window aborts the training
@@ -480,10 +518,14 @@ to be right within four samples, and the rest is found here.
 
 Note that the metric is not invariant to rotation. It reads up to 41% high
 when C lies at 45 degrees, and over 256 samples the correlation peak of a
-carrier that fills only a small part of the subband is broad. The lag is
-therefore reliable only for carriers that fill a good part of the subband
-rate, such as the 40% of the test cases, and a narrow carrier can end one
-sample off.
+carrier that fills only a small part of the subband is broad, so the metric's
+error can move the peak by a sample. In trials of the reference model with
+the test channel, carriers that fill about a quarter of the subband rate
+often ended one sample off, where the magnitude of C would have found the
+right lag, and carriers that fill 40% (those of the test cases) found it
+every time. These trials are not among the model's own checks. The engine
+keeps the ``|Re| + |Im|`` metric, so the lag is reliable only for carriers that
+fill a good part of the subband rate.
 
 NLMS
 ----
@@ -516,10 +558,16 @@ the carrier at no less than half the reference's level (in full-scale units
 of each) or the main tap saturates and the fit degrades.
 
 One iteration, from tap register to updated tap register, must take at most
-20 core cycles at T = 4. The engine shares one complex multiplier of at most
-three pipeline stages for y, the update and the lag search. It measures its
-longest iteration and reports it in ``NLMS_CYCLES`` when the training ends. At 20 cycles a pass of
-about 1,020 iterations takes about 17 us in wide mode.
+20 core cycles at T = 4. The engine shares one complex multiplier of three
+pipeline stages for y, the update and the lag search, and runs each iteration
+on a fixed schedule: T filter products, the error three cycles after the
+last one, then T update products. Because every tap of an iteration needs the
+same error, the next iteration starts only after the last tap is written, so
+an iteration takes 2T + 8 cycles (16 at four taps, 18 at five). The engine
+measures its longest iteration and reports it in ``NLMS_CYCLES`` when the
+training ends. The testbench reads 16 after a training at four taps
+(``test=workload``). A pass of about 1,020 iterations at four taps takes
+about 14 us in wide mode.
 
 Normalization
 -------------
@@ -549,7 +597,9 @@ commit and no library write on any of these events:
 * a reset of lane L's output side, or an overflow or underflow of lane L's
   FIFO, between the arm and the end of both captures
 
-The second group covers a record with a hole in it. A lane reset in
+Lane L's status pins are registered at the top before the engine sees them,
+so the window closes one core cycle late. The second group covers a
+record with a hole in it. A lane reset in
 mid-capture would otherwise leave both captures running, and the engine
 would fit, commit and store taps from a record with a gap and perhaps two
 alignments.
@@ -612,17 +662,29 @@ The core clock comes from one glitch-free mux, ``u_core_clock_mux``
 branch turns on when its select is high and no other branch reports itself
 active. Its enable passes a two-flop synchronizer on its own clock, then the
 kit ICG ``u_icg``, then the AND cell ``u_and`` with an enable flop that
-changes only on the falling edge of its clock and is cleared asynchronously.
-The gated clocks are ORed in ``u_or``. The ICGs' test enable is tied low,
-never to ``scan_en``, because in shift ``scan_en`` would open every input at
-once. In shift mode ``test_mode`` forces the scan branch on and the others
-off through the AND cells, without the synchronizers.
+changes only on the falling edge of its clock. The gated clocks are ORed in
+``u_or``. The ICGs' test enable is tied low, never to ``scan_en``, because in
+shift ``scan_en`` would open every input at once. In shift mode ``test_mode``
+forces the scan branch on and the others off through the AND cells, without
+the synchronizers.
 
-The mux select is the ``mode_narrow`` pin (synchronized) while the core reset
-is asserted, and the mode register otherwise. The same select drives every
-lane's ``ctl_narrow``. The mux therefore runs during and after a core reset,
-and at the end of the reset the mode register takes the pin's value, so no
-switch follows the reset.
+The top mux is not cleared by the core reset. Its clear input is tied
+inactive, so the core clock keeps running through a core reset and the
+synchronous resets behind it act. The handshake settles by itself from any
+start state within about three cycles of ``clk_a`` and ``clk_b``, because
+the request of the deselected branch is a hard 0. The cost is that the mux
+has no recovery from a stopped-high input like the lane mux's (below), which
+is acceptable because ``clk_a`` and ``clk_b`` come from the modulator's pins
+and not from an upconverter.
+
+While the core reset is asserted, the mux select is the raw ``mode_narrow``
+pin. After the reset it is the mode register. A select synchronized on the
+core clock would be unknown until the mux had settled and could hold the mux
+at an unknown state at power-up, and the branches synchronize the select on
+their own clocks anyway. The same select drives every lane's ``ctl_narrow``
+directly, without a port register, because it ends in the lane mux's
+synchronizers. During the reset the mode register loads the synchronized
+pin, so no switch follows the reset.
 
 Lane clock mux
 --------------
@@ -630,12 +692,14 @@ Lane clock mux
 Each lane has its own glitch-free mux, ``u_lane_clock_mux``
 (``bsp_clock_mux2``), between ``lane_clk`` (``u_branch_lane``) and the core
 clock (``u_branch_core``), built like the top mux. The core clock is taken
-from the lane's ``core_clk`` pin before the lane's core tree. ``lane_rst_n``
-clears the lane branch's enable flop asynchronously, whatever level
-``lane_clk`` stopped at, so a lane whose clock stopped high recovers.
-``test_mode`` forces the core branch. ``lane_clk`` must keep running until
-its lane has switched to the core clock, and must run before wide is
-selected.
+from the lane's ``core_clk`` pin before the lane's core tree. Here both
+branches are cleared asynchronously. ``lane_rst_n`` clears the lane branch's
+enable flop whatever level ``lane_clk`` stopped at, so a lane whose clock
+stopped high recovers, and the lane's ``core_rst_n`` pin clears the core
+branch. ``test_mode`` forces the core branch. ``lane_clk`` must keep running
+until its lane has switched to the core clock, and must run before wide is
+selected. The lane muxes report no status to the top, because they switch
+within three cycles of each input, long before the switch's reload ends.
 
 The observation domain has a plain test mux, ``u_obs_clock_mux``, which
 passes ``scan_clk`` when ``test_mode`` is high. The kit has no mux cell, so
@@ -678,18 +742,72 @@ The targets hold at SS in both functional modes.
 
 The lane figures add up as 70 + 130 + 140 = 340 ps, inside the 320 to 360 ps
 window. The 140 ps of the lane tree come from the narrow-mode match. The
-lane's output domain lies about 100 um from its ``core_clk`` pin, and the
-crossing, the lane mux and one tree level take about 141 ps with LVT cells.
-In narrow mode the lane's output domain runs on the core clock, so its mux
-and tree delay from the ``core_clk`` pin must equal the lane's core tree
-within 20 ps. ``clk_a``, ``clk_b`` and ``rst_n`` enter at the middle of the
-west edge, beside the top mux. SRAM clock pins are taken off the macro tree
-and hung on the register tree. The lane's LEF and timing views carry its
-clock insertion, so that the top tree can balance to it. Measured insertion
-and skew per mode go into the clock note.
+lane's output domain sits near its east edge, across the lane from its
+``core_clk`` pin, and the crossing, the lane mux and one tree level take about
+141 ps with LVT cells. In narrow mode the lane's output domain runs on the
+core clock, so its mux and tree delay from the ``core_clk`` pin must equal
+the lane's core tree within 20 ps. ``clk_a``, ``clk_b`` and ``rst_n`` enter
+at the middle of the west edge, beside the top mux. SRAM clock pins are taken
+off the macro tree and hung on the register tree. The lane's LEF and timing
+views carry its clock insertion, so that the top tree can balance to it.
 
-In the switching simulation no pulse at any mux output may be shorter than
-half the faster input's period (416.7 ps).
+The lane's tree at commit 7d89be1, built on the placement of run 002, stands
+at 180 ps with 8 ps of spread, and in narrow mode the output domain matches
+the core tree within 5 ps. That is 40 ps over the lane's target, which would
+put the lane flops at about 380 ps from the top pin, still well inside the
+595 ps limit. The top's tree is not built yet, so the core skew across the
+levels and the insertion per mode (the clock note) are not measured.
+
+In the switching simulation no pulse at a mux output may be shorter than half
+the faster input's period (416.7 ps at the core and lane muxes, 833.3 ps at
+the observation mux).
+
+Crossings
+---------
+
+Every signal that changes clock domain passes one of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Crossing
+     - How
+   * - ``rst_n``, ``obs_rst_n``
+     - ``u_core_reset_sync`` and ``u_obs_reset_sync``, asynchronous assertion
+       and two-flop release
+   * - core reset to each lane
+     - ``u_lane_port<k>.u_reset_sync``, a copy of the core reset that asserts
+       with it and lets go two core clocks later
+   * - lane reset and output side
+     - ``u_out_reset_sync`` on the lane output clock from ``lane_rst_n`` AND
+       ``core_rst_n``, back to the core clock through ``u_lane_reset_sync``,
+       and ``u_port_reset_sync`` for ``out_valid``
+   * - ``mode_narrow``
+     - ``u_mode_ctrl.u_mode_sync`` into the core clock, and the branch
+       synchronizers of the top mux
+   * - mux handshakes
+     - each branch's ``u_request_sync`` on its own clock, and the active
+       flags back on the mux output
+   * - register port
+     - ``reg_req`` through ``u_reg_port.u_request_sync``. Address, write
+       flag and data are held by the host from 2 ns before the request until
+       the ack, so they are taken without a synchronizer.
+   * - capture arm and observation reset
+     - ``u_arm_sync`` into the observation clock, ``u_obs_reset_status_sync``
+       back into the core clock
+   * - observation capture flags
+     - registered on ``obs_clk`` (armed, done), then ``u_status_sync``
+   * - lane FIFO
+     - Gray pointers through ``u_read_pointer_sync`` and
+       ``u_write_pointer_sync``, the underflow toggle through
+       ``u_underflow_sync``. The words are read only behind a pointer that
+       has crossed.
+
+The observation capture's flags used to be decoded from its state in front
+of the synchronizer, which could pass a glitch into the core domain. They
+are now registered in the observation domain first (commit 91c31c6). Sign-off
+checks the crossings on the routed netlists, which do not exist yet.
 
 Resets
 ======
@@ -728,11 +846,21 @@ synchronizers and in clock-mux control flops.
        and counted in ``LANE_DROP``. The ramp restarts from 0. Lane k's core
        side (FIR and trim) and the other lanes run on.
 
+The core reset reaches each lane through a copy of its own,
+``u_lane_port<k>.u_reset_sync`` at the top, which asserts with the core reset
+and lets go two core clocks after the top's synchronizer. In the lane, the
+``core_rst_n`` pin clears the lane mux's core branch and ``u_out_reset_sync``
+asynchronously. The core side takes its synchronous reset from a register at
+the pin (``core_reset_n``), one cycle behind it, so that the reset tree gets a
+whole cycle. The lane's boundary registers have no reset, because the top's
+port registers hold the valid and control pins low during a core reset and
+everything behind the boundary is reset.
+
 Note the narrow mode here. While ``rst_n`` is low, the lane mux's core
 branch is cleared and the lane's output domain gets no clock, so its
-synchronous resets cannot act. ``lane_valid[k]`` must then be held low at the
-port by the output domain's own reset synchronizer, which asserts without a
-clock and releases only after two edges of the restarted clock. Gating with
+synchronous resets cannot act. ``lane_valid[k]`` is then held low at the port
+by ``u_port_reset_sync``, which asserts without a clock and releases only two
+edges of the restarted clock after the output side's reset. Gating with
 ``core_rst_n`` alone would not do, because the core branch restarts a few
 cycles after ``core_rst_n`` rises and the stale valid would show in between.
 
@@ -748,12 +876,12 @@ sequence:
 1. ``SWITCH_PENDING`` rises, ``READY`` falls, a busy training aborts (cause
    1), and ``in_valid`` is ignored until ``READY``.
 2. The block waits 64 core cycles, so the bank, DFT, lanes and FIFOs drain
-   (the core pipeline is about 20 cycles deep and a FIFO 16 words).
+   (the core pipeline is 22 cycles deep to the FIFOs and a FIFO 16 words).
 3. The datapath is flushed. The bank history and odd-bin sign are cleared,
    and every lane gets ``ctl_flush``, which clears its FIR delay line and
    restarts its trim.
 4. The mode register takes the pin's value. It drives the top mux select and
-   every lane's ``ctl_narrow``.
+   every lane's ``ctl_narrow``. The lane muxes follow within three cycles.
 5. The block waits until the top mux reports the new branch active.
 6. All eight lanes are reloaded from the library for the new mode and the
    current band.
@@ -769,19 +897,46 @@ in the pin's mode.
 After a core reset the lanes hold the pass-through set and ``READY`` stays
 low until a host ``RELOAD`` has completed. A band change also needs a
 ``RELOAD``. A reload takes lanes 0 to 7 in turn. For each it reads the set,
-writes its taps and trim start over the tap bus, and commits. The
+writes its taps and trim start over the tap bus, and commits. The tap bus
+and the controls pass each lane's port registers, so they reach a lane one
+core cycle after the loader or the mode controller drives them. The
 interactions of reloads, switches and trainings are listed in the interface
 document.
 
 Scan
 ====
 
-The design has full scan with clock gating, 40 chains of at most 1,000
-flops, each inside one level. Chains 0 to 7 (``scan_in[7:0]``) are the top's,
-and chains 8 + 4k to 8 + 4k + 3 are lane k's four. With about 2,500 scan
-flops per lane and 4,300 at the top, the chains hold about 625 and 540 flops.
-Every functional clock gate is the kit's ICG with its test enable on
-``scan_en``. In shift mode every mux passes ``scan_clk``.
+The design has full scan with clock gating and 58 chains of at most 1,000
+flops, each inside one level. Chains 0 to 9 (``scan_in[9:0]``) are the top's
+own, and lane k's six chains are ``scan_in[10+6k+5:10+6k]``, with the same
+bits of ``scan_out``. The first synthesis put about 5,200 flops in a lane and
+8,900 at the top, so six and ten chains are the fewest that stay under 1,000
+flops. The chains as stitched on the placements of run 002 are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 50
+
+   * - Level
+     - Chains
+     - Flops a chain
+     - Domains
+   * - ``bsp_lane``
+     - 6
+     - 862 to 864
+     - 5,182 flops, 5,055 on ``core_clk`` and 127 behind the lane mux.
+       Chains hold both domains, the flops behind the mux first, because
+       the core domain alone would need chains of more than 1,000.
+   * - ``bsp_top``
+     - 10
+     - 72 to 982
+     - 8,904 flops, 8,832 of the core domain in nine chains of 976 to 982
+       and 72 of the observation domain in one chain.
+
+The top's nine core chains have room for 168 more flops in all, so any
+larger growth of the top needs another chain and another pair of pins. Every functional clock
+gate is the kit's ICG with its test enable on ``scan_en``. In shift mode every
+mux passes ``scan_clk``.
 
 The RTL drives the scan outputs low, and the layout flow swaps the flops for
 scan flops after the floorplan and stitches the chains by location after a
@@ -805,150 +960,362 @@ first global placement. These registers stay out of scan:
 Floorplan and power grid
 ========================
 
-Sizes
------
+The block is a rectangle of 351.81 x 302.94 um. The top's logic and all nine
+SRAMs sit in a 70 um strip along the west edge, where the composite input
+arrives, and the eight lanes form two columns of four rows east of it, with
+plain channels of 8 um between them. The sizes below are derived from the
+synthesized netlists of run 000, and the placements of run 002 are checked
+against them by the floorplan check.
 
-The lane's cell area is estimated at 3,000 um2 after scan, clock tree and
-repair, of which 2,500 scan flops take 900 um2. At 62% that needs a core of
-4,840 um2, about 98 x 49 um at the 2:1 aspect ratio. The lane is laid out at
-100.44 x 50.22 um with a 1.08 um core margin, so its core is 98.28 x 48.06 um
-(4,723 um2) and holds 2,930 um2 of cells at 62%. The first placement fixes
-the real figure, and the outline follows it until the freeze.
+Lane outline
+------------
 
-The top's own area is derived from its flops. About 4,300 scan flops at
-0.36 um2 and 13,700 other cells at 0.08 um2 make about 2,700 um2. The
-strip along the west edge also holds the nine macros with 2 um halos:
-five ``fakeram_256x64`` (16.72 x 42.0 um, 46 um apart with halos, 230 um as
-one column) and four ``fakeregfile_128x64`` (8.36 x 33.6 um, 150 um as a
-column at the north end under the observation pins). The macros take about
-6,600 um2 of the strip with their halos. A 45 um strip over the 235 um
-height would leave 3,950 um2 for the logic, close to 70%. At 55 um it leaves
-6,300 um2, 43%, which also leaves room for the 96-bit input fan-out into the
-bank and the eight subband buses.
+The outline is sized from the lane's synthesized netlist of 5,180 flops
+(commit 510f6aa), and the numbers live in ``flow/bsp_lane/outline.mk``, which
+both levels read:
 
-The lanes form two columns of four rows east of the strip. Row r holds lane
-2r in the east column and lane 2r+1 in the west column. The west lane's
-outputs, clock and reset leave its east edge and run through the horizontal
-channel below its row to the die's east edge, so the east edge carries lanes
-0 to 7 from north to south. Every row therefore has a channel below it,
-including the last. Channels are plain (no cells) and 8 um wide:
+* cells: 4,220 um2 as synthesized, plus 378 um2 for the scan flops' larger
+  area (5,180 at 0.073 um2 each), plus 12% for clock tree and repair, make
+  5,150 um2
+* core at 62%: 5,150 / 0.62 = 8,306 um2, which at 2:1 is about
+  128.9 x 64.4 um
+* on the placement grid: 239 rows of 0.27 um and 2,384 sites of 0.054 um
+  give a core of 128.736 x 64.53 um (8,307 um2)
+* die: 1.08 um on each side, so 130.896 x 66.69 um
 
-* width: 55 (strip) + 8 + 100.44 + 8 + 100.44 = 272 um, about 275 um with
-  the margins
-* height: 4 x 50.22 + 4 x 8 = 233 um, about 235 um with the margins
-* die: about 275 x 235 um, 1.17 to 1
+The netlist with the boundary registers (27,652 cells, 4,218 um2, commit
+7ea79d5) still fits, and the placed lane of run 002 uses 57.2% of its rows
+before tree and repair. The floorplan check holds that figure between 54%
+and 62%. The plan's lane of about 100 x 50 um assumed 2,500 flops, half of
+what the lane holds.
 
-An 8 um channel has about 166 tracks on M4 (48 nm pitch) and 125 on M6
-(64 nm). A horizontal channel carries the west lane's 35 output, clock and
-reset signals and about 80 inputs of the east lane, well within that. The
-east lane's inputs reach its west edge through the vertical channel between
-the columns.
+Top strip
+---------
+
+The strip's width is derived from the top's own netlist at commit 7ea79d5,
+with 39,920 cells and 8,936 registers:
+
+* cells: 10,584 um2 as synthesized less 4,635 um2 of SRAMs leaves
+  5,950 um2, plus 652 um2 for scan flops and 12% for tree and repair, make
+  7,394 um2
+* rows at 62%: 7,394 / 0.62 = 11,926 um2
+* strip: from the core edge at 1.08 um to 70 um over the core height of
+  300.78 um is 20,730 um2, and the nine SRAMs with 2 um halos take about
+  6,600 um2 of it, which leaves about 14,100 um2 of rows
+* utilization: 7,394 / 14,100 = 52%
+
+The plan's 55 um strip would leave about 9,600 um2 of rows, 77% full, which
+is why the strip grew after the first synthesis (runs 000 and 001). The
+placed top of run 002 uses 47.7% of the strip's rows. The spare room also
+serves the 96-bit input fanning out into the bank and the eight subband
+buses.
+
+Die
+---
+
+Rows of lanes are numbered from the north. Row r holds lane 2r in the east
+column and lane 2r+1 in the west column. A west lane's outputs, clock and
+reset leave its east edge and run through the channel below its row to the
+die's east edge, so the east edge carries lanes 0 to 7 from north to south,
+and every row has a channel below it, the last one included. Channels are
+plain (no rows, so no cells):
+
+* width: 70 (strip) + 2 x (8 + 130.896) + 4 (east margin) = 351.79 um, which
+  is 351.81 um on the site grid
+* height: 4 (north margin) + 4 x (66.69 + 8) = 302.76 um, which is
+  302.94 um on the row grid
+* aspect: 1.16 to 1
+
+The west column of lanes starts at x = 78 um and the east column at
+x = 216.896 um. The core sits 1.08 um inside the die.
+
+An 8 um channel has about 166 tracks on M4 (48 nm pitch), where the top's
+long nets run. A horizontal channel carries the west lane's 35 output, clock
+and reset signals and the east lane's 80 inputs and status outputs, which
+reach the south end of its west edge. Nets between a top port and a lane pin
+get no buffers, because a buffer could only stand in the strip.
+
+Macros and pins
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Macros
+     - Orientation
+     - Place
+   * - tap library, three ``fakeram_256x64`` (16.72 x 42.0 um)
+     - MY
+     - west column of the strip, from the core's south edge up, 4 um
+       apart (y 1.08 to 135.08)
+   * - reference capture, two ``fakeram_256x64``
+     - MY
+     - west column, from the core's north edge down, 4 um apart
+       (y 213.86 to 301.86)
+   * - observation capture, four ``fakeregfile_128x64``
+       (8.36 x 33.6 um)
+     - R0
+     - east side of the strip at its north end (x 61.64 to 70), from the
+       core's north edge down, 4 um apart (y 155.46 to 301.86)
+
+The mirrored SRAMs turn their pins east, towards the logic. The gap of
+78.8 um in the west column at mid-height lets in ``in_data``, ``in_valid``,
+``clk_a``, ``clk_b`` and ``rst_n``, whose pins lie within 20 um of
+y = 174.5 um, beside the top mux. The observation pins lie on the north edge
+over the observation capture (x 22 to 69 um) and the register port over the
+west column (x 1 to 21 um). The mode and test pins and the top's own chains
+are on the south edge under the strip, and each lane's chains under the
+lanes.
+
+Each row of lanes has an inclusive region, 10 um deep and 26 um high from
+the row's south edge, at the strip's east edge. It holds the port registers
+of the row's two lanes (``u_lane_port<k>``), so every net between the strip
+and a lane joins one register to one pin. Where a memory with its halo meets
+that band, the region moves west of it. This applies to rows 0 and 1, beside
+the observation capture, whose regions lie at x 49.6 to 59.6 um. An
+east-column lane's output pins sit at the south end of its row on the east
+edge, and a west-column lane's in the channel below its row.
 
 Layers and grid
 ---------------
 
 Lanes route to M6 and the top to M7, and M8 and M9 carry only power. A lane
 has M1 and M2 rails and M5 and M6 straps at 5.4 um pitch, with its supply
-pins on M6 across its full width. The top joins them with vertical M7 straps
-at 10.8 um pitch over the lanes and an M8/M9 mesh. The M9 mesh is fed at
-flip-chip bump points on a 40 um grid for each net, with the VSS grid offset
-by 20 um in x and y from the VDD grid, which gives each net about 42 feed
-points on the die.
+pins on M6 across its full width. The strip has the same rails and straps,
+and the SRAMs' supply pins on M4 are reached from its M5 straps. The top
+joins the lanes with M7 straps at 10.8 um pitch over the whole die and an
+M8/M9 mesh of 1.6 um straps at 21.6 um pitch. The top's supply pins are on
+M9.
 
 The static drop is limited to 2% of each rail in total, and the hierarchy
 shares it out because the drops add: 1.6% for the top and 0.4% inside a
-lane. At 0.7 V that is 11.2 mV and 2.8 mV. The lane's share is analyzed with
-its sources only where the top's M7 straps cross its M6 pins, so the drop
-along those pins is counted in the lane's share. A pin fed from both ends
-drops in proportion to the square of the distance between feeds. At 20 um
-between straps the pin alone drops about 1.4 mV, which neither a lane run
-with ideal pins nor a top run with the lane abstract sees. At 10.8 um it is
-1.4 x (10.8 / 20)^2 = 0.41 mV, about 15% of the lane's share.
+lane. At 0.7 V (the typical corner, where the drop is analyzed) that is
+11.2 mV and 2.8 mV. A lane's M6 pins are fed only where the top's M7 straps
+cross them, and a pin fed from both ends drops in proportion to the square
+of the distance between feeds. At 20 um between straps the pin alone drops
+about 1.4 mV, which neither a lane run with ideal pins nor a top run with the
+lane abstract sees. At 10.8 um it is 1.4 x (10.8 / 20)^2 = 0.41 mV, about
+15% of the lane's share.
+
+Note that neither level's sign-off configuration names feed points yet, so
+each is fed over its whole top-layer pins. The lane's figure then leaves out
+the drop along its pins (the 0.41 mV above), and the top's leaves out the
+spread from the package's bumps, which this block does not define. The
+lane's feed points must be set at the crossings before its figure counts.
 
 Every SRAM is counted at 4 mW. This figure is an estimate from an abstract
 model, so every IR figure that includes the SRAMs is an estimate too. The
-measured drops are to be reported per rail for the lane and the top, and as
-their sum.
+drops are to be reported per rail for the lane and the top, and as their
+sum. None has been measured yet.
 
-SLVT cells stay below 32% of each level's cells, and every clock cell is LVT.
+SLVT cells stay below 32% of each level's cells, and every clock cell is
+LVT. The placements of run 002 have 11.6% SLVT in the lane and 5.2% at the
+top.
 
 Verification plan
 =================
 
-The reference model and this specification come before the RTL. The
-self-checking top-level testbench is written from this specification and
-the interface document against the bit-exact model, by someone other than
-the RTL's author. It runs on the RTL and on the netlists. Test inputs that
-the project writes itself are in ``tests/cases/``, with their generator.
+The reference model and this specification came before the RTL. The
+self-checking top-level testbench, ``bsp_tb``, was written from this
+specification and *Dronero-BSP interface* against a bit-exact model of its
+own, independently of the RTL and of the Python model. It runs on the RTL and
+on the netlists. Test inputs that the project writes itself are in
+``tests/cases/``, with their generator. The training cases are r2_a and r2_b
+(the same channel with the observation two samples apart), r3 (a full-scale
+carrier with the observation 6 dB low), r14 (a silent observation window), t3
+(three taps with a negative lag), and gain_low and gain_high (loopback gains
+of 0.6 and 2.5).
+
+Testbench runs
+--------------
+
+Every run checks all eight lanes throughout and ends with ``BENCH PASS`` or
+``BENCH FAIL``. The bench's own limits, where this specification gives no
+number, are in *Top-level testbench*, section "Limits of the bench's own".
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
-   * - Bench run
+   * - Run
      - What it covers
    * - ``test=workload``
-     - Sustained wide-mode traffic on all lanes, compared with the model.
-       Prints ``FIGURE lane_samples_per_kcycle N`` (the smallest count of
-       valid output samples of any lane in 1,000 lane clocks once the
-       pipeline is full, at least 1,000) and ``FIGURE nlms_cycles N`` (the
-       longest NLMS iteration at four taps, at most 20), and gives the
-       activity for power.
+     - Sustained wide-mode traffic on all lanes against the model, and the
+       throughput over 1,000 lane clocks. Level and phase of every lane after
+       its trim settles, with sets that shift the delay by 0.5, 1 and 2
+       samples, advance it or turn the phase. A mute and unmute, a band change
+       with a reload in mid-traffic, a training of lane 2 at four taps with a
+       library write, ``CAP_DATA`` refused during the captures, and a reload
+       and a ``TRAIN_CFG`` write during the captures. Prints
+       ``FIGURE lane_samples_per_kcycle`` (the smallest count of valid outputs
+       of any lane in 1,000 of its clocks once the FIFOs have started, at
+       least 1,000) and ``FIGURE nlms_cycles`` (``NLMS_CYCLES`` after the
+       training, at most 20), and gives the activity for power.
    * - ``test=narrow``
-     - The same traffic in narrow mode, with the lanes on the core clock.
+     - Narrow mode from reset, with gaps on ``in_valid``, a mute, and a
+       full-scale carrier into a set with gain that saturates the FIR and the
+       trim. Underflow counts against the idle cycles.
    * - ``test=cases``
-     - The project's case files, with wide-mode input that has gaps in
-       ``in_valid``, pass-through and library sets, and the training cases.
-   * - ``test=train``
-     - Trainings of the RTL from the bench's loopback model with the
-       training cases' channels, against the model's lag, k and taps,
-       ``RESULT_TAP`` and the library contents.
-   * - ``test=trim_shift``
-     - Tap sets shifted by 0.5, 1 and 2 samples and sets whose main tap is
-       at index 3, on a wideband subband. Output level within 0.1 dB of the
-       input, phase steady.
-   * - ``test=full_scale``
-     - A full-scale carrier with a trim gain above 1, saturating and never
-       wrapping.
-   * - ``test=train_lane_reset``
-     - A lane reset, and a FIFO underflow, in the middle of that lane's
-       captures. Abort with causes 4 and 5, no commit, no library write.
+     - The bench's model against the case files (subbands, pass-through and
+       library streams, the full-scale stream, seven trainings with their
+       accumulators), then the RTL against the library stream with gaps of
+       its own and against the full-scale stream.
    * - ``test=rst_core``
-     - Core reset alone in mid-traffic, in both modes. No ack, inputs
-       ignored, ``lane_valid`` low, pass-through and ``READY`` low after
-       release, and a frame and a register access in the first cycle after
-       the reset ends.
+     - Core reset alone in mid-traffic in both modes. The ack falls when the
+       reset hits an access, no ack comes while a request is held in reset,
+       every ``lane_valid`` is low within two lane clocks, frames are taken
+       from the third core edge after release and an access is raised in the
+       first cycle after it. Reset values, unnamed bits and unlisted
+       addresses, and pass-through until ``RELOAD``.
    * - ``test=rst_obs``
-     - Observation reset alone, during a training (abort, cause 2) and
-       idle, and an ``obs_valid`` in the first cycle after release.
+     - Observation reset alone, idle (nothing changes) and during the
+       captures (abort with cause 2, no library write), and ``obs_valid``
+       from the first ``obs_clk`` after release.
    * - ``test=rst_lane``
-     - Lane reset alone in mid-traffic: ``lane_valid`` falls within one lane
-       clock, drops are counted, other lanes are exact, the output resumes
-       with the ramp.
+     - Lane reset alone in mid-traffic. ``lane_valid`` falls at once, the
+       drop count fits the reset and the samples lost, the output resumes
+       with the ramp and the other lanes run on. A lane clock that stops for
+       40 cycles, whose lost samples must equal the overflow count. A lane
+       reset during that lane's captures (cause 4) and an underflow during
+       them (cause 5).
    * - ``test=mode_switch``
-     - Wide to narrow to wide with all clocks running and frames up to the
-       switch, a switch in mid-training, a RELOAD and a band change, and the
-       lane outputs against the model after each switch.
+     - Wide to narrow to wide with every clock running and ``in_valid``
+       falling one cycle before the pin. Every sample before the switch comes
+       out, frames during the drain are ignored, ``START`` is refused while
+       the switch is pending, and the lanes restart with the new mode's sets
+       and trim start values. A switch in mid-training (cause 1, library
+       kept), a band change and reload, and a ``LIB_DATA`` write that waits
+       for a reload.
+   * - ``test=train_lag``
+     - A full-scale carrier that comes back 6 dB low, ``ABORT`` with
+       ``START`` during the fit, then lane 1 trained twice with the
+       observation two samples apart. The first capture holds a silent
+       stretch of 200 samples, and the lane must not clip after the second
+       commit.
 
-The training cases are r2_a and r2_b (the same channel with the observation
-two samples apart), r3 (full-scale carrier with the observation 6 dB low),
-r14 (a silent observation window) and t3 (three taps with a negative lag).
-The testbench's own list of runs is the final one, and this table follows
-it.
+Gate-level checks
+-----------------
 
-The project's own scripts cover what the sign-off command does not measure:
+The project's own scripts cover what the sign-off command does not measure.
+Each runs from the Makefile on the netlists of the last placement, or on
+others named on the command line, and each has a planted fault that must make
+it fail.
 
-* a scan shift simulation through every chain, with every functional clock
-  toggling, checking that each mux output equals ``scan_clk``
-* a short four-state simulation in which no control output is unknown after
-  reset
-* the gate-level simulation of the routed netlist that switches wide,
-  narrow and wide with every clock running, stops a ``lane_clk`` high during
-  a switch and recovers it with the lane reset, and checks the pulse width
-  at every mux output
-* flat timing across the hierarchy
-* insertion delay and skew per mode for the clock note, utilization,
-  channel widths, SLVT share and the sum of the lane and top IR drops
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-None of these results exist yet. Each is to be measured and goes into the
-run records when it does.
+   * - Script
+     - What it checks
+   * - ``tests/scan`` (``make scan-sim-lane``, ``make scan-sim-top``)
+     - Shifts a pattern through every chain of the netlist in shift mode
+       with every functional clock toggling. Each chain must return its
+       input after as many cycles as the netlist and the stitch log give
+       flops, and every clock mux output must equal ``scan_clk``.
+   * - ``tests/reset_x`` (``make reset-x``)
+     - A four-state simulation of the top, in wide and in narrow mode, with
+       every clock running. No control output (``reg_ack``,
+       ``lane_valid``) may be unknown after reset, and ``ID``, ``STATUS`` and
+       a counter must read their reset values. It can also run on the RTL.
+   * - ``tests/switching`` (``make switching-sim``)
+     - The top switches wide, narrow, wide, narrow and wide with every clock
+       running, and every lane's output is compared with the model after
+       each switch. Lane 6 is reset in traffic and ``lane_clk[3]`` stops high
+       during a switch and is recovered by its lane reset. No pulse at any
+       mux output may be shorter than the half period stated under
+       "Clock tree budget".
+   * - ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
+     - Holds a placed level and its flow settings to the floorplan and scan
+       targets: routing layers, pin sides, utilization, macro orientation,
+       halos and legality, supply connections and chain lengths. It runs in
+       the landing checks.
+
+Flat timing across the hierarchy and the clock note's insertion and skew per
+mode are not scripted yet.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Check
+     - Result
+     - Run or commit
+   * - testbench, eight runs, seed 1
+     - pass
+     - RTL of 3843389
+   * - testbench, eight runs, seeds 1 to 5 (workload 1 to 15), both
+       simulators
+     - pass
+     - RTL of 91c31c6
+   * - throughput (``FIGURE lane_samples_per_kcycle``)
+     - 1,000 samples in 1,000 lane clocks
+     - ``test=workload``, 3843389
+   * - NLMS iteration (``FIGURE nlms_cycles``)
+     - 16 core cycles at four taps
+     - ``test=workload``, 3843389
+   * - coverage over the eight runs
+     - lines 99.1%, branches 97.9%
+     - 3843389
+   * - mutants
+     - not run since the mutation tool's reading of the RTL was fixed
+     - e4c9598
+   * - scan shift, lane
+     - pass, 6 chains of 862 to 864 flops
+     - 999e08e, netlist of run 002
+   * - scan shift, top
+     - pass, 58 chains of 72 to 982 flops, all 10 mux outputs equal to
+       ``scan_clk``
+     - 999e08e, netlist of run 002
+   * - four-state reset, netlists and RTL, both modes
+     - pass
+     - 999e08e, netlist of run 002
+   * - mode switching
+     - pass, 4 switches and 1,100 frames with every lane as the model gives.
+       Shortest pulse 416.7 ps at the core and lane muxes and 833.3 ps at the
+       observation mux. ``lane_valid[6]`` fell 0.0 ps after its reset, and
+       lane 3's mux output made 200 of 200 core clock edges after its reset.
+     - 999e08e, netlist of run 002
+   * - planted faults of the three checks above
+     - each check fails
+     - 999e08e, netlist of run 002
+   * - floorplan check
+     - pass at both levels
+     - run 002
+   * - equivalence of the placed lane
+     - proved in about 25 s
+     - 06cc7b8, lane of 5,180 flops
+   * - placed timing (estimate)
+     - lane +6.0 ps wide and +58.2 ps narrow, top +14.4 ps and +32.5 ps
+     - run 002
+   * - lane clock tree and global route
+     - tree at 180 ps with 8 ps of spread, global route +16 ps setup and
+       +15 ps hold in wide mode, no overflow
+     - 7d89be1
+
+The top's placed timing is an estimate, because it rests on the lane's
+abstract and timing views and on the SRAMs' typical-only views with a 10%
+derate. Every SRAM path figure, the SRAM power and every IR figure that
+includes the SRAMs are estimates for the same reason.
+
+These were not run or remain open:
+
+* The gate-level checks ran on the placed netlists with zero-delay cell
+  models and 20 ps of clock-to-output. They catch logical hazards but not
+  short pulses from unequal path delays, so they must be repeated on the
+  routed netlists with delays.
+* Runs from a random start state, as sign-off's simulations use, showed
+  lanes giving valid words with no input behind them after power-up, for
+  about two lane clocks in wide mode and up to about 40 core cycles in narrow
+  mode, on the RTL of 91c31c6. The testbench now drops its resets from high
+  so that asynchronous clears see an edge (11f675f), and the lane's
+  ``out_valid`` is gated by ``u_port_reset_sync`` (f278d18), but the runs
+  have not been repeated, so this stays open.
+* Equivalence of the lane with its boundary registers, and of the top.
+* Hold, the shift mode's timing, the routed levels, flat timing, the clock
+  note, power, IR drop, DRC and LVS.
+* In the placed top of run 002, ``u_core_clock_mux.u_branch_b.u_icg`` is an
+  RVT cell, and it must be LVT like every other clock cell.
