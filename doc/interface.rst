@@ -144,7 +144,8 @@ Top ports
      - in
      - asynchronous
      - south
-     - 1 selects narrow mode, 0 wide mode.
+     - 1 selects narrow mode, 0 wide mode. While the core reset is asserted
+       the top mux follows this pin directly.
    * - ``scan_clk``
      - 1
      - in
@@ -164,14 +165,14 @@ Top ports
      - south
      - 1 in shift mode. Forces every clock mux to ``scan_clk``.
    * - ``scan_in``
-     - 40
+     - 58
      - in
      - scan_clk
      - south
-     - Chain inputs. Bits [7:0] are the top's chains, bits [8+4k+3:8+4k]
-       lane k's.
+     - Chain inputs. Bits [9:0] are the top's own chains, bits
+       [10+6k+5:10+6k] lane k's.
    * - ``scan_out``
-     - 40
+     - 58
      - out
      - scan_clk
      - south
@@ -216,7 +217,17 @@ Lane ports
 ==========
 
 ``bsp_lane`` is placed as ``u_lane0`` to ``u_lane7`` with no parameter
-override. Its west edge faces the top's logic.
+override. The pins for the top sit at the south end of its west edge, those
+for the upconverter at the south end of its east edge, and the test pins on
+its south edge.
+
+Every input from the top except ``core_clk``, ``core_rst_n`` and
+``ctl_narrow`` goes straight into a register without reset, and every output
+leaves from a register, ``out_valid`` through one AND gate. At the top, each
+lane's inputs come from its own port registers (``u_lane_port0`` to
+``u_lane_port7``) at the strip's east edge, and its status outputs are
+registered there before any logic. Each net between the strip and a lane
+therefore joins one register to one pin.
 
 .. list-table:: ``bsp_lane``
    :header-rows: 1
@@ -240,8 +251,11 @@ override. Its west edge faces the top's logic.
      - in
      - core
      - west
-     - Core reset from the top's reset synchronizer. It asserts
-       asynchronously, so it also clears the lane mux's core branch.
+     - Core reset from the lane's own copy at the top
+       (``u_lane_port<k>.u_reset_sync``). It asserts asynchronously and
+       clears the lane mux's core branch and the output side's reset at
+       once. The core side takes its synchronous reset from a register at the
+       pin (``core_reset_n``), one cycle later.
    * - ``sub_data``
      - 32
      - in
@@ -266,7 +280,7 @@ override. Its west edge faces the top's logic.
      - core
      - west
      - 0 to 5 for tap t ({I16, Q16}, Q2.14), 6 for the trim start value
-       (Q2.14), 7 ignored. Taps at ``TAPS`` and above are ignored.
+       (Q2.14), 7 ignored. Taps at ``TAPS`` (5) and above are ignored.
    * - ``tap_data``
      - 32
      - in
@@ -299,7 +313,8 @@ override. Its west edge faces the top's logic.
      - core
      - west
      - Level. The lane mux selects the core clock when high and
-       ``lane_clk`` when low.
+       ``lane_clk`` when low. It comes straight from the top mux's select,
+       without a register, because it ends in the lane mux's synchronizers.
    * - ``ctl_flush``
      - 1
      - in
@@ -329,7 +344,8 @@ override. Its west edge faces the top's logic.
      - out
      - core
      - west
-     - Level. The output side is in reset (``lane_rst_n`` synchronized).
+     - Level, from a register. The output side is in reset (``lane_rst_n``
+       or ``core_rst_n``, synchronized back into the core clock).
    * - ``lane_clk``
      - 1
      - in
@@ -353,8 +369,10 @@ override. Its west edge faces the top's logic.
      - out
      - lane output clock
      - east
-     - Registered valid, ANDed at the port with ``lane_rst_n`` and held low
-       while the output domain is in reset.
+     - Registered valid, ANDed at the pin with ``lane_rst_n`` and with
+       ``u_port_reset_sync``, a copy of the output side's reset that drives
+       nothing else. It is low while the output domain is in reset, with or
+       without a clock.
    * - ``scan_en``
      - 1
      - in
@@ -368,29 +386,44 @@ override. Its west edge faces the top's logic.
      - south
      - Forces the lane mux's core branch.
    * - ``scan_in``
-     - 4
+     - 6
      - in
      - scan_clk
      - south
-     - The lane's four chain inputs.
+     - The lane's six chain inputs.
    * - ``scan_out``
-     - 4
+     - 6
      - out
      - scan_clk
      - south
-     - The lane's four chain outputs.
+     - The lane's six chain outputs.
 
 Tap bus
 -------
 
-The tap library drives ``tap_addr`` and ``tap_data`` to all lanes together
-and ``tap_valid`` and ``tap_commit`` to each lane separately. A load of one
-lane writes its ``TAPS`` taps and the trim start (address 6), one word per
-cycle, and then pulses ``tap_commit``. At ``TAPS`` = 6 the trim start written
-is 1.0. A commit copies the shadow as it stands after the writes of earlier
-cycles. The loader never writes and commits to the same lane in one cycle.
-The shadow keeps its contents between loads, and a core reset sets both the
-shadow and the active set to the pass-through set with a trim start of 1.0.
+The tap library drives one tap bus, and each lane's port registers at the top
+copy ``tap_valid``, ``tap_addr``, ``tap_data`` and ``tap_commit`` for that
+lane alone, so a lane sees the bus one core cycle after the library. The
+controls ``ctl_bypass``, ``ctl_mute`` and ``ctl_flush`` pass the same
+registers. ``sub_valid`` is registered there in step with the top's subband
+register, so the subband bus has no extra latency, and the lane's status
+reaches the top's logic one core cycle after the lane's pins.
+
+A load of one lane writes its ``TAPS`` taps and the trim start (address 6),
+one word per cycle, and then pulses ``tap_commit``. With ``TAPS`` = 5 that is
+addresses 0 to 4, then 6, then the commit. At ``TAPS`` = 6 the trim start
+written would be 1.0. A commit copies the shadow as it stands after the
+writes of earlier cycles, so ``tap_commit`` may follow the last
+``tap_valid`` in the next cycle but not in the same one. The shadow keeps
+its contents between loads, and a core reset sets both the shadow and the
+active set to the pass-through set with a trim start of 1.0.
+
+Every control acts on the sample that reaches ``sub_data`` in the same core
+cycle. After a commit or a flush, that sample is the first one with the new
+state and sample 0 of the restarted trim. ``ctl_bypass`` and ``ctl_mute``
+apply to the samples that arrive while they are high, and after
+``ctl_bypass`` falls the first sample of the cycle in which it is low is
+sample 0 of the restarted trim.
 
 Register port
 =============
@@ -486,8 +519,8 @@ that any write to ``LANE_COUNT`` or ``LANE_DROP`` clears it.
      - ``LIB_DATA``
      - RW
      - 
-     - The library word at ``LIB_INDEX``. Words 6 and 7 read 0 and ignore
-       writes.
+     - The library word at ``LIB_INDEX``. Words 0 to 4 are the taps and
+       word 5 the trim start. Words 6 and 7 read 0 and ignore writes.
    * - 0x008
      - ``CAP_INDEX``
      - RW
@@ -511,7 +544,7 @@ that any write to ``LANE_COUNT`` or ``LANE_DROP`` clears it.
      - RO
      - 0
      - Tap t of the last trained set, {I16, Q16} in Q2.14. Taps at T and
-       above are 0, and registers at ``TAPS`` and above read 0.
+       above are 0, and 0x015 (at ``TAPS``) reads 0.
    * - 0x020 + k
      - ``LANE_COUNT``
      - RO, write clears
@@ -601,8 +634,8 @@ by ``CONTROL.CLEAR_FLAGS`` or a core reset.
        switch to its end.
    * - [1]
      - ``TRAIN_BUSY``
-     - A training runs. It falls when the training aborts, or when its
-       commit and any library write are complete.
+     - A training runs. It falls when the training aborts, or when the
+       engine hands the trained set to the tap library.
    * - [2]
      - ``TRAIN_DONE``
      - A training ended normally. Set as ``TRAIN_BUSY`` falls.
@@ -656,13 +689,24 @@ The host trains lane L like this:
    ``TRAIN_ABORTED``, the abort cause, lag, k, ``RESULT_TAP`` and
    ``NLMS_CYCLES``.
 
-From the START until ``TRAIN_BUSY`` falls, lane L's output is not defined
-sample by sample. It switches to pass-through and back at sample boundaries
-that the host cannot see. Once ``TRAIN_BUSY`` has fallen after a normal end,
-lane L holds the trained set, its trim restarted from 1.0 at the commit, and
-its FIR delay line holds the last ``TAPS`` samples that it received. If
-``in_valid`` was low from before the commit, lane L matches the model again
-from the next frame on. After an abort lane L keeps its previous set, with
+``TRAIN_BUSY`` falls, and ``TRAIN_DONE`` is set, when the engine hands the
+trained set to the tap library. ``RESULT_TAP`` holds the set from then on.
+The library then commits the set to lane L and, with the library-write bit,
+writes it at the latched index. It takes a trained set before any reload or
+host access, so the commit reaches lane L 11 core cycles after
+``TRAIN_BUSY`` falls when the library is idle, and up to about 75 cycles
+later when a reload is already running. A ``LIB_DATA`` access that the host
+makes after it has seen ``TRAIN_DONE`` is acknowledged only after the commit
+and the library write, because host accesses are served last.
+
+From the START until the commit, lane L's output is not defined sample by
+sample. It switches to pass-through and back at sample boundaries that the
+host cannot see. After the commit lane L holds the trained set, its trim
+restarted from 1.0, and its FIR delay line holds the last ``TAPS`` samples
+that it received. If ``in_valid`` was low from before the commit, lane L
+matches the model again from the next frame on. A host that needs this
+boundary keeps ``in_valid`` low until the ack of a ``LIB_DATA`` read made
+after ``TRAIN_DONE``. After an abort lane L keeps its previous set, with
 its trim restarted at an unknown sample, and a ``RELOAD`` with ``in_valid``
 low brings it back to a known state. The other lanes are not affected by a
 training.
@@ -719,7 +763,9 @@ synchronizer on its own clock. "The reset ends" below means that release.
      - ``in_valid`` and ``reg_req`` are ignored and ``reg_ack`` is low. Every
        ``lane_valid`` falls within two lane output clock periods after
        ``rst_n`` falls, in both modes, and stays low. A training aborts
-       (cause 6, not visible). The SRAMs keep their contents.
+       (cause 6, not visible). The core clock keeps running on the mode
+       that the ``mode_narrow`` pin selects. The SRAMs keep their
+       contents.
      - The frame presented at the third rising core clock edge after
        ``rst_n`` rises is accepted, and frames at earlier edges are ignored.
        The registers hold their reset values, the mode register holds the
@@ -756,16 +802,18 @@ mode and ``BAND``) is given in the specification, section "Mode changes".
 rises, every lane restarts from zero state with its library set, and the
 next accepted frame is frame 0 of the bank. A pin change during a core reset
 starts no sequence, because the mux follows the pin directly while the core
-is in reset. If the pin changes again before a sequence ends, another
+is in reset and the mode register takes the pin's value as the reset ends. If the pin changes again before a sequence ends, another
 sequence follows at once.
 
 Where requests meet
 ===================
 
-The tap library serves one job at a time, in order of arrival. A job is a
-reload of all lanes, a trained set (lane load, then library write if asked)
-or a host ``LIB_DATA`` access. The cases below give the outcome wherever two requests
-can meet on one address or resource.
+The tap library serves one job at a time, and a job that has started always
+completes. A job is a trained set (lane load, then library write if asked), a
+reload of all lanes, or a host ``LIB_DATA`` access. When the library is free
+and several jobs wait, it takes them by fixed priority in that order: the
+trained set first, then the reload, then the host access. The cases below give
+the outcome wherever two requests can meet on one address or resource.
 
 .. list-table::
    :header-rows: 1
@@ -773,20 +821,34 @@ can meet on one address or resource.
 
    * - Case
      - Outcome
-   * - Host ``LIB_DATA`` access while the engine loads lane L or writes the
-       library
-     - The access waits (ack delayed) until the engine's job is complete,
-       then is performed. A host write to a word that the engine wrote
-       therefore leaves the host's value, and a read returns the engine's.
+   * - Host ``LIB_DATA`` access while the library loads a trained set into
+       lane L or writes it
+     - The access waits (ack delayed) until that job is complete, then is
+       performed. A host write to a word that the trained set wrote
+       therefore leaves the host's value, and a read returns the trained
+       set's.
    * - Host ``LIB_DATA`` access during a reload
      - The access waits until the reload is complete. The lanes get the
        contents from before a host write.
+   * - Host ``LIB_DATA`` access, trained set and reload all waiting
+     - Served in the order trained set, reload, host access. The host's ack
+       can then wait for both, about 85 core cycles.
+   * - ``RELOAD`` held while a trained set waits behind a running reload
+     - The trained set is committed and written first, then the held reload
+       runs. Lane L ends with the library's set for the current mode and
+       ``BAND``.
    * - ``START`` during a mode switch
      - Refused (``START_REFUSED``).
    * - ``START`` while a training is busy
      - Refused (``START_REFUSED``). The running training is not affected.
    * - ``START`` during a reload
      - Accepted. The training's commit queues behind the reload.
+   * - ``START`` after ``TRAIN_DONE`` while the trained set still waits for
+       the library
+     - Accepted, because ``TRAIN_BUSY`` is low. The waiting set is still
+       committed and written. If the new training is of the same lane, the
+       commit lands while that lane is in pass-through, and the new
+       training's set replaces it at its end.
    * - ``CAP_DATA`` read while a capture is armed or running
      - Returns 0 and sets ``CAP_READ_REFUSED``. Between the START and the
        arm, about 32 core cycles, a read may return the previous capture's
