@@ -494,8 +494,9 @@ Sequence
    above set to 0, and goes idle. ``RESULT_TAP`` is updated in the same
    cycle. The loader commits the set to lane L with a trim start of 1.0 and,
    with the library-write bit set, writes it at the latched index. It does
-   so ahead of any reload or host access, 9 core cycles after the hand-off
-   or after a reload that is already running.
+   so ahead of any reload or host access, so the commit reaches lane L
+   11 core cycles after the hand-off, or after a reload that is already
+   running.
 
 Traffic on lane L must be continuous from the START until both captures are
 complete, because an underflow of lane L in that window aborts the training
