@@ -7,10 +7,13 @@ design work, by reviewers who had no part in it. Each finding below came
 with a case that fails on the plan as it then stood. The plan was fixed for
 every one of them, and no requirement was eased. Findings R1 to R14 are from
 that review. S1 to S5 are the cases of a second reading of the plan, each of
-which held and has been adopted.
+which held and has been adopted. D1 to D4 are faults that later work found
+in the design and that changed it.
 
-The covering runs are named as the testbench names them (``test=NAME``), or
-as a script or run record of the flow.
+The covering runs are named as the testbench names them (``test=NAME``), as
+the gate-level checks of *Dronero-BSP specification*, section "Gate-level
+checks", or as a run record of the flow. A row whose cover has not run says
+so.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +33,8 @@ as a script or run record of the flow.
      - The trim's magnitude follows the level difference and its phase the
        correlation phase, so level and mean phase follow the input for any
        set.
-     - Model and ``test=trim_shift``: sets shifted by 0.5, 1 and 2 samples
-       on a wideband subband, output level within 0.1 dB of the input.
+     - Model check R1, and ``test=workload`` (sets that shift the delay by
+       0.5, 1 and 2 samples, level within 0.1 dB of the input).
    * - R2
      - The observation capture starts after a synchronizer on obs_clk, so
        its first sample moves by two samples between runs with the same
@@ -39,8 +42,8 @@ as a script or run record of the flow.
      - serious
      - The engine finds the lag over plus and minus four samples around the
        offset before NLMS. The offset is free within that window.
-     - ``test=cases`` (r2_a and r2_b, observation two samples apart, same
-       taps as the model) and ``test=train``.
+     - ``test=train_lag`` (lane 1 trained twice with the observation two
+       samples apart) and ``test=cases`` (r2_a and r2_b against the model).
    * - R3
      - With a 14-bit observation against a 16-bit reference the trained main
        tap carries the loop gain, and a -12 dBFS sample overflows the FIR
@@ -49,8 +52,9 @@ as a script or run record of the flow.
      - Taps are scaled by a power of two so that their sum lies between 0.5
        and 1 in magnitude before any commit. The trim reaches 2.0, and FIR
        and trim outputs saturate.
-     - ``test=cases`` (r3, full-scale carrier with the observation 6 dB
-       low, no clipping, model match) and ``test=train``.
+     - ``test=train_lag`` (full-scale carrier that comes back 6 dB low, no
+       clipping after the commit) and ``test=cases`` (r3, gain_low and
+       gain_high).
    * - R4
      - A mode switch 8 us into a 15 us NLMS pass reloads the lanes, and the
        engine then commits a wide-mode set into a narrow-mode lane and
@@ -59,8 +63,8 @@ as a script or run record of the flow.
      - {lane, mode, band} is latched at the START. A mode change, core
        reset or observation reset aborts with a flag, no commit and no
        library write. A START during a pending switch is refused.
-     - ``test=mode_switch`` (switch in mid-training: abort flag, lane taps
-       and library contents).
+     - ``test=mode_switch`` (a switch in mid-training aborts with cause 1
+       and keeps the library).
    * - R5
      - A lane reset stops the lane branch of the lane mux, so the
        synchronously reset output registers keep a valid sample that the
@@ -68,16 +72,18 @@ as a script or run record of the flow.
      - serious
      - ``lane_valid[k]`` is gated at the port by the lane reset, which acts
        without a clock.
-     - ``test=rst_lane`` and the routed switching simulation (valid falls
-       within one lane clock, first access after release).
+     - ``test=rst_lane`` and the switching check (``lane_valid[6]`` fell
+       0.0 ps after its reset, on the placed netlist of run 002). Not yet
+       run on the routed netlist.
    * - R6
      - A ``lane_clk`` that stops high leaves the clock gate's latch open and
        the mux output at one, and no synchronizer reset reaches the latch.
      - serious
      - Each mux branch has an AND after its gate with an asynchronously
        cleared enable, and the lane reset clears the lane branch.
-     - Routed switching simulation (``lane_clk`` stopped high in a switch,
-       lane reset, mux output follows the core clock).
+     - Switching check (``lane_clk[3]`` stopped high in a switch, then 200
+       of 200 core clock edges after its lane reset), on the placed netlist
+       of run 002. Not yet run on the routed netlist.
    * - R7
      - With ``scan_en`` on the test enable of the clock muxes' gates, shift
        opens every input of every mux, and ``test_mode`` cannot hold
@@ -85,17 +91,18 @@ as a script or run record of the flow.
      - serious
      - The muxes' gates have their test enable tied low, and ``test_mode``
        forces the branches through the AND cells.
-     - Scan shift simulation with every functional clock toggling, each mux
-       output equal to ``scan_clk``.
+     - Scan shift check with every functional clock toggling, all ten mux
+       outputs equal to ``scan_clk`` (placed netlist of run 002).
    * - R8
      - About 4,300 flops at 0.36 um2 leave too little area for 18,000 cells
        at 0.11 um2, and with nine macros and halos a 45 um strip runs at
        about 69%.
      - serious
-     - The top's area is derived from its flop count, the strip is 55 um
-       with 2 um macro halos, and the die about 275 x 235 um.
-     - Run record of the first placement (top utilization by region, die
-       aspect ratio).
+     - The top's area is derived from its synthesized netlist, with 2 um
+       macro halos. The first synthesis found twice the planned cells, so
+       the strip is 70 um and the die 351.81 x 302.94 um.
+     - Runs 000 and 001, and the floorplan check (47.7% of the strip's rows
+       in run 002).
    * - R9
      - The lane's M6 pins are fed only where the top's M7 straps cross them.
        At 20 um between straps the pin drops 1.4 mV, which neither the lane
@@ -105,7 +112,8 @@ as a script or run record of the flow.
      - M7 straps at 10.8 um pitch over the lanes, and the lane's drop is
        analyzed with its sources only at the crossings.
      - Lane sign-off IR run with those sources and the top's, with the sum
-       per rail reported.
+       per rail. Not run, and the lane's feed points are not yet set in its
+       sign-off configuration.
    * - R10
      - A 110 ps lane core tree cannot meet the narrow-mode match, because
        the output domain is 100 um from ``core_clk`` and crossing, mux and
@@ -113,7 +121,8 @@ as a script or run record of the flow.
      - minor
      - Lane core tree 140 ps, lane flops at 320 to 360 ps, top flops at 290
        to 340 ps, LVT clock cells, clock and reset pins beside the mux.
-     - Clock note (insertion and skew per mode).
+     - Lane tree at commit 7d89be1: 180 ps, narrow mode within 5 ps of the
+       core tree. The clock note waits for the top's tree.
    * - R11
      - The 10% derate on the typical-only SRAM views is far below the kit's
        33% to 45% slowdown from TT to SS, which hides about 70 ps of setup
@@ -122,28 +131,31 @@ as a script or run record of the flow.
      - Every SRAM output is registered before any logic, and SRAM paths
        keep 100 ps of setup slack at SS. Their figures are marked as
        estimates.
-     - SRAM path timing report at SS in each mode.
+     - SRAM path timing at SS in each mode. Placed only (run 002), as an
+       estimate.
    * - R12
      - At ``TAPS`` = 6 the six taps fill the 192-bit library set, leaving no
        room for the trim's start value.
      - minor
      - The word after the taps holds the start value when ``TAPS`` < 6. At
        6 the trim starts at 1.0. Training settings come from registers.
-     - Library format in the specification, and ``test=mode_switch``
-       (reload after a switch).
+     - ``test=mode_switch`` (trim start values after a switch) and
+       ``test=cases`` (library stream).
    * - R13
      - A trim of 1.25 on a sample at 0.9 of full scale wraps before the FIFO
        if saturation waits until after it.
      - minor
      - FIR and trim outputs saturate.
-     - ``test=full_scale``.
+     - ``test=narrow`` (full-scale carrier into a set with gain) and
+       ``test=cases`` (full-scale stream).
    * - R14
      - A window power of one LSB squared with a large error gives an update
        that wraps a 16-bit tap.
      - minor
      - The window power has a floor (2^20) and the tap accumulators
        saturate.
-     - ``test=cases`` (r14, silent observation window) and ``test=train``.
+     - ``test=train_lag`` (silent stretch of 200 samples in the capture)
+       and ``test=cases`` (r14).
    * - S1
      - The odd bins need the sign (-1)^(k m) with m counting frames taken.
        Flipping it every cycle inverts lanes 1, 3, 5 and 7 after any idle
@@ -153,8 +165,8 @@ as a script or run record of the flow.
      - History and odd-bin sign advance only on accepted frames, and both
        are cleared by core reset and by the flush of a mode switch, in the
        RTL and the model alike.
-     - ``test=cases`` (input with ``in_valid`` gaps) and
-       ``test=mode_switch``.
+     - ``test=narrow`` and ``test=cases`` (input with ``in_valid`` gaps),
+       and ``test=mode_switch``.
    * - S2
      - A lane reset in the middle of that lane's captures leaves both
        captures running. The engine fits taps to a record with a gap and
@@ -164,7 +176,8 @@ as a script or run record of the flow.
      - A reset of lane L's output side, or an overflow or underflow of its
        FIFO, between the arm and the end of both captures aborts the
        training (causes 4 and 5).
-     - ``test=train_lane_reset``.
+     - ``test=rst_lane`` (lane reset during the captures, cause 4, and an
+       underflow, cause 5).
    * - S3
      - Taps were loaded only on a mode change, so a new temperature band or
        a core reset left the lanes on the wrong sets with no flag.
@@ -172,8 +185,8 @@ as a script or run record of the flow.
      - A ``RELOAD`` command reloads all lanes for the current mode and band.
        After a core reset the lanes hold the pass-through set and ``READY``
        stays low until a ``RELOAD`` completes.
-     - ``test=rst_core`` (``READY`` low until ``RELOAD``) and
-       ``test=mode_switch`` (band change and ``RELOAD``).
+     - ``test=rst_core`` (pass-through until ``RELOAD``), ``test=workload``
+       and ``test=mode_switch`` (band change and ``RELOAD``).
    * - S4
      - With only ``in_valid`` low as the condition, a switch one cycle after
        the last frame lets a run-dependent number of old frames meet the new
@@ -183,8 +196,9 @@ as a script or run record of the flow.
      - After the pin changes, ``in_valid`` is ignored and the block waits 64
        core cycles for the pipeline and FIFOs to drain, then flushes,
        switches and reloads.
-     - ``test=mode_switch`` (frames up to the pin change, outputs against
-       the model after each switch).
+     - ``test=mode_switch`` (``in_valid`` falls one cycle before the pin,
+       outputs against the model after each switch) and the switching
+       check.
    * - S5
      - The phase loop correlated against a fixed bulk delay. With the main
        tap two samples away the mean correlation is zero and the phase
@@ -193,4 +207,52 @@ as a script or run record of the flow.
      - The comparison delay is the position of the committed set's largest
        tap, and the phase holds while the correlation is below the stated
        threshold.
-     - ``test=trim_shift`` (main tap at index 3).
+     - Model check of case 5 (main tap at 3 of 4 and 4 of 6), and
+       ``test=workload`` (sets that shift the delay or turn the phase, phase
+       steady).
+   * - D1
+     - At five taps a lane holds about 5,200 flops and the top about 8,900
+       (run 000), so with the plan's four lane chains and eight top chains
+       every chain passes 1,000 flops.
+     - serious
+     - Six chains a lane and ten at the top, so the scan ports grow to 58.
+     - Floorplan check and scan shift check on run 002: lane chains of 862
+       to 864 flops, top chains of 72 to 982.
+   * - D2
+     - A core mux that the core reset clears stops the core clock for the
+       whole reset, so the synchronous resets behind it never act. A select
+       synchronized on the core clock is unknown until the mux runs, so in
+       four-state simulation the mux never starts.
+     - serious
+     - The core reset leaves the top mux alone, and its handshake settles by
+       itself. During the reset the select is the raw ``mode_narrow`` pin.
+       The mux then has no recovery from a stopped-high ``clk_a`` or
+       ``clk_b``, which come from the modulator's pins.
+     - Four-state reset check in both modes, on the RTL and the placed
+       netlists of run 002, and the switching check.
+   * - D3
+     - The observation capture's armed and done flags are decoded from its
+       state in front of their synchronizer, so a state change can pass a
+       glitch into the core domain, found by the crossing check on a trial
+       netlist.
+     - serious
+     - The flags are registered on ``obs_clk`` before they cross (commit
+       91c31c6).
+     - Sign-off's crossing check. Not run since the fix, because it needs
+       the routed top.
+   * - D4
+     - One tap bus from the tap library feeds all eight lanes, and no
+       repeater can stand in the channels. At placement (run 001) the net to
+       ``u_lane6`` carries 110 fF and 650 ps of wire with a 1.96 ns slew, and
+       the top misses by 375.9 ps in wide mode and 173.9 ps in narrow.
+       ``core_rst_n`` into the lanes misses by about 65 ps and a west lane's
+       ``lane_valid`` by 28 ps.
+     - serious
+     - Each lane gets its own port registers at the strip's east edge, level
+       with its row, for the tap bus, the controls, ``sub_valid``, a copy of
+       the core reset and its status. The lane takes every input into a
+       register and drives every output from one, with ``out_valid`` gated
+       by a reset copy of its own. The tap bus and controls reach a lane one
+       cycle later and its status returns one cycle later.
+     - Run 002 (top +14.4 ps wide and +32.5 ps narrow, lane +6.0 and
+       +58.2 ps) and the eight testbench runs at 3843389.
