@@ -221,13 +221,13 @@ override. The pins for the top sit at the south end of its west edge, those
 for the upconverter at the south end of its east edge, and the test pins on
 its south edge.
 
-Every input from the top except ``core_clk``, ``core_rst_n`` and
-``ctl_narrow`` goes straight into a register without reset, and every output
-leaves from a register, ``out_valid`` through one AND gate. At the top, each
-lane's inputs come from its own port registers (``u_lane_port0`` to
-``u_lane_port7``) at the strip's east edge, and its status outputs are
-registered there before any logic. Each net between the strip and a lane
-therefore joins one register to one pin.
+The subband, tap bus and control inputs except ``ctl_narrow`` go straight
+into registers without reset, and every output leaves from a register,
+``out_valid`` through one AND gate. At the top, each lane's tap bus,
+controls, ``sub_valid`` and core reset come from its own port registers
+(``u_lane_port0`` to ``u_lane_port7``) at the strip's east edge, and its
+status outputs are registered there before any logic. ``sub_data`` comes from
+the top's subband register and ``ctl_narrow`` from the top mux's select.
 
 .. list-table:: ``bsp_lane``
    :header-rows: 1

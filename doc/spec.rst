@@ -1071,8 +1071,8 @@ lanes.
 
 Each row of lanes has an inclusive region, 10 um deep and 26 um high from
 the row's south edge, at the strip's east edge. It holds the port registers
-of the row's two lanes (``u_lane_port<k>``), so every net between the strip
-and a lane joins one register to one pin. Where a memory with its halo meets
+of the row's two lanes (``u_lane_port<k>``), so every tap bus, control and
+status net between the strip and a lane joins one register to one pin. Where a memory with its halo meets
 that band, the region moves west of it. This applies to rows 0 and 1, beside
 the observation capture, whose regions lie at x 49.6 to 59.6 um. An
 east-column lane's output pins sit at the south end of its row on the east
@@ -1262,7 +1262,9 @@ Results
      - lines 99.1%, branches 97.9%
      - 3843389
    * - mutants
-     - not run since the mutation tool's reading of the RTL was fixed
+     - none drawn. The baseline failed at 49b4c55, because the mutation
+       tool read the tap normalization otherwise, and the RTL was rewritten
+       for it. Not run since.
      - e4c9598
    * - scan shift, lane
      - pass, 6 chains of 862 to 864 flops
