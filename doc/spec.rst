@@ -649,7 +649,8 @@ Clocking
 All clocks are asynchronous to each other, and the top mux's inputs are
 exclusive after the mux. Clocks are created on these pins only, and no
 generated clock is created. Each mode's constraints select the clock that
-passes each mux by case analysis on the mux's inner gate outputs. Setup
+passes each mux by case analysis, on the inner AND outputs of the glitch-free
+muxes and on the select inputs of the observation mux. Setup
 uncertainty is 3% of the period (25 ps wide, 31 ps narrow, 50 ps and 62.5 ps
 for obs_clk, 300 ps for scan_clk), hold uncertainty is 10 ps, and hold also
 closes at FF.
@@ -911,8 +912,9 @@ The design has full scan with clock gating and 58 chains of at most 1,000
 flops, each inside one level. Chains 0 to 9 (``scan_in[9:0]``) are the top's
 own, and lane k's six chains are ``scan_in[10+6k+5:10+6k]``, with the same
 bits of ``scan_out``. The first synthesis put about 5,200 flops in a lane and
-8,900 at the top, so six and ten chains are the fewest that stay under 1,000
-flops. The chains as stitched on the placements of run 002 are:
+8,900 at the top, so a lane needs six chains and the top ten, one of which
+holds the observation domain. The chains as stitched on the placements of
+run 002 are:
 
 .. list-table::
    :header-rows: 1
@@ -935,9 +937,9 @@ flops. The chains as stitched on the placements of run 002 are:
        and 72 of the observation domain in one chain.
 
 The top's nine core chains have room for 168 more flops in all, so any
-larger growth of the top needs another chain and another pair of pins. Every functional clock
-gate is the kit's ICG with its test enable on ``scan_en``. In shift mode every
-mux passes ``scan_clk``.
+larger growth of the top needs another chain and another pair of pins. Every
+functional clock gate is the kit's ICG with its test enable on ``scan_en``.
+In shift mode every mux passes ``scan_clk``.
 
 The RTL drives the scan outputs low, and the layout flow swaps the flops for
 scan flops after the floorplan and stitches the chains by location after a
