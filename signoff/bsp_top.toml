@@ -58,7 +58,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 # Signals into a lane end in the lane's own synchronizers, which its own configuration lists.
 [[crossing]]
 scheme = "other"
-from = ["lane_rst_n", "mode_narrow", "u_mode_ctrl.mode", "u_core_reset_sync.rst_out_n"]
+from = ["lane_rst_n", "mode_narrow", "u_mode_ctrl.mode", "u_core_reset_sync.rst_out_n", "u_lane_port*.u_reset_sync.rst_out_n"]
 to = ["u_lane*"]
 reason = "they end in the lane's own synchronizers, which the lane's configuration lists and checks"
 
@@ -97,5 +97,5 @@ reason = "capture arm into the observation domain, and the observation reset bac
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_trainer.u_capture_obs.state"]
+from = ["u_trainer.u_capture_obs.status_obs"]
 reason = "the observation capture's running and done flags, synchronized into the core domain"
