@@ -37,16 +37,21 @@ module bsp_lane
 );
 
   // Output clock and resets
+  // The core branch is never cleared and a lane reset selects it, so the output side is clocked through
+  // every reset. Without that clock its flops can keep their power-up state until the reset has ended.
   logic out_clk;
   logic out_rst_n;
   logic lane_ready;
+  logic select_core;
+
+  assign select_core = ctl_narrow | ~lane_rst_n;
 
   bsp_clock_mux2 u_lane_clock_mux (
     .lane_clk    (lane_clk),
     .core_clk    (core_clk),
     .lane_rst_n  (lane_rst_n),
-    .core_rst_n  (core_rst_n),
-    .select_core (ctl_narrow),
+    .core_rst_n  (1'b1),
+    .select_core (select_core),
     .test_mode   (test_mode),
     .clk_out     (out_clk),
     .lane_active (),
@@ -72,8 +77,8 @@ module bsp_lane
   end
 
   // Synchronous reset of the core side
-  // The pin only clears the lane mux and the output side directly. The core side takes its reset from a
-  // register at the pin, so the reset tree gets a whole cycle and the top sees one flop behind the pin.
+  // The pin only clears the output side directly. The core side takes its reset from a register at the
+  // pin, so the reset tree gets a whole cycle and the top sees one flop behind the pin.
   logic core_reset_n;
 
   always_ff @(posedge core_clk) begin
