@@ -20,3 +20,29 @@ foreach port {core_clk lane_clk} {
     $inst setDoNotTouch 1
   }
 }
+
+# Port buffers
+# lane_rst_n meets the reset synchronizers, the mux branch clear and the gate at out_valid, and out_valid is
+# driven by that gate. Each port gets a buffer of its own, so that the top sees one cell at the pin. The
+# placement holds the gate at out_valid as dont_touch, so it is released for the insertion.
+set port_buffer BUFx4f_ASAP7_75t_L
+set units [$block getDbUnitsPerMicron]
+foreach port {lane_rst_n out_valid} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set held {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch] } {
+      lappend held [$iterm getInst]
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
+  set location [list [expr { [[$bterm getBBox] xCenter] / double($units) }] \
+    [expr { [[$bterm getBBox] yCenter] / double($units) }]]
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $location \
+    -buffer_name ${port}_buffer -net_name ${port}_port]
+  set_dont_touch $buffer
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}
