@@ -11,6 +11,7 @@ module bsp_lane_port (
   input  logic        bypass,
   input  logic        mute,
   input  logic        flush,
+  input  logic        narrow,
 
   output logic        overflow,
   output logic        underflow,
@@ -26,6 +27,7 @@ module bsp_lane_port (
   output logic        ctl_bypass,
   output logic        ctl_mute,
   output logic        ctl_flush,
+  output logic        ctl_narrow,
 
   input  logic        sts_overflow,
   input  logic        sts_underflow,
@@ -71,6 +73,13 @@ module bsp_lane_port (
       ctl_mute   <= mute;
       ctl_flush  <= flush;
     end
+  end
+
+  // Clock select, copied beside the lane
+  // It ends in the lane mux's synchronizers, so it needs no reset, and it follows the select through a
+  // core reset because the core clock keeps running then.
+  always_ff @(posedge clk) begin
+    ctl_narrow <= narrow;
   end
 
   // Status, taken at the pins before any logic
