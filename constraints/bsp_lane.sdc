@@ -63,13 +63,18 @@ set core_period $period($core_clock)
 set core_mean [at_mean_arrival $core_clock]
 
 # Core side, west
-set core_inputs [get_ports {sub_data[*] sub_valid tap_valid tap_addr[*] tap_data[*] tap_commit ctl_*}]
+set core_inputs [get_ports {sub_data[*] sub_valid tap_valid tap_addr[*] tap_data[*] tap_commit ctl_bypass ctl_mute ctl_flush}]
 set core_outputs [get_ports {sts_*}]
 set core_share [expr {$bsp_mode eq "shift" ? 0.40 : 0.60}]
 set_input_delay {*}$core_mean -max [expr {$core_share * $core_period}] $core_inputs
 set_input_delay {*}$core_mean -min 0 $core_inputs
 set_output_delay {*}$core_mean -max [expr {$core_share * $core_period}] $core_outputs
 set_output_delay {*}$core_mean -min 0 $core_outputs
+
+# ctl_narrow comes from a register beside the lane and ends in the lane mux's synchronizers, whose
+# bound counts from the reference pin, so the top keeps only 30% of the period
+set_input_delay {*}$core_mean -max [expr {($bsp_mode eq "shift" ? 0.40 : 0.30) * $core_period}] [get_ports ctl_narrow]
+set_input_delay {*}$core_mean -min 0 [get_ports ctl_narrow]
 
 # core_rst_n fans out to every core flop of the lane, so the lane keeps 60% of the period for its tree
 set_input_delay {*}$core_mean -max [expr {0.40 * $core_period}] [get_ports core_rst_n]
@@ -95,21 +100,9 @@ set_output_delay {*}$core_mean -max [expr {0.40 * $core_period}] $scan_outputs
 set_output_delay {*}$core_mean -min 0 $scan_outputs
 
 # Resets
-# core_rst_n also clears the core branch of the lane mux, whose flops hold 0 on D when the clear lets
-# go (the synchronizer's first stage aside). Its release there can't upset them, and a recovery check
-# against the branch's falling edge would cost half a cycle, so that path is bounded as asynchronous.
-set core_mux_flops [get_cells {u_lane_clock_mux.u_branch_core.enable* u_lane_clock_mux.u_branch_core.u_request_sync.*}]
-set_max_delay $period(lane_clk) -ignore_clock_latency -from [get_ports core_rst_n] -to $core_mux_flops
-set_false_path -hold -from [get_ports core_rst_n] -to $core_mux_flops
-
-# The abstract drops exceptions that end on inner pins, so the views get the release checks of those
-# flops switched off instead, and the top does not time them against the falling edge either.
-if {$bsp_mode eq "views"} {
-    set_disable_timing -from CLK -to RESETN $core_mux_flops
-}
-
-# lane_rst_n ends in synchronizers, in the asynchronous clear of the lane mux branch and in the AND
-# at out_valid. One lane clock cycle bounds the spread of its arrivals, and hold has no meaning for it.
+# lane_rst_n ends in synchronizers, in the asynchronous clear of the lane mux branch, in the core
+# branch's select and in the AND at out_valid. One lane clock cycle bounds the spread of its arrivals,
+# and hold has no meaning for it.
 set_max_delay $period(lane_clk) -ignore_clock_latency -from [get_ports lane_rst_n]
 set_false_path -hold -from [get_ports lane_rst_n]
 

@@ -21,7 +21,13 @@ sdc = ["constraints/bsp_lane.sdc"]
 
 # Port budgets
 # The subband, tap and control buses are registered on both sides of the lane edge, and the top
-# side carries the long wire, so the lane keeps 40% of the core period for its own part.
+# side carries the long wire, so the lane keeps 40% of the core period for its own part. The clock
+# select comes from a register beside the lane and ends in synchronizers, so the lane keeps 70% of it.
+[[timing.port]]
+name = ["ctl_narrow"]
+modes = ["wide", "narrow"]
+input_pct = [0, 30]
+
 [[timing.port]]
 name = ["sub_*", "tap_*", "ctl_*"]
 modes = ["wide", "narrow"]
@@ -74,6 +80,13 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 
 # Crossings
 [[crossing]]
+scheme = "synchroniser"
+from = ["lane_rst_n", "ctl_narrow"]
+to = ["u_lane_clock_mux.u_branch_lane.u_request_sync.meta", "u_lane_clock_mux.u_branch_core.u_request_sync.meta"]
+gated_by = ["u_lane_clock_mux.u_branch_core.enable", "u_lane_clock_mux.u_branch_lane.enable", "ctl_narrow", "lane_rst_n"]
+reason = "the lane mux select, the mode or a lane reset that moves the output side to the core clock, synchronized in each branch's own clock"
+
+[[crossing]]
 scheme = "reset"
 from = ["lane_rst_n"]
 reason = "upconverter reset pin, released through the output-side reset synchronizer and the lane-mux branch clear"
@@ -81,16 +94,8 @@ reason = "upconverter reset pin, released through the output-side reset synchron
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_out_reset_sync.*", "u_lane_clock_mux.u_branch_core.*"]
-modes = ["wide"]
-reason = "a core reset also resets the output side through its own synchronizer, and clears the core branch of the lane mux"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_lane_clock_mux.u_branch_core.*"]
-modes = ["narrow", "shift"]
-reason = "the core reset clears the core branch of the lane mux, whose release the constraints take as asynchronous"
+to = ["u_out_reset_sync.*"]
+reason = "a core reset also resets the output side, through that side's own synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -117,13 +122,6 @@ scheme = "synchroniser"
 from = ["u_lane_clock_mux.u_branch_lane.enable", "u_lane_clock_mux.u_branch_core.enable"]
 gated_by = ["ctl_narrow"]
 reason = "glitch-free lane mux handshake, in which each branch synchronizes the other's enable behind the mode select"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["ctl_narrow"]
-to = ["u_lane_clock_mux.u_branch_lane.u_request_sync.meta"]
-gated_by = ["u_lane_clock_mux.u_branch_core.enable"]
-reason = "the lane mux select, synchronized on lane_clk together with the core branch's enable"
 
 # The top's bench runs the lane where it stands, with the top's memories
 [[macro]]
