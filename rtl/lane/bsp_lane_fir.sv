@@ -68,10 +68,21 @@ module bsp_lane_fir
   end
 
   // Reference sample
+  // The select is written out over the line's own taps, so that no index reads past its end.
+  logic [31:0]             reference_sample;
   logic [STAGES-1:1][31:0] reference_pipe;
 
+  always_comb begin
+    reference_sample = line[0];
+    for (int t = 1; t < TAPS; t++) begin
+      if (delay == $bits(delay)'(t)) begin
+        reference_sample = line[t];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    reference_pipe[1] <= line[delay];
+    reference_pipe[1] <= reference_sample;
     for (int s = 2; s < STAGES; s++) begin
       reference_pipe[s] <= reference_pipe[s-1];
     end
