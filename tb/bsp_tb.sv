@@ -129,20 +129,36 @@ module bsp_tb;
   // lane_pause stops a lane clock low, as an upconverter whose clock drops out
   bit lane_pause [8];
 
+  // A lane clock runs at twice its rate for lane_rush cycles, so that its FIFO runs empty.
+  // An even count keeps the lane on its quarter-period phase.
+  int lane_rush [8];
+
   for (genvar k = 0; k < 8; k++) begin : g_lane_clock
     assign lane_clk[k] = lane_clock[k];
 
     initial begin
       real edge_at;
+      int fast_edges;
       lane_clock[k] = 0;
       lane_pause[k] = 0;
+      lane_rush[k] = 0;
+      fast_edges = 0;
       wait (setup_done);
       edge_at = lane_phase[k];
       forever begin
         #(edge_at - $realtime);
         if (!lane_pause[k] || lane_clock[k])
           lane_clock[k] = ~lane_clock[k];
-        edge_at += period_a / 2.0;
+        if (lane_rush[k] > 0 && !lane_clock[k]) begin
+          fast_edges += 2 * lane_rush[k];
+          lane_rush[k] = 0;
+        end
+        if (fast_edges > 0) begin
+          fast_edges--;
+          edge_at += period_a / 4.0;
+        end else begin
+          edge_at += period_a / 2.0;
+        end
       end
     end
   end
@@ -692,28 +708,35 @@ module bsp_tb;
 
   // Reload of all lanes from the library. With traffic stopped the sets apply exactly at
   // the next sample; in mid-traffic the checkers find the sample where each lane changes.
-  task automatic reload(bit narrow, int band, bit in_traffic);
-    lane_event items [8];
+  // A second RELOAD written while the first runs is held and performed once after it.
+  task automatic reload(bit narrow, int band, bit in_traffic, bit twice = 0);
+    lane_event items [8][2];
+    int reloads;
+    reloads = twice ? 2 : 1;
     for (int k = 0; k < 8; k++) begin
       int index;
       index = set_index(k, narrow, band);
       if (!library_written[index])
         bench_error($sformatf("bench: reload of set %0d, which was never written", index));
-      // a reload during the captures reaches the lane in training before its pass-through ends
-      if (stream[k].hold && k == train_lane)
-        items[k] = stream[k].add_event_before(EV_COMMIT, stream[k].lowest_index(), train_events[1]);
-      else if (in_traffic)
-        items[k] = stream[k].add_event(EV_COMMIT, stream[k].lowest_index());
-      else
-        items[k] = stream[k].add_boundary_event(EV_COMMIT);
-      commit_event(items[k], index);
+      for (int r = 0; r < reloads; r++) begin
+        // a reload during the captures reaches the lane in training before its pass-through ends
+        if (stream[k].hold && k == train_lane)
+          items[k][r] = stream[k].add_event_before(EV_COMMIT, stream[k].lowest_index(), train_events[1]);
+        else if (in_traffic)
+          items[k][r] = stream[k].add_event(EV_COMMIT, stream[k].lowest_index());
+        else
+          items[k][r] = stream[k].add_boundary_event(EV_COMMIT);
+        commit_event(items[k][r], index);
+      end
     end
-    reg_wr(REG_CONTROL, CONTROL_RELOAD);
+    for (int i = 0; i < reloads; i++)
+      reg_wr(REG_CONTROL, CONTROL_RELOAD);
     wait_status(ST_RELOAD_BUSY, 0, 5000.0, "reload");
     wait_status(ST_READY, 1, 5000.0, "reload");
     if (in_traffic)
       for (int k = 0; k < 8; k++)
-        items[k].high = stream[k].produced();
+        for (int r = 0; r < reloads; r++)
+          items[k][r].high = stream[k].produced();
   endtask
 
   // Traffic control
@@ -916,6 +939,7 @@ module bsp_tb;
   // Reads a spread of samples of both captures, finds them in the bench's own records of
   // lane L's input and of the words sent on obs_data, and fills the model from those records.
   int silent_samples;
+  int capture_start;
 
   task automatic read_captures(output bit found);
     int picks [$];
@@ -952,6 +976,7 @@ module bsp_tb;
         break;
       end
     end
+    capture_start = ref_start;
     if (ref_start < 0) begin
       bench_error($sformatf("training: reference capture is not 1024 consecutive inputs of lane %0d (sample 0 reads %s)",
                             train_lane, hex_word(ref_read[0])));
@@ -1006,6 +1031,30 @@ module bsp_tb;
     found = 1;
   endtask
 
+  // A CAP_DATA read while the engine runs. The port then stays quiet, so that the read is the
+  // last access the block has seen, until the training must be over by the bench's own limit.
+  int engine_read_sample = -1;
+  bit [31:0] engine_read_value;
+
+  task automatic read_during_engine(int sample);
+    bit [31:0] status;
+    real limit_ns;
+    real since;
+    int taps;
+    taps = train_config[6:4];
+    if (taps == 0 || taps > TAPS)
+      taps = TAPS;
+    limit_ns = 1.25 * (9 * 256 + (1024 - taps) * (2 * taps + 8)) * core_period();
+    since = $realtime;
+    read_capture(0, sample, engine_read_value);
+    engine_read_sample = sample;
+    #(limit_ns);
+    read_status(status);
+    if (status[ST_TRAIN_BUSY])
+      bench_error($sformatf("training: still busy %0.0f ns after the captures with the register port quiet (STATUS 0x%08h)",
+                            $realtime - since, status));
+  endtask
+
   // cause 0 means a normal end with a commit
   task automatic finish_training(int cause);
     bit [31:0] status;
@@ -1052,6 +1101,14 @@ module bsp_tb;
     if (!found) begin
       stream[train_lane].broken = 1;
       return;
+    end
+    if (engine_read_sample >= 0) begin
+      bit [31:0] expected;
+      expected = stream[train_lane].sample(capture_start + engine_read_sample);
+      if (engine_read_value != expected)
+        bench_error($sformatf("training: CAP_DATA read during the engine gives %s for reference sample %0d, the capture holds %s",
+                              hex_word(engine_read_value), engine_read_sample, hex_word(expected)));
+      engine_read_sample = -1;
     end
     training.run();
     $display("training: model lag %0d, k %0d, taps %s %s %s %s; DUT lag %0d, k %0d, NLMS_CYCLES %0d",
@@ -1208,6 +1265,9 @@ module bsp_tb;
     expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after core reset");
     for (int k = 0; k < 8; k++) begin
       bit [31:0] value;
+      reg_rd(REG_LANE_COUNT + k, value);
+      if (value != 0)
+        bench_error($sformatf("core reset: lane %0d LANE_COUNT reads 0x%08h right after the reset", k, value));
       reg_rd(REG_LANE_DROP + k, value);
       if (value != 0)
         bench_error($sformatf("core reset: lane %0d drop count %0d right after the reset", k, value));
@@ -1333,6 +1393,52 @@ module bsp_tb;
     check_set(index, "library after a write that met a reload");
   endtask
 
+  // Lane reset in full traffic. It asserts just after the bench has sampled the output
+  // register, so every word that the lane loses was still in its FIFO or was dropped.
+  int reset_index [8];
+  int reset_outputs [8];
+  int reset_length [8];
+
+  task automatic pulse_lane_reset(int lane, int length);
+    @(negedge lane_clock[lane]);
+    #(0.05);
+    reset_index[lane] = stream[lane].agreed_index();
+    reset_outputs[lane] = stream[lane].out_log.size();
+    reset_length[lane] = length;
+    lane_rst_n[lane] = 0;
+    lane_quiet[lane] = 1;
+    stream[lane].lane_reset_mark();
+    #(0.001);
+    if (lane_valid[lane] !== 1'b0)
+      bench_error($sformatf("lane reset: lane_valid[%0d] did not fall at once", lane));
+    lane_cycles(lane, length);
+    @(negedge lane_clock[lane]);
+    lane_rst_n[lane] = 1;
+    lane_quiet[lane] = 0;
+  endtask
+
+  task automatic check_lane_drops(int lane);
+    int length;
+    int after_index;
+    int skipped;
+    bit [31:0] drops;
+    length = reset_length[lane];
+    after_index = stream[lane].agreed_index();
+    skipped = (after_index - reset_index[lane]) - (stream[lane].out_log.size() - reset_outputs[lane]);
+    reg_rd(REG_LANE_DROP + lane, drops);
+    $display("lane reset: lane %0d held for %0d lane clocks lost %0d samples, LANE_DROP reads %0d",
+             lane, length, skipped, drops);
+    if (drops < length - 4 || drops > length + 10)
+      bench_error($sformatf("lane reset: lane %0d counts %0d drops for a reset of %0d lane clocks in full traffic",
+                            lane, drops, length));
+    if (reset_index[lane] < 0 || after_index < 0)
+      bench_error($sformatf("lane reset: lane %0d stream position is not resolved", lane));
+    else if (skipped < drops || skipped > drops + 20)
+      bench_error($sformatf("lane reset: lane %0d lost %0d samples but counts %0d drops", lane, skipped, drops));
+    drops_expected[lane] = drops;
+    underflow_max[lane] += 1;
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -1377,7 +1483,7 @@ module bsp_tb;
     reload(0, 3, 1);
     reg_wr(REG_TRAIN_CFG, 32'h0003_0625);
     wait_captures();
-    run_frames(200);
+    read_during_engine(45);
     finish_training(0);
     expect_reg(REG_TRAIN_CFG, 32'hFFFF_FFFF, 32'h0003_0625, "TRAIN_CFG written during a training");
     run_frames(400);
@@ -1496,42 +1602,32 @@ module bsp_tb;
     int before_outputs;
     int after_index;
     int skipped;
-    bit [31:0] drops;
     set_band(3);
     load_library(0, 3);
     reload(0, 3, 0);
     start_traffic();
     run_frames(400);
 
-    // Lane 6 alone (R5). The reset asserts just after the bench has sampled the output
-    // register, so every word that the lane loses was still in its FIFO or was dropped.
-    @(negedge lane_clock[6]);
-    #(0.05);
-    before_index = stream[6].agreed_index();
-    before_outputs = stream[6].out_log.size();
-    lane_rst_n[6] = 0;
-    lane_quiet[6] = 1;
-    stream[6].lane_reset_mark();
-    #(0.001);
-    if (lane_valid[6] !== 1'b0)
-      bench_error("lane reset: lane_valid[6] did not fall at once");
-    lane_cycles(6, 100);
-    @(negedge lane_clock[6]);
-    lane_rst_n[6] = 1;
-    lane_quiet[6] = 0;
+    // Lane 6 alone (R5)
+    pulse_lane_reset(6, 100);
     run_frames(300);
-    after_index = stream[6].agreed_index();
-    skipped = (after_index - before_index) - (stream[6].out_log.size() - before_outputs);
-    reg_rd(REG_LANE_DROP + 6, drops);
-    $display("lane reset: lane 6 lost %0d samples, LANE_DROP reads %0d", skipped, drops);
-    if (drops < 96 || drops > 110)
-      bench_error($sformatf("lane reset: lane 6 counts %0d drops for a reset of 100 lane clocks in full traffic", drops));
-    if (before_index < 0 || after_index < 0)
-      bench_error("lane reset: lane 6 stream position is not resolved");
-    else if (skipped < drops || skipped > drops + 20)
-      bench_error($sformatf("lane reset: lane 6 lost %0d samples but counts %0d drops", skipped, drops));
-    drops_expected[6] = drops;
-    underflow_max[6] += 1;
+    check_lane_drops(6);
+
+    // Every other lane together, each for a different time past 128 lane clocks, so that
+    // every drop counter carries into its upper byte
+    fork
+      pulse_lane_reset(0, 130);
+      pulse_lane_reset(1, 147);
+      pulse_lane_reset(2, 164);
+      pulse_lane_reset(3, 181);
+      pulse_lane_reset(4, 198);
+      pulse_lane_reset(5, 215);
+      pulse_lane_reset(7, 249);
+    join
+    run_frames(300);
+    for (int k = 0; k < 8; k++)
+      if (k != 6)
+        check_lane_drops(k);
 
     // Lane 5's clock stops for 40 cycles in full traffic. Its FIFO fills, and every sample
     // lost after that must be counted as an overflow and nothing else.
@@ -1573,14 +1669,18 @@ module bsp_tb;
     drain();
     reload(0, 3, 0);
 
-    // underflow of the lane in training: abort with cause 5
+    // An underflow of lane 2 alone, from a lane clock that runs fast for 32 cycles, aborts
+    // its training with cause 5
     set_channel(2, 2, 0.9, 10.0, 0.1);
     start_traffic();
     run_frames(200);
     start_training(2, 4, 4, 20, 0);
     run_frames(400);
-    drain();
+    lane_rush[2] = 32;
+    underflow_min[2] += 1;
+    underflow_max[2] += 2;
     finish_training(5);
+    drain();
     reload(0, 3, 0);
     start_traffic();
     run_frames(300);
@@ -1613,10 +1713,11 @@ module bsp_tb;
     start_traffic();
     run_frames(800);
 
-    // band change needs a reload (case 3), done in mid-traffic
+    // band change needs a reload (case 3), done in mid-traffic, with a second RELOAD
+    // written while the first runs
     set_band(7);
     load_library(0, 7);
-    reload(0, 7, 1);
+    reload(0, 7, 1, 1);
     run_frames(500);
     drain();
 
@@ -1660,11 +1761,21 @@ module bsp_tb;
     start_traffic();
     run_frames(200);
 
+    // The first normal training also sees three single idle input cycles during its
+    // reference capture, which must hold only valid subband samples, and an underflow of
+    // lane 5, which must not abort it.
     loop_count = 0;
     silent_from = 500;
     silent_to = 700;
     start_training(1, 4, 4, 25, 0);
-    run_frames(1300);
+    for (int i = 0; i < 3; i++) begin
+      run_frames(200);
+      gap_left = 1;
+    end
+    lane_rush[5] = 32;
+    underflow_min[5] += 1;
+    underflow_max[5] += 2;
+    run_frames(700);
     finish_training(0);
     if (silent_samples < 150)
       bench_error($sformatf("R14: only %0d observation samples of at most 1 LSB in the capture", silent_samples));
