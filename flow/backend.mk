@@ -66,17 +66,36 @@ $(LANE)/views/bsp_lane.lef: $(LANE_FINAL)/bsp_lane.def flow/abstract.tcl $(LANE_
 	    $(call pnr_script,flow/abstract.tcl,$(BACKEND)/views_$$corner.log); \
 	done
 
+# Clock insertion and spread by mode and corner, on the extracted layout. In narrow mode the output domain
+# must follow the core tree within 20 ps, and no domain may spread over 80 ps.
+$(LANE_FINAL)/clocks.txt: $(LANE_FINAL)/bsp_lane.def flow/report_clocks.tcl flow/clock_network.tcl $(LANE_SDC)
+	@for mode in wide narrow; do for corner in slow fast; do \
+	  ODB=$(BACKEND_RESULTS)/6_final.odb SPEF=$(LANE_FINAL)/bsp_lane.spef SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SIGNOFF_MODE=$$mode CORNER=$$corner LIBS="$$(if [ $$corner = slow ]; then echo '$(SYNTH_LIBS)'; else echo '$(FAST_LIBS)'; fi)" \
+	    $(call pnr_script,flow/report_clocks.tcl,$(BACKEND)/clocks_$${mode}_$$corner.log); \
+	  grep '^clocks' $(BACKEND)/clocks_$${mode}_$$corner.log; \
+	done; done > $@.new
+	@awk '/ core_clk (core|output):/ && $$2 == "narrow" { mean[$$3, $$5] = $$(NF - 4) + 0 } \
+	  / (core|output): / { if ($$(NF - 1) + 0 > 80) { print "spread over 80 ps: " $$0; bad = 1 } } \
+	  END { split("slow fast", corners, " "); \
+	    for (i in corners) { c = corners[i]; gap = mean[c, "output:"] - mean[c, "core:"]; \
+	      printf "narrow %s: output domain %.1f ps after the core tree\n", c, gap; \
+	      if (gap > 20 || gap < -20) bad = 1 } \
+	    exit bad }' $@.new | tee -a $@.new
+	@mv $@.new $@
+
 # Picture of the routed lane
 $(LANE_FINAL)/bsp_lane.png: $(LANE_FINAL)/bsp_lane.def scripts/picture.tcl
 	@DEF=$< PICTURE=$@ LEFS='$(TECH_LEF) $(CELL_LEFS)' QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(BACKEND)/picture.log 2>&1
 
-.PHONY: cts-lane grt-lane route-lane final-lane views-lane signoff-lane
+.PHONY: cts-lane grt-lane route-lane final-lane views-lane clocks-lane signoff-lane
 cts-lane: $(BACKEND_RESULTS)/4_cts.odb
 grt-lane: $(BACKEND_RESULTS)/5_1_grt.odb
 route-lane: $(BACKEND_RESULTS)/5_route.odb
 final-lane: $(LANE_FINAL)/bsp_lane.def $(LANE_FINAL)/bsp_lane.png
 views-lane: $(LANE)/views/bsp_lane.lef
+clocks-lane: $(LANE_FINAL)/clocks.txt
 
 # Whole sign-off of the lane; it takes 20 to 40 minutes and much memory, so nothing heavy should run beside it.
 SIGNOFF_JOBS ?= 8
