@@ -53,7 +53,7 @@ def from_voltages(folder, supply):
             continue
         worst = supply - min(volts) if rail == "VDD" else max(volts)
         drops[rail] = 100 * worst / supply
-        source = path
+        source = path.parent
     return drops, source
 
 
