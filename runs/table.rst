@@ -62,3 +62,25 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - not routed
      - 43,238
      - 47.7% of strip rows
+   * - 003
+     - 7d89be1
+     - bsp_lane
+     - GDS, sign-off
+     - +27.8 / -78.5
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 31,164
+     - 59.3%
+   * - 004
+     - 2f2841a
+     - bsp_lane
+     - GDS, sign-off
+     - +29.4 / +184.5
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 31,066
+     - 59.3%
