@@ -3,7 +3,7 @@
 
 Commit 2f2841a, with the lane RTL and constraints of fdecbed and 5090864.
 
-The lane RTL changed under run 003 (the FIR line's tap select, a register for the core reset, and
+The lane RTL changed under run 003 (the FIR line's tap select, and
 ``ctl_narrow`` from a port register at the top), and the constraints followed: ``ctl_narrow`` gets 30% of
 the core period, and the bounds on the core branch's reset clear are gone. The old placement timed against
 the new constraints showed the removed reset path again, as half-cycle recovery and removal misses of up to
