@@ -92,6 +92,12 @@ from = ["lane_rst_n"]
 reason = "upconverter reset pin, released through the output-side reset synchronizer and the lane-mux branch clear"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["core_reset_n"]
+reason = "core_rst_n comes from the top's reset synchronizer copy for this lane, on the core clock, and is timed by its input delay; this flop takes it synchronously as the root of the core side's reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_out_reset_sync.*"]
