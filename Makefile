@@ -228,7 +228,7 @@ early-top: $(if $(wildcard $(TOP)/place/bsp_top.def),$(TOP)/place/bsp_top.def,$(
 	signoff run signoff/bsp_top.toml --early $< -j $(THREADS)
 
 # Function checks of the top: lock, design, testbench and mutants
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function
 function:
@@ -242,6 +242,11 @@ test:
 	@for step in $(TEST_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
 test-steps:
 	@echo $(TEST_STEPS)
+
+# Back end of the lane, own checks on gate level and across the hierarchy
+include flow/backend.mk
+include tests/tests.mk
+include scripts/checks.mk
 
 .PHONY: clean-lane clean-top
 clean-lane:
