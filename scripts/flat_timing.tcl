@@ -93,7 +93,9 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
     }
   }
 }
-if { ![regexp {Found (\d+) unannotated} $annotation -> listed] } {
+if { [regexp {Found (\d+) unannotated} $annotation -> listed] } {
+  puts "annotation: $listed drivers without parasitics, $unannotated of them with a load"
+} else {
   lappend problems "annotation not reported"
 }
 if { $unannotated > 0 } {
