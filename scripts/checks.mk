@@ -11,30 +11,31 @@ checks: flat-timing ir-sum area-report
 # ---------------------------------------------------------------------------------------------------------
 # Flat timing
 
-# Lane: the newest sign-off run's layout and extraction, else the back end's final files.
-FLAT_LANE_RUN := $(patsubst %/layout/final.v,%,$(call newest,$(SIGNOFF_OUT)/bsp_lane*/layout/final.v))
-ifneq ($(FLAT_LANE_RUN),)
-FLAT_LANE_NETLIST   ?= $(FLAT_LANE_RUN)/layout/final.v
-FLAT_LANE_SPEF_slow ?= $(FLAT_LANE_RUN)/parasitics/SS.spef
-FLAT_LANE_SPEF_fast ?= $(FLAT_LANE_RUN)/parasitics/FF.spef
-else
+# Each level's netlist and extraction: the newer of its last extracted sign-off run and the back end's final
+# files. Until the top has final files, its newest unrouted database is read with estimated wires, and
+# before its tree is built the clocks stay ideal.
+FLAT_LANE_FINAL := $(call newest,$(SIGNOFF_OUT)/bsp_lane*/parasitics/SS.spef $(LANE)/final/bsp_lane.spef)
+FLAT_TOP_FINAL  := $(call newest,$(SIGNOFF_OUT)/bsp_top*/parasitics/SS.spef $(TOP)/final/bsp_top.spef)
+
+ifeq ($(FLAT_LANE_FINAL),$(LANE)/final/bsp_lane.spef)
 FLAT_LANE_NETLIST   ?= $(LANE)/final/bsp_lane.v
-FLAT_LANE_SPEF_slow ?= $(LANE)/final/bsp_lane.spef
-FLAT_LANE_SPEF_fast ?= $(LANE)/final/bsp_lane.spef
+FLAT_LANE_SPEF_slow ?= $(FLAT_LANE_FINAL)
+FLAT_LANE_SPEF_fast ?= $(FLAT_LANE_FINAL)
+else
+FLAT_LANE_NETLIST   ?= $(patsubst %/parasitics/SS.spef,%/layout/final.v,$(FLAT_LANE_FINAL))
+FLAT_LANE_SPEF_slow ?= $(FLAT_LANE_FINAL)
+FLAT_LANE_SPEF_fast ?= $(patsubst %/SS.spef,%/FF.spef,$(FLAT_LANE_FINAL))
 endif
 
-# Top: the same, else the newest unrouted database with estimated wires. Before the tree is built the
-# clocks stay ideal.
-FLAT_TOP_RUN := $(patsubst %/layout/final.v,%,$(call newest,$(SIGNOFF_OUT)/bsp_top*/layout/final.v))
 FLAT_TOP_ODB :=
-ifneq ($(FLAT_TOP_RUN),)
-FLAT_TOP_NETLIST   ?= $(FLAT_TOP_RUN)/layout/final.v
-FLAT_TOP_SPEF_slow ?= $(FLAT_TOP_RUN)/parasitics/SS.spef
-FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_RUN)/parasitics/FF.spef
-else ifneq ($(wildcard $(TOP)/final/bsp_top.spef),)
+ifeq ($(FLAT_TOP_FINAL),$(TOP)/final/bsp_top.spef)
 FLAT_TOP_NETLIST   ?= $(TOP)/final/bsp_top.v
-FLAT_TOP_SPEF_slow ?= $(TOP)/final/bsp_top.spef
-FLAT_TOP_SPEF_fast ?= $(TOP)/final/bsp_top.spef
+FLAT_TOP_SPEF_slow ?= $(FLAT_TOP_FINAL)
+FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_FINAL)
+else ifneq ($(FLAT_TOP_FINAL),)
+FLAT_TOP_NETLIST   ?= $(patsubst %/parasitics/SS.spef,%/layout/final.v,$(FLAT_TOP_FINAL))
+FLAT_TOP_SPEF_slow ?= $(FLAT_TOP_FINAL)
+FLAT_TOP_SPEF_fast ?= $(patsubst %/SS.spef,%/FF.spef,$(FLAT_TOP_FINAL))
 else
 FLAT_TOP_ODB := $(call newest,$(foreach stage,5_route 5_1_grt 4_cts,$(TOP)/backend/orfs/results/asap7/bsp_top/base/$(stage).odb))
 FLAT_TOP_TREE := propagated
@@ -99,8 +100,8 @@ ir-sum:
 # ---------------------------------------------------------------------------------------------------------
 # Utilization, channels and SLVT share
 
-AREA_LANE_DEF ?= $(or $(call newest,$(SIGNOFF_OUT)/bsp_lane*/layout/final.def),$(wildcard $(LANE)/final/bsp_lane.def),$(LANE)/place/bsp_lane.def)
-AREA_TOP_DEF  ?= $(or $(call newest,$(SIGNOFF_OUT)/bsp_top*/layout/final.def),$(wildcard $(TOP)/final/bsp_top.def),$(TOP)/place/bsp_top.def)
+AREA_LANE_DEF ?= $(or $(call newest,$(SIGNOFF_OUT)/bsp_lane*/layout/final.def $(LANE)/final/bsp_lane.def),$(LANE)/place/bsp_lane.def)
+AREA_TOP_DEF  ?= $(or $(call newest,$(SIGNOFF_OUT)/bsp_top*/layout/final.def $(TOP)/final/bsp_top.def),$(TOP)/place/bsp_top.def)
 AREA_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE)/views/bsp_lane.lef
 AREA_CHANNEL_WIDTH ?= $(shell sed -n 's/^export CHANNEL_WIDTH *= *//p' flow/bsp_top/config.mk)
 
