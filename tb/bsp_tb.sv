@@ -655,6 +655,10 @@ module bsp_tb;
       default: begin tap_re[1] = 1.7; tap_re[2] = 0.45; start_value = 1.5; end
     endcase
 
+    // a small fifth tap on every lane, so that each tap register of the FIR carries data
+    tap_re[4] = 0.011 + 0.003 * lane;
+    tap_im[4] = -0.017 + 0.005 * lane;
+
     // band and mode turn and scale the set, so that every reload is visible
     scale = 1.0 + 0.04 * band - (narrow ? 0.05 : 0.0);
     turn = (8.0 * band + (narrow ? 20.0 : 0.0)) * 3.14159265358979 / 180.0;
