@@ -52,3 +52,6 @@ export IO_PLACER_V    = M5
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Back end
+include $(FLOW_DIR)backend.mk

@@ -1,0 +1,31 @@
+# Top back end: clock tree, routing and finishing
+
+TOP_BACKEND_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# The flow forgets SDC_FILE after synthesis, and the hooks read the constraints again behind the tree.
+export TOP_CONSTRAINTS = $(abspath $(TOP_BACKEND_DIR)../../constraints/bsp_top.sdc)
+
+# Clock tree
+# The lane's own clock report gives the insertion behind each lane's core_clk pin.
+export LANE_CLOCKS            = $(LANE_VIEWS)/clocks.txt
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL            = $(TOP_BACKEND_DIR)cts_tree.tcl
+export POST_CTS_TCL           = $(TOP_BACKEND_DIR)cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair, in ps like the constraints
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN  = 15
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_BACKEND_DIR)route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_BACKEND_DIR)route_check.tcl
+
+# Finishing
+# Fill without decaps: abutting decaps break the gate-cut rule GCUT.AUX.1 in the strip's sparse rows. The
+# platform adds its decaps of every threshold after this file is read, hence the override.
+override export FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# The lanes' own layout is merged into the top's GDS. The SRAMs have none.
+export ADDITIONAL_GDS       = $(LANE_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_BACKEND_DIR)mesh_rc.tcl

@@ -1,0 +1,172 @@
+# Top clock tree, before it is built
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+
+# Pin clocks ahead of the core mux
+# The mux's own flops (enables and request synchronizers) and its clock gates sit on the clock pins. The
+# tree builder would balance them against the core tree, half a period late, and the enable would miss
+# its gating check at the mux. Each pin gets one LVT buffer, and both nets are held, so that they stay a
+# few microns of wire.
+foreach port {clk_a clk_b scan_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set box [[$block findBTerm $port] getBBox]
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] \
+    -location [list [expr { [$box xCenter] / double($units) }] [expr { [$box yCenter] / double($units) }]] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered]
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setDoNotTouch 1
+  $net setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+
+# Clock cells
+# Every cell between a clock pin and the registers, macros or lanes it reaches goes to LVT and is held.
+# Timing repair sees the mux gates' gating checks as data ends and would resize them to any threshold.
+set pending {}
+foreach port {clk_a clk_b scan_clk obs_clk} {
+  lappend pending [[$block findBTerm $port] getNet]
+}
+set visited [dict create]
+while { [llength $pending] > 0 } {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$iterm isOutputSignal] || [dict exists $visited [$inst getName]] || [$master isBlock]
+         || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]] } {
+      continue
+    }
+    dict set visited [$inst getName] 1
+    if { [regexp {^(.+_ASAP7_75t_)(R|SL)$} [$master getName] -> stem] } {
+      $inst swapMaster [$db findMaster ${stem}L]
+      puts "Clock cell [$inst getName]: [$master getName] -> ${stem}L"
+    }
+    $inst setDoNotTouch 1
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts "Clock cells held at LVT: [dict size $visited]"
+
+# Port buffers
+# Every switching input has a buffer of its own at its pin, and hold repair can only pad behind it. The
+# scan stitching left one scan input on a flop's SI pin directly. The new buffers are held, since repair
+# took an unheld one out again. Clock pins and the held nets to the lanes are left out.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
+       || [$bterm getName] in {clk_a clk_b scan_clk obs_clk} } {
+    continue
+  }
+  set loads [$net getITerms]
+  if { [llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set name [regsub -all {\W} [$bterm getName] _]
+  set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$net getName] \
+    -location [list [expr { [$box xCenter] / double($units) }] [expr { [$box yCenter] / double($units) }]] \
+    -buffer_name ${name}_buffer -net_name ${name}_buffered]
+  set_dont_touch $buffer
+  puts "Port buffer for [$bterm getName]"
+}
+
+# SRAM clock pins
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the registers that
+# they talk to. Their pins leave the root nets now and join a register leaf after the tree is built.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] || [$master getName] eq "bsp_lane" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL" } {
+      lappend ::sram_clock_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+puts "SRAM clock pins off the root nets: [llength $::sram_clock_pins]"
+
+# Lane clock trunk
+# The lanes' flops sit about 170 ps behind their core_clk pins, so the pins must be reached fast and
+# alike, or the top's own registers are padded late to match them. The tree builder reached the far
+# lanes through up to 19 levels. Here a centre buffer feeds one buffer for each half of the die, and
+# these feed one buffer a lane at the strip's east edge, level with the lane's pin. An east lane's wire
+# crosses the 140 um channel, so it gets the strongest buffer and its west neighbour a weak one.
+set mux_or [$block findInst u_core_clock_mux.u_or]
+$mux_or setDoNotTouch 0
+$mux_or swapMaster [$db findMaster OR3x4_ASAP7_75t_L]
+$mux_or setDoNotTouch 1
+
+set trunk_x [expr { $::env(STRIP_WIDTH) - 8.0 }]
+foreach lane {0 1 2 3 4 5 6 7} {
+  set box [[[$block findInst u_lane$lane] findITerm core_clk] getBBox]
+  set pin_y($lane) [expr { double([$box yMin]) / $units }]
+}
+
+proc trunk_buffer { cell pins x y name } {
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name $name]
+  lappend ::trunk_buffers [get_full_name $buffer]
+  return [get_full_name $buffer]
+}
+
+set ::trunk_buffers {}
+foreach lane {0 1 2 3 4 5 6 7} {
+  set cell [expr { $lane % 2 == 0 ? "BUFx24_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L" }]
+  set lane_driver($lane) [trunk_buffer $cell u_lane$lane/core_clk [expr { $trunk_x + 4.0 }] $pin_y($lane) \
+    lane_clock_lane$lane]
+}
+foreach half {0 1} {
+  set first [expr { 4 * $half }]
+  set inputs {}
+  for {set lane $first} {$lane < $first + 4} {incr lane} {
+    lappend inputs $lane_driver($lane)/A
+  }
+  set y [expr { ($pin_y($first) + $pin_y([expr { $first + 2 }])) / 2.0 }]
+  set half_driver($half) [trunk_buffer BUFx16f_ASAP7_75t_L $inputs $trunk_x $y lane_clock_half$half]
+}
+set y [expr { ($pin_y(0) + $pin_y(6)) / 2.0 }]
+trunk_buffer BUFx24_ASAP7_75t_L [list $half_driver(0)/A $half_driver(1)/A] [expr { $trunk_x - 2.0 }] $y lane_clock_trunk
+
+# The trunk is held, so that the tree builder balances the rest against it and leaves it as it is.
+foreach name $::trunk_buffers {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+puts "Lane clock trunk: [llength $::trunk_buffers] buffers from [[[$mux_or findITerm Y] getNet] getName]"
+
+source [file join $::env(FLOW_DIR) channel_nets.tcl]
+
+# Test controls into the lanes
+# scan_en and test_mode are constant in every mode, so repair leaves their slew alone, but the lanes'
+# views limit it (282 ps at scan_en). Each lane pin gets a buffer of its own at the strip's east edge, level
+# with the pin, which drives the wire across the channel.
+foreach port {scan_en test_mode} {
+  foreach lane {0 1 2 3 4 5 6 7} {
+    set box [[[$block findInst u_lane$lane] findITerm $port] getBBox]
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins u_lane$lane/$port \
+      -location [list [expr { $::env(STRIP_WIDTH) - 6.0 }] [expr { [$box yCenter] / double($units) }]] \
+      -buffer_name ${port}_lane$lane -net_name ${port}_lane$lane]
+    set_dont_touch $buffer
+  }
+}
+
+# Scan inputs of the lanes
+# The floorplan holds every net between a pin and a lane. The scan inputs need hold padding in front of
+# the lanes, whose flops are clocked after the top's mean, so their nets are released.
+foreach lane {0 1 2 3 4 5 6 7} {
+  foreach iterm [[$block findInst u_lane$lane] getITerms] {
+    if { [string match scan_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+}

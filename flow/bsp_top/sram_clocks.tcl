@@ -1,0 +1,51 @@
+# SRAM clock pins back on the register tree
+# Each pin joins the leaf of its own root's tree that stands nearest, so that the SRAM is clocked with the
+# registers beside it. Only leaves reached through buffers alone count, never those behind a clock gate.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+foreach entry $::sram_clock_pins {
+  lassign $entry pin root
+  set pin_box [$pin getBBox]
+  set best ""
+  set pending [list $root]
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending net]
+    set driver ""
+    set clocks_registers 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } elseif { [regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK" } {
+        set clocks_registers 1
+      } elseif { [string match BUF* [$master getName]] } {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if { !$clocks_registers || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr { abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]) }]
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance $net]
+    }
+  }
+  if { $best eq "" } {
+    error "No register leaf on [$root getName] for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  lassign $best distance leaf
+  $pin connect $leaf
+  puts [format "SRAM clock %s/%s on %s, driver %.1f um away" [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [$leaf getName] [expr { double($distance) / $units }]]
+
+  # The observation capture has few registers, some 20 to 90 um from its regfiles. A pin that far from its
+  # leaf gets a buffer of its own beside it, or the leaf's slew goes over the limit.
+  if { $distance > 20 * $units } {
+    set name [regsub -all {\W} "[[$pin getInst] getName]_[[$pin getMTerm] getName]" _]
+    set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] \
+      -location [list [expr { double([$pin_box xMin]) / $units }] [expr { double([$pin_box yMin]) / $units }]] \
+      -buffer_name ${name}_buffer -net_name ${name}_clock]
+    set_dont_touch $buffer
+  }
+}
