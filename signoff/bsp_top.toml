@@ -35,6 +35,30 @@ lef = "build/bsp_lane/views/bsp_lane.lef"
 gds = "build/bsp_lane/final/bsp_lane.gds"
 lib = { slow = "build/bsp_lane/views/bsp_lane_slow.lib", typical = "build/bsp_lane/views/bsp_lane_typical.lib", fast = "build/bsp_lane/views/bsp_lane_fast.lib" }
 
+# Power feed
+# Flip-chip bumps on a 43.2 um grid for each rail, twice the mesh pitch, so that every bump lands on an
+# M9 strap of its own rail. The VSS bumps sit 10.8 um east and 21.6 um north of the VDD bumps, so that
+# each rail has two columns over the strip.
+[power]
+sources.VDD = [
+  ["M9", 17.28, 17.28], ["M9", 60.48, 17.28], ["M9", 103.68, 17.28], ["M9", 146.88, 17.28], ["M9", 190.08, 17.28], ["M9", 233.28, 17.28], ["M9", 276.48, 17.28], ["M9", 319.68, 17.28],
+  ["M9", 17.28, 60.48], ["M9", 60.48, 60.48], ["M9", 103.68, 60.48], ["M9", 146.88, 60.48], ["M9", 190.08, 60.48], ["M9", 233.28, 60.48], ["M9", 276.48, 60.48], ["M9", 319.68, 60.48],
+  ["M9", 17.28, 103.68], ["M9", 60.48, 103.68], ["M9", 103.68, 103.68], ["M9", 146.88, 103.68], ["M9", 190.08, 103.68], ["M9", 233.28, 103.68], ["M9", 276.48, 103.68], ["M9", 319.68, 103.68],
+  ["M9", 17.28, 146.88], ["M9", 60.48, 146.88], ["M9", 103.68, 146.88], ["M9", 146.88, 146.88], ["M9", 190.08, 146.88], ["M9", 233.28, 146.88], ["M9", 276.48, 146.88], ["M9", 319.68, 146.88],
+  ["M9", 17.28, 190.08], ["M9", 60.48, 190.08], ["M9", 103.68, 190.08], ["M9", 146.88, 190.08], ["M9", 190.08, 190.08], ["M9", 233.28, 190.08], ["M9", 276.48, 190.08], ["M9", 319.68, 190.08],
+  ["M9", 17.28, 233.28], ["M9", 60.48, 233.28], ["M9", 103.68, 233.28], ["M9", 146.88, 233.28], ["M9", 190.08, 233.28], ["M9", 233.28, 233.28], ["M9", 276.48, 233.28], ["M9", 319.68, 233.28],
+  ["M9", 17.28, 276.48], ["M9", 60.48, 276.48], ["M9", 103.68, 276.48], ["M9", 146.88, 276.48], ["M9", 190.08, 276.48], ["M9", 233.28, 276.48], ["M9", 276.48, 276.48], ["M9", 319.68, 276.48]
+]
+sources.VSS = [
+  ["M9", 28.08, 38.88], ["M9", 71.28, 38.88], ["M9", 114.48, 38.88], ["M9", 157.68, 38.88], ["M9", 200.88, 38.88], ["M9", 244.08, 38.88], ["M9", 287.28, 38.88], ["M9", 330.48, 38.88],
+  ["M9", 28.08, 82.08], ["M9", 71.28, 82.08], ["M9", 114.48, 82.08], ["M9", 157.68, 82.08], ["M9", 200.88, 82.08], ["M9", 244.08, 82.08], ["M9", 287.28, 82.08], ["M9", 330.48, 82.08],
+  ["M9", 28.08, 125.28], ["M9", 71.28, 125.28], ["M9", 114.48, 125.28], ["M9", 157.68, 125.28], ["M9", 200.88, 125.28], ["M9", 244.08, 125.28], ["M9", 287.28, 125.28], ["M9", 330.48, 125.28],
+  ["M9", 28.08, 168.48], ["M9", 71.28, 168.48], ["M9", 114.48, 168.48], ["M9", 157.68, 168.48], ["M9", 200.88, 168.48], ["M9", 244.08, 168.48], ["M9", 287.28, 168.48], ["M9", 330.48, 168.48],
+  ["M9", 28.08, 211.68], ["M9", 71.28, 211.68], ["M9", 114.48, 211.68], ["M9", 157.68, 211.68], ["M9", 200.88, 211.68], ["M9", 244.08, 211.68], ["M9", 287.28, 211.68], ["M9", 330.48, 211.68],
+  ["M9", 28.08, 254.88], ["M9", 71.28, 254.88], ["M9", 114.48, 254.88], ["M9", 157.68, 254.88], ["M9", 200.88, 254.88], ["M9", 244.08, 254.88], ["M9", 287.28, 254.88], ["M9", 330.48, 254.88],
+  ["M9", 28.08, 298.08], ["M9", 71.28, 298.08], ["M9", 114.48, 298.08], ["M9", 157.68, 298.08], ["M9", 200.88, 298.08], ["M9", 244.08, 298.08], ["M9", 287.28, 298.08], ["M9", 330.48, 298.08]
+]
+
 # Port budgets in shift and on the scan ports
 [[timing.port]]
 name = ["in_data*", "in_valid", "obs_data*", "obs_valid", "lane_data*", "lane_valid*"]
