@@ -94,6 +94,10 @@ def main():
             continue
         drops[name], source = level_drops(folder, options.supply)
         print(f"{name}: {source or folder} ({stamp(source) if source else 'no IR result'})")
+        own_layout = folder / "layout" / "final.def"
+        layouts = sorted(options.signoff.glob(f"{design}*/layout/final.def"), key=lambda path: path.stat().st_mtime)
+        if own_layout.is_file() and layouts and layouts[-1].stat().st_mtime > own_layout.stat().st_mtime:
+            print(f"{name}: note that {layouts[-1].parent.parent} holds a newer layout with no IR result yet")
 
     print()
     print(f"{'rail':5} {'lane %':>7} {'top %':>7} {'sum %':>7} {'limit':>6}  verdict")
