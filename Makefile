@@ -243,10 +243,27 @@ test:
 test-steps:
 	@echo $(TEST_STEPS)
 
-# Back end of the lane, own checks on gate level and across the hierarchy
+# Back end of both levels, own checks on gate level and across the hierarchy
 include flow/backend.mk
+include flow/top_backend.mk
 include tests/tests.mk
 include scripts/checks.mk
+
+# Whole sign-off from a clean checkout
+# Both levels are built to GDS and signed off, then the own checks run on the routed netlists. Every step
+# runs even when an earlier one has failed, and the target fails if any did.
+SIGNOFF_STEPS := signoff-lane signoff-top clocks-lane clocks-top check-floorplan-lane check-floorplan-top \
+  checks scan-sim-lane scan-sim-top reset-x switching-sim
+ROUTED_NETLISTS := VERIFY_LANE_NETLIST=$(LANE)/final/bsp_lane.v VERIFY_TOP_NETLIST=$(TOP)/final/bsp_top.v
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step $(ROUTED_NETLISTS) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off steps that failed:$$failed"; exit 1; fi; \
+	echo "every sign-off step passed"
 
 .PHONY: clean-lane clean-top
 clean-lane:
