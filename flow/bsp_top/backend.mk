@@ -22,10 +22,6 @@ export PRE_GLOBAL_ROUTE_TCL  = $(TOP_BACKEND_DIR)route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_BACKEND_DIR)route_check.tcl
 
 # Finishing
-# Fill without decaps: abutting decaps break the gate-cut rule GCUT.AUX.1 in the strip's sparse rows. The
-# platform adds its decaps of every threshold after this file is read, hence the override.
-override export FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
-
 # The lanes' own layout is merged into the top's GDS. The SRAMs have none.
 export ADDITIONAL_GDS       = $(LANE_GDS)
 export PRE_FINAL_REPORT_TCL = $(TOP_BACKEND_DIR)mesh_rc.tcl

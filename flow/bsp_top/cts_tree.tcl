@@ -144,7 +144,6 @@ foreach name $::trunk_buffers {
 }
 puts "Lane clock trunk: [llength $::trunk_buffers] buffers from [[[$mux_or findITerm Y] getNet] getName]"
 
-source [file join $::env(FLOW_DIR) channel_nets.tcl]
 
 # Test controls into the lanes
 # scan_en and test_mode are constant in every mode, so repair leaves their slew alone, but the lanes'
@@ -160,13 +159,4 @@ foreach port {scan_en test_mode} {
   }
 }
 
-# Scan inputs of the lanes
-# The floorplan holds every net between a pin and a lane. The scan inputs need hold padding in front of
-# the lanes, whose flops are clocked after the top's mean, so their nets are released.
-foreach lane {0 1 2 3 4 5 6 7} {
-  foreach iterm [[$block findInst u_lane$lane] getITerms] {
-    if { [string match scan_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
-      [$iterm getNet] setDoNotTouch 0
-    }
-  }
-}
+source [file join $::env(FLOW_DIR) channel_nets.tcl]

@@ -8,10 +8,10 @@ foreach corner $::env(CORNERS) {
 }
 read_db $::env(ODB)
 
+# One extraction serves every scene, since the kit has one set of RC rules. It is read after the modes,
+# so that the scenes of narrow and shift get it too.
 source [file join [file dirname [info script]] modes.tcl]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(SPEF)
-}
+read_spef $::env(SPEF)
 
 source [file join [file dirname [info script]] clock_report.tcl]
 report_core_clock "final"
