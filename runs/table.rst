@@ -84,3 +84,14 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - 0
      - 31,066
      - 59.3%
+   * - 005
+     - 8f044fe
+     - bsp_top
+     - GDS, sign-off by groups
+     - -40.6 / -118.2
+     - -522
+     - -50.9 (FF)
+     - 0
+     - 0 router; deck not finished
+     - 47,512
+     - 50.9% of strip rows
