@@ -104,7 +104,7 @@ Results
      - 368
    * - IR drop VDD / VSS
      - 3.97% / 11.20%
-     - 3.71% / 6.49% (first layout, last bumps)
+     - 3.71% / 6.52%
    * - top registers, SS (ps)
      - 333 to 459, mean 371
      - 329 to 449, mean 367
