@@ -87,13 +87,16 @@ fi
   if [ -n "$hints" ]; then echo "$hints"; fi
 } > "$work/job.yaml"
 
-# Only exit 0 is a proof. Exit 2 (no answer) fails like a difference.
+# Only exit 0 is a proof. Exit 2 (no answer) is passed on as 2, so that the caller can tell it from a
+# difference, and both fail.
 cd "$work"
 started=$(date +%s)
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep -E 'Verdict:|diagnosis: points that differ' run.log | sed 's/^\[[^]]*\] \[[^]]*\] \[eqcheck\] //' | cut -c1-400
 echo "equivalence of $top took $(( $(date +%s) - started )) s, exit $status"
-if [ $status -ne 0 ]; then
+if [ $status -eq 2 ]; then
+  exit 2
+elif [ $status -ne 0 ]; then
   exit 1
 fi
