@@ -1101,16 +1101,23 @@ about 1.4 mV, which neither a lane run with ideal pins nor a top run with the
 lane abstract sees. At 10.8 um it is 1.4 x (10.8 / 20)^2 = 0.41 mV, about
 15% of the lane's share.
 
-Note that neither level's sign-off configuration names feed points yet, so
-each is fed over its whole top-layer pins. The lane's figure then leaves out
-the drop along its pins (the 0.41 mV above), and the top's leaves out the
-spread from the package's bumps, which this block does not define. The
-lane's feed points must be set at the crossings before its figure counts.
+The top is fed at flip-chip bumps on M9, on a 43.2 um grid for each rail.
+That is twice the M9 mesh pitch of 21.6 um, so every bump lands on a strap of
+its own rail, and the VSS bumps sit 32.4 um east and 21.6 um north of the VDD
+bumps. Each bump feeds its strap at three points under its pad. The top's
+sign-off configuration lists these points.
+
+The lane's sign-off configuration names no feed points yet, so the lane is
+fed over its whole M6 pins and its figure leaves out the drop along the pins
+(the 0.41 mV above). The lane's feed points must be set at the crossings
+before its figure counts against its share.
 
 Every SRAM is counted at 4 mW. This figure is an estimate from an abstract
-model, so every IR figure that includes the SRAMs is an estimate too. The
-drops are to be reported per rail for the lane and the top, and as their
-sum. None has been measured yet.
+model, so every IR figure that includes the SRAMs is an estimate too. On the
+routed layouts the lane drops 0.34% on VDD and 0.35% on VSS (run 004, fed
+over its pins) and the top 3.71% and 6.52% (run 005), so the top misses its
+1.6% share on both rails, mostly at the SRAMs, where the strip's M5 and M6
+straps are too thin.
 
 SLVT cells stay below 32% of each level's cells, and every clock cell is
 LVT. The placements of run 002 have 11.6% SLVT in the lane and 5.2% at the
