@@ -95,3 +95,14 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - 0 router; deck not finished
      - 47,512
      - 50.9% of strip rows
+   * - 006
+     - 75cdca5
+     - bsp_lane
+     - whole sign-off, 26 passed, record failed on power
+     - +29.4 / +184.5
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 31,066
+     - 59.3%
