@@ -7,7 +7,7 @@ design work, by reviewers who had no part in it. Each finding below came
 with a case that fails on the plan as it then stood. The plan was fixed for
 every one of them, and no requirement was eased. Findings R1 to R14 are from
 that review. S1 to S5 are the cases of a second reading of the plan, each of
-which held and has been adopted. D1 to D4 are faults that later work found
+which held and has been adopted. D1 to D6 are faults that later work found
 in the design and that changed it.
 
 The covering runs are named as the testbench names them (``test=NAME``), as
@@ -256,3 +256,26 @@ so.
        cycle later and its status returns one cycle later.
      - Run 002 (top +14.4 ps wide and +32.5 ps narrow, lane +6.0 and
        +58.2 ps) and the eight testbench runs at 3843389.
+   * - D5
+     - From a random power-up state, as the gate-level sign-off starts, a
+       lane's output side had no clock during a reset, because the resets
+       cleared both branches of its clock mux. Its synchronous resets never
+       acted, so ``lane_valid`` rose for two lane clocks as the resets let
+       go (every run, starts 2 to 6), and in narrow mode lanes read words
+       that no input wrote (``test=narrow``, start 1).
+     - serious
+     - The core reset no longer clears the lane mux's core branch, and a
+       lane reset selects that branch while the lane branch is held off, so
+       the output side is clocked through every reset (commit 29118c3).
+     - All eight testbench runs from random starts 1 to 20 and from all
+       ones, and the lane's gate-level runs in its sign-off (run 006).
+   * - D6
+     - Lane scan chain 5 starts in the lane's output domain, so the routed
+       lane's views time ``scan_in[5]`` against ``lane_clk``. At the top the
+       scan inputs then cross from ``clk_a``, ``clk_b`` and ``scan_clk``
+       into ``lane_clk`` with no bound that can hold (-3,736 ps in shift).
+     - serious
+     - Not fixed yet. The output-domain flops are to be stitched into the
+       middle of a chain, so that every chain starts and ends on the core
+       clock.
+     - Run 005, listed open.
