@@ -8,7 +8,7 @@ with a case that fails on the plan as it then stood. The plan was fixed for
 every one of them, and no requirement was eased. Findings R1 to R14 are from
 that review. S1 to S5 are the cases of a second reading of the plan, each of
 which held and has been adopted. D1 to D6 are faults that later work found
-in the design and that changed it.
+in the design. D1 to D5 changed it, and D6 stands open.
 
 The covering runs are named as the testbench names them (``test=NAME``), as
 the gate-level checks of *Dronero-BSP specification*, section "Gate-level
