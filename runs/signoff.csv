@@ -9,7 +9,7 @@ bsp_lane,exceptions,12
 bsp_lane,hold_slack_ns,0.01154
 bsp_lane,max_delays_ns,0.8333
 bsp_lane,period_ns,0.8333
-bsp_lane,power_mw,18.8171
+bsp_lane,power_mw,19.6285
 bsp_lane,setup_slack_ns,0.029382
 bsp_lane,synth_cells,27745
 bsp_lane,timed_endpoints,31275
