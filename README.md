@@ -49,7 +49,7 @@ The test command, which `.ci/run` calls on every landing, is
 
 It runs the sign-off command on the design, the testbench, coverage and mutants, places the lane, proves
 its placed netlist equal to the RTL (or reports the listed no-answer, see Open), runs the early sign-off of both levels and holds the placed lane to
-its floorplan and scan targets. It takes about 50 minutes on four threads.
+its floorplan and scan targets. It took 39 minutes on four threads on a clean clone at commit 0e17fb8.
 
     make signoff
 
