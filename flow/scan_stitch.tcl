@@ -148,15 +148,43 @@ proc snake { flops count } {
 }
 
 set chains {}
-dict for { root flops } $domains {
-  lappend chains {*}[snake $flops [dict get $shares $root]]
+set edge_mode [expr { [info exists ::env(SCAN_EDGE_CLOCK)] && $::env(SCAN_EDGE_CLOCK) ne "" }]
+if { $edge_mode } {
+  # Every chain starts and ends in the domain of this clock port, so that the level's scan ports are timed
+  # against it alone. The flops of the other domains are cut into as many pieces, west to east, and each
+  # piece goes into the middle of one chain.
+  set edge_net [[$block findBTerm $::env(SCAN_EDGE_CLOCK)] getNet]
+  set edge_flops {}
+  set inner_flops {}
+  dict for { root flops } $domains {
+    if { $root eq [$edge_net getName] } {
+      lappend edge_flops {*}$flops
+    } else {
+      lappend inner_flops {*}$flops
+    }
+  }
+  if { [llength $edge_flops] < 2 * $chain_count } {
+    error "scan stitch found [llength $edge_flops] flops on $::env(SCAN_EDGE_CLOCK), too few to start and end $chain_count chains"
+  }
+  set edge_chains [snake $edge_flops $chain_count]
+  set pieces [expr { [llength $inner_flops] > 0 ? [snake $inner_flops $chain_count] : {} }]
+  for { set index 0 } { $index < [llength $edge_chains] } { incr index } {
+    set chain [lindex $edge_chains $index]
+    set middle [expr { [llength $chain] / 2 }]
+    lappend chains [concat [lrange $chain 0 [expr { $middle - 1 }]] [lindex $pieces $index] [lrange $chain $middle end]]
+  }
+  puts "Scan chains start and end on $::env(SCAN_EDGE_CLOCK): [llength $edge_flops] flops at the edges, [llength $inner_flops] inside"
+} else {
+  dict for { root flops } $domains {
+    lappend chains {*}[snake $flops [dict get $shares $root]]
+  }
 }
 
 # Where a domain's own chains would grow too long, the chains take flops of several domains. Flops behind the
 # clock muxes then come first in each chain, since their clock arrives later in shift and the hop from them into
 # flops on the plain clock has no hold risk.
 set longest [tcl::mathfunc::max {*}[lmap chain $chains { llength $chain }]]
-if { $longest > $max_length } {
+if { $longest > $max_length && !$edge_mode } {
   set late {}
   dict for { root flops } $domains {
     set driven_by_port [llength [[$block findNet $root] getBTerms]]

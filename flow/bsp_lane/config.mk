@@ -20,6 +20,8 @@ export CORE_AREA    = 1.08 1.08 $(shell echo "$(LANE_WIDTH) - 1.08" | bc) $(shel
 export IO_CONSTRAINTS     = $(FLOW_DIR)pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)../scan_swap.tcl
 export SCAN_CHAINS        = 6
+# Chains start and end among the core flops, so that the views time every scan port against core_clk
+export SCAN_EDGE_CLOCK    = core_clk
 export SCAN_EXCLUDE       = *clock_mux* *reset_sync*
 export PDN_TCL            = $(FLOW_DIR)pdn.tcl
 
