@@ -95,7 +95,9 @@ if {$bsp_mode in {wide views}} {
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core_mean -max [expr {0.40 * $core_period}] $scan_inputs
-set_input_delay {*}$core_mean -min 0 $scan_inputs
+# At the top the scan inputs come from the south pins with no cell on the way, timed from the top's mean
+# arrival, which runs up to 60 ps ahead of the lane's flops at FF. The lane keeps that hold margin inside.
+set_input_delay {*}$core_mean -min -100 $scan_inputs
 set_output_delay {*}$core_mean -max [expr {0.40 * $core_period}] $scan_outputs
 set_output_delay {*}$core_mean -min 0 $scan_outputs
 
