@@ -78,7 +78,8 @@ if { $cells == 0 } {
 
 # Channels between lanes
 # Each lane is paired with its nearest neighbour to the east and to the north whose side overlaps its own.
-# A channel must be exactly as planned (never narrower, never over 8 um) and hold no cell.
+# A channel may not be wider than 8 um, nor narrower than the plan by more than one step of the placement
+# grid (0.054 um across, 0.27 um along the rows), and holds no cell.
 if { $level eq "top" } {
   set lanes {}
   foreach inst [$block getInsts] {
@@ -89,7 +90,7 @@ if { $level eq "top" } {
   if { [llength $lanes] != 8 } {
     row "lane instances" [llength $lanes] 8 FAIL
   }
-  set grid [expr { 1.0 / $units }]
+  set tolerance [expr { 1.0 / $units }]
   set channels 0
   foreach lane $lanes {
     set box [$lane getBBox]
@@ -134,7 +135,8 @@ if { $level eq "top" } {
         }
       }
       incr channels
-      set ok [expr { $gap >= $channel_plan - $grid && $gap <= 8.0 + $grid && $inside == 0 }]
+      set step [expr { $direction eq "east" ? 0.054 : 0.27 }]
+      set ok [expr { $gap >= $channel_plan - $step - $tolerance && $gap <= 8.0 + $tolerance && $inside == 0 }]
       row "channel [$lane getName] $direction [$other getName]" [format "%.3f um, %d cells" $gap $inside] \
         [format "%.1f um, 0 cells" $channel_plan] [expr { $ok ? "PASS" : "FAIL" }]
     }

@@ -14,7 +14,8 @@ export POST_CTS_TCL           = $(TOP_BACKEND_DIR)cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair, in ps like the constraints
-export SETUP_SLACK_MARGIN = 5
+# Detailed routing took up to 36 ps from the global route's setup slack inside the top, so repair keeps 30 ps.
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN  = 15
 
 # Routing

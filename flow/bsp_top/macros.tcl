@@ -47,15 +47,19 @@ foreach inst [$block getInsts] {
 }
 
 # Lanes: row r holds lane 2r in the east column and lane 2r+1 in the west column, rows from the north
+# The lane pitch is snapped down to the grid as a whole, so that every channel is the same and none is wider
+# than planned.
 set lane_width $::env(LANE_WIDTH)
 set lane_height $::env(LANE_HEIGHT)
-set west_column [expr { $strip_end + $channel }]
-set east_column [expr { $west_column + $lane_width + $channel }]
+set west_column [snap [expr { $strip_end + $channel }] 0.054]
+set east_column [expr { $west_column + [snap [expr { $lane_width + $channel }] 0.054] }]
+set north_row [snap [expr { $die_north - $::env(NORTH_MARGIN) - $lane_height }] 0.27]
+set row_pitch [snap [expr { $lane_height + $channel }] 0.27]
 foreach inst $lanes {
   regexp {(\d+)$} [$inst getName] -> lane
   set row [expr { $lane / 2 }]
   set x [expr { $lane % 2 == 0 ? $east_column : $west_column }]
-  set y [expr { $die_north - $::env(NORTH_MARGIN) - $lane_height - $row * ($lane_height + $channel) }]
+  set y [expr { $north_row - $row * $row_pitch }]
   place $inst $x $y R0
 }
 

@@ -16,9 +16,12 @@ set_io_pin_constraint -region left:[expr { $middle - 20 }]-[expr { $middle + 20 
 # East: lanes 0 to 7 from north to south. A lane's output pins sit at the south end of its east edge. An
 # east-column lane's group lies beside them, a west-column lane's group beside the channel below its row,
 # through which its wires come.
+# Rows stand on the grid as the macro placement puts them.
+set north_row [expr { floor(($die_north - $::env(NORTH_MARGIN) - $lane_height) / 0.27 + 1e-6) * 0.27 }]
+set row_pitch [expr { floor(($lane_height + $channel) / 0.27 + 1e-6) * 0.27 }]
 for { set lane 0 } { $lane < 8 } { incr lane } {
   set row [expr { $lane / 2 }]
-  set top [expr { $die_north - $::env(NORTH_MARGIN) - $row * ($lane_height + $channel) }]
+  set top [expr { $north_row + $lane_height - $row * $row_pitch }]
   if { $lane % 2 == 0 } {
     set region "[expr { $top - $lane_height + 1 }]-[expr { $top - $lane_height + 16 }]"
   } else {
