@@ -47,6 +47,8 @@ if {$bsp_mode eq "narrow"} {
 # Drive and load
 # The view mode leaves the clock pins undriven, because the abstract would count that driver into every arc.
 set_load 5 [all_outputs]
+# A west-column lane drives the top's wire through the channel below its row to the east edge.
+set_load 35 [get_ports {out_data[*] out_valid}]
 if {$bsp_mode eq "views"} {
     set driven [get_ports {core_rst_n sub_* tap_* ctl_* lane_rst_n scan_en scan_in[*] test_mode}]
 } else {

@@ -117,11 +117,14 @@ set idle_lane_clocks [expr {$bsp_mode eq "wide" ? "clk_a" : "lane_clk_*"}]
 set_false_path -from [get_clocks $idle_lane_clocks] -to $lane_ports
 
 # Scan, south
+# Outside shift the tester holds the scan inputs and ignores the scan outputs, so they keep 10% of the core
+# period there. The lanes' scan inputs carry 100 ps of hold delay inside the lane, which 40% would not leave.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_mean -max [expr {0.40 * $core_period}] $scan_inputs
+set scan_share [expr {$bsp_mode eq "shift" ? 0.40 : 0.10}]
+set_input_delay {*}$core_mean -max [expr {$scan_share * $core_period}] $scan_inputs
 set_input_delay {*}$core_mean -min 0 $scan_inputs
-set_output_delay {*}$core_mean -max [expr {0.40 * $core_period}] $scan_outputs
+set_output_delay {*}$core_mean -max [expr {$scan_share * $core_period}] $scan_outputs
 set_output_delay {*}$core_mean -min 0 $scan_outputs
 
 # Register port, north

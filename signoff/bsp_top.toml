@@ -83,8 +83,16 @@ output_pct = [0, 40]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+# Outside shift the scan ports are held by the tester.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["wide", "narrow"]
+input_pct = [0, 10]
+output_pct = [0, 10]
 
 # Scan
 [[inserted]]

@@ -1,12 +1,12 @@
 # Output port drivers, after global placement
-# Timing-driven placement sizes the port buffers for the 5 fF of the SDC, but a west-column lane drives
-# about 30 fF of the top's wire through the channel below its row. Every output keeps a BUFx4f, and
+# A west-column lane drives about 30 fF of the top's wire through the channel below its row, and its clock
+# and outputs both cross that channel within the output budget at the pin. Every output keeps a BUFx12f, and
 # out_valid loses its buffer so that its gate drives the pin, at the gate's strongest size. The placer
 # leaves its port buffers dont_touch, so they are released for the change and held again after it.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set port_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
+set port_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 
 proc port_driver { net } {
   foreach iterm [$net getITerms] {
