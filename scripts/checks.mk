@@ -122,3 +122,14 @@ area-report:
 	  if grep -q ' FAIL$$' $$result 2>/dev/null; then failed=1; fi; \
 	done; \
 	if [ $$failed = 0 ]; then echo "area report: PASS"; else echo "area report: FAIL"; exit 1; fi
+
+# ---------------------------------------------------------------------------------------------------------
+# The lane's supply points under the top's M7 straps, as TOML for the [power] table of signoff/bsp_lane.toml
+
+LANE_SOURCES_INSTANCE ?= u_lane1
+
+.PHONY: lane-sources
+lane-sources:
+	@TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb LANE_INSTANCE=$(LANE_SOURCES_INSTANCE) \
+	  $(call pnr_script,scripts/lane_sources.tcl,$(CHECKS)/lane_sources.log)
+	@sed -n '/^\[power\]/,$$p' $(CHECKS)/lane_sources.log
