@@ -9,6 +9,9 @@ export TOP_CONSTRAINTS = $(abspath $(TOP_BACKEND_DIR)../../constraints/bsp_top.s
 # The lane's own clock report gives the insertion behind each lane's core_clk pin.
 export LANE_CLOCKS            = $(LANE_VIEWS)/clocks.txt
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The builder spends skew on setup unless it is bounded, and the top's registers spread over 125 ps without
+# a bound. 40 ps leaves the rest of the 100 ps core budget to the lanes.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 40
 export PRE_CTS_TCL            = $(TOP_BACKEND_DIR)cts_tree.tcl
 export POST_CTS_TCL           = $(TOP_BACKEND_DIR)cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
