@@ -83,9 +83,11 @@ set_input_delay {*}$core_mean -max [expr {0.40 * $core_period}] [get_ports core_
 set_input_delay {*}$core_mean -min 0 [get_ports core_rst_n]
 
 # Upconverter output, east
+# The specification gives the upconverter 50% of the period at the top's pin. A west-column lane's clock and
+# outputs each cross about 150 um of channel on the way, so the lane keeps 10% of the period for that.
 set out_ports [get_ports {out_data[*] out_valid}]
 if {$bsp_mode in {wide views}} {
-    set_output_delay -clock lane_clk -max [expr {0.50 * $period(lane_clk)}] $out_ports
+    set_output_delay -clock lane_clk -max [expr {0.60 * $period(lane_clk)}] $out_ports
     set_output_delay -clock lane_clk -min 0 $out_ports
 } else {
     set out_share [expr {$bsp_mode eq "narrow" ? 0.50 : 0.40}]
