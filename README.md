@@ -122,4 +122,8 @@ The open items of the sign-off command stand in `signoff/pending`. Beyond them:
   The lag search's |Re| + |Im| measure can pick a neighbouring lag on narrow carriers (specification,
   "Lag search").
 
-RTL freeze is not declared yet.
+## RTL freeze
+
+The RTL is frozen at commit fdecbed, the last change to `rtl/` and `sim/`. The routed runs of both levels
+since then have asked for no RTL change. From here on, an RTL change needs a reason from a report, a review
+or a failing test, named in its commit message, and coverage stays in the landing checks.
