@@ -41,7 +41,7 @@ class Netlist:
         seen = set()
         while todo:
             current, inversions, depth = todo.pop()
-            if current in seen or depth > 8:
+            if current in seen or depth > 64:
                 continue
             seen.add(current)
             if current.startswith("scan_out["):
