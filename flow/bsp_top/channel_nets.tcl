@@ -23,3 +23,8 @@ foreach lane {0 2 4 6} {
     assign_ndr -ndr channel_wide -net [get_full_name [get_nets -of_objects [get_pins $pin]]]
   }
 }
+
+# The lane clock trunk runs the height of the lane rows.
+foreach net [get_nets -quiet lane_clock_trunk*] {
+  assign_ndr -ndr channel_clock -net [get_full_name $net]
+}

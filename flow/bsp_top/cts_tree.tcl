@@ -95,11 +95,11 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins off the root nets: [llength $::sram_clock_pins]"
 
 # Lane clock trunk
-# The lanes' flops sit about 170 ps behind their core_clk pins, so the pins must be reached fast and
-# alike, or the top's own registers are padded late to match them. The tree builder reached the far
-# lanes through up to 19 levels. Here a centre buffer feeds one buffer for each half of the die, and
-# these feed one buffer a lane at the strip's east edge, level with the lane's pin. An east lane's wire
-# crosses the 140 um channel, so it gets the strongest buffer and its west neighbour a weak one.
+# The lanes' flops sit about 150 ps behind their core_clk pins, so the pins must be reached fast and
+# alike, or the top's own registers are padded late to match them. The core mux stands at the strip's
+# east edge level with the middle of the lane rows, and one buffer there drives one buffer a lane at the
+# strip's east edge, level with the lane's pin. An east lane's wire crosses the 140 um channel, so it gets
+# the strongest buffer and its west neighbour a weak one.
 set mux_or [$block findInst u_core_clock_mux.u_or]
 $mux_or setDoNotTouch 0
 $mux_or swapMaster [$db findMaster OR3x4_ASAP7_75t_L]
@@ -119,22 +119,14 @@ proc trunk_buffer { cell pins x y name } {
 }
 
 set ::trunk_buffers {}
+set inputs {}
 foreach lane {0 1 2 3 4 5 6 7} {
   set cell [expr { $lane % 2 == 0 ? "BUFx24_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L" }]
-  set lane_driver($lane) [trunk_buffer $cell u_lane$lane/core_clk [expr { $trunk_x + 4.0 }] $pin_y($lane) \
-    lane_clock_lane$lane]
-}
-foreach half {0 1} {
-  set first [expr { 4 * $half }]
-  set inputs {}
-  for {set lane $first} {$lane < $first + 4} {incr lane} {
-    lappend inputs $lane_driver($lane)/A
-  }
-  set y [expr { ($pin_y($first) + $pin_y([expr { $first + 2 }])) / 2.0 }]
-  set half_driver($half) [trunk_buffer BUFx16f_ASAP7_75t_L $inputs $trunk_x $y lane_clock_half$half]
+  lappend inputs [trunk_buffer $cell u_lane$lane/core_clk [expr { $trunk_x + 4.0 }] $pin_y($lane) \
+    lane_clock_lane$lane]/A
 }
 set y [expr { ($pin_y(0) + $pin_y(6)) / 2.0 }]
-trunk_buffer BUFx24_ASAP7_75t_L [list $half_driver(0)/A $half_driver(1)/A] [expr { $trunk_x - 2.0 }] $y lane_clock_trunk
+trunk_buffer BUFx24_ASAP7_75t_L $inputs [expr { $trunk_x - 2.0 }] $y lane_clock_trunk
 
 # The trunk is held, so that the tree builder balances the rest against it and leaves it as it is.
 foreach name $::trunk_buffers {

@@ -136,3 +136,21 @@ foreach row [lsort -integer [array names lane_south]] {
   puts [format "Lane driver region row %d: x %.2f to %.2f, y %.2f to %.2f, %d cells" \
     $row $west $east $south $north $members]
 }
+
+# Core clock mux
+# The mux stands at the strip's east edge level with the middle of the lane rows, beside the lane clock
+# trunk, so that its weak OR drives a short net and the clock pins' buffers carry the long wire.
+set pin_offset [expr { double([[lindex [[[[lindex $lanes 0] getMaster] findMTerm core_clk] getMPins] 0] getBBox] yMin]) / $units }]
+set trunk_y [expr { ($lane_south(0) + $lane_south(3)) / 2.0 + $pin_offset }]
+set mux_region [odb::dbRegion_create $block core_clock_mux]
+$mux_region setRegionType INCLUSIVE
+odb::dbBox_create $mux_region [expr { round(($strip_end - 20.0) * $units) }] [expr { round(($trunk_y - 8.0) * $units) }] \
+  [expr { round(($strip_end - 10.0) * $units) }] [expr { round(($trunk_y + 8.0) * $units) }]
+set members 0
+foreach inst [$block getInsts] {
+  if { [string match u_core_clock_mux.* [$inst getName]] } {
+    $mux_region addInst $inst
+    incr members
+  }
+}
+puts [format "Core clock mux region: y %.2f to %.2f, %d cells" [expr { $trunk_y - 8.0 }] [expr { $trunk_y + 8.0 }] $members]
