@@ -9,11 +9,7 @@ export LANE_CONSTRAINTS = $(abspath $(BACKEND_DIR)../../constraints/bsp_lane.sdc
 export LAYER_PARASITICS_FILE = $(BACKEND_DIR)parasitics.tcl
 
 # Clock tree
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-                                BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-# The top balances its own registers against the lanes' flops within 100 ps, so the lane keeps its insertion
-# short and its range narrow. Unbounded, the builder spread the core flops over 41 ps.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 20
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL            = $(BACKEND_DIR)../cts_tree.tcl
 export POST_CTS_TCL           = $(BACKEND_DIR)../cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
