@@ -1,8 +1,8 @@
 # Nets across the channels
 # A west-column lane's clock and outputs reach the east edge through the channel below its row, and the
 # core clock, scan_en and test_mode reach each east-column lane across the same channel. No cell may
-# stand there, so these nets get wide wires. The two clocks get four times the width, which cuts their
-# delay and slew across the 140 um, and the rest twice the width and spacing.
+# stand there, so these nets get wide wires. The clocks, scan_en and test_mode get four times the width,
+# which cuts their delay and slew across the 140 um, and the outputs twice the width and spacing.
 set block [ord::get_db_block]
 if { [$block findNonDefaultRule channel_wide] eq "NULL" } {
   create_ndr -name channel_wide -width *2 -spacing *2
@@ -18,9 +18,8 @@ foreach lane {1 3 5 7} {
   }
 }
 foreach lane {0 2 4 6} {
-  assign_ndr -ndr channel_clock -net [get_full_name [get_nets -of_objects [get_pins u_lane$lane/core_clk]]]
-  foreach pin [list u_lane$lane/scan_en u_lane$lane/test_mode] {
-    assign_ndr -ndr channel_wide -net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  foreach pin [list u_lane$lane/core_clk u_lane$lane/scan_en u_lane$lane/test_mode] {
+    assign_ndr -ndr channel_clock -net [get_full_name [get_nets -of_objects [get_pins $pin]]]
   }
 }
 
