@@ -22,12 +22,13 @@ foreach port {core_clk lane_clk} {
 }
 
 # Port buffers
-# lane_rst_n meets the reset synchronizers, the mux branch clear and the gate at out_valid, and out_valid is
-# driven by that gate. Each port gets a buffer of its own, so that the top sees one cell at the pin. The
-# placement holds the gate at out_valid as dont_touch, so it is released for the insertion.
+# lane_rst_n meets the reset synchronizers, the mux branch clear and the gate at out_valid, ctl_narrow meets
+# the lane mux's two request synchronizers, and out_valid is driven by that gate. Each port gets a buffer of
+# its own, so that the top sees one cell at the pin. The placement holds the gate at out_valid as dont_touch,
+# so it is released for the insertion.
 set port_buffer BUFx12f_ASAP7_75t_L
 set units [$block getDbUnitsPerMicron]
-foreach port {lane_rst_n out_valid} {
+foreach port {lane_rst_n ctl_narrow out_valid} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   set held {}

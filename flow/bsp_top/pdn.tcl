@@ -14,8 +14,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 crosses the lanes' M6 supply pins every 10.8 um on each rail, so the drop along those pins stays small.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+# M7 crosses the lanes' M6 supply pins every 5.4 um on each rail, so the drop along those pins stays small.
+# At 10.8 um the lane's output drivers in its south-east corner dropped 4.5 mV on VSS, 10.7 um from the last
+# crossing.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 
 # Mesh
 # M8 and M9 carry nothing but power, and their sheet resistance is as high as the lower layers', so the
