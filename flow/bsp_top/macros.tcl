@@ -140,7 +140,8 @@ foreach row [lsort -integer [array names lane_south]] {
 # Core clock mux
 # The mux stands at the strip's east edge level with the middle of the lane rows, beside the lane clock
 # trunk, so that its weak OR drives a short net and the clock pins' buffers carry the long wire.
-set pin_offset [expr { double([[lindex [[[[lindex $lanes 0] getMaster] findMTerm core_clk] getMPins] 0] getBBox] yMin]) / $units }]
+set clock_mpin [lindex [[[[lindex $lanes 0] getMaster] findMTerm core_clk] getMPins] 0]
+set pin_offset [expr { double([[$clock_mpin getBBox] yMin]) / $units }]
 set trunk_y [expr { ($lane_south(0) + $lane_south(3)) / 2.0 + $pin_offset }]
 set mux_region [odb::dbRegion_create $block core_clock_mux]
 $mux_region setRegionType INCLUSIVE
