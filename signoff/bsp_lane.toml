@@ -144,150 +144,294 @@ model = ["sim/fakeregfile_128x64.sv"]
 # the top's floorplan.
 [power]
 sources.VDD = [
-  ["M6", 6.780, 1.977],
-  ["M6", 6.780, 7.377],
-  ["M6", 6.780, 12.777],
-  ["M6", 6.780, 18.177],
-  ["M6", 6.780, 23.577],
-  ["M6", 6.780, 28.977],
-  ["M6", 6.780, 34.377],
-  ["M6", 6.780, 39.777],
-  ["M6", 6.780, 45.177],
-  ["M6", 6.780, 50.577],
-  ["M6", 6.780, 55.977],
-  ["M6", 6.780, 61.377],
-  ["M6", 17.580, 1.977],
-  ["M6", 17.580, 7.377],
-  ["M6", 17.580, 12.777],
-  ["M6", 17.580, 18.177],
-  ["M6", 17.580, 23.577],
-  ["M6", 17.580, 28.977],
-  ["M6", 17.580, 34.377],
-  ["M6", 17.580, 39.777],
-  ["M6", 17.580, 45.177],
-  ["M6", 17.580, 50.577],
-  ["M6", 17.580, 55.977],
-  ["M6", 17.580, 61.377],
-  ["M6", 28.380, 1.977],
-  ["M6", 28.380, 7.377],
-  ["M6", 28.380, 12.777],
-  ["M6", 28.380, 18.177],
-  ["M6", 28.380, 23.577],
-  ["M6", 28.380, 28.977],
-  ["M6", 28.380, 34.377],
-  ["M6", 28.380, 39.777],
-  ["M6", 28.380, 45.177],
-  ["M6", 28.380, 50.577],
-  ["M6", 28.380, 55.977],
-  ["M6", 28.380, 61.377],
-  ["M6", 39.180, 1.977],
-  ["M6", 39.180, 7.377],
-  ["M6", 39.180, 12.777],
-  ["M6", 39.180, 18.177],
-  ["M6", 39.180, 23.577],
-  ["M6", 39.180, 28.977],
-  ["M6", 39.180, 34.377],
-  ["M6", 39.180, 39.777],
-  ["M6", 39.180, 45.177],
-  ["M6", 39.180, 50.577],
-  ["M6", 39.180, 55.977],
-  ["M6", 39.180, 61.377],
-  ["M6", 49.980, 1.977],
-  ["M6", 49.980, 7.377],
-  ["M6", 49.980, 12.777],
-  ["M6", 49.980, 18.177],
-  ["M6", 49.980, 23.577],
-  ["M6", 49.980, 28.977],
-  ["M6", 49.980, 34.377],
-  ["M6", 49.980, 39.777],
-  ["M6", 49.980, 45.177],
-  ["M6", 49.980, 50.577],
-  ["M6", 49.980, 55.977],
-  ["M6", 49.980, 61.377],
-  ["M6", 60.780, 1.977],
-  ["M6", 60.780, 7.377],
-  ["M6", 60.780, 12.777],
-  ["M6", 60.780, 18.177],
-  ["M6", 60.780, 23.577],
-  ["M6", 60.780, 28.977],
-  ["M6", 60.780, 34.377],
-  ["M6", 60.780, 39.777],
-  ["M6", 60.780, 45.177],
-  ["M6", 60.780, 50.577],
-  ["M6", 60.780, 55.977],
-  ["M6", 60.780, 61.377],
-  ["M6", 71.580, 1.977],
-  ["M6", 71.580, 7.377],
-  ["M6", 71.580, 12.777],
-  ["M6", 71.580, 18.177],
-  ["M6", 71.580, 23.577],
-  ["M6", 71.580, 28.977],
-  ["M6", 71.580, 34.377],
-  ["M6", 71.580, 39.777],
-  ["M6", 71.580, 45.177],
-  ["M6", 71.580, 50.577],
-  ["M6", 71.580, 55.977],
-  ["M6", 71.580, 61.377],
-  ["M6", 82.380, 1.977],
-  ["M6", 82.380, 7.377],
-  ["M6", 82.380, 12.777],
-  ["M6", 82.380, 18.177],
-  ["M6", 82.380, 23.577],
-  ["M6", 82.380, 28.977],
-  ["M6", 82.380, 34.377],
-  ["M6", 82.380, 39.777],
-  ["M6", 82.380, 45.177],
-  ["M6", 82.380, 50.577],
-  ["M6", 82.380, 55.977],
-  ["M6", 82.380, 61.377],
-  ["M6", 93.180, 1.977],
-  ["M6", 93.180, 7.377],
-  ["M6", 93.180, 12.777],
-  ["M6", 93.180, 18.177],
-  ["M6", 93.180, 23.577],
-  ["M6", 93.180, 28.977],
-  ["M6", 93.180, 34.377],
-  ["M6", 93.180, 39.777],
-  ["M6", 93.180, 45.177],
-  ["M6", 93.180, 50.577],
-  ["M6", 93.180, 55.977],
-  ["M6", 93.180, 61.377],
-  ["M6", 103.980, 1.977],
-  ["M6", 103.980, 7.377],
-  ["M6", 103.980, 12.777],
-  ["M6", 103.980, 18.177],
-  ["M6", 103.980, 23.577],
-  ["M6", 103.980, 28.977],
-  ["M6", 103.980, 34.377],
-  ["M6", 103.980, 39.777],
-  ["M6", 103.980, 45.177],
-  ["M6", 103.980, 50.577],
-  ["M6", 103.980, 55.977],
-  ["M6", 103.980, 61.377],
-  ["M6", 114.780, 1.977],
-  ["M6", 114.780, 7.377],
-  ["M6", 114.780, 12.777],
-  ["M6", 114.780, 18.177],
-  ["M6", 114.780, 23.577],
-  ["M6", 114.780, 28.977],
-  ["M6", 114.780, 34.377],
-  ["M6", 114.780, 39.777],
-  ["M6", 114.780, 45.177],
-  ["M6", 114.780, 50.577],
-  ["M6", 114.780, 55.977],
-  ["M6", 114.780, 61.377],
-  ["M6", 125.580, 1.977],
-  ["M6", 125.580, 7.377],
-  ["M6", 125.580, 12.777],
-  ["M6", 125.580, 18.177],
-  ["M6", 125.580, 23.577],
-  ["M6", 125.580, 28.977],
-  ["M6", 125.580, 34.377],
-  ["M6", 125.580, 39.777],
-  ["M6", 125.580, 45.177],
-  ["M6", 125.580, 50.577],
-  ["M6", 125.580, 55.977],
-  ["M6", 125.580, 61.377]
+  ["M6", 4.080, 1.977],
+  ["M6", 4.080, 7.377],
+  ["M6", 4.080, 12.777],
+  ["M6", 4.080, 18.177],
+  ["M6", 4.080, 23.577],
+  ["M6", 4.080, 28.977],
+  ["M6", 4.080, 34.377],
+  ["M6", 4.080, 39.777],
+  ["M6", 4.080, 45.177],
+  ["M6", 4.080, 50.577],
+  ["M6", 4.080, 55.977],
+  ["M6", 4.080, 61.377],
+  ["M6", 9.480, 1.977],
+  ["M6", 9.480, 7.377],
+  ["M6", 9.480, 12.777],
+  ["M6", 9.480, 18.177],
+  ["M6", 9.480, 23.577],
+  ["M6", 9.480, 28.977],
+  ["M6", 9.480, 34.377],
+  ["M6", 9.480, 39.777],
+  ["M6", 9.480, 45.177],
+  ["M6", 9.480, 50.577],
+  ["M6", 9.480, 55.977],
+  ["M6", 9.480, 61.377],
+  ["M6", 14.880, 1.977],
+  ["M6", 14.880, 7.377],
+  ["M6", 14.880, 12.777],
+  ["M6", 14.880, 18.177],
+  ["M6", 14.880, 23.577],
+  ["M6", 14.880, 28.977],
+  ["M6", 14.880, 34.377],
+  ["M6", 14.880, 39.777],
+  ["M6", 14.880, 45.177],
+  ["M6", 14.880, 50.577],
+  ["M6", 14.880, 55.977],
+  ["M6", 14.880, 61.377],
+  ["M6", 20.280, 1.977],
+  ["M6", 20.280, 7.377],
+  ["M6", 20.280, 12.777],
+  ["M6", 20.280, 18.177],
+  ["M6", 20.280, 23.577],
+  ["M6", 20.280, 28.977],
+  ["M6", 20.280, 34.377],
+  ["M6", 20.280, 39.777],
+  ["M6", 20.280, 45.177],
+  ["M6", 20.280, 50.577],
+  ["M6", 20.280, 55.977],
+  ["M6", 20.280, 61.377],
+  ["M6", 25.680, 1.977],
+  ["M6", 25.680, 7.377],
+  ["M6", 25.680, 12.777],
+  ["M6", 25.680, 18.177],
+  ["M6", 25.680, 23.577],
+  ["M6", 25.680, 28.977],
+  ["M6", 25.680, 34.377],
+  ["M6", 25.680, 39.777],
+  ["M6", 25.680, 45.177],
+  ["M6", 25.680, 50.577],
+  ["M6", 25.680, 55.977],
+  ["M6", 25.680, 61.377],
+  ["M6", 31.080, 1.977],
+  ["M6", 31.080, 7.377],
+  ["M6", 31.080, 12.777],
+  ["M6", 31.080, 18.177],
+  ["M6", 31.080, 23.577],
+  ["M6", 31.080, 28.977],
+  ["M6", 31.080, 34.377],
+  ["M6", 31.080, 39.777],
+  ["M6", 31.080, 45.177],
+  ["M6", 31.080, 50.577],
+  ["M6", 31.080, 55.977],
+  ["M6", 31.080, 61.377],
+  ["M6", 36.480, 1.977],
+  ["M6", 36.480, 7.377],
+  ["M6", 36.480, 12.777],
+  ["M6", 36.480, 18.177],
+  ["M6", 36.480, 23.577],
+  ["M6", 36.480, 28.977],
+  ["M6", 36.480, 34.377],
+  ["M6", 36.480, 39.777],
+  ["M6", 36.480, 45.177],
+  ["M6", 36.480, 50.577],
+  ["M6", 36.480, 55.977],
+  ["M6", 36.480, 61.377],
+  ["M6", 41.880, 1.977],
+  ["M6", 41.880, 7.377],
+  ["M6", 41.880, 12.777],
+  ["M6", 41.880, 18.177],
+  ["M6", 41.880, 23.577],
+  ["M6", 41.880, 28.977],
+  ["M6", 41.880, 34.377],
+  ["M6", 41.880, 39.777],
+  ["M6", 41.880, 45.177],
+  ["M6", 41.880, 50.577],
+  ["M6", 41.880, 55.977],
+  ["M6", 41.880, 61.377],
+  ["M6", 47.280, 1.977],
+  ["M6", 47.280, 7.377],
+  ["M6", 47.280, 12.777],
+  ["M6", 47.280, 18.177],
+  ["M6", 47.280, 23.577],
+  ["M6", 47.280, 28.977],
+  ["M6", 47.280, 34.377],
+  ["M6", 47.280, 39.777],
+  ["M6", 47.280, 45.177],
+  ["M6", 47.280, 50.577],
+  ["M6", 47.280, 55.977],
+  ["M6", 47.280, 61.377],
+  ["M6", 52.680, 1.977],
+  ["M6", 52.680, 7.377],
+  ["M6", 52.680, 12.777],
+  ["M6", 52.680, 18.177],
+  ["M6", 52.680, 23.577],
+  ["M6", 52.680, 28.977],
+  ["M6", 52.680, 34.377],
+  ["M6", 52.680, 39.777],
+  ["M6", 52.680, 45.177],
+  ["M6", 52.680, 50.577],
+  ["M6", 52.680, 55.977],
+  ["M6", 52.680, 61.377],
+  ["M6", 58.080, 1.977],
+  ["M6", 58.080, 7.377],
+  ["M6", 58.080, 12.777],
+  ["M6", 58.080, 18.177],
+  ["M6", 58.080, 23.577],
+  ["M6", 58.080, 28.977],
+  ["M6", 58.080, 34.377],
+  ["M6", 58.080, 39.777],
+  ["M6", 58.080, 45.177],
+  ["M6", 58.080, 50.577],
+  ["M6", 58.080, 55.977],
+  ["M6", 58.080, 61.377],
+  ["M6", 63.480, 1.977],
+  ["M6", 63.480, 7.377],
+  ["M6", 63.480, 12.777],
+  ["M6", 63.480, 18.177],
+  ["M6", 63.480, 23.577],
+  ["M6", 63.480, 28.977],
+  ["M6", 63.480, 34.377],
+  ["M6", 63.480, 39.777],
+  ["M6", 63.480, 45.177],
+  ["M6", 63.480, 50.577],
+  ["M6", 63.480, 55.977],
+  ["M6", 63.480, 61.377],
+  ["M6", 68.880, 1.977],
+  ["M6", 68.880, 7.377],
+  ["M6", 68.880, 12.777],
+  ["M6", 68.880, 18.177],
+  ["M6", 68.880, 23.577],
+  ["M6", 68.880, 28.977],
+  ["M6", 68.880, 34.377],
+  ["M6", 68.880, 39.777],
+  ["M6", 68.880, 45.177],
+  ["M6", 68.880, 50.577],
+  ["M6", 68.880, 55.977],
+  ["M6", 68.880, 61.377],
+  ["M6", 74.280, 1.977],
+  ["M6", 74.280, 7.377],
+  ["M6", 74.280, 12.777],
+  ["M6", 74.280, 18.177],
+  ["M6", 74.280, 23.577],
+  ["M6", 74.280, 28.977],
+  ["M6", 74.280, 34.377],
+  ["M6", 74.280, 39.777],
+  ["M6", 74.280, 45.177],
+  ["M6", 74.280, 50.577],
+  ["M6", 74.280, 55.977],
+  ["M6", 74.280, 61.377],
+  ["M6", 79.680, 1.977],
+  ["M6", 79.680, 7.377],
+  ["M6", 79.680, 12.777],
+  ["M6", 79.680, 18.177],
+  ["M6", 79.680, 23.577],
+  ["M6", 79.680, 28.977],
+  ["M6", 79.680, 34.377],
+  ["M6", 79.680, 39.777],
+  ["M6", 79.680, 45.177],
+  ["M6", 79.680, 50.577],
+  ["M6", 79.680, 55.977],
+  ["M6", 79.680, 61.377],
+  ["M6", 85.080, 1.977],
+  ["M6", 85.080, 7.377],
+  ["M6", 85.080, 12.777],
+  ["M6", 85.080, 18.177],
+  ["M6", 85.080, 23.577],
+  ["M6", 85.080, 28.977],
+  ["M6", 85.080, 34.377],
+  ["M6", 85.080, 39.777],
+  ["M6", 85.080, 45.177],
+  ["M6", 85.080, 50.577],
+  ["M6", 85.080, 55.977],
+  ["M6", 85.080, 61.377],
+  ["M6", 90.480, 1.977],
+  ["M6", 90.480, 7.377],
+  ["M6", 90.480, 12.777],
+  ["M6", 90.480, 18.177],
+  ["M6", 90.480, 23.577],
+  ["M6", 90.480, 28.977],
+  ["M6", 90.480, 34.377],
+  ["M6", 90.480, 39.777],
+  ["M6", 90.480, 45.177],
+  ["M6", 90.480, 50.577],
+  ["M6", 90.480, 55.977],
+  ["M6", 90.480, 61.377],
+  ["M6", 95.880, 1.977],
+  ["M6", 95.880, 7.377],
+  ["M6", 95.880, 12.777],
+  ["M6", 95.880, 18.177],
+  ["M6", 95.880, 23.577],
+  ["M6", 95.880, 28.977],
+  ["M6", 95.880, 34.377],
+  ["M6", 95.880, 39.777],
+  ["M6", 95.880, 45.177],
+  ["M6", 95.880, 50.577],
+  ["M6", 95.880, 55.977],
+  ["M6", 95.880, 61.377],
+  ["M6", 101.280, 1.977],
+  ["M6", 101.280, 7.377],
+  ["M6", 101.280, 12.777],
+  ["M6", 101.280, 18.177],
+  ["M6", 101.280, 23.577],
+  ["M6", 101.280, 28.977],
+  ["M6", 101.280, 34.377],
+  ["M6", 101.280, 39.777],
+  ["M6", 101.280, 45.177],
+  ["M6", 101.280, 50.577],
+  ["M6", 101.280, 55.977],
+  ["M6", 101.280, 61.377],
+  ["M6", 106.680, 1.977],
+  ["M6", 106.680, 7.377],
+  ["M6", 106.680, 12.777],
+  ["M6", 106.680, 18.177],
+  ["M6", 106.680, 23.577],
+  ["M6", 106.680, 28.977],
+  ["M6", 106.680, 34.377],
+  ["M6", 106.680, 39.777],
+  ["M6", 106.680, 45.177],
+  ["M6", 106.680, 50.577],
+  ["M6", 106.680, 55.977],
+  ["M6", 106.680, 61.377],
+  ["M6", 112.080, 1.977],
+  ["M6", 112.080, 7.377],
+  ["M6", 112.080, 12.777],
+  ["M6", 112.080, 18.177],
+  ["M6", 112.080, 23.577],
+  ["M6", 112.080, 28.977],
+  ["M6", 112.080, 34.377],
+  ["M6", 112.080, 39.777],
+  ["M6", 112.080, 45.177],
+  ["M6", 112.080, 50.577],
+  ["M6", 112.080, 55.977],
+  ["M6", 112.080, 61.377],
+  ["M6", 117.480, 1.977],
+  ["M6", 117.480, 7.377],
+  ["M6", 117.480, 12.777],
+  ["M6", 117.480, 18.177],
+  ["M6", 117.480, 23.577],
+  ["M6", 117.480, 28.977],
+  ["M6", 117.480, 34.377],
+  ["M6", 117.480, 39.777],
+  ["M6", 117.480, 45.177],
+  ["M6", 117.480, 50.577],
+  ["M6", 117.480, 55.977],
+  ["M6", 117.480, 61.377],
+  ["M6", 122.880, 1.977],
+  ["M6", 122.880, 7.377],
+  ["M6", 122.880, 12.777],
+  ["M6", 122.880, 18.177],
+  ["M6", 122.880, 23.577],
+  ["M6", 122.880, 28.977],
+  ["M6", 122.880, 34.377],
+  ["M6", 122.880, 39.777],
+  ["M6", 122.880, 45.177],
+  ["M6", 122.880, 50.577],
+  ["M6", 122.880, 55.977],
+  ["M6", 122.880, 61.377],
+  ["M6", 128.280, 1.977],
+  ["M6", 128.280, 7.377],
+  ["M6", 128.280, 12.777],
+  ["M6", 128.280, 18.177],
+  ["M6", 128.280, 23.577],
+  ["M6", 128.280, 28.977],
+  ["M6", 128.280, 34.377],
+  ["M6", 128.280, 39.777],
+  ["M6", 128.280, 45.177],
+  ["M6", 128.280, 50.577],
+  ["M6", 128.280, 55.977],
+  ["M6", 128.280, 61.377]
 ]
 sources.VSS = [
   ["M6", 1.380, 1.593],
@@ -302,6 +446,18 @@ sources.VSS = [
   ["M6", 1.380, 50.193],
   ["M6", 1.380, 55.593],
   ["M6", 1.380, 60.993],
+  ["M6", 6.780, 1.593],
+  ["M6", 6.780, 6.993],
+  ["M6", 6.780, 12.393],
+  ["M6", 6.780, 17.793],
+  ["M6", 6.780, 23.193],
+  ["M6", 6.780, 28.593],
+  ["M6", 6.780, 33.993],
+  ["M6", 6.780, 39.393],
+  ["M6", 6.780, 44.793],
+  ["M6", 6.780, 50.193],
+  ["M6", 6.780, 55.593],
+  ["M6", 6.780, 60.993],
   ["M6", 12.180, 1.593],
   ["M6", 12.180, 6.993],
   ["M6", 12.180, 12.393],
@@ -314,6 +470,18 @@ sources.VSS = [
   ["M6", 12.180, 50.193],
   ["M6", 12.180, 55.593],
   ["M6", 12.180, 60.993],
+  ["M6", 17.580, 1.593],
+  ["M6", 17.580, 6.993],
+  ["M6", 17.580, 12.393],
+  ["M6", 17.580, 17.793],
+  ["M6", 17.580, 23.193],
+  ["M6", 17.580, 28.593],
+  ["M6", 17.580, 33.993],
+  ["M6", 17.580, 39.393],
+  ["M6", 17.580, 44.793],
+  ["M6", 17.580, 50.193],
+  ["M6", 17.580, 55.593],
+  ["M6", 17.580, 60.993],
   ["M6", 22.980, 1.593],
   ["M6", 22.980, 6.993],
   ["M6", 22.980, 12.393],
@@ -326,6 +494,18 @@ sources.VSS = [
   ["M6", 22.980, 50.193],
   ["M6", 22.980, 55.593],
   ["M6", 22.980, 60.993],
+  ["M6", 28.380, 1.593],
+  ["M6", 28.380, 6.993],
+  ["M6", 28.380, 12.393],
+  ["M6", 28.380, 17.793],
+  ["M6", 28.380, 23.193],
+  ["M6", 28.380, 28.593],
+  ["M6", 28.380, 33.993],
+  ["M6", 28.380, 39.393],
+  ["M6", 28.380, 44.793],
+  ["M6", 28.380, 50.193],
+  ["M6", 28.380, 55.593],
+  ["M6", 28.380, 60.993],
   ["M6", 33.780, 1.593],
   ["M6", 33.780, 6.993],
   ["M6", 33.780, 12.393],
@@ -338,6 +518,18 @@ sources.VSS = [
   ["M6", 33.780, 50.193],
   ["M6", 33.780, 55.593],
   ["M6", 33.780, 60.993],
+  ["M6", 39.180, 1.593],
+  ["M6", 39.180, 6.993],
+  ["M6", 39.180, 12.393],
+  ["M6", 39.180, 17.793],
+  ["M6", 39.180, 23.193],
+  ["M6", 39.180, 28.593],
+  ["M6", 39.180, 33.993],
+  ["M6", 39.180, 39.393],
+  ["M6", 39.180, 44.793],
+  ["M6", 39.180, 50.193],
+  ["M6", 39.180, 55.593],
+  ["M6", 39.180, 60.993],
   ["M6", 44.580, 1.593],
   ["M6", 44.580, 6.993],
   ["M6", 44.580, 12.393],
@@ -350,6 +542,18 @@ sources.VSS = [
   ["M6", 44.580, 50.193],
   ["M6", 44.580, 55.593],
   ["M6", 44.580, 60.993],
+  ["M6", 49.980, 1.593],
+  ["M6", 49.980, 6.993],
+  ["M6", 49.980, 12.393],
+  ["M6", 49.980, 17.793],
+  ["M6", 49.980, 23.193],
+  ["M6", 49.980, 28.593],
+  ["M6", 49.980, 33.993],
+  ["M6", 49.980, 39.393],
+  ["M6", 49.980, 44.793],
+  ["M6", 49.980, 50.193],
+  ["M6", 49.980, 55.593],
+  ["M6", 49.980, 60.993],
   ["M6", 55.380, 1.593],
   ["M6", 55.380, 6.993],
   ["M6", 55.380, 12.393],
@@ -362,6 +566,18 @@ sources.VSS = [
   ["M6", 55.380, 50.193],
   ["M6", 55.380, 55.593],
   ["M6", 55.380, 60.993],
+  ["M6", 60.780, 1.593],
+  ["M6", 60.780, 6.993],
+  ["M6", 60.780, 12.393],
+  ["M6", 60.780, 17.793],
+  ["M6", 60.780, 23.193],
+  ["M6", 60.780, 28.593],
+  ["M6", 60.780, 33.993],
+  ["M6", 60.780, 39.393],
+  ["M6", 60.780, 44.793],
+  ["M6", 60.780, 50.193],
+  ["M6", 60.780, 55.593],
+  ["M6", 60.780, 60.993],
   ["M6", 66.180, 1.593],
   ["M6", 66.180, 6.993],
   ["M6", 66.180, 12.393],
@@ -374,6 +590,18 @@ sources.VSS = [
   ["M6", 66.180, 50.193],
   ["M6", 66.180, 55.593],
   ["M6", 66.180, 60.993],
+  ["M6", 71.580, 1.593],
+  ["M6", 71.580, 6.993],
+  ["M6", 71.580, 12.393],
+  ["M6", 71.580, 17.793],
+  ["M6", 71.580, 23.193],
+  ["M6", 71.580, 28.593],
+  ["M6", 71.580, 33.993],
+  ["M6", 71.580, 39.393],
+  ["M6", 71.580, 44.793],
+  ["M6", 71.580, 50.193],
+  ["M6", 71.580, 55.593],
+  ["M6", 71.580, 60.993],
   ["M6", 76.980, 1.593],
   ["M6", 76.980, 6.993],
   ["M6", 76.980, 12.393],
@@ -386,6 +614,18 @@ sources.VSS = [
   ["M6", 76.980, 50.193],
   ["M6", 76.980, 55.593],
   ["M6", 76.980, 60.993],
+  ["M6", 82.380, 1.593],
+  ["M6", 82.380, 6.993],
+  ["M6", 82.380, 12.393],
+  ["M6", 82.380, 17.793],
+  ["M6", 82.380, 23.193],
+  ["M6", 82.380, 28.593],
+  ["M6", 82.380, 33.993],
+  ["M6", 82.380, 39.393],
+  ["M6", 82.380, 44.793],
+  ["M6", 82.380, 50.193],
+  ["M6", 82.380, 55.593],
+  ["M6", 82.380, 60.993],
   ["M6", 87.780, 1.593],
   ["M6", 87.780, 6.993],
   ["M6", 87.780, 12.393],
@@ -398,6 +638,18 @@ sources.VSS = [
   ["M6", 87.780, 50.193],
   ["M6", 87.780, 55.593],
   ["M6", 87.780, 60.993],
+  ["M6", 93.180, 1.593],
+  ["M6", 93.180, 6.993],
+  ["M6", 93.180, 12.393],
+  ["M6", 93.180, 17.793],
+  ["M6", 93.180, 23.193],
+  ["M6", 93.180, 28.593],
+  ["M6", 93.180, 33.993],
+  ["M6", 93.180, 39.393],
+  ["M6", 93.180, 44.793],
+  ["M6", 93.180, 50.193],
+  ["M6", 93.180, 55.593],
+  ["M6", 93.180, 60.993],
   ["M6", 98.580, 1.593],
   ["M6", 98.580, 6.993],
   ["M6", 98.580, 12.393],
@@ -410,6 +662,18 @@ sources.VSS = [
   ["M6", 98.580, 50.193],
   ["M6", 98.580, 55.593],
   ["M6", 98.580, 60.993],
+  ["M6", 103.980, 1.593],
+  ["M6", 103.980, 6.993],
+  ["M6", 103.980, 12.393],
+  ["M6", 103.980, 17.793],
+  ["M6", 103.980, 23.193],
+  ["M6", 103.980, 28.593],
+  ["M6", 103.980, 33.993],
+  ["M6", 103.980, 39.393],
+  ["M6", 103.980, 44.793],
+  ["M6", 103.980, 50.193],
+  ["M6", 103.980, 55.593],
+  ["M6", 103.980, 60.993],
   ["M6", 109.380, 1.593],
   ["M6", 109.380, 6.993],
   ["M6", 109.380, 12.393],
@@ -422,6 +686,18 @@ sources.VSS = [
   ["M6", 109.380, 50.193],
   ["M6", 109.380, 55.593],
   ["M6", 109.380, 60.993],
+  ["M6", 114.780, 1.593],
+  ["M6", 114.780, 6.993],
+  ["M6", 114.780, 12.393],
+  ["M6", 114.780, 17.793],
+  ["M6", 114.780, 23.193],
+  ["M6", 114.780, 28.593],
+  ["M6", 114.780, 33.993],
+  ["M6", 114.780, 39.393],
+  ["M6", 114.780, 44.793],
+  ["M6", 114.780, 50.193],
+  ["M6", 114.780, 55.593],
+  ["M6", 114.780, 60.993],
   ["M6", 120.180, 1.593],
   ["M6", 120.180, 6.993],
   ["M6", 120.180, 12.393],
@@ -433,5 +709,17 @@ sources.VSS = [
   ["M6", 120.180, 44.793],
   ["M6", 120.180, 50.193],
   ["M6", 120.180, 55.593],
-  ["M6", 120.180, 60.993]
+  ["M6", 120.180, 60.993],
+  ["M6", 125.580, 1.593],
+  ["M6", 125.580, 6.993],
+  ["M6", 125.580, 12.393],
+  ["M6", 125.580, 17.793],
+  ["M6", 125.580, 23.193],
+  ["M6", 125.580, 28.593],
+  ["M6", 125.580, 33.993],
+  ["M6", 125.580, 39.393],
+  ["M6", 125.580, 44.793],
+  ["M6", 125.580, 50.193],
+  ["M6", 125.580, 55.593],
+  ["M6", 125.580, 60.993]
 ]
