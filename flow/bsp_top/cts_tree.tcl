@@ -128,11 +128,14 @@ foreach lane {0 1 2 3 4 5 6 7} {
 set y [expr { ($pin_y(0) + $pin_y(6)) / 2.0 }]
 trunk_buffer BUFx24_ASAP7_75t_L $inputs [expr { $trunk_x - 2.0 }] $y lane_clock_trunk
 
-# The trunk is held, so that the tree builder balances the rest against it and leaves it as it is.
+# The trunk is held, so that the tree builder balances the rest against it and leaves it as it is. Its nets
+# are marked as clock nets, so that the router keeps them on the clock layers, M4 and up. On M2 and M3 the
+# south-east lane's pin saw 145 ps of slew.
 foreach name $::trunk_buffers {
   set inst [$block findInst $name]
   $inst setDoNotTouch 1
   [[$inst findITerm Y] getNet] setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setSigType CLOCK
 }
 puts "Lane clock trunk: [llength $::trunk_buffers] buffers from [[[$mux_or findITerm Y] getNet] getName]"
 

@@ -35,12 +35,27 @@ foreach entry $::sram_clock_pins {
     error "No register leaf on [$root getName] for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
   }
   lassign $best distance leaf
-  $pin connect $leaf
+
+  # An SRAM's clock pin on a leaf arrived 50 to 80 ps after the registers beside it, so it takes the net one
+  # level up, ahead of the leaf's buffer.
+  foreach iterm [$leaf getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  foreach iterm [$parent getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr { abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]) }]
+    }
+  }
+  $pin connect $parent
   puts [format "SRAM clock %s/%s on %s, driver %.1f um away" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [$leaf getName] [expr { double($distance) / $units }]]
+    [[$pin getMTerm] getName] [$parent getName] [expr { double($distance) / $units }]]
 
   # The observation capture has few registers, some 20 to 90 um from its regfiles. A pin that far from its
-  # leaf gets a buffer of its own beside it, or the leaf's slew goes over the limit.
+  # driver gets a buffer of its own beside it, or the net's slew goes over the limit.
   if { $distance > 20 * $units } {
     set name [regsub -all {\W} "[[$pin getInst] getName]_[[$pin getMTerm] getName]" _]
     set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] \
