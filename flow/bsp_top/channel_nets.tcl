@@ -7,8 +7,10 @@ set block [ord::get_db_block]
 if { [$block findNonDefaultRule channel_wide] eq "NULL" } {
   create_ndr -name channel_wide -width *2 -spacing *2
 }
+# The router puts a net that ends at a lane pin on the signal layers, M2 and M3 included, whose wires have
+# twice the resistance of M4's, so those two get eight times their width.
 if { [$block findNonDefaultRule channel_clock] eq "NULL" } {
-  create_ndr -name channel_clock -width *4 -spacing *2
+  create_ndr -name channel_clock -width {M2:M3 *8 M4:M7 *4} -spacing *2
 }
 
 foreach lane {1 3 5 7} {
