@@ -17,7 +17,7 @@ ROUTE_WNS_FLOOR ?= -20
 
 # Clock tree
 $(BACKEND)/cts.stamp: $(BACKEND_PLACE) FORCE
-	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(BACKEND_SETTINGS) flow/cts_tree.tcl flow/cts.tcl flow/modes.tcl flow/slack.tcl,$(LAYOUT_DONT_USE))
+	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(BACKEND_SETTINGS) flow/cts_tree.tcl flow/clock_network.tcl flow/cts.tcl flow/modes.tcl flow/slack.tcl,$(LAYOUT_DONT_USE))
 
 $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND)/cts.stamp
 	@echo "clock tree of bsp_lane"
