@@ -153,7 +153,12 @@ if { $edge_mode } {
   # Every chain starts and ends in the domain of this clock port, so that the level's scan ports are timed
   # against it alone. The flops of the other domains are cut into as many pieces, west to east, and each
   # piece goes into the middle of one chain.
-  set edge_net [[$block findBTerm $::env(SCAN_EDGE_CLOCK)] getNet]
+  # A port, or an instance pin such as the output of a clock mux
+  if { [regexp {^(.+)/([^/]+)$} $::env(SCAN_EDGE_CLOCK) -> edge_inst edge_pin] } {
+    set edge_net [[[$block findInst $edge_inst] findITerm $edge_pin] getNet]
+  } else {
+    set edge_net [[$block findBTerm $::env(SCAN_EDGE_CLOCK)] getNet]
+  }
   set edge_flops {}
   set inner_flops {}
   dict for { root flops } $domains {

@@ -105,7 +105,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 # Signals into a lane end in the lane's own synchronizers, which its own configuration lists.
 [[crossing]]
 scheme = "other"
-from = ["lane_rst_n", "mode_narrow", "u_mode_ctrl.mode", "u_core_reset_sync.rst_out_n", "u_lane_port*.u_reset_sync.rst_out_n"]
+from = ["lane_rst_n", "mode_narrow", "u_lane_port*.ctl_narrow", "u_lane_port*.u_reset_sync.rst_out_n"]
 to = ["u_lane*"]
 reason = "they end in the lane's own synchronizers, which the lane's configuration lists and checks"
 

@@ -37,6 +37,8 @@ export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export IO_CONSTRAINTS      = $(FLOW_DIR)pins.tcl
 export SCAN_CHAINS         = 10
+# Chains start and end on the core clock, so that no scan port is timed from the observation clock
+export SCAN_EDGE_CLOCK     = u_core_clock_mux.u_or/Y
 export SCAN_EXCLUDE        = *clock_mux* *reset_sync*
 export PDN_TCL             = $(FLOW_DIR)pdn.tcl
 
