@@ -34,9 +34,15 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM supply pins on M4, reached from the strip's M5 straps
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo {2 2 2 2}
+# SRAM supply pins on M4
+# Each SRAM draws 4 mW through an 8.4 um wide array, about six times the strip's density, and one or two
+# strip straps on M5 crossed it, so the regfiles dropped 12.8 mV on VDD. Their own M5 straps every 1.08 um
+# reach every pin stripe many times and hand the current up to the strip's M6.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo {1 1 1 1}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid srams -layers {M2 M5}
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 # Lane supply pins on M6, reached from the M7 straps
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells bsp_lane
