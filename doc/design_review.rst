@@ -7,8 +7,8 @@ design work, by reviewers who had no part in it. Each finding below came
 with a case that fails on the plan as it then stood. The plan was fixed for
 every one of them, and no requirement was eased. Findings R1 to R14 are from
 that review. S1 to S5 are the cases of a second reading of the plan, each of
-which held and has been adopted. D1 to D6 are faults that later work found
-in the design. D1 to D5 changed it, and D6 stands open.
+which held and has been adopted. D1 to D7 are faults that later work found
+in the design, and each changed it.
 
 The covering runs are named as the testbench names them (``test=NAME``), as
 the gate-level checks of *Dronero-BSP specification*, section "Gate-level
@@ -109,11 +109,10 @@ so.
        run with ideal pins nor the top run with the abstract sees, so both
        pass with the rail at 2.1%.
      - serious
-     - M7 straps at 10.8 um pitch over the lanes, and the lane's drop is
-       analyzed with its sources only at the crossings.
-     - Lane sign-off IR run with those sources and the top's, with the sum
-       per rail. Not run, and the lane's feed points are not yet set in its
-       sign-off configuration.
+     - M7 straps over the lanes, now at 5.4 um pitch for each rail, and the
+       lane's drop is analyzed with its sources only at the crossings.
+     - The lane's sign-off IR run with those sources (run 007) and the
+       top's (run 008), with the sum per rail (``make ir-sum``).
    * - R10
      - A 110 ps lane core tree cannot meet the narrow-mode match, because
        the output domain is 100 um from ``core_clk`` and crossing, mux and
@@ -275,7 +274,21 @@ so.
        scan inputs then cross from ``clk_a``, ``clk_b`` and ``scan_clk``
        into ``lane_clk`` with no bound that can hold (-3,736 ps in shift).
      - serious
-     - Not fixed yet. The output-domain flops are to be stitched into the
-       middle of a chain, so that every chain starts and ends on the core
-       clock.
-     - Run 005, listed open.
+     - Every lane chain now starts and ends among the core flops, with the
+       127 output-domain flops in the middle of the six chains (flow
+       setting ``SCAN_EDGE_CLOCK``). The top's chains do the same on the
+       core mux output, so none ends in the observation domain.
+     - Runs 007 and 008 (the lane's views time every scan pin against
+       ``core_clk``; crossings and slack at the top), and the scan shift
+       simulation of both levels.
+   * - D7
+     - The lane's scan inputs come straight from the top's south pins,
+       launched from the top's mean arrival, while the lane's flops are
+       clocked up to 60 ps later at FF, so hold at the lane scan pins
+       missed by 50.9 ps (run 005). No cell can stand in the channels to
+       pad them.
+     - serious
+     - The lane's constraints give its scan inputs a hold margin of 100 ps
+       inside the lane, and outside shift the top holds its scan ports to
+       10% of the core period, because the tester holds them there.
+     - Run 008 (hold at FF at the lane scan pins).

@@ -1085,11 +1085,16 @@ Layers and grid
 
 Lanes route to M6 and the top to M7, and M8 and M9 carry only power. A lane
 has M1 and M2 rails and M5 and M6 straps at 5.4 um pitch, with its supply
-pins on M6 across its full width. The strip has the same rails and straps,
-and the SRAMs' supply pins on M4 are reached from its M5 straps. The top
-joins the lanes with M7 straps at 10.8 um pitch over the whole die and an
-M8/M9 mesh of 1.6 um straps at 21.6 um pitch. The top's supply pins are on
-M9.
+pins on M6 across its full width. Its M5 straps are centred across its core,
+so that the output drivers at its east edge lie between two pairs. The strip
+has the same rails and straps. Each SRAM has a grid of its own, M5 straps
+every 1.08 um that join its M4 supply pins, the rails beside it and the
+strip's M6, because an SRAM draws 4 mW through an array 8.4 um wide, about
+six times the strip's density. The top joins the lanes with M7 straps at
+5.4 um pitch for each rail over the whole die, and an M8/M9 mesh of 2 um
+straps, the widest M8 allows, at 10.8 um pitch for each rail. M8 and M9 carry
+nothing else, and their sheet resistance is no lower than that of the layers
+below. The top's supply pins are on M9.
 
 The static drop is limited to 2% of each rail in total, and the hierarchy
 shares it out because the drops add: 1.6% for the top and 0.4% inside a
@@ -1098,19 +1103,17 @@ lane. At 0.7 V (the typical corner, where the drop is analyzed) that is
 cross them, and a pin fed from both ends drops in proportion to the square
 of the distance between feeds. At 20 um between straps the pin alone drops
 about 1.4 mV, which neither a lane run with ideal pins nor a top run with the
-lane abstract sees. At 10.8 um it is 1.4 x (10.8 / 20)^2 = 0.41 mV, about
-15% of the lane's share.
+lane abstract sees. At 5.4 um it is 1.4 x (5.4 / 20)^2 = 0.10 mV.
 
-The top is fed at flip-chip bumps on M9, on a 43.2 um grid for each rail.
-That is twice the M9 mesh pitch of 21.6 um, so every bump lands on a strap of
-its own rail, and the VSS bumps sit 32.4 um east and 21.6 um north of the VDD
-bumps. Each bump feeds its strap at three points under its pad. The top's
-sign-off configuration lists these points.
+The top is fed at flip-chip bumps on M9, on a 43.2 um grid for each rail,
+four M9 strap pitches, so every bump lands on a strap of its own rail. The
+VSS bumps sit 16.2 um east and 21.6 um north of the VDD bumps. Each bump
+feeds its strap at three points under its pad. The top's sign-off
+configuration lists these points.
 
-The lane's sign-off configuration names no feed points yet, so the lane is
-fed over its whole M6 pins and its figure leaves out the drop along the pins
-(the 0.41 mV above). The lane's feed points must be set at the crossings
-before its figure counts against its share.
+The lane's sign-off configuration feeds the lane only at the crossings of
+the top's M7 straps with its M6 pins, at the places of a west-column lane.
+The points are written from the top's floorplan (``make lane-sources``).
 
 Every SRAM is counted at 4 mW. This figure is an estimate from an abstract
 model, so every IR figure that includes the SRAMs is an estimate too. On the
