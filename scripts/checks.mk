@@ -5,8 +5,8 @@ CHECKS := $(BUILD)/checks
 SIGNOFF_OUT := $(BUILD)/signoff
 newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
 
-.PHONY: checks flat-timing ir-sum area-report port-buffers
-checks: flat-timing ir-sum area-report port-buffers
+.PHONY: checks flat-timing ir-sum area-report port-buffers drc-unclipped
+checks: flat-timing ir-sum area-report port-buffers drc-unclipped
 
 # ---------------------------------------------------------------------------------------------------------
 # Flat timing
@@ -143,3 +143,16 @@ lane-sources:
 port-buffers:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/port_buffers.py $(TOP)/final/bsp_top.v $(LANE)/final/bsp_lane.v --clock lane_clk | tee $(CHECKS)/port_buffers.txt
+
+# ---------------------------------------------------------------------------------------------------------
+# The four DRC rules that the sign-off deck breaks only at its window edges, on the whole GDS of each level
+
+PYTHON_EXE ?= python3
+
+.PHONY: drc-unclipped
+drc-unclipped:
+	@mkdir -p $(CHECKS)
+	@for level in bsp_lane bsp_top; do \
+	  $(PYTHON_EXE) scripts/drc_unclipped.py $(BUILD)/$$level/final/$$level.gds --threads $(THREADS) \
+	    | tee $(CHECKS)/drc_unclipped_$$level.txt || exit 1; \
+	done
