@@ -10,7 +10,7 @@ if { [$block findNonDefaultRule channel_wide] eq "NULL" } {
 # The router puts a net that ends at a lane pin on the signal layers, M2 and M3 included, whose wires have
 # twice the resistance of M4's, so those two get eight times their width.
 if { [$block findNonDefaultRule channel_clock] eq "NULL" } {
-  create_ndr -name channel_clock -width {M2:M3 *8 M4:M7 *4} -spacing *2
+  create_ndr -name channel_clock -width {M2 0.144 M3 0.144 M4 0.096 M5 0.096 M6 0.128 M7 0.128} -spacing *2
 }
 
 foreach lane {1 3 5 7} {
