@@ -106,3 +106,14 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - 0
      - 31,066
      - 59.3%
+   * - 007
+     - e0b3343
+     - bsp_lane
+     - whole sign-off, SIGNOFF PASS
+     - +22.1 / +141.5
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 31,209
+     - 59.9%
