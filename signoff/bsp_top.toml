@@ -37,41 +37,46 @@ lib = { slow = "build/bsp_lane/views/bsp_lane_slow.lib", typical = "build/bsp_la
 
 # Power feed
 # Flip-chip bumps on a 43.2 um grid for each rail, four M9 strap pitches, so that every bump lands on an M9
-# strap of its own rail. The VSS bumps sit 16.2 um east and 21.6 um north of the VDD bumps, so that each rail
-# has two columns over the strip. A bump feeds its strap at three points 5.4 um apart, which lie under its
+# strap of its own rail. The VSS bumps sit 16.2 um east and 21.6 um north of the VDD bumps. Over the strip each
+# rail has a column every 21.6 um. A bump feeds its strap at three points 5.4 um apart, which lie under its
 # 16 um pad. The lists are written by scripts/bumps.py.
 [power]
 sources.VDD = [
-  ["M9", 22.68, 11.88], ["M9", 22.68, 17.28], ["M9", 22.68, 22.68], ["M9", 65.88, 11.88], ["M9", 65.88, 17.28], ["M9", 65.88, 22.68], ["M9", 109.08, 11.88], ["M9", 109.08, 17.28], ["M9", 109.08, 22.68], ["M9", 152.28, 11.88], ["M9", 152.28, 17.28], ["M9", 152.28, 22.68],
-  ["M9", 195.48, 11.88], ["M9", 195.48, 17.28], ["M9", 195.48, 22.68], ["M9", 238.68, 11.88], ["M9", 238.68, 17.28], ["M9", 238.68, 22.68], ["M9", 281.88, 11.88], ["M9", 281.88, 17.28], ["M9", 281.88, 22.68], ["M9", 325.08, 11.88], ["M9", 325.08, 17.28], ["M9", 325.08, 22.68],
-  ["M9", 22.68, 55.08], ["M9", 22.68, 60.48], ["M9", 22.68, 65.88], ["M9", 65.88, 55.08], ["M9", 65.88, 60.48], ["M9", 65.88, 65.88], ["M9", 109.08, 55.08], ["M9", 109.08, 60.48], ["M9", 109.08, 65.88], ["M9", 152.28, 55.08], ["M9", 152.28, 60.48], ["M9", 152.28, 65.88],
-  ["M9", 195.48, 55.08], ["M9", 195.48, 60.48], ["M9", 195.48, 65.88], ["M9", 238.68, 55.08], ["M9", 238.68, 60.48], ["M9", 238.68, 65.88], ["M9", 281.88, 55.08], ["M9", 281.88, 60.48], ["M9", 281.88, 65.88], ["M9", 325.08, 55.08], ["M9", 325.08, 60.48], ["M9", 325.08, 65.88],
-  ["M9", 22.68, 98.28], ["M9", 22.68, 103.68], ["M9", 22.68, 109.08], ["M9", 65.88, 98.28], ["M9", 65.88, 103.68], ["M9", 65.88, 109.08], ["M9", 109.08, 98.28], ["M9", 109.08, 103.68], ["M9", 109.08, 109.08], ["M9", 152.28, 98.28], ["M9", 152.28, 103.68], ["M9", 152.28, 109.08],
-  ["M9", 195.48, 98.28], ["M9", 195.48, 103.68], ["M9", 195.48, 109.08], ["M9", 238.68, 98.28], ["M9", 238.68, 103.68], ["M9", 238.68, 109.08], ["M9", 281.88, 98.28], ["M9", 281.88, 103.68], ["M9", 281.88, 109.08], ["M9", 325.08, 98.28], ["M9", 325.08, 103.68], ["M9", 325.08, 109.08],
-  ["M9", 22.68, 141.48], ["M9", 22.68, 146.88], ["M9", 22.68, 152.28], ["M9", 65.88, 141.48], ["M9", 65.88, 146.88], ["M9", 65.88, 152.28], ["M9", 109.08, 141.48], ["M9", 109.08, 146.88], ["M9", 109.08, 152.28], ["M9", 152.28, 141.48], ["M9", 152.28, 146.88], ["M9", 152.28, 152.28],
+  ["M9", 22.68, 11.88], ["M9", 22.68, 17.28], ["M9", 22.68, 22.68], ["M9", 44.28, 11.88], ["M9", 44.28, 17.28], ["M9", 44.28, 22.68], ["M9", 65.88, 11.88], ["M9", 65.88, 17.28], ["M9", 65.88, 22.68], ["M9", 109.08, 11.88], ["M9", 109.08, 17.28], ["M9", 109.08, 22.68],
+  ["M9", 152.28, 11.88], ["M9", 152.28, 17.28], ["M9", 152.28, 22.68], ["M9", 195.48, 11.88], ["M9", 195.48, 17.28], ["M9", 195.48, 22.68], ["M9", 238.68, 11.88], ["M9", 238.68, 17.28], ["M9", 238.68, 22.68], ["M9", 281.88, 11.88], ["M9", 281.88, 17.28], ["M9", 281.88, 22.68],
+  ["M9", 325.08, 11.88], ["M9", 325.08, 17.28], ["M9", 325.08, 22.68], ["M9", 22.68, 55.08], ["M9", 22.68, 60.48], ["M9", 22.68, 65.88], ["M9", 44.28, 55.08], ["M9", 44.28, 60.48], ["M9", 44.28, 65.88], ["M9", 65.88, 55.08], ["M9", 65.88, 60.48], ["M9", 65.88, 65.88],
+  ["M9", 109.08, 55.08], ["M9", 109.08, 60.48], ["M9", 109.08, 65.88], ["M9", 152.28, 55.08], ["M9", 152.28, 60.48], ["M9", 152.28, 65.88], ["M9", 195.48, 55.08], ["M9", 195.48, 60.48], ["M9", 195.48, 65.88], ["M9", 238.68, 55.08], ["M9", 238.68, 60.48], ["M9", 238.68, 65.88],
+  ["M9", 281.88, 55.08], ["M9", 281.88, 60.48], ["M9", 281.88, 65.88], ["M9", 325.08, 55.08], ["M9", 325.08, 60.48], ["M9", 325.08, 65.88], ["M9", 22.68, 98.28], ["M9", 22.68, 103.68], ["M9", 22.68, 109.08], ["M9", 44.28, 98.28], ["M9", 44.28, 103.68], ["M9", 44.28, 109.08],
+  ["M9", 65.88, 98.28], ["M9", 65.88, 103.68], ["M9", 65.88, 109.08], ["M9", 109.08, 98.28], ["M9", 109.08, 103.68], ["M9", 109.08, 109.08], ["M9", 152.28, 98.28], ["M9", 152.28, 103.68], ["M9", 152.28, 109.08], ["M9", 195.48, 98.28], ["M9", 195.48, 103.68], ["M9", 195.48, 109.08],
+  ["M9", 238.68, 98.28], ["M9", 238.68, 103.68], ["M9", 238.68, 109.08], ["M9", 281.88, 98.28], ["M9", 281.88, 103.68], ["M9", 281.88, 109.08], ["M9", 325.08, 98.28], ["M9", 325.08, 103.68], ["M9", 325.08, 109.08], ["M9", 22.68, 141.48], ["M9", 22.68, 146.88], ["M9", 22.68, 152.28],
+  ["M9", 44.28, 141.48], ["M9", 44.28, 146.88], ["M9", 44.28, 152.28], ["M9", 65.88, 141.48], ["M9", 65.88, 146.88], ["M9", 65.88, 152.28], ["M9", 109.08, 141.48], ["M9", 109.08, 146.88], ["M9", 109.08, 152.28], ["M9", 152.28, 141.48], ["M9", 152.28, 146.88], ["M9", 152.28, 152.28],
   ["M9", 195.48, 141.48], ["M9", 195.48, 146.88], ["M9", 195.48, 152.28], ["M9", 238.68, 141.48], ["M9", 238.68, 146.88], ["M9", 238.68, 152.28], ["M9", 281.88, 141.48], ["M9", 281.88, 146.88], ["M9", 281.88, 152.28], ["M9", 325.08, 141.48], ["M9", 325.08, 146.88], ["M9", 325.08, 152.28],
-  ["M9", 22.68, 184.68], ["M9", 22.68, 190.08], ["M9", 22.68, 195.48], ["M9", 65.88, 184.68], ["M9", 65.88, 190.08], ["M9", 65.88, 195.48], ["M9", 109.08, 184.68], ["M9", 109.08, 190.08], ["M9", 109.08, 195.48], ["M9", 152.28, 184.68], ["M9", 152.28, 190.08], ["M9", 152.28, 195.48],
-  ["M9", 195.48, 184.68], ["M9", 195.48, 190.08], ["M9", 195.48, 195.48], ["M9", 238.68, 184.68], ["M9", 238.68, 190.08], ["M9", 238.68, 195.48], ["M9", 281.88, 184.68], ["M9", 281.88, 190.08], ["M9", 281.88, 195.48], ["M9", 325.08, 184.68], ["M9", 325.08, 190.08], ["M9", 325.08, 195.48],
-  ["M9", 22.68, 227.88], ["M9", 22.68, 233.28], ["M9", 22.68, 238.68], ["M9", 65.88, 227.88], ["M9", 65.88, 233.28], ["M9", 65.88, 238.68], ["M9", 109.08, 227.88], ["M9", 109.08, 233.28], ["M9", 109.08, 238.68], ["M9", 152.28, 227.88], ["M9", 152.28, 233.28], ["M9", 152.28, 238.68],
-  ["M9", 195.48, 227.88], ["M9", 195.48, 233.28], ["M9", 195.48, 238.68], ["M9", 238.68, 227.88], ["M9", 238.68, 233.28], ["M9", 238.68, 238.68], ["M9", 281.88, 227.88], ["M9", 281.88, 233.28], ["M9", 281.88, 238.68], ["M9", 325.08, 227.88], ["M9", 325.08, 233.28], ["M9", 325.08, 238.68],
-  ["M9", 22.68, 271.08], ["M9", 22.68, 276.48], ["M9", 22.68, 281.88], ["M9", 65.88, 271.08], ["M9", 65.88, 276.48], ["M9", 65.88, 281.88], ["M9", 109.08, 271.08], ["M9", 109.08, 276.48], ["M9", 109.08, 281.88], ["M9", 152.28, 271.08], ["M9", 152.28, 276.48], ["M9", 152.28, 281.88],
-  ["M9", 195.48, 271.08], ["M9", 195.48, 276.48], ["M9", 195.48, 281.88], ["M9", 238.68, 271.08], ["M9", 238.68, 276.48], ["M9", 238.68, 281.88], ["M9", 281.88, 271.08], ["M9", 281.88, 276.48], ["M9", 281.88, 281.88], ["M9", 325.08, 271.08], ["M9", 325.08, 276.48], ["M9", 325.08, 281.88]
+  ["M9", 22.68, 184.68], ["M9", 22.68, 190.08], ["M9", 22.68, 195.48], ["M9", 44.28, 184.68], ["M9", 44.28, 190.08], ["M9", 44.28, 195.48], ["M9", 65.88, 184.68], ["M9", 65.88, 190.08], ["M9", 65.88, 195.48], ["M9", 109.08, 184.68], ["M9", 109.08, 190.08], ["M9", 109.08, 195.48],
+  ["M9", 152.28, 184.68], ["M9", 152.28, 190.08], ["M9", 152.28, 195.48], ["M9", 195.48, 184.68], ["M9", 195.48, 190.08], ["M9", 195.48, 195.48], ["M9", 238.68, 184.68], ["M9", 238.68, 190.08], ["M9", 238.68, 195.48], ["M9", 281.88, 184.68], ["M9", 281.88, 190.08], ["M9", 281.88, 195.48],
+  ["M9", 325.08, 184.68], ["M9", 325.08, 190.08], ["M9", 325.08, 195.48], ["M9", 22.68, 227.88], ["M9", 22.68, 233.28], ["M9", 22.68, 238.68], ["M9", 44.28, 227.88], ["M9", 44.28, 233.28], ["M9", 44.28, 238.68], ["M9", 65.88, 227.88], ["M9", 65.88, 233.28], ["M9", 65.88, 238.68],
+  ["M9", 109.08, 227.88], ["M9", 109.08, 233.28], ["M9", 109.08, 238.68], ["M9", 152.28, 227.88], ["M9", 152.28, 233.28], ["M9", 152.28, 238.68], ["M9", 195.48, 227.88], ["M9", 195.48, 233.28], ["M9", 195.48, 238.68], ["M9", 238.68, 227.88], ["M9", 238.68, 233.28], ["M9", 238.68, 238.68],
+  ["M9", 281.88, 227.88], ["M9", 281.88, 233.28], ["M9", 281.88, 238.68], ["M9", 325.08, 227.88], ["M9", 325.08, 233.28], ["M9", 325.08, 238.68], ["M9", 22.68, 271.08], ["M9", 22.68, 276.48], ["M9", 22.68, 281.88], ["M9", 44.28, 271.08], ["M9", 44.28, 276.48], ["M9", 44.28, 281.88],
+  ["M9", 65.88, 271.08], ["M9", 65.88, 276.48], ["M9", 65.88, 281.88], ["M9", 109.08, 271.08], ["M9", 109.08, 276.48], ["M9", 109.08, 281.88], ["M9", 152.28, 271.08], ["M9", 152.28, 276.48], ["M9", 152.28, 281.88], ["M9", 195.48, 271.08], ["M9", 195.48, 276.48], ["M9", 195.48, 281.88],
+  ["M9", 238.68, 271.08], ["M9", 238.68, 276.48], ["M9", 238.68, 281.88], ["M9", 281.88, 271.08], ["M9", 281.88, 276.48], ["M9", 281.88, 281.88], ["M9", 325.08, 271.08], ["M9", 325.08, 276.48], ["M9", 325.08, 281.88]
 ]
 sources.VSS = [
-  ["M9", 38.88, 33.48], ["M9", 38.88, 38.88], ["M9", 38.88, 44.28], ["M9", 82.08, 33.48], ["M9", 82.08, 38.88], ["M9", 82.08, 44.28], ["M9", 125.28, 33.48], ["M9", 125.28, 38.88], ["M9", 125.28, 44.28], ["M9", 168.48, 33.48], ["M9", 168.48, 38.88], ["M9", 168.48, 44.28],
-  ["M9", 211.68, 33.48], ["M9", 211.68, 38.88], ["M9", 211.68, 44.28], ["M9", 254.88, 33.48], ["M9", 254.88, 38.88], ["M9", 254.88, 44.28], ["M9", 298.08, 33.48], ["M9", 298.08, 38.88], ["M9", 298.08, 44.28], ["M9", 341.28, 33.48], ["M9", 341.28, 38.88], ["M9", 341.28, 44.28],
-  ["M9", 38.88, 76.68], ["M9", 38.88, 82.08], ["M9", 38.88, 87.48], ["M9", 82.08, 76.68], ["M9", 82.08, 82.08], ["M9", 82.08, 87.48], ["M9", 125.28, 76.68], ["M9", 125.28, 82.08], ["M9", 125.28, 87.48], ["M9", 168.48, 76.68], ["M9", 168.48, 82.08], ["M9", 168.48, 87.48],
+  ["M9", 17.28, 33.48], ["M9", 17.28, 38.88], ["M9", 17.28, 44.28], ["M9", 38.88, 33.48], ["M9", 38.88, 38.88], ["M9", 38.88, 44.28], ["M9", 60.48, 33.48], ["M9", 60.48, 38.88], ["M9", 60.48, 44.28], ["M9", 82.08, 33.48], ["M9", 82.08, 38.88], ["M9", 82.08, 44.28],
+  ["M9", 125.28, 33.48], ["M9", 125.28, 38.88], ["M9", 125.28, 44.28], ["M9", 168.48, 33.48], ["M9", 168.48, 38.88], ["M9", 168.48, 44.28], ["M9", 211.68, 33.48], ["M9", 211.68, 38.88], ["M9", 211.68, 44.28], ["M9", 254.88, 33.48], ["M9", 254.88, 38.88], ["M9", 254.88, 44.28],
+  ["M9", 298.08, 33.48], ["M9", 298.08, 38.88], ["M9", 298.08, 44.28], ["M9", 341.28, 33.48], ["M9", 341.28, 38.88], ["M9", 341.28, 44.28], ["M9", 17.28, 76.68], ["M9", 17.28, 82.08], ["M9", 17.28, 87.48], ["M9", 38.88, 76.68], ["M9", 38.88, 82.08], ["M9", 38.88, 87.48],
+  ["M9", 60.48, 76.68], ["M9", 60.48, 82.08], ["M9", 60.48, 87.48], ["M9", 82.08, 76.68], ["M9", 82.08, 82.08], ["M9", 82.08, 87.48], ["M9", 125.28, 76.68], ["M9", 125.28, 82.08], ["M9", 125.28, 87.48], ["M9", 168.48, 76.68], ["M9", 168.48, 82.08], ["M9", 168.48, 87.48],
   ["M9", 211.68, 76.68], ["M9", 211.68, 82.08], ["M9", 211.68, 87.48], ["M9", 254.88, 76.68], ["M9", 254.88, 82.08], ["M9", 254.88, 87.48], ["M9", 298.08, 76.68], ["M9", 298.08, 82.08], ["M9", 298.08, 87.48], ["M9", 341.28, 76.68], ["M9", 341.28, 82.08], ["M9", 341.28, 87.48],
-  ["M9", 38.88, 119.88], ["M9", 38.88, 125.28], ["M9", 38.88, 130.68], ["M9", 82.08, 119.88], ["M9", 82.08, 125.28], ["M9", 82.08, 130.68], ["M9", 125.28, 119.88], ["M9", 125.28, 125.28], ["M9", 125.28, 130.68], ["M9", 168.48, 119.88], ["M9", 168.48, 125.28], ["M9", 168.48, 130.68],
-  ["M9", 211.68, 119.88], ["M9", 211.68, 125.28], ["M9", 211.68, 130.68], ["M9", 254.88, 119.88], ["M9", 254.88, 125.28], ["M9", 254.88, 130.68], ["M9", 298.08, 119.88], ["M9", 298.08, 125.28], ["M9", 298.08, 130.68], ["M9", 341.28, 119.88], ["M9", 341.28, 125.28], ["M9", 341.28, 130.68],
-  ["M9", 38.88, 163.08], ["M9", 38.88, 168.48], ["M9", 38.88, 173.88], ["M9", 82.08, 163.08], ["M9", 82.08, 168.48], ["M9", 82.08, 173.88], ["M9", 125.28, 163.08], ["M9", 125.28, 168.48], ["M9", 125.28, 173.88], ["M9", 168.48, 163.08], ["M9", 168.48, 168.48], ["M9", 168.48, 173.88],
+  ["M9", 17.28, 119.88], ["M9", 17.28, 125.28], ["M9", 17.28, 130.68], ["M9", 38.88, 119.88], ["M9", 38.88, 125.28], ["M9", 38.88, 130.68], ["M9", 60.48, 119.88], ["M9", 60.48, 125.28], ["M9", 60.48, 130.68], ["M9", 82.08, 119.88], ["M9", 82.08, 125.28], ["M9", 82.08, 130.68],
+  ["M9", 125.28, 119.88], ["M9", 125.28, 125.28], ["M9", 125.28, 130.68], ["M9", 168.48, 119.88], ["M9", 168.48, 125.28], ["M9", 168.48, 130.68], ["M9", 211.68, 119.88], ["M9", 211.68, 125.28], ["M9", 211.68, 130.68], ["M9", 254.88, 119.88], ["M9", 254.88, 125.28], ["M9", 254.88, 130.68],
+  ["M9", 298.08, 119.88], ["M9", 298.08, 125.28], ["M9", 298.08, 130.68], ["M9", 341.28, 119.88], ["M9", 341.28, 125.28], ["M9", 341.28, 130.68], ["M9", 17.28, 163.08], ["M9", 17.28, 168.48], ["M9", 17.28, 173.88], ["M9", 38.88, 163.08], ["M9", 38.88, 168.48], ["M9", 38.88, 173.88],
+  ["M9", 60.48, 163.08], ["M9", 60.48, 168.48], ["M9", 60.48, 173.88], ["M9", 82.08, 163.08], ["M9", 82.08, 168.48], ["M9", 82.08, 173.88], ["M9", 125.28, 163.08], ["M9", 125.28, 168.48], ["M9", 125.28, 173.88], ["M9", 168.48, 163.08], ["M9", 168.48, 168.48], ["M9", 168.48, 173.88],
   ["M9", 211.68, 163.08], ["M9", 211.68, 168.48], ["M9", 211.68, 173.88], ["M9", 254.88, 163.08], ["M9", 254.88, 168.48], ["M9", 254.88, 173.88], ["M9", 298.08, 163.08], ["M9", 298.08, 168.48], ["M9", 298.08, 173.88], ["M9", 341.28, 163.08], ["M9", 341.28, 168.48], ["M9", 341.28, 173.88],
-  ["M9", 38.88, 206.28], ["M9", 38.88, 211.68], ["M9", 38.88, 217.08], ["M9", 82.08, 206.28], ["M9", 82.08, 211.68], ["M9", 82.08, 217.08], ["M9", 125.28, 206.28], ["M9", 125.28, 211.68], ["M9", 125.28, 217.08], ["M9", 168.48, 206.28], ["M9", 168.48, 211.68], ["M9", 168.48, 217.08],
-  ["M9", 211.68, 206.28], ["M9", 211.68, 211.68], ["M9", 211.68, 217.08], ["M9", 254.88, 206.28], ["M9", 254.88, 211.68], ["M9", 254.88, 217.08], ["M9", 298.08, 206.28], ["M9", 298.08, 211.68], ["M9", 298.08, 217.08], ["M9", 341.28, 206.28], ["M9", 341.28, 211.68], ["M9", 341.28, 217.08],
-  ["M9", 38.88, 249.48], ["M9", 38.88, 254.88], ["M9", 38.88, 260.28], ["M9", 82.08, 249.48], ["M9", 82.08, 254.88], ["M9", 82.08, 260.28], ["M9", 125.28, 249.48], ["M9", 125.28, 254.88], ["M9", 125.28, 260.28], ["M9", 168.48, 249.48], ["M9", 168.48, 254.88], ["M9", 168.48, 260.28],
+  ["M9", 17.28, 206.28], ["M9", 17.28, 211.68], ["M9", 17.28, 217.08], ["M9", 38.88, 206.28], ["M9", 38.88, 211.68], ["M9", 38.88, 217.08], ["M9", 60.48, 206.28], ["M9", 60.48, 211.68], ["M9", 60.48, 217.08], ["M9", 82.08, 206.28], ["M9", 82.08, 211.68], ["M9", 82.08, 217.08],
+  ["M9", 125.28, 206.28], ["M9", 125.28, 211.68], ["M9", 125.28, 217.08], ["M9", 168.48, 206.28], ["M9", 168.48, 211.68], ["M9", 168.48, 217.08], ["M9", 211.68, 206.28], ["M9", 211.68, 211.68], ["M9", 211.68, 217.08], ["M9", 254.88, 206.28], ["M9", 254.88, 211.68], ["M9", 254.88, 217.08],
+  ["M9", 298.08, 206.28], ["M9", 298.08, 211.68], ["M9", 298.08, 217.08], ["M9", 341.28, 206.28], ["M9", 341.28, 211.68], ["M9", 341.28, 217.08], ["M9", 17.28, 249.48], ["M9", 17.28, 254.88], ["M9", 17.28, 260.28], ["M9", 38.88, 249.48], ["M9", 38.88, 254.88], ["M9", 38.88, 260.28],
+  ["M9", 60.48, 249.48], ["M9", 60.48, 254.88], ["M9", 60.48, 260.28], ["M9", 82.08, 249.48], ["M9", 82.08, 254.88], ["M9", 82.08, 260.28], ["M9", 125.28, 249.48], ["M9", 125.28, 254.88], ["M9", 125.28, 260.28], ["M9", 168.48, 249.48], ["M9", 168.48, 254.88], ["M9", 168.48, 260.28],
   ["M9", 211.68, 249.48], ["M9", 211.68, 254.88], ["M9", 211.68, 260.28], ["M9", 254.88, 249.48], ["M9", 254.88, 254.88], ["M9", 254.88, 260.28], ["M9", 298.08, 249.48], ["M9", 298.08, 254.88], ["M9", 298.08, 260.28], ["M9", 341.28, 249.48], ["M9", 341.28, 254.88], ["M9", 341.28, 260.28],
-  ["M9", 38.88, 292.68], ["M9", 38.88, 298.08], ["M9", 82.08, 292.68], ["M9", 82.08, 298.08], ["M9", 125.28, 292.68], ["M9", 125.28, 298.08], ["M9", 168.48, 292.68], ["M9", 168.48, 298.08], ["M9", 211.68, 292.68], ["M9", 211.68, 298.08], ["M9", 254.88, 292.68], ["M9", 254.88, 298.08],
-  ["M9", 298.08, 292.68], ["M9", 298.08, 298.08], ["M9", 341.28, 292.68], ["M9", 341.28, 298.08]
+  ["M9", 17.28, 292.68], ["M9", 17.28, 298.08], ["M9", 38.88, 292.68], ["M9", 38.88, 298.08], ["M9", 60.48, 292.68], ["M9", 60.48, 298.08], ["M9", 82.08, 292.68], ["M9", 82.08, 298.08], ["M9", 125.28, 292.68], ["M9", 125.28, 298.08], ["M9", 168.48, 292.68], ["M9", 168.48, 298.08],
+  ["M9", 211.68, 292.68], ["M9", 211.68, 298.08], ["M9", 254.88, 292.68], ["M9", 254.88, 298.08], ["M9", 298.08, 292.68], ["M9", 298.08, 298.08], ["M9", 341.28, 292.68], ["M9", 341.28, 298.08]
 ]
 
 # Port budgets in shift and on the scan ports

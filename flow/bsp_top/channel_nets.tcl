@@ -1,16 +1,17 @@
 # Nets across the channels
 # A west-column lane's clock and outputs reach the east edge through the channel below its row, and the
 # core clock, scan_en and test_mode reach each east-column lane across the same channel. No cell may
-# stand there, so these nets get wide wires. The clocks, scan_en and test_mode get four times the width,
-# which cuts their delay and slew across the 140 um, and the outputs twice the width and spacing.
+# stand there, so these nets get wide wires. The clocks, scan_en and test_mode get about nine times the
+# minimum width, which cuts their delay and slew across the 140 um, and the outputs about five times.
 set block [ord::get_db_block]
+
+# Widths come from the layers' width tables, since the deck refuses an even multiple of the minimum width on
+# M4 to M7. M2 and M3, which the router still takes for nets that end at a lane pin, have no such rule.
 if { [$block findNonDefaultRule channel_wide] eq "NULL" } {
-  create_ndr -name channel_wide -width *2 -spacing *2
+  create_ndr -name channel_wide -width {M2 0.054 M3 0.054 M4 0.12 M5 0.12 M6 0.16 M7 0.16} -spacing *2
 }
-# The router puts a net that ends at a lane pin on the signal layers, M2 and M3 included, whose wires have
-# twice the resistance of M4's, so those two get eight times their width.
 if { [$block findNonDefaultRule channel_clock] eq "NULL" } {
-  create_ndr -name channel_clock -width {M2 0.144 M3 0.144 M4 0.096 M5 0.096 M6 0.128 M7 0.128} -spacing *2
+  create_ndr -name channel_clock -width {M2 0.162 M3 0.162 M4 0.216 M5 0.216 M6 0.288 M7 0.288} -spacing *2
 }
 
 foreach lane {1 3 5 7} {
