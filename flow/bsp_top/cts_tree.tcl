@@ -63,8 +63,10 @@ foreach bterm [$block getBTerms] {
        || [$bterm getName] in {clk_a clk_b scan_clk obs_clk} } {
     continue
   }
+  # A buffer that synthesis left at the pin is held too, or repair may take it out later.
   set loads [$net getITerms]
   if { [llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    [[lindex $loads 0] getInst] setDoNotTouch 1
     continue
   }
   set box [$bterm getBBox]
