@@ -1,17 +1,18 @@
 # Nets across the channels
 # A west-column lane's clock and outputs reach the east edge through the channel below its row, and the
 # core clock, scan_en and test_mode reach each east-column lane across the same channel. No cell may
-# stand there, so these nets get wide wires. The clocks, scan_en and test_mode get about nine times the
-# minimum width, which cuts their delay and slew across the 140 um, and the outputs about five times.
+# stand there, so these nets get wide wires, the clocks, scan_en and test_mode more than the outputs. That
+# cuts their delay and slew across the 140 um.
 set block [ord::get_db_block]
 
-# Widths come from the layers' width tables, since the deck refuses an even multiple of the minimum width on
-# M4 to M7. M2 and M3, which the router still takes for nets that end at a lane pin, have no such rule.
+# The deck refuses an even multiple of the minimum width on M4 to M7, so those layers take three times it or
+# none. M2 and M3, which the router still takes for nets that end at a lane pin, have no such rule. Wider
+# wires on M4 shorted to their neighbours at the crowded pins of the east edge.
 if { [$block findNonDefaultRule channel_wide] eq "NULL" } {
-  create_ndr -name channel_wide -width {M2 0.054 M3 0.054 M4 0.12 M5 0.12 M6 0.16 M7 0.16} -spacing *2
+  create_ndr -name channel_wide -width {M2 0.036 M3 0.036} -spacing *2
 }
 if { [$block findNonDefaultRule channel_clock] eq "NULL" } {
-  create_ndr -name channel_clock -width {M2 0.162 M3 0.162 M4 0.216 M5 0.216 M6 0.288 M7 0.288} -spacing *2
+  create_ndr -name channel_clock -width {M2 0.144 M3 0.144 M4 0.072 M5 0.072 M6 0.096 M7 0.096} -spacing *2
 }
 
 foreach lane {1 3 5 7} {
