@@ -1107,9 +1107,12 @@ lane abstract sees. At 5.4 um it is 1.4 x (5.4 / 20)^2 = 0.10 mV.
 
 The top is fed at flip-chip bumps on M9, on a 43.2 um grid for each rail,
 four M9 strap pitches, so every bump lands on a strap of its own rail. The
-VSS bumps sit 16.2 um east and 21.6 um north of the VDD bumps. Each bump
-feeds its strap at three points under its pad. The top's sign-off
-configuration lists these points.
+VSS bumps sit 16.2 um east and 21.6 um north of the VDD bumps. Over the
+strip, whose SRAMs and logic draw about 2.4 W/mm2, each rail has a column of
+bumps every 21.6 um, which leaves 5.6 um between 16 um pads. With one VSS
+column there, VSS dropped 2.5%. Each bump feeds its strap at three points
+under its pad. The top's sign-off configuration lists these points, which
+``scripts/bumps.py`` writes.
 
 The lane's sign-off configuration feeds the lane only at the crossings of
 the top's M7 straps with its M6 pins, at the places of a west-column lane.
