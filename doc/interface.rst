@@ -210,6 +210,13 @@ Port timing
    * - ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``
      - all
      - 2 ns maximum delay, from the stable window of the handshake.
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 40% of the ``scan_clk`` period each way, against the mean clock
+       arrival.
+   * - ``scan_in``, ``scan_out``
+     - wide, narrow
+     - 10% of the core period each way. The tester holds them outside shift.
 
 Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF.
 
@@ -223,7 +230,11 @@ its south edge.
 
 The subband, tap bus and control inputs except ``ctl_narrow`` go straight
 into registers without reset, and every output leaves from a register,
-``out_valid`` through one AND gate. At the top, each lane's tap bus,
+``out_valid`` through one AND gate. ``ctl_narrow``, ``lane_rst_n`` and
+``out_valid`` have a buffer at the pin, and every output a ``BUFx12f``, sized
+for 35 fF of the top's channel wire. The lane's scan inputs carry 100 ps of
+hold delay inside the lane, and its outputs keep 10% of the ``lane_clk``
+period for the channel, so the lane's own budget at ``out_*`` is 60%. At the top, each lane's tap bus,
 controls, ``sub_valid`` and core reset come from its own port registers
 (``u_lane_port0`` to ``u_lane_port7``) at the strip's east edge, and its
 status outputs are registered there before any logic. ``sub_data`` comes from
