@@ -231,7 +231,7 @@ its south edge.
 The subband, tap bus and control inputs except ``ctl_narrow`` go straight
 into registers without reset, and every output leaves from a register,
 ``out_valid`` through one AND gate. ``ctl_narrow``, ``lane_rst_n`` and
-``out_valid`` have a buffer at the pin, and every output a ``BUFx12f``, sized
+``out_valid`` have a buffer at the pin, and ``out_data`` a ``BUFx12f`` a bit, sized
 for 35 fF of the top's channel wire. The lane's scan inputs carry 100 ps of
 hold delay inside the lane, and its outputs keep 10% of the ``lane_clk``
 period for the channel, so the lane's own budget at ``out_*`` is 60%. At the top, each lane's tap bus,
