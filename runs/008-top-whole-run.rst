@@ -6,7 +6,11 @@ corner, ended
 
 ::
 
-  @VERDICT@
+  SIGNOFF FAIL bsp_top (not signed off): 18 passed; failed: crossings, ir, drc, slack, clocks, sdc,
+  constrained, exceptions, levels, record; open: rtl, electrical
+
+Every check under ``failed`` failed only on its row of signoff/pending, written for run 005, under which
+nothing failed any more. Those rows are gone. What stays open is ``electrical`` and ``rtl``.
 
 .. image:: 008-top-route.png
 
@@ -31,13 +35,14 @@ next routed layout.
 
 ::
 
-  PASS  slack        every mode and corner met
+  slack        setup +31.4 ps wide, +124.0 narrow, +313.0 shift at SS; hold +13.6 ps at FF
   OPEN  electrical   slew/wide/SS: u_lane4/test_mode 0.3652 ns (at most 0.319), u_lane0/test_mode 0.3194 ns
                      port_buffers: 368 ports meet logic with no buffer or pad between
-  PASS  ir           VDD 1.129 %, VSS 1.332 % (at most 1.6)
-  PASS  lvs          7 of 7 items passed
-  PASS  crossings, equiv, gatesim, power, routing, grid, macros, bench, coverage, mutants
-  @MORE@
+  ir           drop/VDD 1.1287 % (at most 1.6), 7.9 mV at load_slew6828 (59.319, 157.41)
+               drop/VSS 1.332 % (at most 1.6), 9.32 mV at lane_clock_lane13581 (58.779, 231.66)
+  drc          deck: ran 258 rules on 224 of the die's 1116 windows, no marker beyond the stock rules
+  OPEN  rtl          registers: 104 of 9295 registers' next states differ from the RTL: u_dft.a_im[3][0] ...
+  PASS  lvs, crossings, equiv, gatesim, power, routing, grid, macros, bench, coverage, mutants, levels
 
 .. list-table::
    :header-rows: 1
@@ -47,10 +52,13 @@ next routed layout.
      - run 008
    * - setup wide, worst (ps)
      - -40.6
-     - @SETUP@
+     - +31.4
    * - hold, worst at FF (ps)
      - -50.9
-     - @HOLD@
+     - +13.6
+   * - DRC beyond the stock rules
+     - GCUT.AUX.1, M2.A.1, M4.W.5 in the windows that ran
+     - none in 224 windows
    * - IR drop VDD / VSS
      - 3.71% / 6.52%
      - 1.13% / 1.33%
@@ -66,6 +74,12 @@ next routed layout.
    * - channels (um)
      - 7.85 to 8.09
      - 7.81 to 7.97
+
+The earlier windowed runs put GCUT.AUX.1, M2.A.1 and M4.W.5 markers only on window edges, where a window
+cuts a gate from its gate cut or leaves a short piece of wire. On an earlier layout of this session, 40
+windows ran and every marker of the three rules lay on a window edge, and a flat check of the uncut strip
+found no gate cut without its gate among 804,824 shapes. We keep ``make drc-unclipped``, which holds those rules on the whole
+GDS of each level, beside the deck.
 
 Our own checks on the routed netlists of runs 007 and 008: the scan shift through all 58 chains with every
 clock running, the four-state reset in both modes and the switching simulation (four switches, 1,100

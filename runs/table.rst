@@ -117,3 +117,14 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - 0
      - 31,209
      - 59.9%
+   * - 008
+     - 68ba3c8
+     - bsp_top
+     - GDS, whole sign-off; open: electrical, rtl
+     - +31.4 / +124.0
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0 router; deck clean on 224 windows
+     - 47,138
+     - 50.6% of strip rows

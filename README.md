@@ -11,19 +11,19 @@ hardened once and placed eight times.
 
 ![Routed top, eight lanes east of the strip with the top's logic and memories](runs/008-top-route.png)
 
-**The block is not signed off.** The lane signs off (SIGNOFF PASS, run 007). The top meets setup and hold in
-every mode and corner and passes its crossings, gate-level and power checks on its routed layout (run 008),
-but it misses slew at two lane test pins and our own clock insertion and skew targets, and its `rtl`,
-`drc` and `port_buffers` items stand open (see Open below). Each figure names the run that made it, and
+**The block is not signed off.** The lane signs off (SIGNOFF PASS, run 007). The top's whole run (run 008)
+passes every check but `electrical` and `rtl`: slew at two lane test pins misses, `port_buffers` cannot see
+the lane's own pin buffers, and `rtl` reports 104 DFT registers. Our own clock insertion and skew targets
+and flat hold at one scan output miss too (see Open below). Each figure names the run that made it, and
 `runs/table.rst` gives the commit of each run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, wide mode | 1.2 GHz at SS | lane setup +22.1 ps; top met (sign-off); flat across the hierarchy +28.0 ps | runs 007, 008, `make flat-timing` |
-| Core clock, narrow mode | 960 MHz at SS | lane +141.5 ps; top met; flat +133.9 ps | runs 007, 008 |
-| Hold at FF | 0 ps, 10 ps uncertainty | lane +12.8 ps; top met (sign-off); flat -12.5 ps at the top's `scan_out[5]` | runs 007, 008 |
+| Core clock, wide mode | 1.2 GHz at SS | lane setup +22.1 ps; top +31.4 ps; flat across the hierarchy +28.0 ps | runs 007, 008, `make flat-timing` |
+| Core clock, narrow mode | 960 MHz at SS | lane +141.5 ps; top +124.0 ps; flat +133.9 ps | runs 007, 008 |
+| Hold at FF | 0 ps, 10 ps uncertainty | lane +12.8 ps; top +13.6 ps; flat -12.5 ps at the top's `scan_out[5]` | runs 007, 008 |
 | Lane output samples per 1,000 lane clocks | at least 1,000 | 1,000 | bench `test=workload` |
 | NLMS iteration at four taps | at most 20 core cycles | 16 | bench `test=workload` |
 | Insertion, top pin to top flops and SRAMs | 350 ps | 276 to 363 ps | run 008, `make clocks-top` |
@@ -38,7 +38,7 @@ but it misses slew at two lane test pins and our own clock insertion and skew ta
 | Scan chains | at most 1,000 flops | lane 857 to 865, top 884 to 892 | `make scan-sim-lane scan-sim-top` |
 | Coverage | 90% of lines and branches | top bench 99.1% lines, 97.9% branches; lane 100% and 99.1% | sign-off `coverage`, landing checks at 6f9de12, run 007 |
 | Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 17 of 20; lane 26 of 30, 19 of 20 | sign-off `mutants`, landing checks at 6f9de12, run 007 |
-| Cells | planned 27,000 a lane, 18,000 top | 28,342 a lane at `TAPS` = 5, 39,920 top | runs 000, 007 |
+| Cells | planned 27,000 a lane, 18,000 top | 28,342 a lane at `TAPS` = 5, 39,530 top; 265,493 placed over all levels | runs 007, 008 |
 
 SRAM timing and power rest on typical-only views and on 4 mW for each active SRAM, taken from an abstract
 model, so every SRAM path figure and the IR figures are estimates.
@@ -92,8 +92,12 @@ simulation and equivalence tools, their versions and which step each runs are li
 - Constraints of both levels in the three modes; early sign-off passes on both levels.
 - The lane signs off: its whole sign-off run gives SIGNOFF PASS in all three modes at every corner (run 007).
 - The top routed to GDS with the eight lanes merged; its whole sign-off run passes setup and hold in every
-  mode and corner, static IR drop (1.13% VDD, 1.33% VSS), crossings, equivalence, the bench on the final
-  netlist, power, routing and the grid (run 008).
+  mode and corner (+31.4 ps wide at SS, +13.6 ps at FF), static IR drop (1.13% VDD, 1.33% VSS), DRC on the
+  deck's 224 windows, LVS, crossings, equivalence, clocks, constraints and exceptions, the bench on the
+  final netlist, power, routing, the grid and the lane's level (run 008).
+- Besides the sign-off deck, four DRC rules that its windows can break at their edges (GCUT.AUX.1, M2.A.1,
+  M3.A.1, M4.W.5; seen in earlier windowed runs only on window edges) are held on the uncut GDS of both
+  levels (`make drc-unclipped`).
 - The project's own checks ran on the routed netlists of runs 007 and 008 and pass, but for clock
   insertion and skew and flat hold: the IR sum of both levels (1.47% VDD, 1.68% VSS), the scan shift through all 58 chains with every clock
   running, the four-state reset in both modes, the switching simulation (wide, narrow and wide with a lane
@@ -120,9 +124,6 @@ without a colon. In short:
 - Sign-off `port_buffers` counts the 368 ports that join a lane pin as unbuffered, because it does not look
   inside the lane's view. Each meets one buffer at the lane's own pin (`make port-buffers`). Listed as a
   fault of the check.
-- Sign-off `drc` cuts the top into 10 um windows, and where a window edge falls between a gate and its site
-  edge, or across a wire, it reports GCUT.AUX.1, M2.A.1 and M4.W.5 that the uncut layout does not have
-  (`make drc-unclipped` passes on both levels). @DRCTEXT@ Listed as a fault of the check.
 - The equivalence check of the placed lane in the landing checks gives no answer within its budget; the
   lane's sign-off run proves the routed lane against its synthesized netlist and the RTL.
 - The specification's limits name `lane_clk` in the narrow and shift modes too, while the requirements run
