@@ -912,9 +912,13 @@ The design has full scan with clock gating and 58 chains of at most 1,000
 flops, each inside one level. Chains 0 to 9 (``scan_in[9:0]``) are the top's
 own, and lane k's six chains are ``scan_in[10+6k+5:10+6k]``, with the same
 bits of ``scan_out``. The first synthesis put about 5,200 flops in a lane and
-8,900 at the top, so a lane needs six chains and the top ten, one of which
-holds the observation domain. The chains as stitched on the placements of
-run 002 are:
+8,900 at the top, so a lane needs six chains and the top ten. Every chain
+starts and ends on its level's core clock (the lane's ``core_clk`` pin, the
+top's core mux output), and the flops of the other domain are cut into one
+piece a chain, stitched into its middle. The views of the lane then time
+every scan pin against ``core_clk``, and no scan port of the top is timed
+from the observation clock. The chains as stitched on the placements of runs
+007 and 008 are:
 
 .. list-table::
    :header-rows: 1
@@ -926,20 +930,21 @@ run 002 are:
      - Domains
    * - ``bsp_lane``
      - 6
-     - 862 to 864
-     - 5,182 flops, 5,055 on ``core_clk`` and 127 behind the lane mux.
-       Chains hold both domains, the flops behind the mux first, because
-       the core domain alone would need chains of more than 1,000.
+     - 857 to 865
+     - 5,182 flops, 5,055 on ``core_clk`` and 127 behind the lane mux, about
+       21 of those in the middle of each chain.
    * - ``bsp_top``
      - 10
-     - 72 to 982
-     - 8,904 flops, 8,832 of the core domain in nine chains of 976 to 982
-       and 72 of the observation domain in one chain.
+     - 884 to 892
+     - 8,912 flops, 8,840 of the core domain and 72 of the observation
+       domain, about seven in the middle of each chain.
 
-The top's nine core chains have room for 168 more flops in all, so any
-larger growth of the top needs another chain and another pair of pins. Every
-functional clock gate is the kit's ICG with its test enable on ``scan_en``.
-In shift mode every mux passes ``scan_clk``.
+The lane's scan inputs come straight from the top's south pins, with no cell
+in the channels, and are launched from the top's mean clock arrival, which
+runs ahead of the lane's flops. The lane's constraints give them 100 ps of
+hold margin inside the lane. Every functional clock gate is the kit's ICG
+with its test enable on ``scan_en``. In shift mode every mux passes
+``scan_clk``.
 
 The RTL drives the scan outputs low, and the layout flow swaps the flops for
 scan flops after the floorplan and stitches the chains by location after a
