@@ -749,16 +749,23 @@ lane's output domain sits near its east edge, across the lane from its
 141 ps with LVT cells. In narrow mode the lane's output domain runs on the
 core clock, so its mux and tree delay from the ``core_clk`` pin must equal
 the lane's core tree within 20 ps. ``clk_a``, ``clk_b`` and ``rst_n`` enter
-at the middle of the west edge, beside the top mux. SRAM clock pins are taken
-off the macro tree and hung on the register tree. The lane's LEF and timing
+at the middle of the west edge. The top mux stands at the strip's east edge,
+level with the middle of the lane rows, so that the pin buffers carry the
+long wire and the mux's OR drives a short one. Beside it one trunk buffer
+drives one buffer a lane at the strip's east edge, level with the lane's
+pin, and the east lanes' clock wires cross the channel at three times the
+minimum width on M4 to M7. SRAM clock pins are taken off the macro tree and
+hung one level above their nearest register leaf. The lane's LEF and timing
 views carry its clock insertion, so that the top tree can balance to it.
 
-The lane's tree at commit 7d89be1, built on the placement of run 002, stands
-at 180 ps with 8 ps of spread, and in narrow mode the output domain matches
-the core tree within 5 ps. That is 40 ps over the lane's target, which would
-put the lane flops at about 380 ps from the top pin, still well inside the
-595 ps limit. The top's tree is not built yet, so the core skew across the
-levels and the insertion per mode (the clock note) are not measured.
+Measured on the routed layouts (runs 007 and 008, wide mode, SS), the lane's
+tree takes 155 to 198 ps with 12 ps of spread, and in narrow mode the output
+domain matches the core tree within 5 ps. The lane pins arrive at 176 to
+240 ps, the lane flops at 331 to 437 ps and the top's flops and SRAM pins at
+276 to 363 ps, so the core skew is 161 ps (106 ps between the middles). The
+lane pins are later and wider apart than the budget, because the east lanes'
+wires cross 150 um of channel with no cell on the way, and the top's tree
+balances its own registers against the lanes' flops.
 
 In the switching simulation no pulse at a mux output may be shorter than half
 the faster input's period (416.7 ps at the core and lane muxes, 833.3 ps at
