@@ -102,7 +102,7 @@ simulation and equivalence tools, their versions and which step each runs are li
   insertion and skew and flat hold: the IR sum of both levels (1.47% VDD, 1.68% VSS), the scan shift through all 58 chains with every clock
   running, the four-state reset in both modes, the switching simulation (wide, narrow and wide with a lane
   clock stopped high and a lane reset in mid-traffic), the port buffers behind the lane pins, the four DRC
-  rules that the windowed deck breaks at its edges, utilization, channels and SLVT share. Each was seen to
+  rules that the windowed deck can break at its edges, utilization, channels and SLVT share. Each was seen to
   fail once on a bad input.
 
 ## Open
