@@ -51,7 +51,7 @@ The test command, which `.ci/run` calls on every landing, is
 
 It runs the sign-off command on the design, the testbench, coverage and mutants, places the lane, proves
 its placed netlist equal to the RTL (or reports the listed no-answer, see Open), runs the early sign-off of both levels and holds the placed lane to
-its floorplan and scan targets. It took 41 minutes on four threads on a clean clone at commit 6f9de12.
+its floorplan and scan targets. It took 43 minutes on four threads on a clean clone at commit 199ff35.
 
     make signoff
 
