@@ -38,3 +38,8 @@ uncertainty_ns = [0.010, 0.025]
 name = "*"
 period_ns = 0.8333
 uncertainty_ns = [0.010, 0.025]
+
+# Outline at 62% utilization, about 2:1, with a 1.08 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 8450

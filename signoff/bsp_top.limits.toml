@@ -92,3 +92,8 @@ max = 20
 [[goal]]
 figure = "bench_lane_samples_per_kcycle"
 min = 1000
+
+# Outline with every lane at 62% utilization and 8 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 104000
