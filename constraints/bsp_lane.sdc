@@ -20,6 +20,8 @@ set core_clock [dict get {wide core_clk narrow core_clk shift scan_clk views cor
 set period($core_clock) [dict get {wide 833.3 narrow 1041.6 shift 10000.0 views 833.3} $bsp_mode]
 set period(lane_clk) 833.3
 create_clock -name $core_clock -period $period($core_clock) [get_ports core_clk]
+# lane_clk is created in every mode. The upconverter keeps it running in narrow and shift too, where it
+# still clocks the lane mux's own request synchronizer and clock gate on its branch.
 create_clock -name lane_clk -period $period(lane_clk) [get_ports lane_clk]
 
 foreach clock [array names period] {

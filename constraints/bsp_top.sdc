@@ -26,6 +26,8 @@ create_clock -name clk_a -period $period(clk_a) [get_ports clk_a]
 create_clock -name clk_b -period $period(clk_b) [get_ports clk_b]
 create_clock -name scan_clk -period $period(scan_clk) [get_ports scan_clk]
 create_clock -name obs_clk -period $period(obs_clk) [get_ports obs_clk]
+# The lane clocks exist in every mode. The upconverter keeps them running in narrow and shift too, where
+# each still clocks its lane mux's own request synchronizer and clock gate.
 for {set lane 0} {$lane < 8} {incr lane} {
     set period(lane_clk_$lane) 833.3
     create_clock -name lane_clk_$lane -period 833.3 [get_ports "lane_clk\[$lane\]"]

@@ -126,8 +126,6 @@ without a colon. In short:
   fault of the check.
 - The equivalence check of the placed lane in the landing checks gives no answer within its budget; the
   lane's sign-off run proves the routed lane against its synthesized netlist and the RTL.
-- The specification's limits name `lane_clk` in the narrow and shift modes too, while the requirements run
-  the lane clocks in wide mode only.
 - The trim holds the level within 0.1 dB with bench seeds 1, 2, 4 and 5; seed 3 gives 0.108 dB on lane 6.
   The lag search's |Re| + |Im| measure can pick a neighbouring lag on narrow carriers (specification,
   "Lag search").
