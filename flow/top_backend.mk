@@ -68,7 +68,7 @@ $(TOP_FINAL)/bsp_top.def: $(TOP_BACKEND_RESULTS)/5_route.odb $(LANE_GDS)
 	@cp $(TOP_BACKEND_RESULTS)/6_final.spef $(TOP_FINAL)/bsp_top.spef
 	@cp $(TOP_BACKEND_RESULTS)/6_final.def $@
 
-# Core clock insertion on the extracted layout, in both functional modes at SS
+# Core clock insertion and skew on the extracted layout, in both functional modes at SS and FF
 $(TOP_FINAL)/clocks.txt: $(TOP_FINAL)/bsp_top.def flow/bsp_top/report_clocks.tcl flow/bsp_top/clock_report.tcl $(TOP_SDC)
 	@ODB=$(TOP_BACKEND_RESULTS)/6_final.odb SPEF=$(TOP_FINAL)/bsp_top.spef TOP_CONSTRAINTS=$(TOP_SDC) \
 	  LANE_CLOCKS=$(TOP_LANE_VIEWS)/clocks.txt \
@@ -77,6 +77,7 @@ $(TOP_FINAL)/clocks.txt: $(TOP_FINAL)/bsp_top.def flow/bsp_top/report_clocks.tcl
 	  FAST_LIB_FILES='$(FAST_LIBS) $(MACRO_LIBS) $(TOP_LANE_VIEWS)/bsp_lane_fast.lib' \
 	  $(call pnr_script,flow/bsp_top/report_clocks.tcl,$(TOP_BACKEND)/clocks.log)
 	@grep -E '^(clocks|final)' $(TOP_BACKEND)/clocks.log | tee $@
+	@grep -q 'clocks final PASS' $@ && ! grep -q 'clocks final FAIL' $@
 
 # Picture of the routed top
 $(TOP_FINAL)/bsp_top.png: $(TOP_FINAL)/bsp_top.def scripts/picture.tcl

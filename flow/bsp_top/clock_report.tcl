@@ -1,7 +1,8 @@
-# Core clock insertion at SS by group of sinks: top registers, SRAM clock pins and lane clock pins
+# Core clock insertion and skew by group of sinks, in both functional modes at SS and FF
 # The core mux's own flops run on the pin clocks ahead of the mux and are left out. A lane's flops follow
-# its pin by the insertion that the lane's own clock report gives at SS (LANE_CLOCKS, when it is there).
-# The line "core" then spans the top's registers, the SRAMs and every lane flop.
+# its pin by the insertion that the lane's own clock report gives (LANE_CLOCKS, when it is there).
+# Arrivals are nominal, the middle of the early and late arrival, so that the 5% derates that the timing
+# checks apply are left out; the derated range, earliest early to latest late, is given beside it.
 
 proc pin_arrivals { scene clock pins } {
   set times {}
@@ -14,24 +15,30 @@ proc pin_arrivals { scene clock pins } {
   return $times
 }
 
+proc nominal { pair } {
+  return [expr { ([lindex $pair 0] + [lindex $pair 1]) / 2.0 }]
+}
+
 proc arrival_range { times } {
   if { [llength $times] == 0 } {
     return "none"
   }
-  set earliest [tcl::mathfunc::min {*}[lmap pair $times { lindex $pair 0 }]]
-  set latest [tcl::mathfunc::max {*}[lmap pair $times { lindex $pair 1 }]]
-  set middles [lmap pair $times { expr { ([lindex $pair 0] + [lindex $pair 1]) / 2.0 } }]
+  set middles [lmap pair $times { nominal $pair }]
   set mean [expr { [tcl::mathop::+ {*}$middles] / [llength $middles] }]
-  return [format "%d pins, %.1f to %.1f ps, mean %.1f ps" [llength $times] $earliest $latest $mean]
+  return [format "%d pins, %.1f to %.1f ps, mean %.1f ps, derated %.1f to %.1f ps" [llength $times] \
+    [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] $mean \
+    [tcl::mathfunc::min {*}[lmap pair $times { lindex $pair 0 }]] \
+    [tcl::mathfunc::max {*}[lmap pair $times { lindex $pair 1 }]]]
 }
 
-proc lane_insertion { mode } {
+# Insertion inside the lane: derated low and high, and the nominal low and high from its mean and spread
+proc lane_insertion { mode corner } {
   if { ![info exists ::env(LANE_CLOCKS)] || ![file exists $::env(LANE_CLOCKS)] } {
     return {}
   }
   set file [open $::env(LANE_CLOCKS)]
   foreach line [split [read $file] "\n"] {
-    if { [regexp "^clocks $mode slow core_clk \\S+: .* insertion (\\S+) to (\\S+) ps, mean (\\S+) ps, spread (\\S+) ps" \
+    if { [regexp "^clocks $mode $corner core_clk \\S+: .* insertion (\\S+) to (\\S+) ps, mean (\\S+) ps, spread (\\S+) ps" \
            $line -> low high mean spread] } {
       lappend lows $low
       lappend highs $high
@@ -47,7 +54,9 @@ proc lane_insertion { mode } {
 }
 
 proc report_core_clock { stage } {
-  foreach {mode scene clock} {wide slow clk_a narrow narrow_slow clk_b} {
+  set ::clock_figures {}
+  foreach {mode corner scene clock} {wide slow slow clk_a wide fast fast clk_a
+                                     narrow slow narrow_slow clk_b narrow fast narrow_fast clk_b} {
     set_mode $mode
     set registers {}
     set srams {}
@@ -55,7 +64,9 @@ proc report_core_clock { stage } {
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
       set cell [get_cells -of_objects $pin]
       if { [get_property $cell ref_name] eq "bsp_lane" } {
-        lappend lanes $pin
+        if { [get_property $pin lib_pin_name] eq "core_clk" } {
+          lappend lanes $pin
+        }
       } elseif { ![get_property $cell is_macro] && ![string match u_core_clock_mux.* [get_full_name $cell]] } {
         lappend registers $pin
       }
@@ -67,37 +78,66 @@ proc report_core_clock { stage } {
         }
       }
     }
+    set lanes [get_pins [lsort -dictionary [lmap pin $lanes { get_full_name $pin }]]]
 
     set times [dict create]
+    set tag "$stage $mode $corner $clock"
     foreach {group pins} [list registers $registers srams $srams lanes $lanes] {
       dict set times $group [pin_arrivals $scene $clock $pins]
-      puts "clocks $stage $mode $clock $group: [arrival_range [dict get $times $group]]"
+      puts "clocks $tag $group: [arrival_range [dict get $times $group]]"
     }
 
-    # Skew is given twice: from the earliest early to the latest late arrival, and between the middles
-    # of early and late, which leaves out the 5% derates.
-    set inside [lane_insertion $mode]
-    if { [llength $inside] == 4 } {
-      lassign $inside low_inside high_inside first_middle last_middle
-      set flops {}
-      set middles {}
-      foreach pair [dict get $times lanes] {
-        lassign $pair early late
-        lappend flops [list [expr { $early + $low_inside }] [expr { $late + $high_inside }]]
-        set middle [expr { ($early + $late) / 2.0 }]
-        lappend middles [expr { $middle + $first_middle }] [expr { $middle + $last_middle }]
-      }
-      set all [concat [dict get $times registers] [dict get $times srams] $flops]
-      foreach pair [concat [dict get $times registers] [dict get $times srams]] {
-        lappend middles [expr { ([lindex $pair 0] + [lindex $pair 1]) / 2.0 }]
-      }
-      set low [tcl::mathfunc::min {*}[lmap pair $all { lindex $pair 0 }]]
-      set high [tcl::mathfunc::max {*}[lmap pair $all { lindex $pair 1 }]]
-      set spread [expr { [tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles] }]
-      puts [format "clocks %s %s %s lane flops: %s" $stage $mode $clock [arrival_range $flops]]
-      puts [format "clocks %s %s %s core: %.1f to %.1f ps, skew %.1f ps, skew of the middles %.1f ps" \
-        $stage $mode $clock $low $high [expr { $high - $low }] $spread]
+    # Lane pins one by one, with their slew
+    set pin_middles {}
+    set slews {}
+    if { [llength $lanes] != [llength [dict get $times lanes]] } {
+      error "clock report: [llength $lanes] lane pins, [llength [dict get $times lanes]] with an arrival of $clock"
     }
+    foreach pin $lanes pair [dict get $times lanes] {
+      with_output_to_variable text [list report_slews -scenes $scene -digits 2 $pin]
+      if { ![regexp {\^ \S+:(\S+)} $text -> slew] } {
+        error "clock report: no rising slew at [get_full_name $pin] in $scene"
+      }
+      lappend pin_middles [nominal $pair]
+      lappend slews $slew
+      puts [format "clocks %s lane pin %s: %.1f ps, slew %.1f ps" $tag [get_full_name $pin] [nominal $pair] $slew]
+    }
+    if { [llength $pin_middles] > 0 } {
+      set match [expr { [tcl::mathfunc::max {*}$pin_middles] - [tcl::mathfunc::min {*}$pin_middles] }]
+      set slew_spread [expr { [tcl::mathfunc::max {*}$slews] - [tcl::mathfunc::min {*}$slews] }]
+      puts [format "clocks %s lane pins: matched within %.1f ps, slews within %.1f ps" $tag $match $slew_spread]
+      dict set ::clock_figures $mode $corner match $match
+      dict set ::clock_figures $mode $corner slews $slew_spread
+    }
+
+    # Lane flops and the core clock over all sinks
+    set inside [lane_insertion $mode $corner]
+    if { [llength $inside] != 4 } {
+      continue
+    }
+    lassign $inside low_inside high_inside first_middle last_middle
+    set flops {}
+    set flop_middles {}
+    foreach pair [dict get $times lanes] {
+      lassign $pair early late
+      lappend flops [list [expr { $early + $low_inside }] [expr { $late + $high_inside }]]
+      lappend flop_middles [expr { [nominal $pair] + $first_middle }] [expr { [nominal $pair] + $last_middle }]
+    }
+    set top [concat [dict get $times registers] [dict get $times srams]]
+    set top_middles [lmap pair $top { nominal $pair }]
+    set middles [concat $top_middles $flop_middles]
+    set all [concat $top $flops]
+    set skew [expr { [tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles] }]
+    set derated [expr { [tcl::mathfunc::max {*}[lmap pair $all { lindex $pair 1 }]] \
+                        - [tcl::mathfunc::min {*}[lmap pair $all { lindex $pair 0 }]] }]
+    puts [format "clocks %s lane flops: %.1f to %.1f ps, derated %.1f to %.1f ps" $tag \
+      [tcl::mathfunc::min {*}$flop_middles] [tcl::mathfunc::max {*}$flop_middles] \
+      [tcl::mathfunc::min {*}[lmap pair $flops { lindex $pair 0 }]] [tcl::mathfunc::max {*}[lmap pair $flops { lindex $pair 1 }]]]
+    puts [format "clocks %s core: skew %.1f ps, derated spread %.1f ps" $tag $skew $derated]
+    dict set ::clock_figures $mode $corner top_low [tcl::mathfunc::min {*}$top_middles]
+    dict set ::clock_figures $mode $corner top_high [tcl::mathfunc::max {*}$top_middles]
+    dict set ::clock_figures $mode $corner lane_high [tcl::mathfunc::max {*}$flop_middles]
+    dict set ::clock_figures $mode $corner skew $skew
   }
   set_mode wide
 }
