@@ -106,7 +106,7 @@ synth-top: $(TOP_NETLIST)
 # Floorplan and placement of the lane
 
 LANE_FLOORPLAN_FILES := flow/bsp_lane/config.mk flow/bsp_lane/outline.mk flow/bsp_lane/pins.tcl \
-  flow/bsp_lane/pdn.tcl flow/scan_swap.tcl $(LANE_SDC)
+  flow/bsp_lane/pdn.tcl flow/bsp_lane/floorplan.tcl flow/scan_swap.tcl $(LANE_SDC)
 LANE_PLACE_FILES := flow/scan_stitch.tcl flow/export.tcl flow/views.tcl
 
 $(LANE)/floorplan.stamp: $(LANE_NETLIST) FORCE

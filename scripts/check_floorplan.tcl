@@ -48,9 +48,9 @@ set channel 8.0
 set max_chain 1000
 if { $design eq "bsp_lane" } {
   set sides {
-    west {core_clk core_rst_n sub_* tap_* ctl_* sts_*}
+    west {core_rst_n sub_* tap_* ctl_* sts_*}
     east {out_* lane_clk lane_rst_n}
-    south {scan_* test_mode}
+    south {core_clk scan_* test_mode}
   }
   set top_layer M6
   set supply_pin_layer M6

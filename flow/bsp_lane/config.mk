@@ -18,7 +18,7 @@ include $(FLOW_DIR)outline.mk
 export DIE_AREA     = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 export CORE_AREA    = 1.08 1.08 $(shell echo "$(LANE_WIDTH) - 1.08" | bc) $(shell echo "$(LANE_HEIGHT) - 1.08" | bc)
 export IO_CONSTRAINTS     = $(FLOW_DIR)pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)../scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)floorplan.tcl
 export SCAN_CHAINS        = 6
 # Chains start and end among the core flops, so that the views time every scan port against core_clk
 export SCAN_EDGE_CLOCK    = core_clk
