@@ -975,7 +975,7 @@ first global placement. These registers stay out of scan:
 Floorplan and power grid
 ========================
 
-The block is a rectangle of 351.81 x 302.94 um. The top's logic and all nine
+The block is a rectangle of 347.06 x 297.54 um. The top's logic and all nine
 SRAMs sit in a 70 um strip along the west edge, where the composite input
 arrives, and the eight lanes form two columns of four rows east of it, with
 plain channels of 8 um between them. The sizes below are derived from the
@@ -985,24 +985,23 @@ against them by the floorplan check.
 Lane outline
 ------------
 
-The outline is sized from the lane's synthesized netlist of 5,180 flops
-(commit 510f6aa), and the numbers live in ``flow/bsp_lane/outline.mk``, which
-both levels read:
+The outline is part of the specification's limits: at most 8,450 um2 of die.
+It is sized from the routed lane of run 007, whose cells (scan flops, clock
+tree and repair included) take 4,948.6 um2, and the numbers live in
+``flow/bsp_lane/outline.mk``, which both levels read:
 
-* cells: 4,220 um2 as synthesized, plus 378 um2 for the scan flops' larger
-  area (5,180 at 0.073 um2 each), plus 12% for clock tree and repair, make
-  5,150 um2
-* core at 62%: 5,150 / 0.62 = 8,306 um2, which at 2:1 is about
-  128.9 x 64.4 um
-* on the placement grid: 239 rows of 0.27 um and 2,384 sites of 0.054 um
-  give a core of 128.736 x 64.53 um (8,307 um2)
-* die: 1.08 um on each side, so 130.896 x 66.69 um
+* core at 62%: 4,948.6 / 0.62 = 7,982 um2, which at 2:1 is about
+  126.3 x 63.2 um
+* on the placement grid: 234 rows of 0.27 um and 2,340 sites of 0.054 um
+  give a core of 126.36 x 63.18 um (7,983 um2)
+* die: 1.08 um on each side, so 128.52 x 65.34 um (8,397.5 um2)
 
-The netlist with the boundary registers (27,652 cells, 4,218 um2, commit
-7ea79d5) still fits, and the placed lane of run 002 uses 57.2% of its rows
-before tree and repair. The floorplan check holds that figure between 54%
-and 62%. The plan's lane of about 100 x 50 um assumed 2,500 flops, half of
-what the lane holds.
+The first outline (runs 002 to 008) was sized before layout, from 4,220 um2
+of synthesized cells plus the scan flops and 12% for tree and repair, and
+came to 130.896 x 66.69 um, where the routed lane filled 59.9%. The
+floorplan check holds the placed lane between 54% and 62% of its rows
+before tree and repair. The plan's lane of about 100 x 50 um assumed 2,500
+flops, half of what the lane holds.
 
 Top strip
 ---------
@@ -1015,9 +1014,9 @@ with 39,920 cells and 8,936 registers:
   7,394 um2
 * rows at 62%: 7,394 / 0.62 = 11,926 um2
 * strip: from the core edge at 1.08 um to 70 um over the core height of
-  300.78 um is 20,730 um2, and the nine SRAMs with 2 um halos take about
-  6,600 um2 of it, which leaves about 14,100 um2 of rows
-* utilization: 7,394 / 14,100 = 52%
+  295.38 um is 20,357 um2, and the nine SRAMs with 2 um halos take about
+  6,600 um2 of it, which leaves about 13,750 um2 of rows
+* utilization: 7,394 / 13,750 = 54%
 
 The plan's 55 um strip would leave about 9,600 um2 of rows, 77% full, which
 is why the strip grew after the first synthesis (runs 000 and 001). The
@@ -1035,14 +1034,15 @@ die's east edge, so the east edge carries lanes 0 to 7 from north to south,
 and every row has a channel below it, the last one included. Channels are
 plain (no rows, so no cells):
 
-* width: 70 (strip) + 2 x (8 + 130.896) + 4 (east margin) = 351.79 um, which
-  is 351.81 um on the site grid
-* height: 4 (north margin) + 4 x (66.69 + 8) = 302.76 um, which is
-  302.94 um on the row grid
-* aspect: 1.16 to 1
+* width: 70 (strip) + 2 x (8 + 128.52) + 4 (east margin) = 347.04 um, which
+  is 347.06 um on the site grid
+* height: 4 (north margin) + 4 x (65.34 + 8) = 297.36 um, which is
+  297.54 um on the row grid
+* area: 103,264 um2, against the specification's limit of 104,000 um2
+* aspect: 1.17 to 1
 
 The west column of lanes starts at x = 78 um and the east column at
-x = 216.896 um. The core sits 1.08 um inside the die.
+x = 214.512 um. The core sits 1.08 um inside the die.
 
 An 8 um channel has about 166 tracks on M4 (48 nm pitch), where the top's
 long nets run. A horizontal channel carries the west lane's 35 output, clock
