@@ -134,13 +134,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload +seed=3",
+      "+test=workload +seed=4",
       "+test=narrow",
       "+test=cases",
       "+test=rst_core",
       "+test=rst_obs",
       "+test=rst_lane",
       "+test=mode_switch",
-      "+test=train_lag"
+      "+test=train_lag",
+      "+test=lag_narrow"
     ]
   },
   "spec": "doc/spec.rst",

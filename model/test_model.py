@@ -16,6 +16,10 @@ import stimulus as st
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CHECKS = []
 
+sys.path.insert(0, CASES)
+
+import gen_cases
+
 
 def check(function):
     CHECKS.append(function)
@@ -195,6 +199,23 @@ def r1_level_through_shifted_sets(broken):
         phase, level = phase_and_level(out, s, delay, 6144)
         assert abs(level) <= 0.1, "shift %s: level %.3f dB" % (shift, level)
         assert lane.clipped == 0
+
+
+@check
+def trim_level_over_seeds(broken):
+    # A set that moves the delay by 2.8 samples with a side tap, started 1.6 dB high, as the testbench's lane 6
+    taps = st.tap_set([0, 0, 0.2 + 0.12j, -0.16 - 0.88j])
+    first = 1200 if not broken else 0
+    for seed in range(24):
+        s = st.quantize(st.band_noise(3600, 0.5, 100 + seed) * 2000, 16)
+        lane = model.Lane()
+        load(lane, taps, trim=st.q214(1.2))
+        out = lane.run(s)
+        delayed = [(0, 0)] * lane.delay + s
+        z = st.to_complex(out[first:first + 2400])
+        r = st.to_complex(delayed[first:first + 2400])
+        level = 10 * np.log10(np.mean(np.abs(z) ** 2) / np.mean(np.abs(r) ** 2))
+        assert abs(level) <= 0.1, "seed %d: level %.3f dB over samples %d to %d" % (seed, level, first, first + 2399)
 
 
 # Second review, case 5: phase with the main tap away from the bulk delay
@@ -412,6 +433,18 @@ def generated_cases_reproduce(broken):
             obs = obs[1:] + obs[:1]
         got = model.result_words(words[0], model.train_from_cfg(ref, obs, words[0]))
         assert got == words, "case %s differs" % name
+
+
+@check
+def lag_narrow_carrier(broken):
+    words = model.read_hex(os.path.join(CASES, "train_lag_narrow_result.hex"))
+    ref = [model.unpack(w) for w in model.read_hex(os.path.join(CASES, "train_lag_narrow_ref.hex"))]
+    obs = model.read_observation(os.path.join(CASES, "train_lag_narrow_obs.hex"))
+    if broken:
+        obs = obs[2:] + obs[:2]
+    offset = model.decode_train_cfg(words[0])["offset"]
+    lag, metrics = model.lag_search(ref, obs, offset)
+    assert lag == gen_cases.NARROW_TRUE_LAG, "lag %d picked, true lag %d" % (lag, gen_cases.NARROW_TRUE_LAG)
 
 
 def main():

@@ -41,6 +41,7 @@ lib = { slow = "build/bsp_lane/views/bsp_lane_slow.lib", typical = "build/bsp_la
 # rail has a column every 21.6 um. A bump feeds its strap at three points 5.4 um apart, which lie under its
 # 16 um pad. The lists are written by scripts/bumps.py.
 [power]
+workload = "test=workload"
 sources.VDD = [
   ["M9", 22.68, 11.88], ["M9", 22.68, 17.28], ["M9", 22.68, 22.68], ["M9", 44.28, 11.88], ["M9", 44.28, 17.28], ["M9", 44.28, 22.68], ["M9", 65.88, 11.88], ["M9", 65.88, 17.28], ["M9", 65.88, 22.68], ["M9", 109.08, 11.88], ["M9", 109.08, 17.28], ["M9", 109.08, 22.68],
   ["M9", 152.28, 11.88], ["M9", 152.28, 17.28], ["M9", 152.28, 22.68], ["M9", 195.48, 11.88], ["M9", 195.48, 17.28], ["M9", 195.48, 22.68], ["M9", 238.68, 11.88], ["M9", 238.68, 17.28], ["M9", 238.68, 22.68], ["M9", 281.88, 11.88], ["M9", 281.88, 17.28], ["M9", 281.88, 22.68],

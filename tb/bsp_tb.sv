@@ -352,6 +352,9 @@ module bsp_tb;
   bit [31:0] channel_line [$];
   bit [27:0] obs_queue [$];
   bit [55:0] obs_sent [$];
+  // lane output behind the main path of each observation sample, queued and sent beside it
+  int obs_origin [$];
+  int obs_sent_origin [$];
   int loop_count = 0;
   int silent_from;
   int silent_to;
@@ -390,8 +393,11 @@ module bsp_tb;
     bits_re = out_re[13:0];
     bits_im = out_im[13:0];
     obs_queue.push_back({bits_re, bits_im});
-    if (obs_queue.size() > 64)
+    obs_origin.push_back(valid_count[loop_lane] - 1 - channel_delay);
+    if (obs_queue.size() > 64) begin
       void'(obs_queue.pop_front());
+      void'(obs_origin.pop_front());
+    end
   endfunction
 
   function automatic void sample_lane(int k);
@@ -457,6 +463,8 @@ module bsp_tb;
         bit [27:0] second;
         first = obs_queue.pop_front();
         second = obs_queue.pop_front();
+        obs_sent_origin.push_back(obs_origin.pop_front());
+        obs_sent_origin.push_back(obs_origin.pop_front());
         obs_data = {second, first};
         obs_valid = 1;
         obs_sent.push_back({second, first});
@@ -476,6 +484,7 @@ module bsp_tb;
     channel_gain[1] = q14(gain * echo * $cos(angle + 1.0), gain * echo * $sin(angle + 1.0));
     channel_line.delete();
     obs_queue.delete();
+    obs_origin.delete();
     silent_from = -1;
     silent_to = -1;
     loop_on = 1;
@@ -944,6 +953,8 @@ module bsp_tb;
   // lane L's input and of the words sent on obs_data, and fills the model from those records.
   int silent_samples;
   int capture_start;
+  bit check_true_lag = 0;
+  int true_lag;
 
   task automatic read_captures(output bit found);
     int picks [$];
@@ -1032,6 +1043,20 @@ module bsp_tb;
         silent_samples++;
     $display("training: lane %0d reference starts at input %0d, observation at word %0d (%0d words after START), %0d quiet samples",
              train_lane, ref_start, obs_start, obs_start - train_sent_mark, silent_samples);
+
+    // True lag. In pass-through lane output j carries input j - 1, so observation sample i lines up
+    // with reference sample n where its origin is ref_start + n + 1.
+    if (check_true_lag) begin
+      int origin;
+      origin = obs_sent_origin[2 * obs_start];
+      for (int n = 1; n < 1024; n++)
+        if (obs_sent_origin[2 * obs_start + n] != origin + n) begin
+          bench_error($sformatf("training: observation sample %0d comes from lane output %0d, not %0d",
+                                n, obs_sent_origin[2 * obs_start + n], origin + n));
+          break;
+        end
+      true_lag = ref_start + 1 - origin - training.offset;
+    end
     found = 1;
   endtask
 
@@ -1121,6 +1146,11 @@ module bsp_tb;
              $signed(status[27:24]), $signed(status[19:16]), nlms_cycles);
     if ($signed(status[27:24]) != training.lag)
       bench_error($sformatf("training: STATUS lag %0d, model %0d", $signed(status[27:24]), training.lag));
+    if (check_true_lag) begin
+      $display("training: true lag %0d", true_lag);
+      if ($signed(status[27:24]) != true_lag)
+        bench_error($sformatf("training: lag %0d picked, true lag %0d", $signed(status[27:24]), true_lag));
+    end
     if ($signed(status[19:16]) != training.norm)
       bench_error($sformatf("training: STATUS k %0d, model %0d", $signed(status[19:16]), training.norm));
     for (int t = 0; t < 6; t++) begin
@@ -1452,6 +1482,7 @@ module bsp_tb;
     load_library(0, 5);
     reload(0, 3, 0);
     set_channel(2, 3, 0.8, 35.0, 0.25);
+    check_true_lag = 1;
     start_traffic();
 
     run_frames(300);
@@ -1798,6 +1829,32 @@ module bsp_tb;
     check_counters("train_lag end");
   endtask
 
+  // Lag search on a narrow carrier: lane 4 carries a carrier a fifth of its subband rate wide,
+  // a tenth of that rate off its centre, and the loopback keeps the correlation at the true lag
+  // at 0 degrees. The lag must be the true one, not only the model's.
+  localparam int NARROW_FRAMES = 2000;
+
+  bit [95:0] file_narrow_input [0:NARROW_FRAMES - 1];
+
+  task automatic run_lag_narrow();
+    $readmemh("tests/cases/lag_narrow_input.hex", file_narrow_input);
+    set_band(3);
+    load_library(0, 3);
+    reload(0, 3, 0);
+    for (int m = 0; m < NARROW_FRAMES; m++)
+      case_frames.push_back(file_narrow_input[m]);
+    source = SOURCE_CASE;
+    set_channel(4, 3, 0.9, 0.0, 0.1);
+    check_true_lag = 1;
+    start_traffic();
+    run_frames(300);
+    start_training(4, 4, 5, 25, 0);
+    run_frames(1300);
+    finish_training(0);
+    drain();
+    check_counters("lag_narrow end");
+  endtask
+
   // Case files from the model: the bench's model against them first, then the DUT.
   localparam int WIDE_FRAMES = 1280;
   localparam int FULL_SCALE_FRAMES = 400;
@@ -1938,6 +1995,7 @@ module bsp_tb;
     check_model_training("t3");
     check_model_training("gain_low");
     check_model_training("gain_high");
+    check_model_training("lag_narrow");
 
     // the library stream with gaps of our own on in_valid
     idle_cycles = 0;
@@ -2036,6 +2094,7 @@ module bsp_tb;
       "workload":     watchdog_ns = 120000.0;
       "rst_obs":      watchdog_ns = 80000.0;
       "train_lag":    watchdog_ns = 120000.0;
+      "lag_narrow":   watchdog_ns = 80000.0;
       "rst_lane":     watchdog_ns = 80000.0;
       "mode_switch":  watchdog_ns = 80000.0;
       default:        watchdog_ns = 40000.0;
@@ -2111,10 +2170,18 @@ module bsp_tb;
     end
   end
 
+  initial begin : lag_narrow_run
+    wait (run_started);
+    if (test_name == "lag_narrow") begin
+      run_lag_narrow();
+      run_finished = 1;
+    end
+  end
+
   initial begin : run_end
     wait (run_started);
     case (test_name)
-      "workload", "narrow", "cases", "rst_core", "rst_obs", "rst_lane", "mode_switch", "train_lag": ;
+      "workload", "narrow", "cases", "rst_core", "rst_obs", "rst_lane", "mode_switch", "train_lag", "lag_narrow": ;
       default: begin
         bench_error($sformatf("bench: no test named %s", test_name));
         run_finished = 1;

@@ -17,6 +17,18 @@ FULL_SCALE_FRAMES = 400
 BAND = 3
 CHANNEL = {-1: 0.06 * np.exp(0.9j), 0: 1.0, 1: 0.15 * np.exp(0.6j), 2: -0.04}
 
+# Narrow carrier on lane 4, a fifth of the subband rate wide and a tenth of it off the centre, so that the
+# correlation turns by 36 degrees from one lag to the next. The channel keeps the true lag's correlation at 0
+# degrees, where |Re| + |Im| reads lowest against its neighbours.
+NARROW_FRAMES = 2000
+NARROW_LANE = 4
+NARROW_CARRIERS = [(NARROW_LANE / 8 + 0.025, 0.05, 1.0)] + [(k / 8, 0.1, 0.3) for k in range(8) if k != NARROW_LANE]
+NARROW_CHANNEL = {0: 1.0, 1: 0.1 * np.exp(1.0j)}
+NARROW_REF_START = 200
+NARROW_OBS_START = 178
+NARROW_OFFSET = 20
+NARROW_TRUE_LAG = NARROW_REF_START - NARROW_OBS_START - NARROW_OFFSET
+
 # Library sets for the wide case, one per lane: (taps, trim start value)
 WIDE_SETS = [
     ([0, 0.9 * np.exp(0.3j), 0, 0], 1.0),
@@ -149,10 +161,24 @@ def training_cases(lanes):
     return results
 
 
+def narrow_case(results):
+    frames = st.composite(NARROW_FRAMES, NARROW_CARRIERS, 1900, 41)
+    write("lag_narrow_input.hex", [model.pack_frame(f) for f in frames], 24,
+          "in_data of accepted frame m, narrow carrier in subband %d" % NARROW_LANE)
+
+    stream = [row[NARROW_LANE] for row in model.AnalysisBank().run(frames)]
+    obs_stream = st.observation(stream, NARROW_CHANNEL, 1.0, 0, 1.5, 26)
+    ref = stream[NARROW_REF_START:NARROW_REF_START + 1024]
+    obs = obs_stream[NARROW_OBS_START:NARROW_OBS_START + 1024]
+    results["lag_narrow"] = training_case("lag_narrow", ref, obs, NARROW_LANE, 4, 5, NARROW_OFFSET, 0,
+                                          "lane %d, narrow carrier, true lag %d" % (NARROW_LANE, NARROW_TRUE_LAG))
+
+
 def main():
     lanes = wide_cases()
     full_scale_case()
     results = training_cases(lanes)
+    narrow_case(results)
     for name, result in results.items():
         taps = " ".join("%08x" % model.pack(t) for t in result["taps"])
         print("%-5s lag %2d  k %2d  taps %s" % (name, result["lag"], result["k"], taps))

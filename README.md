@@ -128,9 +128,12 @@ without a colon. In short:
   lane's sign-off run proves the routed lane against its synthesized netlist and the RTL.
 - The specification's limits name `lane_clk` in the narrow and shift modes too, while the requirements run
   the lane clocks in wide mode only.
-- The trim holds the level within 0.1 dB with bench seeds 1, 2, 4 and 5; seed 3 gives 0.108 dB on lane 6.
-  The lag search's |Re| + |Im| measure can pick a neighbouring lag on narrow carriers (specification,
-  "Lag search").
+- The trim misses the specification's 0.1 dB in the bench run `test=workload,seed=4` (0.118 dB on lane 6)
+  and in the model check `trim_level_over_seeds` (-0.147 dB at seed 4). `test=workload,seed=3` passes,
+  with -0.056 dB on lane 6. The cause is not yet located.
+- The lag search's |Re| + |Im| measure picks a neighbouring lag on a narrow carrier (specification, "Lag
+  search"): lag 1 against the true lag 0 in the bench run `test=lag_narrow`, and lag 3 against 2 on the
+  case `lag_narrow` in the model check `lag_narrow_carrier`.
 
 ## RTL freeze
 
