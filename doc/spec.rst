@@ -320,12 +320,21 @@ back. With r8 = r >>> 8 and z8 = z >>> 8 per component, every sample adds::
 
 Samples are counted from the last restart, the first one after it being
 sample 0, and form blocks of 16. At the end of block b (after sample
-16b + 15) the step is k = 4 while b < 64 and k = 8 after that, and g is
-updated in two steps:
+16b + 15) g is updated in two steps. The magnitude step is m = 2 while
+b < 64 and m = 4 after that, and the phase step is k = 4 while b < 64 and
+k = 8 after that. lead(x) is the position of the leading one of x, that is
+floor(log2 x), and 0 for x = 0.
 
-1. Magnitude. If ``A_r > A_z + (A_z >>> 7)`` then ``g = g + (g >>> k)``. Else
-   if ``A_z > A_r + (A_r >>> 7)`` then ``g = g - (g >>> k)``. Both components
-   move together, and each is saturated to 24 bits.
+1. Magnitude. With the level error ``E = A_r - A_z``, if E is not 0 then::
+
+      s = m + max(lead(A_r) - lead(|E|), 0)
+      g = g + sign(E) * (g >>> s)
+
+   Both components move together, and each is saturated to 24 bits. The
+   step is the relative level error rounded down to a power of two and
+   scaled by 2^-m, and it is never larger than 2^-m. For example, with
+   ``A_r`` = 20,000 and ``A_z`` = 20,600 in a slow block, lead(20,000) = 14
+   and lead(600) = 9, so s = 4 + 5 = 9 and g falls by g/512.
 2. Phase, on the g after step 1. If ``|C_re| + |C_im| >= 64`` and
    ``|C_im| > (|C_re| >>> 5)``, then with sigma = sign(C_im)::
 
@@ -341,6 +350,17 @@ multiplier 12 samples after its block ends, at sample 16(b + 1) + 12. For
 example, the update from block 0 (samples 0 to 15) is first used on sample
 28, and samples 16 to 27 still use the gain from the restart. The model keeps
 this delay exactly.
+
+The magnitude step follows the size of the error, and not only its sign,
+because the error of one block is noisy. Over 16 samples the level error of a
+set that shapes the spectrum (lane 6 of the testbench, with a side tap of a
+quarter of the main one) varies by about 6% from block to block. A fixed step
+of 2^-8 on the sign of the error, as the trim had before, settles where the
+error is as often positive as negative and lets g wander by about 1%. The
+level over 2,400 samples was then off by up to 0.29 dB over 24 seeds of the
+model. With a step in proportion to the error the loop averages the error
+itself, and the model's lane with that set stays within 0.06 dB over the same
+window for every seed tried.
 
 A restart sets g_acc to the set's trim start value shifted left by 8, clears
 the block count and the accumulators, and takes d from the active set. It is
@@ -510,23 +530,28 @@ Lag search
 For l = -4 to 4, with obs outside 0 to 1023 taken as 0::
 
    C(l) = sum over n = 8..263 of  ref[n] * conj(obs[n + offset + l])     (full precision)
-   metric(l) = |Re C(l)| + |Im C(l)|
+   metric(l) = (Re C(l))^2 + (Im C(l))^2                                 (full precision)
 
 The lag is the first l, in the order -4 to 4, with the strictly largest
 metric, and the alignment is a = offset + lag. The aligned observation is
 o[n] = obs[n + a], with 0 outside 0 to 1023. The host's offset therefore has
 to be right within four samples, and the rest is found here.
 
-Note that the metric is not invariant to rotation. It reads up to 41% high
-when C lies at 45 degrees, and over 256 samples the correlation peak of a
-carrier that fills only a small part of the subband is broad, so the metric's
-error can move the peak by a sample. In trials of the reference model with
-the test channel, carriers that fill about a quarter of the subband rate
-often ended one sample off, where the magnitude of C would have found the
-right lag, and carriers that fill 40% (those of the test cases) found it
-every time. These trials are not among the model's own checks. The engine
-keeps the ``|Re| + |Im|`` metric, so the lag is reliable only for carriers that
-fill a good part of the subband rate.
+The metric is the squared magnitude of C, so it does not depend on the phase
+of the loopback. This matters for carriers that fill only a small part of the
+subband rate, whose correlation peak over 256 samples is broad. The case
+lag_narrow has a carrier a fifth of the subband rate wide, a tenth of that
+rate off the centre, so that C turns by 36 degrees from one lag to the next
+while its magnitude at the neighbours is about 0.93 of the peak. With C at
+the true lag on the real axis, the earlier metric ``|Re C| + |Im C|``, which
+reads up to 41% high at 45 degrees, picked the neighbour. Note that a pure
+tone has the same magnitude of C at every lag, so its lag is set by noise and
+by the channel's echoes, which the NLMS fit then absorbs within its taps.
+
+Each component of C is below 2^37 in magnitude, so the metric fits in 76
+bits. The engine squares the two components over 38 cycles after a lag's
+last product, while the next lag is accumulated, so only the last lag's
+metric comes later than before.
 
 NLMS
 ----
@@ -1152,8 +1177,8 @@ on the netlists. Test inputs that the project writes itself are in
 ``tests/cases/``, with their generator. The training cases are r2_a and r2_b
 (the same channel with the observation two samples apart), r3 (a full-scale
 carrier with the observation 6 dB low), r14 (a silent observation window), t3
-(three taps with a negative lag), and gain_low and gain_high (loopback gains
-of 0.6 and 2.5).
+(three taps with a negative lag), gain_low and gain_high (loopback gains
+of 0.6 and 2.5), and lag_narrow (a narrow carrier whose true lag is known).
 
 Testbench runs
 --------------
@@ -1179,14 +1204,18 @@ number, are in *Top-level testbench*, section "Limits of the bench's own".
        ``FIGURE lane_samples_per_kcycle`` (the smallest count of valid outputs
        of any lane in 1,000 of its clocks once the FIFOs have started, at
        least 1,000) and ``FIGURE nlms_cycles`` (``NLMS_CYCLES`` after the
-       training, at most 20), and gives the activity for power.
+       training, at most 20), and gives the activity for power. The lag of
+       the training must be the true one.
+   * - ``test=workload +seed=3``, ``+seed=4``
+     - The workload with other clock phases and traffic, since the level
+       check depends on the stream.
    * - ``test=narrow``
      - Narrow mode from reset, with gaps on ``in_valid``, a mute, and a
        full-scale carrier into a set with gain that saturates the FIR and the
        trim. Underflow counts against the idle cycles.
    * - ``test=cases``
      - The bench's model against the case files (subbands, pass-through and
-       library streams, the full-scale stream, seven trainings with their
+       library streams, the full-scale stream, eight trainings with their
        accumulators), then the RTL against the library stream with gaps of
        its own and against the full-scale stream.
    * - ``test=rst_core``
@@ -1221,6 +1250,10 @@ number, are in *Top-level testbench*, section "Limits of the bench's own".
        observation two samples apart. The first capture holds a silent
        stretch of 200 samples, and the lane must not clip after the second
        commit.
+   * - ``test=lag_narrow``
+     - The narrow carrier of the case lag_narrow on lane 4, looped back with
+       its correlation at the true lag at 0 degrees. The lag picked must be
+       the true one, which the bench knows from the samples it looped back.
 
 Gate-level checks
 -----------------

@@ -76,6 +76,11 @@ def l1(value):
     return abs(value[0]) + abs(value[1])
 
 
+def lead(value):
+    """Position of the leading one, 0 for 0."""
+    return max(value.bit_length() - 1, 0)
+
+
 # Word formats
 
 def pack(value, bits=16):
@@ -302,11 +307,12 @@ class Lane:
         shift = 4 if block < 64 else 8
         re, im = gain
 
-        # Magnitude
-        if self.level_ref > self.level_out + (self.level_out >> 7):
-            re, im = re + (re >> shift), im + (im >> shift)
-        elif self.level_out > self.level_ref + (self.level_ref >> 7):
-            re, im = re - (re >> shift), im - (im >> shift)
+        # Magnitude, by the level error rounded down to a power of two
+        error = self.level_ref - self.level_out
+        if error != 0:
+            scale = (2 if block < 64 else 4) + max(lead(self.level_ref) - lead(abs(error)), 0)
+            sign = 1 if error > 0 else -1
+            re, im = re + sign * (re >> scale), im + sign * (im >> scale)
         re, im = sat(re, 24), sat(im, 24)
 
         # Phase
@@ -443,7 +449,7 @@ def lag_search(ref, obs, offset):
         total = (0, 0)
         for n in range(LAG_FIRST, LAG_LAST + 1):
             total = cadd(total, cmul_conj(ref[n], at(obs, n + offset + lag)))
-        metric = l1(total)
+        metric = total[0] ** 2 + total[1] ** 2
         metrics.append(metric)
         if metric > best_metric:
             best_lag = lag

@@ -201,21 +201,35 @@ def r1_level_through_shifted_sets(broken):
         assert lane.clipped == 0
 
 
+class SignStepLane(model.Lane):
+    """Magnitude loop that steps by a fixed power of two on the sign of the level error, with a dead band."""
+
+    def trim_update(self, gain, block):
+        shift = 4 if block < 64 else 8
+        level_ref, level_out = self.level_ref, self.level_out
+        self.level_ref = self.level_out = 0
+        re, im = super().trim_update(gain, block)
+        if level_ref > level_out + (level_out >> 7):
+            re, im = re + (re >> shift), im + (im >> shift)
+        elif level_out > level_ref + (level_ref >> 7):
+            re, im = re - (re >> shift), im - (im >> shift)
+        return (model.sat(re, 24), model.sat(im, 24))
+
+
 @check
 def trim_level_over_seeds(broken):
     # A set that moves the delay by 2.8 samples with a side tap, started 1.6 dB high, as the testbench's lane 6
     taps = st.tap_set([0, 0, 0.2 + 0.12j, -0.16 - 0.88j])
-    first = 1200 if not broken else 0
+    kind = SignStepLane if broken else model.Lane
     for seed in range(24):
         s = st.quantize(st.band_noise(3600, 0.5, 100 + seed) * 2000, 16)
-        lane = model.Lane()
+        lane = kind()
         load(lane, taps, trim=st.q214(1.2))
         out = lane.run(s)
-        delayed = [(0, 0)] * lane.delay + s
-        z = st.to_complex(out[first:first + 2400])
-        r = st.to_complex(delayed[first:first + 2400])
+        z = st.to_complex(out[1200:3600])
+        r = st.to_complex(s[1200 - lane.delay:3600 - lane.delay])
         level = 10 * np.log10(np.mean(np.abs(z) ** 2) / np.mean(np.abs(r) ** 2))
-        assert abs(level) <= 0.1, "seed %d: level %.3f dB over samples %d to %d" % (seed, level, first, first + 2399)
+        assert abs(level) <= 0.1, "seed %d: level %.3f dB over samples 1200 to 3599" % (seed, level)
 
 
 # Second review, case 5: phase with the main tap away from the bulk delay
