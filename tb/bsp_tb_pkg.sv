@@ -74,6 +74,16 @@ package bsp_tb_pkg;
     return value;
   endfunction
 
+  // position of the leading one, 0 for 0
+  function automatic int lead(longint value);
+    int position;
+    position = 0;
+    for (int b = 1; b < 63; b++)
+      if (value >= (64'sd1 <<< b))
+        position = b;
+    return position;
+  endfunction
+
   function automatic longint magnitude(longint value);
     return value < 0 ? -value : value;
   endfunction
@@ -384,13 +394,19 @@ package bsp_tb_pkg;
       new_re = g_re;
       new_im = g_im;
 
-      // magnitude
-      if (sum_r > sum_z + (sum_z >>> 7)) begin
-        new_re = sat(new_re + (new_re >>> step), 24);
-        new_im = sat(new_im + (new_im >>> step), 24);
-      end else if (sum_z > sum_r + (sum_r >>> 7)) begin
-        new_re = sat(new_re - (new_re >>> step), 24);
-        new_im = sat(new_im - (new_im >>> step), 24);
+      // magnitude, by the level error rounded down to a power of two
+      if (sum_r != sum_z) begin
+        int scale;
+        scale = (blocks < 64 ? 2 : 4) + lead(sum_r) - lead(magnitude(sum_r - sum_z));
+        if (scale < (blocks < 64 ? 2 : 4))
+          scale = blocks < 64 ? 2 : 4;
+        if (sum_r > sum_z) begin
+          new_re = sat(new_re + (new_re >>> scale), 24);
+          new_im = sat(new_im + (new_im >>> scale), 24);
+        end else begin
+          new_re = sat(new_re - (new_re >>> scale), 24);
+          new_im = sat(new_im - (new_im >>> scale), 24);
+        end
       end
 
       // phase

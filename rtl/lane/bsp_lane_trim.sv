@@ -1,7 +1,8 @@
 // Complex gain trim. Each FIR output is multiplied by the gain g, and over blocks of 16 counted samples we compare
-// the level of the output with that of the delayed input and correlate the two. At the end of a block g moves by a
-// power-of-two step in level and in phase, and the new g takes effect 12 samples after the block ended. The
-// delay is counted in samples at the multiplier input, so it holds for gapped input as well.
+// the level of the output with that of the delayed input and correlate the two. At the end of a block g moves in
+// level by the level error rounded down to a power of two, and in phase by a fixed power-of-two step. The new g
+// takes effect 12 samples after the block ended. The delay is counted in samples at the multiplier input, so it
+// holds for gapped input as well.
 module bsp_lane_trim
   import bsp_lane_pkg::*;
 (
@@ -231,9 +232,9 @@ module bsp_lane_trim
   // Block figures, dropped when a restart is behind the block in the pipeline
   logic               figures_valid;
   logic        [20:0] figure_reference;
-  logic        [20:0] figure_result;
-  logic        [21:0] reference_margin;
-  logic        [21:0] result_margin;
+  logic        [20:0] figure_error;
+  logic               figure_up;
+  logic               figure_down;
   logic        [20:0] correlation_re_abs;
   logic        [20:0] correlation_im_abs;
   logic               correlation_negative;
@@ -249,9 +250,10 @@ module bsp_lane_trim
 
   always_ff @(posedge clk) begin
     figure_reference     <= sum_reference;
-    figure_result        <= sum_result;
-    reference_margin     <= 22'(sum_reference) + 22'(sum_reference >> 7);
-    result_margin        <= 22'(sum_result) + 22'(sum_result >> 7);
+    figure_error         <= sum_reference > sum_result ? sum_reference - sum_result
+                                                       : sum_result - sum_reference;
+    figure_up            <= sum_reference > sum_result;
+    figure_down          <= sum_result > sum_reference;
     correlation_re_abs   <= correlation_re[20] ? 21'(-correlation_re) : 21'(correlation_re);
     correlation_im_abs   <= correlation_im[20] ? 21'(-correlation_im) : 21'(correlation_im);
     correlation_negative <= correlation_im[20];
@@ -259,12 +261,16 @@ module bsp_lane_trim
   end
 
   // Block decision
-  logic decision_valid;
-  logic decision_up;
-  logic decision_down;
-  logic decision_phase;
-  logic decision_negative;
-  logic decision_fast;
+  logic       decision_valid;
+  logic       decision_up;
+  logic       decision_down;
+  logic [4:0] decision_scale;
+  logic       decision_phase;
+  logic       decision_negative;
+  logic       decision_fast;
+  logic [4:0] lead_reference;
+  logic [4:0] lead_error;
+  logic [4:0] lead_gap;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
@@ -275,13 +281,29 @@ module bsp_lane_trim
   end
 
   always_ff @(posedge clk) begin
-    decision_up       <= 22'(figure_reference) > result_margin;
-    decision_down     <= 22'(figure_result) > reference_margin;
+    decision_up       <= figure_up;
+    decision_down     <= figure_down;
+    decision_scale    <= (figures_fast ? 5'd2 : 5'd4) + lead_gap;
     decision_phase    <= (22'(correlation_re_abs) + 22'(correlation_im_abs) >= 22'd64)
                          && (correlation_im_abs > (correlation_re_abs >> 5));
     decision_negative <= correlation_negative;
     decision_fast     <= figures_fast;
   end
+
+  assign lead_reference = lead(figure_reference);
+  assign lead_error     = lead(figure_error);
+  assign lead_gap       = lead_reference > lead_error ? lead_reference - lead_error : 5'd0;
+
+  function automatic logic [4:0] lead(logic [20:0] value);
+    logic [4:0] position;
+    position = 5'd0;
+    for (int i = 1; i < 21; i++) begin
+      if (value[i]) begin
+        position = 5'(i);
+      end
+    end
+    return position;
+  endfunction
 
   // Level step
   logic signed [23:0] level_re;
@@ -300,16 +322,17 @@ module bsp_lane_trim
   end
 
   always_ff @(posedge clk) begin
-    level_re       <= level_step(gain_re, decision_up, decision_down, decision_fast);
-    level_im       <= level_step(gain_im, decision_up, decision_down, decision_fast);
+    level_re       <= level_step(gain_re, decision_up, decision_down, decision_scale);
+    level_im       <= level_step(gain_im, decision_up, decision_down, decision_scale);
     level_phase    <= decision_phase;
     level_negative <= decision_negative;
     level_fast     <= decision_fast;
   end
 
-  function automatic logic signed [23:0] level_step(logic signed [23:0] gain, logic up, logic down, logic fast);
+  function automatic logic signed [23:0] level_step(logic signed [23:0] gain, logic up, logic down,
+                                                    logic [4:0] scale);
     logic signed [23:0] step;
-    step = fast ? (gain >>> 4) : (gain >>> 8);
+    step = gain >>> scale;
     if (up) begin
       return saturate_gain(25'(gain) + 25'(step));
     end else if (down) begin
