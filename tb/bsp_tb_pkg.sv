@@ -866,13 +866,13 @@ package bsp_tb_pkg;
     endfunction
 
     function void search_lag();
-      longint best;
-      best = -1;
+      bit [79:0] best;
+      best = 0;
       lag = -4;
       for (int l = -4; l <= 4; l++) begin
         longint c_re;
         longint c_im;
-        longint metric;
+        bit [79:0] metric;
         c_re = 0;
         c_im = 0;
         for (int n = 8; n <= 263; n++) begin
@@ -883,8 +883,8 @@ package bsp_tb_pkg;
             c_im += longint'(ref_im[n]) * obs_re[position] - longint'(ref_re[n]) * obs_im[position];
           end
         end
-        metric = magnitude(c_re) + magnitude(c_im);
-        if (metric > best) begin
+        metric = 80'(magnitude(c_re)) * 80'(magnitude(c_re)) + 80'(magnitude(c_im)) * 80'(magnitude(c_im));
+        if (l == -4 || metric > best) begin
           best = metric;
           lag = l;
         end

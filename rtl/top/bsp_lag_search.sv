@@ -2,9 +2,10 @@
 //
 // For each lag l from -4 to 4 in turn we correlate reference samples 8 to 263 against the
 // observation shifted by offset + l, one complex product per cycle through the shared
-// multiplier. At the end of each lag the metric |C_re| + |C_im| is compared with the best so
-// far, and only a strictly larger one replaces it, so ties keep the earlier lag. Observation
-// indices outside 0 to 1023 read as zero.
+// multiplier. At the end of each lag a serial squarer forms the metric C_re^2 + C_im^2 over
+// 38 cycles while the next lag accumulates, and the metric is compared with the best so far.
+// Only a strictly larger one replaces it, so ties keep the earlier lag. Observation indices
+// outside 0 to 1023 read as zero.
 
 module bsp_lag_search (
   input  logic               clk,
@@ -44,11 +45,19 @@ module bsp_lag_search (
   logic signed [39:0] acc_im;
   logic               final_valid;
   logic               abs_valid;
-  logic [39:0]        abs_re;
-  logic [39:0]        abs_im;
+  logic [37:0]        abs_re;
+  logic [37:0]        abs_im;
+  logic [5:0]         square_count;
+  logic [37:0]        square_re;
+  logic [37:0]        square_im;
+  logic [37:0]        bits_re;
+  logic [37:0]        bits_im;
+  logic [38:0]        partial;
+  logic [37:0]        low;
+  logic [39:0]        square_sum;
   logic               metric_valid;
-  logic [40:0]        metric;
-  logic [40:0]        best_metric;
+  logic [76:0]        metric;
+  logic [76:0]        best_metric;
   logic [3:0]         best_lag;
   logic [3:0]         lags_done;
 
@@ -102,24 +111,52 @@ module bsp_lag_search (
     end
   end
 
-  // Metric, then compare
+  // Magnitudes, then the squarer and the compare
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       final_valid  <= 1'b0;
       abs_valid    <= 1'b0;
+      square_count <= '0;
       metric_valid <= 1'b0;
     end else begin
       final_valid  <= prod_valid && prod_tag[1];
       abs_valid    <= final_valid;
-      metric_valid <= abs_valid;
+      metric_valid <= square_count == 6'd1;
+      if (abs_valid) begin
+        square_count <= 6'd38;
+      end else if (square_count != 6'd0) begin
+        square_count <= square_count - 6'd1;
+      end
     end
   end
 
+  // Each component is below 2^37 in magnitude (256 products of 16 and 14 bits, two terms each).
   always_ff @(posedge clk) begin
-    abs_re <= acc_re < 0 ? 40'(-acc_re) : 40'(acc_re);
-    abs_im <= acc_im < 0 ? 40'(-acc_im) : 40'(acc_im);
-    metric <= 41'(abs_re) + 41'(abs_im);
+    abs_re <= acc_re < 0 ? 38'(-acc_re) : 38'(acc_re);
+    abs_im <= acc_im < 0 ? 38'(-acc_im) : 38'(acc_im);
   end
+
+  // Shift-and-add squarer for both components at once. Every cycle adds the multiplicands
+  // selected by the next multiplier bit of each, and the sum's low bit leaves into low.
+  assign square_sum = 40'(partial) + (bits_re[0] ? 40'(square_re) : 40'd0) + (bits_im[0] ? 40'(square_im) : 40'd0);
+
+  always_ff @(posedge clk) begin
+    if (abs_valid) begin
+      square_re <= abs_re;
+      square_im <= abs_im;
+      bits_re   <= abs_re;
+      bits_im   <= abs_im;
+      partial   <= '0;
+      low       <= '0;
+    end else if (square_count != 6'd0) begin
+      bits_re <= bits_re >> 1;
+      bits_im <= bits_im >> 1;
+      partial <= square_sum[39:1];
+      low     <= {square_sum[0], low[37:1]};
+    end
+  end
+
+  assign metric = {partial, low};
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear || start) begin
