@@ -1318,14 +1318,23 @@ Results
    * - NLMS iteration (``FIGURE nlms_cycles``)
      - 16 core cycles at four taps
      - ``test=workload``, 3843389
-   * - coverage over the eight runs
-     - lines 99.1%, branches 97.9%
-     - 3843389
+   * - testbench, eleven runs (workload with seeds 1, 3 and 4)
+     - pass
+     - RTL of eb811e0
+   * - trim level over samples 1,200 to 3,599 of ``test=workload``, seeds
+       1 to 12
+     - within 0.035 dB on every lane (0.118 dB on lane 6 at seed 4 before
+       a0e9477)
+     - RTL of eb811e0, run 009
+   * - lag on the narrow carrier (``test=lag_narrow``)
+     - true lag 0 picked (lag 1 before eb811e0)
+     - RTL of eb811e0, run 009
+   * - coverage over the eleven runs
+     - lines 99.1%, branches 98.0%
+     - eb811e0
    * - mutants
-     - none drawn. The baseline failed at 49b4c55, because the mutation
-       tool read the tap normalization otherwise, and the RTL was rewritten
-       for it. Not run since.
-     - e4c9598
+     - 28 of 30 caught, 17 of 20 in control logic
+     - eb811e0
    * - scan shift, lane
      - pass, 6 chains of 862 to 864 flops
      - 999e08e, netlist of run 002

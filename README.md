@@ -14,8 +14,9 @@ hardened once and placed eight times.
 **The block is not signed off.** The lane signs off (SIGNOFF PASS, run 007). The top's whole run (run 008)
 passes every check but `electrical` and `rtl`: slew at two lane test pins misses, `port_buffers` cannot see
 the lane's own pin buffers, and `rtl` reports 104 DFT registers. Our own clock insertion and skew targets
-and flat hold at one scan output miss too (see Open below). Each figure names the run that made it, and
-`runs/table.rst` gives the commit of each run.
+and flat hold at one scan output miss too (see Open below). Both routed runs predate the trim and lag
+search changes of run 009, which touch the lane's RTL, so both levels must be built again. Each figure
+names the run that made it, and `runs/table.rst` gives the commit of each run.
 
 ## Targets and results
 
@@ -36,8 +37,9 @@ and flat hold at one scan output miss too (see Open below). Each figure names th
 | Static IR drop | 2% a rail, 1.6% top + 0.4% lane | lane 0.34% VDD, 0.35% VSS (fed at the M7 crossings); top 1.13% VDD, 1.33% VSS; sums 1.47% and 1.68% | runs 007, 008, `make ir-sum` |
 | Routing layers | lane to M6, top to M7 | both pass | runs 007, 008 |
 | Scan chains | at most 1,000 flops | lane 857 to 865, top 884 to 892 | `make scan-sim-lane scan-sim-top` |
-| Coverage | 90% of lines and branches | top bench 99.1% lines, 97.9% branches; lane 100% and 99.1% | sign-off `coverage`, landing checks at 6f9de12, run 007 |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 17 of 20; lane 26 of 30, 19 of 20 | sign-off `mutants`, landing checks at 6f9de12, run 007 |
+| Coverage | 90% of lines and branches | top bench 99.1% lines, 98.0% branches; lane 100% and 99.1% | sign-off `coverage`, top at eb811e0, lane in run 007 |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; lane 26 of 30, 19 of 20 | sign-off `mutants`, top at eb811e0, lane in run 007 |
+| Trim level | within 0.1 dB of the lane input | within 0.035 dB, every lane, workload seeds 1 to 12 | bench `test=workload`, run 009 |
 | Cells | planned 27,000 a lane, 18,000 top | 28,342 a lane at `TAPS` = 5, 39,530 top; 265,493 placed over all levels | runs 007, 008 |
 
 SRAM timing and power rest on typical-only views and on 4 mW for each active SRAM, taken from an abstract
@@ -88,7 +90,9 @@ simulation and equivalence tools, their versions and which step each runs are li
 
 - Specification, interface and design review, with the reference model ahead of the RTL.
 - RTL of both levels at full size, with `TAPS` = 5 from the first cell count (run 000), frozen at fdecbed.
-- The testbench: eight runs, all passing on the RTL and from random starts, 26 of 30 mutants caught.
+- The testbench: eleven runs, all passing on the RTL at eb811e0, 28 of 30 mutants caught. The eight older
+  runs also passed from random starts on earlier RTL. The three added at a647b0f (the workload with seeds 3
+  and 4, and `test=lag_narrow`) have not yet run from random starts.
 - Constraints of both levels in the three modes; early sign-off passes on both levels.
 - The lane signs off: its whole sign-off run gives SIGNOFF PASS in all three modes at every corner (run 007).
 - The top routed to GDS with the eight lanes merged; its whole sign-off run passes setup and hold in every
@@ -128,15 +132,14 @@ without a colon. In short:
   lane's sign-off run proves the routed lane against its synthesized netlist and the RTL.
 - The specification's limits name `lane_clk` in the narrow and shift modes too, while the requirements run
   the lane clocks in wide mode only.
-- The trim misses the specification's 0.1 dB in the bench run `test=workload,seed=4` (0.118 dB on lane 6)
-  and in the model check `trim_level_over_seeds` (-0.147 dB at seed 4). `test=workload,seed=3` passes,
-  with -0.056 dB on lane 6. The cause is not yet located.
-- The lag search's |Re| + |Im| measure picks a neighbouring lag on a narrow carrier (specification, "Lag
-  search"): lag 1 against the true lag 0 in the bench run `test=lag_narrow`, and lag 3 against 2 on the
-  case `lag_narrow` in the model check `lag_narrow_carrier`.
+- The lane's RTL changed at a0e9477 (the trim's magnitude step) and the top's at eb811e0 (the lag search's
+  metric), after the routed runs 007 and 008. The lane must be synthesized and laid out again and the top
+  routed with it, so every layout figure above belongs to the RTL before these commits.
 
 ## RTL freeze
 
-The RTL is frozen at commit fdecbed, the last change to `rtl/` and `sim/`. The routed runs of both levels
-since then have asked for no RTL change. From here on, an RTL change needs a reason from a report, a review
-or a failing test, named in its commit message, and coverage stays in the landing checks.
+The RTL was frozen at commit fdecbed. The routed runs of both levels since then have asked for no RTL
+change. Two failing tests have since changed it, each named in its commit: the bench run
+`test=workload,seed=4` (trim level, a0e9477, `rtl/lane/`) and `test=lag_narrow` (lag search, eb811e0,
+`rtl/top/`). From here on, an RTL change needs a reason from a report, a review or a failing test, named
+in its commit message, and coverage stays in the landing checks.
