@@ -206,5 +206,52 @@ control logic (26 and 17 before). The survivors are those listed in *Top-level t
 "Mutants that the ports cannot show". The earlier survivor on bit 39 of ``abs_im`` is gone with the
 38-bit magnitudes. All model checks pass, and each fails on its broken input.
 
-Not run: the gate-level runs from random starts, synthesis and layout of either level. The lane's RTL
-changed, so its layout and the top's routed database (runs 007 and 008) are out of date.
+The runs ``test=lag_narrow`` and ``test=workload +seed=4`` also pass in the four-state simulator (true lag
+2 picked there, 0.015 dB on lane 6).
+
+Synthesis
+---------
+
+Both levels were synthesized at the slow corner, before and after, with the project's script. The
+synthesis figures estimate the layout's wires and buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - RTL
+     - Cells
+     - Registers
+     - Area (um2)
+     - Estimated core clock slack (ps)
+   * - bsp_lane
+     - 112950b
+     - 28,342
+     - 5,194
+     - 4,301.5
+     - -86 (the FIR)
+   * - bsp_lane
+     - eb811e0
+     - 28,167
+     - 5,155
+     - 4,270.1
+     - -17
+   * - bsp_top
+     - 112950b
+     - 39,547
+     - 8,944
+     - 10,559.7
+     - +4 (the shared multiplier)
+   * - bsp_top
+     - eb811e0
+     - 40,447
+     - 9,170
+     - 10,692.4
+     - 0 (the shared multiplier)
+
+The trim lost its two margin adders, and the lag search gained about 900 cells for the squarer and the
+wider metric. The lane's run 007 met timing from an estimate of -86 ps, so the new trim is not expected to
+limit it.
+
+Not run: the gate-level runs from random starts, and layout of either level. The lane's RTL changed, so
+its layout and the top's routed database (runs 007 and 008) are out of date.
