@@ -32,6 +32,12 @@ set_design_rules -keep_tap_names
 set_register_policy keep
 set_keep_registers
 
+# Units built apart for a proof by parts
+set kept_units [maybe SYNTH_KEEP_UNITS]
+if { $kept_units ne "" } {
+  set_keep_hierarchy -ports {*}$kept_units
+}
+
 # Sources
 set rtl_args [list -top $top -ignore_assertions]
 foreach module [maybe SYNTH_BLACKBOX] {

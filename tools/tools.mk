@@ -25,3 +25,9 @@ pnr_script = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2
 # $(call equivalence,TOP,DIR,NETLIST,SOURCES,BLACKBOXES,MACRO_LIBS,CLOCKS,SCAN_OUT)
 equivalence = tools/equivalence.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' '$(8)' \
   '$(SYNTH_LIBS)' $(THREADS) $(EQUIV_BUDGET)
+
+# Equivalence of a netlist with its units kept apart, unit by unit and then the glue above them, and of the
+# flat netlist against it
+# $(call equivalence_units,TOP,DIR,NETLIST,SOURCES,BLACKBOXES,UNITS,PROVED_UNITS,PARAMETERS,MACRO_LIBS,FLAT)
+equivalence_units = tools/equivalence_units.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' '$(8)' '$(9)' \
+  '$(SYNTH_LIBS)' $(THREADS) $(EQUIV_BUDGET) '$(10)'
