@@ -224,6 +224,43 @@ $(LANE)/equivalence.pass: $(LANE)/equivalence.stamp
 .PHONY: equivalence-lane
 equivalence-lane: $(LANE)/equivalence.pass
 
+# Equivalence of the top with its RTL, unit by unit
+# Synthesis for the proof keeps the units apart, with the ports of the RTL, so that each can be proved against
+# its own module. The top's glue is then proved with the units and the lanes as black boxes, and last the flat
+# netlist that goes to layout against the one with the units apart.
+TOP_UNITS := bsp_input bsp_polyphase bsp_dft8 bsp_reg_port bsp_regs bsp_event_counters bsp_mode_ctrl \
+  bsp_tap_library bsp_lane_port bsp_trainer bsp_capture_ref bsp_capture_obs bsp_lag_search bsp_nlms \
+  bsp_tap_normalize bsp_window_power bsp_cmul
+TOP_PROOF := $(TOP)/proof
+
+# Each unit is proved with the parameters of its one instance.
+LANE_TAPS := $(shell sed -n 's/^ *localparam int TAPS = \([0-9]*\);.*/\1/p' rtl/lane/bsp_lane_pkg.sv)
+UNIT_PARAMETERS := bsp_nlms:TAPS=$(LANE_TAPS) bsp_window_power:TAPS=$(LANE_TAPS) \
+  bsp_tap_normalize:TAPS=$(LANE_TAPS) bsp_capture_obs:TAG_W=1
+TOP_PROOF_NETLIST := $(TOP_PROOF)/synth/bsp_top.v
+
+$(TOP_PROOF)/synth.stamp: FORCE
+	$(call stamp,$@,$(TOP_SOURCES) $(LANE_SOURCES) $(TOP_SDC) tools/synth.tcl,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(TOP_UNITS))
+
+$(TOP_PROOF_NETLIST): $(TOP_PROOF)/synth.stamp
+	@mkdir -p $(@D)
+	@echo "synthesis of bsp_top with its units apart"
+	@SYNTH_KEEP_UNITS='$(TOP_UNITS)' $(call synthesize,bsp_top,$(@D),$(TOP_SOURCES) $(LANE_RTL),$(TOP_SDC),bsp_lane,$(MACRO_LIBS),$(MACRO_LEFS))
+
+.PHONY: synth-top-proof
+synth-top-proof: $(TOP_PROOF_NETLIST)
+
+# Every unit, the glue and the flat netlist must end in a proof. A difference or no answer fails. PROOF_NETLIST
+# and FLAT_NETLIST can name other netlists of the same synthesis, such as a copy with a gate changed.
+PROOF_UNITS ?= $(TOP_UNITS)
+PROOF_NETLIST ?= $(TOP_PROOF_NETLIST)
+FLAT_NETLIST ?= $(TOP_NETLIST)
+
+.PHONY: equivalence-top
+equivalence-top: $(TOP_PROOF_NETLIST) $(TOP_NETLIST)
+	@echo "equivalence of bsp_top by units"
+	@$(call equivalence_units,bsp_top,$(TOP_PROOF)/equivalence,$(PROOF_NETLIST),$(TOP_SOURCES) $(LANE_RTL),bsp_lane,$(TOP_UNITS),$(PROOF_UNITS),$(UNIT_PARAMETERS),$(MACRO_LIBS),$(FLAT_NETLIST))
+
 # Constraints and taps before routing
 .PHONY: early early-lane early-top
 early: early-lane early-top
