@@ -12,8 +12,9 @@ hardened once and placed eight times.
 ![Routed top, eight lanes east of the strip with the top's logic and memories](runs/008-top-route.png)
 
 **The block is not signed off.** The lane signs off (SIGNOFF PASS, run 007). The top's whole run (run 008)
-passes every check but `electrical` and `rtl`: slew at two lane test pins misses, `port_buffers` cannot see
-the lane's own pin buffers, and `rtl` reports 104 DFT registers. Our own clock insertion and skew targets
+passes every check but `electrical` and `rtl`: slew at two lane test pins misses, and `port_buffers` cannot see
+the lane's own pin buffers. `rtl` passes on that layout since `u_dft` is listed as retimed on the proof of
+`make equivalence-top` (run 009). Our own clock insertion and skew targets
 and flat hold at one scan output miss too (see Open below). Each figure names the run that made it, and
 `runs/table.rst` gives the commit of each run.
 
@@ -117,10 +118,6 @@ without a colon. In short:
   100 ps, because the lane pins arrive at 176 to 240 ps and the lanes' own trees add 155 to 198 ps.
 - Flat timing across the hierarchy: hold at FF misses by 12.5 ps at the top's `scan_out[5]`, where the
   mean arrival that the port budget counts from includes the lanes' later flops. Setup is met flat.
-- The sign-off `rtl` check finds 104 registers of `u_dft` (`a_re[3]`, `a_im[3]`) whose next state differs
-  from the RTL, while `equiv` proves the final netlist equal to the synthesized one and the bench passes on
-  the final netlist. The equivalence tool gave no answer on the top within 1,500 s, so no register is
-  listed as retimed.
 - Sign-off `port_buffers` counts the 368 ports that join a lane pin as unbuffered, because it does not look
   inside the lane's view. Each meets one buffer at the lane's own pin (`make port-buffers`). Listed as a
   fault of the check.
