@@ -63,7 +63,7 @@ against the flat synthesized one.
 A gate changed in ``bsp_dft8`` of a copy of the units build fails at ``bin_data`` (exit 1), and a gate
 changed before ``u_dft.a_re[3][0]`` in a copy of the flat netlist fails at that register (exit 1).
 
-Eight units hold an x of the RTL, such as a constant with x bits or a read past the end of an array, and are
+Seven units hold an x of the RTL, such as a constant with x bits or a read past the end of an array, and are
 proved with those values as don't-care, as the lane's proof is.
 
 With this proof the configuration lists ``u_dft.*`` under ``[[retimed]]``.
