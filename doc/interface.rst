@@ -226,7 +226,9 @@ Lane ports
 ``bsp_lane`` is placed as ``u_lane0`` to ``u_lane7`` with no parameter
 override. The pins for the top sit at the south end of its west edge, those
 for the upconverter at the south end of its east edge, and the test pins on
-its south edge.
+its south edge. ``core_clk``, ``test_mode`` and ``scan_en`` stand at the west
+end of the south edge (x = 4.524, 5.484 and 6.444 um), where the top's wires
+along the channel below the row meet them.
 
 The subband, tap bus and control inputs except ``ctl_narrow`` go straight
 into registers without reset, and every output leaves from a register,

@@ -1,33 +1,39 @@
 # Nets across the channels
 # A west-column lane's clock and outputs reach the east edge through the channel below its row, and the
-# core clock, scan_en and test_mode reach each east-column lane across the same channel. No cell may
-# stand there, so these nets get wide wires, the clocks, scan_en and test_mode more than the outputs. That
-# cuts their delay and slew across the 140 um.
+# core clock, scan_en and test_mode reach each lane across the same channel. No cell may stand there.
 set block [ord::get_db_block]
 
-# The deck refuses an even multiple of the minimum width on M4 to M7, so those layers take three times it or
-# none. M2 and M3, which the router still takes for nets that end at a lane pin, have no such rule. Wider
-# wires on M4 shorted to their neighbours at the crowded pins of the east edge.
+# West lanes' outputs
+# Double spacing on M2 and M3, where the router takes them into the crowded east edge.
 if { [$block findNonDefaultRule channel_wide] eq "NULL" } {
   create_ndr -name channel_wide -width {M2 0.036 M3 0.036} -spacing *2
 }
-if { [$block findNonDefaultRule channel_clock] eq "NULL" } {
-  create_ndr -name channel_clock -width {M2 0.144 M3 0.144 M4 0.072 M5 0.072 M6 0.096 M7 0.096} -spacing *2
-}
-
 foreach lane {1 3 5 7} {
-  assign_ndr -ndr channel_clock -net [get_full_name [get_nets -of_objects [get_pins u_lane$lane/lane_clk]]]
   foreach pin [get_pins u_lane$lane/out_*] {
     assign_ndr -ndr channel_wide -net [get_full_name [get_nets -of_objects $pin]]
   }
 }
-foreach lane {0 2 4 6} {
-  foreach pin [list u_lane$lane/core_clk u_lane$lane/scan_en u_lane$lane/test_mode] {
-    assign_ndr -ndr channel_clock -net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+
+# Clocks and test controls
+# The router keeps clock nets at the default width whatever rule they carry: in run 010 every segment of
+# the wide-rule clock nets came out tapered, and one row wire ran 125 um on M2. These nets are held to M6
+# and M7 instead, which have the least resistance, about a quarter of M2's.
+set long_nets {}
+foreach lane {1 3 5 7} {
+  lappend long_nets [get_full_name [get_nets -of_objects [get_pins u_lane$lane/lane_clk]]]
+}
+foreach lane {0 1 2 3 4 5 6 7} {
+  foreach pin [list u_lane$lane/scan_en u_lane$lane/test_mode] {
+    lappend long_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
   }
 }
+set_net_routing -layers M6-M7 [get_nets $long_nets]
 
-# The lane clock trunk runs the height of the lane rows.
-foreach net [get_nets -quiet lane_clock_trunk*] {
-  assign_ndr -ndr channel_clock -net [get_full_name $net]
+# The lane clock trunk in two stages of matched nets: the row nets from the core mux, and the lane nets
+# from the row's drivers at the strip's east edge, each stage as long as its longest net within 2 um.
+foreach stage {lane_clock_row* lane_clock_lane*} {
+  set nets [get_nets -quiet $stage]
+  if { [llength $nets] > 0 } {
+    set_net_routing -layers M6-M7 -match_length 2 $nets
+  }
 }

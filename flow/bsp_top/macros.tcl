@@ -138,11 +138,9 @@ foreach row [lsort -integer [array names lane_south]] {
 }
 
 # Core clock mux
-# The mux stands at the strip's east edge level with the middle of the lane rows, beside the lane clock
-# trunk, so that its weak OR drives a short net and the clock pins' buffers carry the long wire.
-set clock_mpin [lindex [[[[lindex $lanes 0] getMaster] findMTerm core_clk] getMPins] 0]
-set pin_offset [expr { double([[$clock_mpin getBBox] yMin]) / $units }]
-set trunk_y [expr { ($lane_south(0) + $lane_south(3)) / 2.0 + $pin_offset }]
+# The mux stands at the strip's east edge level with the middle of the lane rows' channels, beside the lane
+# clock trunk, so that its weak OR drives a short net and the row drivers carry the long wires.
+set trunk_y [expr { ($lane_south(0) + $lane_south(3)) / 2.0 - $channel / 2.0 }]
 set mux_region [odb::dbRegion_create $block core_clock_mux]
 $mux_region setRegionType INCLUSIVE
 odb::dbBox_create $mux_region [expr { round(($strip_end - 20.0) * $units) }] [expr { round(($trunk_y - 8.0) * $units) }] \
