@@ -31,6 +31,34 @@ for lib in $libs $macro_libs; do
 done
 gatesyn ref "${reference_args[@]}" $sources > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
+# Clears tied off in the RTL
+# The reference writes a flop whose clear is tied inactive (the lane mux's core branch) as $adff with a
+# constant clear, and eqcheck pairs no such flop with the netlist's plain one, so the search finds no relation
+# between any registers. We write these flops as plain $dff, which have the same function.
+python3 - "$work/in/ref.v" <<'PYTHON'
+import re
+import sys
+
+path = sys.argv[1]
+text = open(path).read()
+cell = re.compile(r"\\\$(adffe?)(\s+#\()(.*?)(\n\s*\)\s+)(\S+)(\s+\()(.*?)(\);)", re.S)
+
+def plain(match):
+    kind, open_parameters, parameters, close_parameters, name, open_pins, pins, end = match.groups()
+    polarity = re.search(r"\.ARST_POLARITY\(1'[bh]([01])\)", parameters)
+    clear = re.search(r"\s*\.ARST\(1'[bh]([01])\),?", pins)
+    if not polarity or not clear or clear.group(1) == polarity.group(1):
+        return match.group(0)
+    output = re.search(r"\.Q\(\s*\\?(.*?)\s*\)", pins)
+    print(f"clear tied off, compared as a plain flop: {output.group(1) if output else name}")
+    parameters = re.sub(r"\s*\.ARST_(POLARITY|VALUE)\([^)]*\),?", "", parameters)
+    pins = pins.replace(clear.group(0), "", 1)
+    return "\\$" + kind.replace("adff", "dff") + open_parameters + parameters + close_parameters + name \
+        + open_pins + pins + end
+
+open(path, "w").write(cell.sub(plain, text))
+PYTHON
+
 # Netlist copy without the scan output port, which the RTL ties low
 python3 - "$top" "$scan_out" "$netlist" "$work/in/net.v" <<'PYTHON'
 import re
