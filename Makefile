@@ -211,15 +211,11 @@ check-floorplan-top: $(TOP)/place/bsp_top.def
 $(LANE)/equivalence.stamp: $(LANE)/place/bsp_lane.def FORCE
 	$(call stamp,$@,$(LANE)/place/bsp_lane.v $(LANE_SOURCES) tools/equivalence.sh,$(EQUIV_BUDGET))
 
-# A proof that ends with no answer fails, unless signoff/pending lists it (key equivalence-bsp_lane, no
-# colon), in which case it is reported and the step goes on without a pass stamp. A difference always fails.
+# A difference and a proof that ends with no answer both fail.
 $(LANE)/equivalence.pass: $(LANE)/equivalence.stamp
 	@echo "equivalence of the placed bsp_lane"
-	@status=0; $(call equivalence,bsp_lane,$(LANE)/equivalence,$(LANE)/place/bsp_lane.v,$(LANE_SOURCES),,,core_clk lane_clk,scan_out) || status=$$?; \
-	if [ $$status -eq 0 ]; then touch $@; \
-	elif [ $$status -eq 2 ] && grep -q '^equivalence-bsp_lane ' signoff/pending; then \
-	  echo "PENDING equivalence-bsp_lane: $$(grep '^equivalence-bsp_lane ' signoff/pending | sed 's/^[^ ]* *//')"; \
-	else exit 1; fi
+	@$(call equivalence,bsp_lane,$(LANE)/equivalence,$(LANE)/place/bsp_lane.v,$(LANE_SOURCES),,,core_clk lane_clk,scan_out)
+	@touch $@
 
 .PHONY: equivalence-lane
 equivalence-lane: $(LANE)/equivalence.pass

@@ -124,8 +124,6 @@ without a colon. In short:
 - Sign-off `port_buffers` counts the 368 ports that join a lane pin as unbuffered, because it does not look
   inside the lane's view. Each meets one buffer at the lane's own pin (`make port-buffers`). Listed as a
   fault of the check.
-- The equivalence check of the placed lane in the landing checks gives no answer within its budget; the
-  lane's sign-off run proves the routed lane against its synthesized netlist and the RTL.
 - The specification's limits name `lane_clk` in the narrow and shift modes too, while the requirements run
   the lane clocks in wide mode only.
 - The trim holds the level within 0.1 dB with bench seeds 1, 2, 4 and 5; seed 3 gives 0.108 dB on lane 6.
