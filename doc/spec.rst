@@ -1316,8 +1316,9 @@ Results
      - pass at both levels
      - run 002
    * - equivalence of the placed lane
-     - proved in about 25 s
-     - 06cc7b8, lane of 5,180 flops
+     - proved in 24 to 34 s. A gate changed in a copy of the netlist ends
+       in a difference, and a 5 s budget in no answer, and both fail.
+     - 147d221, lane of 5,219 flops (run 012)
    * - placed timing (estimate)
      - lane +6.0 ps wide and +58.2 ps narrow, top +14.4 ps and +32.5 ps
      - run 002
@@ -1344,7 +1345,7 @@ These were not run or remain open:
   so that asynchronous clears see an edge (11f675f), and the lane's
   ``out_valid`` is gated by ``u_port_reset_sync`` (f278d18), but the runs
   have not been repeated, so this stays open.
-* Equivalence of the lane with its boundary registers, and of the top.
+* Equivalence of the top.
 * Hold, the shift mode's timing, the routed levels, flat timing, the clock
   note, power, IR drop, DRC and LVS.
 * In the placed top of run 002, ``u_core_clock_mux.u_branch_b.u_icg`` is an

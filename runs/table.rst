@@ -128,3 +128,14 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - 0 router; deck clean on 224 windows
      - 47,138
      - 50.6% of strip rows
+   * - 012
+     - 147d221
+     - bsp_lane
+     - placement, equivalence proved
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 30,611
+     - 58.8%
