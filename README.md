@@ -125,8 +125,6 @@ without a colon. In short:
 - Sign-off `port_buffers` counts the 368 ports that join a lane pin as unbuffered, because it does not look
   inside the lane's view. Each meets one buffer at the lane's own pin (`make port-buffers`). Listed as a
   fault of the check.
-- The equivalence check of the placed lane in the landing checks gives no answer within its budget; the
-  lane's sign-off run proves the routed lane against its synthesized netlist and the RTL.
 - The lane's RTL changed at a0e9477 (the trim's magnitude step) and the top's at eb811e0 (the lag search's
   metric), after the routed runs 007 and 008. The lane must be synthesized and laid out again and the top
   routed with it, so every layout figure above belongs to the RTL before these commits.
