@@ -83,7 +83,7 @@ The router keeps clock nets at the default width whatever rule they carry, and t
 of runs 005 to 008 never widened a clock wire either. On one shared wire the east lane hangs behind the
 west one by the wire's own delay over 137 um, about 20 ps on M6 and several times that on M2.
 
-The next run (012) gives each lane a driver and a wire of its own, matched in length to the longest of
+The next run (013) gives each lane a driver and a wire of its own, matched in length to the longest of
 the eight, in two stages, and holds these nets, ``scan_en``, ``test_mode`` and the west lanes'
 ``lane_clk`` to M6 and M7.
 
