@@ -11,6 +11,9 @@ THREADS      ?= 4
 SYNTH_EFFORT ?= high
 EQUIV_BUDGET ?= 1200
 
+# Synthesis's logic optimizer can hang where TMPDIR is long, so keep it short.
+export TMPDIR := /tmp
+
 # build/ is a link to a cache on the team's machines and a plain folder elsewhere.
 BUILD := build
 $(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi)
@@ -276,14 +279,85 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/bsp_top.toml --only $(FUNCTION_CHECKS) -j $(THREADS)
 
-# Landing checks, one after the other. .ci/run takes the same list and times each step.
-TEST_STEPS := function place-lane equivalence-lane early-lane early-top check-floorplan-lane
+# Landing checks
+# The steps run side by side in three columns of 5, 7 and 3 threads, so that no more than 15 are busy:
+#   function
+#   place-lane, then equivalence-lane (4) beside early-lane (3), then check-floorplan-lane (3)
+#   synth-top, then equivalence-top, then early-top, which also reads the lane's placed views
+# Each step is a make of its own with its own log in build/test. A step takes the files of the steps that it
+# needs as built (make -o), so that no two makes update the same stamp at once.
+TEST_STEPS := function place-lane synth-top equivalence-lane early-lane check-floorplan-lane \
+  equivalence-top early-top
+TEST_LOGS := $(BUILD)/test
 
-.PHONY: test test-steps
+threads.function := 5
+threads.place-lane := 7
+threads.equivalence-lane := 4
+threads.early-lane := 3
+threads.check-floorplan-lane := 3
+threads.synth-top := 3
+threads.equivalence-top := 3
+threads.early-top := 3
+
+needs.equivalence-lane := place-lane
+needs.early-lane := place-lane
+needs.check-floorplan-lane := place-lane
+needs.equivalence-top := synth-top
+needs.early-top := synth-top place-lane
+
+after.check-floorplan-lane := early-lane
+after.early-top := equivalence-top
+
+built.place-lane := $(LANE_NETLIST) $(LANE)/place/bsp_lane.def
+built.synth-top := $(TOP_NETLIST)
+
+$(foreach step,$(TEST_STEPS),$(eval landing-$(step): $(addprefix landing-,$(needs.$(step)) $(after.$(step)))))
+
+# A step whose needs did not pass is not run, and fails. The inner make gets no job server, so that it keeps
+# to its own threads.
+.PHONY: $(addprefix landing-,$(TEST_STEPS))
+$(addprefix landing-,$(TEST_STEPS)): landing-%:
+	@started=$$(date +%s); \
+	unmet=""; \
+	for need in $(needs.$*); do grep -qs ' passed$$' $(TEST_LOGS)/$$need.result || unmet="$$unmet $$need"; done; \
+	if [ -n "$$unmet" ]; then \
+	  echo "not run, since it needs$$unmet" > $(TEST_LOGS)/$*.log; \
+	  verdict="not run"; \
+	elif MAKEFLAGS='$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))' $(MAKE) --no-print-directory \
+	    THREADS=$(threads.$*) $(addprefix -o ,$(foreach need,$(needs.$*),$(built.$(need)))) $* \
+	    > $(TEST_LOGS)/$*.log 2>&1; then \
+	  verdict=passed; \
+	else \
+	  verdict=FAILED; \
+	fi; \
+	minutes=$$(awk -v seconds=$$(( $$(date +%s) - started )) 'BEGIN { printf "%.1f", seconds / 60 }'); \
+	echo "$$minutes $$verdict" > $(TEST_LOGS)/$*.result; \
+	echo "step $* $$verdict in $$minutes min on $(threads.$*) threads, log $(TEST_LOGS)/$*.log"; \
+	if [ "$$verdict" != passed ]; then tail -15 $(TEST_LOGS)/$*.log | sed 's/^/    /'; fi
+
+# Summary
+# A step without a result counts as failed, as does a fault of the scheduling make itself.
+.PHONY: test
 test:
-	@for step in $(TEST_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
-test-steps:
-	@echo $(TEST_STEPS)
+	@rm -rf $(TEST_LOGS)
+	@mkdir -p $(TEST_LOGS)
+	@started=$$(date +%s); \
+	status=0; \
+	$(MAKE) --no-print-directory -j $(words $(TEST_STEPS)) $(addprefix landing-,$(TEST_STEPS)) || status=$$?; \
+	passed=0; \
+	{ printf '%-22s %7s %-8s %7s\n' step threads verdict minutes; \
+	  for entry in $(foreach step,$(TEST_STEPS),$(step):$(threads.$(step))); do \
+	    step=$${entry%:*}; \
+	    if [ -f $(TEST_LOGS)/$$step.result ]; then read minutes verdict < $(TEST_LOGS)/$$step.result; \
+	    else minutes=-; verdict="no result"; fi; \
+	    [ "$$verdict" != passed ] || passed=$$((passed + 1)); \
+	    printf '%-22s %7s %-8s %7s\n' $$step $${entry#*:} "$$verdict" $$minutes; \
+	  done; \
+	  minutes=$$(awk -v seconds=$$(( $$(date +%s) - started )) 'BEGIN { printf "%.1f", seconds / 60 }'); \
+	  echo "$$passed of $(words $(TEST_STEPS)) landing steps passed in $$minutes min"; \
+	} > $(TEST_LOGS)/summary.txt; \
+	tail -1 $(TEST_LOGS)/summary.txt; \
+	[ $$status -eq 0 ] && [ $$passed -eq $(words $(TEST_STEPS)) ]
 
 # Back end of both levels, own checks on gate level and across the hierarchy
 include flow/backend.mk
