@@ -313,13 +313,14 @@ built.synth-top := $(TOP_NETLIST)
 
 $(foreach step,$(TEST_STEPS),$(eval landing-$(step): $(addprefix landing-,$(needs.$(step)) $(after.$(step)))))
 
-# A step whose needs did not pass is not run, and fails. The inner make gets no job server, so that it keeps
-# to its own threads.
+# A step that passes with an item of signoff/pending, such as a proof with no answer, is open. It does not fail
+# the landing, but is not counted as passed either. A step whose needs failed is not run, and fails. The inner
+# make gets no job server, so that it keeps to its own threads.
 .PHONY: $(addprefix landing-,$(TEST_STEPS))
 $(addprefix landing-,$(TEST_STEPS)): landing-%:
 	@started=$$(date +%s); \
 	unmet=""; \
-	for need in $(needs.$*); do grep -qs ' passed$$' $(TEST_LOGS)/$$need.result || unmet="$$unmet $$need"; done; \
+	for need in $(needs.$*); do grep -qsE ' (passed|open)$$' $(TEST_LOGS)/$$need.result || unmet="$$unmet $$need"; done; \
 	if [ -n "$$unmet" ]; then \
 	  echo "not run, since it needs$$unmet" > $(TEST_LOGS)/$*.log; \
 	  verdict="not run"; \
@@ -327,16 +328,18 @@ $(addprefix landing-,$(TEST_STEPS)): landing-%:
 	    THREADS=$(threads.$*) $(addprefix -o ,$(foreach need,$(needs.$*),$(built.$(need)))) $* \
 	    > $(TEST_LOGS)/$*.log 2>&1; then \
 	  verdict=passed; \
+	  if grep -q '^PENDING' $(TEST_LOGS)/$*.log; then verdict=open; fi; \
 	else \
 	  verdict=FAILED; \
 	fi; \
 	minutes=$$(awk -v seconds=$$(( $$(date +%s) - started )) 'BEGIN { printf "%.1f", seconds / 60 }'); \
 	echo "$$minutes $$verdict" > $(TEST_LOGS)/$*.result; \
 	echo "step $* $$verdict in $$minutes min on $(threads.$*) threads, log $(TEST_LOGS)/$*.log"; \
-	if [ "$$verdict" != passed ]; then tail -15 $(TEST_LOGS)/$*.log | sed 's/^/    /'; fi
+	if [ "$$verdict" = open ]; then grep '^PENDING' $(TEST_LOGS)/$*.log | sed 's/^/    /'; fi; \
+	if [ "$$verdict" = FAILED ] || [ "$$verdict" = "not run" ]; then tail -15 $(TEST_LOGS)/$*.log | sed 's/^/    /'; fi
 
 # Summary
-# A step without a result counts as failed, as does a fault of the scheduling make itself.
+# A step without a result counts as failed, as does a fault of the scheduling make.
 .PHONY: test
 test:
 	@rm -rf $(TEST_LOGS)
@@ -345,19 +348,22 @@ test:
 	status=0; \
 	$(MAKE) --no-print-directory -j $(words $(TEST_STEPS)) $(addprefix landing-,$(TEST_STEPS)) || status=$$?; \
 	passed=0; \
+	open=0; \
 	{ printf '%-22s %7s %-8s %7s\n' step threads verdict minutes; \
 	  for entry in $(foreach step,$(TEST_STEPS),$(step):$(threads.$(step))); do \
 	    step=$${entry%:*}; \
 	    if [ -f $(TEST_LOGS)/$$step.result ]; then read minutes verdict < $(TEST_LOGS)/$$step.result; \
 	    else minutes=-; verdict="no result"; fi; \
 	    [ "$$verdict" != passed ] || passed=$$((passed + 1)); \
+	    [ "$$verdict" != open ] || open=$$((open + 1)); \
 	    printf '%-22s %7s %-8s %7s\n' $$step $${entry#*:} "$$verdict" $$minutes; \
 	  done; \
 	  minutes=$$(awk -v seconds=$$(( $$(date +%s) - started )) 'BEGIN { printf "%.1f", seconds / 60 }'); \
-	  echo "$$passed of $(words $(TEST_STEPS)) landing steps passed in $$minutes min"; \
+	  failed=$$(( $(words $(TEST_STEPS)) - passed - open )); \
+	  echo "landing steps: $$passed passed, $$open open, $$failed failed, in $$minutes min"; \
 	} > $(TEST_LOGS)/summary.txt; \
 	tail -1 $(TEST_LOGS)/summary.txt; \
-	[ $$status -eq 0 ] && [ $$passed -eq $(words $(TEST_STEPS)) ]
+	[ $$status -eq 0 ] && [ $$(( passed + open )) -eq $(words $(TEST_STEPS)) ]
 
 # Back end of both levels, own checks on gate level and across the hierarchy
 include flow/backend.mk
