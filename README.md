@@ -52,9 +52,31 @@ The test command, which `.ci/run` calls on every landing, is
 
     make test
 
-It runs the sign-off command on the design, the testbench, coverage and mutants, places the lane, proves
-its placed netlist equal to the RTL (or reports the listed no-answer, see Open), runs the early sign-off of both levels and holds the placed lane to
-its floorplan and scan targets. It took 43 minutes on four threads on a clean clone at commit 199ff35.
+It runs eight steps in three columns side by side. Each step is a make of its own with a fixed number of
+threads, so that no more than 15 threads are busy at once: 5 for `function`, 7 for the lane's column and 3
+for the top's. A step starts once the steps before it in its column have ended, and takes the files of the
+steps that it needs as built, so that no two makes update the same stamp.
+
+| Step | What it checks | Threads | Starts after | Minutes |
+|---|---|---|---|---|
+| `function` | sign-off on the design, the testbench, coverage and mutants | 5 | | 16.7 |
+| `place-lane` | synthesis, floorplan and placement of the lane | 7 | | 3.7 |
+| `synth-top` | synthesis of the top | 3 | | 1.6 |
+| `equivalence-lane` | the placed lane's netlist against its RTL | 4 | `place-lane` | 15.3 |
+| `early-lane` | early sign-off of the placed lane | 3 | `place-lane` | 9.8 |
+| `check-floorplan-lane` | the placed lane against its floorplan and scan targets | 3 | `early-lane` | 0.0 |
+| `equivalence-top` | the top's synthesized netlist against its RTL, unit by unit | 3 | `synth-top` | 3.4 |
+| `early-top` | early sign-off of the top's synthesized netlist with the lane's placed views | 3 | `equivalence-top`, `place-lane` | 12.2 |
+
+Each step writes its log to `build/test/STEP.log`. Make prints each step's verdict and minutes as it ends,
+and writes a table of all of them to `build/test/summary.txt`. The landing fails when any step fails. A step that needs
+a failed one is not run, and fails too. A step that passes with an item of `signoff/pending` is shown as
+open, which does not fail the landing. The proof of the placed lane is such an item (see Open).
+
+The minutes above come from `.ci/run` on a clean clone at commit b6a3718, which took 19.0 minutes in all,
+against 43 minutes for the six earlier steps one after the other on four threads. The clone ran under
+`nice -n 10` on a machine that other jobs were loading at the same time (load average 12 to 22 on its 15
+cores), and the figures include that contention.
 
     make signoff
 
