@@ -261,19 +261,20 @@ equivalence-top: $(TOP_PROOF_NETLIST) $(TOP_NETLIST)
 	@$(call equivalence_units,bsp_top,$(TOP_PROOF)/equivalence,$(PROOF_NETLIST),$(TOP_SOURCES) $(LANE_RTL),bsp_lane,$(TOP_UNITS),$(PROOF_UNITS),$(UNIT_PARAMETERS),$(MACRO_LIBS),$(FLAT_NETLIST))
 
 # Constraints and taps before routing
+# Each sign-off run has a folder of its own, because a run empties its folder and the landing steps run side by side.
 .PHONY: early early-lane early-top
 early: early-lane early-top
 early-lane: $(LANE)/place/bsp_lane.def
-	signoff run signoff/bsp_lane.toml --early $(LANE)/place/bsp_lane.def -j $(THREADS)
+	signoff run signoff/bsp_lane.toml --early $(LANE)/place/bsp_lane.def -j $(THREADS) --out $(BUILD)/signoff/early_lane
 early-top: $(if $(wildcard $(TOP)/place/bsp_top.def),$(TOP)/place/bsp_top.def,$(TOP_NETLIST))
-	signoff run signoff/bsp_top.toml --early $< -j $(THREADS)
+	signoff run signoff/bsp_top.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/early_top
 
 # Function checks of the top: lock, design, testbench and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function
 function:
-	signoff run signoff/bsp_top.toml --only $(FUNCTION_CHECKS) -j $(THREADS)
+	signoff run signoff/bsp_top.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 
 # Landing checks
 # The steps run side by side in three columns of 5, 7 and 3 threads, so that no more than 15 are busy:
