@@ -14,9 +14,11 @@ add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # Straps
 # M6 is the pin layer that the top's M7 straps land on, so it runs the full width.
-# The offset centres the 24 M5 pairs across the core. With the pairs flush west, the last one stood 4 um
+# The offset centres the 47 M5 pairs across the core. With the pairs flush west, the last one stood 4 um
 # short of the east edge, and the output drivers beyond it, fed along the M2 rails alone, dropped 3.9 mV.
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.924
+# At a pitch of 5.4 um the output drivers at the east edge's south end still dropped 3.25 mV (0.46%), most
+# of it along the M2 rails between the pairs, so the pairs stand every 2.7 um.
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.924
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
 
 # Vias

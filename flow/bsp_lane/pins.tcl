@@ -15,7 +15,7 @@ set_io_pin_constraint -region bottom:* -pin_names [concat [get_ports scan_*] [ge
 
 # Core clock and test controls at the west end of the south edge
 # The top drives both lanes of a row from one wire along the channel below the row, which meets these pins
-# head-on from below. They stand between the first two pairs of M5 straps, on M5 tracks about 1 um apart,
+# head-on from below. They stand clear of the M5 strap pairs, on M5 tracks about 1 um apart,
 # so that an east lane's wire is no longer than its west neighbour's by more than the lane pitch.
 place_pin -pin_name core_clk -layer M5 -location {4.524 0} -force_to_die_boundary
 place_pin -pin_name test_mode -layer M5 -location {5.484 0} -force_to_die_boundary
