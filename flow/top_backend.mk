@@ -26,7 +26,7 @@ TOP_ROUTE_WNS_FLOOR ?= -100
 # Clock tree
 $(TOP_BACKEND)/cts.stamp: $(TOP_BACKEND_PLACE) FORCE
 	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(LANE)/views/bsp_lane_slow.lib $(TOP_BACKEND_SETTINGS) \
-	  flow/bsp_top/cts_tree.tcl flow/bsp_top/cts.tcl flow/bsp_top/sram_clocks.tcl flow/bsp_top/channel_nets.tcl \
+	  flow/bsp_top/cts_tree.tcl flow/bsp_top/cts.tcl flow/bsp_top/sram_clocks.tcl flow/bsp_top/lane_clock.tcl flow/bsp_top/channel_nets.tcl \
 	  flow/bsp_top/mesh_rc.tcl,$(LAYOUT_DONT_USE))
 
 $(TOP_BACKEND_RESULTS)/4_cts.odb: $(TOP_BACKEND)/cts.stamp

@@ -1,6 +1,7 @@
-# Top clock tree: SRAM clocks back on the tree, then timing repair
+# Top clock tree: SRAM clocks back on the tree, the lanes' trunk, then timing repair
 
 source [file join $::env(FLOW_DIR) sram_clocks.tcl]
+source [file join $::env(FLOW_DIR) lane_clock.tcl]
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again now that it stands.
 source [file join $::env(FLOW_DIR) .. slack.tcl]

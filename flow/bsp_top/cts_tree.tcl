@@ -96,71 +96,21 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins off the root nets: [llength $::sram_clock_pins]"
 
-# Lane clock trunk
-# The lanes' flops sit about 170 ps behind their core_clk pins, so the pins must be reached early and alike.
-# The core mux stands at the strip's east edge level with the middle of the lane rows. Beside it, one
-# buffer for each row drives that row's two lane drivers, which stand at the strip's east edge level with
-# the channel below the row. Each lane driver feeds one lane pin at the lane's south-west corner. The
-# router keeps every wire at the default width, so the wires are matched instead: the four row nets are
-# routed as long as the longest, and so are the eight lane nets, which gives the west lanes and the near
-# rows the same delay and slew as the far ones (channel_nets.tcl). A memory at the strip's east edge pushes
-# a row's lane drivers west of its halo.
+# Lane clock pins
+# The lanes' trunk is built by hand once the tree stands (lane_clock.tcl). Until then their core_clk pins
+# leave the root net, so that the tree builder neither buffers the trunk nor pads the top's tree for it.
 set mux_or [$block findInst u_core_clock_mux.u_or]
 $mux_or setDoNotTouch 0
 $mux_or swapMaster [$db findMaster OR3x4_ASAP7_75t_L]
 $mux_or setDoNotTouch 1
 
-proc trunk_buffer { cell pins x y name } {
-  set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
-    -buffer_name $name -net_name $name]
-  lappend ::trunk_buffers [get_full_name $buffer]
-  return [get_full_name $buffer]
+set ::lane_clock_pins {}
+foreach lane {0 1 2 3 4 5 6 7} {
+  set iterm [[$block findInst u_lane$lane] findITerm core_clk]
+  lappend ::lane_clock_pins $iterm
+  $iterm disconnect
 }
-
-# The flow drops MACRO_PLACE_HALO after the floorplan, so its 2 um stands here.
-set halo 2.0
-set memories {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "bsp_lane" } {
-    lappend memories $inst
-  }
-}
-
-set ::trunk_buffers {}
-set rows {}
-set channels {}
-foreach row {0 1 2 3} {
-  set box [[[$block findInst u_lane[expr { 2 * $row }]] findITerm core_clk] getBBox]
-  set channel_y [expr { double([$box yMin]) / $units - $::env(CHANNEL_WIDTH) / 2.0 }]
-  lappend channels $channel_y
-  set x [expr { $::env(STRIP_WIDTH) - 3.0 }]
-  foreach memory $memories {
-    set mbox [$memory getBBox]
-    if { [$mbox yMin] / double($units) - $halo < $channel_y + 2.0 && [$mbox yMax] / double($units) + $halo > $channel_y - 2.0
-         && [$mbox xMax] / double($units) + $halo > $x - 2.0 } {
-      set x [expr { min($x, [$mbox xMin] / double($units) - $halo - 2.0) }]
-    }
-  }
-  set drivers {}
-  foreach lane [list [expr { 2 * $row }] [expr { 2 * $row + 1 }]] {
-    lappend drivers [trunk_buffer BUFx16f_ASAP7_75t_L u_lane$lane/core_clk $x $channel_y lane_clock_lane$lane]/A
-  }
-  lappend rows $drivers
-}
-set trunk_y [expr { ([lindex $channels 0] + [lindex $channels 3]) / 2.0 }]
-foreach row {0 1 2 3} {
-  trunk_buffer BUFx24_ASAP7_75t_L [lindex $rows $row] [expr { $::env(STRIP_WIDTH) - 6.0 }] $trunk_y lane_clock_row$row
-}
-
-# The trunk is held, so that the tree builder balances the rest against it and leaves it as it is. Its nets
-# are marked as clock nets.
-foreach name $::trunk_buffers {
-  set inst [$block findInst $name]
-  $inst setDoNotTouch 1
-  [[$inst findITerm Y] getNet] setDoNotTouch 1
-  [[$inst findITerm Y] getNet] setSigType CLOCK
-}
-puts "Lane clock trunk: [llength $::trunk_buffers] buffers from [[[$mux_or findITerm Y] getNet] getName]"
+puts "Lane clock pins off the root net: [llength $::lane_clock_pins]"
 
 
 # Test controls into the lanes

@@ -77,11 +77,14 @@ foreach inst [by_name $reference] {
 }
 
 # Observation capture, east side of the strip at its north end
+# The regfiles stand 12 um in from the strip's edge, so that the lane port registers and the lane clock
+# drivers of rows 0 and 1 keep the edge, as those of rows 2 and 3 do.
+set edge_column 12.0
 set y $core_north
 foreach inst [by_name $observation] {
   set master [$inst getMaster]
   set y [expr { $y - [$master getHeight] / double($units) }]
-  place $inst [expr { $strip_end - [$master getWidth] / double($units) }] $y R0
+  place $inst [expr { $strip_end - $edge_column - [$master getWidth] / double($units) }] $y R0
   set y [expr { $y - $spacing }]
 }
 

@@ -54,13 +54,13 @@ foreach entry $::sram_clock_pins {
   puts [format "SRAM clock %s/%s on %s, driver %.1f um away" [[$pin getInst] getName] \
     [[$pin getMTerm] getName] [$parent getName] [expr { double($distance) / $units }]]
 
-  # The observation capture has few registers, some 20 to 90 um from its regfiles. A pin that far from its
-  # driver gets a buffer of its own beside it, or the net's slew goes over the limit.
-  if { $distance > 20 * $units } {
-    set name [regsub -all {\W} "[[$pin getInst] getName]_[[$pin getMTerm] getName]" _]
-    set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] \
-      -location [list [expr { double([$pin_box xMin]) / $units }] [expr { double([$pin_box yMin]) / $units }]] \
-      -buffer_name ${name}_buffer -net_name ${name}_clock]
-    set_dont_touch $buffer
-  }
+  # Every pin gets a buffer of its own beside it, which stands in for the leaf's buffer. The observation
+  # capture has few registers, some 20 to 90 um from its regfiles, whose pins would otherwise see a slew over
+  # the limit, and with the buffer on far pins only, the SRAMs spread from 10 ps before the registers to 5 ps
+  # after them (run 014).
+  set name [regsub -all {\W} "[[$pin getInst] getName]_[[$pin getMTerm] getName]" _]
+  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] \
+    -location [list [expr { double([$pin_box xMin]) / $units }] [expr { double([$pin_box yMin]) / $units }]] \
+    -buffer_name ${name}_buffer -net_name ${name}_clock]
+  set_dont_touch $buffer
 }
