@@ -126,16 +126,18 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE)/floorplan.stamp
 $(LANE)/place.stamp: $(LANE)/floorplan.stamp FORCE
 	$(call stamp,$@,$(LANE)/floorplan.stamp $(LANE_PLACE_FILES),)
 
+# The placed views stand in until the lane is routed. They are written ahead of the DEF, so that the routed
+# views, which depend on it, are made again after any new placement.
 $(LANE)/place/bsp_lane.def: $(LANE)/place.stamp $(LANE_RESULTS)/2_floorplan.odb
 	@echo "placement of bsp_lane"
 	@$(ORFS_LANE) do-place > $(LANE)/place.log 2>&1 || { tail -30 $(LANE)/place.log; false; }
 	@mkdir -p $(LANE)/place $(LANE)/views
-	@DESIGN=bsp_lane RESULTS=$(LANE_RESULTS) OUT=$(LANE) $(call pnr_script,flow/export.tcl,$(LANE)/export.log)
 	@for corner in slow typical fast; do \
 	  CORNER=$$corner RESULTS=$(LANE_RESULTS) OUT=$(LANE) SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    LIBS="$$(case $$corner in slow) echo '$(SYNTH_LIBS)';; typical) echo '$(TYPICAL_LIBS)';; fast) echo '$(FAST_LIBS)';; esac)" \
 	    $(call pnr_script,flow/views.tcl,$(LANE)/views_$$corner.log); \
 	done
+	@DESIGN=bsp_lane RESULTS=$(LANE_RESULTS) OUT=$(LANE) $(call pnr_script,flow/export.tcl,$(LANE)/export.log)
 
 .PHONY: place-lane
 place-lane: $(LANE)/place/bsp_lane.def

@@ -58,7 +58,7 @@ $(LANE_FINAL)/bsp_lane.def: $(BACKEND_RESULTS)/5_route.odb
 	@cp $(BACKEND_RESULTS)/6_final.def $@
 
 # Abstract and timing views of the routed lane, one corner a session
-$(LANE)/views/bsp_lane.lef: $(LANE_FINAL)/bsp_lane.def flow/abstract.tcl $(LANE_SDC)
+$(LANE)/views/bsp_lane.lef: $(LANE_FINAL)/bsp_lane.def $(LANE)/place/bsp_lane.def flow/abstract.tcl $(LANE_SDC)
 	@mkdir -p $(LANE)/views
 	@for corner in slow typical fast; do \
 	  CORNER=$$corner RESULTS=$(BACKEND_RESULTS) OUT=$(LANE) SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
