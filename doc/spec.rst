@@ -736,7 +736,11 @@ cell is LVT.
 Clock tree budget
 -----------------
 
-The targets hold at SS in both functional modes.
+The targets hold in both functional modes, the insertion figures at SS and the
+matching and skew figures at SS and FF. Skew is the spread of the nominal
+propagated arrivals at the sinks of one clock, the middle of the early and the
+late arrival, without the 5% derates that the timing checks apply, and that
+figure is the target. ``make clocks-top`` gives the derated spread beside it.
 
 .. list-table::
    :header-rows: 1
@@ -768,29 +772,38 @@ The targets hold at SS in both functional modes.
      - 80 ps
 
 The lane figures add up as 70 + 130 + 140 = 340 ps, inside the 320 to 360 ps
-window. The 140 ps of the lane tree come from the narrow-mode match. The
-lane's output domain sits near its east edge, across the lane from its
-``core_clk`` pin, and the crossing, the lane mux and one tree level take about
-141 ps with LVT cells. In narrow mode the lane's output domain runs on the
-core clock, so its mux and tree delay from the ``core_clk`` pin must equal
-the lane's core tree within 20 ps. ``clk_a``, ``clk_b`` and ``rst_n`` enter
-at the middle of the west edge. The top mux stands at the strip's east edge,
-level with the middle of the lane rows, so that the pin buffers carry the
-long wire and the mux's OR drives a short one. Beside it one trunk buffer
-drives one buffer a lane at the strip's east edge, level with the lane's
-pin, and the east lanes' clock wires cross the channel at three times the
-minimum width on M4 to M7. SRAM clock pins are taken off the macro tree and
-hung one level above their nearest register leaf. The lane's LEF and timing
-views carry its clock insertion, so that the top tree can balance to it.
+window. In narrow mode the lane's output domain runs on the core clock, so its
+mux and tree delay from the ``core_clk`` pin must equal the lane's core tree
+within 20 ps. ``clk_a``, ``clk_b`` and ``rst_n`` enter at the middle of the
+west edge. The top mux stands at the strip's east edge, level with the middle
+of the lane rows' channels.
 
-Measured on the routed layouts (runs 007 and 008, wide mode, SS), the lane's
-tree takes 155 to 198 ps with 12 ps of spread, and in narrow mode the output
-domain matches the core tree within 5 ps. The lane pins arrive at 176 to
-240 ps, the lane flops at 331 to 437 ps and the top's flops and SRAM pins at
-276 to 363 ps, so the core skew is 161 ps (106 ps between the middles). The
-lane pins are later and wider apart than the budget, because the east lanes'
-wires cross 150 um of channel with no cell on the way, and the top's tree
-balances its own registers against the lanes' flops.
+The lanes are clocked by a trunk of their own, which is built once the top's
+tree stands, so that the tree builder neither buffers it nor pads the top's
+tree for it. Beside the mux, one BUFx24 for each row drives the row's two lane
+drivers (BUFx24) at the strip's east edge, level with the channel below the
+row, and each lane driver feeds one lane pin. The lane's ``core_clk`` pin
+stands at the west end of its south edge, so the wire runs straight along the
+channel. The router keeps clock nets at the default width whatever rule they
+carry, so the wires are matched in length instead, on M6 and M7: the four row
+nets to the longest of them (about 118 um) and the eight lane nets to theirs
+(about 164 um, an east lane's). A west lane's wire and a near row's wire take
+the extra length as turns. Every lane pin thus sees the same two buffers and
+the same wire. Two buffers at the root of the top's tree delay it toward the
+lanes, since the lane path (mux, two buffers, 280 um of wire and about 180 ps
+inside the lane) is longer than the top's tree. SRAM clock pins are taken off
+the tree and hung, each with a buffer of its own, one level above their
+nearest register leaf. The lane's LEF and timing views carry its clock
+insertion.
+
+Measured on the routed layouts (runs 015 and 016, wide mode, SS, nominal), the
+lane pins arrive at 221.5 to 226.2 ps, within 4.7 ps of each other, with slews
+within 14.4 ps. The lane's tree takes 182 ps on average with 10 ps of spread,
+so the lane flops follow at 398 to 413 ps. The top's flops and SRAM pins take
+312.6 to 340.3 ps, and the core skew is 100.8 ps at SS and 89.8 ps at FF. The
+lane side sets the skew: its mux, two buffers and 280 um of default-width wire
+come to about 124 ps, against the plan's 130 ps, but the lane's own tree takes
+about 40 ps more than the plan's 140 ps.
 
 In the switching simulation no pulse at a mux output may be shorter than half
 the faster input's period (416.7 ps at the core and lane muxes, 833.3 ps at
@@ -1092,17 +1105,18 @@ Macros and pins
    * - reference capture, two ``fakeram_256x64``
      - MY
      - west column, from the core's north edge down, 4 um apart
-       (y 213.86 to 301.86)
+       (y 208.46 to 296.46)
    * - observation capture, four ``fakeregfile_128x64``
        (8.36 x 33.6 um)
      - R0
-     - east side of the strip at its north end (x 61.64 to 70), from the
-       core's north edge down, 4 um apart (y 155.46 to 301.86)
+     - east side of the strip at its north end, 12 um in from the strip's
+       edge (x 49.64 to 58), from the core's north edge down, 4 um apart
+       (y 150.06 to 296.46)
 
 The mirrored SRAMs turn their pins east, towards the logic. The gap of
-78.8 um in the west column at mid-height lets in ``in_data``, ``in_valid``,
+73.4 um in the west column at mid-height lets in ``in_data``, ``in_valid``,
 ``clk_a``, ``clk_b`` and ``rst_n``, whose pins lie within 20 um of
-y = 174.5 um, beside the top mux. The observation pins lie on the north edge
+y = 171.8 um, beside the top mux. The observation pins lie on the north edge
 over the observation capture (x 22 to 69 um) and the register port over the
 west column (x 1 to 21 um). The mode and test pins and the top's own chains
 are on the south edge under the strip, and each lane's chains under the
@@ -1112,8 +1126,8 @@ Each row of lanes has an inclusive region, 10 um deep and 26 um high from
 the row's south edge, at the strip's east edge. It holds the port registers
 of the row's two lanes (``u_lane_port<k>``), so every tap bus, control and
 status net between the strip and a lane joins one register to one pin. Where a memory with its halo meets
-that band, the region moves west of it. This applies to rows 0 and 1, beside
-the observation capture, whose regions lie at x 49.6 to 59.6 um. An
+that band, the region moves west of it. The observation regfiles stand 12 um
+in from the strip's edge, so no region has to move. An
 east-column lane's output pins sit at the south end of its row on the east
 edge, and a west-column lane's in the channel below its row.
 

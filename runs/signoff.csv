@@ -1,19 +1,19 @@
 name,figure,value
 bsp_lane,bench_lane_samples_per_kcycle,1000
 bsp_lane,bench_nlms_cycles,16
-bsp_lane,cell_area_um2,4894.77
-bsp_lane,core_area_um2,8307.33
-bsp_lane,die_area_um2,8729.45
+bsp_lane,cell_area_um2,4951.47
+bsp_lane,core_area_um2,7983.42
+bsp_lane,die_area_um2,8397.5
 bsp_lane,excepted_endpoints,160
 bsp_lane,exceptions,12
-bsp_lane,hold_slack_ns,0.01154
+bsp_lane,hold_slack_ns,0.011225
 bsp_lane,max_delays_ns,0.8333
 bsp_lane,period_ns,0.8333
-bsp_lane,power_mw,20.269
-bsp_lane,setup_slack_ns,0.029382
-bsp_lane,synth_cells,28342
-bsp_lane,timed_endpoints,31275
-bsp_lane,wire_length_um,138233
+bsp_lane,power_mw,19.9527
+bsp_lane,setup_slack_ns,0.02022
+bsp_lane,synth_cells,28167
+bsp_lane,timed_endpoints,31041
+bsp_lane,wire_length_um,141662
 bsp_top,bench_lane_samples_per_kcycle,1000
 bsp_top,bench_nlms_cycles,16
 bsp_top,cell_area_um2,7446.76
