@@ -78,6 +78,38 @@ foreach bterm [$block getBTerms] {
   puts "Port buffer for [$bterm getName]"
 }
 
+# Hold delay at the top's scan outputs
+# The scan outputs' budget counts from the mean arrival at the registers. Flat, that mean takes in the
+# lanes' 40,000 flops, about 80 ps after the top's own, and the top's chains then missed hold at their
+# scan_out by up to 35.4 ps at FF (run 015). Six BUFx2 behind each chain's end add about 55 ps there; the
+# budget stays as it is, and setup to the tester has a period of 10 ns in shift.
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] } {
+    continue
+  }
+  set net [$bterm getNet]
+  set from_lane 0
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] eq "bsp_lane" } {
+      set from_lane 1
+    }
+  }
+  if { $from_lane } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr { [$box xCenter] / double($units) }] [expr { [$box yCenter] / double($units) + 2.0 }]]
+  set buffers {}
+  for {set stage 0} {$stage < 6} {incr stage} {
+    lappend buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -location $location \
+      -buffer_name scan_out_hold_${index}_$stage -net_name scan_out_hold_${index}_$stage]
+  }
+  foreach buffer $buffers {
+    set_dont_touch $buffer
+  }
+  puts "Hold delay at scan_out\[$index\]"
+}
+
 # SRAM clock pins
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the registers that
 # they talk to. Their pins leave the root nets now and join a register leaf after the tree is built.

@@ -18,9 +18,9 @@ set mux_y [expr { double($mux_y) / $units }]
 
 # Top tree delay
 # Built alone, the top's tree reaches its flops about 45 ps earlier than the lanes' flops allow within the
-# core skew, so two buffers at the root delay it. They also leave the mux's OR with five light loads. With a
-# BUFx4 as the second, the top's flops and SRAMs came to 325 to 353 ps, over the specification's 350 ps
-# (run 014).
+# core skew, so two buffers at the root delay it. They also leave the mux's OR with five light loads. The
+# first one's size sets the delay: with two BUFx6f the top's flops and SRAMs came to 312.6 to 340.3 ps and
+# the core skew to 100.8 ps (run 015), with a BUFx4 first to 323.8 to 351.4 ps and 89.0 ps (run 016).
 # The clock gates on the root net are held, and insert_buffer refuses held loads, so they are released
 # for the step.
 set tree_loads {}
@@ -36,7 +36,7 @@ foreach iterm [$root getITerms] {
 }
 set last [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $tree_loads -location [list $mux_x $mux_y] \
   -buffer_name top_clock_delay1 -net_name top_clock_delay1]
-set first [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_full_name $last]/A \
+set first [insert_buffer -buffer_cell BUFx5_ASAP7_75t_L -load_pins [get_full_name $last]/A \
   -location [list $mux_x $mux_y] -buffer_name top_clock_delay0 -net_name top_clock_delay0]
 foreach inst $held {
   $inst setDoNotTouch 1
