@@ -76,8 +76,7 @@ sources.VSS = [
   ["M9", 298.08, 206.28], ["M9", 298.08, 211.68], ["M9", 298.08, 217.08], ["M9", 341.28, 206.28], ["M9", 341.28, 211.68], ["M9", 341.28, 217.08], ["M9", 17.28, 249.48], ["M9", 17.28, 254.88], ["M9", 17.28, 260.28], ["M9", 38.88, 249.48], ["M9", 38.88, 254.88], ["M9", 38.88, 260.28],
   ["M9", 60.48, 249.48], ["M9", 60.48, 254.88], ["M9", 60.48, 260.28], ["M9", 82.08, 249.48], ["M9", 82.08, 254.88], ["M9", 82.08, 260.28], ["M9", 125.28, 249.48], ["M9", 125.28, 254.88], ["M9", 125.28, 260.28], ["M9", 168.48, 249.48], ["M9", 168.48, 254.88], ["M9", 168.48, 260.28],
   ["M9", 211.68, 249.48], ["M9", 211.68, 254.88], ["M9", 211.68, 260.28], ["M9", 254.88, 249.48], ["M9", 254.88, 254.88], ["M9", 254.88, 260.28], ["M9", 298.08, 249.48], ["M9", 298.08, 254.88], ["M9", 298.08, 260.28], ["M9", 341.28, 249.48], ["M9", 341.28, 254.88], ["M9", 341.28, 260.28],
-  ["M9", 17.28, 292.68], ["M9", 17.28, 298.08], ["M9", 38.88, 292.68], ["M9", 38.88, 298.08], ["M9", 60.48, 292.68], ["M9", 60.48, 298.08], ["M9", 82.08, 292.68], ["M9", 82.08, 298.08], ["M9", 125.28, 292.68], ["M9", 125.28, 298.08], ["M9", 168.48, 292.68], ["M9", 168.48, 298.08],
-  ["M9", 211.68, 292.68], ["M9", 211.68, 298.08], ["M9", 254.88, 292.68], ["M9", 254.88, 298.08], ["M9", 298.08, 292.68], ["M9", 298.08, 298.08], ["M9", 341.28, 292.68], ["M9", 341.28, 298.08]
+  ["M9", 17.28, 292.68], ["M9", 38.88, 292.68], ["M9", 60.48, 292.68], ["M9", 82.08, 292.68], ["M9", 125.28, 292.68], ["M9", 168.48, 292.68], ["M9", 211.68, 292.68], ["M9", 254.88, 292.68], ["M9", 298.08, 292.68], ["M9", 341.28, 292.68]
 ]
 
 # Port budgets in shift and on the scan ports
