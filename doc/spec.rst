@@ -796,14 +796,19 @@ the tree and hung, each with a buffer of its own, one level above their
 nearest register leaf. The lane's LEF and timing views carry its clock
 insertion.
 
-Measured on the routed layouts (runs 015 and 016, wide mode, SS, nominal), the
-lane pins arrive at 221.5 to 226.2 ps, within 4.7 ps of each other, with slews
-within 14.4 ps. The lane's tree takes 182 ps on average with 10 ps of spread,
-so the lane flops follow at 398 to 413 ps. The top's flops and SRAM pins take
-312.6 to 340.3 ps, and the core skew is 100.8 ps at SS and 89.8 ps at FF. The
-lane side sets the skew: its mux, two buffers and 280 um of default-width wire
-come to about 124 ps, against the plan's 130 ps, but the lane's own tree takes
-about 40 ps more than the plan's 140 ps.
+Measured on the routed layout of run 017 (wide mode, nominal), the lane pins
+arrive at SS within 4.7 ps of each other, with slews within 11.2 ps. The
+lane's tree takes 182 ps on average with 10 ps of spread, so the lane flops
+follow at 397 to 412 ps. The top's flops and SRAM pins take 318.1 to 346.5 ps,
+and the core skew is 94.2 ps at SS and 86.1 ps at FF (155.7 and 120.4 ps with
+the derates). Every limit holds, but the skew at SS and the top's latest flops
+miss their targets. The lane side sets the skew: its mux, two buffers and
+280 um of default-width wire come to about 124 ps, against the plan's 130 ps,
+but the lane's own tree takes about 40 ps more than the plan's 140 ps. The
+two buffers at the root of the top's tree place the top between the lanes and
+350 ps: with a BUFx6f first the top ended at 340.3 ps and the skew at 100.8 ps
+(run 015), with a BUFx4 first at 351.4 ps and 89.0 ps (run 016), and with the
+BUFx5 of run 017 between them.
 
 In the switching simulation no pulse at a mux output may be shorter than half
 the faster input's period (416.7 ps at the core and lane muxes, 833.3 ps at

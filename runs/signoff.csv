@@ -16,16 +16,16 @@ bsp_lane,timed_endpoints,31041
 bsp_lane,wire_length_um,141662
 bsp_top,bench_lane_samples_per_kcycle,1000
 bsp_top,bench_nlms_cycles,16
-bsp_top,cell_area_um2,7446.76
-bsp_top,core_area_um2,20724.9
-bsp_top,die_area_um2,106577
+bsp_top,cell_area_um2,7695.37
+bsp_top,core_area_um2,20352.9
+bsp_top,die_area_um2,103264
 bsp_top,excepted_endpoints,3188
 bsp_top,exceptions,23
-bsp_top,hold_slack_ns,0.013581
+bsp_top,hold_slack_ns,0.005896
 bsp_top,max_delays_ns,5.5415
 bsp_top,period_ns,0.8333
-bsp_top,power_mw,269.419
-bsp_top,setup_slack_ns,0.031378
-bsp_top,synth_cells,39530
-bsp_top,timed_endpoints,57664
-bsp_top,wire_length_um,414961
+bsp_top,power_mw,268.061
+bsp_top,setup_slack_ns,0.037993
+bsp_top,synth_cells,40430
+bsp_top,timed_endpoints,59020
+bsp_top,wire_length_um,422455

@@ -139,3 +139,102 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - not routed
      - 30,611
      - 58.8%
+   * - 009
+     - eb811e0
+     - both
+     - function checks only (trim and lag search fixed)
+     - not laid out
+     - 
+     - 
+     - 
+     - 
+     - 28,167 / 40,447 synthesized
+     - 
+   * - 010
+     - edc5c46
+     - bsp_lane, bsp_top
+     - lane at 62% to routed views; top to GDS with shared row clock wires (not kept)
+     - lane +13.2 at global route
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - 60.4% placed
+   * - 011
+     - e121e22
+     - bsp_top
+     - rtl check on run 008's layout with u_dft listed as retimed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 013
+     - 7cc3c71
+     - bsp_top
+     - GDS, matched lane clock wires (clock report only)
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - 
+   * - 014
+     - 4c52c9c
+     - bsp_top
+     - GDS, trunk after the tree (clock report only)
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - 
+   * - 015
+     - b2a6e22
+     - bsp_lane
+     - whole sign-off, SIGNOFF PASS
+     - +20.2 / +139.3
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 28,167 synthesized
+     - 62.0% (sign-off), 62.4% with taps
+   * - 015
+     - 7862e07
+     - bsp_top
+     - GDS, whole sign-off; open: electrical; ir error on a stale bump point
+     - +38.9 / +131.1
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0 router; deck clean on 210 windows
+     - 40,430 synthesized
+     - 
+   * - 016
+     - 7862e07 with a BUFx4 first at the top's root
+     - bsp_top
+     - GDS (clock report only)
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - 
+   * - 017
+     - 7d16122
+     - bsp_top
+     - GDS, whole sign-off; open: electrical; ir error on a stale bump point, ir alone passes (eefc6c6)
+     - +38.0 / +130.3
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 router; deck clean on 210 windows
+     - 40,430 synthesized
+     - 
