@@ -14,7 +14,7 @@ foreach lane {1 3 5 7} {
   }
 }
 
-# Clocks and test controls
+# Clocks, test controls and lane controls
 # The router keeps clock nets at the default width whatever rule they carry: in run 010 every segment of
 # the wide-rule clock nets came out tapered, and one row wire ran 125 um on M2. These nets are held to M6
 # and M7 instead, which have the least resistance, about a quarter of M2's.
@@ -25,6 +25,15 @@ foreach lane {1 3 5 7} {
 foreach lane {0 1 2 3 4 5 6 7} {
   foreach pin [list u_lane$lane/scan_en u_lane$lane/test_mode] {
     lappend long_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  }
+}
+
+# An east lane's controls come from single port registers at the strip's edge over the same 150 um, and
+# ctl_mute of lanes 0 and 4 went 5 to 31 ps over the lane view's slew limit on the wires that the router
+# chose (run 017).
+foreach lane {0 2 4 6} {
+  foreach pin [get_pins u_lane$lane/ctl_*] {
+    lappend long_nets [get_full_name [get_nets -of_objects $pin]]
   }
 }
 set_net_routing -layers M6-M7 [get_nets $long_nets]
