@@ -238,3 +238,14 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - 0 router; deck clean on 210 windows
      - 40,430 synthesized
      - 
+   * - 018
+     - 8188176
+     - bsp_top
+     - GDS; electrical and slack only: no slew over its limit
+     - +36.5 / not run
+     - 
+     - +4.5 (FF)
+     - 0
+     - not run
+     - 40,430 synthesized
+     - 

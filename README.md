@@ -12,16 +12,17 @@ hardened once and placed eight times.
 ![Routed top, eight lanes east of the strip with the top's logic and memories](runs/017-top-route.png)
 
 **The block is not signed off.** The lane signs off: its whole sign-off run gives SIGNOFF PASS in all
-three modes at every corner (run 015). The top's whole run on the redrawn lane (run 017) passes every check
-but `electrical` and `ir`. `electrical` finds two east lanes' `ctl_mute` pins 5 to 31 ps over the lane
-view's slew limit of 279 ps, and counts the ports that join a lane pin as unbuffered, because it does not
-look inside the lane. `ir` stopped on one bump point that the run's configuration still placed beyond the
-redrawn die; with the points written for the new die (eefc6c6) the check passes alone on the same layout,
-1.09% on VDD and 1.37% on VSS against 1.6%, but no whole run has been made since. The figures of run 017
-come from a second checkout of commit 7d16122, with the lane's build copied in. Our own checks pass but
-for the lane's utilization (62.4% against 62%) and three clock targets, while the specification's clock
-limits hold (see Open). Each figure names the run that made it, and `runs/table.rst` gives the commit of
-each run.
+three modes at every corner (run 015). The top's whole run on the redrawn lane (run 017) passes 27 checks
+but not `electrical` and `ir`. `electrical` found two east lanes' `ctl_mute` pins 5 to 31 ps over the lane
+view's slew limit, and counts the ports that join a lane pin as unbuffered, because it does not look inside
+the lane. `ir` stopped on one bump point that the run's configuration still placed beyond the redrawn die.
+With the points written for the new die (eefc6c6), `ir` passes alone on that layout (1.09% on VDD, 1.37% on
+VSS against 1.6%). With the east lanes' controls held to M6 and M7 (8188176, run 018), `electrical` finds
+no slew over its limit and `slack` passes, but no whole run of the top has been made on the current
+commit. Our own checks pass but for the lane's utilization (62.4% against 62%) and three clock targets,
+while the specification's clock limits hold (see Open). The figures of runs 017 and 018 come from a second
+checkout of commits 7d16122 and 8188176, with the lane's build copied in. Each figure names the run that
+made it, and `runs/table.rst` gives the commit of each run.
 
 ## Targets and results
 
@@ -147,16 +148,13 @@ simulation and equivalence tools, their versions and which step each runs are li
 The open items of the sign-off command stand in `signoff/pending`, and those of our own checks under keys
 without a colon. In short:
 
-- Slew at two east lanes' `ctl_mute` pins in the top's run 017: 310.3 ps at `u_lane4` and 284.6 ps at
-  `u_lane0` against the lane view's 279.2 ps. Their port registers at the strip's east edge drive about
-  150 um of plain channel, and the routed wire is slower than the estimate that repair worked from. The
-  test controls, which missed in run 008, now reach the east lanes at 84 to 112 ps on M6 and M7, as these
-  nets would.
+- No whole sign-off run of the top has been made on the current commit. Run 017 passed 27 checks and
+  stopped in `ir` on a stale bump point, `ir` passed alone after eefc6c6, and run 018 (8188176) cleared the
+  `ctl_mute` slew misses of run 017 in `electrical` with `slack` still met. The rest of the whole run and
+  our gate-level checks were not repeated on run 018's layout.
 - Sign-off `port_buffers` counts the 368 ports that join a lane pin as unbuffered, because it does not look
   inside the lane's view. Each meets one buffer at the lane's own pin (`make port-buffers`, run 017).
   Listed as a fault of the check.
-- The top's `ir` passed alone on the layout of run 017 with the bump points of eefc6c6; the whole run of
-  that layout stopped on one stale point, and no whole run of the top has been made since.
 - Clock targets: the specification's limits hold (top flops and SRAMs 318.1 to 346.5 ps against 350 ps,
   core skew 94.2 ps at SS and 86.1 ps at FF against 100 ps, lane flops up to 412.3 ps against 595 ps), but
   the lane pin slews spread over 11.2 ps against 10, the skew at SS misses the 90 ps target and the top's
