@@ -371,19 +371,65 @@ include tests/tests.mk
 include scripts/checks.mk
 
 # Whole sign-off from a clean checkout
-# Both levels are built to GDS and signed off, then the own checks run on the routed netlists. Every step
-# runs even when an earlier one has failed, and the target fails if any did.
-SIGNOFF_STEPS := signoff-lane signoff-top clocks-lane clocks-top check-floorplan-lane check-floorplan-top \
-  checks scan-sim-lane scan-sim-top reset-x switching-sim
+# Both levels are built to GDS and signed off, then the own checks run on the routed netlists. Steps that do
+# not depend on each other overlap, in four phases, with no more than 15 threads busy:
+#   A  the lane's back end to its final views (THREADS)
+#   B  the lane's sign-off run (LANE_SIGNOFF_JOBS) beside the top's back end (THREADS)
+#   C  the top's sign-off run (TOP_SIGNOFF_JOBS) beside the own checks on the routed layouts, one after another
+#      (CHECK_THREADS)
+#   D  the checks that read both sign-off runs: flat timing, IR sum, area, port buffers, uncut DRC
+# Only one make runs at a time, so that no two update the same stamp; the sign-off runs read files and build
+# nothing. Every step runs even when an earlier one has failed, unless it needs what failed, and the target
+# fails if any step did. A sign-off run that ends in SIGNOFF OPEN counts as open, not passed. Each step has
+# its log and verdict in build/signoff_steps.
+LANE_SIGNOFF_JOBS ?= 6
+CHECK_THREADS     ?= 4
+SIGNOFF_STEPS_LOG := $(BUILD)/signoff_steps
 ROUTED_NETLISTS := VERIFY_LANE_NETLIST=$(LANE)/final/bsp_lane.v VERIFY_TOP_NETLIST=$(TOP)/final/bsp_top.v
+GATE_CHECKS := clocks-lane clocks-top check-floorplan-lane check-floorplan-top scan-sim-lane scan-sim-top \
+  reset-x switching-sim
+
+# step NAME COMMAND: runs COMMAND with its output in the step's log and writes the verdict and minutes.
+define signoff_step
+started=$$(date +%s); \
+if $(2) > $(SIGNOFF_STEPS_LOG)/$(1).log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+if [ $$verdict = passed ] && grep -q '^SIGNOFF ' $(SIGNOFF_STEPS_LOG)/$(1).log && \
+   ! grep -q '^SIGNOFF PASS' $(SIGNOFF_STEPS_LOG)/$(1).log; then verdict=open; fi; \
+minutes=$$(awk -v seconds=$$(( $$(date +%s) - started )) 'BEGIN { printf "%.1f", seconds / 60 }'); \
+echo "$$minutes $$verdict" > $(SIGNOFF_STEPS_LOG)/$(1).result; \
+echo "sign-off step $(1) $$verdict in $$minutes min, log $(SIGNOFF_STEPS_LOG)/$(1).log"
+endef
+SUBMAKE = MAKEFLAGS='$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))' $(MAKE) --no-print-directory
 
 .PHONY: signoff
 signoff:
+	@rm -rf $(SIGNOFF_STEPS_LOG)
+	@mkdir -p $(SIGNOFF_STEPS_LOG)
+	@$(call signoff_step,lane-build,$(SUBMAKE) THREADS=$(THREADS) final-lane views-lane)
+	@{ grep -qs passed $(SIGNOFF_STEPS_LOG)/lane-build.result && \
+	     { $(call signoff_step,lane-signoff,signoff run signoff/bsp_lane.toml -j $(LANE_SIGNOFF_JOBS) \
+	         --out $(BUILD)/signoff/bsp_lane_full); } & \
+	   grep -qs passed $(SIGNOFF_STEPS_LOG)/lane-build.result && \
+	     { $(call signoff_step,top-build,$(SUBMAKE) THREADS=$(THREADS) final-top); } & \
+	   wait; } || true
+	@{ grep -qs passed $(SIGNOFF_STEPS_LOG)/top-build.result && \
+	     { $(call signoff_step,top-signoff,signoff run signoff/bsp_top.toml -j $(TOP_SIGNOFF_JOBS) \
+	         --out $(BUILD)/signoff/bsp_top_full); } & \
+	   grep -qs passed $(SIGNOFF_STEPS_LOG)/top-build.result && \
+	     for step in $(GATE_CHECKS); do \
+	       $(call signoff_step,$$step,$(SUBMAKE) THREADS=$(CHECK_THREADS) $(ROUTED_NETLISTS) $$step); \
+	     done & \
+	   wait; } || true
+	@{ grep -qs passed $(SIGNOFF_STEPS_LOG)/top-build.result && \
+	     { $(call signoff_step,checks,$(SUBMAKE) THREADS=$(CHECK_THREADS) $(ROUTED_NETLISTS) checks); }; } || true
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step $(ROUTED_NETLISTS) || failed="$$failed $$step"; \
+	for step in lane-build lane-signoff top-build top-signoff $(GATE_CHECKS) checks; do \
+	  grep -qs passed $(SIGNOFF_STEPS_LOG)/$$step.result || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "sign-off steps that failed:$$failed"; exit 1; fi; \
+	for step in lane-signoff top-signoff; do \
+	  echo "$$step: $$(grep -h '^SIGNOFF ' $(SIGNOFF_STEPS_LOG)/$$step.log 2>/dev/null || echo 'no verdict')"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off steps open, failed or not run:$$failed"; exit 1; fi; \
 	echo "every sign-off step passed"
 
 .PHONY: clean-lane clean-top
