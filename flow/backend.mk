@@ -69,7 +69,7 @@ $(LANE)/views/bsp_lane.lef: $(LANE_FINAL)/bsp_lane.def $(LANE)/place/bsp_lane.de
 # Clock insertion and spread by mode and corner, on the extracted layout. In narrow mode the output domain
 # must follow the core tree within 20 ps, and no domain may spread over 80 ps.
 $(LANE_FINAL)/clocks.txt: $(LANE_FINAL)/bsp_lane.def flow/report_clocks.tcl flow/clock_network.tcl $(LANE_SDC)
-	@for mode in wide narrow; do for corner in slow fast; do \
+	@for mode in wide narrow shift; do for corner in slow fast; do \
 	  ODB=$(BACKEND_RESULTS)/6_final.odb SPEF=$(LANE_FINAL)/bsp_lane.spef SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    SIGNOFF_MODE=$$mode CORNER=$$corner LIBS="$$(if [ $$corner = slow ]; then echo '$(SYNTH_LIBS)'; else echo '$(FAST_LIBS)'; fi)" \
 	    $(call pnr_script,flow/report_clocks.tcl,$(BACKEND)/clocks_$${mode}_$$corner.log); \

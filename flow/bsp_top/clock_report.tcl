@@ -1,4 +1,4 @@
-# Core clock insertion and skew by group of sinks, in both functional modes at SS and FF
+# Core clock insertion and skew by group of sinks, in all three modes at SS and FF
 # The core mux's own flops run on the pin clocks ahead of the mux and are left out. A lane's flops follow
 # its pin by the insertion that the lane's own clock report gives (LANE_CLOCKS, when it is there).
 # Arrivals are nominal, the middle of the early and late arrival, so that the 5% derates that the timing
@@ -38,7 +38,7 @@ proc lane_insertion { mode corner } {
   }
   set file [open $::env(LANE_CLOCKS)]
   foreach line [split [read $file] "\n"] {
-    if { [regexp "^clocks $mode $corner core_clk \\S+: .* insertion (\\S+) to (\\S+) ps, mean (\\S+) ps, spread (\\S+) ps" \
+    if { [regexp "^clocks $mode $corner (?:core_clk|scan_clk) \\S+: .* insertion (\\S+) to (\\S+) ps, mean (\\S+) ps, spread (\\S+) ps" \
            $line -> low high mean spread] } {
       lappend lows $low
       lappend highs $high
@@ -56,7 +56,8 @@ proc lane_insertion { mode corner } {
 proc report_core_clock { stage } {
   set ::clock_figures {}
   foreach {mode corner scene clock} {wide slow slow clk_a wide fast fast clk_a
-                                     narrow slow narrow_slow clk_b narrow fast narrow_fast clk_b} {
+                                     narrow slow narrow_slow clk_b narrow fast narrow_fast clk_b
+                                     shift slow shift_slow scan_clk shift fast shift_fast scan_clk} {
     set_mode $mode
     set registers {}
     set srams {}

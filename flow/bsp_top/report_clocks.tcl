@@ -1,4 +1,4 @@
-# Core clock insertion of the routed top, both functional modes, from the extracted layout
+# Core clock insertion of the routed top, all three modes, from the extracted layout
 
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
@@ -18,7 +18,7 @@ report_core_clock "final"
 
 # Targets
 # Insertion to the top's flops and SRAMs is held at SS, where the budget is set. Pin match, slew and skew are
-# held at SS and FF in both functional modes.
+# held at SS and FF in both functional modes. Shift is reported only, since its 100 MHz clock has no budget.
 proc verdict { ok text } {
   puts "clocks final [expr { $ok ? "PASS" : "FAIL" }]: $text"
 }
