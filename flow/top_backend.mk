@@ -29,7 +29,8 @@ $(TOP_BACKEND)/cts.stamp: $(TOP_BACKEND_PLACE) FORCE
 	  flow/bsp_top/cts_tree.tcl flow/bsp_top/cts.tcl flow/bsp_top/sram_clocks.tcl flow/bsp_top/lane_clock.tcl flow/bsp_top/channel_nets.tcl \
 	  flow/bsp_top/mesh_rc.tcl,$(LAYOUT_DONT_USE))
 
-$(TOP_BACKEND_RESULTS)/4_cts.odb: $(TOP_BACKEND)/cts.stamp
+# The lane's clock report only adds to the tree's report, so it is needed, not an input.
+$(TOP_BACKEND_RESULTS)/4_cts.odb: $(TOP_BACKEND)/cts.stamp | $(LANE_FINAL)/clocks.txt
 	@echo "clock tree of bsp_top"
 	@rm -rf $(TOP_BACKEND)/orfs $(TOP_LANE_VIEWS)
 	@mkdir -p $(TOP_BACKEND_RESULTS) $(TOP_LANE_VIEWS)
