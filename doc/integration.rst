@@ -170,8 +170,8 @@ Mode change
 The host changes mode on ``mode_narrow`` with ``in_valid`` low, then waits
 until ``STATUS.READY`` is high (``SWITCH_PENDING`` low) before it sends
 frames again. The block drains for 64 core cycles, flushes, switches its
-clock muxes and reloads every lane for the new mode, which takes a few
-hundred core cycles. For a change to wide mode every ``lane_clk`` must be
+clock muxes and reloads every lane for the new mode, which takes about 150
+core cycles: 64 to drain, 9 a lane to reload, and the muxes' handshakes. For a change to wide mode every ``lane_clk`` must be
 running before the pin changes, and for a change to narrow it must run until
 the lanes have switched, which is well before ``READY`` rises. A change
 during a training aborts it unless the engine has already normalized the
