@@ -432,6 +432,14 @@ signoff:
 	if [ -n "$$failed" ]; then echo "sign-off steps open, failed or not run:$$failed"; exit 1; fi; \
 	echo "every sign-off step passed"
 
+# Tables of the clock note, from the clock reports of the last build of both levels
+# The top's report is read from its log, since make removes clocks.txt when a target is missed.
+CLOCK_NOTE_RUN ?= the last build
+.PHONY: clock-note
+clock-note:
+	python3 scripts/clock_note.py --top $(TOP_BACKEND)/clocks.log --lane $(LANE_FINAL)/clocks.txt \
+	  --run '$(CLOCK_NOTE_RUN)' --out doc/clock_figures.rst
+
 .PHONY: clean-lane clean-top
 clean-lane:
 	rm -rf $(LANE)
