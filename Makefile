@@ -364,11 +364,12 @@ test:
 	tail -1 $(TEST_LOGS)/summary.txt; \
 	[ $$status -eq 0 ] && [ $$(( passed + open )) -eq $(words $(TEST_STEPS)) ]
 
-# Back end of both levels, own checks on gate level and across the hierarchy
+# Back end of both levels, own checks on gate level and across the hierarchy, hand-off views
 include flow/backend.mk
 include flow/top_backend.mk
 include tests/tests.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # Whole sign-off from a clean checkout
 # Both levels are built to GDS and signed off, then the own checks run on the routed netlists. Steps that do
