@@ -104,6 +104,67 @@ ASAP7 platform, OpenROAD, Verilator, KLayout and Python 3 with NumPy. The team's
 simulation and equivalence tools, their versions and which step each runs are listed in
 `tools/README.rst`. `build/` is a plain folder in a fresh checkout.
 
+## Hand-off views
+
+    make handoff
+
+copies the signed-off layouts of both levels into `build/handoff/`, writes their constraints by mode, reads
+every file back with the tool that an integrator would use and lists the result in
+`build/handoff/MANIFEST.txt`. It builds no stage of the flow. A missing file stops it with its name, before
+anything is copied.
+
+| File | From |
+|---|---|
+| `LEVEL.odb` | the flow's final database (`6_final.odb`), in the layout tool's schema |
+| `LEVEL_openroad.odb` | the sign-off run's database of the same layout, which OpenROAD reads |
+| `LEVEL.gds` | the final GDS; the top's has the eight lanes merged in |
+| `LEVEL.v` | the final netlist |
+| `LEVEL_SS.spef`, `_FF`, `_TT` | the sign-off run's extraction (TT where the run wrote it) |
+| `LEVEL_wide.sdc`, `_narrow`, `_shift` | `constraints/LEVEL.sdc` written out as plain SDC |
+| `bsp_lane.lef`, `bsp_lane_{slow,typical,fast}.lib` | the lane's abstract from `build/bsp_lane/views` |
+
+The SPEF comes from the newest sign-off run of each level that holds an extraction, picked as `make
+flat-timing` picks it (`build/signoff/bsp_lane*` and `bsp_top*`). `HANDOFF_LANE_RUN` and `HANDOFF_TOP_RUN`
+can name another run. Every sign-off run records the SHA-256 of the files it judged, and the target stops
+when the run was made on another final DEF or GDS than the one in `build/LEVEL/final`, or, for the top, on
+other lane views. The three SPEF files of a level are the same file, because ASAP7 has one set of RC rules.
+The SDC is written in OpenROAD on the routed netlist with the SS Liberty and SPEF, after `clock_tree_built`
+is set, so that each port delay counts from a register's clock pin (`-reference_pin`) as it does after the
+tree, and with every clock propagated. The lane's `views` mode is not handed off. It only serves to write
+the lane's timing views, with both branches of the lane mux live and no drivers on the clock pins, which no
+integrator times the lane in.
+
+The read-back runs one reader at a time on two threads:
+
+| View | Reader | Passes when |
+|---|---|---|
+| lane LEF | OpenROAD `read_lef`, after the kit's LEF | `bsp_lane` is a block, every pin has shapes, no warning |
+| lane Liberty, each corner | OpenROAD `read_liberty` | it has timing arcs and exactly the LEF's signal pins |
+| netlists | OpenROAD `link_design` with the kit's LEF and SS Liberty, the top with the lane's abstract | it links, and the top has eight lanes |
+| SPEF, each corner | OpenROAD `read_spef` on the netlist linked with that corner's Liberty | no warning, and every driver with a load is annotated |
+| SDC, each mode | OpenROAD `read_sdc` on the linked netlist | no warning or error (an unmatched pin or port is one) |
+| `LEVEL_openroad.odb` | OpenROAD `read_db` | the block has the level's name and routed nets |
+| `LEVEL.odb` | the layout tool's `read_db` (see `tools/README.rst`) | as above |
+| GDS | KLayout | one top cell with shapes; in the top's, `bsp_lane` placed eight times with the lane GDS's own shapes |
+
+The table goes to `build/handoff/readback.txt`, and the target fails when any view fails or has no result
+(a reader that crashes or runs past `HANDOFF_TIMEOUT`). The manifest is written only after a clean
+read-back. It gives the commit and whether the tree was clean, each sign-off run's verdict line, and the
+size, SHA-256 and source of every file. `HANDOFF_FAULT=truncate` cuts the handed-off copy of the lane LEF
+(or of `HANDOFF_FAULT_FILE`) to half its size before the read-back, and the target must then fail.
+
+OpenROAD cannot read the flow's databases (schema 0.139 against its 0.129), which is why the sign-off run's
+database goes along. The top's GDS carries each standard cell and via that it shares with the lane twice,
+as two identical sets of shapes, because the merge keeps the lane's copy beside the top's.
+
+On the current build `make handoff` stops on the top: the newest top run with an extraction,
+`build/signoff/bsp_top_full`, was made on an earlier layout of the top (its final DEF differs by SHA-256),
+and only `build/signoff/top_elec` (slack and electrical alone, SIGNOFF FAIL on `electrical`) was made on the
+current one. With `HANDOFF_TOP_RUN=build/signoff/top_elec` all 24 views read back and the manifest lists 25
+files (807 MB), in 12.6 minutes beside another long run. With `HANDOFF_FAULT=truncate` the lane LEF, the three Liberty files checked against
+it and every top session that reads it fail, and so does the target. A truncated GDS fails in the KLayout
+reader when the script is run alone, and has not been planted through the target.
+
 ## Repository
 
 | Folder | Contents |
@@ -115,7 +176,7 @@ simulation and equivalence tools, their versions and which step each runs are li
 | `tests/` | generated test cases, the scan, reset and switching simulations |
 | `constraints/` | SDC of both levels for the modes `wide`, `narrow` and `shift` |
 | `flow/` | floorplan, pins, power grid, scan, clock tree and routing scripts and settings |
-| `scripts/` | floorplan check, flat timing, IR sum, area report, pictures |
+| `scripts/` | floorplan check, flat timing, IR sum, area report, pictures, hand-off manifest and read-back |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
