@@ -509,6 +509,7 @@ module bsp_tb;
   bit host_first_cycle = 0;
   bit host_busy = 0;
   real host_since;
+  real host_ack_ns;
   int host_requests = 0;
   int host_served = 0;
 
@@ -540,6 +541,7 @@ module bsp_tb;
       raised = $realtime;
       reg_req = 1;
       wait (reg_ack === 1'b1);
+      host_ack_ns = $realtime - raised;
       if (host_addr != REG_LIB_DATA && host_addr != REG_CAP_DATA && $realtime - raised > 16.0 * core_period() + 0.01)
         bench_error($sformatf("register port: ack of 0x%03h after %0.1f core cycles, limit 16", host_addr,
                               ($realtime - raised) / core_period()));
@@ -732,9 +734,11 @@ module bsp_tb;
       if (!library_written[index])
         bench_error($sformatf("bench: reload of set %0d, which was never written", index));
       for (int r = 0; r < reloads; r++) begin
-        // a reload during the captures reaches the lane in training before its pass-through ends
+        // A reload during the captures reaches the lane in training before its pass-through ends,
+        // and one after them before the trained commit.
         if (stream[k].hold && k == train_lane)
-          items[k][r] = stream[k].add_event_before(EV_COMMIT, stream[k].lowest_index(), train_events[1]);
+          items[k][r] = stream[k].add_event_before(EV_COMMIT, stream[k].lowest_index(),
+                                                   train_captured ? train_events[2] : train_events[1]);
         else if (in_traffic)
           items[k][r] = stream[k].add_event(EV_COMMIT, stream[k].lowest_index());
         else
@@ -885,6 +889,8 @@ module bsp_tb;
   // Training
 
   int train_lane;
+  bit train_captured = 0;
+  int last_abort_cause = 0;
   bit [31:0] train_config;
   int train_set;
   int train_sent_mark;
@@ -893,9 +899,10 @@ module bsp_tb;
   bsp_training training;
   int nlms_cycles;
 
-  task automatic start_training(int lane, int taps, int step, int offset, bit library_write);
+  task automatic start_training(int lane, int taps, int step, int offset, bit library_write, int abort_at_once = 0);
     bit [31:0] value;
     train_lane = lane;
+    train_captured = 0;
     train_config = {7'h0, library_write, offset[7:0], 4'h0, step[3:0], 1'b0, taps[2:0], 1'b0, lane[2:0]};
     train_set = set_index(lane, bench_narrow, band_now);
     reg_wr(REG_TRAIN_CFG, train_config);
@@ -909,7 +916,11 @@ module bsp_tb;
     train_sub_mark = stream[lane].produced();
     reg_wr(REG_CONTROL, CONTROL_START);
     read_status(value);
-    if (!value[ST_TRAIN_BUSY])
+    if (abort_at_once != 0) begin
+      if (value[ST_TRAIN_BUSY] || value[ST_START_REFUSED] || !value[ST_TRAIN_ABORTED] || value[11:9] != abort_at_once)
+        bench_error($sformatf("training: expected the START taken and aborted at once with cause %0d, STATUS 0x%08h",
+                              abort_at_once, value));
+    end else if (!value[ST_TRAIN_BUSY])
       bench_error($sformatf("training: TRAIN_BUSY low right after START (STATUS 0x%08h)", value));
   endtask
 
@@ -930,6 +941,7 @@ module bsp_tb;
       if (!status[ST_CAP_REFUSED]) begin
         if (!refused)
           bench_error($sformatf("training: CAP_DATA read while the captures run was not refused (STATUS 0x%08h)", status));
+        train_captured = 1;
         return;
       end
       refused = 1;
@@ -1077,6 +1089,9 @@ module bsp_tb;
     since = $realtime;
     read_capture(0, sample, engine_read_value);
     engine_read_sample = sample;
+    if (host_ack_ns > 16.0 * core_period() + 0.01)
+      bench_error($sformatf("training: CAP_DATA read during the engine acknowledged after %0.1f core cycles, limit 16",
+                            host_ack_ns / core_period()));
     #(limit_ns);
     read_status(status);
     if (status[ST_TRAIN_BUSY])
@@ -1117,6 +1132,9 @@ module bsp_tb;
       if (library_written[train_set])
         check_set(train_set, "library after an aborted training");
       clear_flags();
+      last_abort_cause = cause;
+      check_abort_cause("after CLEAR_FLAGS");
+      train_captured = 0;
       return;
     end
 
@@ -1177,6 +1195,17 @@ module bsp_tb;
     if (library_written[train_set])
       check_set(train_set, "library after training");
     clear_flags();
+    check_abort_cause("after a normal end");
+    train_captured = 0;
+  endtask
+
+  // The cause field holds the last abort's cause until the next abort or a core reset.
+  task automatic check_abort_cause(string what);
+    bit [31:0] status;
+    read_status(status);
+    if (status[11:9] != last_abort_cause || status[ST_TRAIN_ABORTED] || status[ST_TRAIN_DONE])
+      bench_error($sformatf("training: STATUS 0x%08h %s, expected abort cause %0d with the flags clear",
+                            status, what, last_abort_cause));
   endtask
 
   // Trim level and phase against the lane input delayed by the main tap, over a window of
@@ -1230,7 +1259,7 @@ module bsp_tb;
   bit [31:0] first_value;
   bit first_read_done;
 
-  task automatic core_reset_in_traffic(int length);
+  task automatic core_reset_in_traffic(int length, int pin_during = -1);
     // the reset lands while ack is high, which must drop ack at once
     reg_write = 0;
     reg_addr = REG_ID;
@@ -1249,6 +1278,15 @@ module bsp_tb;
     #(2.0 * (lanes_narrow ? period_b : period_a) + 0.01);
     core_quiet = 1;
     core_cycles(length);
+
+    // The pin may move while the core is in reset: the mux follows it, and no switch follows the release
+    if (pin_during >= 0) begin
+      mode_narrow = pin_during;
+      period_obs = pin_during ? 2.0 * period_b : 2.0 * period_a;
+      bench_narrow = pin_during;
+      lanes_narrow = pin_during;
+      core_cycles(20);
+    end
 
     reg_write = 0;
     reg_addr = REG_ID;
@@ -1286,10 +1324,49 @@ module bsp_tb;
       drops_expected[k] = -1;
     end
     band_now = 0;
+    last_abort_cause = 0;
     wait (first_read_done);
     if (first_value[11:0] != (bench_narrow ? 32'h10 : 32'h0))
       bench_error($sformatf("core reset: first access reads STATUS 0x%08h, expected READY low and MODE %0d",
                             first_value, bench_narrow));
+  endtask
+
+  // A core reset that meets a mode switch in its drain ends the switch. The block leaves the reset
+  // in the pin's mode with no switch pending and READY low.
+  task automatic core_reset_during_switch(bit narrow);
+    traffic_on = 0;
+    core_cycles(2);
+    core_negedge();
+    mode_narrow = narrow;
+    period_obs = narrow ? 2.0 * period_b : 2.0 * period_a;
+    core_cycles(20);
+    rst_n = 0;
+    core_in_reset = 1;
+    #(2.0 * (lanes_narrow ? period_b : period_a) + 0.01);
+    core_quiet = 1;
+    bench_narrow = narrow;
+    lanes_narrow = narrow;
+    core_cycles(30);
+    core_negedge();
+    rst_n = 1;
+    core_in_reset = 0;
+    core_quiet = 0;
+    frontend.clear();
+    frame_count = 0;
+    ignored_edges = 2;
+    for (int k = 0; k < 8; k++) begin
+      stream[k].start_epoch();
+      underflow_min[k] = 0;
+      underflow_max[k] = 0;
+      drops_expected[k] = -1;
+      lane_started[k] = 0;
+    end
+    band_now = 0;
+    last_abort_cause = 0;
+    core_cycles(10);
+    expect_reg(REG_STATUS, 32'h0000_0FFF, narrow ? 32'h10 : 32'h0, "STATUS after a core reset that met a mode switch");
+    core_cycles(200);
+    expect_reg(REG_STATUS, 32'h0000_0FFF, narrow ? 32'h10 : 32'h0, "STATUS 200 core cycles after that reset");
   endtask
 
   task automatic after_core_reset_checks();
@@ -1348,28 +1425,56 @@ module bsp_tb;
     reg_wr(REG_LIB_INDEX, 32'h0);
   endtask
 
-  // Mode change with in_valid low for one cycle before the pin moves (case 4).
+  // Mode change with in_valid low for one cycle before the pin moves (case 4). Options: a RELOAD
+  // still running when the pin moves, a BAND write and library reads while the switch runs, or
+  // a START raised start_offset core cycles before the pin moves.
+  localparam int NO_RACE = 99;
+
   bit [31:0] switch_status;
   bit switch_refuse;
 
-  task automatic switch_mode(bit narrow, bit refuse_start);
-    bit [31:0] status;
-    traffic_on = 0;
-    core_cycles(2);
-    if (bench_narrow)
-      @(negedge clk_b);
-    else
-      @(negedge clk_a);
+  function automatic void pin_change(bit narrow, int band);
     mode_narrow = narrow;
     period_obs = narrow ? 2.0 * period_b : 2.0 * period_a;
     for (int k = 0; k < 8; k++) begin
       lane_event item;
       void'(stream[k].add_boundary_event(EV_FLUSH));
       item = stream[k].add_boundary_event(EV_COMMIT);
-      commit_event(item, set_index(k, narrow, band_now));
+      commit_event(item, set_index(k, narrow, band));
     end
     frontend.clear();
     frame_count = 0;
+  endfunction
+
+  task automatic core_negedge();
+    if (bench_narrow)
+      @(negedge clk_b);
+    else
+      @(negedge clk_a);
+  endtask
+
+  task automatic switch_mode(bit narrow, bit refuse_start, bit with_reload = 0, int new_band = -1,
+                             int start_offset = NO_RACE);
+    bit [31:0] status;
+    int band;
+    band = new_band >= 0 ? new_band : band_now;
+    traffic_on = 0;
+    core_cycles(2);
+
+    if (with_reload) begin
+      for (int k = 0; k < 8; k++) begin
+        lane_event item;
+        item = stream[k].add_boundary_event(EV_COMMIT);
+        commit_event(item, set_index(k, bench_narrow, band_now));
+      end
+      reg_wr(REG_CONTROL, CONTROL_RELOAD);
+    end
+
+    if (start_offset == NO_RACE) begin
+      core_negedge();
+      pin_change(narrow, band);
+    end else
+      start_meets_pin(narrow, band, start_offset);
 
     // frames during the drain, and a START, are both to be ignored
     switch_refuse = refuse_start;
@@ -1385,11 +1490,25 @@ module bsp_tb;
         if (!switch_status[ST_SWITCH_PENDING] || switch_status[ST_READY])
           bench_error($sformatf("mode switch: STATUS 0x%08h soon after the pin changed, expected SWITCH_PENDING and not READY",
                                 switch_status));
+        if (with_reload && !switch_status[ST_RELOAD_BUSY])
+          bench_error($sformatf("mode switch: STATUS 0x%08h, expected the RELOAD still running when the switch began",
+                                switch_status));
         if (switch_refuse) begin
           reg_wr(REG_CONTROL, CONTROL_START);
           read_status(switch_status);
           if (!switch_status[ST_START_REFUSED] || switch_status[ST_TRAIN_BUSY])
             bench_error($sformatf("mode switch: START during SWITCH_PENDING not refused (STATUS 0x%08h)", switch_status));
+        end
+
+        // A BAND write acknowledged before the switch's reload starts selects the sets it loads
+        if (new_band >= 0) begin
+          reg_wr(REG_BAND, new_band);
+          band_now = new_band;
+          read_status(switch_status);
+          if (!switch_status[ST_SWITCH_PENDING] || switch_status[ST_RELOAD_BUSY])
+            bench_error($sformatf("mode switch: STATUS 0x%08h after the BAND write, expected the switch before its reload",
+                                  switch_status));
+          check_set(set_index(2, narrow, new_band), "library read during a mode switch");
         end
       end
     join
@@ -1408,6 +1527,40 @@ module bsp_tb;
     end
     bench_narrow = narrow;
     lanes_narrow = narrow;
+  endtask
+
+  // A START raised on the port start_offset core cycles before the pin moves, with the datapath
+  // empty. Whichever comes first, a STATUS read after its ack must show the START refused, the
+  // training busy, or the training aborted by the switch (cause 1).
+  task automatic start_meets_pin(bit narrow, int band, int start_offset);
+    bit [31:0] status;
+    int request_at;
+    int pin_at;
+    core_cycles(40);
+    reg_write = 1;
+    reg_addr = REG_CONTROL;
+    reg_wdata = CONTROL_START;
+    core_cycles(4);
+    request_at = start_offset < 0 ? -start_offset : 0;
+    pin_at = start_offset > 0 ? start_offset : 0;
+    for (int i = 0; i <= request_at || i <= pin_at; i++) begin
+      core_negedge();
+      if (i == request_at)
+        reg_req = 1;
+      if (i == pin_at)
+        pin_change(narrow, band);
+    end
+    wait (reg_ack === 1'b1);
+    #(0.01);
+    reg_req = 0;
+    wait (reg_ack === 1'b0);
+    read_status(status);
+    $display("mode switch: START %0d core cycles before the pin, STATUS 0x%08h", start_offset, status);
+    if (!status[ST_START_REFUSED] && !status[ST_TRAIN_BUSY] && !(status[ST_TRAIN_ABORTED] && status[11:9] == 1))
+      bench_error($sformatf("mode switch: START %0d core cycles before the pin left no trace, STATUS 0x%08h",
+                            start_offset, status));
+    if (status[ST_TRAIN_ABORTED])
+      last_abort_cause = status[11:9];
   endtask
 
   task automatic library_during_reload(int index, bit [31:0] word);
@@ -1517,7 +1670,11 @@ module bsp_tb;
     set_band(3);
     reload(0, 3, 1);
     reg_wr(REG_TRAIN_CFG, 32'h0003_0625);
+    writes_during_training();
     wait_captures();
+
+    // a reload after the captures changes lane 2's set in use until the trained commit
+    reload(0, 3, 1);
     read_during_engine(45);
     finish_training(0);
     expect_reg(REG_TRAIN_CFG, 32'hFFFF_FFFF, 32'h0003_0625, "TRAIN_CFG written during a training");
@@ -1526,6 +1683,33 @@ module bsp_tb;
       $display("FIGURE nlms_cycles %0d", nlms_cycles);
     drain();
     check_counters("workload end");
+  endtask
+
+  // Writes that meet a busy training. A START is refused and leaves the training's settings
+  // alone, a host write to the set that the training will write is performed at once and then
+  // overwritten by the trained set, and a mute of another lane acts as in traffic.
+  task automatic writes_during_training();
+    bit [31:0] status;
+    bit [31:0] value;
+    bit [31:0] word;
+    reg_wr(REG_CONTROL, CONTROL_START);
+    read_status(status);
+    if (!status[ST_START_REFUSED] || !status[ST_TRAIN_BUSY])
+      bench_error($sformatf("training: START during a training not refused (STATUS 0x%08h)", status));
+    clear_flags();
+
+    word = q14(0.25, -0.125);
+    reg_wr(REG_LIB_INDEX, {24'h0, train_set[7:0]});
+    reg_wr(REG_LIB_DATA, word);
+    tap_library[train_set][0] = word;
+    reg_rd(REG_LIB_DATA, value);
+    if (value != word)
+      bench_error($sformatf("training: LIB_DATA write during a training reads back %s, expected %s",
+                            hex_word(value), hex_word(word)));
+
+    set_mute(8'h20);
+    run_frames(20);
+    set_mute(8'h00);
   endtask
 
   task automatic run_narrow();
@@ -1590,7 +1774,23 @@ module bsp_tb;
     reload(1, 3, 0);
     start_traffic();
     run_frames(400);
+
+    // the pin moves to wide during a core reset, and back to narrow in a switch's drain before another
+    core_reset_in_traffic(30, 0);
+    after_core_reset_checks();
+    run_frames(200);
     drain();
+    set_band(3);
+    reload(0, 3, 0);
+    start_traffic();
+    run_frames(300);
+    core_reset_during_switch(1);
+    set_band(3);
+    reload(1, 3, 0);
+    start_traffic();
+    run_frames(300);
+    drain();
+    check_counters("after the resets that met the pin");
   endtask
 
   task automatic run_rst_obs();
@@ -1609,6 +1809,16 @@ module bsp_tb;
     obs_rst_n = 1;
     run_frames(100);
     expect_reg(REG_STATUS, 32'h0000_0FFE, 32'h0, "STATUS after an idle observation reset");
+
+    // A START while the observation side is in reset is taken and aborts at once (cause 2)
+    @(negedge obs_clk);
+    obs_rst_n = 0;
+    repeat (4) @(posedge obs_clk);
+    start_training(4, 4, 3, 20, 1, 2);
+    finish_training(2);
+    @(negedge obs_clk);
+    obs_rst_n = 1;
+    run_frames(100);
 
     // Observation reset during the captures aborts with cause 2. The loopback keeps
     // sending, so obs_valid is high from the first obs_clk after the release.
@@ -1728,11 +1938,16 @@ module bsp_tb;
     load_library(0, 3);
     load_library(1, 3);
     reload(0, 3, 0);
+    set_channel(5, 2, 0.8, 60.0, 0.2);
     start_traffic();
     run_frames(800);
 
-    // wide to narrow with frames up to the switch; START while pending is refused
+    // wide to narrow with frames up to the switch, during lane 5's captures: abort with
+    // cause 1, library kept, and a START while pending is refused
+    start_training(5, 4, 4, 20, 1);
+    run_frames(300);
     switch_mode(1, 1);
+    finish_training(1);
     clear_flags();
     set_channel(5, 2, 0.8, 60.0, 0.2);
     start_traffic();
@@ -1765,7 +1980,63 @@ module bsp_tb;
     start_traffic();
     run_frames(300);
     drain();
+
+    // A BAND write during a reload leaves the running reload on the old band
+    band_during_reload(3);
+    start_traffic();
+    run_frames(300);
+    drain();
+
+    // wide to narrow with a RELOAD still running, then back with BAND written in the drain
+    // and library reads through the rest of the switch
+    switch_mode(1, 0, 1);
+    start_traffic();
+    run_frames(200);
+    drain();
+    switch_mode(0, 0, 0, 7);
+    start_traffic();
+    run_frames(200);
+    drain();
     check_counters("mode_switch end");
+  endtask
+
+  task automatic band_during_reload(int band);
+    bit [31:0] status;
+    for (int k = 0; k < 8; k++) begin
+      lane_event item;
+      item = stream[k].add_boundary_event(EV_COMMIT);
+      commit_event(item, set_index(k, bench_narrow, band_now));
+    end
+    reg_wr(REG_CONTROL, CONTROL_RELOAD);
+    reg_wr(REG_BAND, band);
+    read_status(status);
+    if (!status[ST_RELOAD_BUSY])
+      bench_error($sformatf("reload: STATUS 0x%08h, expected the reload still running after the BAND write", status));
+    wait_status(ST_RELOAD_BUSY, 0, 5000.0, "reload");
+    expect_reg(REG_BAND, 32'hF, band, "BAND written during a reload");
+    band_now = band;
+  endtask
+
+  // A START written around the cycle in which a mode switch begins, with the START's request
+  // raised from three core cycles before the pin to two after it. The offset of one cycle, where
+  // the START meets the first cycle of SWITCH_PENDING, is taken in both directions.
+  task automatic run_start_switch();
+    int offsets [7];
+    offsets = '{3, 2, 1, 1, 0, -1, -2};
+    set_band(3);
+    load_library(0, 3);
+    load_library(1, 3);
+    reload(0, 3, 0);
+    start_traffic();
+    run_frames(200);
+    foreach (offsets[i]) begin
+      switch_mode(!bench_narrow, 0, 0, -1, offsets[i]);
+      clear_flags();
+      start_traffic();
+      run_frames(150);
+    end
+    drain();
+    check_counters("start_switch end");
   endtask
 
   // R2 with R3 and R14: a full-scale carrier on lane 1 comes back 6 dB low, the lane is
@@ -1819,6 +2090,7 @@ module bsp_tb;
     set_channel(1, 5, 0.5, 20.0, 0.3);
     run_frames(100);
     start_training(1, 4, 4, 25, 1);
+    check_previous_result();
     run_frames(1300);
     finish_training(0);
     saturated_outputs[1] = 0;
@@ -1827,6 +2099,18 @@ module bsp_tb;
       bench_error($sformatf("R3: lane 1 clipped %0d outputs after the trained set was loaded", saturated_outputs[1]));
     drain();
     check_counters("train_lag end");
+  endtask
+
+  // RESULT_TAP, NLMS_CYCLES, lag and k keep the last finished training's values while the next one runs
+  task automatic check_previous_result();
+    bit [31:0] value;
+    for (int t = 0; t < 6; t++)
+      expect_reg(REG_RESULT_TAP + t, 32'hFFFF_FFFF, training.result[t], "RESULT_TAP during the next training");
+    expect_reg(REG_NLMS_CYCLES, 32'hFF, nlms_cycles, "NLMS_CYCLES during the next training");
+    read_status(value);
+    if ($signed(value[27:24]) != training.lag || $signed(value[19:16]) != training.norm)
+      bench_error($sformatf("training: STATUS 0x%08h during the next training, expected lag %0d and k %0d",
+                            value, training.lag, training.norm));
   endtask
 
   // Lag search on a narrow carrier: lane 4 carries a carrier a fifth of its subband rate wide,
@@ -2097,6 +2381,7 @@ module bsp_tb;
       "lag_narrow":   watchdog_ns = 80000.0;
       "rst_lane":     watchdog_ns = 80000.0;
       "mode_switch":  watchdog_ns = 80000.0;
+      "start_switch": watchdog_ns = 40000.0;
       default:        watchdog_ns = 40000.0;
     endcase
     $display("bench: test=%s seed %0d, clk_a %0.4f ns, TAPS %0d", test_name, seed, period_a, TAPS);
@@ -2162,6 +2447,14 @@ module bsp_tb;
     end
   end
 
+  initial begin : start_switch_run
+    wait (run_started);
+    if (test_name == "start_switch") begin
+      run_start_switch();
+      run_finished = 1;
+    end
+  end
+
   initial begin : train_lag_run
     wait (run_started);
     if (test_name == "train_lag") begin
@@ -2181,7 +2474,8 @@ module bsp_tb;
   initial begin : run_end
     wait (run_started);
     case (test_name)
-      "workload", "narrow", "cases", "rst_core", "rst_obs", "rst_lane", "mode_switch", "train_lag", "lag_narrow": ;
+      "workload", "narrow", "cases", "rst_core", "rst_obs", "rst_lane", "mode_switch", "start_switch", "train_lag",
+      "lag_narrow": ;
       default: begin
         bench_error($sformatf("bench: no test named %s", test_name));
         run_finished = 1;
