@@ -592,7 +592,7 @@ CONTROL
        ``BAND``.
    * - 2
      - ``CLEAR_FLAGS``
-     - Clears the sticky flags and the abort cause.
+     - Clears the sticky flags. The abort cause is kept.
    * - 3
      - ``ABORT``
      - Aborts a busy training (cause 3). No effect when none is busy.
@@ -673,8 +673,10 @@ by ``CONTROL.CLEAR_FLAGS`` or a core reset.
      - A ``CAP_DATA`` read was refused.
    * - [11:9]
      - abort cause
-     - The cause of the last abort (table below), 0 when none since the
-       last clear.
+     - The cause of the last abort since the core reset (table below), 0
+       when there was none. It is kept through ``CLEAR_FLAGS`` and through
+       trainings that end normally, so it belongs to the flags only while
+       ``TRAIN_ABORTED`` is set.
    * - [19:16]
      - k
      - Signed normalization shift of the last training.
@@ -685,7 +687,9 @@ by ``CONTROL.CLEAR_FLAGS`` or a core reset.
 After a core reset ``STATUS`` reads 0 except ``MODE``, which shows the
 ``mode_narrow`` pin. A ``STATUS`` read made after the ack of a ``CONTROL``
 write sees the command's first effects: ``TRAIN_BUSY`` or ``START_REFUSED``
-for a START, and ``RELOAD_BUSY`` or the finished reload for a RELOAD.
+for a START, or ``TRAIN_ABORTED`` when a mode switch or an observation reset
+stopped the training at once, and ``RELOAD_BUSY`` or the finished reload for
+a RELOAD.
 
 Training
 ========
@@ -813,10 +817,17 @@ A mode change is made on ``mode_narrow`` with ``in_valid`` low, and
 mode and ``BAND``) is given in the specification, section "Mode changes".
 ``SWITCH_PENDING`` is high and ``READY`` low throughout. After ``READY``
 rises, every lane restarts from zero state with its library set, and the
-next accepted frame is frame 0 of the bank. A pin change during a core reset
-starts no sequence, because the mux follows the pin directly while the core
-is in reset and the mode register takes the pin's value as the reset ends. If the pin changes again before a sequence ends, another
-sequence follows at once.
+next accepted frame is frame 0 of the bank. If the pin changes again before
+a sequence ends, another sequence follows at once, so the block always ends
+in the pin's mode.
+
+While the core reset is asserted the mux follows the pin directly, and the
+mode register takes the pin's value through the pin's synchronizer until the
+reset ends. A pin change made at least two core cycles before ``rst_n`` rises
+therefore starts no sequence, and the block leaves the reset in the pin's
+mode with ``SWITCH_PENDING`` low. A later change starts a sequence once the
+reset has ended. A core reset that meets a running sequence ends it, with the
+same result.
 
 Where requests meet
 ===================
@@ -825,71 +836,142 @@ The tap library serves one job at a time, and a job that has started always
 completes. A job is a trained set (lane load, then library write if asked), a
 reload of all lanes, or a host ``LIB_DATA`` access. When the library is free
 and several jobs wait, it takes them by fixed priority in that order: the
-trained set first, then the reload, then the host access. The cases below give
-the outcome wherever two requests can meet on one address or resource.
+trained set first, then the reload, then the host access. The register port
+serves one access at a time, so two host requests never meet. The host's
+requests meet the engine, the loader, the mode switch and the resets, which
+run on their own. The tables below give the outcome wherever two requests can
+meet on one address or resource, or say that the order is free.
+
+The last column names the testbench run that makes the case and checks its
+outcome (*Top-level testbench*, section "Runs"). A dash means that no run
+makes the case, mostly because the ports cannot place the two requests in
+the same few cycles.
+
+Tap library and lane load bus
+-----------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 30 52 18
 
    * - Case
      - Outcome
+     - Run
    * - Host ``LIB_DATA`` access while the library loads a trained set into
        lane L or writes it
      - The access waits (ack delayed) until that job is complete, then is
        performed. A host write to a word that the trained set wrote
        therefore leaves the host's value, and a read returns the trained
        set's.
+     - \-
    * - Host ``LIB_DATA`` access during a reload
      - The access waits until the reload is complete. The lanes get the
        contents from before a host write.
+     - ``mode_switch``
    * - Host ``LIB_DATA`` access, trained set and reload all waiting
      - Served in the order trained set, reload, host access. The host's ack
        can then wait for both, about 85 core cycles.
+     - \-
+   * - Host ``LIB_DATA`` write, while a training with the library-write bit
+       runs, to the set that it will write
+     - Performed at once. The trained set's library write then replaces the
+       whole set, unless the host's access reaches the library after the
+       hand-off, in which case it waits and the host's word stays. A host
+       that has not yet seen ``TRAIN_DONE`` cannot tell which, so it leaves
+       that set alone while ``TRAIN_BUSY`` is high.
+     - ``workload``
    * - ``RELOAD`` held while a trained set waits behind a running reload
      - The trained set is committed and written first, then the held reload
        runs. Lane L ends with the library's set for the current mode and
        ``BAND``.
-   * - ``START`` during a mode switch
-     - Refused (``START_REFUSED``).
+     - \-
+   * - ``RELOAD`` from the START until both captures are complete
+     - Performed at once. Lane L, being in pass-through, takes the set into
+       its active set without using it. At the end of the training the
+       trained set is committed and replaces it. After an abort lane L keeps
+       the reloaded set.
+     - ``workload``
+   * - ``RELOAD`` after the captures, while the engine runs
+     - Performed at once. Lane L has left pass-through, so it changes to the
+       reloaded set at a sample boundary like the other lanes and uses it
+       until the trained set is committed.
+     - ``workload``
+   * - ``RELOAD`` that arrives while the loader commits a trained set
+     - Performed after the commit and library write. Lane L then ends with
+       the library's set, which is the trained set only when the library
+       write bit was set.
+     - \-
+   * - ``RELOAD`` while a reload or a mode switch is in progress
+     - Held and performed after it ends. At most one ``RELOAD`` is held, and
+       further ones merge with it.
+     - ``mode_switch`` (reload)
+   * - Write to ``BAND`` during a reload
+     - The register takes the value. The running reload uses the band
+       latched at its start, so the lanes hold the old band's sets until the
+       next ``RELOAD``. A held ``RELOAD`` takes ``BAND`` as it is when it
+       starts.
+     - ``mode_switch``
+   * - ``RELOAD`` or ``tap_commit`` with frames in flight
+     - Each lane changes at a sample boundary, lane 0 first. Which sample is
+       the first with the new set is not defined. A host that needs an
+       exact boundary issues the ``RELOAD`` with ``in_valid`` low.
+     - ``workload``, ``mode_switch``
+   * - Core reset during a library write
+     - A trained set is written to its three SRAMs in one cycle, so the set
+       holds either its old words or the whole trained set. A host write
+       may or may not have been performed (section "Register port").
+     - \-
+
+Training
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Case
+     - Outcome
+     - Run
    * - ``START`` while a training is busy
-     - Refused (``START_REFUSED``). The running training is not affected.
+     - Refused (``START_REFUSED``). The running training is not affected and
+       does not take the settings written since its START.
+     - ``workload``, ``train_lag``
    * - ``START`` during a reload
      - Accepted. The training's commit queues behind the reload.
+     - \-
    * - ``START`` after ``TRAIN_DONE`` while the trained set still waits for
        the library
      - Accepted, because ``TRAIN_BUSY`` is low. The waiting set is still
        committed and written. If the new training is of the same lane, the
        commit lands while that lane is in pass-through, and the new
        training's set replaces it at its end.
-   * - ``CAP_DATA`` read while a capture is armed or running
-     - Returns 0 and sets ``CAP_READ_REFUSED``. Between the START and the
-       arm, about 32 core cycles, a read may return the previous capture's
-       sample or be refused.
-   * - ``CAP_DATA`` read during the lag search or NLMS pass
-     - Served between the engine's accesses. The ack can be delayed by up
-       to one NLMS iteration.
-   * - ``RELOAD`` during a training
-     - Performed at once. Lane L, being in pass-through, takes the set into
-       its active set without using it. At the end of the training the
-       trained set is committed and replaces it. After an abort lane L keeps
-       the reloaded set.
-   * - ``RELOAD`` that arrives while the loader commits a trained set
-     - Performed after the commit and library write. Lane L then ends with
-       the library's set, which is the trained set only when the library
-       write bit was set.
-   * - ``RELOAD`` while a reload or a mode switch is in progress
-     - Held and performed after it ends. At most one ``RELOAD`` is held, and
-       further ones merge with it.
+     - \-
+   * - ``START`` while the observation reset is asserted
+     - Accepted, and the training aborts at once with cause 2. Lane L passes
+       through for a cycle and restarts its trim.
+     - ``rst_obs``
+   * - ``ABORT`` that meets the end of a training
+     - The order is free. Either the training aborts (cause 3, no commit) or
+       the ``ABORT`` finds no busy training and the training ends normally.
+       ``STATUS`` tells which.
+     - \-
    * - Write to ``TRAIN_CFG`` during a training
      - The register takes the value. The running training keeps the
        settings latched at its START, and the next START uses the new ones.
-   * - Write to ``BAND`` during a reload
-     - The register takes the value. The running reload uses the band
-       latched at its start, so the lanes hold the old band's sets until the
-       next ``RELOAD``.
+     - ``workload``
    * - Write to ``BAND`` during a training
      - No effect on the training, which latched its index at the START.
+     - ``workload``
+   * - Write to ``LIB_INDEX``, ``CAP_INDEX`` or ``MUTE``, or
+       ``CLEAR_FLAGS``, during a training
+     - Each acts as it does at any other time. None of them steers the
+       training. A mute of lane L also mutes the loopback, and the training
+       fits whatever the captures then hold.
+     - ``workload``, every training
+   * - Read of ``RESULT_TAP``, ``NLMS_CYCLES``, lag or k during a training
+     - Returns the last training that ended normally, until the hand-off of
+       the running one.
+     - ``train_lag``
    * - Several commands in one ``CONTROL`` write
      - Applied in the order ``CLEAR_FLAGS``, ``ABORT``, ``RELOAD``,
        ``START``. A ``START`` is judged against ``TRAIN_BUSY`` as it was
@@ -897,26 +979,113 @@ the outcome wherever two requests can meet on one address or resource.
        training and refuses the ``START``, and ``START`` with ``ABORT`` and
        no training running starts one that the ``ABORT`` does not touch.
        Flags raised by the later commands survive the ``CLEAR_FLAGS``.
+     - ``train_lag`` (``ABORT`` with ``START``)
+   * - ``CLEAR_FLAGS`` in the cycle that sets a flag
+     - The flag is set.
+     - \-
+
+Captures
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Case
+     - Outcome
+     - Run
+   * - ``CAP_DATA`` read while a capture is armed or running
+     - Returns 0 and sets ``CAP_READ_REFUSED``. Between the START and the
+       arm, about 32 core cycles, a read may return the previous capture's
+       sample or be refused.
+     - every training
+   * - ``CAP_DATA`` read during the lag search or NLMS pass
+     - Served at once, ahead of the engine, which waits one cycle, so the
+       ack comes as for any other register. The training's results do not
+       change.
+     - ``workload``
+   * - ``CAP_DATA`` read after an abort
+     - Returns what the aborted capture had written. The observation
+       capture stops writing within three ``obs_clk`` cycles of the abort,
+       before a host can have read the abort in ``STATUS``.
+     - \-
+
+Mode switch
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Case
+     - Outcome
+     - Run
+   * - ``START`` during a mode switch
+     - Refused (``START_REFUSED``).
+     - ``mode_switch``, ``start_switch``
+   * - ``START`` whose write meets the first cycle of a mode switch
+     - Either refused, or taken and aborted at once with cause 1, so that a
+       ``STATUS`` read after the START's ack shows ``START_REFUSED`` or
+       ``TRAIN_ABORTED``.
+     - ``start_switch``
    * - Mode change during a reload
-     - The running reload completes before the flush. The switch then
-       reloads every lane for the new mode, so the lanes end with the new
-       mode's sets.
-   * - Mode change during a training
-     - Aborts it (cause 1) until the engine has normalized the taps. After
-       that the commit and library write are completed, and the switch's
-       reload follows.
+     - The running reload completes before the drain starts. The switch
+       then reloads every lane for the new mode, so the lanes end with the
+       new mode's sets.
+     - ``mode_switch``
+   * - Mode change during the captures
+     - Aborts the training (cause 1). The library is not written, and lane
+       L ends with the new mode's set.
+     - ``mode_switch``
+   * - Mode change during the lag search, NLMS or normalization
+     - Aborts the training (cause 1) as above.
+     - ``mode_switch``
+   * - Mode change after ``TRAIN_BUSY`` has fallen, while the trained set
+       waits for the library
+     - The commit and the library write are completed, the write at the
+       index latched at the START, and the switch's reload then replaces
+       lane L's set.
+     - \-
+   * - Register access during a mode switch
+     - Served as at any other time. An access that spans the change of the
+       core clock takes longer in time, but not in core cycles. A
+       ``LIB_DATA`` access waits while the switch's reload runs.
+     - ``mode_switch``
+   * - Write to ``BAND`` during a mode switch
+     - The switch's reload uses ``BAND`` as it is when that reload starts,
+       which is when ``RELOAD_BUSY`` rises. A write acknowledged before a
+       ``STATUS`` read that shows ``SWITCH_PENDING`` without
+       ``RELOAD_BUSY`` selects the band that the switch loads.
+     - ``mode_switch``
+   * - Mode change during a core reset, or a core reset during a switch
+     - No sequence follows, and the block leaves the reset in the pin's
+       mode (section "Mode change").
+     - ``rst_core``
+   * - Lane reset during a mode switch
+     - The switch completes, because it waits for the top mux alone. Lane
+       k's output side restarts as after any lane reset, on the new mode's
+       clock.
+     - \-
+
+Counters and flags
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Case
+     - Outcome
+     - Run
    * - Read of ``LANE_COUNT`` or ``LANE_DROP`` while it counts
      - Returns the value of one core cycle during the access. Both halves
        of ``LANE_COUNT`` come from the same cycle. An event in that cycle
        may or may not be included.
+     - \-
    * - Write to ``LANE_COUNT`` or ``LANE_DROP`` in the cycle of an event
      - The event is counted after the clear, and the counter reads 1.
-   * - ``CLEAR_FLAGS`` in the cycle that sets a flag
-     - The flag is set.
+     - \-
    * - Write to ``MUTE`` during traffic
      - Each lane changes at a sample boundary. Which sample is the first
        muted one is not defined. The output ramps down over 16 words.
-   * - ``RELOAD`` or ``tap_commit`` with frames in flight
-     - Each lane changes at a sample boundary, lane 0 first. Which sample is
-       the first with the new set is not defined. A host that needs an
-       exact boundary issues the ``RELOAD`` with ``in_valid`` low.
+     - ``workload``, ``narrow``
