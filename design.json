@@ -142,6 +142,7 @@
       "+test=rst_obs",
       "+test=rst_lane",
       "+test=mode_switch",
+      "+test=start_switch",
       "+test=train_lag",
       "+test=lag_narrow"
     ]

@@ -1262,7 +1262,12 @@ number, are in *Top-level testbench*, section "Limits of the bench's own".
        the switch is pending, and the lanes restart with the new mode's sets
        and trim start values. A switch in mid-training (cause 1, library
        kept), a band change and reload, and a ``LIB_DATA`` write that waits
-       for a reload.
+       for a reload. Switches that meet the captures, a running reload and a
+       ``BAND`` write.
+   * - ``test=start_switch``
+     - A ``START`` written from three core cycles before the mode pin
+       changes to two after it, which must be refused or leave the training
+       busy or aborted.
    * - ``test=train_lag``
      - A full-scale carrier that comes back 6 dB low, ``ABORT`` with
        ``START`` during the fit, then lane 1 trained twice with the
