@@ -899,14 +899,23 @@ module bsp_tb;
   bsp_training training;
   int nlms_cycles;
 
-  task automatic start_training(int lane, int taps, int step, int offset, bit library_write, int abort_at_once = 0);
+  // With RELOAD among the commands the reload runs while the training drains lane L, and
+  // with ABORT the training must start all the same.
+  task automatic start_training(int lane, int taps, int step, int offset, bit library_write, int abort_at_once = 0,
+                                bit [31:0] commands = CONTROL_START);
     bit [31:0] value;
+    lane_event reloads [8];
     train_lane = lane;
     train_captured = 0;
     train_config = {7'h0, library_write, offset[7:0], 4'h0, step[3:0], 1'b0, taps[2:0], 1'b0, lane[2:0]};
     train_set = set_index(lane, bench_narrow, band_now);
     reg_wr(REG_TRAIN_CFG, train_config);
     expect_reg(REG_TRAIN_CFG, 32'h01FF_0F77, train_config, "TRAIN_CFG read back");
+    if (commands & CONTROL_RELOAD)
+      for (int k = 0; k < 8; k++) begin
+        reloads[k] = stream[k].add_event(EV_COMMIT, stream[k].lowest_index());
+        commit_event(reloads[k], set_index(k, bench_narrow, band_now));
+      end
     stream[lane].hold = 1;
     train_events[0] = stream[lane].add_event(EV_BYPASS_ON, stream[lane].lowest_index());
     train_events[1] = stream[lane].add_event(EV_BYPASS_OFF, stream[lane].lowest_index());
@@ -914,8 +923,19 @@ module bsp_tb;
     train_events[2].known = 0;
     train_sent_mark = obs_sent.size();
     train_sub_mark = stream[lane].produced();
-    reg_wr(REG_CONTROL, CONTROL_START);
+    reg_wr(REG_CONTROL, commands);
     read_status(value);
+    if (commands != CONTROL_START) begin
+      if (value[ST_START_REFUSED] || value[ST_TRAIN_ABORTED])
+        bench_error($sformatf("training: START written with 0x%0h refused or aborted (STATUS 0x%08h)", commands, value));
+      if ((commands & CONTROL_RELOAD) && !value[ST_RELOAD_BUSY])
+        bench_error($sformatf("training: STATUS 0x%08h, expected the reload written with the START still running", value));
+    end
+    if (commands & CONTROL_RELOAD) begin
+      wait_status(ST_RELOAD_BUSY, 0, 5000.0, "reload with a START");
+      for (int k = 0; k < 8; k++)
+        reloads[k].high = stream[k].produced();
+    end
     if (abort_at_once != 0) begin
       if (value[ST_TRAIN_BUSY] || value[ST_START_REFUSED] || !value[ST_TRAIN_ABORTED] || value[11:9] != abort_at_once)
         bench_error($sformatf("training: expected the START taken and aborted at once with cause %0d, STATUS 0x%08h",
@@ -1454,12 +1474,24 @@ module bsp_tb;
   endtask
 
   task automatic switch_mode(bit narrow, bit refuse_start, bit with_reload = 0, int new_band = -1,
-                             int start_offset = NO_RACE);
+                             int start_offset = NO_RACE, int lane_in_reset = -1);
     bit [31:0] status;
     int band;
     band = new_band >= 0 ? new_band : band_now;
     traffic_on = 0;
     core_cycles(2);
+
+    // a lane held in reset from before the pin moves until after READY
+    if (lane_in_reset >= 0) begin
+      lane_output_negedge(lane_in_reset);
+      #(0.05);
+      lane_rst_n[lane_in_reset] = 0;
+      lane_quiet[lane_in_reset] = 1;
+      stream[lane_in_reset].lane_reset_mark();
+      #(0.001);
+      if (lane_valid[lane_in_reset] !== 1'b0)
+        bench_error($sformatf("lane reset: lane_valid[%0d] did not fall at once", lane_in_reset));
+    end
 
     if (with_reload) begin
       for (int k = 0; k < 8; k++) begin
@@ -1518,7 +1550,8 @@ module bsp_tb;
     if (status[ST_SWITCH_PENDING] || status[ST_MODE] != narrow)
       bench_error($sformatf("mode switch: STATUS 0x%08h after READY", status));
     for (int k = 0; k < 8; k++) begin
-      stream[k].drained();
+      if (k != lane_in_reset)
+        stream[k].drained();
       if (lane_started[k]) begin
         underflow_min[k]++;
         underflow_max[k]++;
@@ -1527,6 +1560,22 @@ module bsp_tb;
     end
     bench_narrow = narrow;
     lanes_narrow = narrow;
+
+    if (lane_in_reset >= 0) begin
+      lane_cycles(lane_in_reset, 20);
+      lane_output_negedge(lane_in_reset);
+      lane_rst_n[lane_in_reset] = 1;
+      lane_quiet[lane_in_reset] = 0;
+      drops_expected[lane_in_reset] = -1;
+      underflow_max[lane_in_reset] += 1;
+    end
+  endtask
+
+  task automatic lane_output_negedge(int lane);
+    if (lanes_narrow)
+      @(negedge clk_b);
+    else
+      @(negedge lane_clock[lane]);
   endtask
 
   // A START raised on the port start_offset core cycles before the pin moves, with the datapath
@@ -1685,17 +1734,18 @@ module bsp_tb;
     check_counters("workload end");
   endtask
 
-  // Writes that meet a busy training. A START is refused and leaves the training's settings
-  // alone, a host write to the set that the training will write is performed at once and then
+  // Writes that meet a busy training. A START is refused, its flag survives the CLEAR_FLAGS of
+  // the same write, and it leaves the training's settings alone, a host write to the set that the training will write is performed at once and then
   // overwritten by the trained set, and a mute of another lane acts as in traffic.
   task automatic writes_during_training();
     bit [31:0] status;
     bit [31:0] value;
     bit [31:0] word;
-    reg_wr(REG_CONTROL, CONTROL_START);
+    reg_wr(REG_CONTROL, CONTROL_CLEAR | CONTROL_START);
     read_status(status);
     if (!status[ST_START_REFUSED] || !status[ST_TRAIN_BUSY])
-      bench_error($sformatf("training: START during a training not refused (STATUS 0x%08h)", status));
+      bench_error($sformatf("training: START with CLEAR_FLAGS during a training not refused, or the refusal cleared (STATUS 0x%08h)",
+                            status));
     clear_flags();
 
     word = q14(0.25, -0.125);
@@ -1987,13 +2037,13 @@ module bsp_tb;
     run_frames(300);
     drain();
 
-    // wide to narrow with a RELOAD still running, then back with BAND written in the drain
-    // and library reads through the rest of the switch
+    // Wide to narrow with a RELOAD still running, then back with BAND written in the drain,
+    // library reads through the rest of the switch and lane 6 in reset throughout
     switch_mode(1, 0, 1);
     start_traffic();
     run_frames(200);
     drain();
-    switch_mode(0, 0, 0, 7);
+    switch_mode(0, 0, 0, 7, NO_RACE, 6);
     start_traffic();
     run_frames(200);
     drain();
@@ -2091,14 +2141,76 @@ module bsp_tb;
     run_frames(100);
     start_training(1, 4, 4, 25, 1);
     check_previous_result();
-    run_frames(1300);
+    wait_captures();
+    before_hand_off = tap_library[train_set][1];
+    read_library_to_hand_off();
     finish_training(0);
+    check_hand_off_reads();
     saturated_outputs[1] = 0;
     run_frames(600);
     if (saturated_outputs[1] != 0)
       bench_error($sformatf("R3: lane 1 clipped %0d outputs after the trained set was loaded", saturated_outputs[1]));
     drain();
     check_counters("train_lag end");
+  endtask
+
+  // LIB_DATA reads of a word of the set that the training will write, alternated with STATUS
+  // reads until TRAIN_BUSY falls, and one more after that. Each read returns the old word or
+  // the trained one, never the old after the trained, and the last the trained. Reading starts
+  // 1.5 us before the engine's nominal end, because every access slows the simulator.
+  bit [31:0] hand_off_reads [$];
+  bit [31:0] before_hand_off;
+  real hand_off_longest;
+
+  task automatic read_library_to_hand_off();
+    bit [31:0] status;
+    bit [31:0] value;
+    real give_up;
+    hand_off_reads.delete();
+    hand_off_longest = 0.0;
+    give_up = $realtime + 60000.0;
+    reg_wr(REG_LIB_INDEX, {21'h0, 3'd1, train_set[7:0]});
+    #((9 * 256 + (1024 - 4) * 16) * core_period() - 1500.0);
+    forever begin
+      reg_rd(REG_LIB_DATA, value);
+      hand_off_reads.push_back(value);
+      if (host_ack_ns > hand_off_longest)
+        hand_off_longest = host_ack_ns;
+      read_status(status);
+      if (!status[ST_TRAIN_BUSY])
+        break;
+      if ($realtime > give_up) begin
+        bench_error($sformatf("training: still busy after 60 us (STATUS 0x%08h)", status));
+        return;
+      end
+    end
+    reg_rd(REG_LIB_DATA, value);
+    hand_off_reads.push_back(value);
+    if (host_ack_ns > hand_off_longest)
+      hand_off_longest = host_ack_ns;
+  endtask
+
+  task automatic check_hand_off_reads();
+    bit [31:0] trained;
+    bit seen;
+    int old_reads;
+    trained = tap_library[train_set][1];
+    seen = 0;
+    old_reads = 0;
+    foreach (hand_off_reads[i]) begin
+      if (hand_off_reads[i] == before_hand_off && !seen)
+        old_reads++;
+      if (hand_off_reads[i] == trained)
+        seen = 1;
+      else if (hand_off_reads[i] != before_hand_off || seen)
+        bench_error($sformatf("library: LIB_DATA read %0d of %0d around the hand-off gives %s, old word %s, trained %s",
+                              i, hand_off_reads.size(), hex_word(hand_off_reads[i]), hex_word(before_hand_off),
+                              hex_word(trained)));
+    end
+    if (!seen || hand_off_reads[hand_off_reads.size() - 1] != trained)
+      bench_error("library: LIB_DATA read after TRAIN_DONE does not give the trained word");
+    $display("library: %0d LIB_DATA reads around the hand-off, %0d of the old word, longest ack %0.1f core cycles",
+             hand_off_reads.size(), old_reads, hand_off_longest / core_period());
   endtask
 
   // RESULT_TAP, NLMS_CYCLES, lag and k keep the last finished training's values while the next one runs
@@ -2132,7 +2244,7 @@ module bsp_tb;
     check_true_lag = 1;
     start_traffic();
     run_frames(300);
-    start_training(4, 4, 5, 25, 0);
+    start_training(4, 4, 5, 25, 0, 0, CONTROL_CLEAR | CONTROL_ABORT | CONTROL_RELOAD | CONTROL_START);
     run_frames(1300);
     finish_training(0);
     drain();
