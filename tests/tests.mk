@@ -107,3 +107,19 @@ switching-sim: $(VERIFY_CELLS)
 	  $(VERIFY_TOP_NETLIST) rtl/lane/bsp_lane_pkg.sv tb/bsp_tb_pkg.sv tests/scan/clock_match.sv \
 	  tests/switching/pulse_watch.sv tests/switching/switch_tb.sv > $(SWITCHING)/files.f
 	$(call verify_run,switch_tb,$(SWITCHING),+cases=tests/cases $(if $(FAULT),+fault=$(FAULT)))
+
+# Planted faults of the testbench's checks where requests meet
+# Each fault is planted in a copy of the RTL, and the bench must fail on it with that check's message.
+# FAULT=NAME plants one of them, else all seven run in turn.
+BENCH_FAULT       := $(BUILD)/bench_fault
+BENCH_FAULT_NAMES := abort_cause start_busy abort_start reload_band reset_mode obs_start library_write
+SIMULATE_THREADS  ?= 2
+
+.PHONY: bench-faults
+bench-faults: $(VERIFY_CELLS)
+	@status=0; \
+	for fault in $(or $(FAULT),$(BENCH_FAULT_NAMES)); do \
+	  SIMULATE_THREADS=$(SIMULATE_THREADS) python3 tests/bench_fault/plant.py $$fault --cells $(VERIFY_CELLS) \
+	    --out $(BENCH_FAULT)/$$fault --timeout $(VERIFY_TIMEOUT) || status=1; \
+	done; \
+	exit $$status
