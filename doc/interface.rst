@@ -462,7 +462,7 @@ clock:
    reg_rdata -----------<===== valid ======>---------
 
 An access is acknowledged within 16 core cycles after ``reg_req`` rises,
-except where it waits for the library or the captures as described below.
+except where it waits for the library as described below.
 No access waits more than 4,096 core cycles while the core is out of reset.
 A write takes effect before its ack rises, so any access made after the ack
 sees it.
@@ -863,7 +863,7 @@ Tap library and lane load bus
        performed. A host write to a word that the trained set wrote
        therefore leaves the host's value, and a read returns the trained
        set's.
-     - \-
+     - ``train_lag``
    * - Host ``LIB_DATA`` access during a reload
      - The access waits until the reload is complete. The lanes get the
        contents from before a host write.
@@ -938,7 +938,7 @@ Training
      - ``workload``, ``train_lag``
    * - ``START`` during a reload
      - Accepted. The training's commit queues behind the reload.
-     - \-
+     - ``lag_narrow``
    * - ``START`` after ``TRAIN_DONE`` while the trained set still waits for
        the library
      - Accepted, because ``TRAIN_BUSY`` is low. The waiting set is still
@@ -979,7 +979,7 @@ Training
        training and refuses the ``START``, and ``START`` with ``ABORT`` and
        no training running starts one that the ``ABORT`` does not touch.
        Flags raised by the later commands survive the ``CLEAR_FLAGS``.
-     - ``train_lag`` (``ABORT`` with ``START``)
+     - ``train_lag``, ``workload``, ``lag_narrow``
    * - ``CLEAR_FLAGS`` in the cycle that sets a flag
      - The flag is set.
      - \-
@@ -1007,7 +1007,8 @@ Captures
    * - ``CAP_DATA`` read after an abort
      - Returns what the aborted capture had written. The observation
        capture stops writing within three ``obs_clk`` cycles of the abort,
-       before a host can have read the abort in ``STATUS``.
+       which is before a host can read the abort in ``STATUS`` and then
+       ``CAP_DATA``.
      - \-
 
 Mode switch
@@ -1053,9 +1054,9 @@ Mode switch
      - ``mode_switch``
    * - Write to ``BAND`` during a mode switch
      - The switch's reload uses ``BAND`` as it is when that reload starts,
-       which is when ``RELOAD_BUSY`` rises. A write acknowledged before a
-       ``STATUS`` read that shows ``SWITCH_PENDING`` without
-       ``RELOAD_BUSY`` selects the band that the switch loads.
+       after the drain and the change of ``MODE``. A write acknowledged
+       before a ``STATUS`` read that shows ``SWITCH_PENDING`` with ``MODE``
+       still at the old mode selects the band that the switch loads.
      - ``mode_switch``
    * - Mode change during a core reset, or a core reset during a switch
      - No sequence follows, and the block leaves the reset in the pin's
@@ -1065,7 +1066,7 @@ Mode switch
      - The switch completes, because it waits for the top mux alone. Lane
        k's output side restarts as after any lane reset, on the new mode's
        clock.
-     - \-
+     - ``mode_switch``
 
 Counters and flags
 ------------------

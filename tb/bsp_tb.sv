@@ -1537,8 +1537,8 @@ module bsp_tb;
           reg_wr(REG_BAND, new_band);
           band_now = new_band;
           read_status(switch_status);
-          if (!switch_status[ST_SWITCH_PENDING] || switch_status[ST_RELOAD_BUSY])
-            bench_error($sformatf("mode switch: STATUS 0x%08h after the BAND write, expected the switch before its reload",
+          if (!switch_status[ST_SWITCH_PENDING] || switch_status[ST_RELOAD_BUSY] || switch_status[ST_MODE] == narrow)
+            bench_error($sformatf("mode switch: STATUS 0x%08h after the BAND write, expected the switch in its drain",
                                   switch_status));
           check_set(set_index(2, narrow, new_band), "library read during a mode switch");
         end

@@ -127,7 +127,9 @@ simulation and equivalence tools, their versions and which step each runs are li
 - RTL of both levels at full size, with `TAPS` = 5 from the first cell count (run 000), frozen at fdecbed
   and changed since only by the two fixes of run 009, each behind a failing test.
 - The testbench: eleven runs, all passing on the RTL and on both levels' final netlists (sign-off `bench`
-  and `gatesim`, runs 015 and 017), 28 of 30 mutants caught at the top.
+  and `gatesim`, runs 015 and 017), 28 of 30 mutants caught at the top. A twelfth run, `test=start_switch`,
+  and directed cases in the others make every place where requests meet that the ports can reach, as the
+  interface lists them (see Open).
 - Constraints of both levels in the three modes, with `lane_clk` created in every mode and the reason
   written beside it.
 - The lane redrawn at 62% (8,397.5 um2) and signed off: its whole sign-off run gives SIGNOFF PASS in all
@@ -168,6 +170,11 @@ without a colon. In short:
   tree budget").
 - The lane's utilization counts 62.4% of its core with taps, against 62%. The sign-off's cell area gives
   62.0%, and an outline at 62.0% with taps counted would take the specification's whole 8,450 um2.
+- The bench run `test=start_switch` fails on the RTL: a START whose write meets the first cycle of a mode
+  switch is neither refused nor started (`STATUS` 0x220 and 0x230 after its ack). While it fails, sign-off
+  measures no coverage, and mutants and the gate-level runs of the bench cannot pass either. Over the other
+  eleven runs coverage is 99.1% of lines and 98.0% of branches. Mutants and gate-level runs were not run on
+  this bench.
 
 ## RTL freeze
 
