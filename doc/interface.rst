@@ -1025,7 +1025,9 @@ Mode switch
      - Refused (``START_REFUSED``).
      - ``mode_switch``, ``start_switch``
    * - ``START`` whose write meets the first cycle of a mode switch
-     - Either refused, or taken and aborted at once with cause 1, so that a
+     - Refused (``START_REFUSED``), because the change of the synchronized
+       pin counts as the switch's start in that cycle. A ``START`` written
+       one cycle earlier is taken and aborted at once with cause 1, so a
        ``STATUS`` read after the START's ack shows ``START_REFUSED`` or
        ``TRAIN_ABORTED``.
      - ``start_switch``

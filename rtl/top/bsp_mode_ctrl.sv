@@ -21,6 +21,7 @@ module bsp_mode_ctrl
   output logic       mode,
   output logic       select_narrow,
   output logic       switch_pending,
+  output logic       mode_change,
   output logic       ready,
   output logic       accept
 );
@@ -35,7 +36,6 @@ module bsp_mode_ctrl
 
   state_t     state;
   logic       pin_mode;
-  logic       mode_change;
   logic       target;
   logic [5:0] drain_count;
   logic       host_reload;

@@ -4,7 +4,9 @@
 // which may be busy with a reload or a trained result, and CAP_DATA waits for the capture read.
 // Sticky status flags are set by their events and cleared by CONTROL.CLEAR_FLAGS, and an event
 // in the same cycle as the clear wins. A START is judged against the busy state from before its
-// write, so START with ABORT either stops a training and is refused, or starts a new one.
+// write, so START with ABORT either stops a training and is refused, or starts a new one. A START
+// is refused in the cycle where the mode pin first differs from the mode, because SWITCH_PENDING
+// rises only in the next one, where the trainer would drop it.
 module bsp_regs
   import bsp_pkg::*;
 (
@@ -46,6 +48,7 @@ module bsp_regs
   input  logic                     ready,
   input  logic                     mode,
   input  logic                     switch_pending,
+  input  logic                     mode_change,
   input  logic                     reload_busy,
 
   output logic                     lib_request,
@@ -234,7 +237,7 @@ module bsp_regs
 
   assign control_write = write_pulse && access_addr == ADDR_CONTROL;
   assign start_asked = control_write && access_wdata[CTL_START];
-  assign start_refused = start_asked && (switch_pending || train_busy);
+  assign start_refused = start_asked && (switch_pending || mode_change || train_busy);
   assign clear_flags = control_write && access_wdata[CTL_CLEAR_FLAGS];
 
   always_ff @(posedge clk) begin

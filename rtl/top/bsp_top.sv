@@ -74,6 +74,7 @@ module bsp_top
   logic mode;
   logic flush;
   logic switch_pending;
+  logic mode_change;
   logic ready;
   logic accept;
   logic reload_request;
@@ -95,6 +96,7 @@ module bsp_top
     .mode           (mode),
     .select_narrow  (select_narrow),
     .switch_pending (switch_pending),
+    .mode_change    (mode_change),
     .ready          (ready),
     .accept         (accept)
   );
@@ -251,6 +253,7 @@ module bsp_top
     .ready           (ready),
     .mode            (mode),
     .switch_pending  (switch_pending),
+    .mode_change     (mode_change),
     .reload_busy     (library_reload_busy || reload_wanted),
     .lib_request     (lib_request),
     .lib_write       (lib_write),

@@ -190,7 +190,8 @@ reader when the script is run alone, and has not been planted through the target
 - The testbench: eleven runs, all passing on the RTL and on both levels' final netlists (sign-off `bench`
   and `gatesim`, runs 015 and 017), 28 of 30 mutants caught at the top. A twelfth run, `test=start_switch`,
   and directed cases in the others make every place where requests meet that the ports can reach, as the
-  interface lists them (see Open).
+  interface lists them. `test=start_switch` failed on the RTL of f9b26a0, which lost a START written in the
+  first cycle of a mode switch; the register file now refuses it.
 - Constraints of both levels in the three modes, with `lane_clk` created in every mode and the reason
   written beside it.
 - The lane redrawn at 62% (8,397.5 um2) and signed off: its whole sign-off run gives SIGNOFF PASS in all
@@ -231,15 +232,10 @@ without a colon. In short:
   tree budget").
 - The lane's utilization counts 62.4% of its core with taps, against 62%. The sign-off's cell area gives
   62.0%, and an outline at 62.0% with taps counted would take the specification's whole 8,450 um2.
-- The bench run `test=start_switch` fails on the RTL: a START whose write meets the first cycle of a mode
-  switch is neither refused nor started (`STATUS` 0x220 and 0x230 after its ack). While it fails, sign-off
-  measures no coverage, and mutants and the gate-level runs of the bench cannot pass either. Over the other
-  eleven runs coverage is 99.1% of lines and 98.0% of branches. Mutants and gate-level runs were not run on
-  this bench.
 
 ## RTL freeze
 
-The RTL was frozen at commit fdecbed. Two failing tests have since changed it, each named in its commit: the bench run
-`test=workload,seed=4` (trim level, a0e9477, `rtl/lane/`) and `test=lag_narrow` (lag search, eb811e0,
-`rtl/top/`). From here on, an RTL change needs a reason from a report, a review or a failing test, named
+The RTL was frozen at commit fdecbed. Three failing tests have since changed it, each named in its commit: the bench
+runs `test=workload,seed=4` (trim level, a0e9477, `rtl/lane/`), `test=lag_narrow` (lag search, eb811e0,
+`rtl/top/`) and `test=start_switch` (a START in the first cycle of a mode switch, `rtl/top/`). From here on, an RTL change needs a reason from a report, a review or a failing test, named
 in its commit message, and coverage stays in the landing checks.
