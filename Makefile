@@ -377,7 +377,8 @@ include scripts/checks.mk
 #   B  the lane's sign-off run (LANE_SIGNOFF_JOBS) beside the top's back end (THREADS)
 #   C  the top's sign-off run (TOP_SIGNOFF_JOBS) beside the own checks on the routed layouts, one after another
 #      (CHECK_THREADS)
-#   D  the checks that read both sign-off runs: flat timing, IR sum, area, port buffers, uncut DRC
+#   D  the checks that read both sign-off runs: flat timing, IR sum, area, port buffers, uncut DRC, then the
+#      mode-switching simulation with the routed delays, whose SDF takes each level's sign-off extraction
 # Only one make runs at a time, so that no two update the same stamp; the sign-off runs read files and build
 # nothing. Every step runs even when an earlier one has failed, unless it needs what failed, and the target
 # fails if any step did. A sign-off run that ends in SIGNOFF OPEN counts as open, not passed. Each step has
@@ -387,7 +388,7 @@ CHECK_THREADS     ?= 4
 SIGNOFF_STEPS_LOG := $(BUILD)/signoff_steps
 ROUTED_NETLISTS := VERIFY_LANE_NETLIST=$(LANE)/final/bsp_lane.v VERIFY_TOP_NETLIST=$(TOP)/final/bsp_top.v
 GATE_CHECKS := clocks-lane clocks-top check-floorplan-lane check-floorplan-top scan-sim-lane scan-sim-top \
-  reset-x switching-sim
+  reset-x
 
 # step NAME COMMAND: runs COMMAND with its output in the step's log and writes the verdict and minutes.
 define signoff_step
@@ -421,9 +422,10 @@ signoff:
 	     done & \
 	   wait; } || true
 	@{ grep -qs passed $(SIGNOFF_STEPS_LOG)/top-build.result && \
-	     { $(call signoff_step,checks,$(SUBMAKE) THREADS=$(CHECK_THREADS) $(ROUTED_NETLISTS) checks); }; } || true
+	     { $(call signoff_step,checks,$(SUBMAKE) THREADS=$(CHECK_THREADS) $(ROUTED_NETLISTS) checks); \
+	       $(call signoff_step,switching-sim,$(SUBMAKE) THREADS=$(CHECK_THREADS) $(ROUTED_NETLISTS) switching-sim); }; } || true
 	@failed=""; \
-	for step in lane-build lane-signoff top-build top-signoff $(GATE_CHECKS) checks; do \
+	for step in lane-build lane-signoff top-build top-signoff $(GATE_CHECKS) checks switching-sim; do \
 	  grep -qs passed $(SIGNOFF_STEPS_LOG)/$$step.result || failed="$$failed $$step"; \
 	done; \
 	for step in lane-signoff top-signoff; do \

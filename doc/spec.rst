@@ -1304,7 +1304,9 @@ it fail.
        each switch. Lane 6 is reset in traffic and ``lane_clk[3]`` stops high
        during a switch and is recovered by its lane reset. No pulse at any
        mux output may be shorter than the half period stated under
-       "Clock tree budget".
+       "Clock tree budget". It runs twice on the routed netlists, with
+       routed delays at SS and at FF (below), and ``SWITCHING_DELAYS=none``
+       runs it without delays.
    * - ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
      - Holds a placed level and its flow settings to the floorplan and scan
        targets: routing layers, pin sides, utilization, macro orientation,
@@ -1313,6 +1315,30 @@ it fail.
 
 Flat timing across the hierarchy and the clock note's insertion and skew per
 mode are not scripted yet.
+
+The switching simulation with routed delays annotates SDF that
+``scripts/write_sdf.tcl`` writes from each level's final database, the
+corner's Liberty (SS or FF, with the SRAMs' views and, at the top, the lane's
+view of the corner), the newest sign-off extraction of that level and the
+level's constraints in wide mode with propagated clocks, with the mode's case
+analysis taken back so that both branches of every mux are timed. The SS run
+takes the SDF's maximum values, the FF run its minimum values. Cell delays
+include the set and reset arcs, and wires are the extracted interconnect. The
+top's SDF leaves out the lane cells, whose view would time each lane a second
+time; each lane instance gets the lane's SDF, and the top's wires to its pins
+are added to its ports. The kit models' 20 ps clock-to-output is dropped in
+these runs. Timing checks run without notifiers and are reported: a violation
+on a synchronizer's first stage (``*_sync.meta``) is expected, any other
+from the release of the resets on fails the run. With delays, one phase of
+every mux output's pulse is shortened by unequal rise and fall delays, so
+there the limit is the lower of the half period and the output's own
+steady-state pulse in the first 25 ns of wide mode, and that distortion may
+be at most 10% of the half period. Left unchecked: other corners and the
+typical one, on-chip variation (no derates in the SDF), crosstalk, the lane
+view's load in place of the top's wire at the lane's outputs, the power-up
+before the resets (checks count from their release), the outcome of a
+synchronizer's first stage going metastable (the model samples a value), and
+shift mode.
 
 Results
 -------

@@ -97,13 +97,122 @@ reset-x: $(VERIFY_CELLS)
 
 # Mode switching
 # FAULT=mux opens the clk_b branch of the top mux for 30 ns in wide mode.
-SWITCHING := $(VERIFY)/switching
+# SWITCHING_DELAYS names the runs: SS annotates the routed delays of both levels at SS (the SDF's maximum values),
+# FF at FF (its minimum values), each run in its own folder; none runs the netlists without delays, in
+# $(SWITCHING)/none, with the kit models' 20 ps clock-to-output.
+SWITCHING           := $(VERIFY)/switching
+SWITCHING_DELAYS    ?= SS FF
+SWITCHING_THREADS   ?= 2
+SWITCHING_MACROS    := fakeram_256x64,fakeregfile_128x64
+SWITCHING_BENCH     := sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv $(VERIFY_LANE_NETLIST) $(VERIFY_TOP_NETLIST) \
+  rtl/lane/bsp_lane_pkg.sv tb/bsp_tb_pkg.sv tests/scan/clock_match.sv tests/switching/pulse_watch.sv \
+  tests/switching/switch_tb.sv
+SWITCHING_LANES     := 0 1 2 3 4 5 6 7
 
-.PHONY: switching-sim
-switching-sim: $(VERIFY_CELLS)
+# With SDF the flop outputs keep no 20 ps of their own: the annotated clock-to-output and the clock tree's
+# delays stand in for it, and 20 ps more would move every launch late, which at FF hides hold races.
+VERIFY_CELLS_SDF := $(VERIFY)/cells/kit_cells_sdf.v
+$(VERIFY_CELLS_SDF): $(VERIFY_CELLS)
+	@sed -E 's/^(\s*)buf #\(0\.02\) /\1buf /' $< > $@
+
+# Each level's extraction at each corner: the newest sign-off run of that level that holds it, as
+# scripts/checks.mk picks the newest extracted run, with the level read from the file's DESIGN line, since
+# a run's folder need not be named after its level (top_elec).
+switching_run = $(shell for spef in $$(ls -t $(BUILD)/signoff/*/parasitics/$(2).spef 2>/dev/null); do \
+  if head -20 $$spef | grep -q '^\*DESIGN "$(1)"'; then dirname $$(dirname $$spef); break; fi; done)
+SWITCHING_ODB_bsp_lane := $(LANE)/backend/orfs/results/asap7/bsp_lane/base/6_final.odb
+SWITCHING_ODB_bsp_top  := $(TOP)/backend/orfs/results/asap7/bsp_top/base/6_final.odb
+SWITCHING_SDC_bsp_lane := $(LANE_SDC)
+SWITCHING_SDC_bsp_top  := $(TOP_SDC)
+SWITCHING_LIBS_SS := $(SYNTH_LIBS) $(MACRO_LIBS)
+SWITCHING_LIBS_FF := $(FAST_LIBS) $(MACRO_LIBS)
+SWITCHING_VIEW_SS := $(LANE)/views/bsp_lane_slow.lib
+SWITCHING_VIEW_FF := $(LANE)/views/bsp_lane_fast.lib
+SWITCHING_MTM_SS  := max
+SWITCHING_MTM_FF  := min
+
+# $(call switching_sdf,LEVEL,CORNER): writes $(SWITCHING)/sdf/LEVEL_CORNER.sdf with scripts/write_sdf.tcl
+define switching_sdf
+	@mkdir -p $(SWITCHING)/sdf
+	@run='$(call switching_run,$(1),$(2))'; \
+	if [ -z "$$run" ]; then echo "FAIL: no sign-off run in $(BUILD)/signoff holds parasitics/$(2).spef of $(1)"; exit 1; fi; \
+	echo "SDF of $(1) at $(2) from $(SWITCHING_ODB_$(1)) and $$run/parasitics/$(2).spef ($$(date -r $$run/parasitics/$(2).spef '+%Y-%m-%d %H:%M'))"; \
+	LEVEL=$(1) CORNER=$(2) ODB=$(SWITCHING_ODB_$(1)) SDC=$(SWITCHING_SDC_$(1)) SPEF=$$run/parasitics/$(2).spef \
+	  LIBS='$(SWITCHING_LIBS_$(2)) $(if $(filter bsp_top,$(1)),$(SWITCHING_VIEW_$(2)))' \
+	  SDF=$(SWITCHING)/sdf/$(1)_$(2).sdf \
+	  $(PNR_EXE) -no_init -no_splash -threads $(SWITCHING_THREADS) -exit scripts/write_sdf.tcl \
+	  > $(SWITCHING)/sdf/$(1)_$(2).log 2>&1 || { tail -5 $(SWITCHING)/sdf/$(1)_$(2).log; echo "FAIL: SDF of $(1) at $(2)"; exit 1; }; \
+	grep '^write_sdf: [^u]' $(SWITCHING)/sdf/$(1)_$(2).log
+endef
+
+# $(call switching_delay_run,CORNER): the bench on both routed levels with that corner's SDF
+# A run passes with the bench's PASS line, no annotation problem and no timing-check violation off a
+# synchronizer's first stage (an instance *_sync.meta*, which samples an asynchronous input by design) from the
+# moment the bench starts watching the muxes after its reset. Every violation is in the run's checks.tsv.
+define switching_delay_run
+	@mkdir -p $(SWITCHING)/$(1)
+	@rm -f $(SWITCHING)/$(1)/verdict.txt
+	@printf '%s\n' $(VERIFY_CELLS_SDF) $(SWITCHING_BENCH) > $(SWITCHING)/$(1)/files.f
+	@{ echo "switch_tb.dut $(SWITCHING)/sdf/bsp_top_$(1).sdf"; \
+	   for k in $(SWITCHING_LANES); do \
+	     echo "switch_tb.dut.u_lane$$k $(SWITCHING)/sdf/bsp_lane_$(1).sdf"; \
+	     echo "switch_tb.dut.u_lane$$k $(SWITCHING)/sdf/bsp_top_$(1).u_lane$$k.sdf"; \
+	   done; } > $(SWITCHING)/$(1)/sdf.list
+	@echo "simulation of switch_tb with $(1) delays ($(SWITCHING_MTM_$(1))) in $(SWITCHING)/$(1)"
+	@start=$$(date +%s); status=0; \
+	SIM_THREADS=$(SWITCHING_THREADS) timeout $(VERIFY_TIMEOUT) tools/simulate_sdf.sh switch_tb $(SWITCHING)/$(1)/files.f \
+	  $(SWITCHING_MTM_$(1)) $(SWITCHING)/$(1)/sdf.list $(SWITCHING_MACROS) $(SWITCHING)/$(1)/checks.tsv \
+	  +cases=tests/cases $(if $(FAULT),+fault=$(FAULT)) > $(SWITCHING)/$(1)/sim.log 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^(check|note|ERROR|PASS|FAIL)' $(SWITCHING)/$(1)/sim.log || true; \
+	grep -E '^annotation: [0-9]+ problems|^annotation: warning|problems$$' $(SWITCHING)/$(1)/sim.log | grep -v ' 0 problems$$' || true; \
+	problems=$$(sed -n 's/^annotation: \([0-9]*\) problems in all$$/\1/p' $(SWITCHING)/$(1)/sim.log); \
+	from=$$(sed -n 's/^note: timing checks count from \([0-9.]*\) ns.*/\1/p' $(SWITCHING)/$(1)/sim.log); \
+	if [ -f $(SWITCHING)/$(1)/checks.tsv ]; then \
+	  total=$$(wc -l < $(SWITCHING)/$(1)/checks.tsv); \
+	  awk -F'\t' -v from="$${from:-0}" '$$1 >= from && $$2 !~ /_sync\.meta/' $(SWITCHING)/$(1)/checks.tsv > $(SWITCHING)/$(1)/checks_judged.tsv; \
+	  judged=$$(wc -l < $(SWITCHING)/$(1)/checks_judged.tsv); \
+	  first=$$(awk -F'\t' -v from="$${from:-0}" '$$1 >= from && $$2 ~ /_sync\.meta/' $(SWITCHING)/$(1)/checks.tsv | wc -l); \
+	  echo "timing checks: $$total violations, $$first on synchronizer first stages from $${from:-0} ns, $$((total - judged - first)) before it, $$judged elsewhere"; \
+	  awk -F'\t' '{ name = $$2; gsub(/\[[0-9]+\]/, "[*]", name); gsub(/u_lane[0-7]/, "u_lane*", name); \
+	    key = $$4 " " name; n[key]++; if (!(key in t)) { t[key] = $$1; s[key] = $$6 } else if ($$6 > s[key]) s[key] = $$6 } \
+	    END { for (k in n) printf "timing checks: %5d %s, first at %s ns, short by up to %.1f ps\n", n[k], k, t[k], s[k] }' \
+	    $(SWITCHING)/$(1)/checks_judged.tsv | sort -k4 | head -40; \
+	else judged=unknown; fi; \
+	verdict=PASS; reasons=""; \
+	if [ $$status -eq 124 ]; then verdict=FAIL; reasons="$$reasons, timed out after $(VERIFY_TIMEOUT) s"; \
+	elif [ $$status -ne 0 ] || ! grep -q '^PASS' $(SWITCHING)/$(1)/sim.log; then verdict=FAIL; reasons="$$reasons, bench did not pass (exit $$status)"; fi; \
+	if [ "$$problems" != 0 ]; then verdict=FAIL; reasons="$$reasons, $${problems:-no count of} annotation problems"; fi; \
+	if [ "$$judged" != 0 ]; then verdict=FAIL; reasons="$$reasons, $$judged timing-check violations off synchronizer first stages"; fi; \
+	echo "$$verdict: switching with $(1) delays in $$seconds s$$reasons" | tee $(SWITCHING)/$(1)/verdict.txt; \
+	echo "log $(SWITCHING)/$(1)/sim.log"; \
+	[ $$verdict = PASS ]
+endef
+
+.PHONY: switching-sim $(addprefix switching-sim-,SS FF none)
+# The runs go one after another, each a make of its own, so that a failed one does not stop the next.
+switching-sim:
+	@for run in $(SWITCHING_DELAYS); do \
+	  $(MAKE) --no-print-directory -j1 switching-sim-$$run || true; \
+	done
+	@failed=""; \
+	for run in $(SWITCHING_DELAYS); do \
+	  echo "switching $$run: $$(cat $(SWITCHING)/$$run/verdict.txt 2>/dev/null || echo 'did not run')"; \
+	  grep -qs '^PASS' $(SWITCHING)/$$run/verdict.txt || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: switching simulation failed or did not run:$$failed"; exit 1; fi
+
+switching-sim-SS switching-sim-FF: switching-sim-%: $(VERIFY_CELLS_SDF)
+	$(call verify_need,$(VERIFY_LANE_NETLIST) $(VERIFY_TOP_NETLIST) $(SWITCHING_ODB_bsp_lane) $(SWITCHING_ODB_bsp_top))
+	@rm -f $(SWITCHING)/$*/verdict.txt
+	$(call switching_sdf,bsp_lane,$*)
+	$(call switching_sdf,bsp_top,$*)
+	$(call switching_delay_run,$*)
+
+switching-sim-none: $(VERIFY_CELLS)
 	$(call verify_need,$(VERIFY_LANE_NETLIST) $(VERIFY_TOP_NETLIST))
-	@mkdir -p $(SWITCHING)
-	@printf '%s\n' $(VERIFY_CELLS) sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv $(VERIFY_LANE_NETLIST) \
-	  $(VERIFY_TOP_NETLIST) rtl/lane/bsp_lane_pkg.sv tb/bsp_tb_pkg.sv tests/scan/clock_match.sv \
-	  tests/switching/pulse_watch.sv tests/switching/switch_tb.sv > $(SWITCHING)/files.f
-	$(call verify_run,switch_tb,$(SWITCHING),+cases=tests/cases $(if $(FAULT),+fault=$(FAULT)))
+	@mkdir -p $(SWITCHING)/none
+	@rm -f $(SWITCHING)/none/verdict.txt
+	@printf '%s\n' $(VERIFY_CELLS) $(SWITCHING_BENCH) > $(SWITCHING)/none/files.f
+	$(call verify_run,switch_tb,$(SWITCHING)/none,+cases=tests/cases $(if $(FAULT),+fault=$(FAULT)))
+	@echo "PASS: switching without delays" > $(SWITCHING)/none/verdict.txt

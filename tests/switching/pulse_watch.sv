@@ -1,11 +1,19 @@
 // Shortest high and low pulse of one clock mux output
 `timescale 1ns/10fs
 
+// A pulse is short when it is under LIMIT, half the faster input's period. With routed delays, unequal rise
+// and fall delays on the way to the mux output shorten one phase of every pulse it passes (duty-cycle
+// distortion), which is no glitch. So while calibrate is high the watch takes the mux output's shortest pulse
+// in steady state on its faster input, and from then on a pulse is short when it is under the lower of
+// LIMIT and that pulse. The distortion, LIMIT less that pulse, may be at most DISTORTION; past it the watch
+// fails by itself. Without delays the steady-state pulse equals LIMIT and the check is the bare limit.
 module pulse_watch #(
-  parameter real LIMIT = 0.41665
+  parameter real LIMIT = 0.41665,
+  parameter real DISTORTION = 0.0
 ) (
   input logic clock,
-  input logic enable
+  input logic enable,
+  input logic calibrate
 );
 
   bit started = 0;
@@ -13,11 +21,19 @@ module pulse_watch #(
   logic last_level;
   int edges = 0;
   int short_pulses = 0;
+  int under_limit = 0;
   int unknown = 0;
   real shortest_high = 1.0e9;
   real shortest_low = 1.0e9;
   real first_short = -1.0;
   real first_short_width = 0.0;
+  real steady = 1.0e9;
+  int steady_pulses = 0;
+
+  // The bench's clock edges are rounded to 10 fs, so a pulse at the limit may read 0.01 ps short.
+  function automatic real threshold();
+    return (steady < LIMIT ? steady : LIMIT) - 1.0e-5;
+  endfunction
 
   always @(clock) begin
     if (!enable) begin
@@ -31,12 +47,18 @@ module pulse_watch #(
         if (started) begin
           real width;
           width = $realtime - last_edge;
+          if (calibrate) begin
+            steady_pulses++;
+            if (width < steady)
+              steady = width;
+          end
           if (last_level === 1'b1 && width < shortest_high)
             shortest_high = width;
           if (last_level === 1'b0 && width < shortest_low)
             shortest_low = width;
-          // The bench's clock edges are rounded to 10 fs, so a pulse at the limit may read 0.01 ps short.
-          if (width < LIMIT - 1.0e-5) begin
+          if (width < LIMIT - 1.0e-5)
+            under_limit++;
+          if (width < threshold()) begin
             short_pulses++;
             if (first_short < 0.0) begin
               first_short = last_edge;
@@ -51,8 +73,13 @@ module pulse_watch #(
     end
   end
 
+  function automatic real distortion();
+    return steady < LIMIT ? LIMIT - steady : 0.0;
+  endfunction
+
   function automatic bit clean();
-    return short_pulses == 0 && unknown == 0 && edges > 0;
+    return short_pulses == 0 && unknown == 0 && edges > 0 && steady_pulses > 0
+           && distortion() <= DISTORTION + 1.0e-5;
   endfunction
 
 endmodule

@@ -15,6 +15,14 @@ module switch_tb;
   // Half the faster input's period: clk_a or lane_clk at the core and lane muxes, obs_clk at the observation mux
   localparam real LIMIT_CORE = PERIOD_A / 2.0;
   localparam real LIMIT_OBS = PERIOD_A;
+  // With routed delays a mux output's steady-state pulse may fall short of the limit by at most 10% of it
+  // (duty-cycle distortion); see pulse_watch.
+  localparam real DISTORTION_SHARE = 0.10;
+  // With routed delays the stopped lane's mux output follows the top mux output by the trunk to the lane pin
+  // and the lane mux, about 200 ps at SS, so its edges may come up to 350 ps late and its level is sampled
+  // 400 ps after each core edge, within the 520.8 ps of a narrow half period.
+  localparam real FOLLOW_TOLERANCE = 0.35;
+  localparam real FOLLOW_SAMPLE = 0.40;
 
   string fault;
   string cases;
@@ -102,6 +110,7 @@ module switch_tb;
   // Clock mux outputs: top, observation, lanes 0 to 7
   logic [9:0] mux_clock;
   bit watching = 0;
+  bit calibrating = 0;
 
   assign mux_clock = {
     dut.u_lane7.\u_lane_clock_mux.u_or .Y,
@@ -123,19 +132,26 @@ module switch_tb;
     localparam real LIMIT = m == 1 ? LIMIT_OBS : LIMIT_CORE;
 
     pulse_watch #(
-      .LIMIT (LIMIT)
+      .LIMIT      (LIMIT),
+      .DISTORTION (LIMIT * DISTORTION_SHARE)
     ) u_watch (
-      .clock  (mux_clock[m]),
-      .enable (watching)
+      .clock     (mux_clock[m]),
+      .enable    (watching),
+      .calibrate (calibrating)
     );
 
     always @(report_pulses) begin
       $display("check: %s output made %0d edges, shortest high %0.1f ps, shortest low %0.1f ps, limit %0.1f ps %s",
                mux_name(m), u_watch.edges, u_watch.shortest_high * 1000.0, u_watch.shortest_low * 1000.0,
                LIMIT * 1000.0, u_watch.clean() ? "ok" : "WRONG");
+      if (u_watch.under_limit > 0 || u_watch.distortion() > 0.0)
+        $display("check: %s steady-state shortest pulse %0.1f ps, distortion %0.1f ps, allowed %0.1f ps; %0d pulses under %0.1f ps, %0d under %0.1f ps %s",
+                 mux_name(m), u_watch.steady * 1000.0, u_watch.distortion() * 1000.0,
+                 LIMIT * DISTORTION_SHARE * 1000.0, u_watch.under_limit, LIMIT * 1000.0, u_watch.short_pulses,
+                 u_watch.threshold() * 1000.0, u_watch.clean() ? "ok" : "WRONG");
       if (!u_watch.clean()) begin
         $display("check: %s has %0d pulses under %0.1f ps, the first %0.1f ps at %0.3f ns, and %0d unknown edges",
-                 mux_name(m), u_watch.short_pulses, LIMIT * 1000.0, u_watch.first_short_width * 1000.0,
+                 mux_name(m), u_watch.short_pulses, u_watch.threshold() * 1000.0, u_watch.first_short_width * 1000.0,
                  u_watch.first_short, u_watch.unknown);
         pulse_failures++;
       end
@@ -154,8 +170,8 @@ module switch_tb;
   bit follow_check = 0;
 
   clock_match #(
-    .TOLERANCE    (0.05),
-    .SAMPLE_AFTER (0.25)
+    .TOLERANCE    (FOLLOW_TOLERANCE),
+    .SAMPLE_AFTER (FOLLOW_SAMPLE)
   ) u_follow (
     .reference (mux_clock[0]),
     .observed  (mux_clock[2 + STOPPED_LANE]),
@@ -415,9 +431,11 @@ module switch_tb;
   endtask
 
   // R5: a lane reset in full traffic, asserted while the lane's clock is low
+  // The bench samples the lane's outputs on the falling edge of its mux output, which routed delays put after the
+  // falling edge of lane_clk, so the reset follows that edge: a word sampled there is still one of before the reset.
   task automatic lane_reset_in_traffic(int k);
     do
-      @(negedge lane_clk[k]);
+      @(negedge mux_clock[2 + k]);
     while (lane_valid[k] !== 1'b1);
     #0.05;
     valid_fall[k] = -1.0;
@@ -458,12 +476,14 @@ module switch_tb;
     @(negedge clk_b);
     lane_rst_n[k] = 1;
     core_cycles(8);
-    @(negedge clk_b);
-    #0.2;
+    // The window opens and closes FOLLOW_SAMPLE after a falling edge of the top mux output, once the lane's
+    // mux output has followed it, so that both count the same edges.
+    @(negedge mux_clock[0]);
+    #(FOLLOW_SAMPLE);
     follow_check = 1;
     core_cycles(100);
-    @(negedge clk_b);
-    #0.2;
+    @(negedge mux_clock[0]);
+    #(FOLLOW_SAMPLE);
     follow_check = 0;
     if (!u_follow.clean())
       bench_error($sformatf("stopped lane clock: lane %0d mux output does not follow the core clock", k));
@@ -480,6 +500,23 @@ module switch_tb;
     force dut.\u_core_clock_mux.u_branch_b.u_and .Y = clk_b;
     #30.0;
     release dut.\u_core_clock_mux.u_branch_b.u_and .Y;
+  endtask
+
+  // Rising edge from each clock pin to its mux output, once in wide mode
+  task automatic measure_insertion();
+    real start;
+    string text;
+    @(posedge clk_a);
+    start = $realtime;
+    @(posedge mux_clock[0]);
+    text = $sformatf("core %0.1f", ($realtime - start) * 1000.0);
+    for (int k = 0; k < 8; k++) begin
+      @(posedge lane_clk[k]);
+      start = $realtime;
+      @(posedge mux_clock[2 + k]);
+      text = {text, $sformatf(", lane %0d %0.1f", k, ($realtime - start) * 1000.0)};
+    end
+    $display("note: rising edge from the clock pin to the mux output in ps: %s", text);
   endtask
 
   task automatic finish_run();
@@ -544,7 +581,13 @@ module switch_tb;
     monitors = 1;
     #5.0;
     watching = 1;
+    calibrating = 1;
+    $display("note: timing checks count from %0.1f ns, once the resets are released and the muxes watched", $realtime);
+    fork
+      measure_insertion();
+    join_none
     core_cycles(30);
+    calibrating = 0;
     reg_rd(REG_ID, value);
     if (value != ID_VALUE)
       bench_error($sformatf("ID reads 0x%08h", value));
