@@ -103,6 +103,8 @@ reset-x: $(VERIFY_CELLS)
 SWITCHING           := $(VERIFY)/switching
 SWITCHING_DELAYS    ?= SS FF
 SWITCHING_THREADS   ?= 2
+# A run with delays took 3,438 s at SS on 2 threads of a loaded machine, against about 2 minutes without.
+SWITCHING_TIMEOUT   ?= 7200
 SWITCHING_MACROS    := fakeram_256x64,fakeregfile_128x64
 SWITCHING_BENCH     := sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv $(VERIFY_LANE_NETLIST) $(VERIFY_TOP_NETLIST) \
   rtl/lane/bsp_lane_pkg.sv tb/bsp_tb_pkg.sv tests/scan/clock_match.sv tests/switching/pulse_watch.sv \
@@ -160,7 +162,7 @@ define switching_delay_run
 	   done; } > $(SWITCHING)/$(1)/sdf.list
 	@echo "simulation of switch_tb with $(1) delays ($(SWITCHING_MTM_$(1))) in $(SWITCHING)/$(1)"
 	@start=$$(date +%s); status=0; \
-	SIM_THREADS=$(SWITCHING_THREADS) timeout $(VERIFY_TIMEOUT) tools/simulate_sdf.sh switch_tb $(SWITCHING)/$(1)/files.f \
+	SIM_THREADS=$(SWITCHING_THREADS) timeout $(SWITCHING_TIMEOUT) tools/simulate_sdf.sh switch_tb $(SWITCHING)/$(1)/files.f \
 	  $(SWITCHING_MTM_$(1)) $(SWITCHING)/$(1)/sdf.list $(SWITCHING_MACROS) $(SWITCHING)/$(1)/checks.tsv \
 	  +cases=tests/cases $(if $(FAULT),+fault=$(FAULT)) > $(SWITCHING)/$(1)/sim.log 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
@@ -180,7 +182,7 @@ define switching_delay_run
 	    $(SWITCHING)/$(1)/checks_judged.tsv | sort -k4 | head -40; \
 	else judged=unknown; fi; \
 	verdict=PASS; reasons=""; \
-	if [ $$status -eq 124 ]; then verdict=FAIL; reasons="$$reasons, timed out after $(VERIFY_TIMEOUT) s"; \
+	if [ $$status -eq 124 ]; then verdict=FAIL; reasons="$$reasons, timed out after $(SWITCHING_TIMEOUT) s"; \
 	elif [ $$status -ne 0 ] || ! grep -q '^PASS' $(SWITCHING)/$(1)/sim.log; then verdict=FAIL; reasons="$$reasons, bench did not pass (exit $$status)"; fi; \
 	if [ "$$problems" != 0 ]; then verdict=FAIL; reasons="$$reasons, $${problems:-no count of} annotation problems"; fi; \
 	if [ "$$judged" != 0 ]; then verdict=FAIL; reasons="$$reasons, $$judged timing-check violations off synchronizer first stages"; fi; \
