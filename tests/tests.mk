@@ -110,6 +110,8 @@ SWITCHING_BENCH     := sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv $(VERIFY_
   rtl/lane/bsp_lane_pkg.sv tb/bsp_tb_pkg.sv tests/scan/clock_match.sv tests/switching/pulse_watch.sv \
   tests/switching/switch_tb.sv
 SWITCHING_LANES     := 0 1 2 3 4 5 6 7
+# Extra plusargs for a shorter run, such as +stop_ns=2800 +vcd=FILE (see the bench)
+SWITCHING_PLUSARGS  ?=
 
 # With SDF the flop outputs keep no 20 ps of their own: the annotated clock-to-output and the clock tree's
 # delays stand in for it, and 20 ps more would move every launch late, which at FF hides hold races.
@@ -164,7 +166,7 @@ define switching_delay_run
 	@start=$$(date +%s); status=0; \
 	SIM_THREADS=$(SWITCHING_THREADS) timeout $(SWITCHING_TIMEOUT) tools/simulate_sdf.sh switch_tb $(SWITCHING)/$(1)/files.f \
 	  $(SWITCHING_MTM_$(1)) $(SWITCHING)/$(1)/sdf.list $(SWITCHING_MACROS) $(SWITCHING)/$(1)/checks.tsv \
-	  +cases=tests/cases $(if $(FAULT),+fault=$(FAULT)) > $(SWITCHING)/$(1)/sim.log 2>&1 || status=$$?; \
+	  +cases=tests/cases $(if $(FAULT),+fault=$(FAULT)) $(SWITCHING_PLUSARGS) > $(SWITCHING)/$(1)/sim.log 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	grep -E '^(check|note|ERROR|PASS|FAIL)' $(SWITCHING)/$(1)/sim.log || true; \
 	grep -E '^annotation: [0-9]+ problems|^annotation: warning|problems$$' $(SWITCHING)/$(1)/sim.log | grep -v ' 0 problems$$' || true; \
@@ -216,7 +218,7 @@ switching-sim-none: $(VERIFY_CELLS)
 	@mkdir -p $(SWITCHING)/none
 	@rm -f $(SWITCHING)/none/verdict.txt
 	@printf '%s\n' $(VERIFY_CELLS) $(SWITCHING_BENCH) > $(SWITCHING)/none/files.f
-	$(call verify_run,switch_tb,$(SWITCHING)/none,+cases=tests/cases $(if $(FAULT),+fault=$(FAULT)))
+	$(call verify_run,switch_tb,$(SWITCHING)/none,+cases=tests/cases $(if $(FAULT),+fault=$(FAULT)) $(SWITCHING_PLUSARGS))
 	@echo "PASS: switching without delays" > $(SWITCHING)/none/verdict.txt
 
 # Planted faults of the testbench's checks where requests meet

@@ -27,6 +27,9 @@ module switch_tb;
   string fault;
   string cases;
   real watchdog_ns;
+  string vcd_file;
+  real stop_ns;
+  bit stopped = 0;
 
   // Ports
   logic clk_a = 0;
@@ -123,6 +126,48 @@ module switch_tb;
     dut.u_lane0.\u_lane_clock_mux.u_or .Y,
     dut.\u_obs_clock_mux.u_mux .Y,
     dut.\u_core_clock_mux.u_or .Y
+  };
+
+  // Branches of every mux and the lanes' core clock pins, for waveforms
+  logic [2:0] top_branch_clock;
+  logic [7:0] lane_branch_clock;
+  logic [7:0] core_branch_clock;
+  logic [7:0] lane_core_clock;
+
+  assign top_branch_clock = {
+    dut.\u_core_clock_mux.u_branch_scan.u_and .Y,
+    dut.\u_core_clock_mux.u_branch_b.u_and .Y,
+    dut.\u_core_clock_mux.u_branch_a.u_and .Y
+  };
+  assign lane_branch_clock = {
+    dut.u_lane7.\u_lane_clock_mux.u_branch_lane.u_and .Y,
+    dut.u_lane6.\u_lane_clock_mux.u_branch_lane.u_and .Y,
+    dut.u_lane5.\u_lane_clock_mux.u_branch_lane.u_and .Y,
+    dut.u_lane4.\u_lane_clock_mux.u_branch_lane.u_and .Y,
+    dut.u_lane3.\u_lane_clock_mux.u_branch_lane.u_and .Y,
+    dut.u_lane2.\u_lane_clock_mux.u_branch_lane.u_and .Y,
+    dut.u_lane1.\u_lane_clock_mux.u_branch_lane.u_and .Y,
+    dut.u_lane0.\u_lane_clock_mux.u_branch_lane.u_and .Y
+  };
+  assign core_branch_clock = {
+    dut.u_lane7.\u_lane_clock_mux.u_branch_core.u_and .Y,
+    dut.u_lane6.\u_lane_clock_mux.u_branch_core.u_and .Y,
+    dut.u_lane5.\u_lane_clock_mux.u_branch_core.u_and .Y,
+    dut.u_lane4.\u_lane_clock_mux.u_branch_core.u_and .Y,
+    dut.u_lane3.\u_lane_clock_mux.u_branch_core.u_and .Y,
+    dut.u_lane2.\u_lane_clock_mux.u_branch_core.u_and .Y,
+    dut.u_lane1.\u_lane_clock_mux.u_branch_core.u_and .Y,
+    dut.u_lane0.\u_lane_clock_mux.u_branch_core.u_and .Y
+  };
+  assign lane_core_clock = {
+    dut.u_lane7.core_clk,
+    dut.u_lane6.core_clk,
+    dut.u_lane5.core_clk,
+    dut.u_lane4.core_clk,
+    dut.u_lane3.core_clk,
+    dut.u_lane2.core_clk,
+    dut.u_lane1.core_clk,
+    dut.u_lane0.core_clk
   };
 
   event report_pulses;
@@ -407,6 +452,7 @@ module switch_tb;
       @(negedge clk_a);
     mode_narrow = narrow;
     started = $realtime;
+    $display("note: mode_narrow set to %0d at %0.3f ns", narrow, $realtime);
     for (int k = 0; k < 8; k++) begin
       lane_event item;
       void'(stream[k].add_boundary_event(EV_FLUSH));
@@ -440,12 +486,14 @@ module switch_tb;
     #0.05;
     valid_fall[k] = -1.0;
     lane_rst_n[k] = 0;
+    $display("note: lane %0d reset asserted at %0.3f ns", k, $realtime);
     stream[k].lane_reset_mark();
     repeat (50)
       @(posedge lane_clk[k]);
     @(negedge lane_clk[k]);
     lane_rst_n[k] = 1;
     after_reset[k] = 1;
+    $display("note: lane %0d reset released at %0.3f ns", k, $realtime);
     if (valid_fall[k] < 0.0 || valid_fall[k] > PERIOD_A)
       bench_error($sformatf("lane reset: lane_valid[%0d] fell %0.1f ps after lane_rst_n, limit one lane clock",
                             k, valid_fall[k] * 1000.0));
@@ -526,6 +574,11 @@ module switch_tb;
     -> report_pulses;
     #0.01;
     failures += pulse_failures;
+    if (stopped) begin
+      $display("FAIL: mode switching stopped by +stop_ns at %0.1f ns before its end, %0d model or port errors and %0d mux outputs with short or unknown pulses so far",
+               $realtime, error_count, pulse_failures);
+      $fatal(1, "switching simulation stopped early");
+    end
     shortest = outputs[0];
     for (int k = 1; k < 8; k++)
       shortest = outputs[k] < shortest ? outputs[k] : shortest;
@@ -548,6 +601,23 @@ module switch_tb;
     #(watchdog_ns);
     bench_error($sformatf("watchdog: still running after %0.0f ns", watchdog_ns));
     finish_run();
+  end
+
+  // +vcd=FILE dumps the bench's own signals, which hold every mux's branches and output, the lanes' core clock
+  // pins and every port. +stop_ns=T ends the run at T, which then fails since it is incomplete.
+  initial begin
+    if ($value$plusargs("vcd=%s", vcd_file)) begin
+      $dumpfile(vcd_file);
+      $dumpvars(1, switch_tb);
+    end
+  end
+
+  initial begin
+    if ($value$plusargs("stop_ns=%f", stop_ns)) begin
+      #(stop_ns);
+      stopped = 1;
+      finish_run();
+    end
   end
 
   initial begin
