@@ -719,13 +719,16 @@ Lane clock mux
 Each lane has its own glitch-free mux, ``u_lane_clock_mux``
 (``bsp_clock_mux2``), between ``lane_clk`` (``u_branch_lane``) and the core
 clock (``u_branch_core``), built like the top mux. The core clock is taken
-from the lane's ``core_clk`` pin before the lane's core tree. Here both
-branches are cleared asynchronously. ``lane_rst_n`` clears the lane branch's
+from the lane's ``core_clk`` pin before the lane's core tree. Only the lane
+branch is cleared asynchronously. ``lane_rst_n`` clears the lane branch's
 enable flop whatever level ``lane_clk`` stopped at, so a lane whose clock
-stopped high recovers, and the lane's ``core_rst_n`` pin clears the core
-branch. ``test_mode`` forces the core branch. ``lane_clk`` must keep running
-until its lane has switched to the core clock, and must run before wide is
-selected. The lane muxes report no status to the top, because they switch
+stopped high recovers. The core branch is never cleared, and a lane reset
+selects it (the select is ``ctl_narrow`` or a low ``lane_rst_n``), so the
+output side is clocked through every reset and its synchronous resets act.
+In wide mode the output side therefore runs on the 1.2 GHz core clock while
+its lane reset is asserted. ``test_mode`` forces the core branch.
+``lane_clk`` must keep running until its lane has switched to the core clock,
+and must run before wide is selected. The lane muxes report no status to the top, because they switch
 within three cycles of each input, long before the switch's reload ends.
 
 The observation domain has a plain test mux, ``u_obs_clock_mux``, which
@@ -893,7 +896,8 @@ synchronizers and in clock-mux control flops.
    * - ``lane_rst_n[k]``
      - lane k's output domain
      - ``lane_valid[k]`` falls at once, because it is gated at the port by
-       the reset itself. The lane mux's lane branch is cleared. The FIFO is
+       the reset itself. The lane mux's lane branch is cleared, and the output
+       side runs on the core clock until the reset ends. The FIFO is
        emptied on both sides, and samples that arrive meanwhile are dropped
        and counted in ``LANE_DROP``. The ramp restarts from 0. Lane k's core
        side (FIR and trim) and the other lanes run on.
@@ -901,20 +905,16 @@ synchronizers and in clock-mux control flops.
 The core reset reaches each lane through a copy of its own,
 ``u_lane_port<k>.u_reset_sync`` at the top, which asserts with the core reset
 and lets go two core clocks after the top's synchronizer. In the lane, the
-``core_rst_n`` pin clears the lane mux's core branch and ``u_out_reset_sync``
-asynchronously. The core side takes its synchronous reset from a register at
-the pin (``core_reset_n``), one cycle behind it, so that the reset tree gets a
-whole cycle. The lane's boundary registers have no reset, because the top's
+``core_rst_n`` pin clears ``u_out_reset_sync`` asynchronously. The core side
+takes its synchronous reset from a register at the pin (``core_reset_n``), one
+cycle behind it, so that the reset tree gets a whole cycle. The lane's boundary registers have no reset, because the top's
 port registers hold the valid and control pins low during a core reset and
 everything behind the boundary is reset.
 
-Note the narrow mode here. While ``rst_n`` is low, the lane mux's core
-branch is cleared and the lane's output domain gets no clock, so its
-synchronous resets cannot act. ``lane_valid[k]`` is then held low at the port
-by ``u_port_reset_sync``, which asserts without a clock and releases only two
-edges of the restarted clock after the output side's reset. Gating with
-``core_rst_n`` alone would not do, because the core branch restarts a few
-cycles after ``core_rst_n`` rises and the stale valid would show in between.
+During a core reset ``lane_valid[k]`` is held low at the port by
+``u_port_reset_sync``, which asserts without a clock and releases only two
+edges of the output clock after the output side's reset, so no stale valid
+shows while the output side comes out of reset.
 
 The exact release timing at the ports is given in the interface document.
 
