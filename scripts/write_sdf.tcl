@@ -98,6 +98,11 @@ set raw $::env(SDF).raw
 # synchronizers' clears and the lane mux branches' clears would act at once.
 write_sdf -digits 3 -no_timestamp -compute_unused_arcs $raw
 
+# A scan flop's SI checks come twice: with a condition on SE high, and without one. The kit models apply the
+# latter whatever SE holds, so in a functional run every scan neighbour in another clock domain (a lane's
+# output flop beside a core flop, say) would trip them although SI is not selected. Those go out, and the
+# ones under SE high stay, so SI is still checked whenever it is sampled.
+#
 # The lane cells of the top go out of the SDF, each block (CELL (CELLTYPE "bsp_lane") ...) whole. The top's
 # wires that end at a lane pin (INTERCONNECT driver u_laneK/pin) can't be annotated there, since the pin is a
 # port of a scope and no cell's; each goes instead into a file of its lane instance, SDF_BASE.u_laneK.sdf, as
@@ -114,6 +119,7 @@ set out [open $::env(SDF).new w]
 set dropped 0
 set cells 0
 set moved 0
+set scan_checks 0
 set block {}
 set depth 0
 set skip 0
@@ -138,6 +144,8 @@ while { [gets $in line] >= 0 } {
          && [dict exists $lanes $instance] } {
       dict lappend lanes $instance [list $pin $values $from]
       incr moved
+    } elseif { [regexp {^\((SETUP|HOLD) \((posedge|negedge) SI\) } $trimmed] } {
+      incr scan_checks
     } elseif { !$skip } {
       lappend block $line
     }
@@ -170,8 +178,8 @@ dict for {instance ports} $lanes {
   puts [format "write_sdf: %s: the top's wires to %d pins, %s" $instance [llength $ports] $base.$instance.sdf]
 }
 
-puts [format "write_sdf: %s %s: %d nets, %d with no parasitics, %d cells, %d lane cells left out, %d wires to lane pins moved, %s" \
-  $level $::env(CORNER) $nets $unannotated $cells $dropped $moved $::env(SDF)]
+puts [format "write_sdf: %s %s: %d nets, %d with no parasitics, %d cells, %d lane cells left out, %d wires to lane pins moved, %d scan-input checks without a condition left out, %s" \
+  $level $::env(CORNER) $nets $unannotated $cells $dropped $moved $scan_checks $::env(SDF)]
 if { $dropped != [dict size $lanes] } {
   puts "write_sdf: FAIL: left out $dropped lane cells of [dict size $lanes]"
   exit 1
