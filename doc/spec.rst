@@ -1331,7 +1331,8 @@ takes the SDF's maximum values, the FF run its minimum values. Cell delays
 include the set and reset arcs, and wires are the extracted interconnect. The
 top's SDF leaves out the lane cells, whose view would time each lane a second
 time; each lane instance gets the lane's SDF, and the top's wires to its pins
-are added to its ports. The kit models' 20 ps clock-to-output is dropped in
+are added to its ports. A scan flop's SI checks are kept only under SE high
+(below). The kit models' 20 ps clock-to-output is dropped in
 these runs. Timing checks run without notifiers and are reported: a violation
 on a synchronizer's first stage (``*_sync.meta``) is expected, any other
 from the release of the resets on fails the run. With delays, one phase of
@@ -1343,7 +1344,136 @@ typical one, on-chip variation (no derates in the SDF), crosstalk, the lane
 view's load in place of the top's wire at the lane's outputs, the power-up
 before the resets (checks count from their release), the outcome of a
 synchronizer's first stage going metastable (the model samples a value), and
-shift mode.
+shift mode. ``SWITCHING_PLUSARGS`` passes ``+stop_ns=T``, which ends the run
+at T and fails it as incomplete, and ``+vcd=FILE``, which dumps every mux's
+branches and output, the lanes' ``core_clk`` pins and the ports.
+
+Switching at SS
+~~~~~~~~~~~~~~~
+
+The first run with SS delays, on the routed lane and top of the build folder
+at 348e372 (3,438 s on two threads), failed on two counts: lane 6's mux
+output had 48 pulses of 359.4 ps, and 384 timing checks failed away from the
+synchronizers' first stages. We looked at both in a run stopped at 2,900 ns with a waveform dump,
+which simulated for 2,470 s on two threads of a loaded machine, and in static
+timing of the same layouts.
+
+The short pulses at lane 6 are duty-cycle distortion of the core clock.
+The block is in wide mode with traffic when the bench asserts lane 6's reset
+at 2,310.825 ns, 50 ps after the lane's mux output fell. The reset clears the
+lane branch's enable at 2,310.956 ns while its gated clock is low, so no
+pulse is cut. The reset also selects the core branch (see "Lane clock mux"),
+whose first pulse reaches the mux output at 2,313.294 ns at full width
+(474.0 ps high). From there until the hand-back after the release at
+2,352.360 ns the output carries the 1.2 GHz core clock, and the 48 short
+pulses are its low phases (359.3 to 359.4 ps, the first at 2,313.768 ns).
+The lane branch takes over again at 2,356.19 ns with full pulses. The low
+phase is shortened along the whole path from ``clk_a``, by these differences
+of rise and fall delay in the SDF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage
+     - Rise, fall (ps)
+     - Low phase (ps)
+   * - ``clk_a`` to the top mux's branch output (wire, buffer, ICG, AND)
+     - 
+     - -4.9
+   * - top mux OR, ``u_core_clock_mux.u_or`` (OR3x4)
+     - 35.0, 67.8
+     - -32.8
+   * - trunk to lane 6's ``core_clk`` pin (two BUFx24 and their wires)
+     - 
+     - -11.0
+   * - lane pin to the lane mux (wire, ``clkbuf_0_core_clk``)
+     - 
+     - +1.0
+   * - lane mux core branch (ICG, AND, OR2x2)
+     - 
+     - -9.5
+   * - total, against 416.7 ps
+     - 
+     - -57.3
+
+The waveform agrees: lane 6's ``core_clk`` pin has 465.6 ps high and 367.7 ps
+low, and the top mux output's own steady-state low phase is 378.9 ps.
+Static timing passes this path, since the Liberty's only pulse check is the
+flops' minimum pulse width (at most 95 ps in the lane's SDF), which the
+simulation also checks, with no violation after the resets. The 10% limit on distortion (41.7 ps) is our
+own, and 57.3 ps exceeds it. The bench calibrates each mux on the branch that
+runs in the first 25 ns, so it judged these pulses against the lane branch's
+410.2 ps. Judged against the core branch's own pulse, the distortion is still
+over the limit, so the verdict stands, and this is a fault of the layout, not
+of the bench. More than half of it comes from the top mux's OR. The flow sized the
+RTL's OR3x2 up to OR3x4, and the kit's OR3 cells fall much slower than they
+rise at SS (34.4 and 67.9 ps for the OR3x4, 28.8 and 50.0 ps for the OR3x2,
+at 11.5 fF and 20 ps input slew, against 32.9 and 37.3 ps for an OR2x2). We
+propose to build that OR as a NOR3 and an inverter of fixed size, as an ECO
+on the top's database. From the Liberty tables that takes about 30 ps off,
+for every core clock pulse of the block, and leaves lane 6 at about 27 ps.
+An OR3x2 alone would leave about 45 ps. Neither was tried.
+
+Every one of the 384 timing-check violations is on the scan input SI of a
+scan flop while ``scan_en`` is low. Their limits are exactly those of the
+SDF's SI entries (for example 29.454 ps, the setup of a falling SI of lane 0's
+``u_trim.reference_pipe[47]``). Each flop's neighbour in its scan chain is in
+another clock domain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Flop (violations)
+     - SI from
+     - Clocks
+     - When
+   * - lane 3 ``u_output.out_data[24]`` (90 hold), ``out_data[0]`` (18
+       setup)
+     - ``u_trim.u_product.re_im[2]``, ``u_fifo.g_word[8].word[30]``
+     - core clock to ``lane_clk[3]``
+     - wide, from 2,227.6 ns
+   * - lane 0 ``u_trim.reference_pipe[47]`` (173 setup)
+     - ``u_output.out_data[23]``
+     - ``lane_clk[0]`` to core clock
+     - wide, from 2,240.8 ns
+   * - ``u_trainer.u_capture_obs.count[0]`` (94 setup, 9 hold)
+     - ``u_polyphase.g_branch[2].g_part[1].result[10]``
+     - ``clk_b`` to ``obs_clk``
+     - narrow, from 2,681.4 ns
+
+None of them comes with a mux switch, a stopped clock or a reset. They are
+steady-state crossings between asynchronous clocks, which the bench runs at
+fixed phases (each lane clock at exactly the core period, ``obs_clk`` in
+narrow at exactly twice ``clk_b``'s), so the same change lands in the window
+cycle after cycle. For example, lane 3's ``re_im[2]`` is launched by the
+core clock at 2,227.510 ns, and its output
+reaches ``out_data[24]``'s SI at 2,227.640 ns, 3.9 ps after that flop's clock
+rose, against a hold limit of 10.8 ps. D does not move, and SE stays low.
+Static timing on the same layout with the sign-off constraints passes every
+one of these paths. In wide mode the lane's are crossings bounded by the
+period with no hold check (+682.3, +692.3 and +581.1 ps at SS with the
+extraction), and in shift mode, where all run on ``scan_clk``, they have
++72.7, +61.6 and +153.3 ps. The top's narrow mode gives ``count[0]``'s SI
++736.0 ps against its 1,041.6 ps bound.
+
+This was a fault of the harness. The kit's scan flop models check SI both
+under SE high and without a condition, and the SDF gave both a limit, so every
+change of an unselected SI near the clock counted. ``scripts/write_sdf.tcl``
+now leaves out the checks without a condition (20,572 entries in the lane's
+SDF, 36,552 in the top's) and keeps those under SE high, so SI is still
+checked whenever it is sampled. On one flop, a falling SI 10 ps before the
+clock is reported with the new SDF only while SE is high, and with the old one
+also while SE is low. With the new SDF the SS run stopped at 2,900 ns has no
+violation away from the synchronizers' first stages, against 170 by that time
+in the first run (320 on first stages in both), and lane 6 fails as before.
+
+Left open: the whole SS and FF runs with the new SDF (the FF run has not
+been looked at), lane 6's distortion until the layout changes, and shift
+mode with delays, where SE moves. The bench's calibration takes one branch per
+mux, so a second branch at the same frequency is judged against the first
+one's pulse. Here the verdict holds either way.
 
 Results
 -------
@@ -1401,6 +1531,14 @@ Results
        observation mux. ``lane_valid[6]`` fell 0.0 ps after its reset, and
        lane 3's mux output made 200 of 200 core clock edges after its reset.
      - 999e08e, netlist of run 002
+   * - mode switching with SS delays
+     - fail. Lane 6's mux output has 48 low phases of 359.4 ps while its lane
+       reset selects the core clock in wide mode (57.3 ps of distortion, 41.7
+       ps allowed). The 384 timing-check violations of the first run were
+       scan-input checks with SE low, and none is left up to 2,900 ns with
+       the new SDF.
+     - 348e372 (whole run) and bb969fe (stopped at 2,900 ns), same
+       routed netlists
    * - planted faults of the three checks above
      - each check fails
      - 999e08e, netlist of run 002
