@@ -423,7 +423,7 @@ signoff:
 	     done & \
 	   wait; } || true
 	@{ grep -qs passed $(SIGNOFF_STEPS_LOG)/top-build.result && \
-	     { $(call signoff_step,checks,$(SUBMAKE) THREADS=$(CHECK_THREADS) $(ROUTED_NETLISTS) checks); \
+	     { $(call signoff_step,checks,$(SUBMAKE) -k THREADS=$(CHECK_THREADS) $(ROUTED_NETLISTS) checks); \
 	       $(call signoff_step,switching-sim,$(SUBMAKE) THREADS=$(CHECK_THREADS) $(ROUTED_NETLISTS) switching-sim); }; } || true
 	@failed=""; \
 	for step in lane-build lane-signoff top-build top-signoff $(GATE_CHECKS) checks switching-sim; do \

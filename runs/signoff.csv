@@ -28,4 +28,4 @@ bsp_top,power_mw,268.061
 bsp_top,setup_slack_ns,0.037993
 bsp_top,synth_cells,40430
 bsp_top,timed_endpoints,59020
-bsp_top,wire_length_um,422455
+bsp_top,wire_length_um,411131
