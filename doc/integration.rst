@@ -84,21 +84,21 @@ inside a lane, because the drops add.
      - VSS
      - Run
    * - lane (fed at the top's M7 crossings)
-     - 0.245%
-     - 0.232%
-     - run 015
+     - 0.244%
+     - 0.233%
+     - run 020
    * - top (bumps as above)
-     - 1.093%
-     - 1.368%
-     - run 017 with the bump points of eefc6c6
+     - 1.040%
+     - 1.365%
+     - run 020
    * - sum
-     - 1.34%
+     - 1.28%
      - 1.60%
-     - ``make ir-sum``
+     - ``make ir-sum``, run 020
 
 Power on the sustained workload (``test=workload``, every lane running,
-activity from the testbench) is 268.1 mW for the block at the sign-off's
-power corner (run 017), of which each lane takes 19.95 mW (run 015). Both
+activity from the testbench) is 268.6 mW for the block at the sign-off's
+power corner, of which each lane takes 19.96 mW (run 020). Both
 figures count each active SRAM at 4 mW, an estimate from an abstract model,
 so they are estimates.
 
@@ -278,7 +278,88 @@ and every IR figure are therefore estimates.
 Hand-off views
 ==============
 
-``make handoff`` collects the signed-off databases, GDS, netlists, SPEF by
-corner, the constraints of each level for wide, narrow and shift, and the
-lane's abstract into ``build/handoff``, lists them with their sizes and
-checksums, and reads each one back.
+``make handoff`` collects the views of the layouts that ``make signoff``
+last signed off into ``build/handoff`` and builds no stage of the flow. A
+missing file stops it with its name, before anything is copied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - From
+   * - ``LEVEL.odb``
+     - the flow's final database, in the layout tool's schema
+   * - ``LEVEL_openroad.odb``
+     - the sign-off run's database of the same layout, which OpenROAD reads
+   * - ``LEVEL.gds``
+     - the final GDS; the top's has the eight lanes merged in
+   * - ``LEVEL.v``
+     - the final netlist
+   * - ``LEVEL_SS.spef``, ``_FF``, ``_TT``
+     - the sign-off run's extraction
+   * - ``LEVEL_wide.sdc``, ``_narrow``, ``_shift``
+     - the level's constraints written out as plain SDC for each mode
+   * - ``bsp_lane.lef``, ``bsp_lane_slow.lib``, ``_typical``, ``_fast``
+     - the lane's abstract and timing views
+
+The SPEF comes from the newest sign-off run of each level that holds an
+extraction (``HANDOFF_LANE_RUN`` and ``HANDOFF_TOP_RUN`` can name another).
+Every sign-off run records the SHA-256 of the files that it judged, and the
+target stops when the run was made on another final DEF or GDS than the one
+it hands off, or, for the top, on other lane views. The three SPEF files of a
+level are equal, because ASAP7 has one set of RC rules. The SDC is written on
+the routed netlist with the SS Liberty and SPEF, with ``clock_tree_built``
+set and every clock propagated, so that each port delay counts from a
+register's clock pin as it does after the tree. The lane's ``views`` mode,
+which only serves to write its timing views, is not handed off.
+
+Each view is read back once, one reader at a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - View
+     - Reader
+     - Passes when
+   * - lane LEF
+     - OpenROAD ``read_lef``, after the kit's LEF
+     - ``bsp_lane`` is a block, every pin has shapes, no warning
+   * - lane Liberty, each corner
+     - OpenROAD ``read_liberty``
+     - it has timing arcs and exactly the LEF's signal pins
+   * - netlists
+     - OpenROAD ``link_design`` with the kit's LEF and SS Liberty, the top
+       with the lane's abstract
+     - it links, and the top has eight lanes
+   * - SPEF, each corner
+     - OpenROAD ``read_spef`` on the netlist linked with that corner's
+       Liberty
+     - no warning, and every driver with a load is annotated
+   * - SDC, each mode
+     - OpenROAD ``read_sdc`` on the linked netlist
+     - no warning or error (an unmatched pin or port is one)
+   * - ``LEVEL_openroad.odb``
+     - OpenROAD ``read_db``
+     - the block has the level's name and routed nets
+   * - ``LEVEL.odb``
+     - the layout tool's ``read_db``
+     - as above
+   * - GDS
+     - KLayout
+     - one top cell with shapes; in the top's, ``bsp_lane`` placed eight
+       times with the lane GDS's own shapes
+
+The table goes to ``build/handoff/readback.txt``, and the target fails when
+any view fails or has no result. The manifest, ``build/handoff/MANIFEST.txt``,
+is written only after a clean read-back, and gives the commit, each sign-off
+run's verdict line, and the size, SHA-256 and source of every file.
+``HANDOFF_FAULT=truncate`` cuts the handed-off copy of the lane LEF to half
+its size before the read-back, and the target then fails.
+
+OpenROAD cannot read the flow's databases (a newer schema), which is why the
+sign-off run's database goes along. The top's GDS carries each standard cell
+and via that it shares with the lane twice, as two identical sets of shapes,
+because the merge keeps the lane's copy beside the top's. Sign-off's DRC and
+LVS read it as it is.

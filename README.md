@@ -9,49 +9,52 @@ captures. The block is built in ASAP7 at SS, 0.63 V, 100 C, as a top level (`bsp
 bank, the DFT, the engine, the register port and nine SRAMs, and a lane partition (`bsp_lane`) that is
 hardened once and placed eight times.
 
-![Routed top, eight lanes east of the strip with the top's logic and memories](runs/017-top-route.png)
+![Routed top of run 020, eight lanes east of the strip with the top's logic and memories](runs/020-top-route.png)
 
-**The block is not signed off.** The lane signs off: its whole sign-off run gives SIGNOFF PASS in all
-three modes at every corner (run 015). The top's whole run on the redrawn lane (run 017) passes 27 checks
-but not `electrical` and `ir`. `electrical` found two east lanes' `ctl_mute` pins 5 to 31 ps over the lane
-view's slew limit, and counts the ports that join a lane pin as unbuffered, because it does not look inside
-the lane. `ir` stopped on one bump point that the run's configuration still placed beyond the redrawn die.
-With the points written for the new die (eefc6c6), `ir` passes alone on that layout (1.09% on VDD, 1.37% on
-VSS against 1.6%). With the east lanes' controls held to M6 and M7 (8188176, run 018), `electrical` finds
-no slew over its limit and `slack` passes, but no whole run of the top has been made on the current
-commit. Our own checks pass but for the lane's utilization (62.4% against 62%) and three clock targets,
-while the specification's clock limits hold (see Open). The figures of runs 017 and 018 come from a second
-checkout of commits 7d16122 and 8188176, with the lane's build copied in. Each figure names the run that
-made it, and `runs/table.rst` gives the commit of each run.
+**The block is not signed off.** Release 1.0 is run 020, `make signoff` from a clean checkout of
+cb4f9af. The lane gives SIGNOFF PASS in all three modes at every corner. The top passes 28 checks and is
+open only on `electrical`, where the `port_buffers` item counts the 368 ports that join a lane pin as
+unbuffered, because the check does not look inside the lane's view (a fault of the check, listed in
+`signoff/pending`; `make port-buffers` finds a buffer behind every one). The first top run of run 020
+failed `record` on its wire length, which had moved 2.7% since run 017; with that figure recorded, the top's
+whole run again on the same layout (`build/signoff/bsp_top_release`) stands in for it (see
+`runs/020-release.rst`). Our own checks pass but for three targets of the specification that are not its
+limits: the lane clock pins' slews and the core skew at SS (the clock note), the lane's utilization at
+62.4% against 62%, and the mode-switching simulation with routed delays at SS, where a lane reset passes
+the core clock with a low phase 57 ps short of half the period. The release note (`doc/release.rst`) lists
+every figure and item, and each figure here names its run; `runs/table.rst` gives the commit of each run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, wide mode | 1.2 GHz at SS | lane setup +20.2 ps; top +38.0 ps; flat across the hierarchy +23.1 ps | runs 015, 017, `make flat-timing` |
-| Core clock, narrow mode | 960 MHz at SS | lane +139.3 ps; top +130.3 ps; flat +128.9 ps | runs 015, 017 |
-| Hold at FF | 0 ps, 10 ps uncertainty | lane +11.2 ps; top +5.9 ps; flat +7.1 ps | runs 015, 017 |
-| Lane output samples per 1,000 lane clocks | at least 1,000 | 1,000 | bench `test=workload` |
-| NLMS iteration at four taps | at most 20 core cycles | 16 | bench `test=workload` |
-| Insertion, top pin to top flops and SRAMs | 350 ps (target 290 to 340) | 318.1 to 346.5 ps | run 017, `make clocks-top` |
-| Insertion, top pin to lane flops | 595 ps | 397.4 to 412.3 ps | run 017 |
-| Lane `core_clk` pins | matched within 15 ps, slews within 10 ps | within 4.7 ps, slews within 11.2 ps | run 017 |
-| Core skew over top, SRAMs and lanes | 100 ps (target 90) | 94.2 ps at SS, 86.1 ps at FF; 155.7 ps with 5% derates | run 017 |
-| Skew within a lane domain | 80 ps | 10.2 ps core, output domain within 1.4 ps of the core in narrow | run 015, `make clocks-lane` |
-| SLVT share | at most 32% of cells | lane 11.2%, top 8.5% | run 017, `make area-report` |
-| Lane utilization | 62% | 62.4% of the core (62.0% by the sign-off's cell area) | run 015 |
-| Outline | lane at most 8,450 um2, top at most 104,000 um2 | 8,397.5 um2 and 103,264 um2 | runs 015, 017 |
-| Channels between lanes | at most 8 um, plain | 7.81 to 7.99 um, no cells | `make area-report` |
-| Static IR drop | 2% a rail, 1.6% top + 0.4% lane | lane 0.245% VDD, 0.232% VSS (fed at the M7 crossings); top 1.09% VDD, 1.37% VSS; sums 1.34% and 1.60% | runs 015, 017, `make ir-sum` |
-| Routing layers | lane to M6, top to M7 | both pass | runs 015, 017 |
-| Scan chains | at most 1,000 flops | lane 853 to 858, top 903 to 915 | `make scan-sim-lane scan-sim-top` |
-| Coverage | 90% of lines and branches | top bench 99.1% lines, 98.0% branches | sign-off `coverage`, run 017 |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20 (run 017); lane 26 of 30, 19 of 20 (run 015) | sign-off `mutants`, runs 015, 017 |
-| Trim level | within 0.1 dB of the lane input | within 0.035 dB, every lane, workload seeds 1 to 12 | bench `test=workload`, run 009 |
-| Cells | planned 27,000 a lane, 18,000 top | 28,167 a lane at `TAPS` = 5, 40,430 top; 265,351 placed over all levels | runs 015, 017 |
+| Core clock, wide mode | 1.2 GHz at SS | lane setup +20.2 ps; top +33.7 ps; flat across the hierarchy +23.1 ps | run 020 |
+| Core clock, narrow mode | 960 MHz at SS | lane +139.3 ps; top +127.8 ps; flat +126.4 ps | run 020 |
+| Shift mode | 100 MHz at SS | lane +236.4 ps; top +301.2 ps; flat +229.6 ps | run 020 |
+| Hold at FF | 0 ps, 10 ps uncertainty | lane +11.2 ps; top +4.1 ps; flat +5.3 ps | run 020 |
+| Lane output samples per 1,000 lane clocks | at least 1,000 | 1,000 | bench `test=workload`, run 020 |
+| NLMS iteration at four taps | at most 20 core cycles | 16 | bench `test=workload`, run 020 |
+| Insertion, top pin to top flops and SRAMs | 350 ps (target 290 to 340) | 320.9 to 339.3 ps | run 020, clock note |
+| Insertion, top pin to lane flops | 595 ps | 397.6 to 414.1 ps | run 020, clock note |
+| Lane `core_clk` pins | matched within 15 ps, slews within 10 ps | within 6.3 ps, slews within 15.9 ps (17.0 at FF) | run 020, clock note |
+| Core skew over top, SRAMs and lanes | 100 ps (target 90) | 93.2 ps at SS, 81.5 ps at FF; 154.5 ps with 5% derates | run 020, clock note |
+| Skew within a lane domain | 80 ps | 10.2 ps core, 13.0 ps output | run 020, clock note |
+| SLVT share | at most 32% of cells | lane 11.2%, top 12.5% | run 020, `make area-report` |
+| Lane utilization | 62% | 62.4% of the core (62.0% by cell area alone) | run 020 |
+| Outline | lane at most 8,450 um2, top at most 104,000 um2 | 8,397.5 um2 and 103,264 um2 | run 020 |
+| Channels between lanes | at most 8 um, plain | 7.81 to 7.99 um, no cells | run 020, `make area-report` |
+| Static IR drop | 2% a rail, 1.6% top + 0.4% lane | lane 0.244% VDD, 0.233% VSS; top 1.040% VDD, 1.365% VSS; sums 1.28% and 1.60% | run 020, `make ir-sum` |
+| Routing layers | lane to M6, top to M7 | both pass | run 020 |
+| DRC, LVS | no error beyond a stock block's | both levels clean | run 020 |
+| Scan chains | at most 1,000 flops | lane 853 to 858, top 903 to 915 | run 020, `make scan-sim-lane scan-sim-top` |
+| Coverage | 90% of lines and branches | top bench 99.2% lines, 98.2% branches; lane 100% and 99.2% | run 020 |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; lane 26 of 30, 19 of 20 | run 020 |
+| Trim level | within 0.1 dB of the lane input | within 0.035 dB, every lane, workload seeds 1 to 12 | run 009 |
+| Power on the workload | | 268.6 mW for the block, 19.96 mW a lane (estimates, see below) | run 020 |
+| Cells | planned 27,000 a lane, 18,000 top | 28,167 a lane at `TAPS` = 5, 40,472 top; 265,395 placed over all levels | run 020 |
 
 SRAM timing and power rest on typical-only views and on 4 mW for each active SRAM, taken from an abstract
-model, so every SRAM path figure and the IR figures are estimates.
+model, so every SRAM path figure, the power and the IR figures are estimates.
 
 ## Building and testing
 
@@ -108,62 +111,13 @@ simulation and equivalence tools, their versions and which step each runs are li
 
     make handoff
 
-copies the signed-off layouts of both levels into `build/handoff/`, writes their constraints by mode, reads
-every file back with the tool that an integrator would use and lists the result in
-`build/handoff/MANIFEST.txt`. It builds no stage of the flow. A missing file stops it with its name, before
-anything is copied.
-
-| File | From |
-|---|---|
-| `LEVEL.odb` | the flow's final database (`6_final.odb`), in the layout tool's schema |
-| `LEVEL_openroad.odb` | the sign-off run's database of the same layout, which OpenROAD reads |
-| `LEVEL.gds` | the final GDS; the top's has the eight lanes merged in |
-| `LEVEL.v` | the final netlist |
-| `LEVEL_SS.spef`, `_FF`, `_TT` | the sign-off run's extraction (TT where the run wrote it) |
-| `LEVEL_wide.sdc`, `_narrow`, `_shift` | `constraints/LEVEL.sdc` written out as plain SDC |
-| `bsp_lane.lef`, `bsp_lane_{slow,typical,fast}.lib` | the lane's abstract from `build/bsp_lane/views` |
-
-The SPEF comes from the newest sign-off run of each level that holds an extraction, picked as `make
-flat-timing` picks it (`build/signoff/bsp_lane*` and `bsp_top*`). `HANDOFF_LANE_RUN` and `HANDOFF_TOP_RUN`
-can name another run. Every sign-off run records the SHA-256 of the files it judged, and the target stops
-when the run was made on another final DEF or GDS than the one in `build/LEVEL/final`, or, for the top, on
-other lane views. The three SPEF files of a level are the same file, because ASAP7 has one set of RC rules.
-The SDC is written in OpenROAD on the routed netlist with the SS Liberty and SPEF, after `clock_tree_built`
-is set, so that each port delay counts from a register's clock pin (`-reference_pin`) as it does after the
-tree, and with every clock propagated. The lane's `views` mode is not handed off. It only serves to write
-the lane's timing views, with both branches of the lane mux live and no drivers on the clock pins, which no
-integrator times the lane in.
-
-The read-back runs one reader at a time on two threads:
-
-| View | Reader | Passes when |
-|---|---|---|
-| lane LEF | OpenROAD `read_lef`, after the kit's LEF | `bsp_lane` is a block, every pin has shapes, no warning |
-| lane Liberty, each corner | OpenROAD `read_liberty` | it has timing arcs and exactly the LEF's signal pins |
-| netlists | OpenROAD `link_design` with the kit's LEF and SS Liberty, the top with the lane's abstract | it links, and the top has eight lanes |
-| SPEF, each corner | OpenROAD `read_spef` on the netlist linked with that corner's Liberty | no warning, and every driver with a load is annotated |
-| SDC, each mode | OpenROAD `read_sdc` on the linked netlist | no warning or error (an unmatched pin or port is one) |
-| `LEVEL_openroad.odb` | OpenROAD `read_db` | the block has the level's name and routed nets |
-| `LEVEL.odb` | the layout tool's `read_db` (see `tools/README.rst`) | as above |
-| GDS | KLayout | one top cell with shapes; in the top's, `bsp_lane` placed eight times with the lane GDS's own shapes |
-
-The table goes to `build/handoff/readback.txt`, and the target fails when any view fails or has no result
-(a reader that crashes or runs past `HANDOFF_TIMEOUT`). The manifest is written only after a clean
-read-back. It gives the commit and whether the tree was clean, each sign-off run's verdict line, and the
-size, SHA-256 and source of every file. `HANDOFF_FAULT=truncate` cuts the handed-off copy of the lane LEF
-(or of `HANDOFF_FAULT_FILE`) to half its size before the read-back, and the target must then fail.
-
-OpenROAD cannot read the flow's databases (schema 0.139 against its 0.129), which is why the sign-off run's
-database goes along. The top's GDS carries each standard cell and via that it shares with the lane twice,
-as two identical sets of shapes, because the merge keeps the lane's copy beside the top's.
-
-On the current build `make handoff` stops on the top: the newest top run with an extraction,
-`build/signoff/bsp_top_full`, was made on an earlier layout of the top (its final DEF differs by SHA-256),
-and only `build/signoff/top_elec` (slack and electrical alone, SIGNOFF FAIL on `electrical`) was made on the
-current one. With `HANDOFF_TOP_RUN=build/signoff/top_elec` all 24 views read back and the manifest lists 25
-files (807 MB), in 12.6 minutes beside another long run. With `HANDOFF_FAULT=truncate` the lane LEF, the three Liberty files checked against
-it and every top session that reads it fail, and so does the target. A truncated GDS fails in the KLayout
-reader when the script is run alone, and has not been planted through the target.
+copies the signed-off layouts of both levels into `build/handoff/` (databases, GDS with the lanes merged
+and the lane alone, netlists, SPEF by corner, the SDC of each level for wide, narrow and shift, and the
+lane's LEF and Liberty at each corner), reads every file back with the tool that an integrator would use,
+and writes a manifest with each file's size and SHA-256. It builds no stage of the flow, and stops when a
+sign-off run was made on another layout than the one it hands off. *Dronero-BSP integration notes*,
+section "Hand-off views", lists the views, their sources and the read-back. On the layouts of run 020 all
+views read back (see `runs/020-release.rst`).
 
 ## Repository
 
@@ -184,54 +138,49 @@ reader when the script is run alone, and has not been planted through the target
 
 ## Done
 
-- Specification, interface and design review, with the reference model ahead of the RTL.
+- Specification, interface, design review, clock note and integration notes, with the reference model
+  ahead of the RTL.
 - RTL of both levels at full size, with `TAPS` = 5 from the first cell count (run 000), frozen at fdecbed
-  and changed since only by the two fixes of run 009, each behind a failing test.
-- The testbench: eleven runs, all passing on the RTL and on both levels' final netlists (sign-off `bench`
-  and `gatesim`, runs 015 and 017), 28 of 30 mutants caught at the top. A twelfth run, `test=start_switch`,
-  and directed cases in the others make every place where requests meet that the ports can reach, as the
-  interface lists them. `test=start_switch` failed on the RTL of f9b26a0, which lost a START written in the
-  first cycle of a mode switch; the register file now refuses it.
+  and changed since only by three fixes, each behind a failing test (see "RTL freeze").
+- The testbench: twelve runs, all passing on the RTL and on both levels' final netlists (sign-off `bench`
+  and `gatesim`, run 020). Every place where two requests meet on one address or resource that the ports
+  can reach has a bench case, and the interface names it; `make bench-faults` plants seven faults in the
+  checks of those cases and each is caught.
 - Constraints of both levels in the three modes, with `lane_clk` created in every mode and the reason
   written beside it.
-- The lane redrawn at 62% (8,397.5 um2) and signed off: its whole sign-off run gives SIGNOFF PASS in all
-  three modes at every corner (run 015, b2a6e22).
-- The top redrawn on that lane (103,264 um2) with a lane clock trunk of matched wires built after the top's
-  tree (runs 013 to 017). Its whole sign-off run (run 017) passes setup and hold in every mode and
-  corner, DRC on the deck's windows, LVS, crossings, equivalence, rtl, clocks, constraints and exceptions,
-  the bench and the gate-level runs on the final netlist, power, routing, the grid, the lane's level and the
-  outline goal; `ir` passes alone on the same layout.
+- Both levels built from a clean checkout by `make signoff` (run 020): the lane at 62% (8,397.5 um2) gives
+  SIGNOFF PASS; the top (103,264 um2), with a lane clock trunk of matched wires built after the top's tree,
+  passes setup and hold in every mode and corner, DRC, LVS, IR, crossings, equivalence, rtl, clocks,
+  constraints and exceptions, the bench and gate-level runs, coverage, mutants, power, routing, the grid,
+  the lane's level and the outline goal. The rebuilt layouts repeat earlier runs bit for bit (run 019).
 - Equivalence decides at both levels: the placed lane in 24 to 34 s (run 012), the top unit by unit with
   the lanes as black boxes in 67 to 81 s (run 011), and the landing steps fail on any answer but a proof.
-- Besides the sign-off deck, four DRC rules that its windows can break at their edges (GCUT.AUX.1, M2.A.1,
-  M3.A.1, M4.W.5) hold on the uncut GDS of both levels (`make drc-unclipped`, run 017).
-- The project's own checks on the routed netlists of runs 015 and 017: flat timing across the hierarchy in
-  all three modes at SS and FF, the scan shift through all 58 chains with every clock running, the
-  four-state reset in both modes, the switching simulation (wide, narrow and wide with a lane clock stopped
-  high and a lane reset in mid-traffic), the buffers behind the 368 ports that join a lane pin, the floorplan
-  and scan targets of both levels, SLVT share and channels, and the lane clock pins' match, all pass. Each
-  was seen to fail once on a bad input.
+- Our own checks on the routed netlists of run 020: flat timing across the hierarchy in all three modes at
+  SS and FF, the IR sum, the scan shift through all 58 chains with every clock running, the four-state reset
+  in both modes, the switching simulation without delays and with FF delays, the buffers behind the 368
+  ports that join a lane pin, four DRC rules on the uncut GDS of both levels, the floorplan and scan targets
+  of both levels, SLVT share and channels. Each was seen to fail once on a bad input.
+- Hand-off views and their read-back (`make handoff`), and release 1.0 (`doc/release.rst`).
 
 ## Open
 
 The open items of the sign-off command stand in `signoff/pending`, and those of our own checks under keys
 without a colon. In short:
 
-- No whole sign-off run of the top has been made on the current commit. Run 017 passed 27 checks and
-  stopped in `ir` on a stale bump point, `ir` passed alone after eefc6c6, and run 018 (8188176) cleared the
-  `ctl_mute` slew misses of run 017 in `electrical` with `slack` still met. The rest of the whole run and
-  our gate-level checks were not repeated on run 018's layout.
 - Sign-off `port_buffers` counts the 368 ports that join a lane pin as unbuffered, because it does not look
-  inside the lane's view. Each meets one buffer at the lane's own pin (`make port-buffers`, run 017).
-  Listed as a fault of the check.
-- Clock targets: the specification's limits hold (top flops and SRAMs 318.1 to 346.5 ps against 350 ps,
-  core skew 94.2 ps at SS and 86.1 ps at FF against 100 ps, lane flops up to 412.3 ps against 595 ps), but
-  the lane pin slews spread over 11.2 ps against 10, the skew at SS misses the 90 ps target and the top's
-  latest flops the 340 ps target. The lane path is longer than the plan's: about 124 ps from the mux to the
-  pins over default-width wire, and 182 ps inside the lane, against 130 and 140 ps (specification, "Clock
-  tree budget").
-- The lane's utilization counts 62.4% of its core with taps, against 62%. The sign-off's cell area gives
-  62.0%, and an outline at 62.0% with taps counted would take the specification's whole 8,450 um2.
+  inside the lane's view. Each meets one buffer at the lane's own pin (`make port-buffers`, run 020). Listed
+  as a fault of the check, and tried again with the command's version 1.6d.
+- Clock targets (`make clocks-top`): the specification's limits hold, and so do the targets for the lane
+  pins' match and the top's flops, but the lane pins' slews spread over 15.9 ps at SS and 17.0 ps at FF
+  against 10 ps, and the core skew is 93.2 ps at SS against 90 ps (run 020). The lane path takes about
+  224 ps to the pins and 180 ps inside the lane, against the plan's 200 and 140 ps, and the router keeps the
+  trunk's wires at the default width (clock note).
+- The lane's utilization is 62.4% of its core with taps, as sign-off also reports it, against 62%; its cells
+  alone take 62.0%. An outline at 62.0% with taps counted would take the specification's whole 8,450 um2.
+- Switching with SS delays (`switching-sim-SS`): a lane reset in wide mode passes the 1.2 GHz core clock
+  through the lane mux, and its low phase there is 57.3 ps short of half the period, against the 41.7 ps
+  (10%) that the check allows for duty-cycle distortion. Most of it comes from the top mux's OR3x4, which
+  falls much slower than it rises at SS. Static timing has no such check.
 
 ## RTL freeze
 
