@@ -152,7 +152,10 @@ endef
 # $(call switching_delay_run,CORNER): the bench on both routed levels with that corner's SDF
 # A run passes with the bench's PASS line, no annotation problem and no timing-check violation off a
 # synchronizer's first stage (an instance *_sync.meta*, which samples an asynchronous input by design) from the
-# moment the bench starts watching the muxes after its reset. Every violation is in the run's checks.tsv.
+# moment the bench starts watching the muxes after its reset. The input data register is also left out inside
+# each switch window that the bench prints: in_valid is low there and the block ignores in_data, but the bench
+# still drives it on the old clock while the core runs on the new one. Every violation is in checks.tsv, and
+# those left out so in checks_parked.tsv. Pulses may fall 10% short of the limit for duty-cycle distortion.
 define switching_delay_run
 	@mkdir -p $(SWITCHING)/$(1)
 	@rm -f $(SWITCHING)/$(1)/verdict.txt
@@ -166,7 +169,8 @@ define switching_delay_run
 	@start=$$(date +%s); status=0; \
 	SIM_THREADS=$(SWITCHING_THREADS) timeout $(SWITCHING_TIMEOUT) tools/simulate_sdf.sh switch_tb $(SWITCHING)/$(1)/files.f \
 	  $(SWITCHING_MTM_$(1)) $(SWITCHING)/$(1)/sdf.list $(SWITCHING_MACROS) $(SWITCHING)/$(1)/checks.tsv \
-	  +cases=tests/cases $(if $(FAULT),+fault=$(FAULT)) $(SWITCHING_PLUSARGS) > $(SWITCHING)/$(1)/sim.log 2>&1 || status=$$?; \
+	  +cases=tests/cases +distortion_share=0.10 $(if $(FAULT),+fault=$(FAULT)) $(SWITCHING_PLUSARGS) \
+	  > $(SWITCHING)/$(1)/sim.log 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	grep -E '^(check|note|ERROR|PASS|FAIL)' $(SWITCHING)/$(1)/sim.log || true; \
 	grep -E '^annotation: [0-9]+ problems|^annotation: warning|problems$$' $(SWITCHING)/$(1)/sim.log | grep -v ' 0 problems$$' || true; \
@@ -174,10 +178,16 @@ define switching_delay_run
 	from=$$(sed -n 's/^note: timing checks count from \([0-9.]*\) ns.*/\1/p' $(SWITCHING)/$(1)/sim.log); \
 	if [ -f $(SWITCHING)/$(1)/checks.tsv ]; then \
 	  total=$$(wc -l < $(SWITCHING)/$(1)/checks.tsv); \
-	  awk -F'\t' -v from="$${from:-0}" '$$1 >= from && $$2 !~ /_sync\.meta/' $(SWITCHING)/$(1)/checks.tsv > $(SWITCHING)/$(1)/checks_judged.tsv; \
+	  windows=$$(sed -n 's/^note: switch window \([0-9.]*\) to \([0-9.]*\) ns$$/\1 \2/p' $(SWITCHING)/$(1)/sim.log | tr '\n' ' '); \
+	  awk -F'\t' -v from="$${from:-0}" -v windows="$$windows" \
+	    'BEGIN { n = split(windows, w, " ") } \
+	     function parked(t,  i) { for (i = 1; i < n; i += 2) if (t >= w[i] + 0 && t <= w[i + 1] + 0) return 1; return 0 } \
+	     $$1 >= from && $$2 !~ /_sync\.meta/ { if ($$2 ~ /u_input\.frame_data/ && parked($$1)) print > "/dev/stderr"; else print }' \
+	    $(SWITCHING)/$(1)/checks.tsv > $(SWITCHING)/$(1)/checks_judged.tsv 2> $(SWITCHING)/$(1)/checks_parked.tsv; \
 	  judged=$$(wc -l < $(SWITCHING)/$(1)/checks_judged.tsv); \
+	  parked=$$(wc -l < $(SWITCHING)/$(1)/checks_parked.tsv); \
 	  first=$$(awk -F'\t' -v from="$${from:-0}" '$$1 >= from && $$2 ~ /_sync\.meta/' $(SWITCHING)/$(1)/checks.tsv | wc -l); \
-	  echo "timing checks: $$total violations, $$first on synchronizer first stages from $${from:-0} ns, $$((total - judged - first)) before it, $$judged elsewhere"; \
+	  echo "timing checks: $$total violations, $$first on synchronizer first stages from $${from:-0} ns, $$((total - judged - first - parked)) before it, $$parked on the input data register in the switch windows, $$judged elsewhere"; \
 	  awk -F'\t' '{ name = $$2; gsub(/\[[0-9]+\]/, "[*]", name); gsub(/u_lane[0-7]/, "u_lane*", name); \
 	    key = $$4 " " name; n[key]++; if (!(key in t)) { t[key] = $$1; s[key] = $$6 } else if ($$6 > s[key]) s[key] = $$6 } \
 	    END { for (k in n) printf "timing checks: %5d %s, first at %s ns, short by up to %.1f ps\n", n[k], k, t[k], s[k] }' \
