@@ -249,3 +249,47 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - not run
      - 40,430 synthesized
      - 
+   * - 019
+     - f9b26a0, clean checkout
+     - bsp_lane
+     - GDS, whole sign-off: SIGNOFF PASS (layout of run 015, bit for bit)
+     - +20.2 / +139.3
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0 router; deck clean
+     - 28,167 synthesized
+     - 62.4%
+   * - 019
+     - f9b26a0, clean checkout
+     - bsp_top
+     - GDS (layout of run 018, bit for bit); sign-off stopped for the RTL fix of run 020
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 40,430 synthesized
+     - 
+   * - 020
+     - cb4f9af, clean checkout (release 1.0)
+     - bsp_lane
+     - GDS, whole sign-off: SIGNOFF PASS, 28 checks
+     - +20.2 / +139.3
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0 router; deck clean
+     - 28,167 synthesized
+     - 62.4%
+   * - 020
+     - cb4f9af, clean checkout (release 1.0)
+     - bsp_top
+     - GDS, whole sign-off: 28 passed, open: electrical (port_buffers), failed: record (wire length, recorded since)
+     - +33.7 / +127.8
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 router; deck clean
+     - 40,472 synthesized
+     - 
