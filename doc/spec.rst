@@ -799,19 +799,23 @@ the tree and hung, each with a buffer of its own, one level above their
 nearest register leaf. The lane's LEF and timing views carry its clock
 insertion.
 
-Measured on the routed layout of run 017 (wide mode, nominal), the lane pins
-arrive at SS within 4.7 ps of each other, with slews within 11.2 ps. The
+Measured on the routed layout of run 020 (wide mode, nominal), the lane pins
+arrive at SS within 6.3 ps of each other, with slews within 15.9 ps. The
 lane's tree takes 182 ps on average with 10 ps of spread, so the lane flops
-follow at 397 to 412 ps. The top's flops and SRAM pins take 318.1 to 346.5 ps,
-and the core skew is 94.2 ps at SS and 86.1 ps at FF (155.7 and 120.4 ps with
-the derates). Every limit holds, but the skew at SS and the top's latest flops
-miss their targets. The lane side sets the skew: its mux, two buffers and
-280 um of default-width wire come to about 124 ps, against the plan's 130 ps,
-but the lane's own tree takes about 40 ps more than the plan's 140 ps. The
-two buffers at the root of the top's tree place the top between the lanes and
-350 ps: with a BUFx6f first the top ended at 340.3 ps and the skew at 100.8 ps
-(run 015), with a BUFx4 first at 351.4 ps and 89.0 ps (run 016), and with the
-BUFx5 of run 017 between them.
+follow at 397.6 to 414.1 ps. The top's flops and SRAM pins take 320.9 to
+339.3 ps, and the core skew is 93.2 ps at SS and 81.5 ps at FF (154.5 and
+116.1 ps with the derates). Every limit holds, and so do the targets for the
+pins' match and the top's flops, but the slews and the skew at SS miss
+theirs. The lane side sets the skew: its mux, two buffers and 280 um of
+default-width wire bring the clock to the pins at about 224 ps, against the
+plan's 200 ps, and the lane's own tree takes about 40 ps more than the plan's
+140 ps. The two buffers at the root of the top's tree place the top between
+the lanes and 350 ps: with a BUFx6f first the top ended at 340.3 ps and the
+skew at 100.8 ps (run 015), with a BUFx4 first at 351.4 ps and 89.0 ps (run
+016), and with the BUFx5 of runs 017 to 020 between them. The west lanes'
+matched wires take their extra length as turns and end with slews of 103 to
+109 ps, against 93 to 100 ps for the east lanes. The clock note gives every
+mode and corner.
 
 In the switching simulation no pulse at a mux output may be shorter than half
 the faster input's period (416.7 ps at the core and lane muxes, 833.3 ps at
