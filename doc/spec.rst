@@ -1474,11 +1474,13 @@ also while SE is low. With the new SDF the SS run stopped at 2,900 ns has no
 violation away from the synchronizers' first stages, against 170 by that time
 in the first run (320 on first stages in both), and lane 6 fails as before.
 
-Left open: the whole SS and FF runs with the new SDF (the FF run has not
-been looked at), lane 6's distortion until the layout changes, and shift
-mode with delays, where SE moves. The bench's calibration takes one branch per
-mux, so a second branch at the same frequency is judged against the first
-one's pulse. Here the verdict holds either way.
+On the layouts of run 020, with this SDF, the pulse floor of 90% of the half
+period for either branch, and the input data register judged outside the
+switch windows, the SS run fails on lane 6 alone (48 pulses under 375.0 ps,
+the shortest 359.5 ps) with no other timing-check violation, and the FF run
+passes (lane 6's shortest pulse 390.1 ps). Left open: lane 6's distortion at
+SS until the layout changes, the fault run with delays, and shift mode with
+delays, where SE moves.
 
 Results
 -------

@@ -42,7 +42,18 @@ The recorded figure came from run 017, and the layout has changed twice since
 (the east lanes' controls on M6 and M7 in run 018, and the new top). We
 recorded the new wire length with ``signoff run --only routing --record``
 (056f14b) and ran the top's whole sign-off again on the same build
-(``build/signoff/bsp_top_release``, below). The ``checks`` step also stopped
+(``build/signoff/bsp_top_release``), which gave::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN bsp_top (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+with every figure as in the first run. ``electrical`` is open only on its
+``port_buffers`` item, a fault of the check listed in ``signoff/pending``::
+
+   OPEN  electrical   18 of 19 items passed
+         fail port_buffers: 368 ports meet logic with no buffer or pad between: lane_data[0], ... and 363 more
+
+The ``checks`` step also stopped
 at the area report's miss, before the port buffers and the uncut DRC; both
 were run by hand on the same build and pass, and ``make signoff`` now runs
 every check with ``make -k`` (056f14b).
@@ -130,10 +141,26 @@ register is judged outside the switch windows only, which the bench prints
      - PASS
    * - no delays, ``FAULT=mux``
      - FAIL, as it must (31 pulses under 416.7 ps at the core mux)
-   * - SS delays
-     - RESULT_SS
-   * - FF delays
-     - RESULT_FF
+   * - SS delays (3,374 s)
+     - FAIL: lane 6's mux output has 48 pulses under 375.0 ps, the shortest
+       359.5 ps; no timing-check violation off the synchronizers' first
+       stages (558 on them, 334 on the input data register in the switch
+       windows)
+   * - FF delays (3,381 s)
+     - PASS: lane 6's shortest pulse 390.1 ps, the core mux's 399.8 ps; no
+       violation off the synchronizers' first stages (6 on them, 175 in the
+       switch windows)
+
+Every lane matched the model after each of the four switches at both
+corners (1,100 frames, 0 errors), and each switch took 175.0 to 176.6 ns. The
+core mux's own low phase is 379.0 ps at SS (37.7 ps of distortion) and
+399.8 ps at FF. The miss at SS is a fault of the layout: in wide mode a lane
+reset passes the core clock through the lane mux, and on the way to lane 6's
+mux its low phase loses 57.3 ps to unequal rise and fall delays, 32.8 ps of
+them in the top mux's OR3x4 (specification, "Switching at SS"). A NOR3 and an
+inverter of fixed size in place of that OR would leave about 27 ps, an
+estimate from the Liberty that was not tried. The run without delays with
+``FAULT=mux`` failed as it must. ``FAULT=mux`` with delays was not run.
 
 Hand-off
 --------
