@@ -1,0 +1,134 @@
+==========================
+Dronero-BSP release 1.0
+==========================
+
+Release 1.0 is the design at commit cb4f9af, built and signed off by run 020:
+``make signoff THREADS=8 LANE_SIGNOFF_JOBS=6 TOP_SIGNOFF_JOBS=10
+CHECK_THREADS=4`` in a fresh clone with an empty build folder. The commits
+after it change no RTL, constraint or layout script. They add the record of
+the top's wire length, the way ``make signoff`` runs its checks, the
+switching simulation with routed delays and its judging, the hand-off
+target's documentation, and documents. The block is not signed off: the top's
+sign-off stays open on one item that is a fault of the check, and three of
+our own targets are missed, as listed below.
+
+Sign-off
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level
+     - Verdict
+     - Checks
+   * - ``bsp_lane``
+     - SIGNOFF PASS
+     - 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+       faults
+   * - ``bsp_top``
+     - SIGNOFF OPEN
+     - 29 passed; open: ``electrical`` (``port_buffers``, a fault of the
+       check); not applicable: frozen, antenna, rebuilt, faults. This is the
+       top's whole run again on the build of run 020: the first failed
+       ``record`` on the wire length recorded in run 017 (411,131 against
+       422,455 um), which was then recorded (056f14b)
+
+.. list-table:: Timing at SS (setup) and FF (hold), ps
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Wide
+     - Narrow
+     - Shift
+   * - lane, setup
+     - +20.2
+     - +139.3
+     - +236.4
+   * - lane, hold
+     - +11.2
+     - +11.2
+     - +11.2
+   * - top, setup
+     - +33.7
+     - +127.8
+     - +301.2
+   * - top, hold
+     - +4.1
+     - +4.1
+     - +4.1
+   * - flat, setup
+     - +23.1
+     - +126.4
+     - +229.6
+   * - flat, hold
+     - +5.3
+     - +5.3
+     - +5.3
+
+Both levels pass DRC beyond the stock rules and LVS, crossings, equivalence
+with the RTL, the bench and the gate-level runs of the bench on the final
+netlists, coverage (top 99.2% of lines, 98.2% of branches), mutants (top 28 of
+30, lane 26 of 30), IR drop (1.28% VDD and 1.60% VSS over both levels against
+2%), routing layers and the outline goals (8,397.5 and 103,264 um2). Power on
+the workload is 268.6 mW, an estimate that counts 4 mW for each active SRAM.
+
+Own checks
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result in run 020
+   * - flat timing, all modes at SS and FF
+     - pass
+   * - IR sum
+     - pass, 1.28% VDD and 1.60% VSS
+   * - clock insertion and skew (``clocks-top``)
+     - limits met; targets missed: lane pin slews within 15.9 ps (10), core
+       skew 93.2 ps at SS (90)
+   * - area, channels, SLVT (``area-report``)
+     - lane utilization 62.4% against 62%; channels and SLVT pass
+   * - port buffers, uncut DRC
+     - pass (run by hand on the build of run 020, see the run record)
+   * - floorplan and scan targets, both levels
+     - pass
+   * - scan shift, both levels
+     - pass
+   * - four-state reset, wide and narrow
+     - pass
+   * - mode switching without delays
+     - pass
+   * - mode switching with SS delays
+     - FAIL: lane 6's mux output has 48 low phases under 375.0 ps while a
+       lane reset passes the core clock, the shortest 359.5 ps; every lane
+       matches the model after each switch
+   * - mode switching with FF delays
+     - pass, lane 6's shortest pulse 390.1 ps
+   * - hand-off views and their read-back
+     - RESULT_HANDOFF
+
+Pending
+=======
+
+Every item of ``signoff/pending`` at release, with its figure:
+
+* ``bsp_top:electrical:port_buffers``, a fault of the check: it counts the
+  368 ports that join a lane pin as unbuffered, because it does not look
+  inside the lane's view. Each meets one buffer at the lane's pin
+  (``make port-buffers``).
+* ``clocks-top``: lane pin slews within 15.9 ps at SS and 17.0 ps at FF
+  against 10 ps, and core skew 93.2 ps at SS against 90 ps. The limits of
+  350 ps, 595 ps and 100 ps hold.
+* ``area-report``: lane utilization 62.4% of the core against 62%.
+* ``switching-sim-SS``: at SS a lane reset in wide mode passes the core
+  clock to lane 6's mux output with low phases of 359.5 ps against a floor of
+  375.0 ps, from 57.3 ps of duty-cycle distortion along the clock path, 32.8 ps
+  of it in the top mux's OR3x4.
+
+The clock note gives insertion and skew for every mode and corner, and the
+integration notes what an integrator needs. The tag v1.0 is not made, since
+this repository has no remote to push it to; this note names the commit.

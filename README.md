@@ -12,17 +12,18 @@ hardened once and placed eight times.
 ![Routed top of run 020, eight lanes east of the strip with the top's logic and memories](runs/020-top-route.png)
 
 **The block is not signed off.** Release 1.0 is run 020, `make signoff` from a clean checkout of
-cb4f9af. The lane gives SIGNOFF PASS in all three modes at every corner. The top passes 28 checks and is
-open only on `electrical`, where the `port_buffers` item counts the 368 ports that join a lane pin as
-unbuffered, because the check does not look inside the lane's view (a fault of the check, listed in
-`signoff/pending`; `make port-buffers` finds a buffer behind every one). The first top run of run 020
-failed `record` on its wire length, which had moved 2.7% since run 017; with that figure recorded, the top's
-whole run again on the same layout (`build/signoff/bsp_top_release`) stands in for it (see
-`runs/020-release.rst`). Our own checks pass but for three targets of the specification that are not its
-limits: the lane clock pins' slews and the core skew at SS (the clock note), the lane's utilization at
-62.4% against 62%, and the mode-switching simulation with routed delays at SS, where a lane reset passes
-the core clock with a low phase 57 ps short of half the period. The release note (`doc/release.rst`) lists
-every figure and item, and each figure here names its run; `runs/table.rst` gives the commit of each run.
+cb4f9af. The lane gives SIGNOFF PASS in all three modes at every corner. The top's whole run gives SIGNOFF
+OPEN with 29 checks passed: `electrical` is open only on its `port_buffers` item, which counts the 368
+ports that join a lane pin as unbuffered because the check does not look inside the lane's view (a fault of
+the check, listed in `signoff/pending`; `make port-buffers` finds a buffer behind every one). That is the
+top's run again on the build of run 020, once the wire length that the first one failed in `record` (2.7%
+off run 017's) had been recorded (`runs/020-release.rst`). Our own checks pass but for three targets of the
+specification that are not its limits: the lane clock pins' slews and the core skew at SS (clock note), the
+lane's utilization at 62.4% against 62%, and the mode-switching simulation with routed delays at SS, where a
+lane reset passes the core clock to lane 6 with low phases of 359.5 ps against a floor of 375.0 ps (half the
+period less 10% for duty-cycle distortion). The same simulation passes without delays and with FF delays.
+The release note (`doc/release.rst`) lists every figure and open item, each figure here names its run, and
+`runs/table.rst` gives the commit of each run.
 
 ## Targets and results
 
@@ -176,10 +177,12 @@ without a colon. In short:
   trunk's wires at the default width (clock note).
 - The lane's utilization is 62.4% of its core with taps, as sign-off also reports it, against 62%; its cells
   alone take 62.0%. An outline at 62.0% with taps counted would take the specification's whole 8,450 um2.
-- Switching with SS delays (`switching-sim-SS`): a lane reset in wide mode passes the 1.2 GHz core clock
-  through the lane mux, and its low phase there is 57.3 ps short of half the period, against the 41.7 ps
-  (10%) that the check allows for duty-cycle distortion. Most of it comes from the top mux's OR3x4, which
-  falls much slower than it rises at SS. Static timing has no such check.
+- Switching with SS delays (`switching-sim-SS`, run 020): a lane reset in wide mode passes the 1.2 GHz core
+  clock through the lane mux, and at lane 6 its low phase is 359.5 ps, 57 ps short of half the period,
+  against the 41.7 ps (10%) that the check allows for duty-cycle distortion. 32.8 ps of it comes from the top
+  mux's OR3x4, which falls much slower than it rises at SS; static timing has no such check. A NOR3 and an
+  inverter in its place would leave about 27 ps (an estimate, not tried). Every lane matches the model after
+  each switch, and the FF run passes.
 
 ## RTL freeze
 
