@@ -109,7 +109,7 @@ Own checks
    * - mode switching with FF delays
      - pass, lane 6's shortest pulse 390.1 ps
    * - hand-off views and their read-back
-     - RESULT_HANDOFF
+     - pass, 25 views (804.0 MB) read back, 8.7 minutes
 
 Pending
 =======

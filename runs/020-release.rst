@@ -165,4 +165,12 @@ estimate from the Liberty that was not tried. The run without delays with
 Hand-off
 --------
 
-RESULT_HANDOFF
+``make handoff`` on the build of run 020, at 0c4bdf4 with a clean tree, took
+8.7 minutes. It matched the lane's run (``bsp_lane_full``, SIGNOFF PASS) and
+the top's (``bsp_top_release``, SIGNOFF OPEN) to the layouts by their
+SHA-256, copied 25 files (804.0 MB) and read all 25 views back::
+
+   bsp_top/bsp_top_SS.spef        openroad read_spef       PASS   56425 nets, 154 drivers unannotated (0 with loads, 0 not found), 0 partly
+   bsp_top/bsp_top_wide.sdc       openroad read_sdc        PASS   12 clocks, 0 warnings or errors (0 for unmatched objects)
+   read-back: PASS
+   manifest: 25 files, 804.0 MB, commit clean, build/handoff/MANIFEST.txt

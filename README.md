@@ -117,7 +117,7 @@ lane's LEF and Liberty at each corner), reads every file back with the tool that
 and writes a manifest with each file's size and SHA-256. It builds no stage of the flow, and stops when a
 sign-off run was made on another layout than the one it hands off. *Dronero-BSP integration notes*,
 section "Hand-off views", lists the views, their sources and the read-back. On the layouts of run 020 all
-views read back (see `runs/020-release.rst`).
+25 views read back in 8.7 minutes (`runs/020-release.rst`).
 
 ## Repository
 
