@@ -1486,7 +1486,7 @@ Results
 -------
 
 Release 1.0 is run 020, ``make signoff`` from a clean checkout of cb4f9af.
-*Runs* (``runs/table.rst``) gives every earlier run, and the README the
+*Runs* gives every earlier run, and the README the
 targets against these figures.
 
 .. list-table::

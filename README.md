@@ -17,13 +17,13 @@ OPEN with 29 checks passed: `electrical` is open only on its `port_buffers` item
 ports that join a lane pin as unbuffered because the check does not look inside the lane's view (a fault of
 the check, listed in `signoff/pending`; `make port-buffers` finds a buffer behind every one). That is the
 top's run again on the build of run 020, once the wire length that the first one failed in `record` (2.7%
-off run 017's) had been recorded (`runs/020-release.rst`). Our own checks pass but for three targets of the
+off run 017's) had been recorded (run record 020). Our own checks pass but for three targets of the
 specification that are not its limits: the lane clock pins' slews and the core skew at SS (clock note), the
 lane's utilization at 62.4% against 62%, and the mode-switching simulation with routed delays at SS, where a
 lane reset passes the core clock to lane 6 with low phases of 359.5 ps against a floor of 375.0 ps (half the
 period less 10% for duty-cycle distortion). The same simulation passes without delays and with FF delays.
-The release note (`doc/release.rst`) lists every figure and open item, each figure here names its run, and
-`runs/table.rst` gives the commit of each run.
+The release note (*Dronero-BSP release 1.0*) lists every figure and open item, each figure here names its
+run, and the runs table in `runs/` gives the commit of each run.
 
 ## Targets and results
 
@@ -117,7 +117,7 @@ lane's LEF and Liberty at each corner), reads every file back with the tool that
 and writes a manifest with each file's size and SHA-256. It builds no stage of the flow, and stops when a
 sign-off run was made on another layout than the one it hands off. *Dronero-BSP integration notes*,
 section "Hand-off views", lists the views, their sources and the read-back. On the layouts of run 020 all
-25 views read back in 8.7 minutes (`runs/020-release.rst`).
+25 views read back in 8.7 minutes (run record 020).
 
 ## Repository
 
@@ -160,7 +160,7 @@ section "Hand-off views", lists the views, their sources and the read-back. On t
   in both modes, the switching simulation without delays and with FF delays, the buffers behind the 368
   ports that join a lane pin, four DRC rules on the uncut GDS of both levels, the floorplan and scan targets
   of both levels, SLVT share and channels. Each was seen to fail once on a bad input.
-- Hand-off views and their read-back (`make handoff`), and release 1.0 (`doc/release.rst`).
+- Hand-off views and their read-back (`make handoff`), and release 1.0 (*Dronero-BSP release 1.0*).
 
 ## Open
 
