@@ -94,10 +94,12 @@ rebuilds both levels from a clean checkout to GDS, runs the whole sign-off of ea
 own checks on the routed netlists: clock insertion and skew by mode, flat timing across the hierarchy, the
 IR sum over both levels, utilization, channels and SLVT share, the buffers behind the ports that join a
 lane pin, four DRC rules on the uncut GDS, the scan shift through every chain, the four-state reset
-simulation and the gate-level mode-switching simulation. Independent steps overlap in four phases (the
-lane's back end; the lane's sign-off beside the top's back end; the top's sign-off beside the gate-level
-checks; the checks that read both runs), each step with its log and verdict in `build/signoff_steps`. It
-takes a few hours. The DRC rules need a Python with the `klayout` module, named by `PYTHON_EXE`. The
+simulation and the gate-level mode-switching simulation, without delays and with the routed delays at SS
+and FF. Independent steps overlap in four phases (the lane's back end; the lane's sign-off beside the top's
+back end; the top's sign-off beside the gate-level checks; the checks that read both runs, then the
+switching simulation, whose SDF takes both runs' extraction), each step with its log and verdict in
+`build/signoff_steps`. Run 020 took 2 hours 8 minutes to the checks; the two runs with delays take about an
+hour each on two threads, one after the other. The DRC rules need a Python with the `klayout` module, named by `PYTHON_EXE`. The
 release run pins its threads:
 
     make signoff THREADS=8 LANE_SIGNOFF_JOBS=6 TOP_SIGNOFF_JOBS=10 CHECK_THREADS=4
