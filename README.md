@@ -70,23 +70,23 @@ steps that it needs as built, so that no two makes update the same stamp.
 
 | Step | What it checks | Threads | Starts after | Minutes |
 |---|---|---|---|---|
-| `function` | sign-off on the design, the testbench, coverage and mutants | 5 | | 25.6 |
-| `place-lane` | synthesis, floorplan and placement of the lane | 7 | | 5.2 |
-| `synth-top` | synthesis of the top | 3 | | 2.2 |
-| `equivalence-lane` | the placed lane's netlist against its RTL | 4 | `place-lane` | 1.8 |
-| `early-lane` | early sign-off of the placed lane | 3 | `place-lane` | 14.7 |
+| `function` | sign-off on the design, the testbench, coverage and mutants | 5 | | 13.1 |
+| `place-lane` | synthesis, floorplan and placement of the lane | 7 | | 2.6 |
+| `synth-top` | synthesis of the top | 3 | | 1.2 |
+| `equivalence-lane` | the placed lane's netlist against its RTL | 4 | `place-lane` | 0.6 |
+| `early-lane` | early sign-off of the placed lane | 3 | `place-lane` | 7.7 |
 | `check-floorplan-lane` | the placed lane against its floorplan and scan targets | 3 | `early-lane` | 0.0 |
-| `equivalence-top` | the top's synthesized netlist against its RTL, unit by unit | 3 | `synth-top` | 5.0 |
-| `early-top` | early sign-off of the top's synthesized netlist with the lane's placed views | 3 | `equivalence-top`, `place-lane` | 18.9 |
+| `equivalence-top` | the top's synthesized netlist against its RTL, unit by unit | 3 | `synth-top` | 2.0 |
+| `early-top` | early sign-off of the top's synthesized netlist with the lane's placed views | 3 | `equivalence-top`, `place-lane` | 11.0 |
 
 Each step writes its log to `build/test/STEP.log`. Make prints each step's verdict and minutes as it ends,
 and writes a table of all of them to `build/test/summary.txt`. The landing fails when any step fails. A step that needs
 a failed one is not run, and fails too. A step that passes with an item of `signoff/pending` is shown as
 open, which does not fail the landing.
 
-The minutes above come from `.ci/run` on a clean clone at commit 6ca8010 with an empty HOME, which passed
-all eight steps in 26.1 minutes. The clone ran under `nice -n 5` while a whole sign-off run of the top and
-two gate-level simulations loaded the same 15 cores, and the figures include that contention.
+The minutes above come from `.ci/run` on a clean clone at commit fee17b9 with an empty HOME on an otherwise
+idle machine, which passed all eight steps in 14.2 minutes. At 6ca8010, beside a whole sign-off run of the
+top and two gate-level simulations, the same steps took 26.1 minutes.
 
     make signoff
 
