@@ -159,6 +159,8 @@ if { $edge_mode } {
   } else {
     set edge_net [[$block findBTerm $::env(SCAN_EDGE_CLOCK)] getNet]
   }
+  # The flops' domains are keyed by their root through buffers and inverters, and so is the edge clock.
+  set edge_net [clock_root $edge_net]
   set edge_flops {}
   set inner_flops {}
   dict for { root flops } $domains {
