@@ -131,6 +131,11 @@ puts "SRAM clock pins off the root nets: [llength $::sram_clock_pins]"
 # Lane clock pins
 # The lanes' trunk is built by hand once the tree stands (lane_clock.tcl). Until then their core_clk pins
 # leave the root net, so that the tree builder neither buffers the trunk nor pads the top's tree for it.
+set mux_or [$block findInst u_core_clock_mux.u_or]
+$mux_or setDoNotTouch 0
+$mux_or swapMaster [$db findMaster OR3x4_ASAP7_75t_L]
+$mux_or setDoNotTouch 1
+
 set ::lane_clock_pins {}
 foreach lane {0 1 2 3 4 5 6 7} {
   set iterm [[$block findInst u_lane$lane] findITerm core_clk]

@@ -142,7 +142,7 @@ foreach row [lsort -integer [array names lane_south]] {
 
 # Core clock mux
 # The mux stands at the strip's east edge level with the middle of the lane rows' channels, beside the lane
-# clock trunk, so that its output inverter drives a short net and the row drivers carry the long wires.
+# clock trunk, so that its weak OR drives a short net and the row drivers carry the long wires.
 set trunk_y [expr { ($lane_south(0) + $lane_south(3)) / 2.0 - $channel / 2.0 }]
 set mux_region [odb::dbRegion_create $block core_clock_mux]
 $mux_region setRegionType INCLUSIVE

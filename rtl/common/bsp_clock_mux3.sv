@@ -43,21 +43,10 @@ module bsp_clock_mux3 (
     .active    (enable_scan)
   );
 
-  // The OR of the gated clocks, built as a NOR3 and an inverter of fixed sizes. The kit's OR3 cells fall
-  // much slower than they rise at SS (the OR3x4 by 33 ps), which shortens every low phase of the core clock;
-  // this pair rises and falls within 1 ps of each other at SS and FF at the mux's load. u_or is the OR's
-  // output stage.
-  logic gated_none;
-
-  NOR3x2_ASAP7_75t_L u_nor (
+  OR3x2_ASAP7_75t_L u_or (
     .A (gated_a),
     .B (gated_b),
     .C (gated_scan),
-    .Y (gated_none)
-  );
-
-  INVx5_ASAP7_75t_L u_or (
-    .A (gated_none),
     .Y (clk_out)
   );
 
