@@ -49,15 +49,19 @@ $(TOP_BACKEND_RESULTS)/5_1_grt.odb: $(TOP_BACKEND)/grt.stamp $(TOP_BACKEND_RESUL
 	@$(ORFS_TOP_BACKEND) do-grt > $(TOP_BACKEND)/grt.log 2>&1 || { tail -30 $(TOP_BACKEND)/grt.log; false; }
 	@grep -E '^(global route|clocks)' $(TOP_BACKEND_LOGS)/5_1_grt.log
 
-# Detailed route and fill, only behind a global route that nearly meets timing in the main mode.
-# Global routing itself stops on overflow.
-$(TOP_BACKEND_RESULTS)/5_route.odb: $(TOP_BACKEND_RESULTS)/5_1_grt.odb
+# Detailed route, the core mux ECO and fill, only behind a global route that nearly meets timing in the main
+# mode. Global routing itself stops on overflow.
+$(TOP_BACKEND)/route.stamp: $(TOP_BACKEND)/grt.stamp FORCE
+	$(call stamp,$@,$(TOP_BACKEND)/grt.stamp flow/bsp_top/mux_eco.tcl,)
+
+$(TOP_BACKEND_RESULTS)/5_route.odb: $(TOP_BACKEND)/route.stamp $(TOP_BACKEND_RESULTS)/5_1_grt.odb
 	@awk -v floor=$(TOP_ROUTE_WNS_FLOOR) '/^global route (slow|fast):/ { found = 1; if ($$5 + 0 < floor) bad = 1 } \
 	  END { if (!found || bad) { print "global route misses timing by more than " floor " ps: no detailed route"; exit 1 } }' \
 	  $(TOP_BACKEND_LOGS)/5_1_grt.log
 	@echo "detailed route of bsp_top"
 	@$(ORFS_TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BACKEND)/route.log 2>&1 \
 	  || { tail -30 $(TOP_BACKEND)/route.log; false; }
+	@grep '^mux ECO' $(TOP_BACKEND)/route.log
 
 # Final database, DEF, netlist, extraction and GDS with the lanes' layout merged in
 $(TOP_FINAL)/bsp_top.def: $(TOP_BACKEND_RESULTS)/5_route.odb $(LANE_GDS)
