@@ -4,8 +4,10 @@ Dronero-BSP clock note
 
 The core clock enters at the middle of the west edge as ``clk_a`` (wide,
 1,200 MHz), ``clk_b`` (narrow, 960 MHz) or ``scan_clk`` (shift, 100 MHz),
-and passes the glitch-free mux ``u_core_clock_mux`` beside the pins. From
-the mux's OR cell it takes two ways:
+and passes the glitch-free mux ``u_core_clock_mux`` beside the pins. The
+mux's gated inputs meet in a NOR3x2 and an INVx5, whose rise and fall delays
+are matched so that the clock keeps its duty cycle. From the inverter the
+clock takes three ways:
 
 .. list-table::
    :header-rows: 1
@@ -44,18 +46,23 @@ the observation domain, whose tree was not balanced against the core's.
 
 .. include:: clock_figures.rst
 
-The figures come from ``make clocks-lane clocks-top`` in run 020, the
-release run (``make signoff`` at cb4f9af), and ``make clock-note`` writes the
+The figures come from ``make clocks-lane clocks-top`` in run 021, the
+release run (``make signoff`` at e39bdf5), and ``make clock-note`` writes the
 tables from those reports. Every limit holds in both functional modes at both
-corners, and so do the targets for the lane pins' match and the top's flops
-and SRAM pins. Two targets are missed. The lane pins' slews spread over
-15.9 ps at SS and 17.0 ps at FF against 10 ps, and the core skew is 93.2 ps
-at SS against 90 ps (81.5 ps at FF). Both come from the lane path. The mux,
-two BUFx24 and about 280 um of wire bring the clock to the lane pins at
-about 224 ps at SS, and the lane's tree adds about 180 ps, against the plan's
-200 and 140 ps, so the top's tree is delayed toward the lanes and the skew
-is what remains between its earliest flops and the latest lane flops. The
-router keeps the trunk's wires at the default width, so the slews at the lane
-pins follow each wire's turns and vias: the west lanes' wires, which take
-their extra length as turns, end at 103 to 109 ps, and the east lanes' at
-93 to 100 ps (wide, SS).
+corners, and so does the target for the lane pins' match (6.1 ps at SS, 6.4 ps
+at FF). Three targets are missed. The lane pins' slews spread over 15.9 ps at
+SS and 17.0 ps at FF against 10 ps, and the core skew is 94.1 ps at SS against
+90 ps (82.5 ps at FF). Both come from the lane path. The mux, two BUFx24 and
+about 280 um of wire bring the clock to the lane pins at about 228 ps at SS,
+and the lane's tree adds about 180 ps, against the plan's 200 and 140 ps, so
+the top's tree is delayed toward the lanes and the skew is what remains
+between its earliest flops and the latest lane flops. The router keeps the
+trunk's wires at the default width, so the slews at the lane pins follow each
+wire's turns and vias: the west lanes' wires, which take their extra length
+as turns, end at 103 to 109 ps, and the east lanes' at 94 to 101 ps (wide,
+SS). The top's flops and SRAM pins reach 341.4 ps in wide mode and 344.6 ps in
+narrow mode at SS, against a target of 340 ps and a limit of 350 ps: the
+mux's NOR3 and inverter, which replaced the OR3x4 in this run to mend the
+duty cycle, take 5.9 ps more than the OR on the rising edge, and 3.2 ps more
+again from ``clk_b``'s input of the NOR3. Run 020, with the OR3x4, reached
+339.3 ps with a core skew of 93.2 ps.

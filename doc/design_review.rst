@@ -2,12 +2,12 @@
 Dronero-BSP design review
 =========================
 
-The architecture plan was reviewed against the requirements before any
-design work, by reviewers who had no part in it. Each finding below came
+The architecture plan was checked against the requirements before any
+design work. Each finding below came
 with a case that fails on the plan as it then stood. The plan was fixed for
 every one of them, and no requirement was eased. Findings R1 to R14 are from
 that review. S1 to S5 are the cases of a second reading of the plan, each of
-which held and has been adopted. D1 to D7 are faults that later work found
+which held and has been adopted. D1 to D8 are faults that later work found
 in the design, and each changed it.
 
 The covering runs are named as the testbench names them (``test=NAME``), as
@@ -292,3 +292,18 @@ so.
        inside the lane, and outside shift the top holds its scan ports to
        10% of the core period, because the tester holds them there.
      - Run 008 (hold at FF at the lane scan pins).
+   * - D8
+     - At SS the core mux's OR3x4 falls 32.8 ps later than it rises, and the
+       clock path to a lane's mux takes 57.3 ps off each low phase of the
+       core clock in all. A lane reset in wide mode passes the core clock
+       through the lane mux, and lane 6's output then had low phases of
+       359.5 ps against the 375.0 ps that the switching check allows
+       (run 020). Static timing has no check of the duty cycle.
+     - serious
+     - After detailed routing the flow rebuilds the OR as a NOR3x2 and an
+       INVx5, which rise and fall within 1 ps of each other at the mux's
+       load (``flow/bsp_top/mux_eco.tcl``, e39bdf5); the tree and the
+       routing stay those of run 020.
+     - Run 021: the switching simulation with SS and FF delays
+       (lane 6's shortest low phase 402.0 ps at SS against 359.5 ps in run
+       020; floor 375.0 ps).

@@ -86,19 +86,19 @@ inside a lane, because the drops add.
    * - lane (fed at the top's M7 crossings)
      - 0.244%
      - 0.233%
-     - run 020
+     - run 021
    * - top (bumps as above)
      - 1.040%
      - 1.365%
-     - run 020
+     - run 021
    * - sum
      - 1.28%
      - 1.60%
-     - ``make ir-sum``, run 020
+     - ``make ir-sum``, run 021
 
 Power on the sustained workload (``test=workload``, every lane running,
 activity from the testbench) is 268.6 mW for the block at the sign-off's
-power corner, of which each lane takes 19.96 mW (run 020). Both
+power corner, of which each lane takes 19.96 mW (run 021). Both
 figures count each active SRAM at 4 mW, an estimate from an abstract model,
 so they are estimates.
 
@@ -140,6 +140,13 @@ clock pin and the skews by mode and corner are in the clock note
 (*Dronero-BSP clock note*). The modulator must budget the block's core clock
 insertion (about 330 ps at SS to the top's flops) where it times its own
 launch of ``in_data``.
+
+The clock path keeps the duty cycle of ``clk_a`` and ``clk_b``: in the
+switching simulation with routed delays of run 021 a 50% input clock leaves
+the core mux with 0.7 ps of distortion at SS (0.5 ps at FF) and the lane muxes
+with at most 6.4 ps (1.5 ps), against the 41.7 ps that the specification
+allows a 1.2 GHz pulse. A source's own duty-cycle error adds to these
+figures.
 
 Resets
 ======

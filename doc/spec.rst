@@ -690,8 +690,17 @@ branch turns on when its select is high and no other branch reports itself
 active. Its enable passes a two-flop synchronizer on its own clock, then the
 kit ICG ``u_icg``, then the AND cell ``u_and`` with an enable flop that
 changes only on the falling edge of its clock. The gated clocks are ORed in
-``u_or``. The ICGs' test enable is tied low, never to ``scan_en``, because in
-shift ``scan_en`` would open every input at once. In shift mode ``test_mode``
+``u_or``. The RTL's OR3x2 is sized to an OR3x4 for the tree, and once the
+top is routed the flow rebuilds it as a NOR3x2, ``u_nor``, and an INVx5 that
+keeps the name and place of ``u_or`` (``flow/bsp_top/mux_eco.tcl``): the
+kit's OR3 cells fall much slower than they rise at SS, which shortened every
+low phase of the core clock (see "Switching at SS"), and at the mux's load
+the pair rises and falls within 1 ps of each other at SS and FF. The change
+is made after routing so that the tree and the matched lane-clock wires stay
+as they were built; the same pair in the RTL gave the tree builder another
+draw, in which one lane-clock wire missed its length. The ICGs' test enable
+is tied low, never to ``scan_en``, because in shift ``scan_en`` would open
+every input at once. In shift mode ``test_mode``
 forces the scan branch on and the others off through the AND cells, without
 the synchronizers.
 
@@ -799,23 +808,27 @@ the tree and hung, each with a buffer of its own, one level above their
 nearest register leaf. The lane's LEF and timing views carry its clock
 insertion.
 
-Measured on the routed layout of run 020 (wide mode, nominal), the lane pins
-arrive at SS within 6.3 ps of each other, with slews within 15.9 ps. The
+Measured on the routed layout of run 021 (wide mode, nominal), the lane pins
+arrive at SS within 6.1 ps of each other, with slews within 15.9 ps. The
 lane's tree takes 182 ps on average with 10 ps of spread, so the lane flops
-follow at 397.6 to 414.1 ps. The top's flops and SRAM pins take 320.9 to
-339.3 ps, and the core skew is 93.2 ps at SS and 81.5 ps at FF (154.5 and
-116.1 ps with the derates). Every limit holds, and so do the targets for the
-pins' match and the top's flops, but the slews and the skew at SS miss
-theirs. The lane side sets the skew: its mux, two buffers and 280 um of
-default-width wire bring the clock to the pins at about 224 ps, against the
+follow at 400.8 to 417.2 ps. The top's flops and SRAM pins take 323.0 to
+341.4 ps (326.2 to 344.6 ps in narrow mode), and the core skew is 94.1 ps at
+SS and 82.5 ps at FF (163.2 and 121.1 ps with the derates). Every limit holds,
+and so does the target for the pins' match, but the slews and the skew at SS
+miss theirs, and the top's flops miss theirs by 1.4 ps in wide and 4.6 ps in
+narrow mode. The lane side sets the skew: its mux, two buffers and 280 um of
+default-width wire bring the clock to the pins at about 228 ps, against the
 plan's 200 ps, and the lane's own tree takes about 40 ps more than the plan's
 140 ps. The two buffers at the root of the top's tree place the top between
 the lanes and 350 ps: with a BUFx6f first the top ended at 340.3 ps and the
 skew at 100.8 ps (run 015), with a BUFx4 first at 351.4 ps and 89.0 ps (run
-016), and with the BUFx5 of runs 017 to 020 between them. The west lanes'
-matched wires take their extra length as turns and end with slews of 103 to
-109 ps, against 93 to 100 ps for the east lanes. The clock note gives every
-mode and corner.
+016), and with the BUFx5 of runs 017 to 021 between them. Run 020 met the top's
+target at 339.3 ps; the mux's NOR3 and inverter of run 021 add 5.9 ps to every
+core clock sink, and 3.2 ps more from ``clk_b``, for the duty cycle (see
+"Switching at SS"). Faster root buffers would win that back only by raising
+the skew toward its 100 ps limit. The west lanes' matched wires take their
+extra length as turns and end with slews of 103 to 109 ps, against 94 to
+101 ps for the east lanes. The clock note gives every mode and corner.
 
 In the switching simulation no pulse at a mux output may be shorter than half
 the faster input's period (416.7 ps at the core and lane muxes, 833.3 ps at
@@ -1418,7 +1431,8 @@ at 11.5 fF and 20 ps input slew, against 32.9 and 37.3 ps for an OR2x2). We
 propose to build that OR as a NOR3 and an inverter of fixed size, as an ECO
 on the top's database. From the Liberty tables that takes about 30 ps off,
 for every core clock pulse of the block, and leaves lane 6 at about 27 ps.
-An OR3x2 alone would leave about 45 ps. Neither was tried.
+An OR3x2 alone would leave about 45 ps. Run 021 builds the NOR3 and the
+inverter, after routing (below).
 
 Every one of the 384 timing-check violations is on the scan input SI of a
 scan flop while ``scan_en`` is low. Their limits are exactly those of the
@@ -1478,14 +1492,29 @@ On the layouts of run 020, with this SDF, the pulse floor of 90% of the half
 period for either branch, and the input data register judged outside the
 switch windows, the SS run fails on lane 6 alone (48 pulses under 375.0 ps,
 the shortest 359.5 ps) with no other timing-check violation, and the FF run
-passes (lane 6's shortest pulse 390.1 ps). Left open: lane 6's distortion at
-SS until the layout changes, the fault run with delays, and shift mode with
-delays, where SE moves.
+passes (lane 6's shortest pulse 390.1 ps).
+
+Since run 021 the flow rebuilds the top mux's OR3x4 as a NOR3x2 and an INVx5
+once the top is routed (see "Top clock mux"). At the mux's load the pair's
+fall and rise differ by 1.2 ps at SS and 0.3 ps at FF through the next
+buffer, against 40.3 and 18.3 ps for the OR3x4 (Liberty tables), and static
+timing on the routed layout gives lane 6's ``core_clk`` pin 9.3 ps of
+distortion at SS, against 51.4 ps before. On the layouts of run 021 the SS run
+passes: the core mux's output has 0.7 ps of distortion (shortest pulse
+416.0 ps), the lane muxes 1.7 to 6.4 ps in steady state, and lane 6's
+shortest low phase, while its reset passes the core clock, is 402.0 ps against
+the floor of 375.0 ps and the 359.5 ps of run 020. Every lane matches the
+model after each switch, and no timing check fails away from the
+synchronizers' first stages and the input data register's switch windows
+(522 and 661 violations there, 3,255 s). The FF run passes too, with 0.5 ps
+at the core mux, at most 1.5 ps at the lane muxes and lane 6's shortest low
+phase at 407.8 ps (390.1 ps in run 020). Left open: the fault run
+with delays, and shift mode with delays, where SE moves.
 
 Results
 -------
 
-Release 1.0 is run 020, ``make signoff`` from a clean checkout of cb4f9af.
+Release 1.1 is run 021, ``make signoff`` from a clean checkout of e39bdf5.
 *Runs* gives every earlier run, and the README the
 targets against these figures.
 
@@ -1498,21 +1527,20 @@ targets against these figures.
      - Run
    * - sign-off, lane
      - SIGNOFF PASS, 28 checks, all three modes at SS, TT and FF
-     - 020
+     - 021
    * - sign-off, top
-     - 28 checks pass; ``electrical`` open on ``port_buffers`` (a fault of
-       the check); ``record`` failed on the wire length recorded in run 017,
-       and passes once it is recorded again
-     - 020
+     - SIGNOFF OPEN, 29 checks pass; ``electrical`` open on
+       ``port_buffers`` (a fault of the check)
+     - 021
    * - testbench, twelve runs, RTL and both final netlists
      - pass
-     - 020
+     - 021
    * - coverage, top bench
      - 99.2% of lines, 98.2% of branches
-     - 020
+     - 021
    * - mutants, top
      - 28 of 30, 17 of 20 in control logic
-     - 020
+     - 021
    * - planted faults of the bench's checks where requests meet
      - 7 of 7 caught
      - ``make bench-faults``, ab43481
@@ -1521,35 +1549,37 @@ targets against these figures.
      - 009
    * - flat timing across the hierarchy
      - setup +23.1 ps wide, +126.4 ps narrow, +229.6 ps shift at SS; hold
-       +5.3 ps at FF
-     - 020
+       +3.8 ps at FF
+     - 021
    * - clock insertion and skew
-     - limits met in both functional modes; lane pin slews (15.9 ps) and
-       core skew at SS (93.2 ps) over their targets
-     - 020, clock note
+     - limits met in both functional modes; lane pin slews (15.9 ps), core
+       skew at SS (94.1 ps) and the top's latest flops (341.4 ps wide,
+       344.6 ps narrow) over their targets
+     - 021, clock note
    * - IR drop, lane plus top
      - 1.28% VDD, 1.60% VSS, against 2%
-     - 020
+     - 021
    * - scan shift, lane and top
      - pass, 6 chains of 853 to 858 flops and 58 of 853 to 915, every clock
        mux output equal to ``scan_clk``
-     - 020
+     - 021
    * - four-state reset, both modes
      - pass
-     - 020
+     - 021
    * - mode switching without delays
      - pass, 4 switches and 1,100 frames, every lane as the model gives, no
        pulse under 416.7 ps (833.3 ps at the observation mux)
-     - 020
+     - 021
    * - mode switching with SS and FF delays
-     - see "Switching at SS" and the run record
-     - 020
+     - pass; lane 6's shortest low phase 402.0 ps at SS and 407.8 ps at FF
+       against 375.0 ps (see "Switching at SS")
+     - 021
    * - port buffers, uncut DRC, floorplan and scan targets, channels, SLVT
      - pass
-     - 020
+     - 021
    * - lane utilization
      - 62.4% with taps, against 62%
-     - 020
+     - 021
 
 Every SRAM path figure, the power and every IR figure rest on the SRAMs'
 typical-only views and on 4 mW for each active SRAM from an abstract model,
