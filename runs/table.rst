@@ -290,6 +290,28 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - 0
      - +4.1 (FF)
      - 0
+     - 2 router markers (M6 spacing); deck clean
+     - 40,472 synthesized
+     - 
+   * - 021
+     - e39bdf5, clean checkout (release 1.1)
+     - bsp_lane
+     - GDS, whole sign-off: SIGNOFF PASS, 28 checks (layout of run 020)
+     - +20.2 / +139.3
+     - 0
+     - +11.2 (FF)
+     - 0
      - 0 router; deck clean
+     - 28,167 synthesized
+     - 62.4%
+   * - 021
+     - e39bdf5, clean checkout (release 1.1)
+     - bsp_top
+     - GDS with the core mux ECO, whole sign-off: SIGNOFF OPEN, 29 passed, open: electrical (port_buffers)
+     - +33.7 / +127.8
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 2 router markers (M6 spacing); deck clean
      - 40,472 synthesized
      - 
