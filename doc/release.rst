@@ -1,6 +1,145 @@
 ==========================
-Dronero-BSP release 1.0
+Dronero-BSP release 1.1
 ==========================
+
+Release 1.1 is the design at commit e39bdf5, built and signed off by run 021:
+``make signoff THREADS=8 LANE_SIGNOFF_JOBS=6 TOP_SIGNOFF_JOBS=10
+CHECK_THREADS=4`` in a fresh clone with an empty build folder, which ran every
+step of the sign-off, our own checks and the switching simulation without
+delays and with SS and FF delays. The commits after it change no RTL,
+constraint or layout script, only documents, run records and
+``signoff/pending``.
+
+Against release 1.0 it mends one fault of the layout. The top mux's OR3x4
+fell much slower than it rose at SS, and a lane reset in wide mode passed the
+core clock to lane 6 with low phases of 359.5 ps against a floor of
+375.0 ps. Once the top is routed, the flow now rebuilds that OR as a NOR3x2
+and an INVx5 whose rise and fall match (``flow/bsp_top/mux_eco.tcl``), and
+the switching simulation passes at SS. The RTL is that of release 1.0, and
+the tree and routing are those of run 020 up to the change. The block is not
+signed off: the top's sign-off stays open on one item that is a fault of the
+check, and targets of our own are missed, as listed below.
+
+Sign-off
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level
+     - Verdict
+     - Checks
+   * - ``bsp_lane``
+     - SIGNOFF PASS
+     - 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+       faults
+   * - ``bsp_top``
+     - SIGNOFF OPEN
+     - 29 passed; open: ``electrical`` (``port_buffers``, a fault of the
+       check); not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: Timing at SS (setup) and FF (hold), ps
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Wide
+     - Narrow
+     - Shift
+   * - lane, setup
+     - +20.2
+     - +139.3
+     - +236.4
+   * - lane, hold
+     - +11.2
+     - +11.2
+     - +11.2
+   * - top, setup
+     - +33.7
+     - +127.8
+     - +301.2
+   * - top, hold
+     - +2.5
+     - +2.5
+     - +1.6
+   * - flat, setup
+     - +23.1
+     - +126.4
+     - +229.6
+   * - flat, hold
+     - +3.8
+     - +3.9
+     - +3.9
+
+Both levels pass DRC beyond the stock rules and LVS, crossings, equivalence
+with the RTL, the bench and the gate-level runs of the bench on the final
+netlists, coverage (top 99.2% of lines, 98.2% of branches), mutants (top 28 of
+30, lane 26 of 30), IR drop (1.28% VDD and 1.60% VSS over both levels against
+2%), routing layers and the outline goals (8,397.5 and 103,264 um2). Power on
+the workload is 268.6 mW, an estimate that counts 4 mW for each active SRAM.
+The top's hold at FF is 2.5 ps less than in release 1.0, on input data pins
+whose delay is referred to a flop's clock pin (run record 021).
+
+Own checks
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result in run 021
+   * - flat timing, all modes at SS and FF
+     - pass
+   * - IR sum
+     - pass, 1.28% VDD and 1.60% VSS
+   * - clock insertion and skew (``clocks-top``)
+     - limits met; targets missed: lane pin slews within 15.9 ps (10), core
+       skew 94.1 ps at SS (90), top flops and SRAMs up to 341.4 ps wide and
+       344.6 ps narrow (340)
+   * - area, channels, SLVT (``area-report``)
+     - lane utilization 62.4% against 62%; channels and SLVT pass
+   * - port buffers, uncut DRC
+     - pass
+   * - floorplan and scan targets, both levels
+     - pass
+   * - scan shift, both levels
+     - pass
+   * - four-state reset, wide and narrow
+     - pass
+   * - mode switching without delays
+     - pass
+   * - mode switching with SS delays
+     - pass: distortion 0.7 ps at the core mux and at most 6.4 ps at the
+       lane muxes; lane 6's shortest low phase 402.0 ps (floor 375.0 ps)
+   * - mode switching with FF delays
+     - pass: distortion 0.5 ps at the core mux and at most 1.5 ps at the
+       lane muxes; lane 6's shortest low phase 407.8 ps
+   * - hand-off views and their read-back
+     - pass, 25 views (804.0 MB) read back, 12.4 minutes
+
+Pending
+=======
+
+Every item of ``signoff/pending`` at release, with its figure:
+
+* ``bsp_top:electrical:port_buffers``, a fault of the check: it counts the
+  368 ports that join a lane pin as unbuffered, because it does not look
+  inside the lane's view. Each meets one buffer at the lane's pin
+  (``make port-buffers``). Still so with the command's version 1.6d.
+* ``clocks-top``: lane pin slews within 15.9 ps at SS and 17.0 ps at FF
+  against 10 ps, core skew 94.1 ps at SS against 90 ps, and the top's flops
+  and SRAM pins up to 341.4 ps in wide and 344.6 ps in narrow mode at SS
+  against 340 ps. The limits of 350 ps, 595 ps and 100 ps hold.
+* ``area-report``: lane utilization 62.4% of the core against 62%.
+
+The clock note gives insertion and skew for every mode and corner, and the
+integration notes what an integrator needs. No tag is made, since this
+repository has no remote to push it to; this note names the commit.
+
+Release 1.0
+===========
 
 Release 1.0 is the design at commit cb4f9af, built and signed off by run 020:
 ``make signoff THREADS=8 LANE_SIGNOFF_JOBS=6 TOP_SIGNOFF_JOBS=10
@@ -12,8 +151,8 @@ target's documentation, and documents. The block is not signed off: the top's
 sign-off stays open on one item that is a fault of the check, and three of
 our own targets are missed, as listed below.
 
-Sign-off
-========
+Sign-off, release 1.0
+---------------------
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +213,8 @@ netlists, coverage (top 99.2% of lines, 98.2% of branches), mutants (top 28 of
 2%), routing layers and the outline goals (8,397.5 and 103,264 um2). Power on
 the workload is 268.6 mW, an estimate that counts 4 mW for each active SRAM.
 
-Own checks
-==========
+Own checks, release 1.0
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -111,8 +250,8 @@ Own checks
    * - hand-off views and their read-back
      - pass, 25 views (804.0 MB) read back, 8.7 minutes
 
-Pending
-=======
+Pending at release 1.0
+----------------------
 
 Every item of ``signoff/pending`` at release, with its figure:
 

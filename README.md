@@ -9,50 +9,52 @@ captures. The block is built in ASAP7 at SS, 0.63 V, 100 C, as a top level (`bsp
 bank, the DFT, the engine, the register port and nine SRAMs, and a lane partition (`bsp_lane`) that is
 hardened once and placed eight times.
 
-![Routed top of run 020, eight lanes east of the strip with the top's logic and memories](runs/020-top-route.png)
+![Routed top of run 021, eight lanes east of the strip with the top's logic and memories](runs/021-top-route.png)
 
-**The block is not signed off.** Release 1.0 is run 020, `make signoff` from a clean checkout of
-cb4f9af. The lane gives SIGNOFF PASS in all three modes at every corner. The top's whole run gives SIGNOFF
+**The block is not signed off.** Release 1.1 is run 021, `make signoff` from a clean checkout of
+e39bdf5. The lane gives SIGNOFF PASS in all three modes at every corner. The top's whole run gives SIGNOFF
 OPEN with 29 checks passed: `electrical` is open only on its `port_buffers` item, which counts the 368
 ports that join a lane pin as unbuffered because the check does not look inside the lane's view (a fault of
-the check, listed in `signoff/pending`; `make port-buffers` finds a buffer behind every one). That is the
-top's run again on the build of run 020, once the wire length that the first one failed in `record` (2.7%
-off run 017's) had been recorded (run record 020). Our own checks pass but for three targets of the
-specification that are not its limits: the lane clock pins' slews and the core skew at SS (clock note), the
-lane's utilization at 62.4% against 62%, and the mode-switching simulation with routed delays at SS, where a
-lane reset passes the core clock to lane 6 with low phases of 359.5 ps against a floor of 375.0 ps (half the
-period less 10% for duty-cycle distortion). The same simulation passes without delays and with FF delays.
-The release note (*Dronero-BSP release 1.0*) lists every figure and open item, each figure here names its
-run, and the runs table in `runs/` gives the commit of each run.
+the check, listed in `signoff/pending`, and still so with the command's version 1.6d; `make port-buffers`
+finds a buffer behind every one). Run 021 mends the fault that release 1.0 (run 020) carried: the top mux's
+OR3x4 fell much slower than it rose at SS, so a lane reset passed the core clock to lane 6 with low phases
+of 359.5 ps against a floor of 375.0 ps. The flow now rebuilds that OR as a NOR3 and an inverter once the
+routing stands, and the mode-switching simulation now passes with SS delays (lane 6's shortest low phase
+402.0 ps), as it does with FF delays and without delays. Our own checks pass but for targets of the specification that are
+not its limits: the lane clock pins' slews, the core skew at SS and, by 1.4 to 4.6 ps, the top's latest
+flops (clock note), and the lane's utilization at 62.4% against 62%. The release note (*Dronero-BSP
+release 1.1*) lists every figure and open item, each figure here names its run, and the runs table in
+`runs/` gives the commit of each run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, wide mode | 1.2 GHz at SS | lane setup +20.2 ps; top +33.7 ps; flat across the hierarchy +23.1 ps | run 020 |
-| Core clock, narrow mode | 960 MHz at SS | lane +139.3 ps; top +127.8 ps; flat +126.4 ps | run 020 |
-| Shift mode | 100 MHz at SS | lane +236.4 ps; top +301.2 ps; flat +229.6 ps | run 020 |
-| Hold at FF | 0 ps, 10 ps uncertainty | lane +11.2 ps; top +4.1 ps; flat +5.3 ps | run 020 |
-| Lane output samples per 1,000 lane clocks | at least 1,000 | 1,000 | bench `test=workload`, run 020 |
-| NLMS iteration at four taps | at most 20 core cycles | 16 | bench `test=workload`, run 020 |
-| Insertion, top pin to top flops and SRAMs | 350 ps (target 290 to 340) | 320.9 to 339.3 ps | run 020, clock note |
-| Insertion, top pin to lane flops | 595 ps | 397.6 to 414.1 ps | run 020, clock note |
-| Lane `core_clk` pins | matched within 15 ps, slews within 10 ps | within 6.3 ps, slews within 15.9 ps (17.0 at FF) | run 020, clock note |
-| Core skew over top, SRAMs and lanes | 100 ps (target 90) | 93.2 ps at SS, 81.5 ps at FF; 154.5 ps with 5% derates | run 020, clock note |
-| Skew within a lane domain | 80 ps | 10.2 ps core, 13.0 ps output | run 020, clock note |
-| SLVT share | at most 32% of cells | lane 11.2%, top 12.5% | run 020, `make area-report` |
-| Lane utilization | 62% | 62.4% of the core (62.0% by cell area alone) | run 020 |
-| Outline | lane at most 8,450 um2, top at most 104,000 um2 | 8,397.5 um2 and 103,264 um2 | run 020 |
-| Channels between lanes | at most 8 um, plain | 7.81 to 7.99 um, no cells | run 020, `make area-report` |
-| Static IR drop | 2% a rail, 1.6% top + 0.4% lane | lane 0.244% VDD, 0.233% VSS; top 1.040% VDD, 1.365% VSS; sums 1.28% and 1.60% | run 020, `make ir-sum` |
-| Routing layers | lane to M6, top to M7 | both pass | run 020 |
-| DRC, LVS | no error beyond a stock block's | both levels clean | run 020 |
-| Scan chains | at most 1,000 flops | lane 853 to 858, top 903 to 915 | run 020, `make scan-sim-lane scan-sim-top` |
-| Coverage | 90% of lines and branches | top bench 99.2% lines, 98.2% branches; lane 100% and 99.2% | run 020 |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; lane 26 of 30, 19 of 20 | run 020 |
+| Core clock, wide mode | 1.2 GHz at SS | lane setup +20.2 ps; top +33.7 ps; flat across the hierarchy +23.1 ps | run 021 |
+| Core clock, narrow mode | 960 MHz at SS | lane +139.3 ps; top +127.8 ps; flat +126.4 ps | run 021 |
+| Shift mode | 100 MHz at SS | lane +236.4 ps; top +301.2 ps; flat +229.6 ps | run 021 |
+| Hold at FF | 0 ps, 10 ps uncertainty | lane +11.2 ps; top +1.6 ps; flat +3.8 ps | run 021 |
+| Lane output samples per 1,000 lane clocks | at least 1,000 | 1,000 | bench `test=workload`, run 021 |
+| NLMS iteration at four taps | at most 20 core cycles | 16 | bench `test=workload`, run 021 |
+| Insertion, top pin to top flops and SRAMs | 350 ps (target 290 to 340) | 323.0 to 341.4 ps wide, 326.2 to 344.6 ps narrow | run 021, clock note |
+| Insertion, top pin to lane flops | 595 ps | 400.8 to 417.2 ps | run 021, clock note |
+| Lane `core_clk` pins | matched within 15 ps, slews within 10 ps | within 6.1 ps, slews within 15.9 ps (17.0 at FF) | run 021, clock note |
+| Core skew over top, SRAMs and lanes | 100 ps (target 90) | 94.1 ps at SS, 82.5 ps at FF; 163.2 ps with 5% derates | run 021, clock note |
+| Skew within a lane domain | 80 ps | 10.2 ps core, 13.0 ps output | run 021, clock note |
+| Mux output pulses in the mode-switching simulation | half the faster input's period (10% less with routed delays) | every mux passes without delays and with SS and FF delays; distortion at SS 0.7 ps at the core mux, at most 6.4 ps at the lane muxes; lane 6's shortest low phase 402.0 ps against 375.0 ps | run 021, `make switching-sim` |
+| SLVT share | at most 32% of cells | lane 11.2%, top 12.5% | run 021, `make area-report` |
+| Lane utilization | 62% | 62.4% of the core (62.0% by cell area alone) | run 021 |
+| Outline | lane at most 8,450 um2, top at most 104,000 um2 | 8,397.5 um2 and 103,264 um2 | run 021 |
+| Channels between lanes | at most 8 um, plain | 7.81 to 7.99 um, no cells | run 021, `make area-report` |
+| Static IR drop | 2% a rail, 1.6% top + 0.4% lane | lane 0.244% VDD, 0.233% VSS; top 1.040% VDD, 1.365% VSS; sums 1.28% and 1.60% | run 021, `make ir-sum` |
+| Routing layers | lane to M6, top to M7 | both pass | run 021 |
+| DRC, LVS | no error beyond a stock block's | both levels clean | run 021 |
+| Scan chains | at most 1,000 flops | lane 853 to 858, top 903 to 915 | run 021, `make scan-sim-lane scan-sim-top` |
+| Coverage | 90% of lines and branches | top bench 99.2% lines, 98.2% branches; lane 100% and 99.2% | run 021 |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; lane 26 of 30, 19 of 20 | run 021 |
 | Trim level | within 0.1 dB of the lane input | within 0.035 dB, every lane, workload seeds 1 to 12 | run 009 |
-| Power on the workload | | 268.6 mW for the block, 19.96 mW a lane (estimates, see below) | run 020 |
-| Cells | planned 27,000 a lane, 18,000 top | 28,167 a lane at `TAPS` = 5, 40,472 top; 265,395 placed over all levels | run 020 |
+| Power on the workload | | 268.6 mW for the block, 19.96 mW a lane (estimates, see below) | run 021 |
+| Cells | planned 27,000 a lane, 18,000 top | 28,167 a lane at `TAPS` = 5, 40,472 top; 265,395 placed over all levels | run 021 |
 
 SRAM timing and power rest on typical-only views and on 4 mW for each active SRAM, taken from an abstract
 model, so every SRAM path figure, the power and the IR figures are estimates.
@@ -70,23 +72,23 @@ steps that it needs as built, so that no two makes update the same stamp.
 
 | Step | What it checks | Threads | Starts after | Minutes |
 |---|---|---|---|---|
-| `function` | sign-off on the design, the testbench, coverage and mutants | 5 | | 13.1 |
-| `place-lane` | synthesis, floorplan and placement of the lane | 7 | | 2.6 |
-| `synth-top` | synthesis of the top | 3 | | 1.2 |
-| `equivalence-lane` | the placed lane's netlist against its RTL | 4 | `place-lane` | 0.6 |
-| `early-lane` | early sign-off of the placed lane | 3 | `place-lane` | 7.7 |
+| `function` | sign-off on the design, the testbench, coverage and mutants | 5 | | 12.2 |
+| `place-lane` | synthesis, floorplan and placement of the lane | 7 | | 1.7 |
+| `synth-top` | synthesis of the top | 3 | | 0.8 |
+| `equivalence-lane` | the placed lane's netlist against its RTL | 4 | `place-lane` | 0.5 |
+| `early-lane` | early sign-off of the placed lane | 3 | `place-lane` | 6.9 |
 | `check-floorplan-lane` | the placed lane against its floorplan and scan targets | 3 | `early-lane` | 0.0 |
-| `equivalence-top` | the top's synthesized netlist against its RTL, unit by unit | 3 | `synth-top` | 2.0 |
-| `early-top` | early sign-off of the top's synthesized netlist with the lane's placed views | 3 | `equivalence-top`, `place-lane` | 11.0 |
+| `equivalence-top` | the top's synthesized netlist against its RTL, unit by unit | 3 | `synth-top` | 1.6 |
+| `early-top` | early sign-off of the top's synthesized netlist with the lane's placed views | 3 | `equivalence-top`, `place-lane` | 10.5 |
 
 Each step writes its log to `build/test/STEP.log`. Make prints each step's verdict and minutes as it ends,
 and writes a table of all of them to `build/test/summary.txt`. The landing fails when any step fails. A step that needs
 a failed one is not run, and fails too. A step that passes with an item of `signoff/pending` is shown as
 open, which does not fail the landing.
 
-The minutes above come from `.ci/run` on a clean clone at commit fee17b9 with an empty HOME on an otherwise
-idle machine, which passed all eight steps in 14.2 minutes. At 6ca8010, beside a whole sign-off run of the
-top and two gate-level simulations, the same steps took 26.1 minutes.
+The minutes above come from `.ci/run` on a clean clone at commit 24a3332 with an empty HOME, beside one
+gate-level simulation on two threads, which passed all eight steps in 12.9 minutes (14.2 minutes at fee17b9
+on an idle machine; 26.1 minutes at 6ca8010 beside a whole sign-off run of the top and two simulations).
 
     make signoff
 
@@ -98,8 +100,8 @@ simulation and the gate-level mode-switching simulation, without delays and with
 and FF. Independent steps overlap in four phases (the lane's back end; the lane's sign-off beside the top's
 back end; the top's sign-off beside the gate-level checks; the checks that read both runs, then the
 switching simulation, whose SDF takes both runs' extraction), each step with its log and verdict in
-`build/signoff_steps`. Run 020 took 2 hours 8 minutes to the checks; the two runs with delays take about an
-hour each on two threads, one after the other. The DRC rules need a Python with the `klayout` module, named by `PYTHON_EXE`. The
+`build/signoff_steps`. Run 021 took 3 hours 44 minutes: 2 hours 2 minutes to the checks, then 1 hour 42 minutes for the
+switching runs, which go one after the other on two threads. The DRC rules need a Python with the `klayout` module, named by `PYTHON_EXE`. The
 release run pins its threads:
 
     make signoff THREADS=8 LANE_SIGNOFF_JOBS=6 TOP_SIGNOFF_JOBS=10 CHECK_THREADS=4
@@ -118,8 +120,8 @@ and the lane alone, netlists, SPEF by corner, the SDC of each level for wide, na
 lane's LEF and Liberty at each corner), reads every file back with the tool that an integrator would use,
 and writes a manifest with each file's size and SHA-256. It builds no stage of the flow, and stops when a
 sign-off run was made on another layout than the one it hands off. *Dronero-BSP integration notes*,
-section "Hand-off views", lists the views, their sources and the read-back. On the layouts of run 020 all
-25 views read back in 8.7 minutes (run record 020).
+section "Hand-off views", lists the views, their sources and the read-back. On the layouts of run 021 all
+25 views (804.0 MB) read back in 12.4 minutes, beside the switching simulations (run record 021).
 
 ## Repository
 
@@ -145,24 +147,27 @@ section "Hand-off views", lists the views, their sources and the read-back. On t
 - RTL of both levels at full size, with `TAPS` = 5 from the first cell count (run 000), frozen at fdecbed
   and changed since only by three fixes, each behind a failing test (see "RTL freeze").
 - The testbench: twelve runs, all passing on the RTL and on both levels' final netlists (sign-off `bench`
-  and `gatesim`, run 020). Every place where two requests meet on one address or resource that the ports
+  and `gatesim`, run 021). Every place where two requests meet on one address or resource that the ports
   can reach has a bench case, and the interface names it; `make bench-faults` plants seven faults in the
   checks of those cases and each is caught.
 - Constraints of both levels in the three modes, with `lane_clk` created in every mode and the reason
   written beside it.
-- Both levels built from a clean checkout by `make signoff` (run 020): the lane at 62% (8,397.5 um2) gives
+- Both levels built from a clean checkout by `make signoff` (run 021): the lane at 62% (8,397.5 um2) gives
   SIGNOFF PASS; the top (103,264 um2), with a lane clock trunk of matched wires built after the top's tree,
   passes setup and hold in every mode and corner, DRC, LVS, IR, crossings, equivalence, rtl, clocks,
   constraints and exceptions, the bench and gate-level runs, coverage, mutants, power, routing, the grid,
-  the lane's level and the outline goal. The rebuilt layouts repeat earlier runs bit for bit (run 019).
+  the lane's level and the outline goal. The rebuilt layouts repeat earlier runs bit for bit (runs 019 and
+  021). Once the top is routed, the core mux's OR3x4 is rebuilt as a NOR3 and an inverter whose rise and fall
+  match, by a hook of the route step, so that the core clock keeps its duty cycle (run 021).
 - Equivalence decides at both levels: the placed lane in 24 to 34 s (run 012), the top unit by unit with
   the lanes as black boxes in 67 to 81 s (run 011), and the landing steps fail on any answer but a proof.
-- Our own checks on the routed netlists of run 020: flat timing across the hierarchy in all three modes at
+- Our own checks on the routed netlists of run 021: flat timing across the hierarchy in all three modes at
   SS and FF, the IR sum, the scan shift through all 58 chains with every clock running, the four-state reset
-  in both modes, the switching simulation without delays and with FF delays, the buffers behind the 368
+  in both modes, the switching simulation without delays and with SS and FF delays, the buffers behind the 368
   ports that join a lane pin, four DRC rules on the uncut GDS of both levels, the floorplan and scan targets
   of both levels, SLVT share and channels. Each was seen to fail once on a bad input.
-- Hand-off views and their read-back (`make handoff`), and release 1.0 (*Dronero-BSP release 1.0*).
+- Hand-off views and their read-back (`make handoff`), and releases 1.0 (run 020) and 1.1 (run 021,
+  *Dronero-BSP release 1.1*).
 
 ## Open
 
@@ -170,22 +175,18 @@ The open items of the sign-off command stand in `signoff/pending`, and those of 
 without a colon. In short:
 
 - Sign-off `port_buffers` counts the 368 ports that join a lane pin as unbuffered, because it does not look
-  inside the lane's view. Each meets one buffer at the lane's own pin (`make port-buffers`, run 020). Listed
-  as a fault of the check, and tried again with the command's version 1.6d.
-- Clock targets (`make clocks-top`): the specification's limits hold, and so do the targets for the lane
-  pins' match and the top's flops, but the lane pins' slews spread over 15.9 ps at SS and 17.0 ps at FF
-  against 10 ps, and the core skew is 93.2 ps at SS against 90 ps (run 020). The lane path takes about
-  224 ps to the pins and 180 ps inside the lane, against the plan's 200 and 140 ps, and the router keeps the
-  trunk's wires at the default width (clock note).
+  inside the lane's view. Each meets one buffer at the lane's own pin (`make port-buffers`, run 021). Listed
+  as a fault of the check, and tried again with the command's version 1.6d on the layouts of runs 020 and
+  021.
+- Clock targets (`make clocks-top`): the specification's limits hold, and so does the target for the lane
+  pins' match, but the lane pins' slews spread over 15.9 ps at SS and 17.0 ps at FF against 10 ps, the core
+  skew is 94.1 ps at SS against 90 ps, and the top's flops and SRAMs reach 341.4 ps in wide and 344.6 ps in
+  narrow mode against 340 ps (run 021). The lane path takes about 228 ps to the pins and 180 ps inside the
+  lane, against the plan's 200 and 140 ps, and the router keeps the trunk's wires at the default width. The
+  core mux's NOR3 and inverter add 5.9 ps to every core sink; run 020 met the top's target at 339.3 ps with
+  the OR3x4, whose duty-cycle fault run 021 mends (clock note).
 - The lane's utilization is 62.4% of its core with taps, as sign-off also reports it, against 62%; its cells
   alone take 62.0%. An outline at 62.0% with taps counted would take the specification's whole 8,450 um2.
-- Switching with SS delays (`switching-sim-SS`, run 020): a lane reset in wide mode passes the 1.2 GHz core
-  clock through the lane mux, and at lane 6 its low phase is 359.5 ps, 57 ps short of half the period,
-  against the 41.7 ps (10%) that the check allows for duty-cycle distortion. 32.8 ps of it comes from the top
-  mux's OR3x4, which falls much slower than it rises at SS; static timing has no such check. A NOR3 and an
-  inverter in its place would leave about 27 ps (an estimate, not tried). Every lane matches the model after
-  each switch, and the FF run passes.
-
 ## RTL freeze
 
 The RTL was frozen at commit fdecbed. Three failing tests have since changed it, each named in its commit: the bench
