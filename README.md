@@ -156,8 +156,8 @@ section "Hand-off views", lists the views, their sources and the read-back. On t
   SIGNOFF PASS; the top (103,264 um2), with a lane clock trunk of matched wires built after the top's tree,
   passes setup and hold in every mode and corner, DRC, LVS, IR, crossings, equivalence, rtl, clocks,
   constraints and exceptions, the bench and gate-level runs, coverage, mutants, power, routing, the grid,
-  the lane's level and the outline goal. The rebuilt layouts repeat earlier runs bit for bit (runs 019 and
-  021). Once the top is routed, the core mux's OR3x4 is rebuilt as a NOR3 and an inverter whose rise and fall
+  the lane's level and the outline goal. The lane's rebuilt layout repeats earlier runs bit for bit (runs
+  019 and 021), and run 021's top repeats run 020's up to the hook after routing. Once the top is routed, the core mux's OR3x4 is rebuilt as a NOR3 and an inverter whose rise and fall
   match, by a hook of the route step, so that the core clock keeps its duty cycle (run 021).
 - Equivalence decides at both levels: the placed lane in 24 to 34 s (run 012), the top unit by unit with
   the lanes as black boxes in 67 to 81 s (run 011), and the landing steps fail on any answer but a proof.
@@ -187,9 +187,13 @@ without a colon. In short:
   the OR3x4, whose duty-cycle fault run 021 mends (clock note).
 - The lane's utilization is 62.4% of its core with taps, as sign-off also reports it, against 62%; its cells
   alone take 62.0%. An outline at 62.0% with taps counted would take the specification's whole 8,450 um2.
+
 ## RTL freeze
 
 The RTL was frozen at commit fdecbed. Three failing tests have since changed it, each named in its commit: the bench
 runs `test=workload,seed=4` (trim level, a0e9477, `rtl/lane/`), `test=lag_narrow` (lag search, eb811e0,
-`rtl/top/`) and `test=start_switch` (a START in the first cycle of a mode switch, `rtl/top/`). From here on, an RTL change needs a reason from a report, a review or a failing test, named
+`rtl/top/`) and `test=start_switch` (a START in the first cycle of a mode switch, `rtl/top/`). A fourth,
+for the switching simulation with SS delays (c07ca0e, the core mux's OR as a NOR3 and an inverter), was taken
+back (f161ccb) because the changed netlist gave the clock tree a worse draw; that fix is made in the layout
+instead (e39bdf5). From here on, an RTL change needs a reason from a report, a review or a failing test, named
 in its commit message, and coverage stays in the landing checks.
