@@ -16,7 +16,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # Floorplan
 include $(FLOW_DIR)outline.mk
 export DIE_AREA     = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
-export CORE_AREA    = 1.08 1.08 $(shell echo "$(LANE_WIDTH) - 1.08" | bc) $(shell echo "$(LANE_HEIGHT) - 1.08" | bc)
+export CORE_AREA    = $(LANE_MARGIN) $(LANE_MARGIN) $(shell echo "$(LANE_WIDTH) - $(LANE_MARGIN)" | bc) \
+                       $(shell echo "$(LANE_HEIGHT) - $(LANE_MARGIN)" | bc)
 export IO_CONSTRAINTS     = $(FLOW_DIR)pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)floorplan.tcl
 export SCAN_CHAINS        = 6
