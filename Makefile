@@ -379,7 +379,8 @@ include flow/handoff.mk
 #   C  the top's sign-off run (TOP_SIGNOFF_JOBS) beside the own checks on the routed layouts, one after another
 #      (CHECK_THREADS)
 #   D  the checks that read both sign-off runs: flat timing, IR sum, area, port buffers, uncut DRC, then the
-#      mode-switching simulation with the routed delays, whose SDF takes each level's sign-off extraction
+#      three mode-switching simulations side by side (without delays, with the routed delays at SS and at FF,
+#      whose SDF takes each level's sign-off extraction), on SWITCHING_THREADS threads each
 # Only one make runs at a time, so that no two update the same stamp; the sign-off runs read files and build
 # nothing. Every step runs even when an earlier one has failed, unless it needs what failed, and the target
 # fails if any step did. A sign-off run that ends in SIGNOFF OPEN counts as open, not passed. Each step has

@@ -204,11 +204,11 @@ define switching_delay_run
 endef
 
 .PHONY: switching-sim $(addprefix switching-sim-,SS FF none)
-# The runs go one after another, each a make of its own, so that a failed one does not stop the next.
+# The runs go side by side, each on SWITCHING_THREADS threads, and -k keeps a failed one from stopping the others;
+# each run's lines are printed together when it ends. One after another they took 1 hour 42 minutes (run 021).
 switching-sim:
-	@for run in $(SWITCHING_DELAYS); do \
-	  $(MAKE) --no-print-directory -j1 switching-sim-$$run || true; \
-	done
+	@$(MAKE) --no-print-directory -k -j$(words $(SWITCHING_DELAYS)) --output-sync=target \
+	  $(addprefix switching-sim-,$(SWITCHING_DELAYS)) || true
 	@failed=""; \
 	for run in $(SWITCHING_DELAYS); do \
 	  echo "switching $$run: $$(cat $(SWITCHING)/$$run/verdict.txt 2>/dev/null || echo 'did not run')"; \
