@@ -52,7 +52,8 @@ $(TOP_BACKEND_RESULTS)/5_1_grt.odb: $(TOP_BACKEND)/grt.stamp $(TOP_BACKEND_RESUL
 # Detailed route, the core mux ECO and fill, only behind a global route that nearly meets timing in the main
 # mode. Global routing itself stops on overflow.
 $(TOP_BACKEND)/route.stamp: $(TOP_BACKEND)/grt.stamp FORCE
-	$(call stamp,$@,$(TOP_BACKEND)/grt.stamp flow/bsp_top/mux_eco.tcl,)
+	$(call stamp,$@,$(TOP_BACKEND)/grt.stamp flow/bsp_top/route_eco.tcl flow/bsp_top/mux_eco.tcl \
+	  flow/bsp_top/root_delay_eco.tcl,)
 
 $(TOP_BACKEND_RESULTS)/5_route.odb: $(TOP_BACKEND)/route.stamp $(TOP_BACKEND_RESULTS)/5_1_grt.odb
 	@awk -v floor=$(TOP_ROUTE_WNS_FLOOR) '/^global route (slow|fast):/ { found = 1; if ($$5 + 0 < floor) bad = 1 } \
@@ -61,7 +62,7 @@ $(TOP_BACKEND_RESULTS)/5_route.odb: $(TOP_BACKEND)/route.stamp $(TOP_BACKEND_RES
 	@echo "detailed route of bsp_top"
 	@$(ORFS_TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BACKEND)/route.log 2>&1 \
 	  || { tail -30 $(TOP_BACKEND)/route.log; false; }
-	@grep '^mux ECO' $(TOP_BACKEND)/route.log
+	@grep -E '^(mux|root delay) ECO' $(TOP_BACKEND)/route.log
 
 # Final database, DEF, netlist, extraction and GDS with the lanes' layout merged in
 $(TOP_FINAL)/bsp_top.def: $(TOP_BACKEND_RESULTS)/5_route.odb $(LANE_GDS)

@@ -24,8 +24,9 @@ export HOLD_SLACK_MARGIN  = 15
 # Routing
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_BACKEND_DIR)route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_BACKEND_DIR)route_check.tcl
-# The core mux's OR becomes a NOR3 and an inverter once the routing stands (mux_eco.tcl).
-export POST_DETAIL_ROUTE_TCL = $(TOP_BACKEND_DIR)mux_eco.tcl
+# Once the routing stands, the core mux's OR becomes a NOR3 and an inverter (mux_eco.tcl), and the two
+# buffers that delay the top's tree get the sizes that suit this layout's arrivals (root_delay_eco.tcl).
+export POST_DETAIL_ROUTE_TCL = $(TOP_BACKEND_DIR)route_eco.tcl
 
 # Finishing
 # The lanes' own layout is merged into the top's GDS. The SRAMs have none.

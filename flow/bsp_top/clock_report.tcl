@@ -53,11 +53,14 @@ proc lane_insertion { mode corner } {
     [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles]]
 }
 
-proc report_core_clock { stage } {
+proc report_core_clock { stage {modes {wide narrow shift}} } {
   set ::clock_figures {}
   foreach {mode corner scene clock} {wide slow slow clk_a wide fast fast clk_a
                                      narrow slow narrow_slow clk_b narrow fast narrow_fast clk_b
                                      shift slow shift_slow scan_clk shift fast shift_fast scan_clk} {
+    if { $mode ni $modes } {
+      continue
+    }
     set_mode $mode
     set registers {}
     set srams {}
