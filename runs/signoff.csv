@@ -1,31 +1,31 @@
 name,figure,value
 bsp_lane,bench_lane_samples_per_kcycle,1000
 bsp_lane,bench_nlms_cycles,16
-bsp_lane,cell_area_um2,4951.47
-bsp_lane,core_area_um2,7983.42
+bsp_lane,cell_area_um2,4935.64
+bsp_lane,core_area_um2,8086.07
 bsp_lane,die_area_um2,8397.5
 bsp_lane,excepted_endpoints,160
 bsp_lane,exceptions,12
-bsp_lane,hold_slack_ns,0.011225
+bsp_lane,hold_slack_ns,0.011578
 bsp_lane,max_delays_ns,0.8333
 bsp_lane,period_ns,0.8333
-bsp_lane,power_mw,19.9527
-bsp_lane,setup_slack_ns,0.02022
+bsp_lane,power_mw,19.8937
+bsp_lane,setup_slack_ns,0.022785
 bsp_lane,synth_cells,28167
 bsp_lane,timed_endpoints,31041
-bsp_lane,wire_length_um,141662
+bsp_lane,wire_length_um,140961
 bsp_top,bench_lane_samples_per_kcycle,1000
 bsp_top,bench_nlms_cycles,16
-bsp_top,cell_area_um2,7695.37
+bsp_top,cell_area_um2,7737.11
 bsp_top,core_area_um2,20352.9
 bsp_top,die_area_um2,103264
 bsp_top,excepted_endpoints,3188
 bsp_top,exceptions,23
-bsp_top,hold_slack_ns,0.005896
+bsp_top,hold_slack_ns,0.003817
 bsp_top,max_delays_ns,5.5415
 bsp_top,period_ns,0.8333
-bsp_top,power_mw,268.061
-bsp_top,setup_slack_ns,0.037993
-bsp_top,synth_cells,40430
+bsp_top,power_mw,268.539
+bsp_top,setup_slack_ns,0.027491
+bsp_top,synth_cells,40472
 bsp_top,timed_endpoints,59020
-bsp_top,wire_length_um,411131
+bsp_top,wire_length_um,421347
