@@ -315,3 +315,47 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - 2 router markers (M6 spacing); deck clean
      - 40,472 synthesized
      - 
+   * - 022
+     - 5ba5d46, clean checkout
+     - bsp_lane
+     - GDS, whole sign-off: SIGNOFF PASS, 28 checks (core 0.81 um inside the same die)
+     - +22.8 / +141.8
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0 router; deck clean
+     - 28,167 synthesized
+     - 61.4%
+   * - 022
+     - 5ba5d46, clean checkout
+     - bsp_top
+     - GDS; sign-off stopped in drc: 24 passed, open: electrical (port_buffers), failed: slack (hold -2.5 ps at FF into lane pins); clocks-top: core skew 101.8 ps against the 100 ps limit
+     - 
+     - 
+     - -2.5 (FF)
+     - 0
+     - not reached
+     - 40,472 synthesized
+     - 
+   * - 023
+     - 65899b7, clean checkout (release 1.2)
+     - bsp_lane
+     - GDS, whole sign-off: SIGNOFF PASS, 28 checks (layout of run 022, bit for bit)
+     - +22.8 / +141.8
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0 router; deck clean
+     - 28,167 synthesized
+     - 61.4%
+   * - 023
+     - 65899b7, clean checkout (release 1.2)
+     - bsp_top
+     - GDS with the mux and root delay ECOs, whole sign-off: 28 passed, open: electrical (port_buffers), failed: record (wire length, recorded since; passes in a partial run on the same layout)
+     - +27.5 / +120.9
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 2 router markers (M6 spacing); deck clean
+     - 40,472 synthesized
+     - 
