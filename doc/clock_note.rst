@@ -16,8 +16,8 @@ clock takes three ways:
    * - Branch
      - Cells from the mux
    * - top flops
-     - two root delay buffers (BUFx5, BUFx6f), then the tree that the flow
-       builds over the strip
+     - two root delay buffers, whose sizes are chosen once the routing
+       stands, then the tree that the flow builds over the strip
    * - SRAM clock pins
      - the same tree, each pin behind a BUFx6f of its own, one level above
        its nearest register leaf
@@ -46,23 +46,26 @@ the observation domain, whose tree was not balanced against the core's.
 
 .. include:: clock_figures.rst
 
-The figures come from ``make clocks-lane clocks-top`` in run 021, the
-release run (``make signoff`` at e39bdf5), and ``make clock-note`` writes the
+The figures come from ``make clocks-lane clocks-top`` in run 023, the
+release run (``make signoff`` at 65899b7), and ``make clock-note`` writes the
 tables from those reports. Every limit holds in both functional modes at both
-corners, and so does the target for the lane pins' match (6.1 ps at SS, 6.4 ps
-at FF). Three targets are missed. The lane pins' slews spread over 15.9 ps at
-SS and 17.0 ps at FF against 10 ps, and the core skew is 94.1 ps at SS against
-90 ps (82.5 ps at FF). Both come from the lane path. The mux, two BUFx24 and
-about 280 um of wire bring the clock to the lane pins at about 228 ps at SS,
-and the lane's tree adds about 180 ps, against the plan's 200 and 140 ps, so
-the top's tree is delayed toward the lanes and the skew is what remains
-between its earliest flops and the latest lane flops. The router keeps the
-trunk's wires at the default width, so the slews at the lane pins follow each
-wire's turns and vias: the west lanes' wires, which take their extra length
-as turns, end at 103 to 109 ps, and the east lanes' at 94 to 101 ps (wide,
-SS). The top's flops and SRAM pins reach 341.4 ps in wide mode and 344.6 ps in
-narrow mode at SS, against a target of 340 ps and a limit of 350 ps: the
-mux's NOR3 and inverter, which replaced the OR3x4 in this run to mend the
-duty cycle, take 5.9 ps more than the OR on the rising edge, and 3.2 ps more
-again from ``clk_b``'s input of the NOR3. Run 020, with the OR3x4, reached
-339.3 ps with a core skew of 93.2 ps.
+corners, and so do the targets for the lane pins' match (3.6 ps at SS, 4.3 ps
+at FF) and the core skew (85.0 ps at SS, 78.3 ps at FF). Two targets are
+missed. The lane pins' slews spread over 11.8 ps at SS and 13.0 ps at FF
+against 10 ps: the router keeps the trunk's wires at the default width, and
+the west lanes' wires, which take their extra length as turns, end at 99.0 to
+102.0 ps against 90.1 to 95.6 ps for the east lanes' (wide, SS). The top's
+flops and SRAM pins reach 346.5 ps in wide mode and 349.7 ps in narrow mode
+at SS, against a target of 340 ps and a limit of 350 ps. The sizes of the two
+root delay buffers are chosen after routing, on the layout's own extraction
+(BUFx5 and BUFx4 in this run), and hold binds the choice: the top's port
+registers into the lanes' input pins launch on the top's clock against a lane
+that captures about 180 ps behind its pin, and they keep their hold at FF
+only with the top's earliest sinks at about 325 ps at SS. The top's tree
+spreads over 21 ps, so its latest sinks then pass 340 ps. The pair that
+best meets the targets (BUFx5 and BUFx5: skew 92.9 ps, top up to 341.1 ps)
+leaves those ports 2.4 ps short of hold, and the pair of runs 017 to 021
+(BUFx5 and BUFx6f) gave a skew of 101.8 ps on this placement (run 022). The
+mux, two BUFx24 and about 280 um of wire bring the clock to the lane pins at
+about 225 ps at SS, and the lane's tree adds about 178 ps, against the
+plan's 200 and 140 ps.

@@ -307,3 +307,18 @@ so.
      - Run 021: the switching simulation with SS and FF delays
        (lane 6's shortest low phase 402.0 ps at SS against 359.5 ps in run
        020; floor 375.0 ps).
+   * - D9
+     - The two buffers that delay the top's tree toward the lanes were
+       sized once, for the placement of runs 015 to 017, but the top's tree
+       lands up to 15 ps earlier or later from one placement to the next,
+       and the arrivals before routing are 5 to 20 ps off their final
+       values. In run 022 the top's sinks came 14.5 ps earlier than in run
+       021: the core skew reached 101.8 ps against the 100 ps limit, and
+       port registers of the top missed hold into the lanes' input pins by
+       2.5 ps at FF.
+     - serious
+     - After detailed routing the flow extracts the layout, tries 24 pairs
+       of sizes in place against the limits and then the targets, and
+       routes the two buffers' nets again
+       (``flow/bsp_top/root_delay_eco.tcl``, 65899b7).
+     - Run 023 (clock report and sign-off ``slack`` on the chosen sizes).

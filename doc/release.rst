@@ -1,6 +1,162 @@
 ==========================
-Dronero-BSP release 1.1
+Dronero-BSP release 1.2
 ==========================
+
+Release 1.2 is the design at commit 65899b7, built and signed off by run 023:
+``make signoff THREADS=8 LANE_SIGNOFF_JOBS=6 TOP_SIGNOFF_JOBS=10
+CHECK_THREADS=4`` in a fresh clone with an empty build folder, on a new
+machine of the same kind, which ran every step of the sign-off, our own
+checks and the switching simulation without delays and with SS and FF delays.
+The commits after it change no RTL, constraint or layout script, only
+documents, run records, the recorded sign-off figures (``runs/signoff.csv``)
+and ``signoff/pending``.
+
+Against release 1.1 it changes two things in the layout, and the RTL is that
+of release 1.0:
+
+* The lane's core sits 0.81 um inside the same 128.52 x 65.34 um die, in
+  place of 1.08 um, so that its cells and well taps take 61.4% of it (62.4% in
+  release 1.1, against the specification's 62%). The lane's pins and the top's
+  floorplan are unchanged.
+* The two buffers that delay the top's clock tree toward the lanes get their
+  sizes once the top is routed, on the layout's own extraction
+  (``flow/bsp_top/root_delay_eco.tcl``). With the lane's new views the top
+  was placed anew, and the sizes of release 1.1 put its sinks 14.5 ps
+  earlier: the core skew reached 101.8 ps against the 100 ps limit and ports
+  into the lanes missed hold by 2.5 ps at FF (run 022). The chosen pair
+  (BUFx5, BUFx4) gives 85.0 ps of skew and holds every port.
+
+The block is not signed off: the top's sign-off stays open on one item that
+is a fault of the check, and two targets of our own are missed, as listed
+below.
+
+Sign-off
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level
+     - Verdict
+     - Checks
+   * - ``bsp_lane``
+     - SIGNOFF PASS
+     - 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+       faults
+   * - ``bsp_top``
+     - SIGNOFF FAIL in run 023, on ``record`` alone
+     - 28 passed; open: ``electrical`` (``port_buffers``, a fault of the
+       check); failed: ``record``, on the wire length of the new placement
+       (421,347 um against run 020's 411,131 um, 2% allowed); not
+       applicable: frozen, antenna, rebuilt, faults. With run 023's figures
+       recorded, ``record`` passes, 16 of 16 items, in a partial run of the
+       checks that give those figures on the same layout
+
+.. list-table:: Timing at SS (setup) and FF (hold), ps
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Wide
+     - Narrow
+     - Shift
+   * - lane, setup
+     - +22.8
+     - +141.8
+     - +232.6
+   * - lane, hold
+     - +11.6
+     - +11.6
+     - +11.6
+   * - top, setup
+     - +27.5
+     - +120.9
+     - +300.8
+   * - top, hold
+     - +6.4
+     - +6.4
+     - +3.8
+   * - flat, setup
+     - +24.9
+     - +120.3
+     - +226.3
+   * - flat, hold
+     - +6.6
+     - +6.7
+     - +6.7
+
+Both levels pass DRC beyond the stock rules and LVS, crossings, equivalence
+with the RTL, the bench and the gate-level runs of the bench on the final
+netlists, coverage (top 99.2% of lines, 98.2% of branches), mutants (top 28 of
+30, lane 26 of 30), IR drop (1.27% VDD and 1.60% VSS over both levels against
+2%), routing layers and the outline goals (8,397.5 and 103,264 um2). Power on
+the workload is 268.5 mW, an estimate that counts 4 mW for each active SRAM.
+The top's worst setup in wide mode is the output budget of a lane's data
+through the top to its port (+27.5 ps, against +33.7 ps in release 1.1).
+
+Own checks
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result in run 023
+   * - flat timing, all modes at SS and FF
+     - pass
+   * - IR sum
+     - pass, 1.27% VDD and 1.60% VSS
+   * - clock insertion and skew (``clocks-top``)
+     - limits met, and the targets for the lane pins' match (3.6 ps) and the
+       core skew (85.0 ps at SS, 78.3 ps at FF); targets missed: lane pin
+       slews within 11.8 ps at SS and 13.0 ps at FF (10), top flops and
+       SRAMs up to 346.5 ps wide and 349.7 ps narrow (340)
+   * - area, channels, SLVT (``area-report``)
+     - pass: lane utilization 61.4%, channels 7.81 to 7.99 um, SLVT 10.8% and
+       15.3%
+   * - port buffers, uncut DRC
+     - pass
+   * - floorplan and scan targets, both levels
+     - pass
+   * - scan shift, both levels
+     - pass
+   * - four-state reset, wide and narrow
+     - pass
+   * - mode switching without delays
+     - pass
+   * - mode switching with SS delays
+     - pass: distortion 0.6 ps at the core mux and 1.9 to 6.4 ps at the
+       lane muxes; lane 6's shortest low phase 401.5 ps (floor 375.0 ps)
+   * - mode switching with FF delays
+     - pass: distortion 0.4 ps at the core mux and at most 1.5 ps at the
+       lane muxes; lane 6's shortest low phase 407.6 ps
+   * - hand-off views and their read-back
+     - pass, 25 views (804.9 MB) read back, 8.5 minutes
+
+Pending
+=======
+
+Every item of ``signoff/pending`` at release, with its figure:
+
+* ``bsp_top:electrical:port_buffers``, a fault of the check: it counts the
+  368 ports that join a lane pin as unbuffered, because it does not look
+  inside the lane's view. Each meets one buffer at the lane's pin
+  (``make port-buffers``). Still so with the command's version 1.6d, on the
+  layouts of runs 020 to 023.
+* ``clocks-top``: lane pin slews within 11.8 ps at SS and 13.0 ps at FF
+  against 10 ps, and the top's flops and SRAM pins up to 346.5 ps in wide and
+  349.7 ps in narrow mode at SS against 340 ps. The limits of 350 ps, 595 ps
+  and 100 ps hold. Hold at the top's ports into the lanes sets how late the
+  top's tree must be, and the tree spreads over 21 ps.
+
+The clock note gives insertion and skew for every mode and corner, and the
+integration notes what an integrator needs. No tag is made, since this
+repository has no remote to push it to; this note names the commit.
+
+Release 1.1
+===========
 
 Release 1.1 is the design at commit e39bdf5, built and signed off by run 021:
 ``make signoff THREADS=8 LANE_SIGNOFF_JOBS=6 TOP_SIGNOFF_JOBS=10
@@ -20,8 +176,8 @@ the tree and routing are those of run 020 up to the change. The block is not
 signed off: the top's sign-off stays open on one item that is a fault of the
 check, and targets of our own are missed, as listed below.
 
-Sign-off
-========
+Sign-off, release 1.1
+---------------------
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +237,8 @@ the workload is 268.6 mW, an estimate that counts 4 mW for each active SRAM.
 The top's hold at FF is 2.5 ps less than in release 1.0, on input data pins
 whose delay is referred to a flop's clock pin (run record 021).
 
-Own checks
-==========
+Own checks, release 1.1
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +275,8 @@ Own checks
    * - hand-off views and their read-back
      - pass, 25 views (804.0 MB) read back, 12.4 minutes
 
-Pending
-=======
+Pending at release 1.1
+----------------------
 
 Every item of ``signoff/pending`` at release, with its figure:
 

@@ -803,32 +803,41 @@ nets to the longest of them (about 118 um) and the eight lane nets to theirs
 the extra length as turns. Every lane pin thus sees the same two buffers and
 the same wire. Two buffers at the root of the top's tree delay it toward the
 lanes, since the lane path (mux, two buffers, 280 um of wire and about 180 ps
-inside the lane) is longer than the top's tree. SRAM clock pins are taken off
+inside the lane) is longer than the top's tree. Their sizes are chosen on the
+routed layout, because the top's tree lands up to 15 ps earlier or later from
+one placement to the next and the arrivals before routing are 5 to 20 ps off
+their final values (runs 021 and 022): after detailed routing the flow
+extracts the layout, tries 24 pairs of sizes in place, keeps the pair that
+best meets first the limits (core skew 100 ps, insertion 350 ps, setup and
+hold at 0, each with 1 ps to spare) and then the targets (90 ps and 340 ps),
+and routes the two buffers' nets again. SRAM clock pins are taken off
 the tree and hung, each with a buffer of its own, one level above their
 nearest register leaf. The lane's LEF and timing views carry its clock
 insertion.
 
-Measured on the routed layout of run 021 (wide mode, nominal), the lane pins
-arrive at SS within 6.1 ps of each other, with slews within 15.9 ps. The
-lane's tree takes 182 ps on average with 10 ps of spread, so the lane flops
-follow at 400.8 to 417.2 ps. The top's flops and SRAM pins take 323.0 to
-341.4 ps (326.2 to 344.6 ps in narrow mode), and the core skew is 94.1 ps at
-SS and 82.5 ps at FF (163.2 and 121.1 ps with the derates). Every limit holds,
-and so does the target for the pins' match, but the slews and the skew at SS
-miss theirs, and the top's flops miss theirs by 1.4 ps in wide and 4.6 ps in
-narrow mode. The lane side sets the skew: its mux, two buffers and 280 um of
-default-width wire bring the clock to the pins at about 228 ps, against the
-plan's 200 ps, and the lane's own tree takes about 40 ps more than the plan's
-140 ps. The two buffers at the root of the top's tree place the top between
-the lanes and 350 ps: with a BUFx6f first the top ended at 340.3 ps and the
-skew at 100.8 ps (run 015), with a BUFx4 first at 351.4 ps and 89.0 ps (run
-016), and with the BUFx5 of runs 017 to 021 between them. Run 020 met the top's
-target at 339.3 ps; the mux's NOR3 and inverter of run 021 add 5.9 ps to every
-core clock sink, and 3.2 ps more from ``clk_b``, for the duty cycle (see
-"Switching at SS"). Faster root buffers would win that back only by raising
-the skew toward its 100 ps limit. The west lanes' matched wires take their
-extra length as turns and end with slews of 103 to 109 ps, against 94 to
-101 ps for the east lanes. The clock note gives every mode and corner.
+Measured on the routed layout of run 023 (wide mode, nominal), the lane pins
+arrive at SS within 3.6 ps of each other, with slews within 11.8 ps. The
+lane's tree takes 177.8 ps on average with 11.3 ps of spread, so the lane
+flops follow at 395.4 to 410.2 ps. With the root delay pair chosen after
+routing (BUFx5 and BUFx4), the top's flops and SRAM pins take 325.2 to 346.5 ps (328.3 to
+349.7 ps in narrow mode), and the core skew is 85.0 ps at SS and 78.3 ps at
+FF (153.5 and 116.1 ps with the derates). Every limit holds, and so do the
+targets for the pins' match and the skew, but the slews miss theirs, and the
+top's flops miss theirs by 6.5 ps in wide and 9.7 ps in narrow mode. Hold at
+the top's port registers into the lanes' input pins binds the choice: those
+paths launch on the top's clock and end at a lane pin whose view holds the
+lane's insertion, and on this layout they keep 0 ps at FF only with the top's
+earliest sinks at about 325 ps at SS. The top's tree spreads over 21 ps, so
+its latest sinks then pass 340 ps; the pair that best meets the targets
+(BUFx5 and BUFx5: skew 92.9 ps, top up to 341.1 ps) leaves those ports
+2.4 ps short of hold. Run 022, with the pair of runs 017 to 021 (BUFx5 and
+BUFx6f) on the same placement, had the top at 308.5 to 328.7 ps and a core
+skew of 101.8 ps. The lane side sets the skew: its mux, two buffers and
+280 um of default-width wire bring the clock to the pins at about 225 ps,
+against the plan's 200 ps, and the lane's own tree takes about 40 ps more than
+the plan's 140 ps. The west lanes' matched wires take their extra length as
+turns and end with slews of 99.0 to 102.0 ps, against 90.1 to 95.6 ps for the
+east lanes. The clock note gives every mode and corner.
 
 In the switching simulation no pulse at a mux output may be shorter than half
 the faster input's period (416.7 ps at the core and lane muxes, 833.3 ps at
@@ -1055,6 +1064,23 @@ tree and repair included) take 4,948.6 um2, and the numbers live in
 * on the placement grid: 234 rows of 0.27 um and 2,340 sites of 0.054 um
   give a core of 126.36 x 63.18 um (7,983 um2)
 * die: 1.08 um on each side, so 128.52 x 65.34 um (8,397.5 um2)
+
+That sum left out the well taps, about 32 um2, and the routed lanes of runs
+020 and 021 filled 62.4% of that core with cells and taps. A core sized for
+both at 62% with the same 1.08 um ring would need about 8,450 um2 of die, the
+specification's whole limit, whose derivation assumed that ring. The ring
+holds no cells and no straps but the ends of M6, so since run 022 the core
+sits 0.81 um (three rows, fifteen sites) inside the same die:
+
+* core: 236 rows and 2,350 sites, 126.90 x 63.72 um (8,086 um2)
+* die: 128.52 x 65.34 um (8,397.5 um2), unchanged, so the top's floorplan
+  and the lane's pins stay as they were
+* the M5 pairs and M6 straps stand where they stood over the earlier core
+
+Cells and taps take 61.4% of the core (run 022) and 59.1% of the die
+(59.3% in run 021). A die sized for them at 62% inside the narrower ring
+would be about 8,320 um2; it was not drawn, since the top's floorplan, its
+lane clock wires and its bump points would follow.
 
 The first outline (runs 002 to 008) was sized before layout, from 4,220 um2
 of synthesized cells plus the scan flops and 12% for tree and repair, and
@@ -1508,13 +1534,16 @@ model after each switch, and no timing check fails away from the
 synchronizers' first stages and the input data register's switch windows
 (522 and 661 violations there, 3,255 s). The FF run passes too, with 0.5 ps
 at the core mux, at most 1.5 ps at the lane muxes and lane 6's shortest low
-phase at 407.8 ps (390.1 ps in run 020). Left open: the fault run
-with delays, and shift mode with delays, where SE moves.
+phase at 407.8 ps (390.1 ps in run 020). On the layouts of run 023 both
+pass again: at SS 0.6 ps at the core mux, 1.9 to 6.4 ps at the lane muxes
+and lane 6's shortest low phase at 401.5 ps; at FF 0.4 ps, at most 1.5 ps and
+407.6 ps. Left open: the fault run with delays, and shift mode with delays,
+where SE moves.
 
 Results
 -------
 
-Release 1.1 is run 021, ``make signoff`` from a clean checkout of e39bdf5.
+Release 1.2 is run 023, ``make signoff`` from a clean checkout of 65899b7.
 *Runs* gives every earlier run, and the README the
 targets against these figures.
 
@@ -1527,20 +1556,22 @@ targets against these figures.
      - Run
    * - sign-off, lane
      - SIGNOFF PASS, 28 checks, all three modes at SS, TT and FF
-     - 021
+     - 023
    * - sign-off, top
-     - SIGNOFF OPEN, 29 checks pass; ``electrical`` open on
-       ``port_buffers`` (a fault of the check)
-     - 021
+     - 28 checks pass; ``electrical`` open on ``port_buffers`` (a fault of
+       the check); ``record`` failed on the new placement's wire length
+       until run 023's figures were recorded; ``record`` then passes, 16 of
+       16 items, in a partial run of the checks that give those figures
+     - 023
    * - testbench, twelve runs, RTL and both final netlists
      - pass
-     - 021
+     - 023
    * - coverage, top bench
      - 99.2% of lines, 98.2% of branches
-     - 021
+     - 023
    * - mutants, top
      - 28 of 30, 17 of 20 in control logic
-     - 021
+     - 023
    * - planted faults of the bench's checks where requests meet
      - 7 of 7 caught
      - ``make bench-faults``, ab43481
@@ -1548,38 +1579,39 @@ targets against these figures.
      - within 0.035 dB on every lane
      - 009
    * - flat timing across the hierarchy
-     - setup +23.1 ps wide, +126.4 ps narrow, +229.6 ps shift at SS; hold
-       +3.8 ps at FF
-     - 021
+     - setup +24.9 ps wide, +120.3 ps narrow, +226.3 ps shift at SS; hold
+       +6.6 ps at FF
+     - 023
    * - clock insertion and skew
-     - limits met in both functional modes; lane pin slews (15.9 ps), core
-       skew at SS (94.1 ps) and the top's latest flops (341.4 ps wide,
-       344.6 ps narrow) over their targets
-     - 021, clock note
+     - limits met in both functional modes, and the targets for the pins'
+       match and the core skew (85.0 ps at SS); lane pin slews (11.8 ps) and
+       the top's latest flops (346.5 ps wide, 349.7 ps narrow) over their
+       targets
+     - 023, clock note
    * - IR drop, lane plus top
-     - 1.28% VDD, 1.60% VSS, against 2%
-     - 021
+     - 1.27% VDD, 1.60% VSS, against 2%
+     - 023
    * - scan shift, lane and top
      - pass, 6 chains of 853 to 858 flops and 58 of 853 to 915, every clock
        mux output equal to ``scan_clk``
-     - 021
+     - 023
    * - four-state reset, both modes
      - pass
-     - 021
+     - 023
    * - mode switching without delays
      - pass, 4 switches and 1,100 frames, every lane as the model gives, no
        pulse under 416.7 ps (833.3 ps at the observation mux)
-     - 021
+     - 023
    * - mode switching with SS and FF delays
-     - pass; lane 6's shortest low phase 402.0 ps at SS and 407.8 ps at FF
+     - pass; lane 6's shortest low phase 401.5 ps at SS and 407.6 ps at FF
        against 375.0 ps (see "Switching at SS")
-     - 021
+     - 023
    * - port buffers, uncut DRC, floorplan and scan targets, channels, SLVT
      - pass
-     - 021
+     - 023
    * - lane utilization
-     - 62.4% with taps, against 62%
-     - 021
+     - 61.4% with taps, against 62%
+     - 023
 
 Every SRAM path figure, the power and every IR figure rest on the SRAMs'
 typical-only views and on 4 mW for each active SRAM from an abstract model,
