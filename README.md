@@ -9,52 +9,53 @@ captures. The block is built in ASAP7 at SS, 0.63 V, 100 C, as a top level (`bsp
 bank, the DFT, the engine, the register port and nine SRAMs, and a lane partition (`bsp_lane`) that is
 hardened once and placed eight times.
 
-![Routed top of run 021, eight lanes east of the strip with the top's logic and memories](runs/021-top-route.png)
+![Routed top of run 023, eight lanes east of the strip with the top's logic and memories](runs/023-top-route.png)
 
-**The block is not signed off.** Release 1.1 is run 021, `make signoff` from a clean checkout of
-e39bdf5. The lane gives SIGNOFF PASS in all three modes at every corner. The top's whole run gives SIGNOFF
-OPEN with 29 checks passed: `electrical` is open only on its `port_buffers` item, which counts the 368
-ports that join a lane pin as unbuffered because the check does not look inside the lane's view (a fault of
-the check, listed in `signoff/pending`, and still so with the command's version 1.6d; `make port-buffers`
-finds a buffer behind every one). Run 021 mends the fault that release 1.0 (run 020) carried: the top mux's
-OR3x4 fell much slower than it rose at SS, so a lane reset passed the core clock to lane 6 with low phases
-of 359.5 ps against a floor of 375.0 ps. The flow now rebuilds that OR as a NOR3 and an inverter once the
-routing stands, and the mode-switching simulation now passes with SS delays (lane 6's shortest low phase
-402.0 ps), as it does with FF delays and without delays. Our own checks pass but for targets of the specification that are
-not its limits: the lane clock pins' slews, the core skew at SS and, by 1.4 to 4.6 ps, the top's latest
-flops (clock note), and the lane's utilization at 62.4% against 62%. The release note (*Dronero-BSP
-release 1.1*) lists every figure and open item, each figure here names its run, and the runs table in
-`runs/` gives the commit of each run.
+**The block is not signed off.** Release 1.2 is run 023, `make signoff` from a clean checkout of
+65899b7 on a new machine of the same kind. The lane gives SIGNOFF PASS in all three modes at every corner.
+The top's whole run passes 28 checks; `electrical` is open only on its `port_buffers` item, which counts the
+368 ports that join a lane pin as unbuffered because the check does not look inside the lane's view (a fault
+of the check, listed in `signoff/pending`, and still so with the command's version 1.6d; `make port-buffers`
+finds a buffer behind every one). Its `record` failed because the new placement routes 2.5% more wire than
+the figure recorded from run 020; the figures of run 023 are now recorded, and `record` passes on the same
+layout (run record 023). Against release 1.1 (run 021), the lane's core sits 0.81 um inside the same die,
+so that cells and taps take 61.4% of it where they took 62.4%, and the sizes of the two buffers that delay
+the top's clock tree are chosen once the routing stands, which keeps the core skew at 85.0 ps and hold
+at every port into the lanes on a placement where the old sizes gave 101.8 ps against the 100 ps limit
+(run 022). Our own checks pass but for two targets of the specification that are not its limits: the lane
+clock pins' slews and the top's latest flops at 346.5 ps (wide) and 349.7 ps (narrow) against 340 ps
+(clock note). The release note (*Dronero-BSP release 1.2*) lists every figure and open item, each figure
+here names its run, and the runs table in `runs/` gives the commit of each run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, wide mode | 1.2 GHz at SS | lane setup +20.2 ps; top +33.7 ps; flat across the hierarchy +23.1 ps | run 021 |
-| Core clock, narrow mode | 960 MHz at SS | lane +139.3 ps; top +127.8 ps; flat +126.4 ps | run 021 |
-| Shift mode | 100 MHz at SS | lane +236.4 ps; top +301.2 ps; flat +229.6 ps | run 021 |
-| Hold at FF | 0 ps, 10 ps uncertainty | lane +11.2 ps; top +1.6 ps; flat +3.8 ps | run 021 |
-| Lane output samples per 1,000 lane clocks | at least 1,000 | 1,000 | bench `test=workload`, run 021 |
-| NLMS iteration at four taps | at most 20 core cycles | 16 | bench `test=workload`, run 021 |
-| Insertion, top pin to top flops and SRAMs | 350 ps (target 290 to 340) | 323.0 to 341.4 ps wide, 326.2 to 344.6 ps narrow | run 021, clock note |
-| Insertion, top pin to lane flops | 595 ps | 400.8 to 417.2 ps | run 021, clock note |
-| Lane `core_clk` pins | matched within 15 ps, slews within 10 ps | within 6.1 ps, slews within 15.9 ps (17.0 at FF) | run 021, clock note |
-| Core skew over top, SRAMs and lanes | 100 ps (target 90) | 94.1 ps at SS, 82.5 ps at FF; 163.2 ps with 5% derates | run 021, clock note |
-| Skew within a lane domain | 80 ps | 10.2 ps core, 13.0 ps output | run 021, clock note |
-| Mux output pulses in the mode-switching simulation | half the faster input's period (10% less with routed delays) | every mux passes without delays and with SS and FF delays; distortion at SS 0.7 ps at the core mux, at most 6.4 ps at the lane muxes; lane 6's shortest low phase 402.0 ps against 375.0 ps | run 021, `make switching-sim` |
-| SLVT share | at most 32% of cells | lane 11.2%, top 12.5% | run 021, `make area-report` |
-| Lane utilization | 62% | 62.4% of the core (62.0% by cell area alone) | run 021 |
-| Outline | lane at most 8,450 um2, top at most 104,000 um2 | 8,397.5 um2 and 103,264 um2 | run 021 |
-| Channels between lanes | at most 8 um, plain | 7.81 to 7.99 um, no cells | run 021, `make area-report` |
-| Static IR drop | 2% a rail, 1.6% top + 0.4% lane | lane 0.244% VDD, 0.233% VSS; top 1.040% VDD, 1.365% VSS; sums 1.28% and 1.60% | run 021, `make ir-sum` |
-| Routing layers | lane to M6, top to M7 | both pass | run 021 |
-| DRC, LVS | no error beyond a stock block's | both levels clean | run 021 |
-| Scan chains | at most 1,000 flops | lane 853 to 858, top 903 to 915 | run 021, `make scan-sim-lane scan-sim-top` |
-| Coverage | 90% of lines and branches | top bench 99.2% lines, 98.2% branches; lane 100% and 99.2% | run 021 |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; lane 26 of 30, 19 of 20 | run 021 |
+| Core clock, wide mode | 1.2 GHz at SS | lane setup +22.8 ps; top +27.5 ps; flat across the hierarchy +24.9 ps | run 023 |
+| Core clock, narrow mode | 960 MHz at SS | lane +141.8 ps; top +120.9 ps; flat +120.3 ps | run 023 |
+| Shift mode | 100 MHz at SS | lane +232.6 ps; top +300.8 ps; flat +226.3 ps | run 023 |
+| Hold at FF | 0 ps, 10 ps uncertainty | lane +11.6 ps; top +3.8 ps; flat +6.6 ps | run 023 |
+| Lane output samples per 1,000 lane clocks | at least 1,000 | 1,000 | bench `test=workload`, run 023 |
+| NLMS iteration at four taps | at most 20 core cycles | 16 | bench `test=workload`, run 023 |
+| Insertion, top pin to top flops and SRAMs | 350 ps (target 290 to 340) | 325.2 to 346.5 ps wide, 328.3 to 349.7 ps narrow | run 023, clock note |
+| Insertion, top pin to lane flops | 595 ps | 395.4 to 410.2 ps | run 023, clock note |
+| Lane `core_clk` pins | matched within 15 ps, slews within 10 ps | within 3.6 ps, slews within 11.8 ps (13.0 at FF) | run 023, clock note |
+| Core skew over top, SRAMs and lanes | 100 ps (target 90) | 85.0 ps at SS, 78.3 ps at FF; 153.5 ps with 5% derates | run 023, clock note |
+| Skew within a lane domain | 80 ps | 12.3 ps core, 13.3 ps output | run 023, clock note |
+| Mux output pulses in the mode-switching simulation | half the faster input's period (10% less with routed delays) | every mux passes without delays and with SS and FF delays; distortion at SS 0.6 ps at the core mux, 1.9 to 6.4 ps at the lane muxes; lane 6's shortest low phase 401.5 ps against 375.0 ps | run 023, `make switching-sim` |
+| SLVT share | at most 32% of cells | lane 10.8%, top 15.3% | run 023, `make area-report` |
+| Lane utilization | 62% | 61.4% of the core with taps (run 021: 62.4%) | run 023, `make area-report` |
+| Outline | lane at most 8,450 um2, top at most 104,000 um2 | 8,397.5 um2 and 103,264 um2 | run 023 |
+| Channels between lanes | at most 8 um, plain | 7.81 to 7.99 um, no cells | run 023, `make area-report` |
+| Static IR drop | 2% a rail, 1.6% top + 0.4% lane | lane 0.233% VDD, 0.247% VSS; top 1.036% VDD, 1.357% VSS; sums 1.27% and 1.60% | run 023, `make ir-sum` |
+| Routing layers | lane to M6, top to M7 | both pass | run 023 |
+| DRC, LVS | no error beyond a stock block's | both levels clean | run 023 |
+| Scan chains | at most 1,000 flops | lane 853 to 858, top 903 to 915 | run 023, `make scan-sim-lane scan-sim-top` |
+| Coverage | 90% of lines and branches | top bench 99.2% lines, 98.2% branches; lane 100% and 99.2% | run 023 |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; lane 26 of 30, 19 of 20 | run 023 |
 | Trim level | within 0.1 dB of the lane input | within 0.035 dB, every lane, workload seeds 1 to 12 | run 009 |
-| Power on the workload | | 268.6 mW for the block, 19.96 mW a lane (estimates, see below) | run 021 |
-| Cells | planned 27,000 a lane, 18,000 top | 28,167 a lane at `TAPS` = 5, 40,472 top; 265,395 placed over all levels | run 021 |
+| Power on the workload | | 268.5 mW for the block, 19.89 mW a lane (estimates, see below) | run 023 |
+| Cells | planned 27,000 a lane, 18,000 top | 28,167 a lane at `TAPS` = 5, 40,472 top; 265,395 placed over all levels | run 023 |
 
 SRAM timing and power rest on typical-only views and on 4 mW for each active SRAM, taken from an abstract
 model, so every SRAM path figure, the power and the IR figures are estimates.
@@ -99,9 +100,9 @@ lane pin, four DRC rules on the uncut GDS, the scan shift through every chain, t
 simulation and the gate-level mode-switching simulation, without delays and with the routed delays at SS
 and FF. Independent steps overlap in four phases (the lane's back end; the lane's sign-off beside the top's
 back end; the top's sign-off beside the gate-level checks; the checks that read both runs, then the
-switching simulation, whose SDF takes both runs' extraction), each step with its log and verdict in
-`build/signoff_steps`. Run 021 took 3 hours 44 minutes: 2 hours 2 minutes to the checks, then 1 hour 42 minutes for the
-switching runs, which go one after the other on two threads. The DRC rules need a Python with the `klayout` module, named by `PYTHON_EXE`. The
+switching simulations side by side, whose SDF takes both runs' extraction), each step with its log and verdict in
+`build/signoff_steps`. Run 023 took 2 hours 17 minutes: 1 hour 33 minutes to the checks, then 43 minutes for the
+three switching runs, which go side by side on two threads each (1 hour 42 minutes one after the other in run 021). The DRC rules need a Python with the `klayout` module, named by `PYTHON_EXE`. The
 release run pins its threads:
 
     make signoff THREADS=8 LANE_SIGNOFF_JOBS=6 TOP_SIGNOFF_JOBS=10 CHECK_THREADS=4
@@ -120,8 +121,9 @@ and the lane alone, netlists, SPEF by corner, the SDC of each level for wide, na
 lane's LEF and Liberty at each corner), reads every file back with the tool that an integrator would use,
 and writes a manifest with each file's size and SHA-256. It builds no stage of the flow, and stops when a
 sign-off run was made on another layout than the one it hands off. *Dronero-BSP integration notes*,
-section "Hand-off views", lists the views, their sources and the read-back. On the layouts of run 021 all
-25 views (804.0 MB) read back in 12.4 minutes, beside the switching simulations (run record 021).
+section "Hand-off views", lists the views, their sources and the read-back. On the layouts of run 023 all
+25 views (804.9 MB) read back in 8.5 minutes (run record 023). Where the newest sign-off run of a level is
+not its whole run, `HANDOFF_TOP_RUN` (or `HANDOFF_LANE_RUN`) names the run to cite.
 
 ## Repository
 
@@ -147,27 +149,30 @@ section "Hand-off views", lists the views, their sources and the read-back. On t
 - RTL of both levels at full size, with `TAPS` = 5 from the first cell count (run 000), frozen at fdecbed
   and changed since only by three fixes, each behind a failing test (see "RTL freeze").
 - The testbench: twelve runs, all passing on the RTL and on both levels' final netlists (sign-off `bench`
-  and `gatesim`, run 021). Every place where two requests meet on one address or resource that the ports
+  and `gatesim`, run 023). Every place where two requests meet on one address or resource that the ports
   can reach has a bench case, and the interface names it; `make bench-faults` plants seven faults in the
   checks of those cases and each is caught.
 - Constraints of both levels in the three modes, with `lane_clk` created in every mode and the reason
   written beside it.
-- Both levels built from a clean checkout by `make signoff` (run 021): the lane at 62% (8,397.5 um2) gives
-  SIGNOFF PASS; the top (103,264 um2), with a lane clock trunk of matched wires built after the top's tree,
-  passes setup and hold in every mode and corner, DRC, LVS, IR, crossings, equivalence, rtl, clocks,
-  constraints and exceptions, the bench and gate-level runs, coverage, mutants, power, routing, the grid,
-  the lane's level and the outline goal. The lane's rebuilt layout repeats earlier runs bit for bit (runs
-  019 and 021), and run 021's top repeats run 020's up to the hook after routing. Once the top is routed, the core mux's OR3x4 is rebuilt as a NOR3 and an inverter whose rise and fall
-  match, by a hook of the route step, so that the core clock keeps its duty cycle (run 021).
+- Both levels built from a clean checkout by `make signoff` (run 023): the lane (8,397.5 um2, its core
+  61.4% full with taps) gives SIGNOFF PASS; the top (103,264 um2), with a lane clock trunk of matched wires
+  built after the top's tree, passes setup and hold in every mode and corner, DRC, LVS, IR, crossings,
+  equivalence, rtl, clocks, constraints and exceptions, the bench and gate-level runs, coverage, mutants,
+  power, routing, the grid, the lane's level and the outline goal, and `record` on the figures of run 023.
+  Once the top is routed, a hook of the route step rebuilds the core mux's OR3x4 as a NOR3 and an inverter
+  whose rise and fall match, so that the core clock keeps its duty cycle (run 021), and then chooses the
+  sizes of the two buffers that delay the top's tree on the layout's own extraction (run 023). The lane's
+  rebuilt layout repeats bit for bit (runs 019 to 021, and runs 022 and 023 with its new core), and run
+  023's top repeats run 022's up to that hook.
 - Equivalence decides at both levels: the placed lane in 24 to 34 s (run 012), the top unit by unit with
   the lanes as black boxes in 67 to 81 s (run 011), and the landing steps fail on any answer but a proof.
-- Our own checks on the routed netlists of run 021: flat timing across the hierarchy in all three modes at
+- Our own checks on the routed netlists of run 023: flat timing across the hierarchy in all three modes at
   SS and FF, the IR sum, the scan shift through all 58 chains with every clock running, the four-state reset
   in both modes, the switching simulation without delays and with SS and FF delays, the buffers behind the 368
   ports that join a lane pin, four DRC rules on the uncut GDS of both levels, the floorplan and scan targets
   of both levels, SLVT share and channels. Each was seen to fail once on a bad input.
-- Hand-off views and their read-back (`make handoff`), and releases 1.0 (run 020) and 1.1 (run 021,
-  *Dronero-BSP release 1.1*).
+- Hand-off views and their read-back (`make handoff`), and releases 1.0 (run 020), 1.1 (run 021) and 1.2
+  (run 023, *Dronero-BSP release 1.2*).
 
 ## Open
 
@@ -175,18 +180,17 @@ The open items of the sign-off command stand in `signoff/pending`, and those of 
 without a colon. In short:
 
 - Sign-off `port_buffers` counts the 368 ports that join a lane pin as unbuffered, because it does not look
-  inside the lane's view. Each meets one buffer at the lane's own pin (`make port-buffers`, run 021). Listed
-  as a fault of the check, and tried again with the command's version 1.6d on the layouts of runs 020 and
-  021.
-- Clock targets (`make clocks-top`): the specification's limits hold, and so does the target for the lane
-  pins' match, but the lane pins' slews spread over 15.9 ps at SS and 17.0 ps at FF against 10 ps, the core
-  skew is 94.1 ps at SS against 90 ps, and the top's flops and SRAMs reach 341.4 ps in wide and 344.6 ps in
-  narrow mode against 340 ps (run 021). The lane path takes about 228 ps to the pins and 180 ps inside the
-  lane, against the plan's 200 and 140 ps, and the router keeps the trunk's wires at the default width. The
-  core mux's NOR3 and inverter add 5.9 ps to every core sink; run 020 met the top's target at 339.3 ps with
-  the OR3x4, whose duty-cycle fault run 021 mends (clock note).
-- The lane's utilization is 62.4% of its core with taps, as sign-off also reports it, against 62%; its cells
-  alone take 62.0%. An outline at 62.0% with taps counted would take the specification's whole 8,450 um2.
+  inside the lane's view. Each meets one buffer at the lane's own pin (`make port-buffers`, run 023). Listed
+  as a fault of the check, and tried again with the command's version 1.6d on the layouts of runs 020 to
+  023.
+- Clock targets (`make clocks-top`): the specification's limits hold, and so do the targets for the lane
+  pins' match (3.6 ps) and the core skew (85.0 ps at SS), but the lane pins' slews spread over 11.8 ps at SS
+  and 13.0 ps at FF against 10 ps, and the top's flops and SRAMs reach 346.5 ps in wide and 349.7 ps in
+  narrow mode against 340 ps (run 023). The router keeps the trunk's wires at the default width, and the
+  west lanes' matched wires take their extra length as turns. Hold at the top's port registers into the
+  lanes' input pins sets how late the top's tree must be, and the tree spreads over 21 ps, so its latest
+  sinks pass 340 ps; the pair of root buffers that best meets both targets leaves those ports 2.4 ps short
+  of hold (clock note). Attempts: runs 013 to 018, 021 and 023.
 
 ## RTL freeze
 
