@@ -18,7 +18,7 @@ The top's whole run passes 28 checks; `electrical` is open only on its `port_buf
 of the check, listed in `signoff/pending`, and still so with the command's version 1.6d; `make port-buffers`
 finds a buffer behind every one). Its `record` failed because the new placement routes 2.5% more wire than
 the figure recorded from run 020; the figures of run 023 are now recorded, and `record` passes on the same
-layout (run record 023). Against release 1.1 (run 021), the lane's core sits 0.81 um inside the same die,
+layout in a partial run of the checks that give them (run record 023). Against release 1.1 (run 021), the lane's core sits 0.81 um inside the same die,
 so that cells and taps take 61.4% of it where they took 62.4%, and the sizes of the two buffers that delay
 the top's clock tree are chosen once the routing stands, which keeps the core skew at 85.0 ps and hold
 at every port into the lanes on a placement where the old sizes gave 101.8 ps against the 100 ps limit
@@ -73,23 +73,23 @@ steps that it needs as built, so that no two makes update the same stamp.
 
 | Step | What it checks | Threads | Starts after | Minutes |
 |---|---|---|---|---|
-| `function` | sign-off on the design, the testbench, coverage and mutants | 5 | | 12.2 |
-| `place-lane` | synthesis, floorplan and placement of the lane | 7 | | 1.7 |
+| `function` | sign-off on the design, the testbench, coverage and mutants | 5 | | 11.3 |
+| `place-lane` | synthesis, floorplan and placement of the lane | 7 | | 1.6 |
 | `synth-top` | synthesis of the top | 3 | | 0.8 |
-| `equivalence-lane` | the placed lane's netlist against its RTL | 4 | `place-lane` | 0.5 |
-| `early-lane` | early sign-off of the placed lane | 3 | `place-lane` | 6.9 |
+| `equivalence-lane` | the placed lane's netlist against its RTL | 4 | `place-lane` | 0.4 |
+| `early-lane` | early sign-off of the placed lane | 3 | `place-lane` | 5.4 |
 | `check-floorplan-lane` | the placed lane against its floorplan and scan targets | 3 | `early-lane` | 0.0 |
-| `equivalence-top` | the top's synthesized netlist against its RTL, unit by unit | 3 | `synth-top` | 1.6 |
-| `early-top` | early sign-off of the top's synthesized netlist with the lane's placed views | 3 | `equivalence-top`, `place-lane` | 10.5 |
+| `equivalence-top` | the top's synthesized netlist against its RTL, unit by unit | 3 | `synth-top` | 1.4 |
+| `early-top` | early sign-off of the top's synthesized netlist with the lane's placed views | 3 | `equivalence-top`, `place-lane` | 8.2 |
 
 Each step writes its log to `build/test/STEP.log`. Make prints each step's verdict and minutes as it ends,
 and writes a table of all of them to `build/test/summary.txt`. The landing fails when any step fails. A step that needs
 a failed one is not run, and fails too. A step that passes with an item of `signoff/pending` is shown as
 open, which does not fail the landing.
 
-The minutes above come from `.ci/run` on a clean clone at commit 24a3332 with an empty HOME, beside one
-gate-level simulation on two threads, which passed all eight steps in 12.9 minutes (14.2 minutes at fee17b9
-on an idle machine; 26.1 minutes at 6ca8010 beside a whole sign-off run of the top and two simulations).
+The minutes above come from `.ci/run` on a clean clone at commit b8d3d56 with an empty HOME, on an idle
+machine, which passed all eight steps in 11.3 minutes (12.9 minutes at 24a3332 beside one gate-level
+simulation; 26.1 minutes at 6ca8010 beside a whole sign-off run of the top and two simulations).
 
     make signoff
 
