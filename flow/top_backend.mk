@@ -90,6 +90,23 @@ $(TOP_FINAL)/bsp_top.png: $(TOP_FINAL)/bsp_top.def scripts/picture.tcl
 	@DEF=$< PICTURE=$@ LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_LANE_VIEWS)/bsp_lane.lef' QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(TOP_BACKEND)/picture.log 2>&1
 
+# Trial on the routed top (run record 024): the root delay sized for the clock targets and the hold at the
+# ports into the lanes padded with buffers, judged on the layout's own extraction. It writes only into its
+# own folder and changes no stage of the flow.
+HOLD_TRIAL := $(BUILD)/hold_eco_trial
+.PHONY: hold-eco-trial
+hold-eco-trial:
+	@mkdir -p $(HOLD_TRIAL)
+	@ODB=$(TOP_BACKEND_RESULTS)/5_2_route.odb SDC=$(TOP_BACKEND_RESULTS)/5_1_grt.sdc RESULTS_DIR=$(CURDIR)/$(HOLD_TRIAL) \
+	  TOP_CONSTRAINTS=$(TOP_SDC) LANE_CLOCKS=$(TOP_LANE_VIEWS)/clocks.txt CORNERS='slow fast' \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FASTROUTE_TCL=$(PLATFORM_DIR)/fastroute.tcl \
+	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIB_FILES='$(SYNTH_LIBS) $(MACRO_LIBS) $(TOP_LANE_VIEWS)/bsp_lane_slow.lib' \
+	  FAST_LIB_FILES='$(FAST_LIBS) $(MACRO_LIBS) $(TOP_LANE_VIEWS)/bsp_lane_fast.lib' \
+	  $(call pnr_script,scripts/hold_eco_trial.tcl,$(HOLD_TRIAL)/trial.log)
+	@grep -E '^(hold ECO trial: [0-9]|clocks (trial sizes|after trial) (wide|narrow) slow clk_. (registers|srams|core)|after trial)' \
+	  $(HOLD_TRIAL)/trial.log
+
 .PHONY: cts-top grt-top route-top final-top clocks-top signoff-top
 cts-top: $(TOP_BACKEND_RESULTS)/4_cts.odb
 grt-top: $(TOP_BACKEND_RESULTS)/5_1_grt.odb
