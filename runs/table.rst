@@ -359,3 +359,14 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - 2 router markers (M6 spacing); deck clean
      - 40,472 synthesized
      - 
+   * - 024
+     - 64efa4e, on run 023's routed top
+     - bsp_top
+     - trial, not in the flow: root delay BUFx5/BUFx5 and 20 hold pads at the ports into lanes 3, 5 and 7, routed incrementally; core skew 92.9 ps, top sinks 317.3 to 341.2 ps; sign-off not run
+     - 
+     - 
+     - +1.98 (FF, flow's extraction)
+     - 0
+     - 2 router markers (M6 spacing), as run 023
+     - 
+     - 

@@ -190,7 +190,10 @@ without a colon. In short:
   west lanes' matched wires take their extra length as turns. Hold at the top's port registers into the
   lanes' input pins sets how late the top's tree must be, and the tree spreads over 21 ps, so its latest
   sinks pass 340 ps; the pair of root buffers that best meets both targets leaves those ports 2.4 ps short
-  of hold (clock note). Attempts: runs 013 to 018, 021 and 023.
+  of hold (clock note). Attempts: runs 013 to 018, 021 and 023. A trial on run 023's layout (run record
+  024, `make hold-eco-trial`) padded the 20 ports under 2 ps with a buffer each and set the root delay for
+  the targets: skew 92.9 ps, the top's sinks up to 338.0 ps wide and 341.2 ps narrow, hold +1.98 ps at FF;
+  it is not yet in the flow.
 
 ## RTL freeze
 
