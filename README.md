@@ -88,7 +88,8 @@ a failed one is not run, and fails too. A step that passes with an item of `sign
 open, which does not fail the landing.
 
 The minutes above come from `.ci/run` on a clean clone at commit b8d3d56 with an empty HOME, on an idle
-machine, which passed all eight steps in 11.3 minutes (12.9 minutes at 24a3332 beside one gate-level
+machine, which passed all eight steps in 11.3 minutes (11.6 minutes at 51c8813, which adds the trial of run
+record 024; 12.9 minutes at 24a3332 beside one gate-level
 simulation; 26.1 minutes at 6ca8010 beside a whole sign-off run of the top and two simulations).
 
     make signoff
