@@ -146,7 +146,9 @@ place-lane: $(LANE)/place/bsp_lane.def
 # Floorplan and placement of the top
 
 TOP_FLOORPLAN_FILES := flow/bsp_top/config.mk flow/bsp_lane/outline.mk flow/bsp_top/floorplan.tcl \
-  flow/bsp_top/pins.tcl flow/bsp_top/macros.tcl flow/bsp_top/pdn.tcl flow/scan_swap.tcl $(TOP_SDC)
+  flow/bsp_top/pins.tcl flow/bsp_top/macros.tcl flow/bsp_top/port_rows.tcl flow/bsp_top/pdn.tcl flow/scan_swap.tcl \
+  $(TOP_SDC)
+TOP_PLACE_FILES := flow/scan_stitch.tcl flow/export.tcl flow/bsp_top/port_buffers.tcl
 
 $(TOP)/floorplan.stamp: $(TOP_NETLIST) $(LANE)/place/bsp_lane.def FORCE
 	$(call stamp,$@,$(TOP_NETLIST) $(LANE)/views/bsp_lane.lef $(TOP_FLOORPLAN_FILES),$(LAYOUT_DONT_USE))
@@ -160,7 +162,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	@$(ORFS_TOP) do-1_synth do-floorplan > $(TOP)/floorplan.log 2>&1 || { tail -30 $(TOP)/floorplan.log; false; }
 
 $(TOP)/place.stamp: $(TOP)/floorplan.stamp FORCE
-	$(call stamp,$@,$(TOP)/floorplan.stamp $(LANE_PLACE_FILES),)
+	$(call stamp,$@,$(TOP)/floorplan.stamp $(TOP_PLACE_FILES),)
 
 $(TOP)/place/bsp_top.def: $(TOP)/place.stamp $(TOP_RESULTS)/2_floorplan.odb
 	@echo "placement of bsp_top"

@@ -44,7 +44,6 @@ proc setting { name } {
 set utilization_target 62.0
 set utilization_allowance 8.0
 set halo 2.0
-set channel 8.0
 set max_chain 1000
 if { $design eq "bsp_lane" } {
   set sides {
@@ -142,7 +141,7 @@ foreach macro $macros {
   set name [$macro getName]
   set orientation [$macro getOrient]
   set master_name [[$macro getMaster] getName]
-  set margin [expr { [string match fake* $master_name] ? $halo : $channel / 2 }]
+  set margin $halo
   # SRAM pins lie on the left edge. The west column is mirrored so that its pins face east to the logic, and
   # the observation capture on the strip's east side faces west as drawn.
   set target [dict get {fakeram_256x64 MY fakeregfile_128x64 R0 bsp_lane R0} $master_name]
@@ -175,6 +174,28 @@ foreach macro $macros {
     }
   }
   result macros [expr { $intruders == 0 }] "$name keeps $margin um clear of cells ($intruders inside)"
+}
+
+# Channels between lanes
+# Every cell of the top stands outside the box that holds the lanes, so the channels between them stay plain.
+# The port buffer rows lie along its east and south sides.
+set lane_boxes [lmap macro $macros { expr { [[$macro getMaster] getName] eq "bsp_lane" ? [$macro getBBox] : [continue] } }]
+if { [llength $lane_boxes] > 0 } {
+  set west [tcl::mathfunc::min {*}[lmap box $lane_boxes { $box xMin }]]
+  set east [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box xMax }]]
+  set south [tcl::mathfunc::min {*}[lmap box $lane_boxes { $box yMin }]]
+  set north [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box yMax }]]
+  set in_channels 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set cell [$inst getBBox]
+    if { [$cell xMax] > $west && [$cell xMin] < $east && [$cell yMax] > $south && [$cell yMin] < $north } {
+      incr in_channels
+    }
+  }
+  result channels [expr { $in_channels == 0 }] "$in_channels cells between the lanes"
 }
 
 # Supplies

@@ -21,10 +21,12 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # The strip holds 5,880 um2 of synthesized cells, their scan twins and 12% for tree and repair at 62%, beside the
 # nine SRAMs and their halos. Rows of lanes and 8 um channels fill the height, with 4 um at the north edge.
+# The east margin holds a column of port buffer rows outside the lanes' 2 um halo, 3.35 um wide, over which
+# one M5 strap pair of the grid passes (x 346.98 um).
 export STRIP_WIDTH   = 70.0
 export CHANNEL_WIDTH = 8.0
 export NORTH_MARGIN  = 4.0
-export EAST_MARGIN   = 4.0
+export EAST_MARGIN   = 6.4
 TOP_WIDTH  := $(shell echo "w = $(STRIP_WIDTH) + 2 * ($(CHANNEL_WIDTH) + $(LANE_WIDTH)) + $(EAST_MARGIN); scale = 0; n = w / 0.054 + 1; scale = 3; n * 0.054" | bc)
 TOP_HEIGHT := $(shell echo "h = $(NORTH_MARGIN) + 4 * ($(LANE_HEIGHT) + $(CHANNEL_WIDTH)); scale = 0; n = h / 0.27 + 1; scale = 3; n * 0.27" | bc)
 export DIE_AREA  = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
@@ -35,6 +37,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
+export PRE_TAPCELL_TCL     = $(FLOW_DIR)port_rows.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)pins.tcl
 export SCAN_CHAINS         = 10
 # Chains start and end on the core clock, so that no scan port is timed from the observation clock
@@ -48,6 +51,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)parasitics.tcl
 # Placement
 export PLACE_DENSITY  = 0.68
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)../scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)port_buffers.tcl
 export IO_PLACER_H    = M4
 export IO_PLACER_V    = M5
 

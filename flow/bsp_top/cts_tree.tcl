@@ -88,13 +88,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set net [$bterm getNet]
-  set from_lane 0
-  foreach iterm [$net getITerms] {
-    if { [[[$iterm getInst] getMaster] getName] eq "bsp_lane" } {
-      set from_lane 1
-    }
-  }
-  if { $from_lane } {
+  if { [$net isDoNotTouch] } {
     continue
   }
   set box [$bterm getBBox]

@@ -18,8 +18,9 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site $x $y $orientation HORIZONTAL $sites $site_width
 }
 
-# Nets between a port and a lane pin get no buffers. Cells can only stand in the strip, so a buffer would
-# drag such a net from the east edge across the die and back.
+# Nets between a port and a lane pin are held from the flow's port buffering and repair, whose buffers could
+# only stand in the strip and would drag such a net from the east edge across the die and back. Each gets
+# its own buffer in the port rows once the pins are placed (port_buffers.tcl).
 set held 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
