@@ -148,7 +148,7 @@ place-lane: $(LANE)/place/bsp_lane.def
 TOP_FLOORPLAN_FILES := flow/bsp_top/config.mk flow/bsp_lane/outline.mk flow/bsp_top/floorplan.tcl \
   flow/bsp_top/pins.tcl flow/bsp_top/macros.tcl flow/bsp_top/port_rows.tcl flow/bsp_top/pdn.tcl flow/scan_swap.tcl \
   $(TOP_SDC)
-TOP_PLACE_FILES := flow/scan_stitch.tcl flow/export.tcl flow/bsp_top/port_buffers.tcl
+TOP_PLACE_FILES := flow/scan_stitch.tcl flow/export.tcl flow/bsp_top/port_buffers.tcl flow/bsp_top/spares.tcl
 
 $(TOP)/floorplan.stamp: $(TOP_NETLIST) $(LANE)/place/bsp_lane.def FORCE
 	$(call stamp,$@,$(TOP_NETLIST) $(LANE)/views/bsp_lane.lef $(TOP_FLOORPLAN_FILES),$(LAYOUT_DONT_USE))

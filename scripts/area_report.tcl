@@ -21,11 +21,14 @@ proc row { item value limit verdict } {
 }
 
 # Cell count and area
-# Fill and decap are left out, taps are counted, as in the sign-off placement figures.
+# Fill and decap are left out, taps are counted, as in the sign-off placement figures. Spare gates and
+# their tie cells (spare_*) serve no function yet, so they are counted apart.
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
 set slvt 0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -35,6 +38,11 @@ foreach inst [$block getInsts] {
     continue
   }
   if { [$master getType] eq "CORE_SPACER" || [string match -nocase *DECAP* $name] || [string match FILLER* $name] } {
+    continue
+  }
+  if { [string match spare_* [$inst getName]] } {
+    incr spares
+    set spare_area [expr { $spare_area + $area }]
     continue
   }
   set cell_area [expr { $cell_area + $area }]
@@ -75,6 +83,9 @@ if { $cells == 0 } {
   row "SLVT share ($slvt of $cells)" [format "%.1f %%" $share] [format "<= %.0f %%" $slvt_limit] \
     [expr { $share <= $slvt_limit ? "PASS" : "FAIL" }]
 }
+
+# Spares
+row "spare cells and ties" [format "%d, %.1f um2" $spares $spare_area] "-" "info"
 
 # Channels between lanes
 # Each lane is paired with its nearest neighbour to the east and to the north whose side overlaps its own.

@@ -52,6 +52,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)parasitics.tcl
 export PLACE_DENSITY  = 0.68
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)../scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)spares.tcl
 export IO_PLACER_H    = M4
 export IO_PLACER_V    = M5
 
