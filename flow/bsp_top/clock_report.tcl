@@ -90,6 +90,20 @@ proc report_core_clock { stage {modes {wide narrow shift}} } {
       dict set times $group [pin_arrivals $scene $clock $pins]
       puts "clocks $tag $group: [arrival_range [dict get $times $group]]"
     }
+    set top [concat [dict get $times registers] [dict get $times srams]]
+    set top_middles [lmap pair $top { nominal $pair }]
+    if { [llength $top_middles] > 0 } {
+      dict set ::clock_figures $mode $corner top_low [tcl::mathfunc::min {*}$top_middles]
+      dict set ::clock_figures $mode $corner top_high [tcl::mathfunc::max {*}$top_middles]
+    }
+
+    # Core mux output, where the top's tree and the lanes' trunk part
+    set mux [pin_arrivals $scene $clock [get_pins -quiet u_core_clock_mux.u_or/Y]]
+    if { [llength $mux] == 1 } {
+      set mux_middle [nominal [lindex $mux 0]]
+      puts [format "clocks %s mux output: %.1f ps, derated %.1f to %.1f ps" $tag $mux_middle {*}[lindex $mux 0]]
+      dict set ::clock_figures $mode $corner mux $mux_middle
+    }
 
     # Lane pins one by one, with their slew
     set pin_middles {}
@@ -112,6 +126,8 @@ proc report_core_clock { stage {modes {wide narrow shift}} } {
       puts [format "clocks %s lane pins: matched within %.1f ps, slews within %.1f ps" $tag $match $slew_spread]
       dict set ::clock_figures $mode $corner match $match
       dict set ::clock_figures $mode $corner slews $slew_spread
+      dict set ::clock_figures $mode $corner pins_low [tcl::mathfunc::min {*}$pin_middles]
+      dict set ::clock_figures $mode $corner pins_high [tcl::mathfunc::max {*}$pin_middles]
     }
 
     # Lane flops and the core clock over all sinks
@@ -127,8 +143,6 @@ proc report_core_clock { stage {modes {wide narrow shift}} } {
       lappend flops [list [expr { $early + $low_inside }] [expr { $late + $high_inside }]]
       lappend flop_middles [expr { [nominal $pair] + $first_middle }] [expr { [nominal $pair] + $last_middle }]
     }
-    set top [concat [dict get $times registers] [dict get $times srams]]
-    set top_middles [lmap pair $top { nominal $pair }]
     set middles [concat $top_middles $flop_middles]
     set all [concat $top $flops]
     set skew [expr { [tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles] }]
@@ -138,8 +152,7 @@ proc report_core_clock { stage {modes {wide narrow shift}} } {
       [tcl::mathfunc::min {*}$flop_middles] [tcl::mathfunc::max {*}$flop_middles] \
       [tcl::mathfunc::min {*}[lmap pair $flops { lindex $pair 0 }]] [tcl::mathfunc::max {*}[lmap pair $flops { lindex $pair 1 }]]]
     puts [format "clocks %s core: skew %.1f ps, derated spread %.1f ps" $tag $skew $derated]
-    dict set ::clock_figures $mode $corner top_low [tcl::mathfunc::min {*}$top_middles]
-    dict set ::clock_figures $mode $corner top_high [tcl::mathfunc::max {*}$top_middles]
+    dict set ::clock_figures $mode $corner lane_low [tcl::mathfunc::min {*}$flop_middles]
     dict set ::clock_figures $mode $corner lane_high [tcl::mathfunc::max {*}$flop_middles]
     dict set ::clock_figures $mode $corner skew $skew
   }
