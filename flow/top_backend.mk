@@ -53,7 +53,7 @@ $(TOP_BACKEND_RESULTS)/5_1_grt.odb: $(TOP_BACKEND)/grt.stamp $(TOP_BACKEND_RESUL
 # mode. Global routing itself stops on overflow.
 $(TOP_BACKEND)/route.stamp: $(TOP_BACKEND)/grt.stamp FORCE
 	$(call stamp,$@,$(TOP_BACKEND)/grt.stamp flow/bsp_top/route_eco.tcl flow/bsp_top/mux_eco.tcl \
-	  flow/bsp_top/root_delay_eco.tcl,)
+	  flow/bsp_top/root_delay_eco.tcl flow/bsp_top/hold_pad_eco.tcl,)
 
 $(TOP_BACKEND_RESULTS)/5_route.odb: $(TOP_BACKEND)/route.stamp $(TOP_BACKEND_RESULTS)/5_1_grt.odb
 	@awk -v floor=$(TOP_ROUTE_WNS_FLOOR) '/^global route (slow|fast):/ { found = 1; if ($$5 + 0 < floor) bad = 1 } \
@@ -62,7 +62,7 @@ $(TOP_BACKEND_RESULTS)/5_route.odb: $(TOP_BACKEND)/route.stamp $(TOP_BACKEND_RES
 	@echo "detailed route of bsp_top"
 	@$(ORFS_TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BACKEND)/route.log 2>&1 \
 	  || { tail -30 $(TOP_BACKEND)/route.log; false; }
-	@grep -E '^(mux|root delay) ECO' $(TOP_BACKEND)/route.log
+	@grep -E '^(mux|root delay|hold pad) ECO' $(TOP_BACKEND)/route.log
 
 # Final database, DEF, netlist, extraction and GDS with the lanes' layout merged in
 $(TOP_FINAL)/bsp_top.def: $(TOP_BACKEND_RESULTS)/5_route.odb $(LANE_GDS)
@@ -89,23 +89,6 @@ $(TOP_FINAL)/clocks.txt: $(TOP_FINAL)/bsp_top.def flow/bsp_top/report_clocks.tcl
 $(TOP_FINAL)/bsp_top.png: $(TOP_FINAL)/bsp_top.def scripts/picture.tcl
 	@DEF=$< PICTURE=$@ LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_LANE_VIEWS)/bsp_lane.lef' QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(TOP_BACKEND)/picture.log 2>&1
-
-# Trial on the routed top (run record 024): the root delay sized for the clock targets and the hold at the
-# ports into the lanes padded with buffers, judged on the layout's own extraction. It writes only into its
-# own folder and changes no stage of the flow.
-HOLD_TRIAL := $(BUILD)/hold_eco_trial
-.PHONY: hold-eco-trial
-hold-eco-trial:
-	@mkdir -p $(HOLD_TRIAL)
-	@ODB=$(TOP_BACKEND_RESULTS)/5_2_route.odb SDC=$(TOP_BACKEND_RESULTS)/5_1_grt.sdc RESULTS_DIR=$(CURDIR)/$(HOLD_TRIAL) \
-	  TOP_CONSTRAINTS=$(TOP_SDC) LANE_CLOCKS=$(TOP_LANE_VIEWS)/clocks.txt CORNERS='slow fast' \
-	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FASTROUTE_TCL=$(PLATFORM_DIR)/fastroute.tcl \
-	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SLOW_LIB_FILES='$(SYNTH_LIBS) $(MACRO_LIBS) $(TOP_LANE_VIEWS)/bsp_lane_slow.lib' \
-	  FAST_LIB_FILES='$(FAST_LIBS) $(MACRO_LIBS) $(TOP_LANE_VIEWS)/bsp_lane_fast.lib' \
-	  $(call pnr_script,scripts/hold_eco_trial.tcl,$(HOLD_TRIAL)/trial.log)
-	@grep -E '^(hold ECO trial: [0-9]|clocks (trial sizes|after trial) (wide|narrow) slow clk_. (registers|srams|core)|after trial)' \
-	  $(HOLD_TRIAL)/trial.log
 
 .PHONY: cts-top grt-top route-top final-top clocks-top signoff-top
 cts-top: $(TOP_BACKEND_RESULTS)/4_cts.odb

@@ -22,6 +22,10 @@ export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN  = 15
 
 # Routing
+# Sign-off's extraction gave the long nets from the strip into lane pins about a fifth more slew than the
+# flow's own (ctl_mute of lane 4 at 322.7 ps against the view's 278.4 ps limit, 266.4 ps in the flow, run
+# 025), so the repair on the global route keeps 20% of each slew limit in hand.
+export SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_BACKEND_DIR)route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_BACKEND_DIR)route_check.tcl
 # Once the routing stands, the core mux's OR becomes a NOR3 and an inverter (mux_eco.tcl), and the two

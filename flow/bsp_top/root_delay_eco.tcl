@@ -2,19 +2,19 @@
 #
 # Two buffers at the root of the top's tree (lane_clock.tcl) set the top's flops and SRAMs between the lanes'
 # flops and the insertion limit: the core skew is the latest lane flop less the earliest top sink, and the
-# top's latest sink is held to 340 ps (target) and 350 ps (limit). Their sizes were fixed once, but the
-# top's tree lands up to 15 ps earlier or later from one placement to the next: with the same two buffers
-# the top's sinks came to 323.0 to 341.4 ps in run 021 and to 308.5 to 328.7 ps in run 022, where the core
-# skew reached 101.8 ps against the 100 ps limit and the top's ports into lane 7 missed hold by 2.5 ps at FF.
-# Before routing the arrivals are 5 to 20 ps off their final values, so the sizes are chosen here, once the
-# routing stands, on this layout's own extraction.
+# top's latest sink is held to 350 ps. Their sizes were fixed once, but the top's tree lands up to 15 ps
+# earlier or later from one placement to the next: with the same two buffers the top's sinks came to 323.0
+# to 341.4 ps in run 021 and to 308.5 to 328.7 ps in run 022, where the core skew reached 101.8 ps against
+# the 100 ps limit. Before routing the arrivals are 5 to 20 ps off their final values, so the sizes are
+# chosen here, once the routing stands, on this layout's own extraction.
 #
 # Each pair of sizes is tried in place, on the same extraction, and judged in wide and narrow mode at SS
 # and FF, with the worst setup and hold slack over every scene:
-#   limits   core skew <= 100 ps, top sinks <= 350 ps at SS, setup >= 0, hold >= 0, each with 1 ps to spare
-#   targets  core skew <= 90 ps, top sinks <= 340 ps at SS
+#   limits  core skew <= 100 ps and top sinks <= 350 ps at SS, each with 2 ps to spare, setup >= 1 ps,
+#           and hold no worse than -15 ps, which the rounds of the hold pad ECO (hold_pad_eco.tcl) make up
+#   aims    10 ps inside the clock limits: core skew <= 90 ps, top sinks <= 340 ps at SS
 # The pair with the smallest excess over the limits wins; among pairs that meet them, the smallest excess
-# over the targets, then the largest hold slack. The pair in place wins ties. The two buffers keep their
+# over the aims, then the largest hold slack. The pair in place wins ties. The two buffers keep their
 # places (the new sizes are legalized beside them if they are wider) and their three nets are routed again.
 #
 # The flow sources this file inside a procedure, after its detailed route and the core mux's ECO.
@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # The flow sources this file inside a procedure, so what the procedures below share is global.
-set ::root_delay_margin 1.0
+set ::root_delay_margin 2.0
 set first_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f}
 set last_sizes {BUFx4 BUFx4f BUFx5 BUFx6f}
 
@@ -101,7 +101,7 @@ proc judge { pair } {
   set slacks [worst_slacks]
   set setup [dict get $slacks max]
   set hold [dict get $slacks min]
-  set over_limit [expr { max(0.0 - $setup, $::root_delay_margin - $hold) }]
+  set over_limit [expr { max(1.0 - $setup, -15.0 - $hold) }]
   set over_target -1e9
   set text {}
   foreach mode {wide narrow} {
@@ -121,7 +121,7 @@ proc judge { pair } {
       }
     }
   }
-  puts [format "root delay ECO: %s %s: %s, setup %.1f ps, hold %.1f ps; over the limits %.1f ps, over the targets %.1f ps" \
+  puts [format "root delay ECO: %s %s: %s, setup %.1f ps, hold %.1f ps; over the limits %.1f ps, over the aims %.1f ps" \
     {*}$pair [join $text ", "] $setup $hold $over_limit $over_target]
   return [list [expr { max(0.0, $over_limit) }] [expr { max(0.0, $over_target) }] [expr { -$hold }]]
 }
@@ -155,7 +155,7 @@ foreach size0 $first_sizes {
   }
 }
 set_sizes $start
-puts "root delay ECO: chosen $best (was $start), over the limits [format %.1f [lindex $best_score 0]] ps, over the targets [format %.1f [lindex $best_score 1]] ps"
+puts "root delay ECO: chosen $best (was $start), over the limits [format %.1f [lindex $best_score 0]] ps, over the aims [format %.1f [lindex $best_score 1]] ps"
 if { $best eq $start } {
   puts "root delay ECO: sizes kept, nothing routed again"
   return
