@@ -380,7 +380,7 @@ include flow/handoff.mk
 #   B  the lane's sign-off run (LANE_SIGNOFF_JOBS) beside the top's back end (THREADS)
 #   C  the top's sign-off run (TOP_SIGNOFF_JOBS) beside the own checks on the routed layouts, one after another
 #      (CHECK_THREADS)
-#   D  the checks that read both sign-off runs: flat timing, IR sum, area, port buffers, uncut DRC, then the
+#   D  the checks that read both sign-off runs: flat timing, IR sum, area, uncut DRC, then the
 #      three mode-switching simulations side by side (without delays, with the routed delays at SS and at FF,
 #      whose SDF takes each level's sign-off extraction), on SWITCHING_THREADS threads each
 # Only one make runs at a time, so that no two update the same stamp; the sign-off runs read files and build

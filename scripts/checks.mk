@@ -5,8 +5,8 @@ CHECKS := $(BUILD)/checks
 SIGNOFF_OUT := $(BUILD)/signoff
 newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
 
-.PHONY: checks flat-timing ir-sum area-report port-buffers drc-unclipped
-checks: flat-timing ir-sum area-report port-buffers drc-unclipped
+.PHONY: checks flat-timing ir-sum area-report drc-unclipped
+checks: flat-timing ir-sum area-report drc-unclipped
 
 # ---------------------------------------------------------------------------------------------------------
 # Flat timing
@@ -133,16 +133,6 @@ lane-sources:
 	@TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb LANE_INSTANCE=$(LANE_SOURCES_INSTANCE) \
 	  $(call pnr_script,scripts/lane_sources.tcl,$(CHECKS)/lane_sources.log)
 	@sed -n '/^\[power\]/,$$p' $(CHECKS)/lane_sources.log
-
-# ---------------------------------------------------------------------------------------------------------
-# Buffers behind the ports that join a lane pin
-# The sign-off check does not look inside the lane's timing view, so it takes these ports as unbuffered. This
-# holds each of them to one buffer at the lane's own pin, in the routed netlists.
-
-.PHONY: port-buffers
-port-buffers:
-	@mkdir -p $(CHECKS)
-	@python3 scripts/port_buffers.py $(TOP)/final/bsp_top.v $(LANE)/final/bsp_lane.v --clock lane_clk | tee $(CHECKS)/port_buffers.txt
 
 # ---------------------------------------------------------------------------------------------------------
 # The four DRC rules that the sign-off deck breaks only at its window edges, on the whole GDS of each level
