@@ -7,8 +7,12 @@ design work. Each finding below came
 with a case that fails on the plan as it then stood. The plan was fixed for
 every one of them, and no requirement was eased. Findings R1 to R14 are from
 that review. S1 to S5 are the cases of a second reading of the plan, each of
-which held and has been adopted. D1 to D8 are faults that later work found
-in the design, and each changed it.
+which held and has been adopted. D1 to D9 are faults that later work found
+in the design, and each changed it. F1 to F11 are from a review of the port
+buffer rows, the hold pads after the root delay, the clock check's limits
+and targets and the spare gates, made on the requirements, the
+specification's clocking and floorplan sections and the changes alone,
+before the changes were judged at global route.
 
 The covering runs are named as the testbench names them (``test=NAME``), as
 the gate-level checks of *Dronero-BSP specification*, section "Gate-level
@@ -322,3 +326,98 @@ so.
        routes the two buffers' nets again
        (``flow/bsp_top/root_delay_eco.tcl``, 65899b7).
      - Run 023 (clock report and sign-off ``slack`` on the chosen sizes).
+   * - F1
+     - A buffer at each lane output port is judged in wide mode only, but in
+       narrow mode the same ports launch on the core clock about 228 ps
+       later behind the lane's ``core_clk`` pin, with 98 ps more window.
+     - minor
+     - Both modes were timed at the tree and at global route. Narrow keeps
+       over 50 ps at global route (run 025), wide is the binding mode.
+     - Run 025 (global route, every scene); sign-off ``slack`` in run 026.
+   * - F2
+     - If the root delay still has to hold hold at 0 ps with 1 ps to spare,
+       the pads add nothing: the pair best for the aims leaves 2.4 ps of
+       hold at FF and is refused, and the top stays 0.3 ps under its
+       350 ps limit in narrow mode.
+     - serious
+     - The root delay is judged on hold only down to -6 ps, which one pad
+       makes up, and the pads follow it on the chosen sizes, on a new
+       extraction (``flow/bsp_top/hold_pad_eco.tcl``).
+     - Run 025 (route log, ``root delay ECO`` and ``hold pad ECO`` lines);
+       run 026.
+   * - F3
+     - The top's sinks spread over 21 to 24 ps while the lane flops end at
+       410 ps, so the 90 ps skew aim and the 340 ps insertion aim leave
+       room for a spread of at most 20 ps, 17 ps in narrow mode.
+     - serious
+     - Not fixed. A tree bound of 20 ps in place of 40 ps moved every top
+       sink 22 ps later and left the spread at 21.9 ps (run 025, at the
+       tree), so the bound was kept. The aims are reported, not held, and
+       the README lists the miss.
+     - ``make clocks-top`` (aim lines) in run 026.
+   * - F4
+     - The check's target list gave the core skew target as 90 ps, but the
+       specification's table sets 70 ps, and left out the table's segment
+       and lane flop targets.
+     - minor
+     - The check prints every row of the table with its figure and margin
+       (70 ps skew, the 70 and 130 ps segments, 140 ps inside the lane,
+       320 to 360 ps to lane flops, 40 ps in the output domain), and 90 ps
+       and 340 ps as the flow's aims.
+     - ``make clocks-top`` on run 023's layout (all limits pass) and on two
+       bad inputs (a lane domain at 85 ps and a missing lane report, both
+       fail).
+   * - F5
+     - MUX2 in the spare mix, but the kit has no 2:1 mux cell.
+     - minor
+     - AO22x1 with a spare inverter on its select stands in.
+     - Run 025 (placement log, ``spare cells``).
+   * - F6
+     - The requirements ask that every cell serve the function, and 400
+       spares serve none until an ECO takes them.
+     - minor
+     - Kept, as a block handed to chip integration carries spares for metal
+       fixes. They are named ``spare_*`` and counted apart from the
+       function's cells in the area report and the README.
+     - ``make area-report`` in run 026.
+   * - F7
+     - Over the east margin only the top's M7 straps run, and an east
+       column narrower than one 5.4 um pitch is not sure to hold an M5
+       pair, so its rails may not reach the grid.
+     - serious
+     - The east margin is 6.4 um, so the port rows span x 345.06 to
+       348.408 um and the M5 pair at x 346.98 um crosses them.
+     - Grid connectivity of the placed top (every shape of VDD and VSS
+       connected, run 025) and sign-off ``grid`` and ``ir`` in run 026.
+   * - F8
+     - The IR sum of 2% a rail was taken from run 005 (4.05% and 6.87%), so
+       the new rows could not be judged by it.
+     - minor
+     - No fault on the current grid: runs 020 to 023 hold the sum at
+       1.27% and 1.60%. The sum is measured again with the new rows.
+     - ``make ir-sum`` in run 026.
+   * - F9
+     - The south rows lie below the last row of lanes, where the
+       specification said every row has a plain channel below it, the last
+       one included.
+     - minor
+     - The specification and the floorplan check now keep plain the
+       channels between lanes. The margins along the east and south sides
+       hold the port rows, fenced for the port buffers alone.
+     - Floorplan check (``0 cells between the lanes``, and it fails on a
+       cell moved into a channel).
+   * - F10
+     - The west lanes' outputs were said to run on M7, which is vertical
+       and carries the top's straps.
+     - minor
+     - They run mostly on M6 through the channel (run 023's routing), as
+       the specification now says.
+     - Run 023's DEF.
+   * - F11
+     - The lanes were said to have no room for spares, but 61.4% leaves
+       48.5 um2 under 62%, about 270 small gates.
+     - minor
+     - The reason is the lanes' hardening: a metal fix inside a lane
+       changes the lane's views and all eight placements together, and the
+       top's own spares reach the lanes' ports.
+     - None.

@@ -19,9 +19,11 @@ builds every view listed under "Hand-off views" below.
 Outline and pins
 ================
 
-The die is 347.06 x 297.54 um (103,264 um2). The core sits 1.08 um inside
+The die is 349.49 x 297.54 um (103,986.7 um2). The core sits 1.08 um inside
 it. The top's own logic and the nine SRAMs fill a 70 um strip along the west
 edge, and the eight lanes stand in two columns of four rows to the east.
+Short rows along the east edge and under the southern lanes hold the
+buffers of the ports that join a lane pin.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +61,22 @@ its power mesh, so the modulator's routing over the block must stay on M8
 and above and leave the block's M9 straps free. The channels between lanes
 hold no cells, so no spare cell or filler of the modulator may be placed in
 them.
+
+Every port has a buffer of the block at its pin. For the ports that join a
+lane pin, these stand in the rows along the east edge (``lane_data``,
+``lane_valid``, ``lane_rst_n``, ``lane_clk``) and under the southern lanes
+(the lanes' scan ports), within a few um of the pin. The modulator therefore
+sees an SLVT BUFx6f driving each ``lane_data`` and ``lane_valid``, an LVT
+BUFx4 behind each other input and scan port, and an LVT BUFx12f at each
+``lane_clk``, whatever lane the port belongs to. The lane's own drivers sit
+behind them, up to about 140 um away for a west-column lane.
+
+The block carries 400 spare gates (inverters, buffers, NAND2, NOR2, AND2,
+OR2, AO21, OA21, XOR2 and AO22, all LVT) in 20 clusters in the strip, near
+the register port, the polyphase bank, the DFT and the NLMS engine, for
+metal-only fixes. Their inputs are tied low through TIELO cells and their
+outputs are open. They are named ``spare_c<cluster>_<function>_<index>``
+and the ties ``spare_c<cluster>_tie_<index>``. The lanes have no spares.
 
 Power
 =====

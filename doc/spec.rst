@@ -748,11 +748,17 @@ cell is LVT.
 Clock tree budget
 -----------------
 
-The targets hold in both functional modes, the insertion figures at SS and the
-matching and skew figures at SS and FF. Skew is the spread of the nominal
-propagated arrivals at the sinks of one clock, the middle of the early and the
-late arrival, without the 5% derates that the timing checks apply, and that
-figure is the target. ``make clocks-top`` gives the derated spread beside it.
+The limits hold in wide and narrow mode at SS and FF, and ``make
+clocks-top`` fails on any of them. The targets inside them are what the tree
+is built to: the insertion targets at SS, the matching and skew targets at
+SS and FF. The check prints each target with its figure and margin, and a
+missed target is listed in the README with its cause, but it does not fail
+the check. The flow aims at 10 ps inside each clock limit. Skew is the
+spread of the nominal propagated arrivals at the sinks of one clock, the
+middle of the early and the late arrival, without the 5% derates that the
+timing checks apply, and that figure is judged. ``make clocks-top`` gives
+the derated spread beside it. The skew within a lane domain is the lane's
+own clock report's figure.
 
 .. list-table::
    :header-rows: 1
@@ -808,36 +814,45 @@ routed layout, because the top's tree lands up to 15 ps earlier or later from
 one placement to the next and the arrivals before routing are 5 to 20 ps off
 their final values (runs 021 and 022): after detailed routing the flow
 extracts the layout, tries 24 pairs of sizes in place, keeps the pair that
-best meets first the limits (core skew 100 ps, insertion 350 ps, setup and
-hold at 0, each with 1 ps to spare) and then the targets (90 ps and 340 ps),
-and routes the two buffers' nets again. SRAM clock pins are taken off
+best meets first the limits (core skew 100 ps, insertion 350 ps and setup
+at 0, each with 1 ps to spare, and hold no worse than -6 ps) and then the
+flow's aims, 10 ps inside the clock limits (core skew 90 ps, insertion
+340 ps), and routes the two buffers' nets again. Hold at the top's port
+registers into the lanes' input pins is no longer held by the root delay:
+those paths launch on the top's clock and end at a lane pin whose view
+holds the lane's insertion, so an earlier top costs them hold. Every
+endpoint left under 3 ps of hold at any scene then gets a BUFx2 in front of
+it, beside its driver, if its setup slack leaves 30 ps for it, and only the
+touched nets are routed again (``hold_pad_eco.tcl``). On run 023's layout
+20 such pads, all at ports into lanes 3, 5 and 7, made up the 2.4 ps that
+the pair best for the targets left (run record 024). SRAM clock pins are taken off
 the tree and hung, each with a buffer of its own, one level above their
 nearest register leaf. The lane's LEF and timing views carry its clock
 insertion.
 
-Measured on the routed layout of run 023 (wide mode, nominal), the lane pins
-arrive at SS within 3.6 ps of each other, with slews within 11.8 ps. The
-lane's tree takes 177.8 ps on average with 11.3 ps of spread, so the lane
-flops follow at 395.4 to 410.2 ps. With the root delay pair chosen after
-routing (BUFx5 and BUFx4), the top's flops and SRAM pins take 325.2 to 346.5 ps (328.3 to
-349.7 ps in narrow mode), and the core skew is 85.0 ps at SS and 78.3 ps at
-FF (153.5 and 116.1 ps with the derates). Every limit holds, and so do the
-targets for the pins' match and the skew, but the slews miss theirs, and the
-top's flops miss theirs by 6.5 ps in wide and 9.7 ps in narrow mode. Hold at
-the top's port registers into the lanes' input pins binds the choice: those
-paths launch on the top's clock and end at a lane pin whose view holds the
-lane's insertion, and on this layout they keep 0 ps at FF only with the top's
-earliest sinks at about 325 ps at SS. The top's tree spreads over 21 ps, so
-its latest sinks then pass 340 ps; the pair that best meets the targets
-(BUFx5 and BUFx5: skew 92.9 ps, top up to 341.1 ps) leaves those ports
-2.4 ps short of hold. Run 022, with the pair of runs 017 to 021 (BUFx5 and
-BUFx6f) on the same placement, had the top at 308.5 to 328.7 ps and a core
-skew of 101.8 ps. The lane side sets the skew: its mux, two buffers and
-280 um of default-width wire bring the clock to the pins at about 225 ps,
-against the plan's 200 ps, and the lane's own tree takes about 40 ps more than
-the plan's 140 ps. The west lanes' matched wires take their extra length as
-turns and end with slews of 99.0 to 102.0 ps, against 90.1 to 95.6 ps for the
-east lanes. The clock note gives every mode and corner.
+Measured on the routed layout of run 025 (wide mode, nominal), which release
+1.3 rebuilds, the lane pins arrive at SS within 3.5 ps of each other, with
+slews within 11.3 ps. The lane's tree takes 177.8 ps on average with 11.3 ps
+of spread, so the lane flops follow at 401.7 to 416.5 ps. With the root delay
+pair chosen after routing (BUFx2 and BUFx4f), the top's flops and SRAM pins
+take 320.4 to 343.2 ps (324.7 to 347.5 ps in narrow mode), and the core skew
+is 96.2 ps at SS and 86.7 ps at FF (165.5 and 124.7 ps with the derates).
+Every limit holds. Of the targets only the pins' match and the output
+domain's skew are met, and of the aims only the skew at FF. The top's tree
+spreads over 22.8 ps and the lane flops end 6 ps later than in run 023, so
+the core skew and the top's latest narrow-mode sink add up to about 443.7 ps
+for every pair of root buffers, against the 430 ps that the two aims allow.
+The chooser therefore holds the two limits with about 3 ps each to spare,
+and the hold that this costs at the ports into the lanes is made up by 127
+pads. A tree bound of 20 ps in place of 40 ps moved every top sink 22 ps
+later and left the spread at 21.9 ps (run 025). The lane side sets the skew:
+its mux, two buffers and 280 um of default-width wire bring the clock to the
+pins at about 225 ps, against the plan's 200 ps, and the lane's own tree
+takes about 40 ps more than the plan's 140 ps. The top's mux alone takes
+about 110 ps against the plan's 70 ps for the path from the pin to the mux
+output. The west lanes' matched wires take their extra length as turns, so
+their pins see slower edges than the east lanes'. The clock note gives every
+mode and corner.
 
 In the switching simulation no pulse at a mux output may be shorter than half
 the faster input's period (416.7 ps at the core and lane muxes, 833.3 ps at
@@ -1044,7 +1059,7 @@ first global placement. These registers stay out of scan:
 Floorplan and power grid
 ========================
 
-The block is a rectangle of 347.06 x 297.54 um. The top's logic and all nine
+The block is a rectangle of 349.49 x 297.54 um. The top's logic and all nine
 SRAMs sit in a 70 um strip along the west edge, where the composite input
 arrives, and the eight lanes form two columns of four rows east of it, with
 plain channels of 8 um between them. The sizes below are derived from the
@@ -1116,25 +1131,90 @@ Die
 Rows of lanes are numbered from the north. Row r holds lane 2r in the east
 column and lane 2r+1 in the west column. A west lane's outputs, clock and
 reset leave its east edge and run through the channel below its row to the
-die's east edge, so the east edge carries lanes 0 to 7 from north to south,
-and every row has a channel below it, the last one included. Channels are
-plain (no rows, so no cells):
+die's east edge, so the east edge carries lanes 0 to 7 from north to south.
+Below the last row the same wires run through the south margin. The
+channels between lanes are plain (no rows, so no cells):
 
-* width: 70 (strip) + 2 x (8 + 128.52) + 4 (east margin) = 347.04 um, which
-  is 347.06 um on the site grid
+* width: 70 (strip) + 2 x (8 + 128.52) + 6.4 (east margin) = 349.44 um,
+  which is 349.488 um on the site grid
 * height: 4 (north margin) + 4 x (65.34 + 8) = 297.36 um, which is
   297.54 um on the row grid
-* area: 103,264 um2, against the specification's limit of 104,000 um2
+* area: 103,986.7 um2, against the specification's limit of 104,000 um2,
+  which one more site of width would pass
 * aspect: 1.17 to 1
 
 The west column of lanes starts at x = 78 um and the east column at
-x = 214.512 um. The core sits 1.08 um inside the die.
+x = 214.512 um. The core sits 1.08 um inside the die. Until run 023 the east
+margin was 4 um and the die 347.06 um wide (103,264 um2). It grew by 2.43 um
+for the port buffer rows below.
 
 An 8 um channel has about 166 tracks on M4 (48 nm pitch), where the top's
 long nets run. A horizontal channel carries the west lane's 35 output, clock
 and reset signals and the east lane's 80 inputs and status outputs, which
-reach the south end of its west edge. Nets between a top port and a lane pin
-get no buffers, because a buffer could only stand in the strip.
+reach the south end of its west edge.
+
+Port buffers
+------------
+
+Every port of the top has a buffer of the top at its pin, so the modulator
+sees the same drive and load at each one, whatever the lane's abstract says.
+For the 376 ports that meet a lane pin (``lane_data``, ``lane_valid``,
+``lane_rst_n``, ``lane_clk`` and the lanes' 48 ``scan_in`` and 48
+``scan_out``) the buffers stand in short rows of the top outside the lanes'
+2 um halo, placed and fixed before global placement beside their pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Rows
+     - Place
+     - Contents
+   * - east, one block for each row of lanes
+     - x 345.06 to 348.408 um (62 sites), from the top of the channel
+       below the row to 17 um above the row's south edge, 90 to 92 rows
+     - the buffers of the row's two pin groups
+   * - south, one block under each lane of the last row
+     - y 1.08 to 6.48 um (20 rows), x from the lane's west to its east edge
+     - the buffers of the lanes' scan ports
+
+Each block is a fence with a group of its own, which only its buffers may
+enter, since the placer otherwise spread the strip's cells into the empty
+rows. Both nets of a buffer are held from repair, because a repair buffer
+could only stand in the strip and would drag the lane's side of the net
+across the die. The well taps of the new rows stand at both ends of each
+row. One M5 strap pair of the grid (x 346.98 um) crosses the east blocks,
+and the M5 pairs every 5.4 um cross the south blocks, so the rails of every
+new row reach the grid.
+
+A west lane's outputs reach their buffers through about 140 um of the
+channel, mostly on M6, and arrive with a slew of about 75 ps at SS, so the
+buffer's delay there counts against the lane's wide-mode output budget at
+the pin. An LVT BUFx4 took 52 ps of it at the placement's estimate and an
+SLVT BUFx6f 26 ps, so the outputs get the SLVT BUFx6f. Inputs and scan
+ports get an LVT BUFx4. Each ``lane_clk`` port gets an LVT BUFx12f, which
+gives the lane's output clock a sharper edge through the same 140 um and
+took 7 ps off the west lanes' output paths.
+
+Spare gates
+-----------
+
+The top carries 400 spare gates for metal-only fixes, in 20 clusters of 20
+placed after global placement near the register port (2 clusters), the
+polyphase bank (6), the DFT (4) and the NLMS engine (8). Each cluster holds
+four INVx2, two BUFx4, three NAND2x1, three NOR2x1, two AND2x2, two OR2x2,
+one AO21x1, one OA21x2, one XOR2x2 and one AO22x1, all LVT, with their
+inputs tied low by four TIELOx1 cells (at most 10 pins each) and their
+outputs open. Every spare and tie is dont_touch and named ``spare_*``. LVT
+matches the clock tree and hold buffers, leaves the SLVT share alone and
+keeps pace with the 1.2 GHz paths that a fix will join, and a fix can still
+change a spare's flavor without new wires. The kit has no 2:1 mux cell, so
+AO22x1 with a spare inverter on its select stands in for one. There are no
+spare flops, because a dont_touch flop stops the clock tree builder. The
+480 cells (39.4 um2, 1.1% of the top's own cells) are counted apart from
+the function's cells by ``make area-report``. The lanes get none, because
+their rows are sized for the function at 62% and a metal fix inside a lane
+would need the lane's views and every placement of it to change together.
 
 Macros and pins
 ---------------
