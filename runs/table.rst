@@ -370,3 +370,14 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - 2 router markers (M6 spacing), as run 023
      - 
      - 
+   * - 025
+     - 4b68fe3 to 3685a09, on run 023's lane
+     - bsp_top
+     - GDS in several passes of the back end: port buffer rows, spares, hold pads; sign-off of the last pass in parts: slack, electrical (port_buffers passes), routing, power, placement, size, design, bench, constraints pass
+     - +7.3 / +90.1 (sign-off; flow's extraction +12.7 / +90.1)
+     - 0
+     - +5.1 (FF)
+     - 0 (global route)
+     - not run
+     - 40,472 synthesized, 480 spares
+     - 
