@@ -108,8 +108,9 @@ synth-top: $(TOP_NETLIST)
 # ---------------------------------------------------------------------------------------------------------
 # Floorplan and placement of the lane
 
-LANE_FLOORPLAN_FILES := flow/bsp_lane/config.mk flow/bsp_lane/outline.mk flow/bsp_lane/pins.tcl \
-  flow/bsp_lane/pdn.tcl flow/bsp_lane/floorplan.tcl flow/scan_swap.tcl $(LANE_SDC)
+# Each level's config.mk includes its back end's settings, which the flow's every stage reads.
+LANE_FLOORPLAN_FILES := flow/bsp_lane/config.mk flow/bsp_lane/backend.mk flow/bsp_lane/outline.mk \
+  flow/bsp_lane/pins.tcl flow/bsp_lane/pdn.tcl flow/bsp_lane/floorplan.tcl flow/scan_swap.tcl $(LANE_SDC)
 LANE_PLACE_FILES := flow/scan_stitch.tcl flow/export.tcl flow/views.tcl
 
 $(LANE)/floorplan.stamp: $(LANE_NETLIST) FORCE
@@ -145,7 +146,7 @@ place-lane: $(LANE)/place/bsp_lane.def
 # ---------------------------------------------------------------------------------------------------------
 # Floorplan and placement of the top
 
-TOP_FLOORPLAN_FILES := flow/bsp_top/config.mk flow/bsp_lane/outline.mk flow/bsp_top/floorplan.tcl \
+TOP_FLOORPLAN_FILES := flow/bsp_top/config.mk flow/bsp_top/backend.mk flow/bsp_lane/outline.mk flow/bsp_top/floorplan.tcl \
   flow/bsp_top/pins.tcl flow/bsp_top/macros.tcl flow/bsp_top/port_rows.tcl flow/bsp_top/pdn.tcl flow/scan_swap.tcl \
   $(TOP_SDC)
 TOP_PLACE_FILES := flow/scan_stitch.tcl flow/export.tcl flow/bsp_top/port_buffers.tcl flow/bsp_top/spares.tcl
