@@ -4,7 +4,7 @@
 # hold where the top's port registers launch into a lane pin, whose view holds the lane's insertion: on run
 # 023's layout the pair that met the aims left 20 such ports 2.4 ps short at FF (run record 024). Every
 # endpoint under 8 ps of hold at any scene, on this layout's own extraction, gets a BUFx2 in front of it,
-# placed beside its driver, as long as its setup slack leaves room for the pad, in up to four rounds. The
+# placed beside its driver, as long as its setup slack leaves room for the pad, in up to six rounds. The
 # new cells are legalized alone and only the touched nets are routed again. Sign-off's derates take about
 # 4 ps more than this extraction shows: a scan input that kept 3.0 ps here missed by 0.7 ps at FF in shift
 # mode (run 026), so the margin is 8 ps.
@@ -16,7 +16,7 @@ set units [$block getDbUnitsPerMicron]
 set hold_margin 8.0
 set setup_room 30.0
 set pad_master BUFx2_ASAP7_75t_L
-set rounds 4
+set rounds 6
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
