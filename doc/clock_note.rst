@@ -46,26 +46,22 @@ the observation domain, whose tree was not balanced against the core's.
 
 .. include:: clock_figures.rst
 
-The figures come from ``make clocks-lane clocks-top`` in run 023, the
-release run (``make signoff`` at 65899b7), and ``make clock-note`` writes the
+The figures come from ``make clocks-lane clocks-top`` in run 026, the
+release run (``make signoff`` at 0885714), and ``make clock-note`` writes the
 tables from those reports. Every limit holds in both functional modes at both
-corners, and so do the targets for the lane pins' match (3.6 ps at SS, 4.3 ps
-at FF) and the core skew (85.0 ps at SS, 78.3 ps at FF). Two targets are
-missed. The lane pins' slews spread over 11.8 ps at SS and 13.0 ps at FF
+corners: the top's flops and SRAM pins reach 345.0 ps in wide and 349.1 ps in
+narrow mode at SS against 350 ps, and the core skew is 97.9 ps at SS and
+87.8 ps at FF against 100 ps. Of the targets inside them only the lane pins'
+match (5.2 ps at SS, 5.6 ps at FF, against 15 ps) and the output domain's skew
+are met. The lane pins' slews spread over 15.7 ps at SS and 16.7 ps at FF
 against 10 ps: the router keeps the trunk's wires at the default width, and
-the west lanes' wires, which take their extra length as turns, end at 99.0 to
-102.0 ps against 90.1 to 95.6 ps for the east lanes' (wide, SS). The top's
-flops and SRAM pins reach 346.5 ps in wide mode and 349.7 ps in narrow mode
-at SS, against a target of 340 ps and a limit of 350 ps. The sizes of the two
-root delay buffers are chosen after routing, on the layout's own extraction
-(BUFx5 and BUFx4 in this run), and hold binds the choice: the top's port
-registers into the lanes' input pins launch on the top's clock against a lane
-that captures about 180 ps behind its pin, and they keep their hold at FF
-only with the top's earliest sinks at about 325 ps at SS. The top's tree
-spreads over 21 ps, so its latest sinks then pass 340 ps. The pair that
-best meets the targets (BUFx5 and BUFx5: skew 92.9 ps, top up to 341.1 ps)
-leaves those ports 2.4 ps short of hold, and the pair of runs 017 to 021
-(BUFx5 and BUFx6f) gave a skew of 101.8 ps on this placement (run 022). The
-mux, two BUFx24 and about 280 um of wire bring the clock to the lane pins at
-about 225 ps at SS, and the lane's tree adds about 178 ps, against the
-plan's 200 and 140 ps.
+the west lanes' wires take their extra length as turns. The two root delay
+buffers are sized after routing on the layout's own extraction (BUFx4 and
+BUFx6f in this run), with hold at the top's port registers into the lanes
+left to the hold pads that follow. The top's tree spreads over 27 ps and the
+lane flops end at 416 to 420 ps, so the core skew and the top's latest
+narrow-mode sink add up to about 447 ps for every pair, against 430 ps for
+the flow's aims of 90 and 340 ps and 450 ps for the limits. The mux, two
+BUFx24 and about 280 um of wire bring the clock to the lane pins at about
+230 ps at SS, and the lane's tree adds about 178 ps, against the plan's 200
+and 140 ps.

@@ -340,11 +340,11 @@ so.
        hold at FF and is refused, and the top stays 0.3 ps under its
        350 ps limit in narrow mode.
      - serious
-     - The root delay is judged on hold only down to -6 ps, which one pad
-       makes up, and the pads follow it on the chosen sizes, on a new
-       extraction (``flow/bsp_top/hold_pad_eco.tcl``).
-     - Run 025 (route log, ``root delay ECO`` and ``hold pad ECO`` lines);
-       run 026.
+     - The root delay is judged on hold only down to -15 ps, and the pads
+       follow it on the chosen sizes, in rounds on a new extraction each,
+       until every endpoint has 8 ps (``flow/bsp_top/hold_pad_eco.tcl``).
+     - Runs 025 to 027 (route log, ``root delay ECO`` and ``hold pad ECO``
+       lines); sign-off ``slack`` in run 027.
    * - F3
      - The top's sinks spread over 21 to 24 ps while the lane flops end at
        410 ps, so the 90 ps skew aim and the 340 ps insertion aim leave
@@ -354,7 +354,8 @@ so.
        sink 22 ps later and left the spread at 21.9 ps (run 025, at the
        tree), so the bound was kept. The aims are reported, not held, and
        the README lists the miss.
-     - ``make clocks-top`` (aim lines) in run 026.
+     - ``make clocks-top`` (aim lines) in run 026: skew and the top's
+       latest narrow sink add up to about 447 ps.
    * - F4
      - The check's target list gave the core skew target as 90 ps, but the
        specification's table sets 70 ps, and left out the table's segment

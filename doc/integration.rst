@@ -104,19 +104,19 @@ inside a lane, because the drops add.
    * - lane (fed at the top's M7 crossings)
      - 0.233%
      - 0.247%
-     - run 023
+     - run 026
    * - top (bumps as above)
-     - 1.036%
-     - 1.357%
-     - run 023
+     - 1.042%
+     - 1.462%
+     - run 026
    * - sum
-     - 1.27%
-     - 1.60%
-     - ``make ir-sum``, run 023
+     - 1.28%
+     - 1.71%
+     - ``make ir-sum``, run 026
 
 Power on the sustained workload (``test=workload``, every lane running,
-activity from the testbench) is 268.5 mW for the block at the sign-off's
-power corner, of which each lane takes 19.89 mW (run 023). Both
+activity from the testbench) is 269.8 mW for the block at the sign-off's
+power corner, of which each lane takes 19.89 mW (run 026). Both
 figures count each active SRAM at 4 mW, an estimate from an abstract model,
 so they are estimates.
 
@@ -156,13 +156,13 @@ Clocks
 All clocks are asynchronous to each other. The insertion delays from each
 clock pin and the skews by mode and corner are in the clock note
 (*Dronero-BSP clock note*). The modulator must budget the block's core clock
-insertion (about 337 ps at SS to the top's flops, run 023) where it times its own
+insertion (about 323 ps at SS to the top's flops on average, run 026) where it times its own
 launch of ``in_data``.
 
 The clock path keeps the duty cycle of ``clk_a`` and ``clk_b``: in the
-switching simulation with routed delays of run 023 a 50% input clock leaves
-the core mux with 0.6 ps of distortion at SS (0.4 ps at FF) and the lane muxes
-with at most 6.4 ps (1.5 ps), against the 41.7 ps that the specification
+switching simulation with routed delays of run 026 a 50% input clock leaves
+the core mux with 0.1 ps of distortion at SS (0.7 ps at FF) and the lane muxes
+with at most 8.5 ps (1.7 ps), against the 41.7 ps that the specification
 allows a 1.2 GHz pulse. A source's own duty-cycle error adds to these
 figures.
 

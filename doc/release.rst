@@ -1,6 +1,152 @@
 ==========================
-Dronero-BSP release 1.2
+Dronero-BSP release 1.3
 ==========================
+
+Release 1.3 is the design at commit 0885714, built and signed off by run 026:
+``make signoff THREADS=8 LANE_SIGNOFF_JOBS=6 TOP_SIGNOFF_JOBS=10
+CHECK_THREADS=4`` in a fresh clone with an empty build folder, which ran every
+step of the sign-off, our own checks and the switching simulation without
+delays and with SS and FF delays. The figures that ``record`` reads were
+taken beforehand from a build of the same scripts (run 025).
+
+Against release 1.2 it changes the top's layout, and the RTL and the lane's
+layout are those of release 1.2:
+
+* Every port that meets a lane pin has a buffer of the top beside it, in
+  short rows outside the lanes' halo along the east edge and under the
+  southern lanes, fenced for those buffers alone. The die is 2.43 um wider
+  (349.49 x 297.54 um, 103,986.7 um2) for the east rows. Sign-off's
+  ``port_buffers`` item now passes, and the pending row, our own port buffer
+  check and its script are gone.
+* 400 spare gates with 80 tie cells stand in 20 clusters in the strip for
+  metal-only fixes.
+* After detailed routing the root delay is chosen on the clock limits with
+  2 ps to spare and the flow's aims, and hold pads follow it in rounds
+  (``flow/bsp_top/hold_pad_eco.tcl``).
+* ``make clocks-top`` fails only on the specification's limits and prints
+  every target and aim with its margin.
+
+The block is not signed off: one hold path of the top misses by 0.7 ps at FF
+in shift mode. The fix (hold pads aimed at 8 ps, 4321da3) is in the scripts
+and gave +2.4 ps on that mode in a partial sign-off of the same layout (run
+027), but no whole run has been made with it.
+
+Sign-off
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level
+     - Verdict
+     - Checks
+   * - ``bsp_lane``
+     - SIGNOFF PASS
+     - 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+       faults
+   * - ``bsp_top``
+     - SIGNOFF FAIL, on one item of ``slack``
+     - 29 passed, ``record`` and ``electrical`` (``port_buffers``) included;
+       failed: ``slack``, hold/shift/FF -0.7 ps from ``scan_in[0]`` to
+       ``u_polyphase.g_branch[4].g_part[1].saved[1][4]`` (1 of 19,287
+       endpoints); not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: Timing at SS (setup) and FF (hold), ps
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Wide
+     - Narrow
+     - Shift
+   * - lane, setup
+     - +22.8
+     - +141.8
+     - +232.6
+   * - lane, hold
+     - +11.6
+     - +11.6
+     - +11.6
+   * - top, setup
+     - +12.6
+     - +82.0
+     - +304.9
+   * - top, hold
+     - +0.5
+     - +2.1
+     - -0.7
+   * - flat, setup
+     - +13.4
+     - +81.3
+     - +230.2
+   * - flat, hold
+     - +6.0
+     - +6.0
+     - +6.1
+
+Both levels pass DRC beyond the stock rules and LVS, crossings, equivalence
+with the RTL, the bench and the gate-level runs of the bench on the final
+netlists, coverage (top 99.2% of lines, 98.2% of branches), mutants (top 28 of
+30 and 17 of 20, lane 26 of 30 and 19 of 20), IR drop (1.28% VDD and 1.71% VSS
+over both levels against 2%), routing layers and the outline goals (8,397.5
+and 103,986.7 um2). Power on the workload is 269.8 mW, an estimate that counts
+4 mW for each active SRAM. The top's worst setup in wide mode is the output
+budget of a west lane's data through the top's port buffer (+12.6 ps, against
++27.5 ps without the buffer in release 1.2).
+
+Own checks
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result in run 026
+   * - flat timing, all modes at SS and FF
+     - pass
+   * - IR sum
+     - pass, 1.28% VDD and 1.71% VSS
+   * - clock insertion and skew (``clocks-top``)
+     - pass: top flops and SRAMs up to 345.0 ps wide and 349.1 ps narrow
+       (350), core skew 97.9 ps at SS and 87.8 ps at FF (100), lane flops up
+       to 420.0 ps (595), lane domains within 13.3 ps (80); targets met only
+       for the lane pins' match (5.2 ps) and the output domain's skew
+   * - area, channels, SLVT (``area-report``)
+     - pass: lane utilization 61.4%, channels 7.81 to 7.99 um and plain,
+       SLVT 10.8% and 16.7%, 480 spare cells and ties (39.4 um2) counted apart
+   * - uncut DRC
+     - pass
+   * - floorplan and scan targets, both levels
+     - pass
+   * - scan shift, both levels
+     - pass
+   * - four-state reset, wide and narrow
+     - pass
+   * - mode switching without delays, with SS delays, with FF delays
+     - pass: distortion at SS 0.1 ps at the core mux and 7.5 to 8.5 ps at
+       the lane muxes (0.7 and 1.6 to 1.7 ps at FF); lane 6's shortest low
+       phase 401.1 ps at SS (floor 375.0 ps); the timing checks, which are
+       reported only, counted 4,594 at SS and 2,733 at FF (6,060 and 2,569
+       in run 023) and were not sorted by cause in this run
+
+Pending
+=======
+
+``signoff/pending`` lists the one miss of run 026:
+
+* ``bsp_top:slack:hold/shift/FF``, -0.7 ps. The flow's own extraction gave
+  that path +3.0 ps, and sign-off's derates take about 4 ps more. The hold
+  pads now aim at 8 ps (4321da3), and on the same layout with those pads
+  sign-off ``slack`` passes (+3.6, +5.1 and +2.4 ps at FF, run 027).
+
+The clock note gives insertion and skew for every mode and corner, and the
+integration notes what an integrator needs. No tag is made, since this
+repository has no remote to push it to; this note names the commit.
+
+Release 1.2
+===========
 
 Release 1.2 is the design at commit 65899b7, built and signed off by run 023:
 ``make signoff THREADS=8 LANE_SIGNOFF_JOBS=6 TOP_SIGNOFF_JOBS=10
@@ -30,8 +176,8 @@ The block is not signed off: the top's sign-off stays open on one item that
 is a fault of the check, and two targets of our own are missed, as listed
 below.
 
-Sign-off
-========
+Sign-off, release 1.2
+---------------------
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +241,8 @@ the workload is 268.5 mW, an estimate that counts 4 mW for each active SRAM.
 The top's worst setup in wide mode is the output budget of a lane's data
 through the top to its port (+27.5 ps, against +33.7 ps in release 1.1).
 
-Own checks
-==========
+Own checks, release 1.2
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +281,8 @@ Own checks
    * - hand-off views and their read-back
      - pass, 25 views (804.9 MB) read back, 8.5 minutes
 
-Pending
-=======
+Pending at release 1.2
+----------------------
 
 Every item of ``signoff/pending`` at release, with its figure:
 

@@ -814,45 +814,47 @@ routed layout, because the top's tree lands up to 15 ps earlier or later from
 one placement to the next and the arrivals before routing are 5 to 20 ps off
 their final values (runs 021 and 022): after detailed routing the flow
 extracts the layout, tries 24 pairs of sizes in place, keeps the pair that
-best meets first the limits (core skew 100 ps, insertion 350 ps and setup
-at 0, each with 1 ps to spare, and hold no worse than -6 ps) and then the
-flow's aims, 10 ps inside the clock limits (core skew 90 ps, insertion
+best meets first the limits (core skew 100 ps and insertion 350 ps, each
+with 2 ps to spare, setup at 1 ps, and hold no worse than -15 ps) and then
+the flow's aims, 10 ps inside the clock limits (core skew 90 ps, insertion
 340 ps), and routes the two buffers' nets again. Hold at the top's port
 registers into the lanes' input pins is no longer held by the root delay:
 those paths launch on the top's clock and end at a lane pin whose view
 holds the lane's insertion, so an earlier top costs them hold. Every
-endpoint left under 3 ps of hold at any scene then gets a BUFx2 in front of
-it, beside its driver, if its setup slack leaves 30 ps for it, and only the
-touched nets are routed again (``hold_pad_eco.tcl``). On run 023's layout
-20 such pads, all at ports into lanes 3, 5 and 7, made up the 2.4 ps that
-the pair best for the targets left (run record 024). SRAM clock pins are taken off
+endpoint left under 8 ps of hold at any scene then gets a BUFx2 in front of
+it, beside its driver, if its setup slack leaves 30 ps for it, in up to six
+rounds, and only the touched nets are routed again (``hold_pad_eco.tcl``).
+The margin covers sign-off's derates, which take about 4 ps more than the
+flow's extraction on these paths (run 026). On run 026's layout four rounds
+put 225 pads (run 027). SRAM clock pins are taken off
 the tree and hung, each with a buffer of its own, one level above their
 nearest register leaf. The lane's LEF and timing views carry its clock
 insertion.
 
-Measured on the routed layout of run 025 (wide mode, nominal), which release
-1.3 rebuilds, the lane pins arrive at SS within 3.5 ps of each other, with
-slews within 11.3 ps. The lane's tree takes 177.8 ps on average with 11.3 ps
-of spread, so the lane flops follow at 401.7 to 416.5 ps. With the root delay
-pair chosen after routing (BUFx2 and BUFx4f), the top's flops and SRAM pins
-take 320.4 to 343.2 ps (324.7 to 347.5 ps in narrow mode), and the core skew
-is 96.2 ps at SS and 86.7 ps at FF (165.5 and 124.7 ps with the derates).
+Measured on the routed layout of run 026, release 1.3 (wide mode, nominal),
+the lane pins arrive at SS within 5.2 ps of each other, with slews within
+15.7 ps. The lane's tree takes 177.8 ps on average with 11.3 ps of spread,
+so the lane flops follow at 399.4 to 415.9 ps. With the root delay pair
+chosen after routing (BUFx4 and BUFx6f), the top's flops and SRAM pins take
+318.0 to 345.0 ps (322.1 to 349.1 ps in narrow mode), and the core skew is
+97.9 ps at SS and 87.8 ps at FF (167.3 and 125.7 ps with the derates).
 Every limit holds. Of the targets only the pins' match and the output
 domain's skew are met, and of the aims only the skew at FF. The top's tree
-spreads over 22.8 ps and the lane flops end 6 ps later than in run 023, so
-the core skew and the top's latest narrow-mode sink add up to about 443.7 ps
-for every pair of root buffers, against the 430 ps that the two aims allow.
-The chooser therefore holds the two limits with about 3 ps each to spare,
-and the hold that this costs at the ports into the lanes is made up by 127
-pads. A tree bound of 20 ps in place of 40 ps moved every top sink 22 ps
-later and left the spread at 21.9 ps (run 025). The lane side sets the skew:
-its mux, two buffers and 280 um of default-width wire bring the clock to the
-pins at about 225 ps, against the plan's 200 ps, and the lane's own tree
-takes about 40 ps more than the plan's 140 ps. The top's mux alone takes
-about 110 ps against the plan's 70 ps for the path from the pin to the mux
-output. The west lanes' matched wires take their extra length as turns, so
-their pins see slower edges than the east lanes'. The clock note gives every
-mode and corner.
+spreads over 27 ps and the lane flops end about 6 ps later than in run 023,
+so the core skew and the top's latest narrow-mode sink add up to about
+447 ps for every pair of root buffers, against the 430 ps that the two aims
+allow and the 450 ps of the limits. The chooser therefore holds the two
+limits, with 2.1 ps and 0.9 ps to spare on the final extraction, and the
+hold that this costs at the ports into the lanes is made up by the pads. A
+tree bound of 20 ps in place of 40 ps moved every top sink 22 ps later and
+left the spread at 21.9 ps (run 025). The lane side sets the skew: its mux,
+two buffers and 280 um of default-width wire bring the clock to the pins at
+about 230 ps, against the plan's 200 ps, and the lane's own tree takes about
+40 ps more than the plan's 140 ps. The top's mux alone takes about 110 ps
+against the plan's 70 ps for the path from the pin to the mux output. The
+west lanes' matched wires take their extra length as turns, so their pins
+see slower edges than the east lanes'. The clock note gives every mode and
+corner.
 
 In the switching simulation no pulse at a mux output may be shorter than half
 the faster input's period (416.7 ps at the core and lane muxes, 833.3 ps at
@@ -1623,7 +1625,7 @@ where SE moves.
 Results
 -------
 
-Release 1.2 is run 023, ``make signoff`` from a clean checkout of 65899b7.
+Release 1.3 is run 026, ``make signoff`` from a clean checkout of 0885714.
 *Runs* gives every earlier run, and the README the
 targets against these figures.
 
@@ -1636,22 +1638,22 @@ targets against these figures.
      - Run
    * - sign-off, lane
      - SIGNOFF PASS, 28 checks, all three modes at SS, TT and FF
-     - 023
+     - 026
    * - sign-off, top
-     - 28 checks pass; ``electrical`` open on ``port_buffers`` (a fault of
-       the check); ``record`` failed on the new placement's wire length
-       until run 023's figures were recorded; ``record`` then passes, 16 of
-       16 items, in a partial run of the checks that give those figures
-     - 023
+     - 29 checks pass, ``electrical`` (``port_buffers`` included) and
+       ``record`` among them; ``slack`` fails on one hold path at FF in
+       shift mode (-0.7 ps). With the hold pads aimed at 8 ps, ``slack``
+       passes on the same layout (+2.4 ps)
+     - 026, 027
    * - testbench, twelve runs, RTL and both final netlists
      - pass
-     - 023
+     - 026
    * - coverage, top bench
      - 99.2% of lines, 98.2% of branches
-     - 023
+     - 026
    * - mutants, top
      - 28 of 30, 17 of 20 in control logic
-     - 023
+     - 026
    * - planted faults of the bench's checks where requests meet
      - 7 of 7 caught
      - ``make bench-faults``, ab43481
@@ -1659,39 +1661,38 @@ targets against these figures.
      - within 0.035 dB on every lane
      - 009
    * - flat timing across the hierarchy
-     - setup +24.9 ps wide, +120.3 ps narrow, +226.3 ps shift at SS; hold
-       +6.6 ps at FF
-     - 023
+     - setup +13.4 ps wide, +81.3 ps narrow, +230.2 ps shift at SS; hold
+       +6.0 ps at FF
+     - 026
    * - clock insertion and skew
-     - limits met in both functional modes, and the targets for the pins'
-       match and the core skew (85.0 ps at SS); lane pin slews (11.8 ps) and
-       the top's latest flops (346.5 ps wide, 349.7 ps narrow) over their
-       targets
-     - 023, clock note
+     - every limit met in both functional modes at SS and FF (top 349.1 ps,
+       skew 97.9 ps); targets met for the pins' match and the output
+       domain's skew only, aims missed (clock note)
+     - 026, clock note
    * - IR drop, lane plus top
-     - 1.27% VDD, 1.60% VSS, against 2%
-     - 023
+     - 1.28% VDD, 1.71% VSS, against 2%
+     - 026
    * - scan shift, lane and top
      - pass, 6 chains of 853 to 858 flops and 58 of 853 to 915, every clock
        mux output equal to ``scan_clk``
-     - 023
+     - 026
    * - four-state reset, both modes
      - pass
-     - 023
+     - 026
    * - mode switching without delays
      - pass, 4 switches and 1,100 frames, every lane as the model gives, no
        pulse under 416.7 ps (833.3 ps at the observation mux)
-     - 023
+     - 026
    * - mode switching with SS and FF delays
-     - pass; lane 6's shortest low phase 401.5 ps at SS and 407.6 ps at FF
+     - pass; lane 6's shortest low phase 401.1 ps at SS and 407.4 ps at FF
        against 375.0 ps (see "Switching at SS")
-     - 023
-   * - port buffers, uncut DRC, floorplan and scan targets, channels, SLVT
+     - 026
+   * - uncut DRC, floorplan and scan targets, channels, SLVT
      - pass
-     - 023
+     - 026
    * - lane utilization
      - 61.4% with taps, against 62%
-     - 023
+     - 026
 
 Every SRAM path figure, the power and every IR figure rest on the SRAMs'
 typical-only views and on 4 mW for each active SRAM from an abstract model,

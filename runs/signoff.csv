@@ -16,16 +16,16 @@ bsp_lane,timed_endpoints,31041
 bsp_lane,wire_length_um,140961
 bsp_top,bench_lane_samples_per_kcycle,1000
 bsp_top,bench_nlms_cycles,16
-bsp_top,cell_area_um2,7818
+bsp_top,cell_area_um2,7838.15
 bsp_top,core_area_um2,102594
 bsp_top,die_area_um2,103987
 bsp_top,excepted_endpoints,3188
 bsp_top,exceptions,23
-bsp_top,hold_slack_ns,0.005114
+bsp_top,hold_slack_ns,0.002352
 bsp_top,max_delays_ns,5.5415
 bsp_top,period_ns,0.8333
-bsp_top,power_mw,269.242
-bsp_top,setup_slack_ns,0.007283
+bsp_top,power_mw,269.767
+bsp_top,setup_slack_ns,0.012611
 bsp_top,synth_cells,40472
 bsp_top,timed_endpoints,59020
-bsp_top,wire_length_um,433251
+bsp_top,wire_length_um,434724

@@ -373,11 +373,44 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
    * - 025
      - 4b68fe3 to 3685a09, on run 023's lane
      - bsp_top
-     - GDS in several passes of the back end: port buffer rows, spares, hold pads; sign-off of the last pass in parts: slack, electrical (port_buffers passes), routing, power, placement, size, design, bench, constraints pass
-     - +7.3 / +90.1 (sign-off; flow's extraction +12.7 / +90.1)
+     - GDS in several passes of the back end (the last on a placement made before SLEW_MARGIN reached it): port buffer rows, spares, hold pads; sign-off in parts, 23 checks pass, port_buffers among them; figures recorded
+     - +7.3 / +77.1 (sign-off)
      - 0
      - +5.1 (FF)
      - 0 (global route)
      - not run
      - 40,472 synthesized, 480 spares
+     - 
+   * - 026
+     - 0885714, clean checkout (release 1.3)
+     - bsp_lane
+     - GDS, whole sign-off: SIGNOFF PASS, 28 checks (layout of run 022, bit for bit)
+     - +22.8 / +141.8
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0 router; deck clean
+     - 28,167 synthesized
+     - 61.4%
+   * - 026
+     - 0885714, clean checkout (release 1.3)
+     - bsp_top
+     - GDS with the mux, root delay and hold pad ECOs, whole sign-off: 29 passed (record and port_buffers among them), failed: slack (hold -0.7 ps at FF in shift, one path from scan_in[0])
+     - +12.6 / +82.0
+     - 0
+     - -0.7 (FF, shift); +0.5 wide
+     - 0
+     - 0 router; deck clean
+     - 40,472 synthesized, 49,998 placed
+     - 
+   * - 027
+     - 2452040 (clean build), then 4321da3 (route stage)
+     - bsp_top
+     - clean build bit for bit that of run 026; route stage again with hold pads aimed at 8 ps (225 pads); sign-off in parts: slack, electrical and 10 more pass, record fails on power counted without the lanes; figures recorded
+     - +12.6 / +82.0
+     - 0
+     - +2.4 (FF, shift); +3.6 wide
+     - 0
+     - not run
+     - 40,472 synthesized
      - 

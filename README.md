@@ -9,53 +9,51 @@ captures. The block is built in ASAP7 at SS, 0.63 V, 100 C, as a top level (`bsp
 bank, the DFT, the engine, the register port and nine SRAMs, and a lane partition (`bsp_lane`) that is
 hardened once and placed eight times.
 
-![Routed top of run 023, eight lanes east of the strip with the top's logic and memories](runs/023-top-route.png)
+![Routed top of run 026, eight lanes east of the strip, the port buffer rows along the east and south edges](runs/026-top-route.png)
 
-**The block is not signed off.** Release 1.2 is run 023, `make signoff` from a clean checkout of
-65899b7 on a new machine of the same kind. The lane gives SIGNOFF PASS in all three modes at every corner.
-The top's whole run passes 28 checks; `electrical` is open only on its `port_buffers` item, which counts the
-368 ports that join a lane pin as unbuffered because the check does not look inside the lane's view (a fault
-of the check, listed in `signoff/pending`, and still so with the command's version 1.6d; `make port-buffers`
-finds a buffer behind every one). Its `record` failed because the new placement routes 2.5% more wire than
-the figure recorded from run 020; the figures of run 023 are now recorded, and `record` passes on the same
-layout in a partial run of the checks that give them (run record 023). Against release 1.1 (run 021), the lane's core sits 0.81 um inside the same die,
-so that cells and taps take 61.4% of it where they took 62.4%, and the sizes of the two buffers that delay
-the top's clock tree are chosen once the routing stands, which keeps the core skew at 85.0 ps and hold
-at every port into the lanes on a placement where the old sizes gave 101.8 ps against the 100 ps limit
-(run 022). Our own checks pass but for two targets of the specification that are not its limits: the lane
-clock pins' slews and the top's latest flops at 346.5 ps (wide) and 349.7 ps (narrow) against 340 ps
-(clock note). The release note (*Dronero-BSP release 1.2*) lists every figure and open item, each figure
-here names its run, and the runs table in `runs/` gives the commit of each run.
+**The block is not signed off, by one hold path.** Release 1.3 is run 026, `make signoff` from a clean
+checkout of 0885714. The lane gives SIGNOFF PASS in all three modes at every corner. The top passes 29 of its
+30 checks, `electrical` with its `port_buffers` item and `record` among them, and fails `slack` on one path:
+hold at FF in shift mode, -0.7 ps from `scan_in[0]` to the first flop of a chain, which the flow's own
+extraction gave +3.0 ps. The hold pads after routing now aim at 8 ps (4321da3), and a second clean build of
+the same scripts (run 027) repeated run 026's layout bit for bit and, with those pads, passed sign-off `slack`
+(+2.4 ps in shift at FF); no whole run has been made with that commit yet. Against release 1.2, every port
+that meets a lane pin now has a buffer of the top beside it, in short rows along the east and south edges
+(the die is 2.43 um wider), the strip carries 400 spare gates, hold at the ports into the lanes is padded
+after routing instead of setting the root delay, and our clock check fails on the specification's limits
+and reports its targets. Our own checks all pass; the clock targets that are missed are listed under Open.
+The release note (*Dronero-BSP release 1.3*) lists every figure, each figure here names its run, and the
+runs table in `runs/` gives the commit of each run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, wide mode | 1.2 GHz at SS | lane setup +22.8 ps; top +27.5 ps; flat across the hierarchy +24.9 ps | run 023 |
-| Core clock, narrow mode | 960 MHz at SS | lane +141.8 ps; top +120.9 ps; flat +120.3 ps | run 023 |
-| Shift mode | 100 MHz at SS | lane +232.6 ps; top +300.8 ps; flat +226.3 ps | run 023 |
-| Hold at FF | 0 ps, 10 ps uncertainty | lane +11.6 ps; top +3.8 ps; flat +6.6 ps | run 023 |
-| Lane output samples per 1,000 lane clocks | at least 1,000 | 1,000 | bench `test=workload`, run 023 |
-| NLMS iteration at four taps | at most 20 core cycles | 16 | bench `test=workload`, run 023 |
-| Insertion, top pin to top flops and SRAMs | 350 ps (target 290 to 340) | 325.2 to 346.5 ps wide, 328.3 to 349.7 ps narrow | run 023, clock note |
-| Insertion, top pin to lane flops | 595 ps | 395.4 to 410.2 ps | run 023, clock note |
-| Lane `core_clk` pins | matched within 15 ps, slews within 10 ps | within 3.6 ps, slews within 11.8 ps (13.0 at FF) | run 023, clock note |
-| Core skew over top, SRAMs and lanes | 100 ps (target 90) | 85.0 ps at SS, 78.3 ps at FF; 153.5 ps with 5% derates | run 023, clock note |
-| Skew within a lane domain | 80 ps | 12.3 ps core, 13.3 ps output | run 023, clock note |
-| Mux output pulses in the mode-switching simulation | half the faster input's period (10% less with routed delays) | every mux passes without delays and with SS and FF delays; distortion at SS 0.6 ps at the core mux, 1.9 to 6.4 ps at the lane muxes; lane 6's shortest low phase 401.5 ps against 375.0 ps | run 023, `make switching-sim` |
-| SLVT share | at most 32% of cells | lane 10.8%, top 15.3% | run 023, `make area-report` |
-| Lane utilization | 62% | 61.4% of the core with taps (run 021: 62.4%) | run 023, `make area-report` |
-| Outline | lane at most 8,450 um2, top at most 104,000 um2 | 8,397.5 um2 and 103,264 um2 | run 023 |
-| Channels between lanes | at most 8 um, plain | 7.81 to 7.99 um, no cells | run 023, `make area-report` |
-| Static IR drop | 2% a rail, 1.6% top + 0.4% lane | lane 0.233% VDD, 0.247% VSS; top 1.036% VDD, 1.357% VSS; sums 1.27% and 1.60% | run 023, `make ir-sum` |
-| Routing layers | lane to M6, top to M7 | both pass | run 023 |
-| DRC, LVS | no error beyond a stock block's | both levels clean | run 023 |
-| Scan chains | at most 1,000 flops | lane 853 to 858, top 903 to 915 | run 023, `make scan-sim-lane scan-sim-top` |
-| Coverage | 90% of lines and branches | top bench 99.2% lines, 98.2% branches; lane 100% and 99.2% | run 023 |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; lane 26 of 30, 19 of 20 | run 023 |
+| Core clock, wide mode | 1.2 GHz at SS | lane setup +22.8 ps; top +12.6 ps; flat across the hierarchy +13.4 ps | run 026 |
+| Core clock, narrow mode | 960 MHz at SS | lane +141.8 ps; top +82.0 ps; flat +81.3 ps | run 026 |
+| Shift mode | 100 MHz at SS | lane +232.6 ps; top +304.9 ps; flat +230.2 ps | run 026 |
+| Hold at FF | 0 ps, 10 ps uncertainty | lane +11.6 ps; top +0.5 ps wide, +2.1 ps narrow, **-0.7 ps shift** (+3.6, +5.1 and +2.4 ps with the pads of 4321da3, run 027); flat +6.0 ps | runs 026, 027 |
+| Lane output samples per 1,000 lane clocks | at least 1,000 | 1,000 | bench `test=workload`, run 026 |
+| NLMS iteration at four taps | at most 20 core cycles | 16 | bench `test=workload`, run 026 |
+| Insertion, top pin to top flops and SRAMs | 350 ps (target 290 to 340) | 318.0 to 345.0 ps wide, 322.1 to 349.1 ps narrow | run 026, clock note |
+| Insertion, top pin to lane flops | 595 ps (target 320 to 360) | 399.4 to 420.0 ps | run 026, clock note |
+| Lane `core_clk` pins | matched within 15 ps, slews within 10 ps | within 5.2 ps, slews within 15.7 ps (16.7 at FF) | run 026, clock note |
+| Core skew over top, SRAMs and lanes | 100 ps (target 70) | 97.9 ps at SS, 87.8 ps at FF; 167.3 ps with 5% derates | run 026, clock note |
+| Skew within a lane domain | 80 ps (target 40 in the output domain) | 12.3 ps core, 13.3 ps output | run 026, clock note |
+| Mux output pulses in the mode-switching simulation | half the faster input's period (10% less with routed delays) | every mux passes without delays and with SS and FF delays; distortion at SS 0.1 ps at the core mux, 7.5 to 8.5 ps at the lane muxes; lane 6's shortest low phase 401.1 ps against 375.0 ps | run 026, `make switching-sim` |
+| SLVT share | at most 32% of cells | lane 10.8%, top 16.7% | run 026, `make area-report` |
+| Lane utilization | 62% | 61.4% of the core with taps | run 026, `make area-report` |
+| Outline | lane at most 8,450 um2, top at most 104,000 um2 | 8,397.5 um2 and 103,986.7 um2 | run 026 |
+| Channels between lanes | at most 8 um, plain | 7.81 to 7.99 um, no cells | run 026, `make area-report` |
+| Static IR drop | 2% a rail, 1.6% top + 0.4% lane | lane 0.233% VDD, 0.247% VSS; top 1.042% VDD, 1.462% VSS; sums 1.28% and 1.71% | run 026, `make ir-sum` |
+| Routing layers | lane to M6, top to M7 | both pass | run 026 |
+| DRC, LVS | no error beyond a stock block's | both levels clean | run 026 |
+| Scan chains | at most 1,000 flops | lane 853 to 858, top 903 to 915 | run 026, `make scan-sim-lane scan-sim-top` |
+| Coverage | 90% of lines and branches | top bench 99.2% lines, 98.2% branches; lane 100% and 99.2% | run 026 |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; lane 26 of 30, 19 of 20 | run 026 |
 | Trim level | within 0.1 dB of the lane input | within 0.035 dB, every lane, workload seeds 1 to 12 | run 009 |
-| Power on the workload | | 268.5 mW for the block, 19.89 mW a lane (estimates, see below) | run 023 |
-| Cells | planned 27,000 a lane, 18,000 top | 28,167 a lane at `TAPS` = 5, 40,472 top; 265,395 placed over all levels | run 023 |
+| Power on the workload | | 269.8 mW for the block, 19.89 mW a lane (estimates, see below) | run 026 |
+| Cells | planned 27,000 a lane, 18,000 top | 28,167 a lane at `TAPS` = 5, 40,472 top as synthesized; 31,410 placed in a lane and 49,998 at the top, 480 of them spare gates and their ties | run 026 |
 
 SRAM timing and power rest on typical-only views and on 4 mW for each active SRAM, taken from an abstract
 model, so every SRAM path figure, the power and the IR figures are estimates.
@@ -73,36 +71,35 @@ steps that it needs as built, so that no two makes update the same stamp.
 
 | Step | What it checks | Threads | Starts after | Minutes |
 |---|---|---|---|---|
-| `function` | sign-off on the design, the testbench, coverage and mutants | 5 | | 11.3 |
+| `function` | sign-off on the design, the testbench, coverage and mutants | 5 | | 10.8 |
 | `place-lane` | synthesis, floorplan and placement of the lane | 7 | | 1.6 |
-| `synth-top` | synthesis of the top | 3 | | 0.8 |
+| `synth-top` | synthesis of the top | 3 | | 0.7 |
 | `equivalence-lane` | the placed lane's netlist against its RTL | 4 | `place-lane` | 0.4 |
-| `early-lane` | early sign-off of the placed lane | 3 | `place-lane` | 5.4 |
+| `early-lane` | early sign-off of the placed lane | 3 | `place-lane` | 4.7 |
 | `check-floorplan-lane` | the placed lane against its floorplan and scan targets | 3 | `early-lane` | 0.0 |
 | `equivalence-top` | the top's synthesized netlist against its RTL, unit by unit | 3 | `synth-top` | 1.4 |
-| `early-top` | early sign-off of the top's synthesized netlist with the lane's placed views | 3 | `equivalence-top`, `place-lane` | 8.2 |
+| `early-top` | early sign-off of the top's synthesized netlist with the lane's placed views | 3 | `equivalence-top`, `place-lane` | 7.2 |
 
 Each step writes its log to `build/test/STEP.log`. Make prints each step's verdict and minutes as it ends,
 and writes a table of all of them to `build/test/summary.txt`. The landing fails when any step fails. A step that needs
 a failed one is not run, and fails too. A step that passes with an item of `signoff/pending` is shown as
 open, which does not fail the landing.
 
-The minutes above come from `.ci/run` on a clean clone at commit b8d3d56 with an empty HOME, on an idle
-machine, which passed all eight steps in 11.3 minutes (11.6 minutes at 51c8813, which adds the trial of run
-record 024; 12.9 minutes at 24a3332 beside one gate-level
-simulation; 26.1 minutes at 6ca8010 beside a whole sign-off run of the top and two simulations).
+The minutes above come from `.ci/run` on a clean clone at commit 5507c30 with an empty HOME, which passed
+all eight steps in 10.8 minutes beside the two gate-level switching simulations of run 026 (11.3 minutes at
+b8d3d56 on an idle machine; 26.1 minutes at 6ca8010 beside a whole sign-off run of the top and two
+simulations).
 
     make signoff
 
 rebuilds both levels from a clean checkout to GDS, runs the whole sign-off of each, and then the project's
 own checks on the routed netlists: clock insertion and skew by mode, flat timing across the hierarchy, the
-IR sum over both levels, utilization, channels and SLVT share, the buffers behind the ports that join a
-lane pin, four DRC rules on the uncut GDS, the scan shift through every chain, the four-state reset
+IR sum over both levels, utilization, channels and SLVT share, four DRC rules on the uncut GDS, the scan shift through every chain, the four-state reset
 simulation and the gate-level mode-switching simulation, without delays and with the routed delays at SS
 and FF. Independent steps overlap in four phases (the lane's back end; the lane's sign-off beside the top's
 back end; the top's sign-off beside the gate-level checks; the checks that read both runs, then the
 switching simulations side by side, whose SDF takes both runs' extraction), each step with its log and verdict in
-`build/signoff_steps`. Run 023 took 2 hours 17 minutes: 1 hour 33 minutes to the checks, then 43 minutes for the
+`build/signoff_steps`. Run 026 took 2 hours 5 minutes: 1 hour 25 minutes to the checks, then 40 minutes for the
 three switching runs, which go side by side on two threads each (1 hour 42 minutes one after the other in run 021). The DRC rules need a Python with the `klayout` module, named by `PYTHON_EXE`. The
 release run pins its threads:
 
@@ -150,51 +147,53 @@ not its whole run, `HANDOFF_TOP_RUN` (or `HANDOFF_LANE_RUN`) names the run to ci
 - RTL of both levels at full size, with `TAPS` = 5 from the first cell count (run 000), frozen at fdecbed
   and changed since only by three fixes, each behind a failing test (see "RTL freeze").
 - The testbench: twelve runs, all passing on the RTL and on both levels' final netlists (sign-off `bench`
-  and `gatesim`, run 023). Every place where two requests meet on one address or resource that the ports
+  and `gatesim`, run 026). Every place where two requests meet on one address or resource that the ports
   can reach has a bench case, and the interface names it; `make bench-faults` plants seven faults in the
   checks of those cases and each is caught.
 - Constraints of both levels in the three modes, with `lane_clk` created in every mode and the reason
   written beside it.
-- Both levels built from a clean checkout by `make signoff` (run 023): the lane (8,397.5 um2, its core
-  61.4% full with taps) gives SIGNOFF PASS; the top (103,264 um2), with a lane clock trunk of matched wires
-  built after the top's tree, passes setup and hold in every mode and corner, DRC, LVS, IR, crossings,
-  equivalence, rtl, clocks, constraints and exceptions, the bench and gate-level runs, coverage, mutants,
-  power, routing, the grid, the lane's level and the outline goal, and `record` on the figures of run 023.
-  Once the top is routed, a hook of the route step rebuilds the core mux's OR3x4 as a NOR3 and an inverter
-  whose rise and fall match, so that the core clock keeps its duty cycle (run 021), and then chooses the
-  sizes of the two buffers that delay the top's tree on the layout's own extraction (run 023). The lane's
-  rebuilt layout repeats bit for bit (runs 019 to 021, and runs 022 and 023 with its new core), and run
-  023's top repeats run 022's up to that hook.
+- Both levels built from a clean checkout by `make signoff` (run 026): the lane (8,397.5 um2, its core
+  61.4% full with taps) gives SIGNOFF PASS; the top (103,986.7 um2) passes 29 checks, among them
+  `electrical` with its `port_buffers` item, DRC, LVS, IR, crossings, equivalence, rtl, clocks, the bench and
+  gate-level runs, coverage, mutants, power, routing, the grid, the outline goal and `record`, and misses
+  `slack` by 0.7 ps of hold on one path (Open). Every port that meets a lane pin has a buffer of the top in
+  fenced rows beside its pin, and 400 spare gates stand in the strip. Once the top is routed, a hook of the
+  route step rebuilds the core mux's OR3x4 as a NOR3 and an inverter (run 021), chooses the sizes of the two
+  buffers that delay the top's tree on the layout's own extraction, and pads hold in rounds. A second clean
+  build (run 027) repeated run 026's databases bit for bit, so the figures that `record` reads can be taken
+  ahead of a release run.
 - Equivalence decides at both levels: the placed lane in 24 to 34 s (run 012), the top unit by unit with
   the lanes as black boxes in 67 to 81 s (run 011), and the landing steps fail on any answer but a proof.
-- Our own checks on the routed netlists of run 023: flat timing across the hierarchy in all three modes at
-  SS and FF, the IR sum, the scan shift through all 58 chains with every clock running, the four-state reset
-  in both modes, the switching simulation without delays and with SS and FF delays, the buffers behind the 368
-  ports that join a lane pin, four DRC rules on the uncut GDS of both levels, the floorplan and scan targets
-  of both levels, SLVT share and channels. Each was seen to fail once on a bad input.
-- Hand-off views and their read-back (`make handoff`), and releases 1.0 (run 020), 1.1 (run 021) and 1.2
-  (run 023, *Dronero-BSP release 1.2*).
+- Our own checks on the routed netlists of run 026, all passing: clock insertion and skew against the
+  specification's limits (with every target and aim printed beside them), flat timing across the hierarchy
+  in all three modes at SS and FF, the IR sum, the scan shift through all 58 chains with every clock
+  running, the four-state reset in both modes, the switching simulation without delays and with SS and FF
+  delays, four DRC rules on the uncut GDS of both levels, the floorplan and scan targets of both levels
+  (channels plain), SLVT share, channels and the spare count. Each was seen to fail once on a bad input.
+- Hand-off views and their read-back (`make handoff`, run 023), and releases 1.0 (run 020), 1.1 (run 021),
+  1.2 (run 023) and 1.3 (run 026, *Dronero-BSP release 1.3*).
 
 ## Open
 
 The open items of the sign-off command stand in `signoff/pending`, and those of our own checks under keys
 without a colon. In short:
 
-- Sign-off `port_buffers` counts the 368 ports that join a lane pin as unbuffered, because it does not look
-  inside the lane's view. Each meets one buffer at the lane's own pin (`make port-buffers`, run 023). Listed
-  as a fault of the check, and tried again with the command's version 1.6d on the layouts of runs 020 to
-  023.
-- Clock targets (`make clocks-top`): the specification's limits hold, and so do the targets for the lane
-  pins' match (3.6 ps) and the core skew (85.0 ps at SS), but the lane pins' slews spread over 11.8 ps at SS
-  and 13.0 ps at FF against 10 ps, and the top's flops and SRAMs reach 346.5 ps in wide and 349.7 ps in
-  narrow mode against 340 ps (run 023). The router keeps the trunk's wires at the default width, and the
-  west lanes' matched wires take their extra length as turns. Hold at the top's port registers into the
-  lanes' input pins sets how late the top's tree must be, and the tree spreads over 21 ps, so its latest
-  sinks pass 340 ps; the pair of root buffers that best meets both targets leaves those ports 2.4 ps short
-  of hold (clock note). Attempts: runs 013 to 018, 021 and 023. A trial on run 023's layout (run record
-  024, `make hold-eco-trial`) padded the 20 ports under 2 ps with a buffer each and set the root delay for
-  the targets: skew 92.9 ps, the top's sinks up to 338.0 ps wide and 341.2 ps narrow, hold +1.98 ps at FF;
-  it is not yet in the flow.
+- Sign-off `slack` of the top, hold at FF in shift mode: -0.7 ps from `scan_in[0]` through its port buffer
+  to `u_polyphase.g_branch[4].g_part[1].saved[1][4]` (run 026; wide +0.5 ps and narrow +2.1 ps pass). The
+  flow's extraction gave +3.0 ps after the pads, and sign-off's derates take about 4 ps more. The pads now
+  aim at 8 ps (4321da3): on the same layout they gave +3.6, +5.1 and +2.4 ps at FF in sign-off (run 027).
+  The next whole run decides it, and the pending row goes then.
+- Clock targets and aims, which `make clocks-top` reports and no longer fails on (run 026): the top's latest
+  sinks reach 345.0 ps wide and 349.1 ps narrow against the 340 ps target and aim, the core skew is 97.9 ps
+  at SS against the 70 ps target and the 90 ps aim, the lane pins' slews spread over 15.7 ps against 10 ps,
+  the lane flops end at 416 to 420 ps against 320 to 360 ps, and the pin-to-mux and lane tree segments take
+  about 110 ps and 178 ps against 70 ps and 140 ps. The top's tree spreads over 27 ps and the lane side is
+  about 60 ps later than the plan, so the skew and the top's latest narrow sink add up to about 447 ps for
+  every pair of root buffers, against 430 ps for both aims; the chooser holds the limits instead. A tree
+  bound of 20 ps did not narrow the spread (run 025). The next causes are the lane's own tree and the top's
+  clustering.
+- The west lanes' output ports have +12.6 ps of their wide-mode budget at SS (run 026), against +27.5 ps
+  before their port buffers (run 023), since each buffer sits at the end of 140 um of channel.
 
 ## RTL freeze
 
