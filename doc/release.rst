@@ -134,12 +134,18 @@ Own checks
 Pending
 =======
 
-``signoff/pending`` lists the one miss of run 026:
+At release, ``signoff/pending`` listed the one miss of run 026:
 
 * ``bsp_top:slack:hold/shift/FF``, -0.7 ps. The flow's own extraction gave
   that path +3.0 ps, and sign-off's derates take about 4 ps more. The hold
-  pads now aim at 8 ps (4321da3), and on the same layout with those pads
-  sign-off ``slack`` passes (+3.6, +5.1 and +2.4 ps at FF, run 027).
+  pads now aim at 8 ps (4321da3). On the layout that this commit and every
+  later one build (run 027, which repeated run 026 bit for bit up to the
+  route stage), sign-off ``slack`` passes (+3.6, +5.1 and +2.4 ps at FF), and
+  the top's whole sign-off (run 028) passed 27 checks, DRC and LVS among
+  them, and failed ``slack`` only on the pending row, which then stood over
+  nothing and was removed (fd95fbb), and ``levels`` and ``record`` only
+  because the lane's sign-off run was copied into that build. The block is recorded as
+  signed off only after a whole ``make signoff`` at a commit from fd95fbb on.
 
 The clock note gives insertion and skew for every mode and corner, and the
 integration notes what an integrator needs. No tag is made, since this

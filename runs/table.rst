@@ -414,3 +414,14 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - not run
      - 40,472 synthesized
      - 
+   * - 028
+     - 0d31b6d, on run 027's layout
+     - bsp_top
+     - whole sign-off of the top alone: 27 passed, drc and lvs among them; failed: slack on the stale pending row only (hold +2.4 ps), levels and record on the lane run copied from run 026
+     - +12.6 / +82.0
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0 router; deck clean
+     - 40,472 synthesized
+     - 

@@ -15,9 +15,12 @@ hardened once and placed eight times.
 checkout of 0885714. The lane gives SIGNOFF PASS in all three modes at every corner. The top passes 29 of its
 30 checks, `electrical` with its `port_buffers` item and `record` among them, and fails `slack` on one path:
 hold at FF in shift mode, -0.7 ps from `scan_in[0]` to the first flop of a chain, which the flow's own
-extraction gave +3.0 ps. The hold pads after routing now aim at 8 ps (4321da3), and a second clean build of
-the same scripts (run 027) repeated run 026's layout bit for bit and, with those pads, passed sign-off `slack`
-(+2.4 ps in shift at FF); no whole run has been made with that commit yet. Against release 1.2, every port
+extraction gave +3.0 ps. The hold pads after routing now aim at 8 ps (4321da3). A second clean build of the
+same scripts (run 027) repeated run 026's layout bit for bit, and on it, with those pads, the top's whole
+sign-off (run 028) passed 27 checks, DRC and LVS among them, found the worst hold at +2.4 ps, and failed
+only on the pending row that then stood over nothing (gone since) and on two checks that need the lane's
+sign-off run made in the same build (`levels`, and the power in `record`). No whole `make signoff` from a clean checkout has been made at the current commit.
+Against release 1.2, every port
 that meets a lane pin now has a buffer of the top beside it, in short rows along the east and south edges
 (the die is 2.43 um wider), the strip carries 400 spare gates, hold at the ports into the lanes is padded
 after routing instead of setting the root delay, and our clock check fails on the specification's limits
@@ -178,11 +181,13 @@ not its whole run, `HANDOFF_TOP_RUN` (or `HANDOFF_LANE_RUN`) names the run to ci
 The open items of the sign-off command stand in `signoff/pending`, and those of our own checks under keys
 without a colon. In short:
 
-- Sign-off `slack` of the top, hold at FF in shift mode: -0.7 ps from `scan_in[0]` through its port buffer
-  to `u_polyphase.g_branch[4].g_part[1].saved[1][4]` (run 026; wide +0.5 ps and narrow +2.1 ps pass). The
-  flow's extraction gave +3.0 ps after the pads, and sign-off's derates take about 4 ps more. The pads now
-  aim at 8 ps (4321da3): on the same layout they gave +3.6, +5.1 and +2.4 ps at FF in sign-off (run 027).
-  The next whole run decides it, and the pending row goes then.
+- Release 1.3 (run 026) missed sign-off `slack` of the top by one hold path at FF in shift mode: -0.7 ps
+  from `scan_in[0]` through its port buffer to `u_polyphase.g_branch[4].g_part[1].saved[1][4]` (wide +0.5 ps
+  and narrow +2.1 ps passed). The flow's extraction gave +3.0 ps after the pads, and sign-off's derates take
+  about 4 ps more. The pads now aim at 8 ps (4321da3): on the layout that the current commit builds they give
+  +3.6, +5.1 and +2.4 ps at FF (run 027), and the top's whole sign-off there (run 028) fails `slack` only on
+  the pending row, since removed, and `levels` and `record` only because the lane's run was copied in. `signoff/pending` is empty. One whole `make signoff` at the current commit
+  is still needed to record the block as signed off; the figures that its `record` reads are run 027's.
 - Clock targets and aims, which `make clocks-top` reports and no longer fails on (run 026): the top's latest
   sinks reach 345.0 ps wide and 349.1 ps narrow against the 340 ps target and aim, the core skew is 97.9 ps
   at SS against the 70 ps target and the 90 ps aim, the lane pins' slews spread over 15.7 ps against 10 ps,
