@@ -13,6 +13,7 @@
     "rtl/common/bsp_sram_256x64.sv",
     "rtl/common/bsp_sync.sv",
     "rtl/common/bsp_sync_clear.sv",
+    "rtl/common/bsp_sync_reset.sv",
     "rtl/common/bsp_test_clock_mux.sv",
     "rtl/lane/bsp_lane.sv",
     "rtl/lane/bsp_lane_cmult.sv",

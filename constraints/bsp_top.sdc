@@ -136,8 +136,12 @@ set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_rdata[*] reg_ack}]
 set_max_delay 2000 -ignore_clock_latency -from $reg_inputs
 set_false_path -hold -from $reg_inputs
-set_max_delay 2000 -ignore_clock_latency -to $reg_outputs
+set_max_delay 2000 -ignore_clock_latency -to [get_ports reg_ack]
 set_false_path -hold -to $reg_outputs
+
+# reg_rdata is loaded a core cycle before the ack flop sets. Bounding its path to the pins well inside the
+# wide period, less the core skew, makes the data settle at the pins before reg_ack rises.
+set_max_delay 600 -ignore_clock_latency -to [get_ports {reg_rdata[*]}]
 
 # Asynchronous inputs
 # Resets and mode_narrow end in synchronizers or asynchronous clears. One wide core cycle bounds the

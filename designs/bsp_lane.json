@@ -8,6 +8,7 @@
     "rtl/common/bsp_reset_sync.sv",
     "rtl/common/bsp_sync.sv",
     "rtl/common/bsp_sync_clear.sv",
+    "rtl/common/bsp_sync_reset.sv",
     "rtl/lane/bsp_lane.sv",
     "rtl/lane/bsp_lane_cmult.sv",
     "rtl/lane/bsp_lane_fifo.sv",

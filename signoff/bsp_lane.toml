@@ -110,18 +110,26 @@ reason = "an output-side reset reaches the core side through the core-side reset
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray", "u_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, each through a two-flop synchronizer"
+from = ["u_fifo.write_gray"]
+gated_by = ["u_out_reset_sync.rst_out_n"]
+reason = "Gray-coded write pointer through a two-flop synchronizer, which the output-side reset clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray"]
+gated_by = ["core_reset_n", "u_lane_reset_sync.rst_out_n"]
+reason = "Gray-coded read pointer through a two-flop synchronizer, which the core-side reset of the FIFO clears"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.underflow_toggle"]
-reason = "an underflow event as a toggle, synchronized into the core domain"
+gated_by = ["core_reset_n", "u_lane_reset_sync.rst_out_n"]
+reason = "an underflow event as a toggle, synchronized into the core domain, where the core-side reset of the FIFO clears the synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo.g_word*"]
-reason = "FIFO words, read only after the write pointer has crossed"
+reason = "FIFO words, read only after the write pointer that covers them has crossed; the output side clears its copy of that pointer with its own reset, so it never reads a word written before a reset"
 
 [[crossing]]
 scheme = "synchroniser"

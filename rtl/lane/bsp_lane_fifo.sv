@@ -76,10 +76,13 @@ module bsp_lane_fifo (
     end
   end
 
-  bsp_sync #(
+  // Each side clears its copies of the other side's pointer and toggle with its own reset. A side can leave
+  // reset before the other side's cleared value has crossed, and must never act on a value from before it.
+  bsp_sync_reset #(
     .WIDTH (5)
   ) u_read_pointer_sync (
     .clk      (write_clk),
+    .rst_n    (write_rst_n),
     .data_in  (read_gray),
     .data_out (read_gray_synced)
   );
@@ -118,10 +121,11 @@ module bsp_lane_fifo (
   logic       underflow_event;
   logic       underflow_toggle;
 
-  bsp_sync #(
+  bsp_sync_reset #(
     .WIDTH (5)
   ) u_write_pointer_sync (
     .clk      (read_clk),
+    .rst_n    (read_rst_n),
     .data_in  (write_gray),
     .data_out (write_gray_synced)
   );
@@ -155,35 +159,31 @@ module bsp_lane_fifo (
   // Underflow events into the core clock
   logic underflow_synced;
   logic underflow_seen;
-  logic [1:0] underflow_enable;
 
-  bsp_sync u_underflow_sync (
+  bsp_sync_reset u_underflow_sync (
     .clk      (write_clk),
+    .rst_n    (write_rst_n),
     .data_in  (underflow_toggle),
     .data_out (underflow_synced)
   );
 
-  // The read reset clears the toggle, and that edge reaches the core clock up to three clocks after the
-  // output side has left reset. The enable follows write_ready two clocks later, so the edge is never counted.
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin
-      underflow_enable <= '0;
+      underflow_seen <= 1'b0;
     end else begin
-      underflow_enable <= {underflow_enable[0], 1'b1};
+      underflow_seen <= underflow_synced;
     end
   end
 
   always_ff @(posedge write_clk) begin
     if (!core_rst_n) begin
-      underflow_seen <= 1'b0;
-      underflow      <= 1'b0;
-      overflow       <= 1'b0;
-      dropped        <= 1'b0;
+      underflow <= 1'b0;
+      overflow  <= 1'b0;
+      dropped   <= 1'b0;
     end else begin
-      underflow_seen <= underflow_synced;
-      underflow      <= underflow_enable[1] & (underflow_synced ^ underflow_seen);
-      overflow       <= incoming_valid & write_ready & full;
-      dropped        <= incoming_valid & ~write_ready;
+      underflow <= underflow_synced ^ underflow_seen;
+      overflow  <= incoming_valid & write_ready & full;
+      dropped   <= incoming_valid & ~write_ready;
     end
   end
 

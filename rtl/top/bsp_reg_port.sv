@@ -2,7 +2,8 @@
 //
 // The request passes a two-flop synchronizer. Address, write flag and data are stable from 2 ns
 // before reg_req until reg_ack, so we take them into registers when the synchronized request
-// starts an access, hand the access to the register file and raise ack once it completes.
+// starts an access, hand the access to the register file and load reg_rdata once it completes.
+// Ack rises a cycle after reg_rdata is loaded, so that the data has settled at the pins before it.
 // Ack falls after the host drops its request, and it is held low throughout a core reset.
 module bsp_reg_port (
   input  logic        clk,
@@ -26,6 +27,7 @@ module bsp_reg_port (
   typedef enum logic [1:0] {
     IDLE,
     WAIT,
+    LOADED,
     ACK
   } state_t;
 
@@ -56,9 +58,12 @@ module bsp_reg_port (
         end
         WAIT: begin
           if (access_done) begin
-            ack   <= 1'b1;
-            state <= ACK;
+            state <= LOADED;
           end
+        end
+        LOADED: begin
+          ack   <= 1'b1;
+          state <= ACK;
         end
         default: begin
           if (!request) begin

@@ -144,8 +144,8 @@ module bsp_regs
     reload_busy,
     switch_pending,
     mode,
-    train_aborted_flag,
-    train_done_flag,
+    train_aborted_flag || train_aborted,
+    train_done_flag || train_done,
     train_busy,
     ready
   };

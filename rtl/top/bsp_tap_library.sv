@@ -124,7 +124,8 @@ module bsp_tap_library
     end
   end
 
-  assign reload_busy = reload_pending || (state != IDLE && job == JOB_RELOAD);
+  // READY rises from reload_done a cycle later, so the reload counts as busy until then
+  assign reload_busy = reload_pending || (state != IDLE && job == JOB_RELOAD) || reload_done;
 
   // Set words as loaded from the SRAMs, word 2j in the upper half of SRAM j
   logic [LIB_WORDS-1:0][31:0] set_words;

@@ -254,7 +254,7 @@ module bsp_top
     .mode            (mode),
     .switch_pending  (switch_pending),
     .mode_change     (mode_change),
-    .reload_busy     (library_reload_busy || reload_wanted),
+    .reload_busy     (library_reload_busy || reload_wanted || reload_start),
     .lib_request     (lib_request),
     .lib_write       (lib_write),
     .lib_set         (lib_set),
