@@ -1,6 +1,7 @@
 # Clock insertion and skew of the lane, for one mode and corner
 # Registers are split into the core domain and the output domain behind the lane clock mux. Each line gives
-# the arrival of the rising edge at the registers' clock pins, late and early.
+# the arrival of the rising edge at the registers' clock pins: the derated range, earliest early to latest
+# late, and the nominal range, the middles of early and late.
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
@@ -41,9 +42,11 @@ foreach clock [all_clocks] {
     set earliest [tcl::mathfunc::min {*}[lmap pair $pairs { lindex $pair 0 }]]
     set latest [tcl::mathfunc::max {*}[lmap pair $pairs { lindex $pair 1 }]]
     set middles [lmap pair $pairs { expr { ([lindex $pair 0] + [lindex $pair 1]) / 2.0 } }]
+    set first [tcl::mathfunc::min {*}$middles]
+    set last [tcl::mathfunc::max {*}$middles]
     set mean [expr { [tcl::mathop::+ {*}$middles] / [llength $middles] }]
-    set spread [expr { [tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles] }]
-    puts [format "clocks %s %s %s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
-      $::env(SIGNOFF_MODE) $::env(CORNER) $name $domain [llength $pairs] $earliest $latest $mean $spread]
+    puts [format "clocks %s %s %s %s: %d registers, insertion %.1f to %.1f ps, nominal %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
+      $::env(SIGNOFF_MODE) $::env(CORNER) $name $domain [llength $pairs] $earliest $latest $first $last $mean \
+      [expr { $last - $first }]]
   }
 }

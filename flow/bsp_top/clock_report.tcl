@@ -31,18 +31,18 @@ proc arrival_range { times } {
     [tcl::mathfunc::max {*}[lmap pair $times { lindex $pair 1 }]]]
 }
 
-# Insertion inside the lane: derated low and high, and the nominal low and high from its mean and spread
+# Insertion inside the lane: derated low and high, and nominal low and high
 proc lane_insertion { mode corner } {
   if { ![info exists ::env(LANE_CLOCKS)] || ![file exists $::env(LANE_CLOCKS)] } {
     return {}
   }
   set file [open $::env(LANE_CLOCKS)]
   foreach line [split [read $file] "\n"] {
-    if { [regexp "^clocks $mode $corner (?:core_clk|scan_clk) \\S+: .* insertion (\\S+) to (\\S+) ps, mean (\\S+) ps, spread (\\S+) ps" \
-           $line -> low high mean spread] } {
+    if { [regexp "^clocks $mode $corner (?:core_clk|scan_clk) \\S+: .* insertion (\\S+) to (\\S+) ps, nominal (\\S+) to (\\S+) ps," \
+           $line -> low high first last] } {
       lappend lows $low
       lappend highs $high
-      lappend middles [expr { $mean - $spread / 2.0 }] [expr { $mean + $spread / 2.0 }]
+      lappend middles $first $last
     }
   }
   close $file
