@@ -155,7 +155,8 @@ endef
 # moment the bench starts watching the muxes after its reset. The input data register is also left out inside
 # each switch window that the bench prints: in_valid is low there and the block ignores in_data, but the bench
 # still drives it on the old clock while the core runs on the new one. Every violation is in checks.tsv, and
-# those left out so in checks_parked.tsv. Pulses may fall 10% short of the limit for duty-cycle distortion.
+# those left out so in checks_parked.tsv. Every mux output pulse is judged against half the faster input's
+# period, with no allowance for duty-cycle distortion.
 define switching_delay_run
 	@mkdir -p $(SWITCHING)/$(1)
 	@rm -f $(SWITCHING)/$(1)/verdict.txt
@@ -169,7 +170,7 @@ define switching_delay_run
 	@start=$$(date +%s); status=0; \
 	SIM_THREADS=$(SWITCHING_THREADS) timeout $(SWITCHING_TIMEOUT) tools/simulate_sdf.sh switch_tb $(SWITCHING)/$(1)/files.f \
 	  $(SWITCHING_MTM_$(1)) $(SWITCHING)/$(1)/sdf.list $(SWITCHING_MACROS) $(SWITCHING)/$(1)/checks.tsv \
-	  +cases=tests/cases +distortion_share=0.10 $(if $(FAULT),+fault=$(FAULT)) $(SWITCHING_PLUSARGS) \
+	  +cases=tests/cases $(if $(FAULT),+fault=$(FAULT)) $(SWITCHING_PLUSARGS) \
 	  > $(SWITCHING)/$(1)/sim.log 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	grep -E '^(check|note|ERROR|PASS|FAIL)' $(SWITCHING)/$(1)/sim.log || true; \

@@ -1,11 +1,10 @@
 // Shortest high and low pulse of one clock mux output
 `timescale 1ns/10fs
 
-// A pulse is short when it is under LIMIT, half the faster input's period, less the allowance that the bench
-// sets at run time. With routed delays, unequal rise and fall delays on the way to the mux output shorten one
-// phase of every pulse it passes (duty-cycle distortion), which is no glitch, so the runs with delays allow
-// 10% of LIMIT; the run without delays allows nothing. The shortest pulse on the faster input in steady state,
-// taken while calibrate is high, is reported beside it.
+// A pulse is short when it is under LIMIT, half the faster input's period. With routed delays, unequal rise
+// and fall delays on the way to the mux output shorten one phase of every pulse that it passes (duty-cycle
+// distortion), so the shortest pulse on the faster input in steady state, taken while calibrate is high, is
+// reported beside the shortest of all.
 module pulse_watch #(
   parameter real LIMIT = 0.41665
 ) (
@@ -19,7 +18,6 @@ module pulse_watch #(
   logic last_level;
   int edges = 0;
   int short_pulses = 0;
-  int under_limit = 0;
   int unknown = 0;
   real shortest_high = 1.0e9;
   real shortest_low = 1.0e9;
@@ -27,11 +25,10 @@ module pulse_watch #(
   real first_short_width = 0.0;
   real steady = 1.0e9;
   int steady_pulses = 0;
-  real allowance = 0.0;
 
   // The bench's clock edges are rounded to 10 fs, so a pulse at the limit may read 0.01 ps short.
   function automatic real threshold();
-    return LIMIT - allowance - 1.0e-5;
+    return LIMIT - 1.0e-5;
   endfunction
 
   always @(clock) begin
@@ -55,8 +52,6 @@ module pulse_watch #(
             shortest_high = width;
           if (last_level === 1'b0 && width < shortest_low)
             shortest_low = width;
-          if (width < LIMIT - 1.0e-5)
-            under_limit++;
           if (width < threshold()) begin
             short_pulses++;
             if (first_short < 0.0) begin

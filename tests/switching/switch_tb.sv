@@ -15,9 +15,6 @@ module switch_tb;
   // Half the faster input's period: clk_a or lane_clk at the core and lane muxes, obs_clk at the observation mux
   localparam real LIMIT_CORE = PERIOD_A / 2.0;
   localparam real LIMIT_OBS = PERIOD_A;
-  // Share of the limit allowed for duty-cycle distortion, +distortion_share=F; the runs with delays give 0.10
-  real distortion_share = 0.0;
-  initial void'($value$plusargs("distortion_share=%f", distortion_share));
   // With routed delays the stopped lane's mux output follows the top mux output by the trunk to the lane pin
   // and the lane mux, about 200 ps at SS, so its edges may come up to 350 ps late and its level is sampled
   // 400 ps after each core edge, within the 520.8 ps of a narrow half period.
@@ -184,20 +181,13 @@ module switch_tb;
       .calibrate (calibrating)
     );
 
-    initial begin
-      #0;
-      u_watch.allowance = LIMIT * distortion_share;
-    end
-
     always @(report_pulses) begin
       $display("check: %s output made %0d edges, shortest high %0.1f ps, shortest low %0.1f ps, limit %0.1f ps %s",
                mux_name(m), u_watch.edges, u_watch.shortest_high * 1000.0, u_watch.shortest_low * 1000.0,
                LIMIT * 1000.0, u_watch.clean() ? "ok" : "WRONG");
-      if (u_watch.under_limit > 0 || u_watch.distortion() > 0.0)
-        $display("check: %s steady-state shortest pulse %0.1f ps, distortion %0.1f ps, allowed %0.1f ps; %0d pulses under %0.1f ps, %0d under %0.1f ps %s",
-                 mux_name(m), u_watch.steady * 1000.0, u_watch.distortion() * 1000.0,
-                 u_watch.allowance * 1000.0, u_watch.under_limit, LIMIT * 1000.0, u_watch.short_pulses,
-                 u_watch.threshold() * 1000.0, u_watch.clean() ? "ok" : "WRONG");
+      if (u_watch.distortion() > 0.0)
+        $display("check: %s steady-state shortest pulse %0.1f ps, distortion %0.1f ps",
+                 mux_name(m), u_watch.steady * 1000.0, u_watch.distortion() * 1000.0);
       if (!u_watch.clean()) begin
         $display("check: %s has %0d pulses under %0.1f ps, the first %0.1f ps at %0.3f ns, and %0d unknown edges",
                  mux_name(m), u_watch.short_pulses, u_watch.threshold() * 1000.0, u_watch.first_short_width * 1000.0,
