@@ -180,11 +180,11 @@ At power-up we recommend this order:
    ``mode_narrow``, and start ``clk_a``, ``clk_b``, ``obs_clk`` and, for wide
    mode, every ``lane_clk``.
 2. Release ``rst_n``, then ``obs_rst_n`` and the lane resets, in any order.
-3. Load the tap library through ``LIB_ADDR`` and ``LIB_DATA`` if it does not
+3. Load the tap library through ``LIB_INDEX`` and ``LIB_DATA`` if it does not
    hold the sets yet (the SRAMs keep their contents through every reset but
    not through a power cycle).
 4. Write ``BAND`` and issue ``RELOAD``. ``READY`` rises when the reload has
-   completed, and ``in_valid`` is taken from then on.
+   completed, and the host sends frames from then on.
 
 After a core reset the lanes pass their input through with ``READY`` low
 until a ``RELOAD`` has completed.
@@ -196,7 +196,7 @@ The host changes mode on ``mode_narrow`` with ``in_valid`` low, then waits
 until ``STATUS.READY`` is high (``SWITCH_PENDING`` low) before it sends
 frames again. The block drains for 64 core cycles, flushes, switches its
 clock muxes and reloads every lane for the new mode, which takes about 150
-core cycles: 64 to drain, 9 a lane to reload, and the muxes' handshakes. For a change to wide mode every ``lane_clk`` must be
+core cycles: 64 to drain, TAPS + 4 a lane to reload (9 at ``TAPS`` = 5), and the muxes' handshakes. For a change to wide mode every ``lane_clk`` must be
 running before the pin changes, and for a change to narrow it must run until
 the lanes have switched, which is well before ``READY`` rises. A change
 during a training aborts it unless the engine has already normalized the
@@ -206,7 +206,7 @@ Taps, bands and training
 ========================
 
 The tap library holds 256 sets, indexed by lane, mode and temperature band.
-The host fills it with ``LIB_ADDR`` and ``LIB_DATA`` writes, selects the band
+The host fills it with ``LIB_INDEX`` and ``LIB_DATA`` writes, selects the band
 in ``BAND``, and loads all eight lanes with ``RELOAD``. A band change takes
 effect only at the next ``RELOAD``, and a reload while traffic runs changes
 each lane at a sample boundary that is not defined, so a host that needs an

@@ -451,8 +451,9 @@ clock:
    access, and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
    ``reg_ack`` is high.
 3. The host drops ``reg_req``.
-4. The block drops ``reg_ack``. The host may raise the next request only
-   after ``reg_ack`` is low.
+4. The block drops ``reg_ack`` within three core cycles after ``reg_req``
+   falls (two synchronizer flops and the ack flop). The host may raise the
+   next request only after ``reg_ack`` is low.
 
 ::
 
@@ -768,6 +769,7 @@ Resets
 
 Each reset pin asserts at once and is released through a two-flop
 synchronizer on its own clock. "The reset ends" below means that release.
+A pulse of any width resets its domain fully.
 
 .. list-table::
    :header-rows: 1
@@ -811,12 +813,15 @@ ramped as stated.
 Mode change
 ===========
 
-A mode change is made on ``mode_narrow`` with ``in_valid`` low, and
-``in_valid`` is ignored from the change until ``READY`` rises. The sequence
+A mode change is made on ``mode_narrow`` with ``in_valid`` low. A frame
+offered at the first three rising core clock edges after the change may be
+taken and leaves in the old mode. From then until ``READY`` rises
+``in_valid`` is ignored. The sequence
 (drain 64 core cycles, flush, switch the muxes, reload all lanes for the new
 mode and ``BAND``) is given in the specification, section "Mode changes".
 ``SWITCH_PENDING`` is high and ``READY`` low throughout. After ``READY``
-rises, every lane restarts from zero state with its library set, and the
+rises, every lane restarts its FIR delay line and trim with its library
+set, and the output ramp carries on. The
 next accepted frame is frame 0 of the bank. If the pin changes again before
 a sequence ends, another sequence follows at once, so the block always ends
 in the pin's mode.
@@ -948,7 +953,9 @@ Training
      - \-
    * - ``START`` while the observation reset is asserted
      - Accepted, and the training aborts at once with cause 2. Lane L passes
-       through for a cycle and restarts its trim.
+       through for a cycle and restarts its trim. A ``START`` up to two
+       ``obs_clk`` cycles and three core cycles after ``obs_rst_n`` rises may
+       still be aborted with cause 2.
      - ``rst_obs``
    * - ``ABORT`` that meets the end of a training
      - The order is free. Either the training aborts (cause 3, no commit) or
@@ -1001,8 +1008,8 @@ Captures
      - every training
    * - ``CAP_DATA`` read during the lag search or NLMS pass
      - Served at once, ahead of the engine, which waits one cycle, so the
-       ack comes as for any other register. The training's results do not
-       change.
+       ack comes as for any other register. The training's results,
+       ``NLMS_CYCLES`` included, do not change.
      - ``workload``
    * - ``CAP_DATA`` read after an abort
      - Returns what the aborted capture had written. The observation

@@ -464,7 +464,8 @@ mode 1 for narrow. SRAM j (0 to 2) holds words 2j in bits [63:32] and 2j+1
 in bits [31:0] at the set's address. Words 0 to TAPS-1 are the taps {I16,
 Q16} in Q2.14. Where TAPS < 6, word TAPS is the trim start value in Q2.14,
 and at TAPS = 6 the trim starts at 1.0. With TAPS = 5, words 0 to 4 hold the
-taps and word 5 the trim start, so no word is unused. Training settings come
+taps and word 5 the trim start, so no word is unused. A trained set's library
+write puts 0 in the words above the trim start. Training settings come
 from registers, never from the library. Note that the library has no reset.
 The host must write every set that it will reload, because a reload of an
 unwritten set loads unknown taps.
@@ -472,11 +473,12 @@ unwritten set loads unknown taps.
 The loader (``u_tap_library``) runs one job at a time and picks the next one
 by fixed priority: a trained set (lane load, then the library write if asked),
 then a reload of all lanes, then a host ``LIB_DATA`` access. A job that has
-started always completes. A lane load writes words 0 to 4 to tap addresses 0
-to 4, then the trim start to address 6, one word per cycle, and commits in the
-next cycle. A reload takes lanes 0 to 7 in turn at 9 core cycles a lane, so
-it takes about 75 cycles, and a trained set takes 9 cycles up to its library
-write. Host writes are read-modify-write, because a 32-bit word is half an
+started always completes. A lane load writes words 0 to TAPS - 1 to tap
+addresses 0 to TAPS - 1, then the trim start to address 6, one word per cycle,
+and commits in the next cycle. A reload takes lanes 0 to 7 in turn at TAPS + 4
+core cycles a lane (9 at TAPS = 5), so it takes 8 (TAPS + 4) cycles and a few
+to start (about 75 at TAPS = 5), and a trained set takes TAPS + 4 cycles up to
+its library write. Host writes are read-modify-write, because a 32-bit word is half an
 SRAM word.
 
 Every SRAM output is registered before any logic. The macros have typical
@@ -588,8 +590,11 @@ One iteration, from tap register to updated tap register, must take at most
 pipeline stages for y, the update and the lag search, and runs each iteration
 on a fixed schedule: T filter products, the error three cycles after the
 last one, then T update products. Because every tap of an iteration needs the
-same error, the next iteration starts only after the last tap is written, so
-an iteration takes 2T + 8 cycles (16 at four taps, 18 at five). The engine
+same error, the next iteration starts only after the last tap is written. An
+iteration takes 2T + 8 cycles from tap register to updated tap register, and
+the next one starts a cycle later. With frames on every cycle a training takes
+about 3,440 core cycles plus 2T + 9 for each NLMS iteration from the START to
+the hand-off (18,387 for 995 iterations at T = 3). The engine
 measures its longest iteration and reports it in ``NLMS_CYCLES`` when the
 training ends. The testbench reads 16 after a training at four taps
 (``test=workload``). A pass of about 1,020 iterations at four taps takes

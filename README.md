@@ -54,7 +54,7 @@ runs table in `runs/` gives the commit of each run.
 | Scan chains | at most 1,000 flops | lane 853 to 858, top 903 to 915 | run 026, `make scan-sim-lane scan-sim-top` |
 | Coverage | 90% of lines and branches | top bench 99.2% lines, 98.2% branches; lane 100% and 99.2% | run 026 |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; lane 26 of 30, 19 of 20 | run 026 |
-| Trim level | within 0.1 dB of the lane input | within 0.035 dB, every lane, workload seeds 1 to 12 | run 009 |
+| Trim level | within 0.1 dB of the lane input | power of the lane's output against that of its input delayed by the set's main tap, over 2,400 samples from the 1,200th after a load: within 0.035 dB, every lane, workload seeds 1 to 12 | run 009 |
 | Power on the workload | | 269.8 mW for the block, 19.89 mW a lane (estimates, see below) | run 026 |
 | Cells | planned 27,000 a lane, 18,000 top | 28,167 a lane at `TAPS` = 5, 40,472 top as synthesized; 31,410 placed in a lane and 49,998 at the top, 480 of them spare gates and their ties | run 026 |
 
