@@ -218,9 +218,11 @@ foreach net [$block getNets] {
 }
 
 # Scan chains
-# Repair may have put buffers or inverter pairs on the chain, so each link is followed through them.
+# Repair may have put buffers or inverter pairs on the chain, so each link is followed through them. A flop in
+# mid-chain can also drive an output port, so a port ends the chain only where no scan input follows.
 proc next_link { net } {
   set nets [list $net]
+  set port {}
   for { set depth 0 } { $depth < 8 && [llength $nets] } { incr depth } {
     set further {}
     foreach net $nets {
@@ -234,17 +236,15 @@ proc next_link { net } {
           lappend further [[[$iterm getInst] findITerm Y] getNet]
         }
       }
-      if { [llength [$net getBTerms]] } {
-        foreach bterm [$net getBTerms] {
-          if { [$bterm getIoType] eq "OUTPUT" } {
-            return [list port [$bterm getName]]
-          }
+      foreach bterm [$net getBTerms] {
+        if { [$bterm getIoType] eq "OUTPUT" && ![llength $port] } {
+          set port [list port [$bterm getName]]
         }
       }
     }
     set nets $further
   }
-  return {}
+  return $port
 }
 
 set flops 0
