@@ -53,7 +53,7 @@ $(TOP_BACKEND_RESULTS)/5_1_grt.odb: $(TOP_BACKEND)/grt.stamp $(TOP_BACKEND_RESUL
 # mode. Global routing itself stops on overflow.
 $(TOP_BACKEND)/route.stamp: $(TOP_BACKEND)/grt.stamp FORCE
 	$(call stamp,$@,$(TOP_BACKEND)/grt.stamp flow/bsp_top/route_eco.tcl flow/bsp_top/mux_eco.tcl \
-	  flow/bsp_top/root_delay_eco.tcl flow/bsp_top/hold_pad_eco.tcl,)
+	  flow/bsp_top/root_delay_eco.tcl flow/bsp_top/hold_pad_eco.tcl flow/bsp_top/slew_pad_eco.tcl,)
 
 $(TOP_BACKEND_RESULTS)/5_route.odb: $(TOP_BACKEND)/route.stamp $(TOP_BACKEND_RESULTS)/5_1_grt.odb
 	@awk -v floor=$(TOP_ROUTE_WNS_FLOOR) '/^global route (slow|fast):/ { found = 1; if ($$5 + 0 < floor) bad = 1 } \
