@@ -68,7 +68,7 @@ module pulse_watch #(
   end
 
   function automatic real distortion();
-    return steady < LIMIT ? LIMIT - steady : 0.0;
+    return steady < threshold() ? LIMIT - steady : 0.0;
   endfunction
 
   function automatic bit clean();
