@@ -425,3 +425,36 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - 0 router; deck clean
      - 40,472 synthesized
      - 
+   * - 029
+     - 4cc3164, clean checkout
+     - bsp_lane
+     - make signoff: SIGNOFF PASS, 28 checks; FIFO synchronizers cleared by their own side's reset
+     - +20.6 / +139.3
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 router; deck clean
+     - 28,085 synthesized
+     - 61.4%
+   * - 029
+     - 4cc3164, clean checkout
+     - bsp_top
+     - make signoff: 28 passed; failed: electrical (lane 4 ctl_bypass slew 355.7 ps), record (new reg_rdata bound); switching with delays misses on duty-cycle distortion
+     - +9.9 / +62.2
+     - 0
+     - +6.7 (FF, shift)
+     - 0
+     - 0 router; deck clean
+     - 40,429 synthesized
+     - 
+   * - 030
+     - 4fad834, on run 029's global route
+     - bsp_top
+     - route stage again with the slew pad ECO (1 pad); sign-off of both levels with --record: top 28 passed, levels failed on the overlapping lane run; figures recorded
+     - +9.9 / +62.2
+     - 0
+     - +6.6 (FF, shift)
+     - 0
+     - 0 router; deck clean
+     - 40,429 synthesized
+     - 
