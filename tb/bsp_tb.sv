@@ -597,11 +597,57 @@ module bsp_tb;
                             what, address, value, expected, mask));
   endtask
 
+  // reg_rdata settles a core period before reg_ack rises and holds while ack is high
+  real rdata_changed_at = -1000.0;
+  real rdata_moved_at = -1.0;
+  real ack_rose_at = -1.0;
+  int rdata_errors = 0;
+
+  // The limit is 10 ps short of the period, for the rounding of clock edges to the time step. While the pin
+  // and the bench's mode differ a switch may be under way, and the mux can hand over between the two edges.
+  function automatic real settle_limit();
+    real period;
+    period = core_period();
+    if (mode_narrow !== bench_narrow && period_a < period)
+      period = period_a;
+    return period - 0.01;
+  endfunction
+
+  // A fault on every access would fill the error list, so only the first few are printed.
+  function automatic void rdata_error(string text);
+    rdata_errors++;
+    if (rdata_errors <= 3)
+      bench_error(text);
+  endfunction
+
+  initial
+    forever begin
+      @(reg_rdata);
+      rdata_changed_at = $realtime;
+      if (monitors_armed && reg_ack === 1'b1) begin
+        if ($realtime == ack_rose_at)
+          rdata_error("register port: reg_rdata changed 0.000 ns before reg_ack rose, less than a core period");
+        else
+          rdata_moved_at = $realtime;
+      end
+    end
+
   always @(posedge reg_ack) begin
     if (monitors_armed && reg_req !== 1'b1)
       bench_error("reg_ack rose without reg_req");
     if (monitors_armed && core_in_reset)
       bench_error("reg_ack rose during core reset");
+    ack_rose_at = $realtime;
+    if (monitors_armed && $realtime - rdata_changed_at < settle_limit())
+      rdata_error($sformatf("register port: reg_rdata changed %0.3f ns before reg_ack rose, less than a core period",
+                            $realtime - rdata_changed_at));
+  end
+
+  // A change in the time step in which ack falls is not a change while ack is high.
+  always @(negedge reg_ack) begin
+    if (rdata_moved_at > ack_rose_at && rdata_moved_at < $realtime)
+      rdata_error($sformatf("register port: reg_rdata changed at %0.3f ns while reg_ack was high", rdata_moved_at));
+    rdata_moved_at = -1.0;
   end
 
   task automatic read_status(output bit [31:0] status);
@@ -2597,6 +2643,8 @@ module bsp_tb;
     for (int k = 0; k < 8; k++)
       if (stream[k].open_states() > 1)
         $display("bench: lane %0d ends with %0d states open", k, stream[k].open_states());
+    if (rdata_errors > 3)
+      bench_error($sformatf("register port: %0d more reg_rdata faults not shown", rdata_errors - 3));
     $display("bench: %0d frames, %0d lane 0 outputs, %0.1f us simulated", frames_taken, valid_count[0], $realtime / 1000.0);
     finish_run();
   end
