@@ -517,6 +517,61 @@ module bsp_tb;
     return bench_narrow ? period_b : period_a;
   endfunction
 
+  // Rules that every STATUS read must keep. Commands count from their ack, and a pin change or a core
+  // reset starts the rules afresh.
+  bit train_seen_busy = 0;
+  bit flags_unsure = 0;
+  bit reload_acked = 0;
+  bit reload_seen_low = 0;
+  int status_reads = 0;
+
+  function automatic void watch_control(bit [31:0] commands);
+    if (commands & CONTROL_CLEAR)
+      flags_unsure = 1;
+    if (commands & CONTROL_RELOAD) begin
+      reload_acked = 1;
+      reload_seen_low = 0;
+    end
+  endfunction
+
+  function automatic void watch_status(bit [31:0] status);
+    status_reads++;
+
+    // A CLEAR_FLAGS may have met the end of the training, so the read after it proves nothing.
+    if (status[ST_TRAIN_BUSY]) begin
+      train_seen_busy = 1;
+      flags_unsure = 0;
+    end else if (train_seen_busy) begin
+      if (!flags_unsure && !status[ST_TRAIN_DONE] && !status[ST_TRAIN_ABORTED])
+        bench_error($sformatf("STATUS 0x%08h: TRAIN_BUSY low after a training with neither TRAIN_DONE nor TRAIN_ABORTED",
+                              status));
+      train_seen_busy = 0;
+    end
+
+    if (reload_acked) begin
+      if (!status[ST_RELOAD_BUSY] && !status[ST_READY])
+        bench_error($sformatf("STATUS 0x%08h: neither RELOAD_BUSY nor READY after the ack of a RELOAD", status));
+      if (status[ST_RELOAD_BUSY] && reload_seen_low)
+        bench_error($sformatf("STATUS 0x%08h: RELOAD_BUSY high again after it read low, with no RELOAD or mode change since",
+                              status));
+      if (!status[ST_RELOAD_BUSY] && !status[ST_SWITCH_PENDING])
+        reload_seen_low = 1;
+    end
+  endfunction
+
+  function automatic void watch_restart();
+    train_seen_busy = 0;
+    flags_unsure = 0;
+    reload_acked = 0;
+    reload_seen_low = 0;
+  endfunction
+
+  initial
+    forever begin
+      @(mode_narrow or negedge rst_n);
+      watch_restart();
+    end
+
   initial begin : register_host
     real raised;
     wait (setup_done);
@@ -552,6 +607,10 @@ module bsp_tb;
       reg_req = 0;
       wait (reg_ack === 1'b0);
       host_busy = 0;
+      if (!host_write && host_addr == REG_STATUS)
+        watch_status(host_value);
+      if (host_write && host_addr == REG_CONTROL)
+        watch_control(host_data);
       reg_write = random.next() % 2;
       reg_addr = random.next();
       reg_wdata = random.next();
@@ -668,6 +727,63 @@ module bsp_tb;
         return;
       end
       #(100.0);
+    end
+  endtask
+
+  // STATUS read back to back until a bit reads the level asked for, then extra reads more. A sweep moves
+  // its event one core cycle a try over at least one read spacing, so that some read lands on each cycle.
+  // The spacing is taken only after a read without SWITCH_PENDING, since an access that spans the change
+  // of the core clock takes longer.
+  localparam int SWEEP_CYCLES = 13;
+  real read_spacing = 0.0;
+
+  task automatic read_status_until(int position, bit level, int extra, real limit_ns, string what,
+                                   output bit [31:0] status);
+    real give_up;
+    real since;
+    bit settled;
+    bit reached;
+    give_up = $realtime + limit_ns;
+    settled = 0;
+    reached = 0;
+    forever begin
+      since = $realtime;
+      read_status(status);
+      if (settled && ($realtime - since) / pin_period() > read_spacing)
+        read_spacing = ($realtime - since) / pin_period();
+      settled = !status[ST_SWITCH_PENDING];
+      if (reached || status[position] == level) begin
+        if (extra == 0)
+          break;
+        reached = 1;
+        extra--;
+      end else if ($realtime > give_up) begin
+        bench_error($sformatf("%s: STATUS bit %0d still %0d after %0.0f ns (STATUS 0x%08h)",
+                              what, position, !level, limit_ns, status));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void check_sweep(string what);
+    $display("%s: %0d tries, STATUS reads at most %0.1f core cycles apart", what, SWEEP_CYCLES, read_spacing);
+    if (read_spacing > SWEEP_CYCLES)
+      bench_error($sformatf("%s: sweep of %0d core cycles is shorter than the read spacing of %0.1f", what,
+                            SWEEP_CYCLES, read_spacing));
+    read_spacing = 0.0;
+  endfunction
+
+  // Core period of the pin's mode, which a switch ends on
+  function automatic real pin_period();
+    return mode_narrow ? period_b : period_a;
+  endfunction
+
+  task automatic pin_cycles(int count);
+    repeat (count) begin
+      if (mode_narrow)
+        @(posedge clk_b);
+      else
+        @(posedge clk_a);
     end
   endtask
 
@@ -1435,6 +1551,46 @@ module bsp_tb;
     expect_reg(REG_STATUS, 32'h0000_0FFF, narrow ? 32'h10 : 32'h0, "STATUS 200 core cycles after that reset");
   endtask
 
+  // Core reset with traffic stopped and every lane drained
+  task automatic core_reset_idle();
+    core_negedge();
+    rst_n = 0;
+    core_in_reset = 1;
+    core_cycles(4);
+    core_negedge();
+    rst_n = 1;
+    core_in_reset = 0;
+    frontend.clear();
+    frame_count = 0;
+    ignored_edges = 2;
+    for (int k = 0; k < 8; k++) begin
+      stream[k].start_epoch();
+      underflow_min[k] = 0;
+      underflow_max[k] = 0;
+      drops_expected[k] = 0;
+    end
+    band_now = 0;
+    last_abort_cause = 0;
+    core_cycles(3);
+  endtask
+
+  // The first RELOAD after a core reset, with back-to-back STATUS reads from its ack until READY, which
+  // start one core cycle later in each try. The library keeps its sets through the reset.
+  task automatic reload_after_reset_sweep(bit narrow, int band);
+    bit [31:0] status;
+    for (int delay = 0; delay < SWEEP_CYCLES; delay++) begin
+      core_reset_idle();
+      reg_wr(REG_BAND, band);
+      band_now = band;
+      for (int k = 0; k < 8; k++)
+        commit_event(stream[k].add_boundary_event(EV_COMMIT), set_index(k, narrow, band));
+      reg_wr(REG_CONTROL, CONTROL_RELOAD);
+      core_cycles(delay);
+      read_status_until(ST_READY, 1, 0, 2000.0, "reload after a core reset", status);
+    end
+    check_sweep("reload after a core reset");
+  endtask
+
   task automatic after_core_reset_checks();
     expect_reg(REG_BAND, 32'hFFFF_FFFF, 32'h0, "BAND after core reset");
     expect_reg(REG_MUTE, 32'hFFFF_FFFF, 32'h0, "MUTE after core reset");
@@ -1853,6 +2009,7 @@ module bsp_tb;
     run_frames(400);
     drain();
     check_counters("after core reset, wide");
+    reload_after_reset_sweep(0, 3);
     set_band(3);
     reload(0, 3, 0);
     start_traffic();
@@ -1930,11 +2087,42 @@ module bsp_tb;
 
     // a reload with in_valid low brings lane 4 back to a known state
     drain();
+    obs_reset_sweep(4);
     reload(0, 3, 0);
     start_traffic();
     run_frames(300);
     drain();
     check_counters("rst_obs end");
+  endtask
+
+  // A training of lane L aborted by an observation reset in the middle of back-to-back STATUS reads, the
+  // reset one core cycle later in each try. Traffic is stopped, so the pass-through and the trim restart
+  // fall on the next sample.
+  task automatic obs_reset_sweep(int lane);
+    bit [31:0] status;
+    reg_wr(REG_TRAIN_CFG, {29'h0, lane[2:0]});
+    for (int delay = 0; delay < SWEEP_CYCLES; delay++) begin
+      void'(stream[lane].add_boundary_event(EV_BYPASS_ON));
+      void'(stream[lane].add_boundary_event(EV_BYPASS_OFF));
+      reg_wr(REG_CONTROL, CONTROL_START);
+      core_negedge();
+      fork
+        begin
+          core_cycles(SWEEP_CYCLES + delay);
+          core_negedge();
+          obs_rst_n = 0;
+        end
+      join_none
+      read_status_until(ST_TRAIN_BUSY, 0, 0, 2000.0, "observation reset sweep", status);
+      if (!status[ST_TRAIN_ABORTED] || status[11:9] != 2)
+        bench_error($sformatf("observation reset sweep: STATUS 0x%08h, expected an abort with cause 2", status));
+      repeat (4) @(posedge obs_clk);
+      @(negedge obs_clk);
+      obs_rst_n = 1;
+      clear_flags();
+    end
+    last_abort_cause = 2;
+    check_sweep("observation reset sweep");
   endtask
 
   task automatic run_rst_lane();
@@ -2093,7 +2281,54 @@ module bsp_tb;
     start_traffic();
     run_frames(200);
     drain();
+
+    // Reads around the end of a reload or a switch that holds a RELOAD, both ways
+    held_reload_sweep();
+    for (int delay = 0; delay < SWEEP_CYCLES; delay++) begin
+      switch_held_reload(1, delay);
+      switch_held_reload(0, delay);
+    end
+    check_sweep("switch with a held reload");
+    start_traffic();
+    run_frames(200);
+    drain();
     check_counters("mode_switch end");
+  endtask
+
+  // Two RELOADs in a row, the second held, with back-to-back STATUS reads from its ack until the held
+  // reload ends and one more, which start one core cycle later in each try
+  task automatic held_reload_sweep();
+    bit [31:0] status;
+    for (int delay = 0; delay < SWEEP_CYCLES; delay++) begin
+      for (int k = 0; k < 8; k++)
+        for (int r = 0; r < 2; r++)
+          commit_event(stream[k].add_boundary_event(EV_COMMIT), set_index(k, bench_narrow, band_now));
+      reg_wr(REG_CONTROL, CONTROL_RELOAD);
+      reg_wr(REG_CONTROL, CONTROL_RELOAD);
+      core_cycles(delay);
+      read_status_until(ST_RELOAD_BUSY, 0, 1, 2000.0, "held reload", status);
+    end
+    check_sweep("held reload");
+  endtask
+
+  // A mode change with a RELOAD written once STATUS shows SWITCH_PENDING, which the switch holds, and
+  // back-to-back STATUS reads from its ack until the held reload ends and one more
+  task automatic switch_held_reload(bit narrow, int delay);
+    bit [31:0] status;
+    traffic_on = 0;
+    core_cycles(2);
+    core_negedge();
+    pin_change(narrow, band_now);
+    read_status_until(ST_SWITCH_PENDING, 1, 0, 2000.0, "switch with a held reload", status);
+    for (int k = 0; k < 8; k++)
+      commit_event(stream[k].add_boundary_event(EV_COMMIT), set_index(k, narrow, band_now));
+    reg_wr(REG_CONTROL, CONTROL_RELOAD);
+    pin_cycles(delay);
+    read_status_until(ST_RELOAD_BUSY, 0, 1, 3000.0, "switch with a held reload", status);
+    if (status[ST_SWITCH_PENDING] || !status[ST_READY] || status[ST_MODE] != narrow)
+      bench_error($sformatf("switch with a held reload: STATUS 0x%08h at the end", status));
+    bench_narrow = narrow;
+    lanes_narrow = narrow;
   endtask
 
   task automatic band_during_reload(int band);
