@@ -400,6 +400,18 @@ module bsp_tb;
     end
   endfunction
 
+  // After a lane reset the FIFO restarts on 8 words written after the reset ends, at most one a core cycle,
+  // so no word can come out sooner than 8 core periods after lane_rst_n rises.
+  real lane_released_at [8];
+  bit lane_restarting [8];
+
+  for (genvar k = 0; k < 8; k++) begin : g_lane_release
+    always @(posedge lane_rst_n[k]) begin
+      lane_released_at[k] = $realtime;
+      lane_restarting[k] = 1;
+    end
+  end
+
   function automatic void sample_lane(int k);
     logic valid;
     logic [31:0] value;
@@ -425,6 +437,12 @@ module bsp_tb;
     if ($isunknown(value)) begin
       bench_error($sformatf("lane_data of lane %0d is unknown while valid", k));
       return;
+    end
+    if (lane_restarting[k]) begin
+      lane_restarting[k] = 0;
+      if ($realtime - lane_released_at[k] < 8.0 * core_period())
+        bench_error($sformatf("lane reset: lane %0d gave a word %0.2f core cycles after its reset ended, before it can hold 8 new words",
+                              k, ($realtime - lane_released_at[k]) / core_period()));
     end
     valid_count[k]++;
     if (value[31:16] == 16'h7FFF || value[31:16] == 16'h8000 || value[15:0] == 16'h7FFF || value[15:0] == 16'h8000)
@@ -1855,6 +1873,54 @@ module bsp_tb;
     lane_quiet[lane] = 0;
   endtask
 
+  task automatic lane_output_posedge(int lane);
+    if (lanes_narrow)
+      @(posedge clk_b);
+    else
+      @(posedge lane_clock[lane]);
+  endtask
+
+  // A lane reset that falls offset ns after a rising edge of the lane's output clock and lasts width ns,
+  // which may end before the next edge, so that no edge samples it low.
+  task automatic short_lane_reset(int lane, real offset, real width);
+    lane_cycles(lane, 3 * lane);
+    lane_output_posedge(lane);
+    #(offset);
+    reset_index[lane] = stream[lane].agreed_index();
+    reset_outputs[lane] = stream[lane].out_log.size();
+    reset_length[lane] = 1;
+    lane_rst_n[lane] = 0;
+    lane_quiet[lane] = 1;
+    stream[lane].lane_reset_mark();
+    #(0.001);
+    if (lane_valid[lane] !== 1'b0)
+      bench_error($sformatf("lane reset: lane_valid[%0d] did not fall at once", lane));
+    #(width - 0.001);
+    lane_rst_n[lane] = 1;
+    lane_quiet[lane] = 0;
+  endtask
+
+  // Short resets of every lane in steady traffic, each lane at its own offset from the clock edge and its
+  // own width, with one pulse across a rising edge and one of two periods. Lane k's reset comes 3k lane
+  // clocks after lane 0's, so that the resets meet the FIFO pointers at 24 different positions.
+  task automatic short_lane_resets(real offsets [8], real widths [8]);
+    for (int k = 0; k < 8; k++)
+      reg_wr(REG_LANE_DROP + k, 32'h0);
+    fork
+      short_lane_reset(0, offsets[0], widths[0]);
+      short_lane_reset(1, offsets[1], widths[1]);
+      short_lane_reset(2, offsets[2], widths[2]);
+      short_lane_reset(3, offsets[3], widths[3]);
+      short_lane_reset(4, offsets[4], widths[4]);
+      short_lane_reset(5, offsets[5], widths[5]);
+      short_lane_reset(6, offsets[6], widths[6]);
+      short_lane_reset(7, offsets[7], widths[7]);
+    join
+    run_frames(200);
+    for (int k = 0; k < 8; k++)
+      check_lane_drops(k);
+  endtask
+
   task automatic check_lane_drops(int lane);
     int length;
     int after_index;
@@ -1866,12 +1932,12 @@ module bsp_tb;
     reg_rd(REG_LANE_DROP + lane, drops);
     $display("lane reset: lane %0d held for %0d lane clocks lost %0d samples, LANE_DROP reads %0d",
              lane, length, skipped, drops);
-    if (drops < length - 4 || drops > length + 10)
+    if (int'(drops) < length - 4 || int'(drops) > length + 10)
       bench_error($sformatf("lane reset: lane %0d counts %0d drops for a reset of %0d lane clocks in full traffic",
                             lane, drops, length));
     if (reset_index[lane] < 0 || after_index < 0)
       bench_error($sformatf("lane reset: lane %0d stream position is not resolved", lane));
-    else if (skipped < drops || skipped > drops + 20)
+    else if (skipped < int'(drops) || skipped > int'(drops) + 20)
       bench_error($sformatf("lane reset: lane %0d lost %0d samples but counts %0d drops", lane, skipped, drops));
     drops_expected[lane] = drops;
     underflow_max[lane] += 1;
@@ -1992,6 +2058,14 @@ module bsp_tb;
     if (saturated_outputs[7] == 0)
       bench_error("narrow: the full-scale carrier never drove lane 7 into saturation");
     $display("narrow: lane 7 gave %0d saturated outputs", saturated_outputs[7]);
+
+    // Lane resets shorter than a core period in steady traffic, then a gap, in which every FIFO must run empty
+    tone_level = 0;
+    noise_level = 1700;
+    start_traffic();
+    run_frames(100);
+    short_lane_resets('{0.10, 0.10, 0.05, 0.20, 0.30, 0.40, 0.10, 0.10}, '{0.40, 0.52, 0.45, 0.48, 0.50, 0.52, 1.25, 2.08});
+    drain();
     allow_gap_underflows();
     check_counters("narrow end");
   endtask
@@ -2157,6 +2231,9 @@ module bsp_tb;
     for (int k = 0; k < 8; k++)
       if (k != 6)
         check_lane_drops(k);
+
+    // the short resets of the narrow run, on lane clocks
+    short_lane_resets('{0.05, 0.10, 0.10, 0.15, 0.20, 0.25, 0.10, 0.10}, '{0.40, 0.40, 0.52, 0.45, 0.48, 0.52, 1.25, 1.67});
 
     // Lane 5's clock stops for 40 cycles in full traffic. Its FIFO fills, and every sample
     // lost after that must be counted as an overflow and nothing else.
@@ -2731,6 +2808,7 @@ module bsp_tb;
     for (int k = 0; k < 8; k++) begin
       stream[k] = new(k);
       lane_quiet[k] = 0;
+      lane_restarting[k] = 0;
       valid_count[k] = 0;
       rate_cycles[k] = 0;
       rate_valid[k] = 0;
