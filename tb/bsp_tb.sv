@@ -400,6 +400,18 @@ module bsp_tb;
     end
   endfunction
 
+  // After a lane reset the FIFO restarts on 8 words written after the reset ends, at most one a core cycle,
+  // so no word can come out sooner than 8 core periods after lane_rst_n rises.
+  real lane_released_at [8];
+  bit lane_restarting [8];
+
+  for (genvar k = 0; k < 8; k++) begin : g_lane_release
+    always @(posedge lane_rst_n[k]) begin
+      lane_released_at[k] = $realtime;
+      lane_restarting[k] = 1;
+    end
+  end
+
   function automatic void sample_lane(int k);
     logic valid;
     logic [31:0] value;
@@ -425,6 +437,12 @@ module bsp_tb;
     if ($isunknown(value)) begin
       bench_error($sformatf("lane_data of lane %0d is unknown while valid", k));
       return;
+    end
+    if (lane_restarting[k]) begin
+      lane_restarting[k] = 0;
+      if ($realtime - lane_released_at[k] < 8.0 * core_period())
+        bench_error($sformatf("lane reset: lane %0d gave a word %0.2f core cycles after its reset ended, before it can hold 8 new words",
+                              k, ($realtime - lane_released_at[k]) / core_period()));
     end
     valid_count[k]++;
     if (value[31:16] == 16'h7FFF || value[31:16] == 16'h8000 || value[15:0] == 16'h7FFF || value[15:0] == 16'h8000)
@@ -517,6 +535,61 @@ module bsp_tb;
     return bench_narrow ? period_b : period_a;
   endfunction
 
+  // Rules that every STATUS read must keep. Commands count from their ack, and a pin change or a core
+  // reset starts the rules afresh.
+  bit train_seen_busy = 0;
+  bit flags_unsure = 0;
+  bit reload_acked = 0;
+  bit reload_seen_low = 0;
+  int status_reads = 0;
+
+  function automatic void watch_control(bit [31:0] commands);
+    if (commands & CONTROL_CLEAR)
+      flags_unsure = 1;
+    if (commands & CONTROL_RELOAD) begin
+      reload_acked = 1;
+      reload_seen_low = 0;
+    end
+  endfunction
+
+  function automatic void watch_status(bit [31:0] status);
+    status_reads++;
+
+    // A CLEAR_FLAGS may have met the end of the training, so the read after it proves nothing.
+    if (status[ST_TRAIN_BUSY]) begin
+      train_seen_busy = 1;
+      flags_unsure = 0;
+    end else if (train_seen_busy) begin
+      if (!flags_unsure && !status[ST_TRAIN_DONE] && !status[ST_TRAIN_ABORTED])
+        bench_error($sformatf("STATUS 0x%08h: TRAIN_BUSY low after a training with neither TRAIN_DONE nor TRAIN_ABORTED",
+                              status));
+      train_seen_busy = 0;
+    end
+
+    if (reload_acked) begin
+      if (!status[ST_RELOAD_BUSY] && !status[ST_READY])
+        bench_error($sformatf("STATUS 0x%08h: neither RELOAD_BUSY nor READY after the ack of a RELOAD", status));
+      if (status[ST_RELOAD_BUSY] && reload_seen_low)
+        bench_error($sformatf("STATUS 0x%08h: RELOAD_BUSY high again after it read low, with no RELOAD or mode change since",
+                              status));
+      if (!status[ST_RELOAD_BUSY] && !status[ST_SWITCH_PENDING])
+        reload_seen_low = 1;
+    end
+  endfunction
+
+  function automatic void watch_restart();
+    train_seen_busy = 0;
+    flags_unsure = 0;
+    reload_acked = 0;
+    reload_seen_low = 0;
+  endfunction
+
+  initial
+    forever begin
+      @(mode_narrow or negedge rst_n);
+      watch_restart();
+    end
+
   initial begin : register_host
     real raised;
     wait (setup_done);
@@ -552,6 +625,10 @@ module bsp_tb;
       reg_req = 0;
       wait (reg_ack === 1'b0);
       host_busy = 0;
+      if (!host_write && host_addr == REG_STATUS)
+        watch_status(host_value);
+      if (host_write && host_addr == REG_CONTROL)
+        watch_control(host_data);
       reg_write = random.next() % 2;
       reg_addr = random.next();
       reg_wdata = random.next();
@@ -597,11 +674,57 @@ module bsp_tb;
                             what, address, value, expected, mask));
   endtask
 
+  // reg_rdata settles a core period before reg_ack rises and holds while ack is high
+  real rdata_changed_at = -1000.0;
+  real rdata_moved_at = -1.0;
+  real ack_rose_at = -1.0;
+  int rdata_errors = 0;
+
+  // The limit is 10 ps short of the period, for the rounding of clock edges to the time step. While the pin
+  // and the bench's mode differ a switch may be under way, and the mux can hand over between the two edges.
+  function automatic real settle_limit();
+    real period;
+    period = core_period();
+    if (mode_narrow !== bench_narrow && period_a < period)
+      period = period_a;
+    return period - 0.01;
+  endfunction
+
+  // A fault on every access would fill the error list, so only the first few are printed.
+  function automatic void rdata_error(string text);
+    rdata_errors++;
+    if (rdata_errors <= 3)
+      bench_error(text);
+  endfunction
+
+  initial
+    forever begin
+      @(reg_rdata);
+      rdata_changed_at = $realtime;
+      if (monitors_armed && reg_ack === 1'b1) begin
+        if ($realtime == ack_rose_at)
+          rdata_error("register port: reg_rdata changed 0.000 ns before reg_ack rose, less than a core period");
+        else
+          rdata_moved_at = $realtime;
+      end
+    end
+
   always @(posedge reg_ack) begin
     if (monitors_armed && reg_req !== 1'b1)
       bench_error("reg_ack rose without reg_req");
     if (monitors_armed && core_in_reset)
       bench_error("reg_ack rose during core reset");
+    ack_rose_at = $realtime;
+    if (monitors_armed && $realtime - rdata_changed_at < settle_limit())
+      rdata_error($sformatf("register port: reg_rdata changed %0.3f ns before reg_ack rose, less than a core period",
+                            $realtime - rdata_changed_at));
+  end
+
+  // A change in the time step in which ack falls is not a change while ack is high.
+  always @(negedge reg_ack) begin
+    if (rdata_moved_at > ack_rose_at && rdata_moved_at < $realtime)
+      rdata_error($sformatf("register port: reg_rdata changed at %0.3f ns while reg_ack was high", rdata_moved_at));
+    rdata_moved_at = -1.0;
   end
 
   task automatic read_status(output bit [31:0] status);
@@ -622,6 +745,63 @@ module bsp_tb;
         return;
       end
       #(100.0);
+    end
+  endtask
+
+  // STATUS read back to back until a bit reads the level asked for, then extra reads more. A sweep moves
+  // its event one core cycle a try over at least one read spacing, so that some read lands on each cycle.
+  // The spacing is taken only after a read without SWITCH_PENDING, since an access that spans the change
+  // of the core clock takes longer.
+  localparam int SWEEP_CYCLES = 13;
+  real read_spacing = 0.0;
+
+  task automatic read_status_until(int position, bit level, int extra, real limit_ns, string what,
+                                   output bit [31:0] status);
+    real give_up;
+    real since;
+    bit settled;
+    bit reached;
+    give_up = $realtime + limit_ns;
+    settled = 0;
+    reached = 0;
+    forever begin
+      since = $realtime;
+      read_status(status);
+      if (settled && ($realtime - since) / pin_period() > read_spacing)
+        read_spacing = ($realtime - since) / pin_period();
+      settled = !status[ST_SWITCH_PENDING];
+      if (reached || status[position] == level) begin
+        if (extra == 0)
+          break;
+        reached = 1;
+        extra--;
+      end else if ($realtime > give_up) begin
+        bench_error($sformatf("%s: STATUS bit %0d still %0d after %0.0f ns (STATUS 0x%08h)",
+                              what, position, !level, limit_ns, status));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void check_sweep(string what);
+    $display("%s: %0d tries, STATUS reads at most %0.1f core cycles apart", what, SWEEP_CYCLES, read_spacing);
+    if (read_spacing > SWEEP_CYCLES)
+      bench_error($sformatf("%s: sweep of %0d core cycles is shorter than the read spacing of %0.1f", what,
+                            SWEEP_CYCLES, read_spacing));
+    read_spacing = 0.0;
+  endfunction
+
+  // Core period of the pin's mode, which a switch ends on
+  function automatic real pin_period();
+    return mode_narrow ? period_b : period_a;
+  endfunction
+
+  task automatic pin_cycles(int count);
+    repeat (count) begin
+      if (mode_narrow)
+        @(posedge clk_b);
+      else
+        @(posedge clk_a);
     end
   endtask
 
@@ -1389,6 +1569,46 @@ module bsp_tb;
     expect_reg(REG_STATUS, 32'h0000_0FFF, narrow ? 32'h10 : 32'h0, "STATUS 200 core cycles after that reset");
   endtask
 
+  // Core reset with traffic stopped and every lane drained
+  task automatic core_reset_idle();
+    core_negedge();
+    rst_n = 0;
+    core_in_reset = 1;
+    core_cycles(4);
+    core_negedge();
+    rst_n = 1;
+    core_in_reset = 0;
+    frontend.clear();
+    frame_count = 0;
+    ignored_edges = 2;
+    for (int k = 0; k < 8; k++) begin
+      stream[k].start_epoch();
+      underflow_min[k] = 0;
+      underflow_max[k] = 0;
+      drops_expected[k] = 0;
+    end
+    band_now = 0;
+    last_abort_cause = 0;
+    core_cycles(3);
+  endtask
+
+  // The first RELOAD after a core reset, with back-to-back STATUS reads from its ack until READY, which
+  // start one core cycle later in each try. The library keeps its sets through the reset.
+  task automatic reload_after_reset_sweep(bit narrow, int band);
+    bit [31:0] status;
+    for (int delay = 0; delay < SWEEP_CYCLES; delay++) begin
+      core_reset_idle();
+      reg_wr(REG_BAND, band);
+      band_now = band;
+      for (int k = 0; k < 8; k++)
+        commit_event(stream[k].add_boundary_event(EV_COMMIT), set_index(k, narrow, band));
+      reg_wr(REG_CONTROL, CONTROL_RELOAD);
+      core_cycles(delay);
+      read_status_until(ST_READY, 1, 0, 2000.0, "reload after a core reset", status);
+    end
+    check_sweep("reload after a core reset");
+  endtask
+
   task automatic after_core_reset_checks();
     expect_reg(REG_BAND, 32'hFFFF_FFFF, 32'h0, "BAND after core reset");
     expect_reg(REG_MUTE, 32'hFFFF_FFFF, 32'h0, "MUTE after core reset");
@@ -1653,6 +1873,54 @@ module bsp_tb;
     lane_quiet[lane] = 0;
   endtask
 
+  task automatic lane_output_posedge(int lane);
+    if (lanes_narrow)
+      @(posedge clk_b);
+    else
+      @(posedge lane_clock[lane]);
+  endtask
+
+  // A lane reset that falls offset ns after a rising edge of the lane's output clock and lasts width ns,
+  // which may end before the next edge, so that no edge samples it low.
+  task automatic short_lane_reset(int lane, real offset, real width);
+    lane_cycles(lane, 3 * lane);
+    lane_output_posedge(lane);
+    #(offset);
+    reset_index[lane] = stream[lane].agreed_index();
+    reset_outputs[lane] = stream[lane].out_log.size();
+    reset_length[lane] = 1;
+    lane_rst_n[lane] = 0;
+    lane_quiet[lane] = 1;
+    stream[lane].lane_reset_mark();
+    #(0.001);
+    if (lane_valid[lane] !== 1'b0)
+      bench_error($sformatf("lane reset: lane_valid[%0d] did not fall at once", lane));
+    #(width - 0.001);
+    lane_rst_n[lane] = 1;
+    lane_quiet[lane] = 0;
+  endtask
+
+  // Short resets of every lane in steady traffic, each lane at its own offset from the clock edge and its
+  // own width, with one pulse across a rising edge and one of two periods. Lane k's reset comes 3k lane
+  // clocks after lane 0's, so that the resets meet the FIFO pointers at 24 different positions.
+  task automatic short_lane_resets(real offsets [8], real widths [8]);
+    for (int k = 0; k < 8; k++)
+      reg_wr(REG_LANE_DROP + k, 32'h0);
+    fork
+      short_lane_reset(0, offsets[0], widths[0]);
+      short_lane_reset(1, offsets[1], widths[1]);
+      short_lane_reset(2, offsets[2], widths[2]);
+      short_lane_reset(3, offsets[3], widths[3]);
+      short_lane_reset(4, offsets[4], widths[4]);
+      short_lane_reset(5, offsets[5], widths[5]);
+      short_lane_reset(6, offsets[6], widths[6]);
+      short_lane_reset(7, offsets[7], widths[7]);
+    join
+    run_frames(200);
+    for (int k = 0; k < 8; k++)
+      check_lane_drops(k);
+  endtask
+
   task automatic check_lane_drops(int lane);
     int length;
     int after_index;
@@ -1664,12 +1932,12 @@ module bsp_tb;
     reg_rd(REG_LANE_DROP + lane, drops);
     $display("lane reset: lane %0d held for %0d lane clocks lost %0d samples, LANE_DROP reads %0d",
              lane, length, skipped, drops);
-    if (drops < length - 4 || drops > length + 10)
+    if (int'(drops) < length - 4 || int'(drops) > length + 10)
       bench_error($sformatf("lane reset: lane %0d counts %0d drops for a reset of %0d lane clocks in full traffic",
                             lane, drops, length));
     if (reset_index[lane] < 0 || after_index < 0)
       bench_error($sformatf("lane reset: lane %0d stream position is not resolved", lane));
-    else if (skipped < drops || skipped > drops + 20)
+    else if (skipped < int'(drops) || skipped > int'(drops) + 20)
       bench_error($sformatf("lane reset: lane %0d lost %0d samples but counts %0d drops", lane, skipped, drops));
     drops_expected[lane] = drops;
     underflow_max[lane] += 1;
@@ -1790,6 +2058,14 @@ module bsp_tb;
     if (saturated_outputs[7] == 0)
       bench_error("narrow: the full-scale carrier never drove lane 7 into saturation");
     $display("narrow: lane 7 gave %0d saturated outputs", saturated_outputs[7]);
+
+    // Lane resets shorter than a core period in steady traffic, then a gap, in which every FIFO must run empty
+    tone_level = 0;
+    noise_level = 1700;
+    start_traffic();
+    run_frames(100);
+    short_lane_resets('{0.10, 0.10, 0.05, 0.20, 0.30, 0.40, 0.10, 0.10}, '{0.40, 0.52, 0.45, 0.48, 0.50, 0.52, 1.25, 2.08});
+    drain();
     allow_gap_underflows();
     check_counters("narrow end");
   endtask
@@ -1807,6 +2083,7 @@ module bsp_tb;
     run_frames(400);
     drain();
     check_counters("after core reset, wide");
+    reload_after_reset_sweep(0, 3);
     set_band(3);
     reload(0, 3, 0);
     start_traffic();
@@ -1884,11 +2161,42 @@ module bsp_tb;
 
     // a reload with in_valid low brings lane 4 back to a known state
     drain();
+    obs_reset_sweep(4);
     reload(0, 3, 0);
     start_traffic();
     run_frames(300);
     drain();
     check_counters("rst_obs end");
+  endtask
+
+  // A training of lane L aborted by an observation reset in the middle of back-to-back STATUS reads, the
+  // reset one core cycle later in each try. Traffic is stopped, so the pass-through and the trim restart
+  // fall on the next sample.
+  task automatic obs_reset_sweep(int lane);
+    bit [31:0] status;
+    reg_wr(REG_TRAIN_CFG, {29'h0, lane[2:0]});
+    for (int delay = 0; delay < SWEEP_CYCLES; delay++) begin
+      void'(stream[lane].add_boundary_event(EV_BYPASS_ON));
+      void'(stream[lane].add_boundary_event(EV_BYPASS_OFF));
+      reg_wr(REG_CONTROL, CONTROL_START);
+      core_negedge();
+      fork
+        begin
+          core_cycles(SWEEP_CYCLES + delay);
+          core_negedge();
+          obs_rst_n = 0;
+        end
+      join_none
+      read_status_until(ST_TRAIN_BUSY, 0, 0, 2000.0, "observation reset sweep", status);
+      if (!status[ST_TRAIN_ABORTED] || status[11:9] != 2)
+        bench_error($sformatf("observation reset sweep: STATUS 0x%08h, expected an abort with cause 2", status));
+      repeat (4) @(posedge obs_clk);
+      @(negedge obs_clk);
+      obs_rst_n = 1;
+      clear_flags();
+    end
+    last_abort_cause = 2;
+    check_sweep("observation reset sweep");
   endtask
 
   task automatic run_rst_lane();
@@ -1923,6 +2231,9 @@ module bsp_tb;
     for (int k = 0; k < 8; k++)
       if (k != 6)
         check_lane_drops(k);
+
+    // the short resets of the narrow run, on lane clocks
+    short_lane_resets('{0.05, 0.10, 0.10, 0.15, 0.20, 0.25, 0.10, 0.10}, '{0.40, 0.40, 0.52, 0.45, 0.48, 0.52, 1.25, 1.67});
 
     // Lane 5's clock stops for 40 cycles in full traffic. Its FIFO fills, and every sample
     // lost after that must be counted as an overflow and nothing else.
@@ -2047,7 +2358,54 @@ module bsp_tb;
     start_traffic();
     run_frames(200);
     drain();
+
+    // Reads around the end of a reload or a switch that holds a RELOAD, both ways
+    held_reload_sweep();
+    for (int delay = 0; delay < SWEEP_CYCLES; delay++) begin
+      switch_held_reload(1, delay);
+      switch_held_reload(0, delay);
+    end
+    check_sweep("switch with a held reload");
+    start_traffic();
+    run_frames(200);
+    drain();
     check_counters("mode_switch end");
+  endtask
+
+  // Two RELOADs in a row, the second held, with back-to-back STATUS reads from its ack until the held
+  // reload ends and one more, which start one core cycle later in each try
+  task automatic held_reload_sweep();
+    bit [31:0] status;
+    for (int delay = 0; delay < SWEEP_CYCLES; delay++) begin
+      for (int k = 0; k < 8; k++)
+        for (int r = 0; r < 2; r++)
+          commit_event(stream[k].add_boundary_event(EV_COMMIT), set_index(k, bench_narrow, band_now));
+      reg_wr(REG_CONTROL, CONTROL_RELOAD);
+      reg_wr(REG_CONTROL, CONTROL_RELOAD);
+      core_cycles(delay);
+      read_status_until(ST_RELOAD_BUSY, 0, 1, 2000.0, "held reload", status);
+    end
+    check_sweep("held reload");
+  endtask
+
+  // A mode change with a RELOAD written once STATUS shows SWITCH_PENDING, which the switch holds, and
+  // back-to-back STATUS reads from its ack until the held reload ends and one more
+  task automatic switch_held_reload(bit narrow, int delay);
+    bit [31:0] status;
+    traffic_on = 0;
+    core_cycles(2);
+    core_negedge();
+    pin_change(narrow, band_now);
+    read_status_until(ST_SWITCH_PENDING, 1, 0, 2000.0, "switch with a held reload", status);
+    for (int k = 0; k < 8; k++)
+      commit_event(stream[k].add_boundary_event(EV_COMMIT), set_index(k, narrow, band_now));
+    reg_wr(REG_CONTROL, CONTROL_RELOAD);
+    pin_cycles(delay);
+    read_status_until(ST_RELOAD_BUSY, 0, 1, 3000.0, "switch with a held reload", status);
+    if (status[ST_SWITCH_PENDING] || !status[ST_READY] || status[ST_MODE] != narrow)
+      bench_error($sformatf("switch with a held reload: STATUS 0x%08h at the end", status));
+    bench_narrow = narrow;
+    lanes_narrow = narrow;
   endtask
 
   task automatic band_during_reload(int band);
@@ -2450,6 +2808,7 @@ module bsp_tb;
     for (int k = 0; k < 8; k++) begin
       stream[k] = new(k);
       lane_quiet[k] = 0;
+      lane_restarting[k] = 0;
       valid_count[k] = 0;
       rate_cycles[k] = 0;
       rate_valid[k] = 0;
@@ -2597,6 +2956,8 @@ module bsp_tb;
     for (int k = 0; k < 8; k++)
       if (stream[k].open_states() > 1)
         $display("bench: lane %0d ends with %0d states open", k, stream[k].open_states());
+    if (rdata_errors > 3)
+      bench_error($sformatf("register port: %0d more reg_rdata faults not shown", rdata_errors - 3));
     $display("bench: %0d frames, %0d lane 0 outputs, %0.1f us simulated", frames_taken, valid_count[0], $realtime / 1000.0);
     finish_run();
   end
