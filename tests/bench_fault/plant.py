@@ -59,6 +59,41 @@ FAULTS = {
         "+test=rst_obs",
         "expected the START taken and aborted at once",
     ),
+    "fifo_stale_pointer": (
+        "rtl/lane/bsp_lane_fifo.sv",
+        ".rst_n    (read_rst_n),",
+        ".rst_n    (1'b1),",
+        "+test=narrow",
+        "before it can hold 8 new words",
+    ),
+    "train_flags_late": (
+        "rtl/top/bsp_regs.sv",
+        "    train_aborted_flag || train_aborted,\n    train_done_flag || train_done,",
+        "    train_aborted_flag,\n    train_done_flag,",
+        "+test=rst_obs",
+        "with neither TRAIN_DONE nor TRAIN_ABORTED",
+    ),
+    "ready_late": (
+        "rtl/top/bsp_tap_library.sv",
+        "(state != IDLE && job == JOB_RELOAD) || reload_done;",
+        "(state != IDLE && job == JOB_RELOAD);",
+        "+test=rst_core",
+        "neither RELOAD_BUSY nor READY after the ack of a RELOAD",
+    ),
+    "held_reload_gap": (
+        "rtl/top/bsp_top.sv",
+        "(library_reload_busy || reload_wanted || reload_start),",
+        "(library_reload_busy || reload_wanted),",
+        "+test=mode_switch",
+        "RELOAD_BUSY high again after it read low",
+    ),
+    "rdata_with_ack": (
+        "rtl/top/bsp_reg_port.sv",
+        "            state <= LOADED;",
+        "            ack   <= 1'b1;\n            state <= ACK;",
+        "+test=cases",
+        "reg_rdata changed 0.000 ns before reg_ack rose",
+    ),
 }
 
 
