@@ -36,8 +36,8 @@ The figures below are nominal propagated arrivals on the extracted layout,
 the middle of the early and late arrival, without the 5% derates that the
 timing checks apply. Skew is the spread of these arrivals over every sink of
 the core clock: the top's flops, the SRAM clock pins and the flops of all
-eight lanes. The lane flops are the lane's pin arrival plus the insertion
-that the lane's own report gives. The derated figures are the earliest early
+eight lanes. The lane flops are the lane's pin arrival plus the nominal
+earliest and latest flop arrival that the lane's own report gives. The derated figures are the earliest early
 and latest late arrival. Targets and limits come from the specification,
 section "Clock tree budget". They hold in the functional modes, and the
 shift figures are given for information, since the 100 MHz shift clock has no

@@ -301,16 +301,17 @@ so.
        clock path to a lane's mux takes 57.3 ps off each low phase of the
        core clock in all. A lane reset in wide mode passes the core clock
        through the lane mux, and lane 6's output then had low phases of
-       359.5 ps against the 375.0 ps that the switching check allows
-       (run 020). Static timing has no check of the duty cycle.
+       359.5 ps against the 416.7 ps that the requirement gives (run 020).
+       Static timing has no check of the duty cycle.
      - serious
      - After detailed routing the flow rebuilds the OR as a NOR3x2 and an
        INVx5, which rise and fall within 1 ps of each other at the mux's
        load (``flow/bsp_top/mux_eco.tcl``, e39bdf5); the tree and the
        routing stay those of run 020.
-     - Run 021: the switching simulation with SS and FF delays
-       (lane 6's shortest low phase 402.0 ps at SS against 359.5 ps in run
-       020; floor 375.0 ps).
+     - The switching simulation with SS and FF delays: lane 6's shortest
+       low phase 400.4 ps at SS in run 029 (359.5 ps in run 020), still
+       16.3 ps under the requirement's figure, which stays open with the
+       other muxes' distortion.
    * - D9
      - The two buffers that delay the top's tree toward the lanes were
        sized once, for the placement of runs 015 to 017, but the top's tree

@@ -245,6 +245,11 @@ block leaves to the modulator outside it.
    * - ``reg_addr``, ``reg_write``, ``reg_wdata``
      - none
      - stable from 2 ns before ``reg_req`` until ``reg_ack``
+   * - ``reg_rdata``, ``reg_ack``
+     - none
+     - ``reg_rdata`` settles at the pins at most 600 ps after its flops'
+       clock, a core cycle before the ack flop sets, so it has settled when
+       ``reg_ack`` rises. ``reg_ack`` is bounded to 2 ns.
    * - ``reg_req``, ``mode_narrow``, resets
      - none
      - asynchronous, synchronized inside

@@ -448,8 +448,9 @@ clock:
    ``reg_wdata``, and holds them stable from at least 2 ns before it raises
    ``reg_req`` until it sees ``reg_ack`` high.
 2. The block synchronizes ``reg_req`` through two flops, performs the
-   access, and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
-   ``reg_ack`` is high.
+   access, and raises ``reg_ack``. For a read, ``reg_rdata`` is loaded one
+   core cycle before ``reg_ack`` rises and has settled at the pins when it
+   rises, and it is valid while ``reg_ack`` is high.
 3. The host drops ``reg_req``.
 4. The block drops ``reg_ack`` within three core cycles after ``reg_req``
    falls (two synchronizer flops and the ack flop). The host may raise the

@@ -392,7 +392,11 @@ pointers cross in Gray code through two-flop synchronizers.
 * Running empty while reading is one underflow event. The end of every burst
   of traffic is therefore counted as one underflow.
 * A reset of either side resets both sides, through a synchronizer in each
-  direction.
+  direction. Each side clears its synchronized copies of the other side's
+  pointer and of the underflow toggle with its own reset. A side can leave
+  reset before the other side's cleared value has crossed (the read side
+  does so after a lane reset shorter than a core period in narrow mode), so
+  it must never act on a copy from before the reset.
 
 The 8-word start level absorbs the unknown phase of ``lane_clk`` in wide mode
 and the synchronizer delays, and leaves 8 words of room for overflow. With
@@ -699,7 +703,7 @@ changes only on the falling edge of its clock. The gated clocks are ORed in
 top is routed the flow rebuilds it as a NOR3x2, ``u_nor``, and an INVx5 that
 keeps the name and place of ``u_or`` (``flow/bsp_top/mux_eco.tcl``): the
 kit's OR3 cells fall much slower than they rise at SS, which shortened every
-low phase of the core clock (see "Switching at SS"), and at the mux's load
+low phase of the core clock (see "Duty-cycle distortion"), and at the mux's load
 the pair rises and falls within 1 ps of each other at SS and FF. The change
 is made after routing so that the tree and the matched lane-clock wires stay
 as they were built; the same pair in the RTL gave the tree builder another
@@ -762,8 +766,9 @@ the check. The flow aims at 10 ps inside each clock limit. Skew is the
 spread of the nominal propagated arrivals at the sinks of one clock, the
 middle of the early and the late arrival, without the 5% derates that the
 timing checks apply, and that figure is judged. ``make clocks-top`` gives
-the derated spread beside it. The skew within a lane domain is the lane's
-own clock report's figure.
+the derated spread beside it. The lane's flops count with the nominal
+earliest and latest arrival that the lane's own clock report prints, and the
+skew within a lane domain is that report's spread.
 
 .. list-table::
    :header-rows: 1
@@ -904,8 +909,9 @@ Every signal that changes clock domain passes one of these:
    * - lane FIFO
      - Gray pointers through ``u_read_pointer_sync`` and
        ``u_write_pointer_sync``, the underflow toggle through
-       ``u_underflow_sync``. The words are read only behind a pointer that
-       has crossed.
+       ``u_underflow_sync``, each cleared by the reset of the side that it
+       feeds. The words are read only behind a write pointer that has
+       crossed since the read side's last reset.
 
 The observation capture's flags used to be decoded from its state in front
 of the synchronizer, which could pass a glitch into the core domain. They
@@ -1466,10 +1472,13 @@ are added to its ports. A scan flop's SI checks are kept only under SE high
 (below). The kit models' 20 ps clock-to-output is dropped in
 these runs. Timing checks run without notifiers and are reported: a violation
 on a synchronizer's first stage (``*_sync.meta``) is expected, any other
-from the release of the resets on fails the run. With delays, one phase of
-every mux output's pulse is shortened by unequal rise and fall delays, so
-there a pulse may fall short of the half period by at most 10% of it, for
-either branch of a mux; the run without delays allows nothing. The input
+from the release of the resets on fails the run. Every pulse at every mux
+output, from either branch and at every moment, must last at least half the
+faster input's period (416.7 ps at the core and lane muxes, 833.3 ps at the
+observation mux), with delays as without. With delays, unequal rise and fall
+delays on the way to a mux output shorten one phase of every pulse that it
+passes (duty-cycle distortion), so each run also prints the shortest pulse of
+each mux output in steady state. The input
 data register is judged outside the switch windows only: from the pin's
 change until ``READY`` the bench drives ``in_data`` on the old clock with
 ``in_valid`` low while the core already runs on the new one, and the block
@@ -1482,150 +1491,63 @@ shift mode. ``SWITCHING_PLUSARGS`` passes ``+stop_ns=T``, which ends the run
 at T and fails it as incomplete, and ``+vcd=FILE``, which dumps every mux's
 branches and output, the lanes' ``core_clk`` pins and the ports.
 
-Switching at SS
-~~~~~~~~~~~~~~~
+Duty-cycle distortion
+~~~~~~~~~~~~~~~~~~~~~
 
-The first run with SS delays, on the routed lane and top of the build folder
-at 348e372 (3,438 s on two threads), failed on two counts: lane 6's mux
-output had 48 pulses of 359.4 ps, and 384 timing checks failed away from the
-synchronizers' first stages. We looked at both in a run stopped at 2,900 ns with a waveform dump,
-which simulated for 2,470 s on two threads of a loaded machine, and in static
-timing of the same layouts.
+Every clock path shortens one phase of the pulses that it carries by the
+difference of its rise and fall delays. Static timing does not check this,
+since the Liberty's only pulse check is the flops' minimum pulse width (at
+most 95 ps), which the simulation also checks. The largest share came from
+the top mux's OR: the kit's OR3 cells fall much slower than they rise at SS
+(34.4 and 67.9 ps for the OR3x4 at 11.5 fF and 20 ps input slew), which took
+32.8 ps from the low phase of every core clock pulse. The flow therefore
+rebuilds that OR as a NOR3x2 and an INVx5 once the top is routed (see "Top
+clock mux"), whose fall and rise differ by 1.2 ps at SS.
 
-The short pulses at lane 6 are duty-cycle distortion of the core clock.
-The block is in wide mode with traffic when the bench asserts lane 6's reset
-at 2,310.825 ns, 50 ps after the lane's mux output fell. The reset clears the
-lane branch's enable at 2,310.956 ns while its gated clock is low, so no
-pulse is cut. The reset also selects the core branch (see "Lane clock mux"),
-whose first pulse reaches the mux output at 2,313.294 ns at full width
-(474.0 ps high). From there until the hand-back after the release at
-2,352.360 ns the output carries the 1.2 GHz core clock, and the 48 short
-pulses are its low phases (359.3 to 359.4 ps, the first at 2,313.768 ns).
-The lane branch takes over again at 2,356.19 ns with full pulses. The low
-phase is shortened along the whole path from ``clk_a``, by these differences
-of rise and fall delay in the SDF:
+What is left is below the requirement's figure at every mux output, by these
+amounts in run 029 (steady state, lane 6 while its reset passes the core
+clock through the lane mux):
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 20 20 20
 
-   * - Stage
-     - Rise, fall (ps)
-     - Low phase (ps)
-   * - ``clk_a`` to the top mux's branch output (wire, buffer, ICG, AND)
-     - 
-     - -4.9
-   * - top mux OR, ``u_core_clock_mux.u_or`` (OR3x4)
-     - 35.0, 67.8
-     - -32.8
-   * - trunk to lane 6's ``core_clk`` pin (two BUFx24 and their wires)
-     - 
-     - -11.0
-   * - lane pin to the lane mux (wire, ``clkbuf_0_core_clk``)
-     - 
-     - +1.0
-   * - lane mux core branch (ICG, AND, OR2x2)
-     - 
-     - -9.5
-   * - total, against 416.7 ps
-     - 
-     - -57.3
+   * - Mux output
+     - Limit (ps)
+     - Short at SS (ps)
+     - Short at FF (ps)
+   * - core mux
+     - 416.7
+     - 0.4
+     - 0.7
+   * - observation mux
+     - 833.3
+     - 5.2
+     - 3.3
+   * - lane muxes, from ``lane_clk``
+     - 416.7
+     - 7.5 to 8.7
+     - 1.6 to 1.8
+   * - lane 6, from the core clock
+     - 416.7
+     - 16.3
+     - 9.1
 
-The waveform agrees: lane 6's ``core_clk`` pin has 465.6 ps high and 367.7 ps
-low, and the top mux output's own steady-state low phase is 378.9 ps.
-Static timing passes this path, since the Liberty's only pulse check is the
-flops' minimum pulse width (at most 95 ps in the lane's SDF), which the
-simulation also checks, with no violation after the resets. The 10% limit on distortion (41.7 ps) is our
-own, and 57.3 ps exceeds it, so this is a fault of the layout, not of the
-bench. More than half of it comes from the top mux's OR. The flow sized the
-RTL's OR3x2 up to OR3x4, and the kit's OR3 cells fall much slower than they
-rise at SS (34.4 and 67.9 ps for the OR3x4, 28.8 and 50.0 ps for the OR3x2,
-at 11.5 fF and 20 ps input slew, against 32.9 and 37.3 ps for an OR2x2). We
-propose to build that OR as a NOR3 and an inverter of fixed size, as an ECO
-on the top's database. From the Liberty tables that takes about 30 ps off,
-for every core clock pulse of the block, and leaves lane 6 at about 27 ps.
-An OR3x2 alone would leave about 45 ps. Run 021 builds the NOR3 and the
-inverter, after routing (below).
+The lane muxes' share comes from the port buffer on ``lane_clk`` and the
+mux's own ICG, AND and OR cells, and lane 6's from the core clock along the
+top's trunk and the lane's core branch. The switching runs with delays fail
+on these pulses alone, with no model or port error, and the miss is listed
+as open.
 
-Every one of the 384 timing-check violations is on the scan input SI of a
-scan flop while ``scan_en`` is low. Their limits are exactly those of the
-SDF's SI entries (for example 29.454 ps, the setup of a falling SI of lane 0's
-``u_trim.reference_pipe[47]``). Each flop's neighbour in its scan chain is in
-another clock domain:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 30 20 20
-
-   * - Flop (violations)
-     - SI from
-     - Clocks
-     - When
-   * - lane 3 ``u_output.out_data[24]`` (90 hold), ``out_data[0]`` (18
-       setup)
-     - ``u_trim.u_product.re_im[2]``, ``u_fifo.g_word[8].word[30]``
-     - core clock to ``lane_clk[3]``
-     - wide, from 2,227.6 ns
-   * - lane 0 ``u_trim.reference_pipe[47]`` (173 setup)
-     - ``u_output.out_data[23]``
-     - ``lane_clk[0]`` to core clock
-     - wide, from 2,240.8 ns
-   * - ``u_trainer.u_capture_obs.count[0]`` (94 setup, 9 hold)
-     - ``u_polyphase.g_branch[2].g_part[1].result[10]``
-     - ``clk_b`` to ``obs_clk``
-     - narrow, from 2,681.4 ns
-
-None of them comes with a mux switch, a stopped clock or a reset. They are
-steady-state crossings between asynchronous clocks, which the bench runs at
-fixed phases (each lane clock at exactly the core period, ``obs_clk`` in
-narrow at exactly twice ``clk_b``'s), so the same change lands in the window
-cycle after cycle. For example, lane 3's ``re_im[2]`` is launched by the
-core clock at 2,227.510 ns, and its output
-reaches ``out_data[24]``'s SI at 2,227.640 ns, 3.9 ps after that flop's clock
-rose, against a hold limit of 10.8 ps. D does not move, and SE stays low.
-Static timing on the same layout with the sign-off constraints passes every
-one of these paths. In wide mode the lane's are crossings bounded by the
-period with no hold check (+682.3, +692.3 and +581.1 ps at SS with the
-extraction), and in shift mode, where all run on ``scan_clk``, they have
-+72.7, +61.6 and +153.3 ps. The top's narrow mode gives ``count[0]``'s SI
-+736.0 ps against its 1,041.6 ps bound.
-
-This was a fault of the harness. The kit's scan flop models check SI both
-under SE high and without a condition, and the SDF gave both a limit, so every
-change of an unselected SI near the clock counted. ``scripts/write_sdf.tcl``
-now leaves out the checks without a condition (20,572 entries in the lane's
-SDF, 36,552 in the top's) and keeps those under SE high, so SI is still
-checked whenever it is sampled. On one flop, a falling SI 10 ps before the
-clock is reported with the new SDF only while SE is high, and with the old one
-also while SE is low. With the new SDF the SS run stopped at 2,900 ns has no
-violation away from the synchronizers' first stages, against 170 by that time
-in the first run (320 on first stages in both), and lane 6 fails as before.
-
-On the layouts of run 020, with this SDF, the pulse floor of 90% of the half
-period for either branch, and the input data register judged outside the
-switch windows, the SS run fails on lane 6 alone (48 pulses under 375.0 ps,
-the shortest 359.5 ps) with no other timing-check violation, and the FF run
-passes (lane 6's shortest pulse 390.1 ps).
-
-Since run 021 the flow rebuilds the top mux's OR3x4 as a NOR3x2 and an INVx5
-once the top is routed (see "Top clock mux"). At the mux's load the pair's
-fall and rise differ by 1.2 ps at SS and 0.3 ps at FF through the next
-buffer, against 40.3 and 18.3 ps for the OR3x4 (Liberty tables), and static
-timing on the routed layout gives lane 6's ``core_clk`` pin 9.3 ps of
-distortion at SS, against 51.4 ps before. On the layouts of run 021 the SS run
-passes: the core mux's output has 0.7 ps of distortion (shortest pulse
-416.0 ps), the lane muxes 1.7 to 6.4 ps in steady state, and lane 6's
-shortest low phase, while its reset passes the core clock, is 402.0 ps against
-the floor of 375.0 ps and the 359.5 ps of run 020. Every lane matches the
-model after each switch, and no timing check fails away from the
-synchronizers' first stages and the input data register's switch windows
-(522 and 661 violations there, 3,255 s). The FF run passes too, with 0.5 ps
-at the core mux, at most 1.5 ps at the lane muxes and lane 6's shortest low
-phase at 407.8 ps (390.1 ps in run 020). On the layouts of run 023 both
-pass again: at SS 0.6 ps at the core mux, 1.9 to 6.4 ps at the lane muxes
-and lane 6's shortest low phase at 401.5 ps; at FF 0.4 ps, at most 1.5 ps and
-407.6 ps. Left open: the fault run with delays, and shift mode with delays,
-where SE moves.
+The kit's scan flop models check SI both under SE high and without a
+condition, and the SDF gives both a limit, so every change of an unselected
+SI near the clock would count: the bench runs the lane and observation
+clocks at fixed phases against the core clock, so a steady-state crossing
+between scan neighbours in different domains lands in the window cycle after
+cycle. ``scripts/write_sdf.tcl`` therefore leaves out the checks without a
+condition and keeps those under SE high, so SI is still checked whenever it
+is sampled. Left open: the fault run with delays, and shift mode with
+delays, where SE moves.
 
 Results
 -------
