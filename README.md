@@ -11,22 +11,17 @@ hardened once and placed eight times.
 
 ![Routed top of run 026, eight lanes east of the strip, the port buffer rows along the east and south edges](runs/026-top-route.png)
 
-**The block is not signed off, by one hold path.** Release 1.3 is run 026, `make signoff` from a clean
-checkout of 0885714. The lane gives SIGNOFF PASS in all three modes at every corner. The top passes 29 of its
-30 checks, `electrical` with its `port_buffers` item and `record` among them, and fails `slack` on one path:
-hold at FF in shift mode, -0.7 ps from `scan_in[0]` to the first flop of a chain, which the flow's own
-extraction gave +3.0 ps. The hold pads after routing now aim at 8 ps (4321da3). A second clean build of the
-same scripts (run 027) repeated run 026's layout bit for bit, and on it, with those pads, the top's whole
-sign-off (run 028) passed 27 checks, DRC and LVS among them, found the worst hold at +2.4 ps, and failed
-only on the pending row that then stood over nothing (gone since) and on two checks that need the lane's
-sign-off run made in the same build (`levels`, and the power in `record`). No whole `make signoff` from a clean checkout has been made at the current commit.
-Against release 1.2, every port
-that meets a lane pin now has a buffer of the top beside it, in short rows along the east and south edges
-(the die is 2.43 um wider), the strip carries 400 spare gates, hold at the ports into the lanes is padded
-after routing instead of setting the root delay, and our clock check fails on the specification's limits
-and reports its targets. Our own checks all pass; the clock targets that are missed are listed under Open.
-The release note (*Dronero-BSP release 1.3*) lists every figure, each figure here names its run, and the
-runs table in `runs/` gives the commit of each run.
+**Both levels give SIGNOFF PASS in wide, narrow and shift at SS, TT and FF.** Release 1.4 is run 031,
+`make signoff` from a clean checkout of a5e5f8e (the lane 28 checks, the top 30, `record` included); its
+layouts are bit for bit those of run 030. Against release 1.3 it lays out the RTL with five faults mended
+(the lane FIFO after a lane reset shorter than a core period, three STATUS bits a cycle out of step, and
+reg_rdata now a core cycle ahead of reg_ack with a 600 ps bound to its pins), each with a bench case that
+failed before the mend, and adds slew pads after routing. Our own checks pass but one: the mode-switching
+simulation, now judged against half the faster input's period with no allowance, passes without delays and
+fails with SS and FF delays on every mux output's duty-cycle distortion alone (see Open, and
+`signoff/pending`). The figures in the table below are those of release 1.3 (run 026) unless the run
+column names another; run records 029 to 031 give this release's figures. Commit of these figures: the
+current one.
 
 ## Targets and results
 
@@ -43,7 +38,7 @@ runs table in `runs/` gives the commit of each run.
 | Lane `core_clk` pins | matched within 15 ps, slews within 10 ps | within 5.2 ps, slews within 15.7 ps (16.7 at FF) | run 026, clock note |
 | Core skew over top, SRAMs and lanes | 100 ps (target 70) | 97.9 ps at SS, 87.8 ps at FF; 167.3 ps with 5% derates | run 026, clock note |
 | Skew within a lane domain | 80 ps (target 40 in the output domain) | 12.3 ps core, 13.3 ps output | run 026, clock note |
-| Mux output pulses in the mode-switching simulation | half the faster input's period (10% less with routed delays) | every mux passes without delays and with SS and FF delays; distortion at SS 0.1 ps at the core mux, 7.5 to 8.5 ps at the lane muxes; lane 6's shortest low phase 401.1 ps against 375.0 ps | run 026, `make switching-sim` |
+| Mux output pulses in the mode-switching simulation | half the faster input's period | without delays: pass; with SS and FF delays: **missed** on every mux by its duty-cycle distortion, lane 6's shortest low phase 400.4 ps at SS against 416.7 ps | run 031, `make switching-sim` |
 | SLVT share | at most 32% of cells | lane 10.8%, top 16.7% | run 026, `make area-report` |
 | Lane utilization | 62% | 61.4% of the core with taps | run 026, `make area-report` |
 | Outline | lane at most 8,450 um2, top at most 104,000 um2 | 8,397.5 um2 and 103,986.7 um2 | run 026 |
@@ -178,6 +173,13 @@ not its whole run, `HANDOFF_TOP_RUN` (or `HANDOFF_LANE_RUN`) names the run to ci
 
 ## Open
 
+- Mode switching with routed delays (runs 029 and 031): every mux output misses half the faster input's
+  period by its steady-state duty-cycle distortion, at SS the core mux by 0.4 ps, the observation mux by
+  5.2 ps, the lane muxes by 7.5 to 8.7 ps, and lane 6 by 16.3 ps (400.4 ps) while its reset passes the core
+  clock; at FF by 0.7, 3.3, 1.6 to 1.8 and 9.1 ps. No model or port error. Listed in `signoff/pending`.
+- The README's table, release note and clock note still carry release 1.3's figures; run records 029 to
+  031 hold this release's.
+
 The open items of the sign-off command stand in `signoff/pending`, and those of our own checks under keys
 without a colon. In short:
 
@@ -202,9 +204,13 @@ without a colon. In short:
 
 ## RTL freeze
 
-The RTL was frozen at commit fdecbed. Three failing tests have since changed it, each named in its commit: the bench
+The RTL was frozen at commit fdecbed. Failing tests have since changed it, each named in its commit: the bench
 runs `test=workload,seed=4` (trim level, a0e9477, `rtl/lane/`), `test=lag_narrow` (lag search, eb811e0,
-`rtl/top/`) and `test=start_switch` (a START in the first cycle of a mode switch, `rtl/top/`). A fourth,
+`rtl/top/`) and `test=start_switch` (a START in the first cycle of a mode switch, `rtl/top/`), and the bench
+cases of five faults mended in 7220f09: the lane FIFO after a lane reset shorter than a core period
+(`rtl/lane/`), TRAIN_DONE and TRAIN_ABORTED a cycle behind TRAIN_BUSY, READY a cycle behind RELOAD_BUSY, a
+one-cycle gap in RELOAD_BUSY before a held RELOAD, and reg_rdata changing on the edge that raises reg_ack
+(`rtl/top/`). A fourth,
 for the switching simulation with SS delays (c07ca0e, the core mux's OR as a NOR3 and an inverter), was taken
 back (f161ccb) because the changed netlist gave the clock tree a worse draw; that fix is made in the layout
 instead (e39bdf5). From here on, an RTL change needs a reason from a report, a review or a failing test, named
