@@ -2167,6 +2167,7 @@ module bsp_tb;
     run_frames(300);
     drain();
     check_counters("rst_obs end");
+    capture_read_reset_sweep();
   endtask
 
   // A training of lane L aborted by an observation reset in the middle of back-to-back STATUS reads, the
@@ -2197,6 +2198,73 @@ module bsp_tb;
     end
     last_abort_cause = 2;
     check_sweep("observation reset sweep");
+  endtask
+
+  // A CAP_DATA read whose request is held through a core reset shorter than a core period, the reset one
+  // core cycle later in each try. The request is served again after the reset with CAP_INDEX back at 0,
+  // so it must return reference sample 0. Each try first reads an observation sample that differs from
+  // it, so that the observation read path holds a word that a stale read would return.
+  localparam int HELD_READ_TRIES = 9;
+
+  task automatic capture_read_reset_sweep();
+    bit [31:0] first_sample;
+    bit [31:0] value;
+    int observed;
+    int waited;
+
+    read_capture(0, 0, first_sample);
+    observed = 0;
+    do begin
+      observed++;
+      read_capture(1, observed, value);
+    end while (value == first_sample && observed < 16);
+    if (value == first_sample)
+      bench_error("held CAP_DATA read: no observation sample differs from reference sample 0");
+
+    for (int delay = 0; delay < HELD_READ_TRIES; delay++) begin
+      read_capture(1, observed, value);
+      reg_write = 0;
+      reg_addr = REG_CAP_DATA;
+      #(2.0);
+      core_negedge();
+      reg_req = 1;
+      core_cycles(delay);
+      core_negedge();
+      #(0.1 * core_period());
+      rst_n = 0;
+      core_in_reset = 1;
+      #(0.2 * core_period());
+      rst_n = 1;
+      core_in_reset = 0;
+      frontend.clear();
+      frame_count = 0;
+      ignored_edges = 2;
+      for (int k = 0; k < 8; k++) begin
+        stream[k].start_epoch();
+        underflow_min[k] = 0;
+        underflow_max[k] = 0;
+        drops_expected[k] = 0;
+      end
+      band_now = 0;
+      last_abort_cause = 0;
+
+      // served from the third core edge after the release, then within 16 core cycles
+      waited = 0;
+      while (reg_ack !== 1'b1 && waited < 19) begin
+        core_cycles(1);
+        waited++;
+      end
+      #(0.01);
+      if (reg_ack !== 1'b1)
+        bench_error($sformatf("held CAP_DATA read, reset %0d cycles after req: no ack 19 core cycles after the reset",
+                              delay));
+      else if (reg_rdata !== first_sample)
+        bench_error($sformatf("held CAP_DATA read, reset %0d cycles after req: reads 0x%08h, expected reference sample 0, 0x%08h",
+                              delay, reg_rdata, first_sample));
+      reg_req = 0;
+      wait (reg_ack === 1'b0);
+    end
+    $display("held CAP_DATA read: %0d tries, observation sample %0d read before each", HELD_READ_TRIES, observed);
   endtask
 
   task automatic run_rst_lane();
