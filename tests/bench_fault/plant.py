@@ -94,6 +94,13 @@ FAULTS = {
         "+test=cases",
         "reg_rdata changed 0.000 ns before reg_ack rose",
     ),
+    "capture_valid_reset": (
+        "rtl/top/bsp_capture_obs.sv",
+        "      valid_1  <= 1'b0;",
+        "      valid_1  <= 1'b1;",
+        "+test=rst_obs",
+        "held CAP_DATA read",
+    ),
 }
 
 
