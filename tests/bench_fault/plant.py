@@ -19,8 +19,8 @@ FAULTS = {
     ),
     "start_busy": (
         "rtl/top/bsp_regs.sv",
-        "assign start_refused = start_asked && (switch_pending || train_busy);",
-        "assign start_refused = start_asked && switch_pending;",
+        "assign start_refused = start_asked && (switch_pending || mode_change || train_busy);",
+        "assign start_refused = start_asked && (switch_pending || mode_change);",
         "+test=workload",
         "START with CLEAR_FLAGS during a training not refused",
     ),
