@@ -458,3 +458,69 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - 0 router; deck clean
      - 40,429 synthesized
      - 
+   * - 031
+     - a5e5f8e, clean checkout
+     - bsp_lane
+     - make signoff, release 1.4: SIGNOFF PASS, 28 checks
+     - +20.6 / +139.3
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 router; deck clean
+     - 28,085 synthesized
+     - 61.4%
+   * - 031
+     - a5e5f8e, clean checkout
+     - bsp_top
+     - make signoff, release 1.4: SIGNOFF PASS, 30 checks; layout bit for bit that of run 030; switching with delays misses on duty-cycle distortion
+     - +9.9 / +62.2
+     - 0
+     - +6.6 (FF, shift)
+     - 0
+     - 0 router; deck clean
+     - 40,429 synthesized
+     - 
+   * - 032
+     - b18eac8, clean checkout, new machine
+     - bsp_lane
+     - make signoff, release 1.4 repeated: SIGNOFF PASS, 28 checks; every recorded figure as in run 031
+     - +20.6 / +139.3
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 router; deck clean
+     - 28,085 synthesized
+     - 61.4%
+   * - 032
+     - b18eac8, clean checkout, new machine
+     - bsp_top
+     - make signoff, release 1.4 repeated: SIGNOFF PASS, 30 checks; layout bit for bit that of run 031; switching with delays misses as in run 031; hand-off views read back
+     - +9.9 / +62.2
+     - 0
+     - +6.6 (FF, shift)
+     - 0
+     - 0 router; deck clean
+     - 40,429 synthesized
+     - 
+   * - 033
+     - e6bfd93, clean checkout
+     - bsp_lane
+     - make signoff with the held CAP_DATA read case: SIGNOFF PASS, 28 checks; DEF bit for bit that of run 032
+     - +20.6 / +139.3
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 router; deck clean
+     - 28,085 synthesized
+     - 61.4%
+   * - 033
+     - e6bfd93, clean checkout
+     - bsp_top
+     - make signoff with the held CAP_DATA read case: SIGNOFF PASS, 30 checks; DEF bit for bit that of runs 030 to 032; switching with delays misses as in run 031; hand-off views read back
+     - +9.9 / +62.2
+     - 0
+     - +6.6 (FF, shift)
+     - 0
+     - 0 router; deck clean
+     - 40,429 synthesized
+     - 
