@@ -46,22 +46,21 @@ the observation domain, whose tree was not balanced against the core's.
 
 .. include:: clock_figures.rst
 
-The figures come from ``make clocks-lane clocks-top`` in run 026, the
-release run (``make signoff`` at 0885714), and ``make clock-note`` writes the
-tables from those reports. Every limit holds in both functional modes at both
-corners: the top's flops and SRAM pins reach 345.0 ps in wide and 349.1 ps in
-narrow mode at SS against 350 ps, and the core skew is 97.9 ps at SS and
-87.8 ps at FF against 100 ps. Of the targets inside them only the lane pins'
-match (5.2 ps at SS, 5.6 ps at FF, against 15 ps) and the output domain's skew
-are met. The lane pins' slews spread over 15.7 ps at SS and 16.7 ps at FF
-against 10 ps: the router keeps the trunk's wires at the default width, and
-the west lanes' wires take their extra length as turns. The two root delay
-buffers are sized after routing on the layout's own extraction (BUFx4 and
-BUFx6f in this run), with hold at the top's port registers into the lanes
-left to the hold pads that follow. The top's tree spreads over 27 ps and the
-lane flops end at 416 to 420 ps, so the core skew and the top's latest
-narrow-mode sink add up to about 447 ps for every pair, against 430 ps for
-the flow's aims of 90 and 340 ps and 450 ps for the limits. The mux, two
-BUFx24 and about 280 um of wire bring the clock to the lane pins at about
-230 ps at SS, and the lane's tree adds about 178 ps, against the plan's 200
-and 140 ps.
+The figures come from ``make clocks-lane clocks-top`` in run 033, which
+repeated release 1.4 (run 031, ``make signoff`` at a5e5f8e) from a clean
+checkout of e6bfd93 with the top's database bit for bit, and ``make
+clock-note`` writes the tables from those reports. Every limit holds in both functional modes at both corners:
+the top's flops and SRAM pins reach 345.2 ps in wide and 348.9 ps in narrow
+mode at SS against 350 ps, and the core skew is 96.4 ps at SS (96.5 ps in
+narrow mode) and 85.3 ps at FF against 100 ps. The targets for the lane pins'
+match (2.4 ps at SS, 2.6 ps at FF, against 15 ps) and slews (6.3 ps and
+7.5 ps, against 10 ps) and for the output domain's skew are met, and the
+others missed. The two root delay buffers are sized after routing on the
+layout's own extraction (BUFx6f and BUFx6f in this run), with hold at the
+top's port registers into the lanes left to the hold pads that follow. The
+top's tree spreads over 34 ps and the lane flops end at 408 to 411 ps, so the
+core skew and the top's latest narrow-mode sink add up to about 445 ps for
+every pair, against 430 ps for the flow's aims of 90 and 340 ps and 450 ps
+for the limits. The mux, two BUFx24 and about 280 um of wire bring the clock
+to the lane pins at about 224 ps at SS, and the lane's tree adds about
+175 ps, against the plan's 200 and 140 ps.
