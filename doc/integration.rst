@@ -102,21 +102,21 @@ inside a lane, because the drops add.
      - VSS
      - Run
    * - lane (fed at the top's M7 crossings)
-     - 0.233%
-     - 0.247%
-     - run 026
+     - 0.251%
+     - 0.251%
+     - run 033
    * - top (bumps as above)
-     - 1.042%
-     - 1.462%
-     - run 026
+     - 1.038%
+     - 1.427%
+     - run 033
    * - sum
-     - 1.28%
-     - 1.71%
-     - ``make ir-sum``, run 026
+     - 1.29%
+     - 1.68%
+     - ``make ir-sum``, run 033
 
 Power on the sustained workload (``test=workload``, every lane running,
-activity from the testbench) is 269.8 mW for the block at the sign-off's
-power corner, of which each lane takes 19.89 mW (run 026). Both
+activity from the testbench) is 270.8 mW for the block at the sign-off's
+power corner, of which each lane takes 20.01 mW (run 033). Both
 figures count each active SRAM at 4 mW, an estimate from an abstract model,
 so they are estimates.
 
@@ -156,15 +156,18 @@ Clocks
 All clocks are asynchronous to each other. The insertion delays from each
 clock pin and the skews by mode and corner are in the clock note
 (*Dronero-BSP clock note*). The modulator must budget the block's core clock
-insertion (about 323 ps at SS to the top's flops on average, run 026) where it times its own
+insertion (about 317 ps at SS to the top's flops on average, run 033) where it times its own
 launch of ``in_data``.
 
-The clock path keeps the duty cycle of ``clk_a`` and ``clk_b``: in the
-switching simulation with routed delays of run 026 a 50% input clock leaves
-the core mux with 0.1 ps of distortion at SS (0.7 ps at FF) and the lane muxes
-with at most 8.5 ps (1.7 ps), against the 41.7 ps that the specification
-allows a 1.2 GHz pulse. A source's own duty-cycle error adds to these
-figures.
+Every clock path shortens one phase of its pulses by the difference of its
+rise and fall delays. In the switching simulation with the routed delays of
+run 033, a 50% input clock leaves the core mux with its shortest pulse at
+416.3 ps at SS (416.0 ps at FF) and the lane muxes with 408.0 to 409.2 ps
+(414.9 to 415.1 ps), against the 416.7 ps of half the period, and lane 6's
+core clock has low phases of 400.4 ps at SS while its lane reset passes the
+core clock. The block therefore misses the requirement that no mux output
+pulse be shorter than half the faster input's period, and the miss is open.
+A source's own duty-cycle error adds to these figures.
 
 Resets
 ======

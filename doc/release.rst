@@ -1,6 +1,162 @@
 ==========================
-Dronero-BSP release 1.3
+Dronero-BSP release 1.4
 ==========================
+
+Release 1.4 is the design at commit a5e5f8e, built and signed off by run 031:
+``make signoff THREADS=8 LANE_SIGNOFF_JOBS=6 TOP_SIGNOFF_JOBS=10
+CHECK_THREADS=4`` in a fresh clone with an empty build folder, which ran every
+step of the sign-off, our own checks and the switching simulation without
+delays and with SS and FF delays. The figures that ``record`` reads were
+taken beforehand from a build of the same scripts (run 030). On a new
+machine of the same kind, run 032 made the same command from a clean
+checkout of b18eac8, whose commits since a5e5f8e change only documents, and
+run 033 from one of e6bfd93, which adds a bench case (a ``CAP_DATA`` read
+held through a short core reset) and the planted fault that it catches. Both
+gave the same verdicts, the top's database bit for bit and every recorded
+figure of the lane unchanged, and the figures below are read from run 033.
+
+Against release 1.3 it changes the RTL and adds one step to the top's layout:
+
+* The lane FIFO's copies of the other side's pointer, and of the underflow
+  toggle, are cleared by their own side's reset, so a lane reset shorter than
+  a core period no longer restarts the lane on stale words.
+* STATUS shows TRAIN_DONE and TRAIN_ABORTED in the read that first shows
+  TRAIN_BUSY low, READY in the read that first shows RELOAD_BUSY low at the
+  end of a reload, and RELOAD_BUSY without a gap between a reload or a switch
+  and the RELOAD that it held.
+* ``reg_ack`` rises a core cycle after ``reg_rdata`` is loaded, and the SDC
+  bounds ``reg_rdata`` to 600 ps at the pins, so the data settles before the
+  acknowledge rises.
+* Once the top is routed, a lane input whose slew exceeds 80% of the lane's
+  limit gets a buffer beside the lane's edge (one, ``ctl_bypass`` of lane 4).
+
+Each RTL change has a bench case that fails on the RTL of release 1.3 and
+passes on the mended RTL and on both final netlists. The clock check and the
+root delay chooser read the lane's nominal earliest and latest flop instead
+of a mean and a spread, and the switching simulation judges every mux output
+against half the faster input's period with no allowance.
+
+Sign-off
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level
+     - Verdict
+     - Checks
+   * - ``bsp_lane``
+     - SIGNOFF PASS
+     - 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+       faults
+   * - ``bsp_top``
+     - SIGNOFF PASS
+     - 30 passed, ``record``, ``levels`` and ``electrical`` (``port_buffers``)
+       included; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: Timing at SS (setup) and FF (hold), ps
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Wide
+     - Narrow
+     - Shift
+   * - lane, setup
+     - +20.6
+     - +139.3
+     - +236.7
+   * - lane, hold
+     - +10.8
+     - +10.8
+     - +10.8
+   * - top, setup
+     - +9.9
+     - +62.2
+     - +241.8
+   * - top, hold
+     - +6.8
+     - +6.8
+     - +6.6
+   * - flat, setup
+     - +11.3
+     - +61.0
+     - +235.1
+   * - flat, hold
+     - +9.9
+     - +9.9
+     - +10.2
+
+Both levels pass DRC beyond the stock rules and LVS, crossings, equivalence
+with the RTL, the bench and the gate-level runs of the bench on the final
+netlists, coverage (top 99.2% of lines, 98.2% of branches, lane 100% and
+99.2%), mutants (top 28 of 30 and 17 of 20, lane 28 of 30 and 19 of 20), IR
+drop (1.29% VDD and 1.68% VSS over both levels against 2%), routing layers and
+the outline goals (8,397.5 and 103,986.7 um2). Power on the workload is
+270.8 mW, an estimate that counts 4 mW for each active SRAM. The top's worst
+setup in wide mode is a west lane's output data through the top's port buffer
+(+9.9 ps), and in shift mode ``reg_rdata`` against its 600 ps bound
+(+241.8 ps).
+
+Own checks
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result in run 033
+   * - flat timing, all modes at SS and FF
+     - pass
+   * - IR sum
+     - pass, 1.29% VDD and 1.68% VSS
+   * - clock insertion and skew (``clocks-top``)
+     - pass: top flops and SRAMs up to 345.2 ps wide and 348.9 ps narrow
+       (350), core skew 96.4 ps at SS and 85.3 ps at FF (100), lane flops up
+       to 411.4 ps (595), lane domains within 18.6 ps (80); targets met for
+       the lane pins' match (2.4 ps) and slews (6.3 ps) and the output
+       domain's skew
+   * - area, channels, SLVT (``area-report``)
+     - pass: lane utilization 61.4%, channels 7.81 to 7.99 um and plain,
+       SLVT 13.8% and 16.3%, 480 spare cells and ties (39.4 um2) counted apart
+   * - uncut DRC
+     - pass
+   * - floorplan and scan targets, both levels
+     - pass
+   * - scan shift, both levels
+     - pass, 58 chains
+   * - four-state reset, wide and narrow
+     - pass
+   * - mode switching without delays
+     - pass
+   * - mode switching with SS and FF delays
+     - fail, on duty-cycle distortion alone (no model or port error):
+       shortest steady-state pulses at SS 416.3 ps at the core mux, 828.1 ps
+       at the observation mux, 408.0 to 409.2 ps at the lane muxes, and
+       400.4 ps at lane 6 while its reset passes the core clock, against
+       416.7 and 833.3 ps (at FF 416.0, 830.0, 414.9 to 415.1 and 407.6 ps)
+   * - planted faults of the bench's checks (``bench-faults``)
+     - 13 of 13 caught, at e6bfd93
+   * - hand-off views and their read-back
+     - pass, 25 views (811.7 MB) read back, 5.0 minutes
+
+Pending
+=======
+
+At release, ``signoff/pending`` listed the switching simulation with SS and
+FF delays (``switching-sim-SS``, ``switching-sim-FF``), with the figures
+above. Every clock path shortens one phase of its pulses by the difference
+of its rise and fall delays, and no static timing check bounds that. The
+requirement's figure is not met at any mux output, and the miss is open.
+
+The clock note gives insertion and skew for every mode and corner, and the
+integration notes what an integrator needs. No tag is made, since this
+repository has no remote to push it to; this note names the commit.
+
+Release 1.3
+===========
 
 Release 1.3 is the design at commit 0885714, built and signed off by run 026:
 ``make signoff THREADS=8 LANE_SIGNOFF_JOBS=6 TOP_SIGNOFF_JOBS=10
@@ -31,8 +187,8 @@ in shift mode. The fix (hold pads aimed at 8 ps, 4321da3) is in the scripts
 and gave +2.4 ps on that mode in a partial sign-off of the same layout (run
 027), but no whole run has been made with it.
 
-Sign-off
-========
+Sign-off, release 1.3
+---------------------
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +251,8 @@ and 103,986.7 um2). Power on the workload is 269.8 mW, an estimate that counts
 budget of a west lane's data through the top's port buffer (+12.6 ps, against
 +27.5 ps without the buffer in release 1.2).
 
-Own checks
-==========
+Own checks, release 1.3
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +287,8 @@ Own checks
        reported only, counted 4,594 at SS and 2,733 at FF (6,060 and 2,569
        in run 023) and were not sorted by cause in this run
 
-Pending
-=======
+Pending at release 1.3
+----------------------
 
 At release, ``signoff/pending`` listed the one miss of run 026:
 

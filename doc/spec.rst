@@ -835,36 +835,35 @@ endpoint left under 8 ps of hold at any scene then gets a BUFx2 in front of
 it, beside its driver, if its setup slack leaves 30 ps for it, in up to six
 rounds, and only the touched nets are routed again (``hold_pad_eco.tcl``).
 The margin covers sign-off's derates, which take about 4 ps more than the
-flow's extraction on these paths (run 026). On run 026's layout four rounds
-put 225 pads (run 027). SRAM clock pins are taken off
+flow's extraction on these paths (run 026). On release 1.4's layout two
+rounds put 8 pads (run 033). SRAM clock pins are taken off
 the tree and hung, each with a buffer of its own, one level above their
 nearest register leaf. The lane's LEF and timing views carry its clock
 insertion.
 
-Measured on the routed layout of run 026, release 1.3 (wide mode, nominal),
-the lane pins arrive at SS within 5.2 ps of each other, with slews within
-15.7 ps. The lane's tree takes 177.8 ps on average with 11.3 ps of spread,
-so the lane flops follow at 399.4 to 415.9 ps. With the root delay pair
-chosen after routing (BUFx4 and BUFx6f), the top's flops and SRAM pins take
-318.0 to 345.0 ps (322.1 to 349.1 ps in narrow mode), and the core skew is
-97.9 ps at SS and 87.8 ps at FF (167.3 and 125.7 ps with the derates).
-Every limit holds. Of the targets only the pins' match and the output
-domain's skew are met, and of the aims only the skew at FF. The top's tree
-spreads over 27 ps and the lane flops end about 6 ps later than in run 023,
-so the core skew and the top's latest narrow-mode sink add up to about
-447 ps for every pair of root buffers, against the 430 ps that the two aims
-allow and the 450 ps of the limits. The chooser therefore holds the two
-limits, with 2.1 ps and 0.9 ps to spare on the final extraction, and the
-hold that this costs at the ports into the lanes is made up by the pads. A
-tree bound of 20 ps in place of 40 ps moved every top sink 22 ps later and
+Measured on the routed layout of release 1.4 (run 033, which repeated run
+031 from a clean checkout; wide mode, nominal), the lane pins arrive at SS
+within 2.4 ps of each other, with slews within 6.3 ps. The lane's tree takes
+174.5 ps on average with 15.9 ps of spread, so the lane flops follow at
+389.3 to 407.6 ps. With the root delay pair chosen after routing (BUFx6f and
+BUFx6f), the top's flops and SRAM pins take 311.2 to 345.2 ps (314.9 to
+348.9 ps in narrow mode), and the core skew is 96.4 ps at SS and 85.3 ps at
+FF (164.4 and 122.8 ps with the derates). Every limit holds. Of the targets
+the pins' match, their slews and the output domain's skew are met, and of
+the aims only the skew at FF. The top's tree spreads over 34 ps, so the core
+skew and the top's latest narrow-mode sink add up to about 445 ps for every
+pair of root buffers, against the 430 ps that the two aims allow and the
+450 ps of the limits. The chooser found no pair with 2 ps to spare on both
+limits and took the one 0.7 ps short of that spare, which leaves 3.5 ps of
+skew and 1.1 ps of insertion on the final extraction; the hold that this
+costs at the ports into the lanes is made up by the pads (8 in two rounds).
+A tree bound of 20 ps in place of 40 ps moved every top sink 22 ps later and
 left the spread at 21.9 ps (run 025). The lane side sets the skew: its mux,
 two buffers and 280 um of default-width wire bring the clock to the pins at
-about 230 ps, against the plan's 200 ps, and the lane's own tree takes about
-40 ps more than the plan's 140 ps. The top's mux alone takes about 110 ps
+about 224 ps, against the plan's 200 ps, and the lane's own tree takes about
+35 ps more than the plan's 140 ps. The top's mux alone takes about 112 ps
 against the plan's 70 ps for the path from the pin to the mux output. The
-west lanes' matched wires take their extra length as turns, so their pins
-see slower edges than the east lanes'. The clock note gives every mode and
-corner.
+clock note gives every mode and corner.
 
 In the switching simulation no pulse at a mux output may be shorter than half
 the faster input's period (416.7 ps at the core and lane muxes, 833.3 ps at
@@ -1505,7 +1504,7 @@ rebuilds that OR as a NOR3x2 and an INVx5 once the top is routed (see "Top
 clock mux"), whose fall and rise differ by 1.2 ps at SS.
 
 What is left is below the requirement's figure at every mux output, by these
-amounts in run 029 (steady state, lane 6 while its reset passes the core
+amounts in runs 029, 031 and 033 (steady state, lane 6 while its reset passes the core
 clock through the lane mux):
 
 .. list-table::
@@ -1552,9 +1551,13 @@ delays, where SE moves.
 Results
 -------
 
-Release 1.3 is run 026, ``make signoff`` from a clean checkout of 0885714.
-*Runs* gives every earlier run, and the README the
-targets against these figures.
+Release 1.4 is run 031, ``make signoff`` from a clean checkout of a5e5f8e.
+Run 033 repeated it on a new machine from a clean checkout of e6bfd93,
+which adds one bench case and changes no RTL, constraint or layout script,
+with the same verdicts, the top's database bit for bit and every recorded
+figure of the lane unchanged, and the figures below are read from it.
+*Runs* gives every earlier run, and the README the targets against these
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -1565,61 +1568,63 @@ targets against these figures.
      - Run
    * - sign-off, lane
      - SIGNOFF PASS, 28 checks, all three modes at SS, TT and FF
-     - 026
+     - 031, 033
    * - sign-off, top
-     - 29 checks pass, ``electrical`` (``port_buffers`` included) and
-       ``record`` among them; ``slack`` fails on one hold path at FF in
-       shift mode (-0.7 ps). With the hold pads aimed at 8 ps, ``slack``
-       passes on the same layout (+2.4 ps)
-     - 026, 027
+     - SIGNOFF PASS, 30 checks, ``electrical`` (``port_buffers``
+       included), ``levels`` and ``record`` among them
+     - 031, 033
    * - testbench, twelve runs, RTL and both final netlists
      - pass
-     - 026
+     - 033
    * - coverage, top bench
      - 99.2% of lines, 98.2% of branches
-     - 026
-   * - mutants, top
-     - 28 of 30, 17 of 20 in control logic
-     - 026
-   * - planted faults of the bench's checks where requests meet
-     - 7 of 7 caught
-     - ``make bench-faults``, ab43481
+     - 033
+   * - mutants, top and lane
+     - top 28 of 30 and 17 of 20 in control logic, lane 28 of 30 and 19 of
+       20
+     - 033
+   * - planted faults of the bench's checks where requests meet, on the
+       register port, STATUS, short lane resets and a read held through a
+       core reset
+     - 13 of 13 caught
+     - ``make bench-faults``, e6bfd93
    * - trim level, ``test=workload`` seeds 1 to 12
      - within 0.035 dB on every lane
      - 009
    * - flat timing across the hierarchy
-     - setup +13.4 ps wide, +81.3 ps narrow, +230.2 ps shift at SS; hold
-       +6.0 ps at FF
-     - 026
+     - setup +11.3 ps wide, +61.0 ps narrow, +235.1 ps shift at SS; hold
+       +9.9 ps at FF
+     - 033
    * - clock insertion and skew
-     - every limit met in both functional modes at SS and FF (top 349.1 ps,
-       skew 97.9 ps); targets met for the pins' match and the output
-       domain's skew only, aims missed (clock note)
-     - 026, clock note
+     - every limit met in both functional modes at SS and FF (top 348.9 ps,
+       skew 96.5 ps); targets met for the pins' match and slews and the
+       output domain's skew, aims missed but the skew at FF (clock note)
+     - 033, clock note
    * - IR drop, lane plus top
-     - 1.28% VDD, 1.71% VSS, against 2%
-     - 026
+     - 1.29% VDD, 1.68% VSS, against 2%
+     - 033
    * - scan shift, lane and top
-     - pass, 6 chains of 853 to 858 flops and 58 of 853 to 915, every clock
+     - pass, 6 chains of 851 to 858 flops and 58 of 851 to 915, every clock
        mux output equal to ``scan_clk``
-     - 026
+     - 033
    * - four-state reset, both modes
      - pass
-     - 026
+     - 033
    * - mode switching without delays
      - pass, 4 switches and 1,100 frames, every lane as the model gives, no
        pulse under 416.7 ps (833.3 ps at the observation mux)
-     - 026
+     - 033
    * - mode switching with SS and FF delays
-     - pass; lane 6's shortest low phase 401.1 ps at SS and 407.4 ps at FF
-       against 375.0 ps (see "Switching at SS")
-     - 026
+     - fail on duty-cycle distortion alone; lane 6's shortest low phase
+       400.4 ps at SS and 407.6 ps at FF against 416.7 ps (see "Duty-cycle
+       distortion")
+     - 031, 033
    * - uncut DRC, floorplan and scan targets, channels, SLVT
      - pass
-     - 026
+     - 033
    * - lane utilization
      - 61.4% with taps, against 62%
-     - 026
+     - 033
 
 Every SRAM path figure, the power and every IR figure rest on the SRAMs'
 typical-only views and on 4 mW for each active SRAM from an abstract model,
