@@ -83,11 +83,23 @@ module bsp_lane_port (
   end
 
   // Status, taken at the pins before any logic
-  // No reset is needed, because the lane holds its status low, and sts_lane_reset high, in a core reset.
+  // The event flags clear with the core reset. The lane clears its own flags only from the second core edge of
+  // its reset, so at the first edge it can still pass an event, such as a write dropped because its output side
+  // went into reset at once. The flags clear until the counters leave reset, and by then the lane's are low.
+  // sts_lane_reset is a level that the lane holds high through a core reset, so it needs no reset.
   always_ff @(posedge clk) begin
-    overflow   <= sts_overflow;
-    underflow  <= sts_underflow;
-    dropped    <= sts_dropped;
+    if (!rst_n) begin
+      overflow  <= 1'b0;
+      underflow <= 1'b0;
+      dropped   <= 1'b0;
+    end else begin
+      overflow  <= sts_overflow;
+      underflow <= sts_underflow;
+      dropped   <= sts_dropped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     lane_reset <= sts_lane_reset;
   end
 
