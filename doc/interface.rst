@@ -239,8 +239,14 @@ hold delay inside the lane, and its outputs keep 10% of the ``lane_clk``
 period for the channel, so the lane's own budget at ``out_*`` is 60%. At the top, each lane's tap bus,
 controls, ``sub_valid`` and core reset come from its own port registers
 (``u_lane_port0`` to ``u_lane_port7``) at the strip's east edge, and its
-status outputs are registered there before any logic. ``sub_data`` comes from
-the top's subband register and ``ctl_narrow`` from the top mux's select.
+status outputs are registered there before any logic. The lane's output side
+enters a core reset at once and its core side one core edge later, so at the
+first edge the lane can still raise ``sts_dropped`` for the sample in its
+FIFO's input register. The port registers of ``sts_overflow``,
+``sts_underflow`` and ``sts_dropped`` therefore clear with the core reset, and
+no event from that edge reaches ``LANE_COUNT`` or ``LANE_DROP``. ``sub_data``
+comes from the top's subband register and ``ctl_narrow`` from the top mux's
+select.
 
 .. list-table:: ``bsp_lane``
    :header-rows: 1

@@ -962,7 +962,11 @@ and lets go two core clocks after the top's synchronizer. In the lane, the
 takes its synchronous reset from a register at the pin (``core_reset_n``), one
 cycle behind it, so that the reset tree gets a whole cycle. The lane's boundary registers have no reset, because the top's
 port registers hold the valid and control pins low during a core reset and
-everything behind the boundary is reset.
+everything behind the boundary is reset. At the first core edge of a reset the
+output side is already in reset and the core side is not, so the lane can flag
+the sample in its FIFO's input register as dropped. The top's registers of the
+lane's three event flags clear with the core reset for that reason, which keeps
+a pulse that holds no core edge from leaving ``LANE_DROP`` at 1.
 
 During a core reset ``lane_valid[k]`` is held low at the port by
 ``u_port_reset_sync``, which asserts without a clock and releases only two
