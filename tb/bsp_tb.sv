@@ -1626,6 +1626,61 @@ module bsp_tb;
     end
   endtask
 
+  // Core reset pulses shorter than a core period in full traffic. Each falls offsets[i] ns after a rising core
+  // edge and rises before the next one, so that no rising edge samples rst_n low. Before each pulse BAND,
+  // TRAIN_CFG and MUTE are written and the lanes reloaded, so that every value read afterwards has to change.
+  task automatic short_core_resets(real offsets [5], real widths [5]);
+    for (int i = 0; i < 5; i++) begin
+      string mode_name;
+      string what;
+
+      // off the reset values
+      set_band(3);
+      reg_wr(REG_TRAIN_CFG, 32'h0102_0413);
+      set_mute(8'h01 << i);
+      reload(bench_narrow, 3, 1);
+
+      // pulse between two rising edges
+      core_cycles(1);
+      #(offsets[i]);
+      rst_n = 0;
+      core_in_reset = 1;
+      #(widths[i]);
+      rst_n = 1;
+      core_in_reset = 0;
+      frontend.clear();
+      frame_count = 0;
+      ignored_edges = 2;
+      for (int k = 0; k < 8; k++) begin
+        stream[k].start_epoch();
+        underflow_min[k] = 0;
+        underflow_max[k] = 0;
+        drops_expected[k] = 0;
+      end
+      band_now = 0;
+      last_abort_cause = 0;
+
+      // reset values, the first request about four core cycles after the release
+      core_cycles(2);
+      mode_name = bench_narrow ? "narrow" : "wide";
+      what = $sformatf("short core reset, %s mode, %0.0f ps after a core edge for %0.0f ps", mode_name,
+                       1000.0 * offsets[i], 1000.0 * widths[i]);
+      expect_reg(REG_STATUS, 32'hFFFF_FFFF, bench_narrow ? 32'h10 : 32'h0, {what, ", STATUS"});
+      expect_reg(REG_BAND, 32'hFFFF_FFFF, 32'h0, {what, ", BAND"});
+      expect_reg(REG_TRAIN_CFG, 32'hFFFF_FFFF, 32'h0, {what, ", TRAIN_CFG"});
+      expect_reg(REG_MUTE, 32'hFFFF_FFFF, 32'h0, {what, ", MUTE"});
+      for (int k = 0; k < 8; k++) begin
+        bit [31:0] value;
+        reg_rd(REG_LANE_COUNT + k, value);
+        if (value != 0)
+          bench_error($sformatf("%s: lane %0d LANE_COUNT reads 0x%08h, expected 0", what, k, value));
+        reg_rd(REG_LANE_DROP + k, value);
+        if (value != 0)
+          bench_error($sformatf("%s: lane %0d LANE_DROP reads 0x%08h, expected 0", what, k, value));
+      end
+    end
+  endtask
+
   // Reset values, unnamed bits, read-only registers and unlisted addresses
   task automatic check_register_map();
     bit [9:0] unlisted [7];
@@ -2081,6 +2136,7 @@ module bsp_tb;
     after_core_reset_checks();
     check_register_map();
     run_frames(400);
+    short_core_resets('{0.05, 0.15, 0.25, 0.40, 0.60}, '{0.60, 0.10, 0.45, 0.30, 0.15});
     drain();
     check_counters("after core reset, wide");
     reload_after_reset_sweep(0, 3);
@@ -2095,6 +2151,7 @@ module bsp_tb;
     core_reset_in_traffic(30);
     after_core_reset_checks();
     run_frames(400);
+    short_core_resets('{0.05, 0.20, 0.40, 0.55, 0.80}, '{0.60, 0.10, 0.50, 0.35, 0.15});
     drain();
     check_counters("after core reset, narrow");
     set_band(3);
