@@ -101,6 +101,14 @@ FAULTS = {
         "+test=rst_obs",
         "held CAP_DATA read",
     ),
+    "lane_status_reset": (
+        "rtl/top/bsp_lane_port.sv",
+        "    if (!rst_n) begin\n      overflow  <= 1'b0;\n      underflow <= 1'b0;\n      dropped   <= 1'b0;\n"
+        "    end else begin\n",
+        "    begin\n",
+        "+test=rst_core",
+        "short core reset",
+    ),
 }
 
 
