@@ -12,6 +12,7 @@ module bsp_tb;
   real period_scan;
   real period_obs;
   real watchdog_ns;
+  real output_delay_ns;
   bit setup_done = 0;
   bench_random random;
 
@@ -1460,6 +1461,8 @@ module bsp_tb;
   bit first_read_done;
 
   task automatic core_reset_in_traffic(int length, int pin_during = -1);
+    real asserted_at;
+
     // the reset lands while ack is high, which must drop ack at once
     reg_write = 0;
     reg_addr = REG_ID;
@@ -1469,13 +1472,14 @@ module bsp_tb;
     #(random.unit() * core_period());
     rst_n = 0;
     core_in_reset = 1;
-    #(0.001);
+    asserted_at = $realtime;
+    #(output_delay_ns);
     if (reg_ack !== 1'b0)
       bench_error("core reset: reg_ack did not fall at once when the reset asserted during an access");
     reg_req = 0;
 
     // every lane_valid is low within two lane output clock periods
-    #(2.0 * (lanes_narrow ? period_b : period_a) + 0.01);
+    #(asserted_at + 2.0 * (lanes_narrow ? period_b : period_a) + 0.01 - $realtime);
     core_quiet = 1;
     core_cycles(length);
 
@@ -2916,6 +2920,8 @@ module bsp_tb;
       period_a = 0.8333;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("output_delay_ns=%f", output_delay_ns))
+      output_delay_ns = 0.001;
     period_b = 1.0416;
     period_scan = 10.0;
     period_obs = 2.0 * period_a;
