@@ -393,7 +393,7 @@ CHECK_THREADS     ?= 4
 SIGNOFF_STEPS_LOG := $(BUILD)/signoff_steps
 ROUTED_NETLISTS := VERIFY_LANE_NETLIST=$(LANE)/final/bsp_lane.v VERIFY_TOP_NETLIST=$(TOP)/final/bsp_top.v
 GATE_CHECKS := clocks-lane clocks-top check-floorplan-lane check-floorplan-top scan-sim-lane scan-sim-top \
-  reset-x
+  reset-x bench-gate
 
 # step NAME COMMAND: runs COMMAND with its output in the step's log and writes the verdict and minutes.
 define signoff_step

@@ -32,16 +32,17 @@ $(VERIFY_CELLS): tests/tests.mk
 verify_need = @for file in $(1); do test -f $$file || { echo "FAIL: $$file is missing"; exit 1; }; done
 
 # $(call verify_run,BENCH,DIR,PLUSARGS)
-# A run passes only with exit 0 and its bench's PASS line, so a crash or a time-out fails.
+# A run passes only with exit 0 and its bench's PASS line, so a crash or a time-out fails. The top-level
+# testbench ends with BENCH PASS or BENCH FAIL.
 define verify_run
 	@echo "simulation of $(1) in $(2)"
 	@start=$$(date +%s); status=0; \
 	timeout $(VERIFY_TIMEOUT) tools/simulate.sh $(1) $(2)/files.f $(3) > $(2)/sim.log 2>&1 || status=$$?; \
-	grep -E '^(check|note|ERROR|PASS|FAIL)' $(2)/sim.log || true; \
+	grep -E '^(check|note|ERROR|PASS|FAIL|BENCH)' $(2)/sim.log || true; \
 	echo "run time $$(( $$(date +%s) - start )) s, log $(2)/sim.log"; \
 	if [ $$status -eq 124 ]; then echo "FAIL: $(1) timed out after $(VERIFY_TIMEOUT) s"; exit 1; fi; \
-	if [ $$status -ne 0 ] || ! grep -q '^PASS' $(2)/sim.log; then \
-	  grep -q '^FAIL' $(2)/sim.log || { tail -5 $(2)/sim.log; echo "FAIL: $(1) ended without a result (exit $$status)"; }; \
+	if [ $$status -ne 0 ] || ! grep -qE '^(BENCH )?PASS' $(2)/sim.log; then \
+	  grep -qE '^(BENCH )?FAIL' $(2)/sim.log || { tail -5 $(2)/sim.log; echo "FAIL: $(1) ended without a result (exit $$status)"; }; \
 	  exit 1; \
 	fi
 endef
@@ -249,3 +250,19 @@ bench-faults: $(VERIFY_CELLS)
 	    --out $(BENCH_FAULT)/$$fault --timeout $(VERIFY_TIMEOUT) || status=1; \
 	done; \
 	exit $$status
+
+# Testbench on the routed netlists
+# test=rst_core of the top-level testbench on both levels without delays, with the kit models' 20 ps
+# clock-to-output. Its core reset pulses shorter than a core period show at the ports whether the netlist
+# clears all that the interface says a core reset clears. reg_ack falls through a flop at a core reset, so
+# the bench allows it 30 ps here.
+BENCH_GATE := $(VERIFY)/bench_gate
+
+.PHONY: bench-gate
+bench-gate: export SIMULATE_THREADS := $(SIMULATE_THREADS)
+bench-gate: $(VERIFY_CELLS)
+	$(call verify_need,$(VERIFY_LANE_NETLIST) $(VERIFY_TOP_NETLIST))
+	@mkdir -p $(BENCH_GATE)
+	@printf '%s\n' $(VERIFY_CELLS) sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv $(VERIFY_LANE_NETLIST) \
+	  $(VERIFY_TOP_NETLIST) rtl/lane/bsp_lane_pkg.sv tb/bsp_tb_pkg.sv tb/bsp_tb.sv > $(BENCH_GATE)/files.f
+	$(call verify_run,bsp_tb,$(BENCH_GATE),+test=rst_core +period_ns=0.8333 +output_delay_ns=0.03)
