@@ -2330,8 +2330,8 @@ module bsp_tb;
 
   task automatic run_rst_lane();
     bit [31:0] count;
-    int before_index;
-    int before_outputs;
+    int before_index [8];
+    int before_outputs [8];
     int after_index;
     int skipped;
     set_band(3);
@@ -2364,26 +2364,49 @@ module bsp_tb;
     // the short resets of the narrow run, on lane clocks
     short_lane_resets('{0.05, 0.10, 0.10, 0.15, 0.20, 0.25, 0.10, 0.10}, '{0.40, 0.40, 0.52, 0.45, 0.48, 0.52, 1.25, 1.67});
 
-    // Lane 5's clock stops for 40 cycles in full traffic. Its FIFO fills, and every sample
+    // Every lane clock stops for 40 cycles in full traffic. Each FIFO fills, and every sample
     // lost after that must be counted as an overflow and nothing else.
-    before_index = stream[5].agreed_index();
-    before_outputs = stream[5].out_log.size();
-    lane_pause[5] = 1;
+    check_counters("rst_lane lane resets");
+    for (int k = 0; k < 8; k++) begin
+      before_index[k] = stream[k].agreed_index();
+      before_outputs[k] = stream[k].out_log.size();
+    end
+    for (int k = 0; k < 8; k++)
+      lane_pause[k] = 1;
     core_cycles(40);
-    stream[5].allow_drops(40);
-    lane_pause[5] = 0;
+    for (int k = 0; k < 8; k++) begin
+      stream[k].allow_drops(40);
+      lane_pause[k] = 0;
+    end
     run_frames(200);
-    after_index = stream[5].agreed_index();
-    skipped = (after_index - before_index) - (stream[5].out_log.size() - before_outputs);
-    reg_rd(REG_LANE_COUNT + 5, count);
-    $display("lane clock stop: lane 5 lost %0d samples, LANE_COUNT reads %0d overflows", skipped, count[31:16]);
-    if (before_index < 0 || after_index < 0)
-      bench_error("lane clock stop: lane 5 stream position is not resolved");
-    else if (skipped == 0 || count[31:16] != skipped)
-      bench_error($sformatf("lane clock stop: lane 5 lost %0d samples but counts %0d overflows", skipped, count[31:16]));
-    reg_wr(REG_LANE_COUNT + 5, 32'h0);
-    underflow_min[5] = 0;
-    underflow_max[5] = 0;
+    for (int k = 0; k < 8; k++) begin
+      after_index = stream[k].agreed_index();
+      skipped = (after_index - before_index[k]) - (stream[k].out_log.size() - before_outputs[k]);
+      reg_rd(REG_LANE_COUNT + k, count);
+      $display("lane clock stop: lane %0d lost %0d samples, LANE_COUNT reads %0d overflows", k, skipped, count[31:16]);
+      if (before_index[k] < 0 || after_index < 0)
+        bench_error($sformatf("lane clock stop: lane %0d stream position is not resolved", k));
+      else if (skipped == 0 || count[31:16] != skipped)
+        bench_error($sformatf("lane clock stop: lane %0d lost %0d samples but counts %0d overflows", k, skipped,
+                              count[31:16]));
+      if (count[15:0] != 0)
+        bench_error($sformatf("lane clock stop: lane %0d counts %0d underflows, expected none", k, count[15:0]));
+      reg_wr(REG_LANE_COUNT + k, 32'h0);
+    end
+
+    // Every lane clock runs at twice its rate for 32 cycles, which empties its FIFO
+    for (int k = 0; k < 8; k++)
+      lane_rush[k] = 32;
+    run_frames(100);
+    for (int k = 0; k < 8; k++) begin
+      reg_rd(REG_LANE_COUNT + k, count);
+      $display("lane clock rush: lane %0d, LANE_COUNT reads %0d underflows", k, count[15:0]);
+      if (count[15:0] < 1 || count[15:0] > 2)
+        bench_error($sformatf("lane clock rush: lane %0d counts %0d underflows, expected 1 or 2", k, count[15:0]));
+      if (count[31:16] != 0)
+        bench_error($sformatf("lane clock rush: lane %0d counts %0d overflows, expected none", k, count[31:16]));
+      reg_wr(REG_LANE_COUNT + k, 32'h0);
+    end
 
     // lane reset of the lane in training (case 2): abort with cause 4, no commit
     set_channel(3, 2, 0.9, 10.0, 0.1);
