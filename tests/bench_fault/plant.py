@@ -109,6 +109,20 @@ FAULTS = {
         "+test=rst_core",
         "short core reset",
     ),
+    "lane_overflow_lost": (
+        "rtl/top/bsp_lane_port.sv",
+        "      overflow  <= sts_overflow;",
+        "      overflow  <= 1'b0;",
+        "+test=rst_lane",
+        "lane clock stop: lane 0 lost",
+    ),
+    "lane_underflow_lost": (
+        "rtl/top/bsp_lane_port.sv",
+        "      underflow <= sts_underflow;",
+        "      underflow <= 1'b0;",
+        "+test=rst_lane",
+        "lane clock rush: lane 0 counts 0 underflows",
+    ),
 }
 
 
