@@ -524,3 +524,69 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - 0 router; deck clean
      - 40,429 synthesized
      - 
+   * - 034
+     - 98ed5b2, build folder of run 033
+     - bsp_lane
+     - make signoff, lane taken as built (inputs unchanged): SIGNOFF PASS, 28 checks; DEF bit for bit that of run 033
+     - +20.6 / +139.3
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 router; deck clean
+     - 28,085 synthesized
+     - 61.4%
+   * - 034
+     - 98ed5b2, build folder of run 033
+     - bsp_top
+     - make signoff with the lane status registers cleared by the core reset: SIGNOFF PASS, 30 checks; top mutant 95 (lane 0's overflow flag held at 0) survives; switching with delays misses as before
+     - +12.4 / +56.2
+     - 0
+     - +7.4 (FF, shift)
+     - 0
+     - 0 router; deck clean
+     - 40,523 synthesized
+     - 
+   * - 035
+     - 7c3aa33, clean checkout
+     - bsp_lane
+     - make signoff, release 1.5: SIGNOFF PASS, 28 checks; DEF bit for bit that of run 033
+     - +20.6 / +139.3
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 router; deck clean
+     - 28,085 synthesized
+     - 61.4%
+   * - 035
+     - 7c3aa33, clean checkout
+     - bsp_top
+     - make signoff, release 1.5: SIGNOFF PASS, 30 checks; DEF bit for bit that of run 034; bench-gate passes; switching with delays misses as before; hand-off views read back
+     - +12.4 / +56.2
+     - 0
+     - +7.4 (FF, shift)
+     - 0
+     - 0 router; deck clean
+     - 40,523 synthesized
+     - 
+   * - 036
+     - 7f56399, build folder of run 035
+     - bsp_lane
+     - sign-off command alone on release 1.5's layout, with every lane's FIFO events in the bench: SIGNOFF PASS, 28 checks
+     - +20.6 / +139.3
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 router; deck clean
+     - 28,085 synthesized
+     - 61.4%
+   * - 036
+     - 7f56399, build folder of run 035
+     - bsp_top
+     - sign-off command alone on release 1.5's layout, with every lane's FIFO events in the bench: SIGNOFF PASS, 30 checks; mutants 29 of 30 and 17 of 20 (survivor 95 caught)
+     - +12.4 / +56.2
+     - 0
+     - +7.4 (FF, shift)
+     - 0
+     - 0 router; deck clean
+     - 40,523 synthesized
+     - 
