@@ -46,21 +46,20 @@ the observation domain, whose tree was not balanced against the core's.
 
 .. include:: clock_figures.rst
 
-The figures come from ``make clocks-lane clocks-top`` in run 033, which
-repeated release 1.4 (run 031, ``make signoff`` at a5e5f8e) from a clean
-checkout of e6bfd93 with the top's database bit for bit, and ``make
+The figures come from ``make clocks-lane clocks-top`` in run 035, which is
+release 1.5 (``make signoff`` from a clean checkout of 7c3aa33), and ``make
 clock-note`` writes the tables from those reports. Every limit holds in both functional modes at both corners:
-the top's flops and SRAM pins reach 345.2 ps in wide and 348.9 ps in narrow
-mode at SS against 350 ps, and the core skew is 96.4 ps at SS (96.5 ps in
-narrow mode) and 85.3 ps at FF against 100 ps. The targets for the lane pins'
-match (2.4 ps at SS, 2.6 ps at FF, against 15 ps) and slews (6.3 ps and
-7.5 ps, against 10 ps) and for the output domain's skew are met, and the
+the top's flops and SRAM pins reach 346.3 ps in wide and 349.5 ps in narrow
+mode at SS against 350 ps, and the core skew is 85.7 ps at SS (85.8 ps in
+narrow mode) and 81.4 ps at FF against 100 ps. The targets for the lane pins'
+match (4.5 ps at SS, 4.6 ps at FF, against 15 ps) and slews (8.0 ps and
+9.1 ps, against 10 ps) and for the output domain's skew are met, and the
 others missed. The two root delay buffers are sized after routing on the
 layout's own extraction (BUFx6f and BUFx6f in this run), with hold at the
 top's port registers into the lanes left to the hold pads that follow. The
-top's tree spreads over 34 ps and the lane flops end at 408 to 411 ps, so the
-core skew and the top's latest narrow-mode sink add up to about 445 ps for
+top's tree spreads over 22 ps and the lane flops end at 410 to 414 ps, so the
+core skew and the top's latest narrow-mode sink add up to about 435 ps for
 every pair, against 430 ps for the flow's aims of 90 and 340 ps and 450 ps
 for the limits. The mux, two BUFx24 and about 280 um of wire bring the clock
-to the lane pins at about 224 ps at SS, and the lane's tree adds about
+to the lane pins at about 225 ps at SS, and the lane's tree adds about
 175 ps, against the plan's 200 and 140 ps.
