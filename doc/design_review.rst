@@ -355,8 +355,8 @@ so.
        sink 22 ps later and left the spread at 21.9 ps (run 025, at the
        tree), so the bound was kept. The aims are reported, not held, and
        the README lists the miss.
-     - ``make clocks-top`` (aim lines) in runs 026 and 033: skew and the
-       top's latest narrow sink add up to about 447 and 445 ps.
+     - ``make clocks-top`` (aim lines) in runs 026, 033 and 035: skew and
+       the top's latest narrow sink add up to about 447, 445 and 435 ps.
    * - F4
      - The check's target list gave the core skew target as 90 ps, but the
        specification's table sets 70 ps, and left out the table's segment

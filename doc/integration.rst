@@ -104,19 +104,19 @@ inside a lane, because the drops add.
    * - lane (fed at the top's M7 crossings)
      - 0.251%
      - 0.251%
-     - run 033
+     - run 035
    * - top (bumps as above)
      - 1.038%
-     - 1.427%
-     - run 033
+     - 1.369%
+     - run 035
    * - sum
      - 1.29%
-     - 1.68%
-     - ``make ir-sum``, run 033
+     - 1.62%
+     - ``make ir-sum``, run 035
 
 Power on the sustained workload (``test=workload``, every lane running,
 activity from the testbench) is 270.8 mW for the block at the sign-off's
-power corner, of which each lane takes 20.01 mW (run 033). Both
+power corner, of which each lane takes 20.01 mW (run 035). Both
 figures count each active SRAM at 4 mW, an estimate from an abstract model,
 so they are estimates.
 
@@ -156,15 +156,15 @@ Clocks
 All clocks are asynchronous to each other. The insertion delays from each
 clock pin and the skews by mode and corner are in the clock note
 (*Dronero-BSP clock note*). The modulator must budget the block's core clock
-insertion (about 317 ps at SS to the top's flops on average, run 033) where it times its own
+insertion (about 332 ps at SS to the top's flops on average, run 035) where it times its own
 launch of ``in_data``.
 
 Every clock path shortens one phase of its pulses by the difference of its
 rise and fall delays. In the switching simulation with the routed delays of
-run 033, a 50% input clock leaves the core mux with its shortest pulse at
-416.3 ps at SS (416.0 ps at FF) and the lane muxes with 408.0 to 409.2 ps
+run 035, a 50% input clock leaves the core mux with its shortest pulse at
+416.2 ps at SS (416.1 ps at FF) and the lane muxes with 408.0 to 409.1 ps
 (414.9 to 415.1 ps), against the 416.7 ps of half the period, and lane 6's
-core clock has low phases of 400.4 ps at SS while its lane reset passes the
+core clock has low phases of 400.3 ps at SS while its lane reset passes the
 core clock. The block therefore misses the requirement that no mux output
 pulse be shorter than half the faster input's period, and the miss is open.
 A source's own duty-cycle error adds to these figures.

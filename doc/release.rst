@@ -1,7 +1,157 @@
 ==========================
-Dronero-BSP release 1.4
+Dronero-BSP release 1.5
 ==========================
 
+Release 1.5 is the design at commit 7c3aa33, built and signed off by run 035:
+``make signoff THREADS=8 LANE_SIGNOFF_JOBS=6 TOP_SIGNOFF_JOBS=10
+CHECK_THREADS=4`` in a fresh clone with an empty build folder, which ran every
+step of the sign-off, our own checks and the switching simulation without
+delays and with SS and FF delays. Run 036 ran the sign-off command of both
+levels again on the same layout at 7f56399, whose bench makes every lane's
+FIFO overflow and underflow, and its bench, coverage and mutant figures are
+given below.
+
+Against release 1.4 it changes the RTL of the top and lays the top out again:
+
+* The registers of each lane's ``sts_overflow``, ``sts_underflow`` and
+  ``sts_dropped`` at the top clear with the core reset. At the first core
+  edge of a core reset the lane's output side is already in reset and its
+  core side not yet, so the lane can flag a drop for the sample in its FIFO's
+  input register. A core reset pulse that held no rising core clock edge left
+  ``LANE_DROP`` at 1 on every lane, and now leaves it at 0.
+
+``test=rst_core`` gives core reset pulses shorter than a core period at five
+offsets in each mode, in full traffic, and reads every ``LANE_COUNT`` and
+``LANE_DROP``. It fails on the RTL of release 1.4 and on that release's routed
+netlists (every ``LANE_DROP`` at 1 after each pulse) and passes on the mended
+RTL and on both final netlists. ``make signoff`` runs it on the routed
+netlists as the step ``bench-gate``. The lane's layout is that of release
+1.4, bit for bit.
+
+Sign-off
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level
+     - Verdict
+     - Checks
+   * - ``bsp_lane``
+     - SIGNOFF PASS (runs 035 and 036)
+     - 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+       faults
+   * - ``bsp_top``
+     - SIGNOFF PASS (runs 035 and 036)
+     - 30 passed, ``record``, ``levels`` and ``electrical`` (``port_buffers``)
+       included; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: Timing at SS (setup) and FF (hold), ps, run 035
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Wide
+     - Narrow
+     - Shift
+   * - lane, setup
+     - +20.6
+     - +139.3
+     - +236.7
+   * - lane, hold
+     - +10.8
+     - +10.8
+     - +10.8
+   * - top, setup
+     - +12.4
+     - +56.2
+     - +262.9
+   * - top, hold
+     - +8.9
+     - +10.0
+     - +7.4
+   * - flat, setup
+     - +13.5
+     - +55.3
+     - +235.1
+   * - flat, hold
+     - +10.3
+     - +10.3
+     - +10.3
+
+Both levels pass DRC beyond the stock rules and LVS, crossings, equivalence
+with the RTL, the bench and the gate-level runs of the bench on the final
+netlists, coverage (top 99.2% of lines, 98.2% of branches, lane 100% and
+99.2%), mutants (run 036: top 29 of 30 and 17 of 20, lane 28 of 30 and 19 of 20), IR drop (1.29% VDD and 1.62% VSS over both
+levels against 2%), routing layers and the outline goals (8,397.5 and
+103,986.7 um2). Power on the workload is 270.8 mW, an estimate that counts
+4 mW for each active SRAM. The top's worst setup in wide mode is a west lane's
+output data through the top's port buffer (+12.4 ps), in narrow mode
+``lane_rst_n[1]`` to ``lane_valid[1]`` through lane 1's output gate
+(+56.2 ps), and in shift mode ``reg_rdata`` against its 600 ps bound
+(+262.9 ps).
+
+Own checks
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result in run 035
+   * - flat timing, all modes at SS and FF
+     - pass
+   * - IR sum
+     - pass, 1.29% VDD and 1.62% VSS
+   * - clock insertion and skew (``clocks-top``)
+     - pass: top flops and SRAMs up to 346.3 ps wide and 349.5 ps narrow
+       (350), core skew 85.7 ps at SS and 81.4 ps at FF (100), lane flops up
+       to 413.8 ps (595), lane domains within 18.6 ps (80); targets met for
+       the lane pins' match (4.5 ps) and slews (8.0 ps) and the output
+       domain's skew
+   * - area, channels, SLVT (``area-report``)
+     - pass: lane utilization 61.4%, channels 7.81 to 7.99 um and plain,
+       SLVT 13.8% and 18.6%, 480 spare cells and ties (39.4 um2) counted apart
+   * - uncut DRC
+     - pass
+   * - floorplan and scan targets, both levels
+     - pass
+   * - scan shift, both levels
+     - pass, 58 chains
+   * - four-state reset, wide and narrow
+     - pass
+   * - ``test=rst_core`` on both routed netlists (``bench-gate``)
+     - pass, and again with the bench of 7f56399 (run 036)
+   * - mode switching without delays
+     - pass
+   * - mode switching with SS and FF delays
+     - fail, on duty-cycle distortion alone (no model or port error):
+       shortest steady-state pulses at SS 416.2 ps at the core mux, 830.7 ps
+       at the observation mux, 408.0 to 409.1 ps at the lane muxes, and
+       400.3 ps at lane 6 while its reset passes the core clock, against
+       416.7 and 833.3 ps (at FF 416.1, 831.1, 414.9 to 415.1 and 407.5 ps)
+   * - planted faults of the bench's checks (``bench-faults``)
+     - 16 of 16 caught, at e413cc0
+   * - hand-off views and their read-back
+     - pass, 25 views (812.7 MB) read back, 5.6 minutes
+
+Pending
+=======
+
+At release, ``signoff/pending`` listed the switching simulation with SS and
+FF delays (``switching-sim-SS``, ``switching-sim-FF``), with the figures
+above. Every clock path shortens one phase of its pulses by the difference
+of its rise and fall delays, and no static timing check bounds that. The
+requirement's figure is not met at any mux output, and the miss is open.
+
+The clock note gives insertion and skew for every mode and corner, and the
+integration notes what an integrator needs. No tag is made, since this
+repository has no remote to push it to; this note names the commit.
+
+Release 1.4
+===========
 Release 1.4 is the design at commit a5e5f8e, built and signed off by run 031:
 ``make signoff THREADS=8 LANE_SIGNOFF_JOBS=6 TOP_SIGNOFF_JOBS=10
 CHECK_THREADS=4`` in a fresh clone with an empty build folder, which ran every
@@ -36,8 +186,8 @@ root delay chooser read the lane's nominal earliest and latest flop instead
 of a mean and a spread, and the switching simulation judges every mux output
 against half the faster input's period with no allowance.
 
-Sign-off
-========
+Sign-off, release 1.4
+---------------------
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +249,8 @@ setup in wide mode is a west lane's output data through the top's port buffer
 (+9.9 ps), and in shift mode ``reg_rdata`` against its 600 ps bound
 (+241.8 ps).
 
-Own checks
-==========
+Own checks, release 1.4
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +292,8 @@ Own checks
    * - hand-off views and their read-back
      - pass, 25 views (811.7 MB) read back, 5.0 minutes
 
-Pending
-=======
+Pending at release 1.4
+----------------------
 
 At release, ``signoff/pending`` listed the switching simulation with SS and
 FF delays (``switching-sim-SS``, ``switching-sim-FF``), with the figures
@@ -151,9 +301,6 @@ above. Every clock path shortens one phase of its pulses by the difference
 of its rise and fall delays, and no static timing check bounds that. The
 requirement's figure is not met at any mux output, and the miss is open.
 
-The clock note gives insertion and skew for every mode and corner, and the
-integration notes what an integrator needs. No tag is made, since this
-repository has no remote to push it to; this note names the commit.
 
 Release 1.3
 ===========

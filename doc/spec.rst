@@ -835,33 +835,33 @@ endpoint left under 8 ps of hold at any scene then gets a BUFx2 in front of
 it, beside its driver, if its setup slack leaves 30 ps for it, in up to six
 rounds, and only the touched nets are routed again (``hold_pad_eco.tcl``).
 The margin covers sign-off's derates, which take about 4 ps more than the
-flow's extraction on these paths (run 026). On release 1.4's layout two
-rounds put 8 pads (run 033). SRAM clock pins are taken off
+flow's extraction on these paths (run 026). On release 1.5's layout two
+rounds put 5 pads (run 035). SRAM clock pins are taken off
 the tree and hung, each with a buffer of its own, one level above their
 nearest register leaf. The lane's LEF and timing views carry its clock
 insertion.
 
-Measured on the routed layout of release 1.4 (run 033, which repeated run
-031 from a clean checkout; wide mode, nominal), the lane pins arrive at SS
-within 2.4 ps of each other, with slews within 6.3 ps. The lane's tree takes
-174.5 ps on average with 15.9 ps of spread, so the lane flops follow at
-389.3 to 407.6 ps. With the root delay pair chosen after routing (BUFx6f and
-BUFx6f), the top's flops and SRAM pins take 311.2 to 345.2 ps (314.9 to
-348.9 ps in narrow mode), and the core skew is 96.4 ps at SS and 85.3 ps at
-FF (164.4 and 122.8 ps with the derates). Every limit holds. Of the targets
-the pins' match, their slews and the output domain's skew are met, and of
-the aims only the skew at FF. The top's tree spreads over 34 ps, so the core
-skew and the top's latest narrow-mode sink add up to about 445 ps for every
-pair of root buffers, against the 430 ps that the two aims allow and the
-450 ps of the limits. The chooser found no pair with 2 ps to spare on both
-limits and took the one 0.7 ps short of that spare, which leaves 3.5 ps of
-skew and 1.1 ps of insertion on the final extraction; the hold that this
-costs at the ports into the lanes is made up by the pads (8 in two rounds).
+Measured on the routed layout of release 1.5 (run 035, wide mode, nominal),
+the lane pins arrive at SS within 4.5 ps of each other, with slews within
+8.0 ps. The lane's tree takes 174.5 ps on average with 15.9 ps of spread, so
+the lane flops follow at 390.1 to 410.5 ps. With the root delay pair chosen
+after routing (BUFx6f and BUFx6f), the top's flops and SRAM pins take 324.8
+to 346.3 ps (328.0 to 349.5 ps in narrow mode), and the core skew is 85.7 ps
+at SS and 81.4 ps at FF (154.5 and 120.1 ps with the derates). Every limit
+holds. Of the targets the pins' match, their slews and the output domain's
+skew are met, and of the aims the skew at SS and FF. The top's tree spreads
+over 22 ps, so the core skew and the top's latest narrow-mode sink add up to
+about 435 ps for every pair of root buffers, against the 430 ps that the two
+aims allow and the 450 ps of the limits. The chooser found no pair with 2 ps
+to spare on both limits and took the one 1.4 ps short of that spare, which
+leaves 14.2 ps of skew and 0.5 ps of insertion on the final extraction; the
+hold that this costs at the ports into the lanes is made up by the pads (5
+in two rounds).
 A tree bound of 20 ps in place of 40 ps moved every top sink 22 ps later and
 left the spread at 21.9 ps (run 025). The lane side sets the skew: its mux,
 two buffers and 280 um of default-width wire bring the clock to the pins at
-about 224 ps, against the plan's 200 ps, and the lane's own tree takes about
-35 ps more than the plan's 140 ps. The top's mux alone takes about 112 ps
+about 225 ps, against the plan's 200 ps, and the lane's own tree takes about
+35 ps more than the plan's 140 ps. The top's mux alone takes about 111 ps
 against the plan's 70 ps for the path from the pin to the mux output. The
 clock note gives every mode and corner.
 
@@ -1508,7 +1508,7 @@ rebuilds that OR as a NOR3x2 and an INVx5 once the top is routed (see "Top
 clock mux"), whose fall and rise differ by 1.2 ps at SS.
 
 What is left is below the requirement's figure at every mux output, by these
-amounts in runs 029, 031 and 033 (steady state, lane 6 while its reset passes the core
+amounts on release 1.5's layout (run 035; steady state, lane 6 while its reset passes the core
 clock through the lane mux):
 
 .. list-table::
@@ -1521,20 +1521,20 @@ clock through the lane mux):
      - Short at FF (ps)
    * - core mux
      - 416.7
-     - 0.4
-     - 0.7
+     - 0.5
+     - 0.6
    * - observation mux
      - 833.3
-     - 5.2
-     - 3.3
+     - 2.6
+     - 2.2
    * - lane muxes, from ``lane_clk``
      - 416.7
-     - 7.5 to 8.7
+     - 7.6 to 8.7
      - 1.6 to 1.8
    * - lane 6, from the core clock
      - 416.7
-     - 16.3
-     - 9.1
+     - 16.4
+     - 9.2
 
 The lane muxes' share comes from the port buffer on ``lane_clk`` and the
 mux's own ICG, AND and OR cells, and lane 6's from the core clock along the
@@ -1555,13 +1555,11 @@ delays, where SE moves.
 Results
 -------
 
-Release 1.4 is run 031, ``make signoff`` from a clean checkout of a5e5f8e.
-Run 033 repeated it on a new machine from a clean checkout of e6bfd93,
-which adds one bench case and changes no RTL, constraint or layout script,
-with the same verdicts, the top's database bit for bit and every recorded
-figure of the lane unchanged, and the figures below are read from it.
-*Runs* gives every earlier run, and the README the targets against these
-figures.
+Release 1.5 is run 035, ``make signoff`` from a clean checkout of 7c3aa33.
+Run 036 ran the sign-off of both levels again on its layout with the bench
+of 7f56399, which makes every lane's FIFO overflow and underflow, and the
+bench, coverage and mutant figures below are read from it. *Runs* gives every
+earlier run, and the README the targets against these figures.
 
 .. list-table::
    :header-rows: 1
@@ -1572,63 +1570,67 @@ figures.
      - Run
    * - sign-off, lane
      - SIGNOFF PASS, 28 checks, all three modes at SS, TT and FF
-     - 031, 033
+     - 035, 036
    * - sign-off, top
      - SIGNOFF PASS, 30 checks, ``electrical`` (``port_buffers``
        included), ``levels`` and ``record`` among them
-     - 031, 033
+     - 035, 036
    * - testbench, twelve runs, RTL and both final netlists
      - pass
-     - 033
+     - 036
+   * - ``test=rst_core`` on both routed netlists (``bench-gate``)
+     - pass
+     - 035, 036
    * - coverage, top bench
      - 99.2% of lines, 98.2% of branches
-     - 033
+     - 036
    * - mutants, top and lane
-     - top 28 of 30 and 17 of 20 in control logic, lane 28 of 30 and 19 of
+     - top 29 of 30 and 17 of 20 in control logic, lane 28 of 30 and 19 of
        20
-     - 033
+     - 036
    * - planted faults of the bench's checks where requests meet, on the
-       register port, STATUS, short lane resets and a read held through a
-       core reset
-     - 13 of 13 caught
-     - ``make bench-faults``, e6bfd93
+       register port, STATUS, short lane and core resets, a read held
+       through a core reset and every lane's FIFO events
+     - 16 of 16 caught
+     - ``make bench-faults``, e413cc0
    * - trim level, ``test=workload`` seeds 1 to 12
      - within 0.035 dB on every lane
      - 009
    * - flat timing across the hierarchy
-     - setup +11.3 ps wide, +61.0 ps narrow, +235.1 ps shift at SS; hold
-       +9.9 ps at FF
-     - 033
+     - setup +13.5 ps wide, +55.3 ps narrow, +235.1 ps shift at SS; hold
+       +10.3 ps at FF
+     - 035
    * - clock insertion and skew
-     - every limit met in both functional modes at SS and FF (top 348.9 ps,
-       skew 96.5 ps); targets met for the pins' match and slews and the
-       output domain's skew, aims missed but the skew at FF (clock note)
-     - 033, clock note
+     - every limit met in both functional modes at SS and FF (top 349.5 ps,
+       skew 85.8 ps); targets met for the pins' match and slews and the
+       output domain's skew, aims met for the skew and missed for the top's
+       latest sink (clock note)
+     - 035, clock note
    * - IR drop, lane plus top
-     - 1.29% VDD, 1.68% VSS, against 2%
-     - 033
+     - 1.29% VDD, 1.62% VSS, against 2%
+     - 035
    * - scan shift, lane and top
      - pass, 6 chains of 851 to 858 flops and 58 of 851 to 915, every clock
        mux output equal to ``scan_clk``
-     - 033
+     - 035
    * - four-state reset, both modes
      - pass
-     - 033
+     - 035
    * - mode switching without delays
      - pass, 4 switches and 1,100 frames, every lane as the model gives, no
        pulse under 416.7 ps (833.3 ps at the observation mux)
-     - 033
+     - 035
    * - mode switching with SS and FF delays
      - fail on duty-cycle distortion alone; lane 6's shortest low phase
-       400.4 ps at SS and 407.6 ps at FF against 416.7 ps (see "Duty-cycle
+       400.3 ps at SS and 407.5 ps at FF against 416.7 ps (see "Duty-cycle
        distortion")
-     - 031, 033
+     - 035
    * - uncut DRC, floorplan and scan targets, channels, SLVT
      - pass
-     - 033
+     - 035
    * - lane utilization
      - 61.4% with taps, against 62%
-     - 033
+     - 035
 
 Every SRAM path figure, the power and every IR figure rest on the SRAMs'
 typical-only views and on 4 mW for each active SRAM from an abstract model,
