@@ -2627,6 +2627,14 @@ module bsp_tb;
     start_traffic();
     run_frames(200);
 
+    // ABORT in the middle of the observation capture, then the next training must capture 512 words
+    // from its own first obs_valid after its arm: the first normal training below reads both captures.
+    abort_during_obs_capture(1);
+    drain();
+    reload(0, 3, 0);
+    start_traffic();
+    run_frames(200);
+
     // The first normal training also sees three single idle input cycles during its
     // reference capture, which must hold only valid subband samples, and an underflow of
     // lane 5, which must not abort it.
@@ -2662,6 +2670,33 @@ module bsp_tb;
       bench_error($sformatf("R3: lane 1 clipped %0d outputs after the trained set was loaded", saturated_outputs[1]));
     drain();
     check_counters("train_lag end");
+  endtask
+
+  // A training of lane L stopped by a host ABORT once 256 words have been sent on obs_data since its
+  // START. The drain and the arm's crossing take about 20 of them, so the observation capture has written
+  // about 236 of its 512 words. Observation sample 0 must then be a word sent since the START, which shows
+  // that the capture had begun when the ABORT came.
+  localparam int ABORT_AFTER_WORDS = 256;
+
+  task automatic abort_during_obs_capture(int lane);
+    bit [31:0] value;
+    int sent;
+    bit found;
+    start_training(lane, 4, 4, 25, 1);
+    while (obs_sent.size() < train_sent_mark + ABORT_AFTER_WORDS)
+      @(posedge obs_clk);
+    reg_wr(REG_CONTROL, CONTROL_ABORT);
+    sent = obs_sent.size() - train_sent_mark;
+    finish_training(3);
+    read_capture(1, 0, value);
+    found = 0;
+    for (int i = train_sent_mark; i < train_sent_mark + sent; i++)
+      if (pack(obs_re(obs_sent[i][27:0]), obs_im(obs_sent[i][27:0])) == value)
+        found = 1;
+    $display("ABORT during the observation capture: %0d words sent from the START to the ABORT's ack", sent);
+    if (!found)
+      bench_error($sformatf("ABORT during the observation capture: observation sample 0 reads %s, no word sent since the START",
+                            hex_word(value)));
   endtask
 
   // LIB_DATA reads of a word of the set that the training will write, alternated with STATUS
@@ -2724,8 +2759,14 @@ module bsp_tb;
   endtask
 
   // RESULT_TAP, NLMS_CYCLES, lag and k keep the last finished training's values while the next one runs
+  // A previous training whose captures the bench could not find has failed the run already and has no
+  // model to compare with.
   task automatic check_previous_result();
     bit [31:0] value;
+    if (training == null) begin
+      $display("training: no model of the previous training, so its result is not compared");
+      return;
+    end
     for (int t = 0; t < 6; t++)
       expect_reg(REG_RESULT_TAP + t, 32'hFFFF_FFFF, training.result[t], "RESULT_TAP during the next training");
     expect_reg(REG_NLMS_CYCLES, 32'hFF, nlms_cycles, "NLMS_CYCLES during the next training");

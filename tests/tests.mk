@@ -235,11 +235,11 @@ switching-sim-none: $(VERIFY_CELLS)
 
 # Planted faults of the testbench's checks where requests meet
 # Each fault is planted in a copy of the RTL, and the bench must fail on it with that check's message.
-# FAULT=NAME plants one of them, else all sixteen run in turn.
+# FAULT=NAME plants one of them, else all seventeen run in turn.
 BENCH_FAULT       := $(BUILD)/bench_fault
 BENCH_FAULT_NAMES := abort_cause start_busy abort_start reload_band reset_mode obs_start library_write \
   fifo_stale_pointer train_flags_late ready_late held_reload_gap rdata_with_ack capture_valid_reset \
-  lane_status_reset lane_overflow_lost lane_underflow_lost
+  lane_status_reset lane_overflow_lost lane_underflow_lost obs_count_restart
 SIMULATE_THREADS  ?= 2
 
 .PHONY: bench-faults

@@ -123,6 +123,13 @@ FAULTS = {
         "+test=rst_lane",
         "lane clock rush: lane 0 counts 0 underflows",
     ),
+    "obs_count_restart": (
+        "rtl/top/bsp_capture_obs.sv",
+        "        IDLE: begin\n          count <= '0;\n",
+        "        IDLE: begin\n          ;\n",
+        "+test=train_lag",
+        "observation capture is not 512 consecutive obs_data words",
+    ),
 }
 
 
