@@ -1409,10 +1409,11 @@ number, are in *Top-level testbench*, section "Limits of the bench's own".
        busy or aborted.
    * - ``test=train_lag``
      - A full-scale carrier that comes back 6 dB low, ``ABORT`` with
-       ``START`` during the fit, then lane 1 trained twice with the
-       observation two samples apart. The first capture holds a silent
-       stretch of 200 samples, and the lane must not clip after the second
-       commit.
+       ``START`` during the fit, and an ``ABORT`` about halfway through the
+       observation capture. Then lane 1 trained twice with the observation
+       two samples apart; the first of these must capture 512 consecutive
+       words from its own start. The first capture holds a silent stretch
+       of 200 samples, and the lane must not clip after the second commit.
    * - ``test=lag_narrow``
      - The narrow carrier of the case lag_narrow on lane 4, looped back with
        its correlation at the true lag at 0 degrees. The lag picked must be
@@ -1590,9 +1591,10 @@ earlier run, and the README the targets against these figures.
      - 036
    * - planted faults of the bench's checks where requests meet, on the
        register port, STATUS, short lane and core resets, a read held
-       through a core reset and every lane's FIFO events
-     - 16 of 16 caught
-     - ``make bench-faults``, e413cc0
+       through a core reset, every lane's FIFO events and the observation
+       capture after an abort
+     - 17 of 17 caught
+     - ``make bench-faults``, 3a971b4
    * - trim level, ``test=workload`` seeds 1 to 12
      - within 0.035 dB on every lane
      - 009
