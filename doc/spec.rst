@@ -1571,24 +1571,24 @@ earlier run, and the README the targets against these figures.
      - Run
    * - sign-off, lane
      - SIGNOFF PASS, 28 checks, all three modes at SS, TT and FF
-     - 035, 036
+     - 035 to 037
    * - sign-off, top
      - SIGNOFF PASS, 30 checks, ``electrical`` (``port_buffers``
        included), ``levels`` and ``record`` among them
-     - 035, 036
+     - 035 to 037
    * - testbench, twelve runs, RTL and both final netlists
      - pass
-     - 036
+     - 037
    * - ``test=rst_core`` on both routed netlists (``bench-gate``)
      - pass
-     - 035, 036
+     - 035 to 037
    * - coverage, top bench
      - 99.2% of lines, 98.2% of branches
-     - 036
+     - 036, 037
    * - mutants, top and lane
      - top 29 of 30 and 17 of 20 in control logic, lane 28 of 30 and 19 of
        20
-     - 036
+     - 036, 037
    * - planted faults of the bench's checks where requests meet, on the
        register port, STATUS, short lane and core resets, a read held
        through a core reset, every lane's FIFO events and the observation

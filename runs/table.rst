@@ -590,3 +590,25 @@ layout estimate of the wires, with ideal clocks. Commits name the RTL and script
      - 0 router; deck clean
      - 40,523 synthesized
      - 
+   * - 037
+     - 3a971b4, clean checkout
+     - bsp_lane
+     - make signoff with the bench's ABORT in the middle of the observation capture: SIGNOFF PASS, 28 checks; DEF bit for bit that of run 035
+     - +20.6 / +139.3
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 router; deck clean
+     - 28,085 synthesized
+     - 61.4%
+   * - 037
+     - 3a971b4, clean checkout
+     - bsp_top
+     - make signoff with the bench's ABORT in the middle of the observation capture: SIGNOFF PASS, 30 checks; DEF bit for bit that of run 035; bench-gate passes; switching with delays misses as before
+     - +12.4 / +56.2
+     - 0
+     - +7.4 (FF, shift)
+     - 0
+     - 0 router; deck clean
+     - 40,523 synthesized
+     - 

@@ -14,7 +14,10 @@ hardened once and placed eight times.
 **Both levels give SIGNOFF PASS in wide, narrow and shift at SS, TT and FF.** Release 1.5 is run 035,
 `make signoff` from a clean checkout of 7c3aa33 (the lane 28 checks, the top 30, `record` included), and
 run 036 signed off the same layout again at 7f56399 with a bench that makes every lane's FIFO overflow and
-underflow. Against release 1.4 it lays out one RTL fix: the registers of each lane's event flags at the top
+underflow. Run 037 rebuilt both levels from a clean checkout of 3a971b4, on a new machine, with a bench
+that stops a training by ABORT in the middle of its observation capture and checks that the next training
+captures 512 words from its own start: SIGNOFF PASS at both levels again, with both DEFs bit for bit those
+of run 035. Against release 1.4, release 1.5 lays out one RTL fix: the registers of each lane's event flags at the top
 now clear with the core reset, so a core reset pulse that holds no rising core clock edge leaves
 `LANE_DROP` and `LANE_COUNT` at 0. `test=rst_core` gives such pulses at five offsets in each mode and failed
 before the fix, and `make signoff` now also runs that test on both routed netlists. The lane's layout is
@@ -48,8 +51,8 @@ the current one.
 | Routing layers | lane to M6, top to M7 | both pass | run 035 |
 | DRC, LVS | no error beyond a stock block's | both levels clean | run 035 |
 | Scan chains | at most 1,000 flops | lane 851 to 858, top 903 to 915 | run 035, `make scan-sim-lane scan-sim-top` |
-| Coverage | 90% of lines and branches | top bench 99.2% lines, 98.2% branches; lane 100% and 99.2% | runs 035 and 036 |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 17 of 20; lane 28 of 30, 19 of 20 | run 036 |
+| Coverage | 90% of lines and branches | top bench 99.2% lines, 98.2% branches; lane 100% and 99.2% | runs 035 to 037 |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 17 of 20; lane 28 of 30, 19 of 20 | runs 036 and 037 |
 | Trim level | within 0.1 dB of the lane input | power of the lane's output against that of its input delayed by the set's main tap, over 2,400 samples from the 1,200th after a load: within 0.035 dB, every lane, workload seeds 1 to 12 | run 009 |
 | Power on the workload | | 270.8 mW for the block, 20.01 mW a lane (estimates, see below) | run 035 |
 | Cells | planned 27,000 a lane, 18,000 top | 28,085 a lane at `TAPS` = 5, 40,523 top as synthesized; 31,419 placed in a lane and 50,040 at the top, 480 of them spare gates and their ties | run 035 |
@@ -145,16 +148,18 @@ not its whole run, `HANDOFF_TOP_RUN` (or `HANDOFF_LANE_RUN`) names the run to ci
 - RTL of both levels at full size, with `TAPS` = 5 from the first cell count (run 000), frozen at fdecbed
   and changed since only by fixes, each behind a failing test (see "RTL freeze").
 - The testbench: twelve runs, all passing on the RTL and on both levels' final netlists (sign-off `bench`
-  and `gatesim`, run 036), and `test=rst_core` also on both routed netlists in our own step `bench-gate`
-  (runs 035 and 036). Every place where two requests meet on one address or resource that the ports
+  and `gatesim`, run 037), and `test=rst_core` also on both routed netlists in our own step `bench-gate`
+  (runs 035 to 037). Every place where two requests meet on one address or resource that the ports
   can reach has a bench case, and the interface names it. The register port, STATUS and the short lane
   resets are checked on every access, core resets shorter than a core period at five offsets in each mode,
-  and every lane's overflow and underflow count. `make bench-faults` plants sixteen faults in the checks of
-  those cases and each is caught (e413cc0).
+  and every lane's overflow and underflow count. A training aborted in the middle of its observation
+  capture is followed by one whose captures are read in full. `make bench-faults` plants seventeen faults
+  in the checks of those cases and each is caught (3a971b4).
 - Constraints of both levels in the three modes, with `lane_clk` created in every mode and the reason
   written beside it.
 - Both levels built from a clean checkout by `make signoff` and signed off in all three modes at SS, TT
-  and FF (release 1.5, run 035, and run 036 on the same layout with the bench of 7f56399): the lane (8,397.5 um2,
+  and FF (release 1.5, run 035; run 036 on the same layout with the bench of 7f56399; run 037, the same
+  layout rebuilt from a clean checkout of 3a971b4 with the current bench): the lane (8,397.5 um2,
   its core 61.4% full with taps) passes 28 checks and the top (103,986.7 um2) 30, among them `electrical`
   with its `port_buffers` item, DRC, LVS, IR, crossings, equivalence, rtl, clocks, the bench and gate-level
   runs, coverage, mutants, power, routing, the grid, the outline goal, `levels` and `record`. Every port that
@@ -162,11 +167,12 @@ not its whole run, `HANDOFF_TOP_RUN` (or `HANDOFF_LANE_RUN`) names the run to ci
   strip. Once the top is routed, hooks of the route step rebuild the core mux's OR3x4 as a NOR3 and an
   inverter (run 021), choose the sizes of the two buffers that delay the top's tree on the layout's own
   extraction, pad hold in rounds and pad the slew of lane inputs near their limit (run 030). Clean builds
-  repeat the databases bit for bit (runs 027, 031, 032 and 033, and run 035 that of run 034), so the figures
+  repeat the databases bit for bit (runs 027, 031, 032 and 033, run 035 that of run 034, and run 037 that
+  of run 035 on another machine), so the figures
   that `record` reads can be taken ahead of a release run.
 - Equivalence decides at both levels: the placed lane in 24 to 34 s (run 012), the top unit by unit with
   the lanes as black boxes in 67 to 81 s (run 011), and the landing steps fail on any answer but a proof.
-- Our own checks on the routed netlists of run 035, all passing but the switching runs with delays: clock
+- Our own checks on the routed netlists of runs 035 and 037, all passing but the switching runs with delays: clock
   insertion and skew against the specification's limits (with every target and aim printed beside them),
   flat timing across the hierarchy in all three modes at SS and FF, the IR sum, the scan shift through all
   58 chains with every clock running, the four-state reset in both modes, the switching simulation without
@@ -177,7 +183,7 @@ not its whole run, `HANDOFF_TOP_RUN` (or `HANDOFF_LANE_RUN`) names the run to ci
 
 ## Open
 
-- Mode switching with routed delays (runs 029, 031, 033 and 035): every mux output misses half the faster
+- Mode switching with routed delays (runs 029, 031, 033, 035 and 037): every mux output misses half the faster
   input's period by its steady-state duty-cycle distortion, at SS the core mux by 0.5 ps, the observation
   mux by 2.6 ps, the lane muxes by 7.6 to 8.7 ps, and lane 6 by 16.4 ps (400.3 ps) while its reset passes
   the core clock; at FF by 0.6, 2.2, 1.6 to 1.8 and 9.2 ps (run 035). No model or port error. The distortion
