@@ -73,22 +73,22 @@ steps that it needs as built, so that no two makes update the same stamp.
 
 | Step | What it checks | Threads | Starts after | Minutes |
 |---|---|---|---|---|
-| `function` | sign-off on the design, the testbench, coverage and mutants | 5 | | 9.8 |
-| `place-lane` | synthesis, floorplan and placement of the lane | 7 | | 0.9 |
-| `synth-top` | synthesis of the top | 3 | | 0.4 |
-| `equivalence-lane` | the placed lane's netlist against its RTL | 4 | `place-lane` | 0.3 |
-| `early-lane` | early sign-off of the placed lane | 3 | `place-lane` | 3.6 |
+| `function` | sign-off on the design, the testbench, coverage and mutants | 5 | | 8.7 |
+| `place-lane` | synthesis, floorplan and placement of the lane | 7 | | 0.7 |
+| `synth-top` | synthesis of the top | 3 | | 0.3 |
+| `equivalence-lane` | the placed lane's netlist against its RTL | 4 | `place-lane` | 0.2 |
+| `early-lane` | early sign-off of the placed lane | 3 | `place-lane` | 2.6 |
 | `check-floorplan-lane` | the placed lane against its floorplan and scan targets | 3 | `early-lane` | 0.0 |
-| `equivalence-top` | the top's synthesized netlist against its RTL, unit by unit | 3 | `synth-top` | 0.9 |
-| `early-top` | early sign-off of the top's synthesized netlist with the lane's placed views | 3 | `equivalence-top`, `place-lane` | 5.2 |
+| `equivalence-top` | the top's synthesized netlist against its RTL, unit by unit | 3 | `synth-top` | 0.6 |
+| `early-top` | early sign-off of the top's synthesized netlist with the lane's placed views | 3 | `equivalence-top`, `place-lane` | 3.9 |
 
 Each step writes its log to `build/test/STEP.log`. Make prints each step's verdict and minutes as it ends,
 and writes a table of all of them to `build/test/summary.txt`. The landing fails when any step fails. A step that needs
 a failed one is not run, and fails too. A step that passes with an item of `signoff/pending` is shown as
 open, which does not fail the landing.
 
-The minutes above come from `.ci/run` on a clean clone at commit fc6855f with an empty HOME, on an idle
-machine, which passed all eight steps in 9.8 minutes (26.1 minutes at 6ca8010 beside a whole sign-off run of
+The minutes above come from `.ci/run` on a clean clone at commit 891c3ea with an empty HOME, on an idle
+machine, which passed all eight steps in 8.7 minutes (26.1 minutes at 6ca8010 beside a whole sign-off run of
 the top and two simulations).
 
     make signoff
